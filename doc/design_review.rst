@@ -1,0 +1,178 @@
+============================
+Quedgeley-L2C design review
+============================
+
+.. sectnum::
+
+Reviews
+=======
+
+The plan was reviewed before design work by engineers who had no part in it
+and were given only the Quedgeley-L2C statement of work and the plan. They
+worked concrete cases through it step by step, recomputed its budgets, and
+reported only faults that they could show with a failing case. A first review
+in three passes found R1 to R11. A second review of the corrected plan, done
+the same way, found D1 to D4. The plan was corrected for every finding but
+R10, which stands with its reason.
+
+Findings
+========
+
+Each finding is given below with its failing case, its severity, the fix or
+the reason for none, and the test or run that covers it. Bench runs are named
+as in the testbench, and ``make model`` runs the Murphi models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Set 5 way 3 holds the pair ``A`` and ``A^1``, and the pseudo-LRU way 1
+       holds dirty ``B``. A WRITE grows ``A`` to 40 bytes. The single pass read
+       only ``A``'s half, so ``A^1`` and ``B`` were never read, and its one
+       commit slot needed two addresses on single-port macros.
+     - High
+     - A WRITE to a compressed line reads the whole frame. A grown line
+       continues as a split with its own slots and keeps its set interlock
+       and victim entries.
+     - ``split``, with a target way holding a dirty pair in the same and in
+       the other way group
+   * - R2
+     - A fill evicts a pair and needs the decompressor in two consecutive
+       cycles while a read hit issued a cycle later holds S5. A WRITE's
+       recompression meets a later fill's compressor stages, and 4 lanes hold
+       the compressor for two cycles.
+     - High
+     - The reservation table covers the tag port, data port, compressor and
+       decompressor. An operation that can evict reserves two decompressor
+       slots.
+     - ``evict``, ``write_merge``, ``random``
+   * - R3
+     - S4 took 240 ps of macro, 650 ps of wire and selects times 1.05, 25 ps
+       of setup and 28 ps of uncertainty, 976 ps against 937 ps.
+     - High
+     - S4 keeps only the way-group select, and the half select moves to the
+       decompressor input in S5. Wire and select are budgeted at 600 ps, which
+       gives 923 ps.
+     - Placed and routed timing of the S4 and S5 paths at SS
+   * - R4
+     - With ``victim_ready`` low, dirty ``B`` waits in the victim queue. A
+       READ of ``B`` misses, and the old ``B`` is refetched and installed. An
+       INVALIDATE of ``B`` answers I while the only dirty copy is queued.
+     - High
+     - Requests and fills to a line in the victim queue, or being evicted,
+       wait at issue until its victim transfer completes.
+     - ``backpressure``, with the queued line read, written, filled and
+       invalidated. ``make model``, ``model_cases``
+   * - R5
+     - With ``WAY_DISABLE`` = 0xFE, or a tree that points at the hit way, the
+       split target is the hit way. The partner is written over the upper half
+       of the line that has just grown.
+     - High
+     - The target is chosen from the tree after the hit's update, among the
+       enabled ways other than the hit way. With none, the partner is evicted.
+     - ``split``, with seven ways disabled and with the tree at the hit way.
+       ``way_disable``
+   * - R6
+     - ``prdata`` and ``pslverr`` came from ``clk`` registers into ports with
+       2.25 ns of output delay on ``pclk``. Under the one-period crossing
+       bound the slack was about -1.4 ns, and clock groups would have removed
+       the bound.
+     - High
+     - ``paddr``, ``pwrite`` and ``pwdata`` are captured in ``pclk``.
+       ``prdata``, ``pslverr`` and ``pready`` are loaded into ``pclk``
+       registers after the synchronized acknowledge.
+     - Functional-mode timing of every APB port at SS and FF. Crossings check
+       at sign-off
+   * - R7
+     - The victim queue is nearly full and ``victim_ready`` is low. A WRITE at
+       the head of the request queue waits for two victim entries, and the
+       INVALIDATE behind it is what the interconnect waits for before it
+       raises ``victim_ready``.
+     - Medium
+     - ``victim_ready`` must never wait for an output of the bank. The rule is
+       part of the interface specification.
+     - ``make model``, deadlock freedom under the rule. ``snoop`` and
+       ``backpressure``, with writes and snoops mixed and ``victim_ready`` low
+       for long stretches
+   * - R8
+     - The core raises a one-cycle acknowledge and ``rst_n`` is sampled low in
+       the next cycle. ``pclk`` misses the pulse about one time in five, or
+       ``pready`` rises with ``prdata`` = 0 while the core is in reset.
+     - Medium
+     - The acknowledge falls only after the synchronized request has fallen,
+       and a core reset never shortens it. Read data and the error flag hold
+       while it is high.
+     - ``resets``, with ``rst_n`` pulsed at each phase of an APB read and
+       write
+   * - R9
+     - A ``WAY_DISABLE`` write waits through a core reset and is performed
+       three cycles after ``rst_n`` rises, when initialization has written
+       only sets 0 to 2. The flush reads unwritten tags and sends random dirty
+       victims.
+     - Medium
+     - A write while ``INIT_BUSY`` is set records the mask and starts no walk.
+     - ``resets``, with a ``WAY_DISABLE`` write pending across an ``rst_n``
+       pulse. Four-state reset simulation
+   * - R10
+     - The cell limit of 96,000 lets a synthesized netlist of up to 144,000
+       cells pass the size check, so a doubled compressor would pass.
+     - Medium
+     - No change. The limit is a ceiling against gross error, set at twice
+       the estimate because synthesis settings alone move the count by half.
+       The placed cell count is tracked against the 48,000 estimate, and
+       ``COMP_LANES`` is set from it.
+     - Placed cell count in the runs table and the README
+   * - R11
+     - 14,000 ``DFFHQNx1`` swapped for ``SDFHx1`` add 1,021 um2 and take a
+       core sized at 56% to 59% before any repair.
+     - Medium
+     - The core is sized from the macros and the netlist after the scan swap,
+       before taps and repair.
+     - Floorplan check, starting utilization against 56%
+   * - D1
+     - Compressed lines ``A`` (S) and ``B`` (M) share way 3. A WRITE to ``A``
+       misses, and a fill of ``A`` in M arrives with data that does not
+       compress. Replacing ``A`` in place takes the whole frame, and ``B``'s
+       only dirty copy is overwritten without a victim.
+     - High
+     - An in-place fill that no longer fits while its partner is valid splits
+       as a growing WRITE does, using the fill's two victim entries.
+     - ``split``, fill case. ``pairing``
+   * - D2
+     - ``A`` and ``B`` share way 0. A WRITE grows ``A``, and ``B`` moves to
+       way 2, which holds ``X``. The split's second tag write rebuilt the
+       ``T[0]`` word from the original read and restored way 2 = ``X``. ``B``
+       was lost, and ``X``, already evicted, hit again with ``B``'s data.
+     - High
+     - A split writes both changed entries in one final tag write per tag
+       macro, in the same cycle.
+     - ``split``, with the target in the hit way's tag word. ``make model``,
+       pipeline model
+   * - D3
+     - The core streams read hits at one per cycle with ``rsp_ready`` high
+       after a ``WAY_DISABLE`` write. Walker steps had the lowest priority and
+       never issued, ``FLUSH_BUSY`` stayed set, and every later
+       ``WAY_DISABLE`` write failed.
+     - Medium
+     - A walker step that has waited 16 cycles holds requests and fills back
+       until it issues. A flush of ``k`` ways ends within ``33 x 64k + 7``
+       cycles with ``victim_ready`` high.
+     - ``way_disable``, a flush under a read-hit stream checked against the
+       bound. ``registers``
+   * - D4
+     - Fills of absent lines arrive back to back at 8 lanes. Each needs a tag
+       read and a tag write on the single tag port and two decompressor
+       slots, so no more than one fill or WRITE per two cycles can issue, and
+       half of the 8 lanes would sit idle in all 64 banks.
+     - Medium
+     - At most one fill or WRITE issues every two cycles. ``COMP_LANES`` is 4
+       or 8, set from the first synthesis cell count.
+     - ``workload``, fill and write rates. Placed cell count in the runs table
+
+Faults found later by the models and tests are added to this table as rows.

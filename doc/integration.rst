@@ -1,0 +1,175 @@
+================================
+Quedgeley-L2C integration notes
+================================
+
+.. sectnum::
+
+Block
+=====
+
+Quedgeley-L2C is delivered as one flat hard block, ``l2c_bank``, holding ten
+SRAM macros and about 48,000 placed cells. Its outline is a rectangle
+1.25 times as tall as it is wide, about 182 x 228 um at the present estimate,
+and the first synthesis fixes it. Sixteen copies make up one core's
+512 KB L2, and the chip places 64. What the ports do is specified in the
+Quedgeley-L2C interface specification, and the design in the Quedgeley-L2C
+specification.
+
+Clocks and resets
+=================
+
+The block has the two clocks given below. Neither clock is divided inside the
+block, and each port receives its clock directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Port
+     - Functional
+     - Scan shift
+     - Requirement
+   * - ``clk``
+     - 0.937 ns
+     - 10 ns
+     - Core clock, 1.067 GHz
+   * - ``pclk``
+     - 5.0 ns
+     - 10 ns
+     - APB clock, 200 MHz, asynchronous to ``clk``
+
+Both resets are active low, and each is asserted and released synchronously
+to its own clock (``rst_n`` to ``clk``, ``presetn`` to ``pclk``). The block has
+no reset synchronizer, so the chip must synchronize both resets to their
+clocks. Either reset can be asserted alone. A core reset discards every queued
+and in-flight transfer and the whole cache contents, and the block accepts no
+request or fill for about 66 cycles after ``rst_n`` rises while it initializes
+its tags. An APB reset affects only the APB interface.
+
+The block's port budgets count from the mean clock arrival at its own
+registers. The chip's clock tree should therefore be balanced to the insertion
+delay that the block's Liberty view gives for ``clk`` and ``pclk``.
+
+Rules for the system
+====================
+
+The integration rules of the Quedgeley-L2C interface specification, section 8,
+bind the logic around the block. The two on ready signals shape the design of
+the L2 control and the interconnect. The interconnect must accept victims
+without waiting for any output of the bank, ``rsp_valid`` included. The L2
+control must accept responses without waiting for ``req_ready`` or
+``fill_ready``. If either rule is broken, a WRITE or fill that needs victim
+space, or a full response queue, can stop the bank for good. The other rules
+cover the resets, ``scan_en``, ``fill_state`` and the removal of the
+bank-select bits.
+
+Port budgets
+============
+
+Each port has an external budget, counted from the mean clock arrival at the
+block's registers, and the block uses the rest of the period. The budgets are
+given below for each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 16 20
+
+   * - Ports
+     - Edge
+     - Input delay, max
+     - Output delay, max
+     - Clock
+   * - ``clk``, ``rst_n``, ``req_*``, ``rsp_*``
+     - West
+     - 330 ps
+     - 330 ps
+     - ``clk``
+   * - ``fill_*``, ``victim_*``
+     - East
+     - 470 ps
+     - 470 ps
+     - ``clk``
+   * - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``,
+       ``pwdata``, ``prdata``, ``pready``, ``pslverr``
+     - South
+     - 2,250 ps (45%)
+     - 2,250 ps (45%)
+     - ``pclk``
+   * - Every port, scan shift mode
+     -
+     - 4.5 ns (45%)
+     - 4.5 ns (45%)
+     - 10 ns shift clock
+
+The minimum input and output delay is 0 on every port, and hold is checked
+against it. Every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a
+5 fF load. Every ``*_valid``, ``*_ready`` and APB output comes directly from a
+register, and the response and victim payloads come from queue registers.
+The APB ports are timed against ``pclk`` alone.
+
+Pin edges and placement
+=======================
+
+The core-side ports are on the west edge, the interconnect ports on the east
+edge, and the APB and scan ports on the south edge. The north edge has no
+pins. The pin counts and pitches are given in the Quedgeley-L2C
+specification, section 12.4. The block should be placed with its west edge
+toward the L2 control and its east edge toward the interconnect. A copy
+mirrored about the X axis keeps those edges and moves the APB pins to the
+north. A copy mirrored about the Y axis swaps the west and east edges.
+
+Signals, the clock included, use M1 to M7 inside the block. M8 and M9 carry
+only the supply.
+
+Power and IR drop
+=================
+
+The block's supply grid reaches M8 and M9, and its supply pins are on M9, where
+the chip connects to it from above. At full activity each ``fakeram_256x128`` takes 2.5 mW and each
+``fakeram7_64x256`` 2.0 mW, 24 mW for the ten macros. The cell power comes
+from the ``workload`` testbench run on the final netlist.
+
+The static drop inside the block is held within 3% of the supply on each rail,
+measured from the block's own supply pins. In the chip, the drop in the grid
+and package above the block adds to it. The
+chip's drop budget must therefore reserve 3% of the supply, on each rail, for
+the inside of every bank, and hold its own grid from the bumps to the banks'
+pins within the rest.
+
+Hand-off views
+==============
+
+The Makefile builds the hand-off views from the routed database, listed below.
+The macro timing inside them rests on the macros' typical views, so figures
+that depend on it are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - Layout of the block, with the macro layouts
+   * - LEF
+     - Abstract with the outline, pins and obstructions
+   * - Liberty
+     - Timing views at the slow, fast and typical corners. Each is written
+       with that corner alone loaded and from constraints without a driving
+       cell, because several loaded corners give the fast view the slow
+       clock-to-output, and a driving cell adds its delay to every arc
+   * - Netlist
+     - Final Verilog netlist after scan insertion
+   * - SPEF
+     - Extracted parasitics for each corner
+   * - SDC
+     - Constraints for the functional and scan shift modes
+
+Scan
+====
+
+The block has 16 scan chains, 15 on ``clk`` and 1 on ``pclk``, stitched by
+location. A ``clk`` chain holds about 930 flip-flops, so one load at the
+100 MHz shift clock takes about 9.3 us. ``scan_en`` high opens every clock gate
+in the block. Data is inverted along a chain, since the scan flip-flop has only
+an inverted output, and the chip's scan controller must allow for it.

@@ -1,0 +1,1156 @@
+===========================
+Quedgeley-L2C specification
+===========================
+
+.. sectnum::
+
+Function
+========
+
+Quedgeley-L2C is one bank of the compressed second-level cache of a mobile
+performance core. Sixteen banks make up a core's 512 KB L2, and the chip places
+64 banks. The bank stores 32 KB in 8 ways of 64 sets of 64-byte lines. Two
+adjacent lines that both compress to 32 bytes or less share one physical way
+under one paired tag, so a set can hold up to sixteen lines.
+
+The core's L2 control sends READ, WRITE, INVALIDATE and DOWNGRADE requests on
+the west edge and receives one response for each, in request order. Fills
+arrive from the cluster interconnect on the east edge, and evicted lines leave
+there uncompressed. A 32-bit APB3 port on the south edge gives software a
+per-way disable mask and per-way hit counters for its way-resizing policy.
+
+A read hit is answered 7 cycles after it is accepted, and read hits stream at
+one 64-byte line per cycle, which is 68.3 GB/s at 1.067 GHz. These are the
+figures of the frozen architecture, which had two 256x256 data macros per way
+group. That shape has been withdrawn, and the data array is rebanked onto four
+256x128 macros per group at the same latency and bandwidth.
+
+The bank is built on ASAP7 for 1.067 GHz at the slow corner (SS, 0.63 V, 100
+C). It is hardened flat as one level with ten SRAM macros and about 48,000
+placed cells. A partition would add abstracts, a split IR budget and flat
+timing without a timing or capacity reason.
+
+The RTL is divided into the modules below, one per file. Parameters and shared
+types are in the package ``l2c_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Module
+     - Function
+   * - ``l2c_bank``
+     - Top level, parameter ``COMP_LANES``
+   * - ``l2c_pipeline``
+     - Issue, reservation table, set interlock, tag compare, state update,
+       response and victim ordering
+   * - ``l2c_replace``
+     - Pseudo-LRU trees, allocation, pairing and split target choice
+   * - ``l2c_walker``
+     - Tag initialization after core reset, flush of disabled ways
+   * - ``l2c_tag_array``
+     - The two tag macros
+   * - ``l2c_data_array``
+     - The eight data macros and the way-group select
+   * - ``l2c_compressor``
+     - Base-delta and zero compressor, ``COMP_LANES`` lanes, two stages
+   * - ``l2c_decompressor``
+     - Half select and single-cycle decompressor
+   * - ``l2c_input_queue``
+     - Two-entry request and fill queues
+   * - ``l2c_rsp_queue``
+     - Response queue and request credits
+   * - ``l2c_victim_queue``
+     - Four-entry victim queue
+   * - ``l2c_regs``
+     - Registers, hit counters, core side of the APB crossing
+   * - ``l2c_apb_if``
+     - APB3 slave in ``pclk``
+   * - ``l2c_sram_256x128``, ``l2c_sram_64x256``, ``l2c_clock_gate``,
+       ``l2c_sync``
+     - Wrappers for the SRAM macros, the clock gate cell and the two-flop
+       synchronizer
+
+Organization
+============
+
+Address fields
+--------------
+
+The bank receives a 30-bit line address ``a[29:0]``, from which the L2 control
+has already removed the four bank-select bits. Its fields are given below. The
+set index skips bit 0, so the two lines of a pair (``a`` and ``a^1``) lie in
+the same set and share one tag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Field
+     - Bits
+     - Use
+   * - Sub-line ``u``
+     - ``a[0]``
+     - Line of the pair, and the frame half of a compressed line
+   * - Set
+     - ``a[6:1]``
+     - One of 64 sets
+   * - Tag
+     - ``a[29:7]``
+     - 23-bit paired tag
+
+Ways and frames
+---------------
+
+Each way of a set has one 64-byte frame in the data array and one 64-bit entry
+in the tag array. A way holds one of the following:
+
+* Nothing. Both sub-line states are I, and the way is empty.
+* One uncompressed line, with line byte ``i`` at frame byte ``i``. Its
+  compressed flag is 0 and the other sub-line is I.
+* One or two compressed lines. Each is a 32-byte image stored in the frame half
+  given by its sub-line, frame bytes ``32u`` to ``32u+31``, with its compressed
+  flag set.
+
+Line ``a`` hits in way ``w`` when the entry's tag equals ``a[29:7]`` and the
+state of sub-line ``u`` is not I. At most one way holds a given line. Two ways
+can hold the same tag, for example ``A^1`` uncompressed in way 1 and ``A``
+compressed in way 5.
+
+Tag entry
+---------
+
+The tag entry of a way is laid out as below. Bits that are not listed are
+written as 0 and ignored on read. States are MESI, coded 0 I, 1 S, 2 E, 3 M.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [22:0]
+     - Tag
+   * - [24:23]
+     - State of sub-line 0
+   * - [25]
+     - Compressed flag of sub-line 0
+   * - [28:26]
+     - Encoding of sub-line 0 (section 4.1, 7 when uncompressed)
+   * - [30:29]
+     - State of sub-line 1
+   * - [31]
+     - Compressed flag of sub-line 1
+   * - [34:32]
+     - Encoding of sub-line 1
+   * - [63:35]
+     - Zero
+
+Macro map
+---------
+
+Way ``w`` belongs to way group ``g = w[2]`` and lies at row ``w[1:0]`` of that
+group's data macros. A data macro ``D[g][k]`` holds slice ``k`` of the frames
+of group ``g``, which is frame bytes ``16k`` to ``16k+15``, and bits
+``[8j+7:8j]`` of its word hold frame byte ``16k+j``. Frame half ``p`` is slices
+``2p`` and ``2p+1``. The ten macros are mapped as in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 20 10 38
+
+   * - Instance
+     - Cell
+     - ``addr_in``
+     - Ways
+     - Word contents
+   * - ``D[0][0]``
+     - ``fakeram_256x128``
+     - ``{a[6:1], w[1:0]}``
+     - 0 to 3
+     - Frame bytes 0 to 15, which are uncompressed line bits [127:0] or bytes
+       0 to 15 of the image in half 0
+   * - ``D[0][1]``
+     - ``fakeram_256x128``
+     - ``{a[6:1], w[1:0]}``
+     - 0 to 3
+     - Frame bytes 16 to 31, which are uncompressed line bits [255:128] or
+       bytes 16 to 31 of the image in half 0
+   * - ``D[0][2]``
+     - ``fakeram_256x128``
+     - ``{a[6:1], w[1:0]}``
+     - 0 to 3
+     - Frame bytes 32 to 47, which are uncompressed line bits [383:256] or
+       bytes 0 to 15 of the image in half 1
+   * - ``D[0][3]``
+     - ``fakeram_256x128``
+     - ``{a[6:1], w[1:0]}``
+     - 0 to 3
+     - Frame bytes 48 to 63, which are uncompressed line bits [511:384] or
+       bytes 16 to 31 of the image in half 1
+   * - ``D[1][0]``
+     - ``fakeram_256x128``
+     - ``{a[6:1], w[1:0]}``
+     - 4 to 7
+     - Frame bytes 0 to 15, which are uncompressed line bits [127:0] or bytes
+       0 to 15 of the image in half 0
+   * - ``D[1][1]``
+     - ``fakeram_256x128``
+     - ``{a[6:1], w[1:0]}``
+     - 4 to 7
+     - Frame bytes 16 to 31, which are uncompressed line bits [255:128] or
+       bytes 16 to 31 of the image in half 0
+   * - ``D[1][2]``
+     - ``fakeram_256x128``
+     - ``{a[6:1], w[1:0]}``
+     - 4 to 7
+     - Frame bytes 32 to 47, which are uncompressed line bits [383:256] or
+       bytes 0 to 15 of the image in half 1
+   * - ``D[1][3]``
+     - ``fakeram_256x128``
+     - ``{a[6:1], w[1:0]}``
+     - 4 to 7
+     - Frame bytes 48 to 63, which are uncompressed line bits [511:384] or
+       bytes 16 to 31 of the image in half 1
+   * - ``T[0]``
+     - ``fakeram7_64x256``
+     - ``a[6:1]``
+     - 0 to 3
+     - Entry of way ``i`` in bits ``[64i+63:64i]``
+   * - ``T[1]``
+     - ``fakeram7_64x256``
+     - ``a[6:1]``
+     - 4 to 7
+     - Entry of way ``4+i`` in bits ``[64i+63:64i]``
+
+A read or write of a compressed line enables only the two macros of its half,
+``D[g][2u]`` and ``D[g][2u+1]``, and every other data access enables the four
+macros of the group. The macros have no write mask, so each enabled macro takes
+a whole 128-bit word, and the other half of the frame is left untouched because
+its macros are not enabled. Both tag macros are read together by all
+operations, and a tag macro is always written as a whole 256-bit word.
+
+Operations
+==========
+
+Requests
+--------
+
+The four request operations change the state of their line as given below. A
+request hits when its line is present in a state that allows the operation, and
+a request that misses changes nothing. The responses are defined in the
+Quedgeley-L2C interface specification, section 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 36 30
+
+   * - Operation
+     - Hits in
+     - Result of a hit
+     - Pseudo-LRU and hit counter
+   * - READ
+     - S, E, M
+     - No change
+     - Updated, counted
+   * - WRITE
+     - E, M
+     - Enabled bytes merged, state M
+     - Updated, counted
+   * - INVALIDATE
+     - S, E, M
+     - State I, partner untouched
+     - Unchanged
+   * - DOWNGRADE
+     - S, E, M
+     - E and M become S, S stays S, data kept
+     - Unchanged
+
+A WRITE hit merges the bytes whose ``req_be`` bit is set and recompresses the
+line. The line is stored compressed in its half when it fits 32 bytes, and
+uncompressed in the whole frame otherwise. When it no longer fits and its
+partner in the same way is valid, the WRITE continues as a split (section 3.3).
+
+Fills
+-----
+
+A fill carries a line address, a line and the granted state S, E or M. A
+``fill_state`` of 0 is illegal and is taken as S. The line is compressed, and
+the first of the following cases that applies is performed.
+
+1. In place. Line ``a`` is present in way ``w``, and its data and state are
+   replaced there. New data that fits is stored compressed in half ``u``, and
+   the partner is untouched. New data that does not fit is stored uncompressed
+   in the frame when the partner is I, and otherwise causes a split. This case
+   also applies in a disabled way that has not yet been walked.
+2. Pair. Line ``a`` is absent, its data fits, and an enabled way ``p`` holds
+   the partner ``a^1`` compressed and valid. Sub-line ``u`` of ``p`` is then
+   I, and the line is stored in half ``u`` of ``p``.
+3. Allocate. A victim way ``v`` is chosen among the enabled ways
+   (section 5.2), and the valid lines in ``v`` are evicted. The fill is stored
+   in ``v``, compressed in half ``u`` if it fits and in the whole frame
+   otherwise, and the other sub-line of ``v`` is left I.
+
+The pseudo-LRU tree is updated for the way written. Fills are not counted as
+hits.
+
+Split
+-----
+
+A split moves the partner out of a way whose other line has grown past 32
+bytes. It starts from a WRITE hit whose merged line no longer fits, or from an
+in-place fill whose data no longer fits, in a way ``w`` whose partner line is
+valid. It runs as an internal operation that keeps the set interlock and the
+two victim-queue entries of the operation that started it.
+
+The grown line stays in ``w``, uncompressed in the whole frame. The partner
+keeps its state and moves, still compressed with the same image and code, into
+the target way chosen as in section 5.2. The valid lines of the target way are
+evicted, and the target's other sub-line is left I. When no enabled way other
+than ``w`` exists, the partner is evicted through the victim port instead. The
+pseudo-LRU tree is then updated for the target way.
+
+Both tag entries that change, those of ``w`` and of the target, are written in
+one final tag write per tag macro, in the same cycle. Both tag macros can be
+written in that cycle. Two separate writes to one tag word would each start
+from the word that the split read, and the second would restore the entry that
+the first had replaced. Three of the seven possible targets share the tag word
+of ``w``.
+
+Victims
+-------
+
+Evicted lines, whether by allocation, split or flush, leave through the victim
+queue uncompressed. ``victim_dirty`` is set when its state was M. A line in the
+victim queue is still the bank's. Requests and fills to it wait at issue until
+its victim transfer has completed and are then handled as for an absent line.
+Victims leave in the order of the operations that evicted them.
+
+Tag initialization and flush
+----------------------------
+
+After ``rst_n`` rises, the initialization walker writes the 64 sets of both tag
+macros to zero, one set per cycle, for 64 cycles. ``STATUS.INIT_BUSY`` is set,
+and ``req_ready`` and ``fill_ready`` stay low, until it has ended.
+
+A ``WAY_DISABLE`` write starts a flush walk over the ways that it newly
+disables. The walk has one step for each set and way, in set order and, within
+a set, in way order. A step reads the tags of its set and, when its way holds
+valid lines, evicts them and writes the way empty. ``STATUS.FLUSH_BUSY`` is set
+until the last action of the last step. Allocation, pairing and split targets
+exclude a disabled way from the register write on. Hits in the way complete
+until its set has been walked.
+
+A ``WAY_DISABLE`` write during tag initialization records the mask and starts
+no walk, because all lines are being invalidated. Without this rule the walk
+would read tags that initialization had not yet written and send random dirty
+victims.
+
+Compressed format
+=================
+
+Encodings and fit rules
+-----------------------
+
+The compressor takes the line as eight 64-bit little-endian elements ``E0`` to
+``E7``, where ``Ej`` is line bytes ``8j`` to ``8j+7``, or as sixteen 32-bit
+elements ``F0`` to ``F15``. The encodings are base-delta with element 0 as the
+base and an implicit zero base. Each one fits a 32-byte half frame, and
+encodings that could not fit are not built. They are listed below in the order
+in which they are tried, smallest image first, and the first that fits is used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 12 70
+
+   * - Code
+     - Name
+     - Image bytes
+     - Fits when
+   * - 0
+     - ZERO
+     - 0
+     - All bytes are 0
+   * - 1
+     - REP8
+     - 8
+     - All ``Ej`` equal ``E0``
+   * - 2
+     - B8D1
+     - 17
+     - For every ``Ej``, ``Ej - E0`` or ``Ej`` fits a signed 8-bit value
+   * - 4
+     - B4D1
+     - 22
+     - For every ``Fj``, ``Fj - F0`` or ``Fj`` fits a signed 8-bit value
+   * - 3
+     - B8D2
+     - 25
+     - For every ``Ej``, ``Ej - E0`` or ``Ej`` fits a signed 16-bit value
+   * - 7
+     - None
+     - 64
+     - Otherwise. The line is stored uncompressed with its compressed flag 0
+
+Differences are taken modulo 2\ :sup:`64` for ``E`` and 2\ :sup:`32` for ``F``.
+A value fits a signed n-bit value when sign extension of its low n bits from
+bit n-1 gives the value itself. An element uses the base when its difference
+fits, with mask bit 1 and the difference as delta. Otherwise it uses the zero
+base, with mask bit 0 and the element itself as delta. Element 0 always uses
+the base, with delta 0 and mask bit 1. Codes 5 and 6 are never written.
+
+Image layout
+------------
+
+The image is 32 bytes, with image byte ``b`` in bits ``[8b+7:8b]``, and it is
+stored in frame bytes ``32u+b``. Bytes that the layout does not use are 0. The
+layout of each encoding is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 40 28
+
+   * - Code
+     - Base
+     - Deltas
+     - Mask
+   * - ZERO
+     - None
+     - None
+     - None
+   * - REP8
+     - ``E0`` in bytes 0 to 7
+     - None
+     - None
+   * - B8D1
+     - ``E0`` in bytes 0 to 7
+     - Delta ``j`` (8 bits) in byte ``8+j``, ``j`` = 0 to 7
+     - Byte 16, bit ``j`` for ``Ej``
+   * - B8D2
+     - ``E0`` in bytes 0 to 7
+     - Delta ``j`` (16 bits, little-endian) in bytes ``8+2j`` and ``9+2j``,
+       ``j`` = 0 to 7
+     - Byte 24, bit ``j`` for ``Ej``
+   * - B4D1
+     - ``F0`` in bytes 0 to 3
+     - Delta ``j`` (8 bits) in byte ``4+j``, ``j`` = 0 to 15
+     - Bytes 20 and 21 (little-endian), bit ``j`` for ``Fj``
+
+Decompression
+-------------
+
+Each element is rebuilt as the base, or 0 where its mask bit is 0, plus its
+delta sign-extended to the element width, modulo the element width. REP8
+repeats ``E0`` in all eight elements and ZERO gives a line of zeros. A line
+whose compressed flag is 0 is the frame itself. The decompressor does this in
+one cycle, with the half select at its input.
+
+Compressor
+----------
+
+The compressor has ``COMP_LANES`` lanes of 8 bytes and two pipeline stages.
+Stage 1 computes the fit flags and deltas of its elements. Stage 2 reduces the
+flags, picks the encoding and packs the 256-bit image, and its result is the
+compressed flag, the code and the image. At 8 lanes stage 1 takes one cycle and
+the result follows 2 cycles after it starts. At 4 lanes stage 1 takes two
+cycles, ``E0`` to ``E3`` and then ``E4`` to ``E7`` with ``E0`` kept as the
+base, and the result follows 3 cycles after it starts.
+
+``COMP_LANES`` is 4 or 8. Fills and WRITEs issue at most once every two cycles
+(section 6.5). Four lanes therefore sustain the same fill and write rate as 8.
+The lane count moves the bank's area more than any other choice. The value is
+set from the first synthesis cell count.
+
+**Lane count in use.** Until the first synthesis cell count is entered here,
+``COMP_LANES`` is 8, the default of ``l2c_bank``.
+
+Replacement
+===========
+
+Pseudo-LRU
+----------
+
+Each set has a 7-bit pseudo-LRU tree in flip-flops, reset to 0. Bit 0 is the
+root, which divides ways 0 to 3 from ways 4 to 7. Bits 1 and 2 divide those
+halves into pairs of ways, and bits 3 to 6 choose within the pairs 0-1, 2-3,
+4-5 and 6-7. A node bit of 0 means that the least recently used side is the
+lower-numbered half. An access to way ``w`` sets each node on the path to ``w``
+to point away from ``w``. The tree is updated for READ and WRITE hits at S2,
+for the way that a fill writes and for the target of a split. Misses,
+INVALIDATE, DOWNGRADE and flush steps leave it unchanged.
+
+Way choice
+----------
+
+A choice over a set of eligible ways starts at the root and, at each node,
+takes the side that the bit points at unless that side holds no eligible way,
+in which case it takes the other side. The ways are chosen as follows:
+
+* Allocation for a fill takes the lowest-numbered empty enabled way, otherwise
+  the pseudo-LRU choice over the enabled ways.
+* Pairing takes the way that holds the partner, which must be enabled.
+* A split target is the lowest-numbered empty enabled way other than the
+  split's way ``w``, otherwise the pseudo-LRU choice over the enabled ways
+  other than ``w``. The choice is made on the tree as it stands after the
+  update of the operation that started the split. With no enabled way other
+  than ``w``, the partner is evicted.
+
+Excluding ``w`` from the split target keeps the partner out of the frame of
+the line that has just grown. The tree can point at ``w``, and ``WAY_DISABLE``
+= 0xFE leaves ``w`` as the only enabled way.
+
+Pipeline
+========
+
+Stages
+------
+
+One pipeline serves requests, fills, splits and walker steps. The stages of a
+read hit are given below, counted from the cycle in which the request is
+accepted. Offsets ``@k`` count cycles from the issue cycle, and S1 is ``@0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 74
+
+   * - Stage
+     - Cycle
+     - Offset
+     - Work
+   * - Accept
+     - 0
+     -
+     - Transfer written into the input queue
+   * - S1
+     - 1
+     - ``@0``
+     - Issue choice, set interlock, victim-queue compare, reservation check.
+       Tag address and enable to both tag macros. Fill compressor stage 1
+   * - S2
+     - 2
+     - ``@1``
+     - Tag data, per-sub-line compare in 8 ways, hit way and state, partner,
+       empty way and pseudo-LRU victim. Pseudo-LRU update and hit counters for
+       hits
+   * - S3
+     - 3
+     - ``@2``
+     - Data macro address and enables for the hit group, and its half for a
+       compressed READ
+   * - S4
+     - 4
+     - ``@3``
+     - Macro data and way-group select, registered (512 bits)
+   * - S5
+     - 5
+     - ``@4``
+     - Half select at the decompressor input, decompression, registered
+   * - S6
+     - 6
+     - ``@5``
+     - Response written into the response queue
+   * -
+     - 7
+     -
+     - ``rsp_valid`` high
+
+S4 holds only the way-group select. The half select is at the decompressor
+input in S5, because with both selects S4 would exceed the period (section
+13.2).
+
+Reservation slots
+-----------------
+
+The issue stage keeps a reservation table over the shared resources: the tag
+port, which covers both tag macros, the data port, compressor stage 1 and the
+decompressor. An operation issues only when all the slots it needs are free.
+The slots of each operation are given below as offsets from its issue, with r
+for a read and w for a write. L8 and L4 stand for 8 and 4 compressor lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 15 15 12 12 30
+
+   * - Operation
+     - Tag port
+     - Data port
+     - Compressor stage 1
+     - Decompressor
+     - Other
+   * - READ
+     - r@0
+     - r@2
+     -
+     - @4
+     - Response @5
+   * - INVALIDATE, DOWNGRADE
+     - r@0, w@3
+     - r@2
+     -
+     - @4
+     - Response @5
+   * - WRITE, L8
+     - r@0, r@7, w@8
+     - r@2, w@8
+     - @6
+     - @4
+     - Merge @5, response @5
+   * - WRITE, L4
+     - r@0, r@8, w@9
+     - r@2, w@9
+     - @6, @7
+     - @4
+     - Merge @5, response @5
+   * - Fill, L8
+     - r@0, w@3
+     - r@2, w@3
+     - @0
+     - @4, @5
+     - Fit known at @2, victims pushed @5, @6
+   * - Fill, L4
+     - r@0, w@3
+     - r@2, w@3
+     - @0, @1
+     - @4, @5
+     - Fit known at the end of @2, victims pushed @5, @6
+   * - Split
+     - r@0, r@3, w@4
+     - r@2, w@3, w@4
+     -
+     - @4, @5
+     - Partner written @3, grown line @4, both tag entries @4, victims
+       pushed @5, @6
+   * - Flush step
+     - r@0, w@3
+     - r@2
+     -
+     - @4, @5
+     - Victims pushed @5, @6
+
+An operation that can evict reserves two decompressor slots, because a victim
+frame can hold a pair and both lines leave uncompressed. Read hits write no
+tag, because the pseudo-LRU bits and hit counters are flip-flops.
+
+Tag read-modify-write
+---------------------
+
+Each tag write is built from entries that the same operation read. Fills,
+INVALIDATE, DOWNGRADE and flush steps carry their S1 read to their write at
+``@3``. WRITEs and splits read the tags again in the cycle before their write.
+The set interlock keeps other tag writes to the set out of that window. Each
+read-modify-write is therefore exact without bypasses.
+
+Issue rules
+-----------
+
+At most one operation issues per cycle, chosen in this priority order:
+
+1. A pending split.
+2. The older of the request-queue head and the fill-queue head. A fill accepted
+   in the same cycle as a request counts as the older. If the older cannot
+   issue, neither queue issues in that cycle.
+3. A flush-walker step. A step that has waited 16 cycles takes priority over
+   item 2 and holds both queues back until it issues.
+
+An operation issues only when all of the following hold:
+
+* All slots that it needs are free in the reservation table.
+* No older operation on the same set that writes a tag word is between its
+  issue and its last action (set interlock). READs never enter the interlock
+  but do wait on it. The last action is the commit for a WRITE, the last
+  victim push at ``@6`` for a fill, split or flush step, and the tag write at
+  ``@3`` for INVALIDATE and DOWNGRADE. A WRITE or fill that splits keeps the
+  interlock until its split's last action.
+* Its line is not in the victim queue, by a compare of all 30 address bits.
+* For a WRITE, fill or flush step, two victim-queue entries are free, that is
+  the entries minus those occupied and those reserved is at least 2. A WRITE
+  releases its two at S2 unless it hit a compressed line whose partner is
+  valid. A fill or flush step releases the unused ones at ``@3``. A split uses
+  the entries of the operation that started it.
+* For a WRITE or fill, no WRITE or fill issued in the previous cycle, and the
+  split engine is free. A WRITE that hits a compressed line with a valid
+  partner, or a fill that finds its line present with a valid partner, claims
+  the split engine at S2. The claim ends at the commit when no split is
+  needed, and otherwise when the split's tag write is done. At most one
+  operation that can split is therefore in flight.
+* For a request or fill, the core is out of reset and tag initialization has
+  ended.
+
+Because of the strict age order across the two queues and the set interlock,
+requests and fills take effect one at a time in the order of acceptance. The
+Quedgeley-L2C interface specification, section 7, gives the outcomes that
+follow at the ports.
+
+Fill and write rate
+-------------------
+
+Fills and WRITEs issue at most once every two cycles. Each of them takes two
+slots of the single tag port, a read at issue and a write at commit, and a fill
+also takes two decompressor slots. The tag port therefore cannot serve more
+than one every two cycles, whatever the compressor does. The rule states this
+limit, and with it 4 compressor lanes are as fast as 8. A read hit takes one
+slot each of the tag port, the data port and the decompressor at fixed offsets
+(``@0``, ``@2``, ``@4``), and read hits can issue in consecutive cycles.
+
+Flush progress bound
+--------------------
+
+The walker offers its first step in the cycle after the ``WAY_DISABLE`` write
+is performed, and each later step in the cycle after the previous one issues.
+An offered step can wait behind requests and fills for 16 cycles. After that no
+request or fill issues, and the step waits only for operations that have
+already issued.
+
+The longest of these is a WRITE at 4 lanes, issued in the last cycle before the
+hold, that grows and splits. Its fit is known at its ``@9``, and its split
+issues at its ``@10`` at the latest. The split's last victim push comes 6
+cycles later, so 16 cycles into the hold the set interlock has ended and the
+step's slots and two victim entries are free. Operations issued earlier end
+sooner, and only one split can be in flight. A step therefore issues within 32
+cycles of being offered, and consecutive steps issue at most 33 cycles apart.
+
+A flush of ``k`` ways has ``64k`` steps, and ``FLUSH_BUSY`` clears after the
+last action of the last step at ``@6``. With ``victim_ready`` high, the flush
+ends within ``33 x 64k + 7`` cycles of the ``WAY_DISABLE`` write being
+performed. The bound for each number of ways is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Ways disabled
+     - Bound (cycles)
+     - Bound at 0.937 ns
+   * - 1
+     - 2,119
+     - 1.99 us
+   * - 2
+     - 4,231
+     - 3.96 us
+   * - 4
+     - 8,455
+     - 7.92 us
+   * - 7
+     - 14,791
+     - 13.86 us
+
+The bound holds under any request and fill traffic, and it assumes that
+``victim_ready`` is high whenever ``victim_valid`` is.
+
+Queues and credits
+==================
+
+The bank has four queues, listed below with their depths. All ``*_valid`` and
+``*_ready`` outputs are driven directly by flip-flops, and responses leave in
+request order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 30 36
+
+   * - Queue
+     - Entries
+     - Entry
+     - Ready or credit
+   * - Request input queue
+     - 2
+     - Operation, address, data, byte enables
+     - ``req_ready``, also held by the response credit
+   * - Fill input queue
+     - 2
+     - Address, state, data
+     - ``fill_ready``
+   * - Response queue
+     - ``RSP_DEPTH`` = 8
+     - Hit, state, data
+     - Request credit
+   * - Victim queue
+     - 4
+     - Address, dirty flag, data
+     - Two entries reserved at issue
+
+The input queues have two entries because their ready outputs are registers.
+Each ready is loaded at a clock edge from the queue's count after that cycle.
+With two entries it stays high while one transfer is accepted in each cycle and
+issued in the next, and one entry can wait at issue while a second is accepted.
+With one entry the ready would fall after each transfer and halve the rate.
+
+``req_ready`` is high only when the request queue has room and fewer than
+``RSP_DEPTH`` requests have been accepted and not yet taken from the response
+port. Both counts are taken after the current cycle, including its acceptance
+and its response transfer. A read hit accepted in cycle ``c`` is taken from the
+response port in cycle ``c+7`` with ``rsp_ready`` high. A stream of read hits
+therefore has 7 requests outstanding at the end of each cycle. The ready
+register must then see 7 below ``RSP_DEPTH``, which makes 8 the least depth
+that streams. The queue holds all outstanding responses when ``rsp_ready``
+stays low, and no response waits inside the pipeline.
+
+The victim queue has four entries, which is two for each of two evicting
+operations. An operation that can evict reserves two entries at issue, because
+the frame it empties can hold a pair. The next fill or WRITE can issue two
+cycles later, while the first still holds its entries until at least ``@3``.
+With four entries it finds its two free. Each fill brings in one line, and over
+time no more lines can leave than come in, which is at most one every two
+cycles and half the victim port's rate. Deeper queues would only absorb longer
+bursts of pair evictions.
+
+Registers
+=========
+
+The register block is in the ``clk`` domain and is reset by ``rst_n``. It holds
+the ID constant, ``WAY_DISABLE``, eight 32-bit hit counters and eight 32-bit
+snapshot registers, ``HIT_COUNT0`` to ``HIT_COUNT7``. A counter counts the READ
+and WRITE hits of its way at S2 and wraps. A SNAPSHOT write copies all counters
+into their snapshot registers and clears the counters in one cycle. A hit found
+in that cycle counts in the new period, and its counter becomes 1. The register
+map, the access rules and the error cases are given in the Quedgeley-L2C
+interface specification, section 5.
+
+Resets
+======
+
+Both resets are active low and synchronous to their own clock, and either can
+be asserted alone. What each one clears and keeps, and what follows it, is
+given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 32 28 30
+
+   * - Reset
+     - Clears
+     - Keeps
+     - First cycle after
+   * - ``rst_n``
+     - All queued and in-flight transfers: input, response and victim queues,
+       pipeline, reservation table, split engine and walkers. The pseudo-LRU
+       trees, ``WAY_DISABLE``, hit counters and snapshots. ``rsp_valid``,
+       ``victim_valid``, ``req_ready`` and ``fill_ready`` are low from the
+       first edge that samples ``rst_n`` low
+     - The data macro contents, which no tag reaches after initialization.
+       The APB side, and an APB acknowledge that the core has raised, which
+       stays high with its read data and error flag until the synchronized
+       request falls
+     - The initialization walker starts and ``INIT_BUSY`` is set. Register
+       accesses are performed, including one that waited through the reset.
+       ``req_ready`` and ``fill_ready`` rise when the walk ends, about
+       66 cycles after the first edge that samples ``rst_n`` high, and all
+       lines are then absent
+   * - ``presetn``
+     - The APB interface in ``pclk``. Its request level and ``pready`` fall,
+       an access in progress is abandoned, and the acknowledge synchronizer is
+       set to 1
+     - All registers and the whole ``clk`` domain, with its traffic on the
+       other ports
+     - A new access can start. Its request is raised once the synchronized
+       acknowledge reads 0, which takes at least two ``pclk`` edges, and longer
+       while the core completes an access that was under way
+
+The core's acknowledge falls only after the synchronized request has fallen,
+and a core reset never shortens it. A one-cycle acknowledge cut by ``rst_n``
+would otherwise be missed by ``pclk`` or would raise ``pready`` with cleared
+read data.
+
+Clocking and the APB crossing
+=============================
+
+The bank has two clocks, given below. They are asynchronous to each other, and
+each flip-flop is clocked on the rising edge of one of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 56
+
+   * - Clock
+     - Function
+     - Scan shift
+     - Notes
+   * - ``clk``
+     - 0.937 ns
+     - 10 ns
+     - 1.067 GHz, one eighth of the LPDDR5X 8533 MT/s rate. Core, tag and
+       data arrays, registers
+   * - ``pclk``
+     - 5.0 ns
+     - 10 ns
+     - 200 MHz. APB interface only
+
+An APB access crosses into ``clk`` and back by a request and acknowledge
+handshake:
+
+1. In the setup phase, ``pclk`` registers capture ``paddr``, ``pwrite`` and
+   ``pwdata``, and the request level rises.
+2. The request passes a two-flop synchronizer into ``clk``. The core performs
+   the access in one cycle, holds the read data and error flag in ``clk``
+   registers and raises the acknowledge.
+3. The acknowledge passes a two-flop synchronizer into ``pclk``. The APB side
+   loads ``prdata`` and ``pslverr`` into ``pclk`` registers, raises ``pready``
+   from a ``pclk`` register for one cycle and drops the request.
+4. The core drops the acknowledge after the synchronized request has fallen.
+
+The address, write data, read data and error flag are held stable while the
+level that qualifies them is high, and only the two levels are synchronized. No
+APB port is timed against ``clk``. Each crossing path is bounded by
+``set_max_delay`` of one core period, 0.937 ns, with hold not checked. Clock
+groups and false paths are not used on them, because they would remove the
+bound.
+
+Scan and clock gating
+=====================
+
+Scan is full. The flow swaps the flip-flops for ``SDFH`` cells after synthesis
+and stitches 16 chains by location, 15 on ``clk`` and 1 on ``pclk``. No chain
+crosses a clock domain or ends on the first stage of a synchronizer. The
+``clk`` chains hold about 930 flip-flops each, and one load at the 100 MHz
+shift clock takes about 9.3 us. ``SDFHx1`` has only an inverted output, and
+data is inverted along a chain. ``scan_out`` is tied low in the RTL, and the
+scan ports are connected by the flow. ``scan_en`` is held at 0 in functional
+mode.
+
+Flip-flops have at most a synchronous reset, because no ASAP7 scan flip-flop
+has an asynchronous one. Datapath registers have no reset.
+
+Wide register groups, such as queue entries and pipeline data registers, are
+clocked through ``l2c_clock_gate``, which wraps ``ICGx1_ASAP7_75t_L`` with its
+test enable tied to ``scan_en``, which opens all gates during shift.
+
+The ``clk`` tree serves about 14,000 registers and the ten macros. The macro
+clock pins are balanced with the registers that launch and capture their data.
+Cells are LVT, with SLVT on at most 25% of instances.
+
+Floorplan
+=========
+
+Outline and data flow
+---------------------
+
+The core is a rectangle 1.25 times as tall as it is wide. It is sized at 56%
+utilization from the macros and the netlist that enters placement, after the
+scan flip-flop swap and before taps and repair (section 13.1). At the present
+estimate it is 181.5 um wide and 226.8 um tall.
+
+Requests flow from west to east into the arrays, and responses return to the
+west edge. Fills flow from east to west, and victims leave to the east. The
+floorplan follows this flow. Group 1 data macros stand in a row along the north
+edge and group 0 macros in a row along the south edge. Between the rows, a
+central band about 59 um tall holds the way-group and half selects, the
+decompressor in its west part and the compressor in its east part.
+
+Macro placement
+---------------
+
+The macros have all their pins on one long edge, on M4, with the read-data pins
+at the end of that edge nearest the macro's origin. From west to east, a row
+holds a tag macro, a compare channel, slices 0 and 1 facing each other across a
+pin channel, and slices 2 and 3 facing each other across a second pin channel.
+Slices 1 and 2 stand back to back. Each facing pair delivers one frame half
+into the central band. Every macro is flush with the north or the south edge,
+and the south row is mirrored about the X axis, so both rows put their
+read-data pins toward the band. The tag macros face east across the compare
+channel, and the space between them in their column holds the request queue and
+the compare logic. The placement of each macro is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 14 38
+
+   * - Instance
+     - Place
+     - Orientation
+     - Pins face
+   * - ``T[1]``
+     - North edge, tag column
+     - MY
+     - East, read data to the south
+   * - ``D[1][0]``
+     - North edge, slice 0 column
+     - MY
+     - East, read data to the south
+   * - ``D[1][1]``
+     - North edge, slice 1 column
+     - R0
+     - West, read data to the south
+   * - ``D[1][2]``
+     - North edge, slice 2 column
+     - MY
+     - East, read data to the south
+   * - ``D[1][3]``
+     - North edge, slice 3 column
+     - R0
+     - West, read data to the south
+   * - ``T[0]``
+     - South edge, tag column
+     - R180
+     - East, read data to the north
+   * - ``D[0][0]``
+     - South edge, slice 0 column
+     - R180
+     - East, read data to the north
+   * - ``D[0][1]``
+     - South edge, slice 1 column
+     - MX
+     - West, read data to the north
+   * - ``D[0][2]``
+     - South edge, slice 2 column
+     - R180
+     - East, read data to the north
+   * - ``D[0][3]``
+     - South edge, slice 3 column
+     - MX
+     - West, read data to the north
+
+Each macro has a 2 um halo. The macros block M1 to M4 only, and nets can cross
+them on M5 to M7.
+
+Channels
+--------
+
+Channels are sized from pin counts. A channel is as wide as the larger of its
+routing and its hold buffers need, plus the halo on each side. Routing uses
+half of the vertical tracks of M3, M5 and M7 (pitches 0.036, 0.048 and 0.064
+um, 64 tracks per um in all). Hold buffers are five ``BUFx2`` cells (0.073 um2
+each) for each macro input, since the macros need 50 ps of hold at every
+corner, placed at half density along the macro's height. The two channels are
+derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Channel
+     - Routing
+     - Hold buffers
+     - Width
+   * - Pin channel of a facing data pair
+     - 534 pins / 32.1 per um = 16.6 um
+     - 276 inputs over 84 um = 2.4 um
+     - 16.6 + 2 x 2 = 20.6 um
+   * - Compare channel east of a tag macro
+     - 521 pins / 32.1 per um = 16.2 um
+     - 264 inputs over 46.8 um = 4.1 um
+     - 16.2 + 2 x 2 = 20.2 um
+
+A data macro has 128 read-data, 128 write-data and 8 address pins, a write
+enable, a chip enable and a clock, and a tag macro has 256, 256 and 6 with the
+same three. With the present estimate, the macros and channels take 161.6 um of
+the 181.5 um width. The remaining 19.9 um is shared equally between a west
+region, which holds the response queue, and an east region, which holds the
+fill and victim queues. The APB block lies on the south edge below the tag
+column.
+
+Pins and layers
+---------------
+
+The ports are placed on the edges given below. West and east pins are on M4,
+spread evenly over the edge's height, with the data buses interleaved by byte
+lane and the control ports in the middle. South pins are on M5 at a 0.288 um
+pitch, from the west, in the stretches of the edge that no macro covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 12 28
+
+   * - Edge
+     - Ports
+     - Pins
+     - Pitch
+   * - West
+     - ``clk``, ``rst_n``, ``req_*``, ``rsp_*``
+     - 1,129
+     - 0.20 um
+   * - East
+     - ``fill_*``, ``victim_*``
+     - 1,091
+     - 0.21 um
+   * - South
+     - ``pclk``, ``presetn``, APB3 ports, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - 116
+     - 0.288 um
+   * - North
+     - None
+     - 0
+     -
+
+Signals, the clock included, are routed on M1 to M7. The power grid has rails
+on M1 and M2 under the cell rows and straps on M5 to M9, and the block's supply
+pins are on M9. M5 straps over each macro pick up its M4 supply bars. M8 and M9
+carry only the supply.
+
+Sizes and budgets
+=================
+
+Core size
+---------
+
+The core area is the macro area plus the cell area after the scan swap, divided
+by the starting utilization of 56%. The macros are eight ``fakeram_256x128`` of
+16.72 x 84.0 um and two ``fakeram7_64x256`` of 33.25 x 46.8 um, 14,348 um2 in
+all. The cells are estimated at 8,700 um2, scan flip-flops included. The swap
+of about 14,000 ``DFFHQNx1`` for ``SDFHx1`` alone adds 14,000 x 0.0729 = 1,021
+um2, which would take a core sized before it from 56% to 59%. The core area is
+then (14,348 + 8,700) / 0.56 = 41,157 um2. With a height 1.25 times the width,
+the width is the square root of 41,157 / 1.25, which gives 181.5 x 226.8 um, or
+about 182 x 228 um on the placement grid. The cell area of the first synthesis
+replaces the estimate.
+
+Timing budgets
+--------------
+
+The core period is 937 ps, with 28 ps of setup uncertainty and 5% OCV on cells
+and nets, and a scan flip-flop needs about 25 ps of setup at the slow corner.
+Hold is met at the slow and fast corners with 8 ps of uncertainty, and the
+macro inputs need 50 ps of hold at every corner. The internal share of each
+boundary at the slow corner, before derates, is given below. The derate and the
+capture register's setup come out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Path
+     - External
+     - Internal share
+   * - Core side, input to register and register to output
+     - 330 ps
+     - 937 - 330 - 28 = 579 ps
+   * - Interconnect side, input or output
+     - 470 ps
+     - 937 - 470 - 28 = 439 ps
+   * - APB, input or output
+     - 2,250 ps (45% of 5 ns)
+     - 5,000 - 2,250 - 28 = 2,722 ps
+   * - Data macro clock to the S4 register
+     -
+     - 240 ps macro, at most 600 ps for wire and the way-group select
+
+The S4 path is the tightest in the bank, because the 512-bit read word
+converges from eight macros. The macro's clock-to-output is 218 ps in its
+typical view, and 10% is added for the missing slow view, which gives 240 ps.
+With 600 ps of wire and select, the path is 240 + 600 x 1.05 + 25 + 28 = 923
+ps, 14 ps inside the period. With the half select also in S4 the wire and
+select would be about 650 ps, and the path 976 ps. The half select therefore
+sits at the decompressor input in S5. Figures for the macros rest on their
+typical view alone and are estimates.
+
+Latency and bandwidth
+---------------------
+
+A read hit is accepted in cycle 0, issues in S1 and reaches the response queue
+in S6, so ``rsp_valid`` is high in cycle 7. That is a hit latency of 7 cycles,
+as in the frozen architecture, and the rebanked array adds no stage. One read
+hit issues and completes per cycle (section 6.5), and with ``rsp_ready`` high
+one 64-byte line leaves per cycle. The read bandwidth is 64 bytes x 1.067 GHz
+= 68.3 GB/s. The ``workload`` testbench run measures both figures.
+
+Static IR drop
+--------------
+
+The static drop must stay within 3% of the supply on each rail. The analysis
+runs at the typical corner, where 3% of 0.7 V is 21 mV on VDD and 21 mV on VSS.
+At full activity each ``fakeram_256x128`` takes 2.5 mW and each
+``fakeram7_64x256`` 2.0 mW. The macros take 8 x 2.5 + 2 x 2.0 = 24 mW, or 34.3
+mA. The data macros draw 3.6 mA each and the tag macros 2.9 mA each. With the
+macros alone the grid's effective resistance from the supply pins must stay
+under 21 mV / 34.3 mA = 0.61 ohm. The cell power of the ``workload`` run adds
+to the current and lowers that figure in proportion.
