@@ -23,8 +23,7 @@ package l2c_pkg;
   // Queue depths
   // --------------------------------------------------------------------------
 
-  localparam int INPUT_DEPTH  = 2;
-  localparam int RSP_DEPTH    = 9;
+  localparam int RSP_DEPTH    = 8;
   localparam int VICTIM_DEPTH = 4;
 
   // --------------------------------------------------------------------------

@@ -1,0 +1,190 @@
+// ----------------------------------------------------------------------------
+// l2c_decompressor.sv  --  Single-cycle base-delta line decompressor
+// ----------------------------------------------------------------------------
+
+module l2c_decompressor
+  import l2c_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 test_enable,
+  input  logic                 in_valid,
+  input  logic [LINE_BITS-1:0] in_frame,
+  input  logic                 in_half,
+  input  logic                 in_compressed,
+  input  logic [2:0]           in_code,
+  output logic [LINE_BITS-1:0] out_line
+);
+
+  // --------------------------------------------------------------------------
+  // Half select and base
+  // --------------------------------------------------------------------------
+
+  // The largest image (B8D2) is 25 bytes, so the bytes above it are not read
+  localparam int IMAGE_BITS = 200;
+
+  logic [IMAGE_BITS-1:0] image;
+  logic [63:0]           base;
+
+  assign image = in_half ? in_frame[HALF_BITS +: IMAGE_BITS] : in_frame[0 +: IMAGE_BITS];
+  assign base  = image[63:0];
+
+  // Adding a sign-extended delta changes the bits above the delta by +1, -1
+  // or nothing, so the base's upper field is incremented and decremented once
+  // here and each element only picks one of the three after its short add.
+
+  // Bit i is set when bits 0 to i of value are all one. A Sklansky prefix
+  // keeps the increment and decrement at log depth, which synthesis does
+  // not always find from a plain + or -.
+  function automatic logic [63:0] ones_prefix(input logic [63:0] value);
+    logic [63:0] prefix;
+    prefix = value;
+    for (int span = 1; span < 64; span *= 2) begin
+      for (int i = 0; i < 64; i++) begin
+        if ((i & span) != 0) begin
+          prefix[i] = prefix[i] & prefix[(i & ~(span - 1)) - 1];
+        end
+      end
+    end
+    return prefix;
+  endfunction
+
+  logic [54:0] base8_ones;
+  logic [54:0] base8_zeros;
+  logic [46:0] base16_ones;
+  logic [46:0] base16_zeros;
+  logic [22:0] word_ones;
+  logic [22:0] word_zeros;
+
+  assign base8_ones   = 55'(ones_prefix({9'd0, base[62:8]}));
+  assign base8_zeros  = 55'(ones_prefix({9'd0, ~base[62:8]}));
+  assign base16_ones  = 47'(ones_prefix({17'd0, base[62:16]}));
+  assign base16_zeros = 47'(ones_prefix({17'd0, ~base[62:16]}));
+  assign word_ones    = 23'(ones_prefix({41'd0, base[30:8]}));
+  assign word_zeros   = 23'(ones_prefix({41'd0, ~base[30:8]}));
+
+  logic [55:0] base8_up;
+  logic [55:0] base8_down;
+  logic [47:0] base16_up;
+  logic [47:0] base16_down;
+  logic [23:0] word_up;
+  logic [23:0] word_down;
+
+  assign base8_up    = base[63:8] ^ {base8_ones, 1'b1};
+  assign base8_down  = base[63:8] ^ {base8_zeros, 1'b1};
+  assign base16_up   = base[63:16] ^ {base16_ones, 1'b1};
+  assign base16_down = base[63:16] ^ {base16_zeros, 1'b1};
+  assign word_up     = base[31:8] ^ {word_ones, 1'b1};
+  assign word_down   = base[31:8] ^ {word_zeros, 1'b1};
+
+  // --------------------------------------------------------------------------
+  // Every encoding in parallel
+  // --------------------------------------------------------------------------
+
+  logic [LINE_BITS-1:0] line_rep8;
+  logic [LINE_BITS-1:0] line_b8d1;
+  logic [LINE_BITS-1:0] line_b8d2;
+  logic [LINE_BITS-1:0] line_b4d1;
+
+  for (genvar j = 0; j < 8; j++) begin : g_element
+    logic [7:0]  delta8;
+    logic        mask8;
+    logic [8:0]  sum8;
+    logic [15:0] delta16;
+    logic        mask16;
+    logic [16:0] sum16;
+
+    assign line_rep8[64*j +: 64] = base;
+
+    // B8D1
+    assign delta8 = image[64 + 8*j +: 8];
+    assign mask8  = image[128 + j];
+    assign sum8   = {1'b0, base[7:0]} + {1'b0, delta8};
+
+    always_comb begin
+      if (!mask8) begin
+        line_b8d1[64*j +: 64] = {{56{delta8[7]}}, delta8};
+      end else if (sum8[8] && !delta8[7]) begin
+        line_b8d1[64*j +: 64] = {base8_up, sum8[7:0]};
+      end else if (!sum8[8] && delta8[7]) begin
+        line_b8d1[64*j +: 64] = {base8_down, sum8[7:0]};
+      end else begin
+        line_b8d1[64*j +: 64] = {base[63:8], sum8[7:0]};
+      end
+    end
+
+    // B8D2
+    assign delta16 = image[64 + 16*j +: 16];
+    assign mask16  = image[192 + j];
+    assign sum16   = {1'b0, base[15:0]} + {1'b0, delta16};
+
+    always_comb begin
+      if (!mask16) begin
+        line_b8d2[64*j +: 64] = {{48{delta16[15]}}, delta16};
+      end else if (sum16[16] && !delta16[15]) begin
+        line_b8d2[64*j +: 64] = {base16_up, sum16[15:0]};
+      end else if (!sum16[16] && delta16[15]) begin
+        line_b8d2[64*j +: 64] = {base16_down, sum16[15:0]};
+      end else begin
+        line_b8d2[64*j +: 64] = {base[63:16], sum16[15:0]};
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 16; i++) begin : g_word
+    logic [7:0] delta;
+    logic       mask;
+    logic [8:0] sum;
+
+    // B4D1
+    assign delta = image[32 + 8*i +: 8];
+    assign mask  = image[160 + i];
+    assign sum   = {1'b0, base[7:0]} + {1'b0, delta};
+
+    always_comb begin
+      if (!mask) begin
+        line_b4d1[32*i +: 32] = {{24{delta[7]}}, delta};
+      end else if (sum[8] && !delta[7]) begin
+        line_b4d1[32*i +: 32] = {word_up, sum[7:0]};
+      end else if (!sum[8] && delta[7]) begin
+        line_b4d1[32*i +: 32] = {word_down, sum[7:0]};
+      end else begin
+        line_b4d1[32*i +: 32] = {base[31:8], sum[7:0]};
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Encoding select and output register
+  // --------------------------------------------------------------------------
+
+  logic [LINE_BITS-1:0] line;
+
+  // ZERO decodes to the all-zero default, as do codes that are never written
+  always_comb begin
+    if (!in_compressed) begin
+      line = in_frame;
+    end else begin
+      case (in_code)
+        CODE_REP8: line = line_rep8;
+        CODE_B8D1: line = line_b8d1;
+        CODE_B8D2: line = line_b8d2;
+        CODE_B4D1: line = line_b4d1;
+        default:   line = '0;
+      endcase
+    end
+  end
+
+  logic line_clk;
+
+  l2c_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    out_line <= line;
+  end
+
+endmodule

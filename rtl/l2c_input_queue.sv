@@ -1,0 +1,89 @@
+// ----------------------------------------------------------------------------
+// l2c_input_queue.sv  --  Two-entry in-order input queue
+// ----------------------------------------------------------------------------
+
+module l2c_input_queue #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_enable,
+  input  logic             allow,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_data,
+  input  logic             out_pop,
+  output logic [1:0]       count
+);
+
+  // --------------------------------------------------------------------------
+  // Occupancy
+  // --------------------------------------------------------------------------
+
+  // The head entry drives out_data. A second entry moves up when the head is
+  // taken, so the head is always the older one. in_ready is low while two
+  // entries are held, so no transfer arrives when the queue is full.
+  logic             head_valid;
+  logic             tail_valid;
+  logic             push;
+  logic             head_valid_next;
+  logic             tail_valid_next;
+  logic             load_head;
+  logic             load_tail;
+
+  assign push = in_valid & in_ready;
+
+  assign head_valid_next = tail_valid | push | (head_valid & ~out_pop);
+  assign tail_valid_next = head_valid & ~out_pop & (tail_valid | push);
+
+  assign load_head = (out_pop & tail_valid) | (push & (~head_valid | out_pop));
+  assign load_tail = push & head_valid & ~out_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+      in_ready   <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+      tail_valid <= tail_valid_next;
+      in_ready   <= allow & ~tail_valid_next;
+    end
+  end
+
+  assign out_valid = head_valid;
+  assign count     = {tail_valid, head_valid & ~tail_valid};
+
+  // --------------------------------------------------------------------------
+  // Entries
+  // --------------------------------------------------------------------------
+
+  logic             head_clk;
+  logic             tail_clk;
+  logic [WIDTH-1:0] tail;
+
+  l2c_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (load_head),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
+
+  l2c_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (load_tail),
+    .test_enable (test_enable),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    out_data <= tail_valid ? tail : in_data;
+  end
+
+  always_ff @(posedge tail_clk) begin
+    tail <= in_data;
+  end
+
+endmodule

@@ -1,0 +1,96 @@
+// ----------------------------------------------------------------------------
+// l2c_replace.sv  --  Pseudo-LRU trees and masked way choice
+// ----------------------------------------------------------------------------
+
+module l2c_replace
+  import l2c_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // Way choice for the operation in S2
+  input  logic [SET_BITS-1:0] choose_set,
+  input  logic [WAYS-1:0]     choose_mask,
+  output logic [WAY_BITS-1:0] choose_way,
+
+  // Access in S2 (read or write hit, split target)
+  input  logic                hit_update,
+  input  logic [SET_BITS-1:0] hit_set,
+  input  logic [WAY_BITS-1:0] hit_way,
+
+  // Way written by a fill commit
+  input  logic                fill_update,
+  input  logic [SET_BITS-1:0] fill_set,
+  input  logic [WAY_BITS-1:0] fill_way
+);
+
+  // Bit 0 is the root (ways 0-3 against 4-7), bits 1 and 2 split each half,
+  // bits 3 to 6 split the way pairs 0-1, 2-3, 4-5 and 6-7. A bit of 0 points
+  // at the lower side as least recently used.
+  logic [6:0] tree [SETS];
+
+  // --------------------------------------------------------------------------
+  // Masked choice
+  // --------------------------------------------------------------------------
+
+  logic [6:0] bits;
+  logic       upper;
+  logic [3:0] half_mask;
+  logic       node_half;
+  logic       upper_pair;
+  logic [1:0] pair_mask;
+  logic       node_pair;
+  logic       upper_way;
+
+  assign bits = tree[choose_set];
+
+  // At each node the side the bit points at is taken unless it holds no eligible way
+  assign upper      = bits[0] ? (|choose_mask[7:4]) : ~(|choose_mask[3:0]);
+  assign half_mask  = upper ? choose_mask[7:4] : choose_mask[3:0];
+  assign node_half  = upper ? bits[2] : bits[1];
+  assign upper_pair = node_half ? (|half_mask[3:2]) : ~(|half_mask[1:0]);
+  assign pair_mask  = upper_pair ? half_mask[3:2] : half_mask[1:0];
+  assign node_pair  = bits[3 + {upper, upper_pair}];
+  assign upper_way  = node_pair ? pair_mask[1] : ~pair_mask[0];
+
+  assign choose_way = {upper, upper_pair, upper_way};
+
+  // --------------------------------------------------------------------------
+  // Update
+  // --------------------------------------------------------------------------
+
+  // Every node on the path to the accessed way is pointed away from it
+  function automatic logic [6:0] touch(input logic [6:0] old, input logic [WAY_BITS-1:0] way);
+    logic [6:0] result;
+    result                      = old;
+    result[0]                   = ~way[2];
+    result[1 + 32'(way[2])]     = ~way[1];
+    result[3 + 32'(way[2:1])]   = ~way[0];
+    return result;
+  endfunction
+
+  for (genvar s = 0; s < SETS; s++) begin : g_set
+    logic hit_here;
+    logic fill_here;
+
+    assign hit_here  = hit_update & (hit_set == SET_BITS'(s));
+    assign fill_here = fill_update & (fill_set == SET_BITS'(s));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tree[s] <= '0;
+      end else if (hit_here) begin
+        tree[s] <= touch(tree[s], hit_way);
+      end else if (fill_here) begin
+        tree[s] <= touch(tree[s], fill_way);
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The set interlock keeps the two update ports on different sets
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(hit_update && fill_update && hit_set == fill_set));
+`endif
+
+endmodule
