@@ -55,7 +55,18 @@
     "data": null,
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=pairing",
+      "+test=split",
+      "+test=evict",
+      "+test=write_merge",
+      "+test=snoop",
+      "+test=backpressure",
+      "+test=way_disable",
+      "+test=registers",
+      "+test=resets",
+      "+test=model_cases",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
