@@ -5,7 +5,7 @@
 module l2c_bank
   import l2c_pkg::*;
 #(
-  parameter int COMP_LANES = 8
+  parameter int COMP_LANES = 4
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -245,6 +245,7 @@ module l2c_bank
     .frame       (data_frame)
   );
 
+  logic [SET_BITS-1:0] choose_read_set;
   logic [SET_BITS-1:0] choose_set;
   logic [WAYS-1:0]     choose_mask;
   logic [WAY_BITS-1:0] choose_way;
@@ -258,6 +259,7 @@ module l2c_bank
   l2c_replace u_replace (
     .clk         (clk),
     .rst_n       (rst_n),
+    .read_set    (choose_read_set),
     .choose_set  (choose_set),
     .choose_mask (choose_mask),
     .choose_way  (choose_way),
@@ -304,14 +306,15 @@ module l2c_bank
   logic [LINE_BITS-1:0] expand_line;
 
   l2c_decompressor u_decompressor (
-    .clk           (clk),
-    .test_enable   (scan_en),
-    .in_valid      (expand_valid),
-    .in_frame      (data_frame),
-    .in_half       (expand_half),
-    .in_compressed (expand_compressed),
-    .in_code       (expand_code),
-    .out_line      (expand_line)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_enable     (scan_en),
+    .next_valid      (expand_valid),
+    .next_half       (expand_half),
+    .next_compressed (expand_compressed),
+    .next_code       (expand_code),
+    .in_frame        (data_frame),
+    .out_line        (expand_line)
   );
 
   // --------------------------------------------------------------------------
@@ -323,10 +326,11 @@ module l2c_bank
   logic                 victim_free_pair;
   logic                 victim_reserve;
   logic [2:0]           victim_release;
+  logic                 victim_release_pair;
   logic                 victim_push;
   logic [ADDR_BITS-1:0] victim_push_addr;
   logic                 victim_push_dirty;
-  logic                 lookup_hit;
+  logic                 lookup_valid;
   logic [ADDR_BITS-1:0] lookup_addr;
 
   l2c_victim_queue u_victim_queue (
@@ -337,10 +341,11 @@ module l2c_bank
     .compare_fill    (fill_head_addr),
     .match_request   (request_queued),
     .match_fill      (fill_queued),
-    .lookup_hit      (lookup_hit),
+    .lookup_valid    (lookup_valid),
     .lookup_addr     (lookup_addr),
     .reserve         (victim_reserve),
     .release_count   (victim_release),
+    .release_pair    (victim_release_pair),
     .free_pair       (victim_free_pair),
     .push            (victim_push),
     .push_addr       (victim_push_addr),
@@ -381,75 +386,77 @@ module l2c_bank
   l2c_pipeline #(
     .COMP_LANES (COMP_LANES)
   ) u_pipeline (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .test_enable       (scan_en),
-    .request_valid     (request_valid),
-    .request_op        (request_op),
-    .request_addr      (request_addr),
-    .request_wdata     (request_wdata),
-    .request_be        (request_be),
-    .request_accept    (request_accept),
-    .request_pop       (request_pop),
-    .fill_valid        (fill_head_valid),
-    .fill_addr         (fill_head_addr),
-    .fill_state        (fill_head_state),
-    .fill_data         (fill_head_data),
-    .fill_accept       (fill_accept),
-    .fill_pop          (fill_pop),
-    .init_busy         (init_busy),
-    .init_set          (init_set),
-    .step_valid        (step_valid),
-    .step_urgent       (step_urgent),
-    .step_set          (step_set),
-    .step_way          (step_way),
-    .step_issue        (step_issue),
-    .way_disable       (way_disable),
-    .hit_valid         (hit_valid),
-    .hit_way           (hit_way),
-    .choose_set        (choose_set),
-    .choose_mask       (choose_mask),
-    .choose_way        (choose_way),
-    .access_update     (access_update),
-    .access_set        (access_set),
-    .access_way        (access_way),
-    .fill_update       (fill_update),
-    .fill_update_set   (fill_update_set),
-    .fill_update_way   (fill_update_way),
-    .tag_ce            (tag_ce),
-    .tag_we            (tag_we),
-    .tag_addr          (tag_addr),
-    .tag_wdata         (tag_wdata),
-    .tag_rdata         (tag_rdata),
-    .data_ce           (data_ce),
-    .data_we           (data_we),
-    .data_addr         (data_addr),
-    .data_wdata        (data_wdata),
-    .data_frame        (data_frame),
-    .compress_valid    (compress_valid),
-    .compress_first    (compress_first),
-    .compress_line     (compress_line),
-    .compress_fits     (compress_fits),
-    .compress_code     (compress_code),
-    .compress_image    (compress_image),
-    .expand_valid      (expand_valid),
-    .expand_half       (expand_half),
-    .expand_compressed (expand_compressed),
-    .expand_code       (expand_code),
-    .expand_line       (expand_line),
-    .request_queued    (request_queued),
-    .fill_queued       (fill_queued),
-    .victim_free_pair  (victim_free_pair),
-    .victim_reserve    (victim_reserve),
-    .victim_release    (victim_release),
-    .victim_push       (victim_push),
-    .victim_push_addr  (victim_push_addr),
-    .victim_push_dirty (victim_push_dirty),
-    .lookup_hit        (lookup_hit),
-    .lookup_addr       (lookup_addr),
-    .response_push     (response_push),
-    .response_hit      (response_hit),
-    .response_state    (response_state)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .test_enable         (scan_en),
+    .request_valid       (request_valid),
+    .request_op          (request_op),
+    .request_addr        (request_addr),
+    .request_wdata       (request_wdata),
+    .request_be          (request_be),
+    .request_accept      (request_accept),
+    .request_pop         (request_pop),
+    .fill_valid          (fill_head_valid),
+    .fill_addr           (fill_head_addr),
+    .fill_state          (fill_head_state),
+    .fill_data           (fill_head_data),
+    .fill_accept         (fill_accept),
+    .fill_pop            (fill_pop),
+    .init_busy           (init_busy),
+    .init_set            (init_set),
+    .step_valid          (step_valid),
+    .step_urgent         (step_urgent),
+    .step_set            (step_set),
+    .step_way            (step_way),
+    .step_issue          (step_issue),
+    .way_disable         (way_disable),
+    .hit_valid           (hit_valid),
+    .hit_way             (hit_way),
+    .choose_read_set     (choose_read_set),
+    .choose_set          (choose_set),
+    .choose_mask         (choose_mask),
+    .choose_way          (choose_way),
+    .access_update       (access_update),
+    .access_set          (access_set),
+    .access_way          (access_way),
+    .fill_update         (fill_update),
+    .fill_update_set     (fill_update_set),
+    .fill_update_way     (fill_update_way),
+    .tag_ce              (tag_ce),
+    .tag_we              (tag_we),
+    .tag_addr            (tag_addr),
+    .tag_wdata           (tag_wdata),
+    .tag_rdata           (tag_rdata),
+    .data_ce             (data_ce),
+    .data_we             (data_we),
+    .data_addr           (data_addr),
+    .data_wdata          (data_wdata),
+    .data_frame          (data_frame),
+    .compress_valid      (compress_valid),
+    .compress_first      (compress_first),
+    .compress_line       (compress_line),
+    .compress_fits       (compress_fits),
+    .compress_code       (compress_code),
+    .compress_image      (compress_image),
+    .expand_valid        (expand_valid),
+    .expand_half         (expand_half),
+    .expand_compressed   (expand_compressed),
+    .expand_code         (expand_code),
+    .expand_line         (expand_line),
+    .request_queued      (request_queued),
+    .fill_queued         (fill_queued),
+    .victim_free_pair    (victim_free_pair),
+    .victim_reserve      (victim_reserve),
+    .victim_release      (victim_release),
+    .victim_release_pair (victim_release_pair),
+    .victim_push         (victim_push),
+    .victim_push_addr    (victim_push_addr),
+    .victim_push_dirty   (victim_push_dirty),
+    .lookup_valid        (lookup_valid),
+    .lookup_addr         (lookup_addr),
+    .response_push       (response_push),
+    .response_hit        (response_hit),
+    .response_state      (response_state)
   );
 
 endmodule

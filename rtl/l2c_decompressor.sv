@@ -6,27 +6,86 @@ module l2c_decompressor
   import l2c_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 rst_n,
   input  logic                 test_enable,
-  input  logic                 in_valid,
+
+  // Controls for the frame of the next cycle
+  input  logic                 next_valid,
+  input  logic                 next_half,
+  input  logic                 next_compressed,
+  input  logic [2:0]           next_code,
+
   input  logic [LINE_BITS-1:0] in_frame,
-  input  logic                 in_half,
-  input  logic                 in_compressed,
-  input  logic [2:0]           in_code,
   output logic [LINE_BITS-1:0] out_line
 );
+
+  // --------------------------------------------------------------------------
+  // Control registers
+  // --------------------------------------------------------------------------
+
+  // The controls are loaded in the cycle before their frame, so they start
+  // the cycle from flip-flops. The half select and the encoding selects are
+  // kept in one copy per 64-bit element to split their fanout, and the keep
+  // attribute stops synthesis from merging the copies.
+  localparam int COPIES     = 8;
+  localparam int IMAGE_BITS = 200;
+  localparam int HALF_SPAN  = IMAGE_BITS / COPIES;
+
+  logic              valid;
+  logic [COPIES-1:0] half;
+  logic [COPIES-1:0] take_frame;
+  logic [COPIES-1:0] take_rep8;
+  logic [COPIES-1:0] take_b8d1;
+  logic [COPIES-1:0] take_b8d2;
+  logic [COPIES-1:0] take_b4d1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      valid <= 1'b0;
+    else
+      valid <= next_valid;
+  end
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    logic half_copy;
+    logic frame_copy;
+    logic rep8_copy;
+    logic b8d1_copy;
+    logic b8d2_copy;
+    logic b4d1_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      half_copy  <= next_half;
+      frame_copy <= ~next_compressed;
+      rep8_copy  <= next_compressed & (next_code == CODE_REP8);
+      b8d1_copy  <= next_compressed & (next_code == CODE_B8D1);
+      b8d2_copy  <= next_compressed & (next_code == CODE_B8D2);
+      b4d1_copy  <= next_compressed & (next_code == CODE_B4D1);
+    end
+
+    assign half[c]       = half_copy;
+    assign take_frame[c] = frame_copy;
+    assign take_rep8[c]  = rep8_copy;
+    assign take_b8d1[c]  = b8d1_copy;
+    assign take_b8d2[c]  = b8d2_copy;
+    assign take_b4d1[c]  = b4d1_copy;
+  end
 
   // --------------------------------------------------------------------------
   // Half select and base
   // --------------------------------------------------------------------------
 
   // The largest image (B8D2) is 25 bytes, so the bytes above it are not read
-  localparam int IMAGE_BITS = 200;
-
   logic [IMAGE_BITS-1:0] image;
   logic [63:0]           base;
 
-  assign image = in_half ? in_frame[HALF_BITS +: IMAGE_BITS] : in_frame[0 +: IMAGE_BITS];
-  assign base  = image[63:0];
+  for (genvar c = 0; c < COPIES; c++) begin : g_image
+    assign image[HALF_SPAN*c +: HALF_SPAN] = half[c] ? in_frame[HALF_BITS + HALF_SPAN*c +: HALF_SPAN]
+                                                     : in_frame[HALF_SPAN*c +: HALF_SPAN];
+  end
+
+  assign base = image[63:0];
 
   // Adding a sign-extended delta changes the bits above the delta by +1, -1
   // or nothing, so the base's upper field is incremented and decremented once
@@ -160,25 +219,19 @@ module l2c_decompressor
   logic [LINE_BITS-1:0] line;
 
   // ZERO decodes to the all-zero default, as do codes that are never written
-  always_comb begin
-    if (!in_compressed) begin
-      line = in_frame;
-    end else begin
-      case (in_code)
-        CODE_REP8: line = line_rep8;
-        CODE_B8D1: line = line_b8d1;
-        CODE_B8D2: line = line_b8d2;
-        CODE_B4D1: line = line_b4d1;
-        default:   line = '0;
-      endcase
-    end
+  for (genvar j = 0; j < 8; j++) begin : g_select
+    assign line[64*j +: 64] = ({64{take_frame[j]}} & in_frame[64*j +: 64])
+                            | ({64{take_rep8[j]}}  & line_rep8[64*j +: 64])
+                            | ({64{take_b8d1[j]}}  & line_b8d1[64*j +: 64])
+                            | ({64{take_b8d2[j]}}  & line_b8d2[64*j +: 64])
+                            | ({64{take_b4d1[j]}}  & line_b4d1[64*j +: 64]);
   end
 
   logic line_clk;
 
   l2c_clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (in_valid),
+    .enable      (valid),
     .test_enable (test_enable),
     .gated_clk   (line_clk)
   );

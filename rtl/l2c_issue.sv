@@ -215,7 +215,7 @@ module l2c_issue
     if (!rst_n) begin
       lock_valid <= '0;
     end else begin
-      lock_valid[0] <= (issue_request & issue_writer) | issue_fill | issue_step;
+      lock_valid[0] <= (issue_request & issue_writer) | issue_fill | issue_split | issue_step;
       for (int k = 1; k < LOCK_DEPTH; k++) begin
         lock_valid[k] <= lock_valid[k-1] & (lock_last[k-1] > 4'(k));
       end

@@ -43,6 +43,7 @@ module l2c_pipeline
   output logic [WAY_BITS-1:0]  hit_way,
 
   // Pseudo-LRU
+  output logic [SET_BITS-1:0]  choose_read_set,
   output logic [SET_BITS-1:0]  choose_set,
   output logic [WAYS-1:0]      choose_mask,
   input  logic [WAY_BITS-1:0]  choose_way,
@@ -75,7 +76,7 @@ module l2c_pipeline
   input  logic [2:0]           compress_code,
   input  logic [HALF_BITS-1:0] compress_image,
 
-  // Decompressor
+  // Decompressor, controls one cycle ahead of the frame
   output logic                 expand_valid,
   output logic                 expand_half,
   output logic                 expand_compressed,
@@ -88,10 +89,11 @@ module l2c_pipeline
   input  logic                 victim_free_pair,
   output logic                 victim_reserve,
   output logic [2:0]           victim_release,
+  output logic                 victim_release_pair,
   output logic                 victim_push,
   output logic [ADDR_BITS-1:0] victim_push_addr,
   output logic                 victim_push_dirty,
-  output logic                 lookup_hit,
+  output logic                 lookup_valid,
   output logic [ADDR_BITS-1:0] lookup_addr,
 
   // Response queue
@@ -289,12 +291,21 @@ module l2c_pipeline
     assign way_empty[w]    = (entry[w].line0.state == STATE_I) & (entry[w].line1.state == STATE_I);
   end
 
-  // A split looks for a target among the enabled ways other than its own
-  assign eligible       = ~way_disable & ((s1.kind == KIND_SPLIT) ? ~(WAYS'(1) << s1.way) : '1);
+  // A split looks for a target among the enabled ways other than its own.
+  // Its own way is decoded at issue to keep the decode out of S2.
+  logic [WAYS-1:0] excluded;
+
+  always_ff @(posedge clk) begin
+    excluded <= issue_split ? (WAYS'(1) << split_way) : '0;
+  end
+
+  assign eligible       = ~way_disable & ~excluded;
   assign eligible_empty = eligible & way_empty;
 
-  assign choose_set  = s1.addr[6:1];
-  assign choose_mask = eligible;
+  // The tree of the issue candidate's set is read at issue
+  assign choose_read_set = issue_set;
+  assign choose_set      = s1.addr[6:1];
+  assign choose_mask     = eligible;
 
   logic                hit_any;
   logic [WAY_BITS-1:0] hit_index;
@@ -415,8 +426,8 @@ module l2c_pipeline
   assign access_set    = s1.addr[6:1];
   assign access_way    = (s1.kind == KIND_SPLIT) ? alloc_way : hit_index;
 
-  assign lookup_hit  = s1_valid & ~s1.kind[2] & hit_any;
-  assign lookup_addr = s1.addr;
+  assign lookup_valid = s1_valid & (~s1.kind[2] | (s1.kind == KIND_FILL));
+  assign lookup_addr  = s1.addr;
 
   // --------------------------------------------------------------------------
   // Stage registers
@@ -609,20 +620,48 @@ module l2c_pipeline
   // Compressor input
   // --------------------------------------------------------------------------
 
-  logic fill_second;
-  logic write_first;
-  logic write_second;
+  // The input select and first flag are decoded a cycle ahead into their own
+  // registers: the fill queue head is passed whenever no later stage has the
+  // compressor, so the issue decision reaches only the stage-1 load enable.
+  // The one-hot selects are kept in one copy per 64-bit element to split
+  // their fanout, and the keep attribute stops synthesis from merging them.
+  logic fill_second_next;
+  logic write_first_next;
+  logic write_second_next;
+  logic compress_later;
 
-  assign fill_second  = (COMP_LANES == 4) & kind_is(stage_valid[1], stage[1].kind, KIND_FILL);
-  assign write_first  = kind_is(stage_valid[6], stage[6].kind, KIND_WRITE) & stage[6].hit;
-  assign write_second = (COMP_LANES == 4) & kind_is(stage_valid[7], stage[7].kind, KIND_WRITE) & stage[7].hit;
+  assign fill_second_next  = (COMP_LANES == 4) & issue_fill;
+  assign write_first_next  = kind_is(stage_valid[5], stage[5].kind, KIND_WRITE) & stage[5].hit;
+  assign write_second_next = (COMP_LANES == 4) & kind_is(stage_valid[6], stage[6].kind, KIND_WRITE) & stage[6].hit;
 
-  // The input select and first flag come from stage registers only: the
-  // fill queue head is passed whenever no later stage has the compressor, so
-  // the issue decision reaches only the stage-1 load enable
-  assign compress_valid = issue_fill | fill_second | write_first | write_second;
-  assign compress_first = ~(fill_second | write_second);
-  assign compress_line  = fill_second ? fill_line : ((write_first | write_second) ? merged_line : fill_data);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compress_later <= 1'b0;
+      compress_first <= 1'b1;
+    end else begin
+      compress_later <= fill_second_next | write_first_next | write_second_next;
+      compress_first <= ~(fill_second_next | write_second_next);
+    end
+  end
+
+  for (genvar j = 0; j < 8; j++) begin : g_compress_select
+    logic from_queue;
+    logic from_fill_line;
+    logic from_merged;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      from_queue     <= ~(fill_second_next | write_first_next | write_second_next);
+      from_fill_line <= fill_second_next;
+      from_merged    <= write_first_next | write_second_next;
+    end
+
+    assign compress_line[64*j +: 64] = ({64{from_queue}}     & fill_data[64*j +: 64])
+                                     | ({64{from_fill_line}} & fill_line[64*j +: 64])
+                                     | ({64{from_merged}}    & merged_line[64*j +: 64]);
+  end
+
+  assign compress_valid = issue_fill | compress_later;
 
   // --------------------------------------------------------------------------
   // Tag word held from S2 for the commits at stage 3
@@ -1178,7 +1217,9 @@ module l2c_pipeline
       release_s3 = 3'd2 - 3'(count_lines(s4_next.victim_valid));
   end
 
-  assign victim_release = release_s2 + release_s3 + release_commit;
+  // The S2 release depends on the tag compare, so it is passed on its own
+  assign victim_release      = release_s3 + release_commit;
+  assign victim_release_pair = release_s2 != 3'd0;
 
   // --------------------------------------------------------------------------
   // Decompressor, victims and responses
@@ -1192,7 +1233,6 @@ module l2c_pipeline
   logic s4_valid;
   logic s5_valid;
   logic s6_valid;
-  logic s4_first;
   logic s5_first;
 
   assign s4       = stage[4];
@@ -1201,26 +1241,31 @@ module l2c_pipeline
   assign s4_valid = stage_valid[4];
   assign s5_valid = stage_valid[5];
   assign s6_valid = stage_valid[6];
-  assign s4_first = ~s4.victim_valid[0];
   assign s5_first = ~s5.victim_valid[0];
+
+  // Decompressor controls for stage 5, formed from stages 3 and 4 and
+  // registered inside the decompressor. A fill that pairs evicts nothing.
+  logic s3_first;
+
+  assign s3_first = ~s3.victim_valid[0];
 
   always_comb begin
     expand_valid      = 1'b0;
-    expand_half       = s4.addr[0];
-    expand_compressed = s4.compressed;
-    expand_code       = s4.code;
-    if (responds(s4_valid, s4.kind)) begin
-      expand_valid = s4.hit;
-    end else if (evicts(s4_valid, s4.kind)) begin
-      expand_valid      = |s4.victim_valid;
-      expand_half       = s4_first;
-      expand_compressed = s4.victim_line[s4_first].compressed;
-      expand_code       = s4.victim_line[s4_first].code;
-    end else if (evicts(s5_valid, s5.kind) && &s5.victim_valid) begin
+    expand_half       = s3.addr[0];
+    expand_compressed = s3.compressed;
+    expand_code       = s3.code;
+    if (responds(s3_valid, s3.kind)) begin
+      expand_valid = s3.hit;
+    end else if (evicts(s3_valid, s3.kind)) begin
+      expand_valid      = |s4_next.victim_valid;
+      expand_half       = s3_first;
+      expand_compressed = s3.victim_line[s3_first].compressed;
+      expand_code       = s3.victim_line[s3_first].code;
+    end else if (evicts(s4_valid, s4.kind) && &s4.victim_valid) begin
       expand_valid      = 1'b1;
       expand_half       = 1'b1;
-      expand_compressed = s5.victim_line[1].compressed;
-      expand_code       = s5.victim_line[1].code;
+      expand_compressed = s4.victim_line[1].compressed;
+      expand_code       = s4.victim_line[1].code;
     end
   end
 

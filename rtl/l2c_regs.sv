@@ -159,11 +159,18 @@ module l2c_regs
       snapshot <= access & apb_write & select_ctrl & apb_wdata[0];
   end
 
+  // Hits are counted in the cycle after S2, so the tag compare does not reach
+  // the counter adders. The hit counted in the snapshot cycle, found at S2 one
+  // cycle earlier, is the first of the new period.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      way_hit <= '0;
+    else
+      way_hit <= {WAYS{hit_valid}} & (WAYS'(1) << hit_way);
+  end
+
   for (genvar w = 0; w < WAYS; w++) begin : g_way
 
-    assign way_hit[w] = hit_valid & (hit_way == WAY_BITS'(w));
-
-    // A hit in the snapshot cycle is the first of the new period
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         hit_counter[w] <= '0;

@@ -8,6 +8,9 @@ module l2c_replace
   input  logic                clk,
   input  logic                rst_n,
 
+  // Set of the issue candidate, read a cycle ahead of its choice
+  input  logic [SET_BITS-1:0] read_set,
+
   // Way choice for the operation in S2
   input  logic [SET_BITS-1:0] choose_set,
   input  logic [WAYS-1:0]     choose_mask,
@@ -30,32 +33,6 @@ module l2c_replace
   logic [6:0] tree [SETS];
 
   // --------------------------------------------------------------------------
-  // Masked choice
-  // --------------------------------------------------------------------------
-
-  logic [6:0] bits;
-  logic       upper;
-  logic [3:0] half_mask;
-  logic       node_half;
-  logic       upper_pair;
-  logic [1:0] pair_mask;
-  logic       node_pair;
-  logic       upper_way;
-
-  assign bits = tree[choose_set];
-
-  // At each node the side the bit points at is taken unless it holds no eligible way
-  assign upper      = bits[0] ? (|choose_mask[7:4]) : ~(|choose_mask[3:0]);
-  assign half_mask  = upper ? choose_mask[7:4] : choose_mask[3:0];
-  assign node_half  = upper ? bits[2] : bits[1];
-  assign upper_pair = node_half ? (|half_mask[3:2]) : ~(|half_mask[1:0]);
-  assign pair_mask  = upper_pair ? half_mask[3:2] : half_mask[1:0];
-  assign node_pair  = bits[3 + {upper, upper_pair}];
-  assign upper_way  = node_pair ? pair_mask[1] : ~pair_mask[0];
-
-  assign choose_way = {upper, upper_pair, upper_way};
-
-  // --------------------------------------------------------------------------
   // Update
   // --------------------------------------------------------------------------
 
@@ -69,23 +46,95 @@ module l2c_replace
     return result;
   endfunction
 
+  // An update is written to its tree one cycle after it is reported, so the
+  // tag compare does not reach the 64 trees. Until then every read of that
+  // set applies the pending update. The set interlock keeps the two pending
+  // updates on different sets.
+  logic                hit_pending;
+  logic [SET_BITS-1:0] hit_pending_set;
+  logic [WAY_BITS-1:0] hit_pending_way;
+  logic                fill_pending;
+  logic [SET_BITS-1:0] fill_pending_set;
+  logic [WAY_BITS-1:0] fill_pending_way;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_pending  <= 1'b0;
+      fill_pending <= 1'b0;
+    end else begin
+      hit_pending  <= hit_update;
+      fill_pending <= fill_update;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hit_pending_set  <= hit_set;
+    hit_pending_way  <= hit_way;
+    fill_pending_set <= fill_set;
+    fill_pending_way <= fill_way;
+  end
+
+  function automatic logic [6:0] with_pending(input logic [6:0] stored, input logic [SET_BITS-1:0] set);
+    logic [6:0] result;
+    result = stored;
+    if (hit_pending && hit_pending_set == set)
+      result = touch(stored, hit_pending_way);
+    else if (fill_pending && fill_pending_set == set)
+      result = touch(stored, fill_pending_way);
+    return result;
+  endfunction
+
   for (genvar s = 0; s < SETS; s++) begin : g_set
     logic hit_here;
     logic fill_here;
 
-    assign hit_here  = hit_update & (hit_set == SET_BITS'(s));
-    assign fill_here = fill_update & (fill_set == SET_BITS'(s));
+    assign hit_here  = hit_pending & (hit_pending_set == SET_BITS'(s));
+    assign fill_here = fill_pending & (fill_pending_set == SET_BITS'(s));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         tree[s] <= '0;
       end else if (hit_here) begin
-        tree[s] <= touch(tree[s], hit_way);
+        tree[s] <= touch(tree[s], hit_pending_way);
       end else if (fill_here) begin
-        tree[s] <= touch(tree[s], fill_way);
+        tree[s] <= touch(tree[s], fill_pending_way);
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Masked choice
+  // --------------------------------------------------------------------------
+
+  // The candidate's tree is read at issue, with the update written in that
+  // cycle applied. In S2 the update reported in the issue cycle is applied.
+  logic [6:0] bits_read;
+  logic [6:0] bits;
+
+  always_ff @(posedge clk) begin
+    bits_read <= with_pending(tree[read_set], read_set);
+  end
+
+  assign bits = with_pending(bits_read, choose_set);
+
+  logic       upper;
+  logic [3:0] half_mask;
+  logic       node_half;
+  logic       upper_pair;
+  logic [1:0] pair_mask;
+  logic       node_pair;
+  logic       upper_way;
+
+  // At each node the side the bit points at is taken unless it holds no eligible way
+  assign upper      = bits[0] ? (|choose_mask[7:4]) : ~(|choose_mask[3:0]);
+  assign half_mask  = upper ? choose_mask[7:4] : choose_mask[3:0];
+  assign node_half  = upper ? bits[2] : bits[1];
+  assign upper_pair = node_half ? (|half_mask[3:2]) : ~(|half_mask[1:0]);
+  assign pair_mask  = upper_pair ? half_mask[3:2] : half_mask[1:0];
+  assign node_pair  = bits[3 + {upper, upper_pair}];
+  assign upper_way  = node_pair ? pair_mask[1] : ~pair_mask[0];
+
+  assign choose_way = {upper, upper_pair, upper_way};
 
 `ifndef SYNTHESIS
   // The set interlock keeps the two update ports on different sets
