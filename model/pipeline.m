@@ -1,0 +1,1319 @@
+-- ----------------------------------------------------------------------------
+-- pipeline.m  --  Request pipeline cycle by cycle against atomic operations
+-- ----------------------------------------------------------------------------
+--
+-- One rule is one core clock cycle. Operations issue at S1 and act at fixed
+-- offsets from issue, as in the specification's slot table. Each operation is
+-- also applied to a reference copy of the set at its own S2, in issue order.
+-- Every tag read must find the tags that the reference holds, every data read
+-- the reference's line, and every tag write must follow its own last read with
+-- no other write of the word between them.
+--
+-- One set holds the pair A and A^1 and the line B in two ways that share one
+-- tag word.
+--
+-- Left out, to finish within five minutes on two threads: DOWNGRADE (it has
+-- the slots of INVALIDATE), fill state E, byte enables, reset and tag
+-- initialization, hit counters, more than one WAY_DISABLE write, a second tag
+-- macro, response back-pressure (rsp_ready is held high; the message model
+-- covers it), and a second set, so that two writers never overlap in the
+-- reservation table; only READs, splits and flush steps overlap a writer. Requests are READ and WRITE of A and INVALIDATE of A^1, B is
+-- filled only in M, and only A grows past 32 bytes. The request and fill queues hold one entry
+-- each, the victim queue two, and the walker priority waits 2 cycles instead
+-- of 16.
+
+-- ----------------------------------------------------------------------------
+-- Sizes and slot offsets
+-- ----------------------------------------------------------------------------
+
+const
+  LANES         : 8;
+  WAYS          : 2;
+  SETS          : 1;
+  LINES         : 3;
+  REQ_DEPTH     : 1;
+  FILL_DEPTH    : 1;
+  RSP_DEPTH     : 9;
+  VQ_DEPTH      : 2;
+  AGES          : 10;
+  PRIORITY_WAIT : 2;
+  WALK_BOUND    : 24;
+
+  LINE_A        : 0;
+  LINE_A1       : 1;
+  LINE_B        : 2;
+
+  LAST_INVAL    : 3;
+  LAST_EVICT    : 6;
+  WRITE_REREAD  : 7;
+  WRITE_COMMIT  : 8;
+
+type
+  Line     : 0..LINES-1;
+  SetIndex : 0..SETS-1;
+  Way      : 0..WAYS-1;
+  Half     : 0..1;
+  Pair     : 0..1;
+  Age      : 0..AGES-1;
+  WayFlags : array [Way] of boolean;
+  Mesi     : enum { I, S, E, M };
+  Kind     : enum { READ, WRITE, INVAL, FILL, SPLIT, FLUSH };
+  Resource : enum { TAG_PORT, DATA_PORT, COMPRESSOR, DECOMPRESSOR };
+  Mode     : enum { IN_PLACE, PAIRED, ALLOCATED };
+  VqIndex  : 0..VQ_DEPTH-1;
+  VqCount  : 0..VQ_DEPTH;
+  Held     : 0..2;
+  RspCount : 0..RSP_DEPTH;
+  InIndex  : 0..REQ_DEPTH+FILL_DEPTH-1;
+  InCount  : 0..REQ_DEPTH+FILL_DEPTH;
+  Wait     : 0..PRIORITY_WAIT;
+  Stall    : 0..WALK_BOUND+1;
+  Use      : 0..8;
+
+  Data : record
+    value : boolean;
+    big   : boolean;
+  end;
+
+  Subline : record
+    state : Mesi;
+    data  : Data;
+  end;
+
+  -- Reference way: tag and both sub-lines with their data
+  RefWay : record
+    pair : Pair;
+    sub  : array [Half] of Subline;
+  end;
+
+  -- Pipeline tag entry: tag, state and compressed flag per sub-line
+  TagSub : record
+    state      : Mesi;
+    compressed : boolean;
+  end;
+
+  TagEntry : record
+    pair : Pair;
+    sub  : array [Half] of TagSub;
+  end;
+
+  Op : record
+    kind    : Kind;
+    set     : SetIndex;
+    line    : Line;
+    data    : Data;
+    grant   : Mesi;
+    way     : Way;
+    hit     : boolean;
+    mode    : Mode;
+    victim  : array [Half] of Line;
+    count   : Held;
+    held    : Held;
+    stale   : boolean;
+  end;
+
+  InEntry : record
+    fill  : boolean;
+    kind  : Kind;
+    line  : Line;
+    data  : Data;
+    grant : Mesi;
+  end;
+
+  Evicted : record
+    queued : boolean;
+    dirty  : boolean;
+    data   : Data;
+  end;
+
+  SplitEngine : record
+    claimed : boolean;
+    pending : boolean;
+    set     : SetIndex;
+    way     : Way;
+    line    : Line;
+    state   : Mesi;
+    data    : Data;
+    partner : Data;
+    target  : Way;
+    none    : boolean;
+    held    : Held;
+  end;
+
+-- ----------------------------------------------------------------------------
+-- State
+-- ----------------------------------------------------------------------------
+
+var
+  -- pipeline
+  pipe        : array [Age] of Op;
+  tags        : array [SetIndex] of array [Way] of TagEntry;
+  frames      : array [SetIndex] of array [Way] of array [Half] of Data;
+  lru         : array [SetIndex] of Way;
+  engine      : SplitEngine;
+  reserved    : 0..VQ_DEPTH+2;
+  lastFillOrWrite : boolean;
+
+  -- queues and ports
+  input       : array [InIndex] of InEntry;
+  inputCount  : InCount;
+  rspCount    : RspCount;
+  vq          : array [VqIndex] of Line;
+  vqCount     : VqCount;
+  evicted     : array [Line] of Evicted;
+
+  -- way disable and flush walk
+  disabled    : array [Way] of boolean;
+  walkWay     : Way;
+  walkSet     : 0..SETS;
+  walkWait    : Wait;
+  walkStall   : Stall;
+  maskWritten : boolean;
+
+  -- reference copy, updated at each operation's S2
+  ref         : array [SetIndex] of array [Way] of RefWay;
+  refLru      : array [SetIndex] of Way;
+
+  -- per-cycle use counters, undefined between cycles
+  usage       : array [Resource] of Use;
+  pushUse     : Use;
+  rspUse      : Use;
+
+-- ----------------------------------------------------------------------------
+-- Line geometry
+-- ----------------------------------------------------------------------------
+
+function setOf(l : Line) : SetIndex;
+begin
+  return 0;
+end;
+
+function pairOf(l : Line) : Pair;
+begin
+  if l = LINE_B then return 1; else return 0; endif;
+end;
+
+function halfOf(l : Line) : Half;
+begin
+  if l = LINE_A1 then return 1; else return 0; endif;
+end;
+
+function lineAt(s : SetIndex; p : Pair; h : Half) : Line;
+begin
+  if p = 1 then return LINE_B; endif;
+  if h = 1 then return LINE_A1; else return LINE_A; endif;
+end;
+
+function partnerOf(l : Line) : Line;
+begin
+  if l = LINE_A then return LINE_A1; else return LINE_A; endif;
+end;
+
+function hasPartner(l : Line) : boolean;
+begin
+  return l = LINE_A | l = LINE_A1;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Slot table
+-- ----------------------------------------------------------------------------
+
+function uses(k : Kind; r : Resource; o : 0..AGES+AGES) : boolean;
+begin
+  switch r
+  case TAG_PORT:
+    switch k
+    case READ:  return o = 0;
+    case INVAL: return o = 0 | o = 3;
+    case WRITE: if LANES = 8 then return o = 0 | o = 7 | o = 8; else return o = 0 | o = 8 | o = 9; endif;
+    case FILL:  return o = 0 | o = 3;
+    case SPLIT: return o = 0 | o = 3 | o = 4;
+    case FLUSH: return o = 0 | o = 3;
+    endswitch;
+  case DATA_PORT:
+    switch k
+    case READ:  return o = 2;
+    case INVAL: return o = 2;
+    case WRITE: if LANES = 8 then return o = 2 | o = 8; else return o = 2 | o = 9; endif;
+    case FILL:  return o = 2 | o = 3;
+    case SPLIT: return o = 2 | o = 3 | o = 4;
+    case FLUSH: return o = 2;
+    endswitch;
+  case COMPRESSOR:
+    switch k
+    case WRITE: if LANES = 8 then return o = 6; else return o = 6 | o = 7; endif;
+    case FILL:  if LANES = 8 then return o = 0; else return o = 0 | o = 1; endif;
+    else return false;
+    endswitch;
+  case DECOMPRESSOR:
+    switch k
+    case READ, INVAL, WRITE: return o = 4;
+    case FILL, SPLIT, FLUSH: return o = 4 | o = 5;
+    endswitch;
+  endswitch;
+  return false;
+end;
+
+function writeCommit() : Age;
+begin
+  if LANES = 8 then return WRITE_COMMIT; else return WRITE_COMMIT + 1; endif;
+end;
+
+function writeReread() : Age;
+begin
+  if LANES = 8 then return WRITE_REREAD; else return WRITE_REREAD + 1; endif;
+end;
+
+-- Last action, after which the set interlock is released
+function lastAction(k : Kind) : Age;
+begin
+  switch k
+  case READ:  return 0;
+  case INVAL: return LAST_INVAL;
+  case WRITE: return writeCommit();
+  else return LAST_EVICT;
+  endswitch;
+end;
+
+function writesTags(k : Kind) : boolean;
+begin
+  return k != READ;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Reference operations (atomic, specification order)
+-- ----------------------------------------------------------------------------
+
+function refEmpty(s : SetIndex; w : Way) : boolean;
+begin
+  return ref[s][w].sub[0].state = I & ref[s][w].sub[1].state = I;
+end;
+
+function refHolds(s : SetIndex; w : Way; l : Line) : boolean;
+begin
+  return !refEmpty(s, w) & ref[s][w].pair = pairOf(l) & ref[s][w].sub[halfOf(l)].state != I;
+end;
+
+function refPresent(l : Line) : boolean;
+begin
+  return exists w : Way do refHolds(setOf(l), w, l) endexists;
+end;
+
+function refWay(l : Line) : Way;
+begin
+  for w : Way do
+    if refHolds(setOf(l), w, l) then return w; endif;
+  endfor;
+  error "refWay: line absent";
+end;
+
+function refState(l : Line) : Mesi;
+begin
+  if refPresent(l) then return ref[setOf(l)][refWay(l)].sub[halfOf(l)].state; endif;
+  return I;
+end;
+
+function refData(l : Line) : Data;
+begin
+  return ref[setOf(l)][refWay(l)].sub[halfOf(l)].data;
+end;
+
+procedure refClearHalf(s : SetIndex; w : Way; h : Half);
+begin
+  ref[s][w].sub[h].state := I;
+  undefine ref[s][w].sub[h].data;
+  if refEmpty(s, w) then undefine ref[s][w].pair; endif;
+end;
+
+-- The evicted line waits for the pipeline to push it into the victim queue
+procedure refEvictLine(s : SetIndex; w : Way; h : Half);
+var l : Line;
+begin
+  l := lineAt(s, ref[s][w].pair, h);
+  assert isundefined(evicted[l].queued) "line evicted twice";
+  evicted[l].queued := false;
+  evicted[l].dirty := ref[s][w].sub[h].state = M;
+  evicted[l].data := ref[s][w].sub[h].data;
+end;
+
+procedure refEvictWay(s : SetIndex; w : Way);
+begin
+  for h : Half do
+    if ref[s][w].sub[h].state != I then refEvictLine(s, w, h); endif;
+  endfor;
+  undefine ref[s][w];
+  ref[s][w].sub[0].state := I;
+  ref[s][w].sub[1].state := I;
+end;
+
+procedure refStore(s : SetIndex; w : Way; l : Line; st : Mesi; d : Data);
+begin
+  ref[s][w].pair := pairOf(l);
+  ref[s][w].sub[halfOf(l)].state := st;
+  ref[s][w].sub[halfOf(l)].data := d;
+  if d.big then refClearHalf(s, w, 1 - halfOf(l)); endif;
+end;
+
+-- Lowest empty enabled way, else the PLRU way, among the ways allowed
+function chooseWay(allowed : WayFlags; plru : Way; empty : WayFlags) : Way;
+begin
+  for w : Way do
+    if allowed[w] & empty[w] then return w; endif;
+  endfor;
+  if allowed[plru] then return plru; endif;
+  return 1 - plru;
+end;
+
+procedure refSplit(s : SetIndex; w : Way; l : Line; st : Mesi; d : Data);
+var allowed : WayFlags;
+    empty : WayFlags;
+    partner : Subline;
+    target : Way;
+begin
+  partner := ref[s][w].sub[1 - halfOf(l)];
+  for v : Way do
+    allowed[v] := !disabled[v] & v != w;
+    empty[v] := refEmpty(s, v);
+  endfor;
+  engine.none := !(exists v : Way do allowed[v] endexists);
+  if engine.none then
+    refEvictLine(s, w, 1 - halfOf(l));
+  else
+    target := chooseWay(allowed, refLru[s], empty);
+    engine.target := target;
+    refEvictWay(s, target);
+    ref[s][target].pair := ref[s][w].pair;
+    ref[s][target].sub[1 - halfOf(l)] := partner;
+    refLru[s] := 1 - target;
+  endif;
+  ref[s][w].sub[halfOf(l)].state := st;
+  ref[s][w].sub[halfOf(l)].data := d;
+  refClearHalf(s, w, 1 - halfOf(l));
+end;
+
+-- A split is applied to the reference at the split's own S2, with the mask
+-- and PLRU state in force then; the set stays held until it is done
+procedure refUpdateInPlace(s : SetIndex; w : Way; l : Line; st : Mesi; d : Data);
+begin
+  if !(d.big & ref[s][w].sub[1 - halfOf(l)].state != I) then
+    refStore(s, w, l, st, d);
+  endif;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Pipeline tags and frames
+-- ----------------------------------------------------------------------------
+
+function tagEmpty(s : SetIndex; w : Way) : boolean;
+begin
+  return tags[s][w].sub[0].state = I & tags[s][w].sub[1].state = I;
+end;
+
+-- The pipeline's tags agree with the reference's, field by field
+function tagsMatch(s : SetIndex) : boolean;
+begin
+  for w : Way do
+    for h : Half do
+      if tags[s][w].sub[h].state != ref[s][w].sub[h].state then return false; endif;
+      if ref[s][w].sub[h].state != I then
+        if tags[s][w].pair != ref[s][w].pair then return false; endif;
+        if tags[s][w].sub[h].compressed = ref[s][w].sub[h].data.big then return false; endif;
+      endif;
+    endfor;
+  endfor;
+  return true;
+end;
+
+procedure tagClearHalf(s : SetIndex; w : Way; h : Half);
+begin
+  tags[s][w].sub[h].state := I;
+  undefine tags[s][w].sub[h].compressed;
+  if tagEmpty(s, w) then undefine tags[s][w].pair; endif;
+end;
+
+procedure tagStore(s : SetIndex; w : Way; l : Line; st : Mesi; d : Data);
+begin
+  tags[s][w].pair := pairOf(l);
+  tags[s][w].sub[halfOf(l)].state := st;
+  tags[s][w].sub[halfOf(l)].compressed := !d.big;
+  if d.big then tagClearHalf(s, w, 1 - halfOf(l)); endif;
+end;
+
+procedure frameStore(s : SetIndex; w : Way; h : Half; d : Data);
+begin
+  if d.big then
+    frames[s][w][0] := d;
+    frames[s][w][1] := d;
+  else
+    frames[s][w][h] := d;
+  endif;
+end;
+
+-- Frame halves of invalid sub-lines hold nothing that a check may read
+procedure frameTidy(s : SetIndex);
+begin
+  for w : Way do
+    for h : Half do
+      if tags[s][w].sub[h].state = I
+         & !(tags[s][w].sub[1 - h].state != I & !tags[s][w].sub[1 - h].compressed) then
+        undefine frames[s][w][h];
+      endif;
+    endfor;
+  endfor;
+end;
+
+-- A write of a set's tag word marks every operation that has read the word,
+-- the writer included, so that a later write from that read is caught
+procedure tagRead(var op : Op);
+begin
+  usage[TAG_PORT] := usage[TAG_PORT] + 1;
+  op.stale := false;
+end;
+
+procedure tagWrite(var op : Op);
+begin
+  usage[TAG_PORT] := usage[TAG_PORT] + 1;
+  assert !op.stale "tag write is not built from the last write of its word";
+  for a : Age do
+    if !isundefined(pipe[a].stale) then
+      if pipe[a].set = op.set then pipe[a].stale := true; endif;
+    endif;
+  endfor;
+end;
+
+procedure dataUse();
+begin
+  usage[DATA_PORT] := usage[DATA_PORT] + 1;
+end;
+
+procedure checkFrame(s : SetIndex; w : Way; h : Half; d : Data);
+begin
+  assert !isundefined(frames[s][w][h].value) "read of a frame half that holds no line";
+  assert frames[s][w][h] = d "frame differs from the line";
+end;
+
+procedure checkVictims(s : SetIndex; w : Way);
+begin
+  for h : Half do
+    if tags[s][w].sub[h].state != I then
+      checkFrame(s, w, h, evicted[lineAt(s, tags[s][w].pair, h)].data);
+    endif;
+  endfor;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Victim queue
+-- ----------------------------------------------------------------------------
+
+function inVictimQueue(l : Line) : boolean;
+begin
+  return exists i : VqIndex do i < vqCount & vq[i] = l endexists;
+end;
+
+procedure pushVictim(var op : Op; l : Line);
+begin
+  pushUse := pushUse + 1;
+  assert vqCount < VQ_DEPTH "victim queue overflow";
+  assert op.held > 0 & reserved > 0 "victim pushed without a reserved entry";
+  assert !isundefined(evicted[l].queued) & !evicted[l].queued "victim pushed that was not evicted";
+  vq[vqCount] := l;
+  vqCount := vqCount + 1;
+  evicted[l].queued := true;
+  op.held := op.held - 1;
+  reserved := reserved - 1;
+end;
+
+procedure release(var held : Held; keep : Held);
+begin
+  assert reserved >= held - keep "reservation count";
+  if held > keep then
+    reserved := reserved - (held - keep);
+    held := keep;
+  endif;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Issue
+-- ----------------------------------------------------------------------------
+
+function slotsFree(k : Kind) : boolean;
+begin
+  for a : Age do
+    if a > 0 & !isundefined(pipe[a].kind) then
+      for r : Resource do
+        for o : Age do
+          if uses(k, r, o) & uses(pipe[a].kind, r, o + a) then return false; endif;
+        endfor;
+      endfor;
+    endif;
+  endfor;
+  return true;
+end;
+
+function interlocked(s : SetIndex) : boolean;
+begin
+  if engine.claimed & engine.set = s then return true; endif;
+  return exists a : Age do
+           a > 0 & !isundefined(pipe[a].kind) & writesTags(pipe[a].kind)
+           & a <= lastAction(pipe[a].kind) & pipe[a].set = s
+         endexists;
+end;
+
+function victimRoom() : boolean;
+begin
+  return VQ_DEPTH - vqCount - reserved >= 2;
+end;
+
+function canIssueInput(e : InEntry) : boolean;
+var k : Kind;
+begin
+  if e.fill then k := FILL; else k := e.kind; endif;
+  if !slotsFree(k) then return false; endif;
+  if interlocked(setOf(e.line)) then return false; endif;
+  if inVictimQueue(e.line) then return false; endif;
+  if k = WRITE | k = FILL then
+    if !victimRoom() | lastFillOrWrite | engine.claimed then return false; endif;
+  endif;
+  return true;
+end;
+
+function walkPending() : boolean;
+begin
+  return !isundefined(walkWay) & walkSet < SETS;
+end;
+
+function canIssueWalk() : boolean;
+begin
+  return walkPending() & slotsFree(FLUSH) & !interlocked(walkSet) & victimRoom();
+end;
+
+procedure issueInput(e : InEntry);
+begin
+  undefine pipe[0];
+  if e.fill then
+    pipe[0].kind := FILL;
+    pipe[0].grant := e.grant;
+    pipe[0].data := e.data;
+  else
+    pipe[0].kind := e.kind;
+    if e.kind = WRITE then pipe[0].data := e.data; endif;
+  endif;
+  pipe[0].line := e.line;
+  pipe[0].set := setOf(e.line);
+  if pipe[0].kind = WRITE | pipe[0].kind = FILL then
+    pipe[0].held := 2;
+    reserved := reserved + 2;
+  endif;
+end;
+
+procedure issue();
+var head : InEntry;
+    fillOrWrite : boolean;
+    walkIssued : boolean;
+begin
+  fillOrWrite := false;
+  walkIssued := false;
+  undefine pipe[0];
+
+  if engine.pending then
+    if slotsFree(SPLIT) then
+      pipe[0].kind := SPLIT;
+      pipe[0].set := engine.set;
+      pipe[0].line := engine.line;
+      pipe[0].held := engine.held;
+      undefine engine.held;
+      engine.pending := false;
+    endif;
+  elsif walkPending() & walkWait = PRIORITY_WAIT then
+    if canIssueWalk() then walkIssued := true; endif;
+  else
+    if inputCount > 0 & canIssueInput(input[0]) then
+      head := input[0];
+      for i : InIndex do
+        if i + 1 < inputCount then input[i] := input[i + 1]; endif;
+      endfor;
+      inputCount := inputCount - 1;
+      undefine input[inputCount];
+      issueInput(head);
+      fillOrWrite := head.fill | head.kind = WRITE;
+    elsif canIssueWalk() then
+      walkIssued := true;
+    endif;
+  endif;
+
+  if walkIssued then
+    pipe[0].kind := FLUSH;
+    pipe[0].set := walkSet;
+    pipe[0].way := walkWay;
+    pipe[0].held := 2;
+    reserved := reserved + 2;
+    walkSet := walkSet + 1;
+    walkWait := 0;
+    walkStall := 0;
+  elsif walkPending() then
+    if walkWait < PRIORITY_WAIT then walkWait := walkWait + 1; endif;
+  endif;
+
+  assert !(fillOrWrite & lastFillOrWrite) "fills and writes issued in consecutive cycles";
+  lastFillOrWrite := fillOrWrite;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Stage actions of one operation at its age
+-- ----------------------------------------------------------------------------
+
+procedure compare(var op : Op);
+begin
+  assert tagsMatch(op.set) "S2 found tags that differ from the reference";
+  assert lru[op.set] = refLru[op.set] "PLRU differs from the reference";
+end;
+
+procedure actRead(var op : Op; a : Age);
+var w : Way;
+begin
+  switch a
+  case 0: usage[TAG_PORT] := usage[TAG_PORT] + 1;
+  case 1:
+    compare(op);
+    if refPresent(op.line) then
+      w := refWay(op.line);
+      refLru[op.set] := 1 - w;
+      lru[op.set] := 1 - w;
+      -- The frame cannot change before the read at S3: the set interlock holds off every writer
+      checkFrame(op.set, w, halfOf(op.line), refData(op.line));
+    endif;
+    undefine op.line;
+    undefine op.set;
+  case 2: dataUse();
+  case 4: usage[DECOMPRESSOR] := usage[DECOMPRESSOR] + 1;
+  case 5:
+    rspUse := rspUse + 1;
+    assert rspCount < RSP_DEPTH "response queue overflow";
+    rspCount := rspCount + 1;
+  else
+  endswitch;
+end;
+
+procedure actInval(var op : Op; a : Age);
+begin
+  switch a
+  case 0: tagRead(op);
+  case 1:
+    compare(op);
+    op.hit := refPresent(op.line);
+    if op.hit then
+      op.way := refWay(op.line);
+      if refState(op.line) = M then
+        checkFrame(op.set, op.way, halfOf(op.line), refData(op.line));
+      endif;
+      refClearHalf(op.set, op.way, halfOf(op.line));
+    endif;
+  case 2:
+    dataUse();
+  case 3:
+    if op.hit then
+      tagWrite(op);
+      undefine op.stale;
+      tagClearHalf(op.set, op.way, halfOf(op.line));
+      frameTidy(op.set);
+    else
+      usage[TAG_PORT] := usage[TAG_PORT] + 1;
+      undefine op.stale;
+    endif;
+    undefine op.line;
+    undefine op.set;
+    undefine op.way;
+    undefine op.hit;
+  case 4: usage[DECOMPRESSOR] := usage[DECOMPRESSOR] + 1;
+  case 5:
+    rspUse := rspUse + 1;
+    assert rspCount < RSP_DEPTH "response queue overflow";
+    rspCount := rspCount + 1;
+  else
+  endswitch;
+end;
+
+procedure actWrite(var op : Op; a : Age);
+var w : Way;
+    st : Mesi;
+begin
+  if a = 0 then tagRead(op); endif;
+
+  if a = 1 then
+    compare(op);
+    st := refState(op.line);
+    op.hit := st = E | st = M;
+    if op.hit then
+      w := refWay(op.line);
+      op.way := w;
+      refLru[op.set] := 1 - w;
+      lru[op.set] := 1 - w;
+      -- Keep the victim entries only while a split is possible
+      if hasPartner(op.line) & !ref[op.set][w].sub[halfOf(op.line)].data.big
+         & ref[op.set][w].sub[1 - halfOf(op.line)].state != I then
+        assert !engine.claimed "split engine claimed twice";
+        engine.claimed := true;
+        engine.set := op.set;
+        engine.way := w;
+        engine.line := op.line;
+        engine.state := M;
+        engine.data := op.data;
+      else
+        release(op.held, 0);
+      endif;
+      refUpdateInPlace(op.set, w, op.line, M, op.data);
+    else
+      release(op.held, 0);
+      undefine op.data;
+    endif;
+  endif;
+
+  if a = 2 then
+    dataUse();
+    if op.hit & engine.claimed & engine.line = op.line & engine.set = op.set then
+      engine.partner := frames[op.set][op.way][1 - halfOf(op.line)];
+    endif;
+  endif;
+
+  if a = 4 then usage[DECOMPRESSOR] := usage[DECOMPRESSOR] + 1; endif;
+
+  if a = 5 then
+    rspUse := rspUse + 1;
+    assert rspCount < RSP_DEPTH "response queue overflow";
+    rspCount := rspCount + 1;
+  endif;
+
+  if uses(WRITE, COMPRESSOR, a) then usage[COMPRESSOR] := usage[COMPRESSOR] + 1; endif;
+
+  if a = writeReread() then tagRead(op); endif;
+
+  if a = writeCommit() then
+    if op.hit & op.data.big & engine.claimed & engine.line = op.line & engine.set = op.set then
+      -- Grown line with a valid partner: continue as a split
+      usage[TAG_PORT] := usage[TAG_PORT] + 1;
+      dataUse();
+      undefine op.stale;
+      engine.pending := true;
+      engine.held := op.held;
+      op.held := 0;
+    elsif op.hit then
+      tagWrite(op);
+      undefine op.stale;
+      dataUse();
+      tagStore(op.set, op.way, op.line, M, op.data);
+      frameStore(op.set, op.way, halfOf(op.line), op.data);
+      frameTidy(op.set);
+      if engine.claimed & engine.line = op.line & engine.set = op.set then
+        release(op.held, 0);
+        undefine engine;
+        engine.claimed := false;
+        engine.pending := false;
+      endif;
+    else
+      usage[TAG_PORT] := usage[TAG_PORT] + 1;
+      dataUse();
+      undefine op.stale;
+    endif;
+  endif;
+end;
+
+procedure actFill(var op : Op; a : Age);
+var w : Way;
+    allowed : WayFlags;
+    empty : WayFlags;
+    partnerWay : Way;
+    found : boolean;
+    n : Held;
+begin
+  if uses(FILL, COMPRESSOR, a) then usage[COMPRESSOR] := usage[COMPRESSOR] + 1; endif;
+
+  switch a
+  case 0: tagRead(op);
+
+  case 1:
+    compare(op);
+    op.count := 0;
+    if refPresent(op.line) then
+      w := refWay(op.line);
+      op.mode := IN_PLACE;
+      op.way := w;
+      refLru[op.set] := 1 - w;
+      lru[op.set] := 1 - w;
+      if hasPartner(op.line) & ref[op.set][w].sub[1 - halfOf(op.line)].state != I then
+        assert !engine.claimed "split engine claimed twice";
+        engine.claimed := true;
+        engine.set := op.set;
+        engine.way := w;
+        engine.line := op.line;
+        engine.state := op.grant;
+        engine.data := op.data;
+      endif;
+      refUpdateInPlace(op.set, w, op.line, op.grant, op.data);
+    else
+      found := false;
+      if !op.data.big & hasPartner(op.line) then
+        for p : Way do
+          if !found & !disabled[p] & refHolds(op.set, p, partnerOf(op.line))
+             & !ref[op.set][p].sub[1 - halfOf(op.line)].data.big then
+            partnerWay := p;
+            found := true;
+          endif;
+        endfor;
+      endif;
+      if found then
+        op.mode := PAIRED;
+        op.way := partnerWay;
+      else
+        for v : Way do
+          allowed[v] := !disabled[v];
+          empty[v] := refEmpty(op.set, v);
+        endfor;
+        op.mode := ALLOCATED;
+        op.way := chooseWay(allowed, refLru[op.set], empty);
+        for h : Half do
+          if ref[op.set][op.way].sub[h].state != I then
+            op.victim[op.count] := lineAt(op.set, ref[op.set][op.way].pair, h);
+            op.count := op.count + 1;
+          endif;
+        endfor;
+        refEvictWay(op.set, op.way);
+      endif;
+      refStore(op.set, op.way, op.line, op.grant, op.data);
+      refLru[op.set] := 1 - op.way;
+      lru[op.set] := 1 - op.way;
+    endif;
+
+  case 2:
+    dataUse();
+    if op.mode = ALLOCATED then checkVictims(op.set, op.way); endif;
+    if op.mode = IN_PLACE & engine.claimed & engine.line = op.line & engine.set = op.set then
+      engine.partner := frames[op.set][op.way][1 - halfOf(op.line)];
+    endif;
+
+  case 3:
+    if op.mode = IN_PLACE & op.data.big & engine.claimed & engine.line = op.line & engine.set = op.set then
+      -- In-place fill that no longer fits beside a valid partner: split
+      usage[TAG_PORT] := usage[TAG_PORT] + 1;
+      dataUse();
+      undefine op.stale;
+      engine.pending := true;
+      engine.held := op.held;
+      op.held := 0;
+    else
+      tagWrite(op);
+      undefine op.stale;
+      dataUse();
+      if op.mode = ALLOCATED then
+        undefine tags[op.set][op.way];
+        tags[op.set][op.way].sub[0].state := I;
+        tags[op.set][op.way].sub[1].state := I;
+      endif;
+      tagStore(op.set, op.way, op.line, op.grant, op.data);
+      frameStore(op.set, op.way, halfOf(op.line), op.data);
+      frameTidy(op.set);
+      if engine.claimed & engine.line = op.line & engine.set = op.set & !engine.pending then
+        undefine engine;
+        engine.claimed := false;
+        engine.pending := false;
+      endif;
+      n := op.count;
+      release(op.held, n);
+    endif;
+    undefine op.data;
+    undefine op.line;
+    undefine op.grant;
+    undefine op.mode;
+    undefine op.way;
+
+  case 4: usage[DECOMPRESSOR] := usage[DECOMPRESSOR] + 1;
+  case 5:
+    usage[DECOMPRESSOR] := usage[DECOMPRESSOR] + 1;
+    if op.count >= 1 then pushVictim(op, op.victim[0]); endif;
+  case 6:
+    if op.count = 2 then pushVictim(op, op.victim[1]); endif;
+  else
+  endswitch;
+end;
+
+procedure actSplit(var op : Op; a : Age);
+var allowed : WayFlags;
+    empty : WayFlags;
+    target : Way;
+    partnerHalf : Half;
+begin
+
+  switch a
+  case 0: tagRead(op);
+
+  case 1:
+    compare(op);
+    refSplit(op.set, engine.way, engine.line, engine.state, engine.data);
+    op.count := 0;
+    for v : Way do
+      allowed[v] := !disabled[v] & v != engine.way;
+      empty[v] := tagEmpty(op.set, v);
+    endfor;
+    if !(exists v : Way do allowed[v] endexists) then
+      assert engine.none "split found no target where the reference moved the partner";
+      op.victim[0] := partnerOf(engine.line);
+      op.count := 1;
+    else
+      target := chooseWay(allowed, lru[op.set], empty);
+      assert !engine.none & target = engine.target "split target differs from the reference";
+      op.way := target;
+      for h : Half do
+        if tags[op.set][target].sub[h].state != I then
+          op.victim[op.count] := lineAt(op.set, tags[op.set][target].pair, h);
+          op.count := op.count + 1;
+        endif;
+      endfor;
+      lru[op.set] := 1 - target;
+    endif;
+
+  case 2:
+    dataUse();
+    if engine.none then
+      assert engine.partner = evicted[op.victim[0]].data "split lost the partner's line";
+    else
+      checkVictims(op.set, op.way);
+    endif;
+
+  case 3:
+    tagRead(op);
+    dataUse();
+    partnerHalf := 1 - halfOf(engine.line);
+    if !engine.none then
+      frameStore(op.set, op.way, partnerHalf, engine.partner);
+    endif;
+
+  case 4:
+    tagWrite(op);
+    undefine op.stale;
+    dataUse();
+    partnerHalf := 1 - halfOf(engine.line);
+    if !engine.none then
+      undefine tags[op.set][op.way];
+      tags[op.set][op.way].pair := tags[op.set][engine.way].pair;
+      tags[op.set][op.way].sub[partnerHalf] := tags[op.set][engine.way].sub[partnerHalf];
+      tags[op.set][op.way].sub[1 - partnerHalf].state := I;
+    endif;
+    tagStore(op.set, engine.way, engine.line, engine.state, engine.data);
+    frameStore(op.set, engine.way, halfOf(engine.line), engine.data);
+    frameTidy(op.set);
+    usage[DECOMPRESSOR] := usage[DECOMPRESSOR] + 1;
+    undefine engine;
+    engine.claimed := false;
+    engine.pending := false;
+    release(op.held, op.count);
+    undefine op.way;
+    undefine op.line;
+
+  case 5:
+    usage[DECOMPRESSOR] := usage[DECOMPRESSOR] + 1;
+    if op.count >= 1 then pushVictim(op, op.victim[0]); endif;
+  case 6:
+    if op.count = 2 then pushVictim(op, op.victim[1]); endif;
+  else
+  endswitch;
+end;
+
+procedure actFlush(var op : Op; a : Age);
+var n : Held;
+begin
+  switch a
+  case 0: tagRead(op);
+  case 1:
+    compare(op);
+    op.count := 0;
+    for h : Half do
+      if ref[op.set][op.way].sub[h].state != I then
+        op.victim[op.count] := lineAt(op.set, ref[op.set][op.way].pair, h);
+        op.count := op.count + 1;
+      endif;
+    endfor;
+    refEvictWay(op.set, op.way);
+  case 2:
+    dataUse();
+    checkVictims(op.set, op.way);
+  case 3:
+    tagWrite(op);
+    undefine op.stale;
+    undefine tags[op.set][op.way];
+    tags[op.set][op.way].sub[0].state := I;
+    tags[op.set][op.way].sub[1].state := I;
+    frameTidy(op.set);
+    n := op.count;
+    release(op.held, n);
+    undefine op.way;
+  case 4: usage[DECOMPRESSOR] := usage[DECOMPRESSOR] + 1;
+  case 5:
+    usage[DECOMPRESSOR] := usage[DECOMPRESSOR] + 1;
+    if op.count >= 1 then pushVictim(op, op.victim[0]); endif;
+  case 6:
+    if op.count = 2 then pushVictim(op, op.victim[1]); endif;
+  else
+  endswitch;
+end;
+
+function lastAge(k : Kind) : Age;
+begin
+  switch k
+  case READ, INVAL: return 5;
+  case WRITE: return writeCommit();
+  else return LAST_EVICT;
+  endswitch;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Clock
+-- ----------------------------------------------------------------------------
+
+function pipelineIdle() : boolean;
+begin
+  return forall a : Age do isundefined(pipe[a].kind) endforall;
+end;
+
+-- Requests accepted but not yet taken from the response port
+function credits() : 0..RSP_DEPTH+AGES+REQ_DEPTH;
+var n : 0..RSP_DEPTH+AGES+REQ_DEPTH;
+begin
+  n := rspCount;
+  for i : InIndex do
+    if i < inputCount & !input[i].fill then n := n + 1; endif;
+  endfor;
+  for a : Age do
+    if !isundefined(pipe[a].kind) then
+      if (pipe[a].kind = READ | pipe[a].kind = INVAL | pipe[a].kind = WRITE) & a < 5 then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+function requestCount() : InCount;
+var n : InCount;
+begin
+  n := 0;
+  for i : InIndex do
+    if i < inputCount & !input[i].fill then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+-- Registered readies: they depend only on the state at the start of the cycle
+function reqReady() : boolean;
+begin
+  return requestCount() < REQ_DEPTH & credits() < RSP_DEPTH;
+end;
+
+function fillReady() : boolean;
+begin
+  return inputCount - requestCount() < FILL_DEPTH;
+end;
+
+-- rsp_ready is held high: response back-pressure only delays acceptance
+-- through the credit count, and the message model covers it
+ruleset victimReady : boolean do
+  rule "clock"
+    true
+  ==>
+  var k : Kind;
+  begin
+
+    -- advance every operation by one stage
+    for a := AGES - 1 to 1 by -1 do
+      pipe[a] := pipe[a - 1];
+      if !isundefined(pipe[a].kind) then
+        if a > lastAge(pipe[a].kind) then undefine pipe[a]; endif;
+      endif;
+    endfor;
+
+    for r : Resource do usage[r] := 0; endfor;
+    pushUse := 0;
+    rspUse := 0;
+
+    -- victim and response ports see the queues as they stood
+    if victimReady & vqCount > 0 then
+      undefine evicted[vq[0]];
+      for i : VqIndex do
+        if i + 1 < vqCount then vq[i] := vq[i + 1]; endif;
+      endfor;
+      vqCount := vqCount - 1;
+      undefine vq[vqCount];
+    endif;
+    if rspCount > 0 then rspCount := rspCount - 1; endif;
+
+    issue();
+
+    for a := AGES - 1 to 0 by -1 do
+      if !isundefined(pipe[a].kind) then
+        k := pipe[a].kind;
+        switch k
+        case READ:  actRead(pipe[a], a);
+        case INVAL: actInval(pipe[a], a);
+        case WRITE: actWrite(pipe[a], a);
+        case FILL:  actFill(pipe[a], a);
+        case SPLIT: actSplit(pipe[a], a);
+        case FLUSH: actFlush(pipe[a], a);
+        endswitch;
+      endif;
+    endfor;
+
+    for r : Resource do
+      assert usage[r] <= 1 "two operations use one resource in one cycle";
+    endfor;
+    assert pushUse <= 1 "two victim pushes in one cycle";
+    assert rspUse <= 1 "two response writes in one cycle";
+    undefine usage;
+    undefine pushUse;
+    undefine rspUse;
+
+    -- Once the walker has priority, count the cycles in which victims drain
+    if walkPending() & walkWait = PRIORITY_WAIT & victimReady then
+      assert walkStall < WALK_BOUND "flush step waited past its bound";
+      walkStall := walkStall + 1;
+    endif;
+    if !walkPending() then undefine walkStall; endif;
+    if !walkPending() & !(exists a : Age do !isundefined(pipe[a].kind) & pipe[a].kind = FLUSH endexists) then
+      undefine walkWait;
+    endif;
+  end;
+endruleset;
+
+-- ----------------------------------------------------------------------------
+-- Environment: core requests, coherent fills, software
+-- ----------------------------------------------------------------------------
+
+-- A transfer enters its queue between clock rules, so it can issue at the
+-- next S1 as it would after its accepting edge
+procedure accept(fill : boolean; k : Kind; l : Line; d : Data; g : Mesi);
+begin
+  input[inputCount].fill := fill;
+  if !fill then input[inputCount].kind := k; endif;
+  input[inputCount].line := l;
+  if fill | k = WRITE then input[inputCount].data := d; endif;
+  if fill then input[inputCount].grant := g; endif;
+  inputCount := inputCount + 1;
+end;
+
+ruleset l : Line; k : Kind; value : boolean; big : boolean do
+  rule "core request"
+    (k = READ | k = INVAL | k = WRITE) & reqReady()
+    & (k = READ -> l = LINE_A) & (k = INVAL -> l = LINE_A1) & (k = WRITE -> l = LINE_A)
+    & (k != WRITE -> (!value & !big)) & (k = WRITE -> l != LINE_B)
+    & (l = LINE_A -> big = value) & (l != LINE_A -> (!big & !value))
+  ==>
+  var d : Data;
+  begin
+    d.value := value;
+    d.big := big;
+    accept(false, k, l, d, I);
+  end;
+endruleset;
+
+-- The outside grants a line that the bank holds in S or not at all
+ruleset l : Line; g : Mesi; value : boolean; big : boolean do
+  rule "outside fill"
+    (g = S | g = M) & fillReady()
+    & (l = LINE_A -> big = value) & (l != LINE_A -> (!big & !value))
+    & (refState(l) = I | (refState(l) = S & g = M)) & (l = LINE_B -> g = M)
+    & (l = LINE_A1 -> g = S)
+    & !(exists i : InIndex do i < inputCount & input[i].fill & input[i].line = l endexists)
+  ==>
+  var d : Data;
+  begin
+    d.value := value;
+    d.big := big;
+    accept(true, READ, l, d, g);
+  end;
+endruleset;
+
+-- One WAY_DISABLE write per run, of way 1. A grown line in way 0 then has no
+-- split target, and one in way 1 moves its partner to way 0.
+rule "software disables way 1"
+  !maskWritten
+==>
+begin
+  maskWritten := true;
+  disabled[1] := true;
+  walkWay := 1;
+  walkSet := 0;
+  walkWait := 0;
+  walkStall := 0;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Start state
+-- ----------------------------------------------------------------------------
+
+startstate
+begin
+  undefine pipe;
+  undefine tags;
+  undefine frames;
+  undefine ref;
+  for s : SetIndex do
+    for w : Way do
+      for h : Half do
+        tags[s][w].sub[h].state := I;
+        ref[s][w].sub[h].state := I;
+      endfor;
+    endfor;
+    lru[s] := 0;
+    refLru[s] := 0;
+  endfor;
+  undefine engine;
+  engine.claimed := false;
+  engine.pending := false;
+  reserved := 0;
+  lastFillOrWrite := false;
+  undefine input;
+  inputCount := 0;
+  rspCount := 0;
+  undefine vq;
+  vqCount := 0;
+  undefine evicted;
+  for w : Way do disabled[w] := false; endfor;
+  undefine walkWay;
+  walkSet := 0;
+  undefine walkWait;
+  undefine walkStall;
+  maskWritten := false;
+  undefine usage;
+  undefine pushUse;
+  undefine rspUse;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Properties
+-- ----------------------------------------------------------------------------
+
+invariant "a line in the victim queue is not valid in the tags"
+  forall i : VqIndex do
+    i < vqCount ->
+      !(exists w : Way do
+          !tagEmpty(setOf(vq[i]), w) & tags[setOf(vq[i])][w].pair = pairOf(vq[i])
+          & tags[setOf(vq[i])][w].sub[halfOf(vq[i])].state != I
+        endexists)
+  endforall;
+
+invariant "a line is held in one way at most"
+  forall s : SetIndex do
+    forall h : Half do
+      !(!tagEmpty(s, 0) & !tagEmpty(s, 1) & tags[s][0].pair = tags[s][1].pair
+        & tags[s][0].sub[h].state != I & tags[s][1].sub[h].state != I)
+    endforall
+  endforall;
+
+invariant "an idle pipeline agrees with the reference"
+  (pipelineIdle() & !engine.claimed)
+  -> forall s : SetIndex do
+       tagsMatch(s) & lru[s] = refLru[s]
+       & forall w : Way do
+           forall h : Half do
+             ref[s][w].sub[h].state != I -> frames[s][w][h] = ref[s][w].sub[h].data
+           endforall
+         endforall
+     endforall;
+
+invariant "reservations cover the victims in flight"
+  vqCount + reserved <= VQ_DEPTH;
