@@ -1,0 +1,83 @@
+# ----------------------------------------------------------------------------
+# common.tcl  --  Kit views, corners and constraint checks
+# ----------------------------------------------------------------------------
+
+set_thread_count $::env(THREADS)
+
+set kit_dir $::env(KIT_DIR)
+set reports $::env(FLOW_REPORTS)
+
+# ----------------------------------------------------------------------------
+# Library views
+# ----------------------------------------------------------------------------
+
+proc read_kit_lefs {} {
+    global kit_dir
+    read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+    foreach flavour $::env(FLOW_VT) {
+        set tag [string map {SLVT SL LVT L RVT R} $flavour]
+        read_lef $kit_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    }
+    foreach macro $::env(MACROS) {
+        read_lef $kit_dir/lef/$macro.lef
+    }
+}
+
+# Slow (SS) and fast (FF) corners. The cell libraries go first, so that the
+# session works in their units (ps, fF). The macros' one typical view serves
+# both corners.
+proc read_kit_liberty {} {
+    global kit_dir
+    source $kit_dir/liberty_suppressions.tcl
+    define_corners slow fast
+    foreach {corner process} {slow SS fast FF} {
+        foreach flavour $::env(FLOW_VT) {
+            foreach group {INVBUF SIMPLE AO OA SEQ} {
+                read_liberty -corner $corner \
+                    [glob $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${process}_nldm_*.lib]
+            }
+        }
+        foreach macro $::env(MACROS) {
+            read_liberty -corner $corner $kit_dir/lib/NLDM/$macro.lib
+        }
+    }
+}
+
+# Cells that the kit bars or that have no scan twin stay out of repair
+proc set_kit_dont_use {} {
+    foreach pattern $::env(DONT_USE) {
+        set_dont_use [get_lib_cells */$pattern]
+    }
+}
+
+proc set_kit_parasitics {} {
+    global kit_dir
+    source $kit_dir/setRC.tcl
+}
+
+# ----------------------------------------------------------------------------
+# Constraint checks
+# ----------------------------------------------------------------------------
+
+# Reads an SDC and stops on any name or object list that matched nothing.
+proc read_checked_sdc {path} {
+    utl::teeStringBegin
+    read_sdc $path
+    set messages [utl::teeStringEnd]
+    set unmatched [regexp -all -line -inline {^.*(?:not found|no valid objects).*$} $messages]
+    if {[llength $unmatched]} {
+        error "$path: [llength $unmatched] constraints match nothing:\n[join $unmatched \n]"
+    }
+}
+
+# Stops on unconstrained endpoints, unclocked registers and loops.
+proc require_constrained {label} {
+    utl::teeStringBegin
+    check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock \
+        -no_input_delay -no_output_delay \
+        -generated_clocks
+    set messages [string trim [utl::teeStringEnd]]
+    if {$messages ne ""} {
+        error "$label: timing setup is incomplete"
+    }
+}
