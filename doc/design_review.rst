@@ -13,7 +13,8 @@ worked concrete cases through it step by step, recomputed its budgets, and
 reported only faults that they could show with a failing case. A first review
 in three passes found R1 to R11. A second review of the corrected plan, done
 the same way, found D1 to D4. The plan was corrected for every finding but
-R10, which stands with its reason.
+R10, which stands with its reason. The protocol models then found M1 to M5,
+and the testbench found T1.
 
 Findings
 ========
@@ -37,9 +38,9 @@ as in the testbench, and ``make model`` runs the Murphi models.
        only ``A``'s half, so ``A^1`` and ``B`` were never read, and its one
        commit slot needed two addresses on single-port macros.
      - High
-     - A WRITE to a compressed line reads the whole frame. A grown line
-       continues as a split with its own slots and keeps its set interlock
-       and victim entries.
+     - A WRITE to a compressed line whose partner is valid reads the whole
+       frame. A grown line continues as a split with its own slots and keeps
+       its set interlock and victim entries.
      - ``split``, with a target way holding a dirty pair in the same and in
        the other way group
    * - R2
@@ -125,8 +126,8 @@ as in the testbench, and ``make model`` runs the Murphi models.
      - Medium
      - No change. The limit is a ceiling against gross error, set at twice
        the estimate because synthesis settings alone move the count by half.
-       The placed cell count is tracked against the 48,000 estimate, and
-       ``COMP_LANES`` is set from it.
+       The cell count is tracked against the 48,000 estimate, and
+       ``COMP_LANES`` was set to 4 from it.
      - Placed cell count in the runs table and the README
    * - R11
      - 14,000 ``DFFHQNx1`` swapped for ``SDFHx1`` add 1,021 um2 and take a
@@ -141,8 +142,8 @@ as in the testbench, and ``make model`` runs the Murphi models.
        compress. Replacing ``A`` in place takes the whole frame, and ``B``'s
        only dirty copy is overwritten without a victim.
      - High
-     - An in-place fill that no longer fits while its partner is valid splits
-       as a growing WRITE does, using the fill's two victim entries.
+     - Fixed. An in-place fill that no longer fits while its partner is valid
+       splits as a growing WRITE does, using the fill's two victim entries.
      - ``split``, fill case. ``pairing``
    * - D2
      - ``A`` and ``B`` share way 0. A WRITE grows ``A``, and ``B`` moves to
@@ -150,29 +151,81 @@ as in the testbench, and ``make model`` runs the Murphi models.
        ``T[0]`` word from the original read and restored way 2 = ``X``. ``B``
        was lost, and ``X``, already evicted, hit again with ``B``'s data.
      - High
-     - A split writes both changed entries in one final tag write per tag
-       macro, in the same cycle.
-     - ``split``, with the target in the hit way's tag word. ``make model``,
-       pipeline model
+     - Fixed. A split writes both changed entries in one final tag write per
+       tag macro, in the same cycle.
+     - ``split``, with the target in the hit way's tag word
    * - D3
      - The core streams read hits at one per cycle with ``rsp_ready`` high
        after a ``WAY_DISABLE`` write. Walker steps had the lowest priority and
        never issued, ``FLUSH_BUSY`` stayed set, and every later
        ``WAY_DISABLE`` write failed.
      - Medium
-     - A walker step that has waited 16 cycles holds requests and fills back
-       until it issues. A flush of ``k`` ways ends within ``33 x 64k + 7``
-       cycles with ``victim_ready`` high.
+     - Fixed. A walker step that has waited 16 cycles holds requests and
+       fills back until it issues. A flush of ``k`` ways ends within
+       ``33 x 64k + 7`` cycles with ``victim_ready`` high.
      - ``way_disable``, a flush under a read-hit stream checked against the
-       bound. ``registers``
+       bound
    * - D4
      - Fills of absent lines arrive back to back at 8 lanes. Each needs a tag
        read and a tag write on the single tag port and two decompressor
        slots, so no more than one fill or WRITE per two cycles can issue, and
        half of the 8 lanes would sit idle in all 64 banks.
      - Medium
-     - At most one fill or WRITE issues every two cycles. ``COMP_LANES`` is 4
-       or 8, set from the first synthesis cell count.
-     - ``workload``, fill and write rates. Placed cell count in the runs table
-
-Faults found later by the models and tests are added to this table as rows.
+     - Fixed. At most one fill or WRITE issues every two cycles, and
+       ``COMP_LANES`` is 4.
+     - ``workload``, with ``fill_cycles_per_line`` = 2
+   * - M1
+     - A clean ``A^1`` is evicted by an earlier operation while a fill that
+       upgrades ``A^1`` to M waits behind it. The clean victim leaves after
+       the fill was accepted, and an interconnect that takes it as a release
+       drops the M grant that the bank then holds.
+     - High
+     - Interface rule: such a victim carries the state from before the fill
+       and does not release the fill's grant.
+     - ``model_cases``, victims crossing upgrade fills. ``make model``
+   * - M2
+     - The plan did not say which ``WAY_DISABLE`` mask a split uses. A write
+       performed between a growing WRITE and its split could let the partner
+       move into a newly disabled way.
+     - Low
+     - A split chooses its target at its own S2 with the mask in force then.
+     - ``model_cases``, splits against a ``WAY_DISABLE`` write at several
+       distances. ``make model``
+   * - M3
+     - The interconnect grants ``A`` and snoops it before the fill is
+       transferred. The INVALIDATE misses, and the fill then places ``A``,
+       which the interconnect counts as invalidated.
+     - High
+     - Interface rule: no snoop of a line whose fill has not been
+       transferred.
+     - ``model_cases``. ``make model``
+   * - M4
+     - The plan left open a ``WAY_DISABLE`` write of all eight ways during tag
+       initialization, re-enabling a way, hits in a disabled way not yet
+       walked, the tree update of a flush step and the interlock of a WRITE
+       that misses.
+     - Low
+     - Settled: the write fails, re-enabling starts no walk, such hits update
+       the tree and count, a flush step leaves the tree unchanged, and a
+       missing WRITE holds the interlock to its commit.
+     - ``model_cases``. ``make model``
+   * - M5
+     - The flush bound rests on a derivation of 16 cycles from the time a
+       step gains priority. The pipeline model, with a 2-cycle priority wait,
+       shows only that a step issues within 24 cycles with ``victim_ready``
+       high after it gains priority.
+     - Low
+     - None to the design. The derived bound stands, the model's bound is
+       recorded, and the least bound was not searched.
+     - ``model_cases``, steps within 16 + 24 cycles under a read stream with
+       growing WRITEs. ``way_disable``. ``make model``
+   * - T1
+     - A split's evicted line answered while its victim transfer was still
+       queued. The split held no set-interlock entry between its tag write at
+       ``@4`` and its victim pushes, so a request to the evicted line could
+       issue in that window and miss before the line reached the victim
+       queue.
+     - High
+     - Fixed. A split holds its set in the interlock through its last victim
+       push at ``@6``.
+     - ``backpressure``

@@ -8,12 +8,11 @@ Block
 =====
 
 Quedgeley-L2C is delivered as one flat hard block, ``l2c_bank``, holding ten
-SRAM macros and about 48,000 placed cells. Its outline is a rectangle
-1.25 times as tall as it is wide, about 182 x 228 um at the present estimate,
-and the first synthesis fixes it. Sixteen copies make up one core's
-512 KB L2, and the chip places 64. What the ports do is specified in the
-Quedgeley-L2C interface specification, and the design in the Quedgeley-L2C
-specification.
+SRAM macros and 77,134 placed cells in run r03. Its outline is a rectangle
+1.25 times as tall as it is wide, 190.242 x 237.870 um as built. Sixteen
+copies make up one core's 512 KB L2, and the chip places 64. What the ports do
+is specified in the Quedgeley-L2C interface specification, and the design in
+the Quedgeley-L2C specification.
 
 Clocks and resets
 =================
@@ -43,8 +42,11 @@ to its own clock (``rst_n`` to ``clk``, ``presetn`` to ``pclk``). The block has
 no reset synchronizer, so the chip must synchronize both resets to their
 clocks. Either reset can be asserted alone. A core reset discards every queued
 and in-flight transfer and the whole cache contents, and the block accepts no
-request or fill for about 66 cycles after ``rst_n`` rises while it initializes
-its tags. An APB reset affects only the APB interface.
+request or fill for 65 cycles after ``rst_n`` rises while it initializes its
+tags (Quedgeley-L2C interface specification, section 6). An APB reset affects
+only the APB interface, and ``psel`` must be low while it is asserted. The APB
+crossing needs the ``clk`` period to stay below a quarter of the ``pclk``
+period.
 
 The block's port budgets count from the mean clock arrival at its own
 registers. The chip's clock tree should therefore be balanced to the insertion
@@ -59,9 +61,12 @@ the L2 control and the interconnect. The interconnect must accept victims
 without waiting for any output of the bank, ``rsp_valid`` included. The L2
 control must accept responses without waiting for ``req_ready`` or
 ``fill_ready``. If either rule is broken, a WRITE or fill that needs victim
-space, or a full response queue, can stop the bank for good. The other rules
-cover the resets, ``scan_en``, ``fill_state`` and the removal of the
-bank-select bits.
+space, or a full response queue, can stop the bank for good. Two further rules
+bind the interconnect's coherence logic: it must not snoop a line whose fill
+it has not yet transferred, and it must not take a victim that follows an
+accepted fill of the same line as releasing that fill's grant. The other rules
+cover the resets, ``psel`` during an APB reset, the clock ratio, ``scan_en``,
+``fill_state`` and the removal of the bank-select bits.
 
 Port budgets
 ============
@@ -91,6 +96,16 @@ given below for each mode.
      - ``clk``
    * - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``,
        ``pwdata``, ``prdata``, ``pready``, ``pslverr``
+     - South
+     - 2,250 ps (45%)
+     - 2,250 ps (45%)
+     - ``pclk``
+   * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - South
+     - 422 ps (45%)
+     - 422 ps (45%)
+     - ``clk``
+   * - ``scan_in[15]``, ``scan_out[15]``
      - South
      - 2,250 ps (45%)
      - 2,250 ps (45%)
@@ -125,23 +140,26 @@ Power and IR drop
 =================
 
 The block's supply grid reaches M8 and M9, and its supply pins are on M9, where
-the chip connects to it from above. At full activity each ``fakeram_256x128`` takes 2.5 mW and each
-``fakeram7_64x256`` 2.0 mW, 24 mW for the ten macros. The cell power comes
-from the ``workload`` testbench run on the final netlist.
+the chip connects to it from above. The straps of each layer are given in the
+Quedgeley-L2C specification, section 12.5. At full activity each
+``fakeram_256x128`` takes 2.5 mW and each ``fakeram7_64x256`` 2.0 mW, 24 mW for
+the ten macros. The cell power comes from the ``workload`` testbench run on the
+final netlist.
 
 The static drop inside the block is held within 3% of the supply on each rail,
 measured from the block's own supply pins. In the chip, the drop in the grid
-and package above the block adds to it. The
-chip's drop budget must therefore reserve 3% of the supply, on each rail, for
-the inside of every bank, and hold its own grid from the bumps to the banks'
-pins within the rest.
+and package above the block adds to it. The chip's drop budget must therefore
+reserve 3% of the supply, on each rail, for the inside of every bank, and hold
+its own grid from the bumps to the banks' pins within the rest.
 
 Hand-off views
 ==============
 
-The Makefile builds the hand-off views from the routed database, listed below.
-The macro timing inside them rests on the macros' typical views, so figures
-that depend on it are estimates.
+The hand-off views are listed below. They will be written from the routed
+database by the flow's finish stage when that stage is added to the
+repository, and no make target builds them yet. The macro timing inside them
+rests on the macros' typical views, so figures that depend on it are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -154,10 +172,10 @@ that depend on it are estimates.
    * - LEF
      - Abstract with the outline, pins and obstructions
    * - Liberty
-     - Timing views at the slow, fast and typical corners. Each is written
-       with that corner alone loaded and from constraints without a driving
-       cell, because several loaded corners give the fast view the slow
-       clock-to-output, and a driving cell adds its delay to every arc
+     - Timing views at the slow, fast and typical corners. Each is to be
+       written with that corner alone loaded and from constraints without a
+       driving cell, because several loaded corners give the fast view the
+       slow clock-to-output, and a driving cell adds its delay to every arc
    * - Netlist
      - Final Verilog netlist after scan insertion
    * - SPEF
@@ -168,8 +186,9 @@ that depend on it are estimates.
 Scan
 ====
 
-The block has 16 scan chains, 15 on ``clk`` and 1 on ``pclk``, stitched by
-location. A ``clk`` chain holds about 930 flip-flops, so one load at the
-100 MHz shift clock takes about 9.3 us. ``scan_en`` high opens every clock gate
-in the block. Data is inverted along a chain, since the scan flip-flop has only
-an inverted output, and the chip's scan controller must allow for it.
+The block has 16 scan chains, stitched by location, chains 0 to 14 on ``clk``
+and chain 15 on ``pclk``. A ``clk`` chain holds about 1,120 flip-flops, so one
+load at the 100 MHz shift clock takes about 11.3 us. ``scan_en`` high opens
+every clock gate in the block. Data is inverted along a chain, since the scan
+flip-flop has only an inverted output, and the chip's scan controller must
+allow for it.

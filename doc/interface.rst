@@ -222,7 +222,9 @@ following rules apply to all four:
 The APB port is an APB3 slave. An access has a setup phase (``psel`` high,
 ``penable`` low) and an access phase (``penable`` high) that lasts until
 ``pready`` is high. The number of wait states is set by the clock crossing and
-is not fixed, and ``prdata`` and ``pslverr`` are valid only with ``pready``.
+is not fixed. ``prdata`` and ``pslverr`` are valid only with ``pready`` and
+keep their last values between transfers. ``prdata`` is unspecified after a
+write.
 
 Requests and responses
 ======================
@@ -260,8 +262,10 @@ and ``rsp_state`` gives the state before the operation in every case.
 
 A request that misses changes nothing and answers ``rsp_hit`` = 0 with
 ``rsp_state`` I, or S for a WRITE to a line held in S. ``rsp_data`` is then
-unspecified. A WRITE hit with every byte enable low still leaves the line in
-M. INVALIDATE and DOWNGRADE never change the other line of a pair.
+unspecified. ``rsp_hit``, ``rsp_state`` and ``rsp_data`` have no reset and are
+unknown until the first response, and only ``rsp_valid`` is reset. A WRITE hit
+with every byte enable low still leaves the line in M. INVALIDATE and DOWNGRADE
+never change the other line of a pair.
 
 READ and WRITE hits are counted for the way that holds the line, and the way
 follows from the placement rules in the Quedgeley-L2C specification, sections
@@ -295,7 +299,7 @@ Every valid line that is evicted leaves on the victim port, uncompressed, with
 ``victim_addr`` its line address and ``victim_dirty`` set when its state was M.
 A line stops being present only through INVALIDATE, a victim transfer or a
 core reset. Victims leave in the order of the operations that evicted them.
-The two lines of one frame leave one after the other, in either order.
+The two lines of one frame leave one after the other, sub-line 0 first.
 
 Registers
 =========
@@ -305,7 +309,7 @@ Register map
 
 The registers are 32 bits wide at the byte offsets below. All of them are in
 the ``clk`` domain and are reset by ``rst_n``, and ``presetn`` does not change
-them. Bits not listed read as 0 and are ignored on write.
+them. Bits not listed read as 0 and are ignored on write, without an error.
 
 .. list-table::
    :header-rows: 1
@@ -319,23 +323,24 @@ them. Bits not listed read as 0 and are ignored on write.
    * - 0x000
      - ID
      - RO
-     - 0x08404008
+     - 0x04404008
      - [7:0] ways (8), [15:8] sets (64), [23:16] line bytes (64),
-       [27:24] ``COMP_LANES``. The reset value shown is for 8 lanes, and
-       0x04404008 is that for 4
+       [27:24] ``COMP_LANES``. The value shown is for 4 lanes, the
+       default, and 0x08404008 is that for 8
    * - 0x004
      - CTRL
      - WO
      - 0
      - [0] SNAPSHOT. Writing 1 copies every hit counter into its
        ``HIT_COUNTn`` register and clears the counters, in one core cycle.
-       Reads return 0
+       Writing 0 does nothing. Reads return 0
    * - 0x008
      - STATUS
      - RO
      - 0x1
-     - [0] INIT_BUSY, set during tag initialization after ``rst_n``.
-       [1] FLUSH_BUSY, set while a flush walk runs
+     - [0] INIT_BUSY, set while ``rst_n`` is low and during the tag
+       initialization that follows. [1] FLUSH_BUSY, set while a flush walk
+       runs
    * - 0x00C
      - WAY_DISABLE
      - RW
@@ -349,12 +354,12 @@ them. Bits not listed read as 0 and are ignored on write.
        completed period, wrapping
 
 Each hit counter counts the READ and WRITE hits of its way and wraps at
-2\ :sup:`32`. A hit found in the cycle of a SNAPSHOT counts in the new period,
-so its counter becomes 1. Every hit is counted in exactly one period.
+2\ :sup:`32`. Every hit is counted in exactly one period.
 
 Writing ``WAY_DISABLE`` stops allocation into the newly disabled ways at once
 and starts a flush walk that evicts their valid lines and invalidates them.
-``FLUSH_BUSY`` is set from the cycle after the write until the walk ends.
+``FLUSH_BUSY`` is set from the cycle after the write until the walk ends. A
+write that disables no new way starts no walk and leaves ``FLUSH_BUSY`` clear.
 Clearing bits enables ways at once and starts no walk. A write performed while
 ``INIT_BUSY`` is set records the mask and starts no walk.
 
@@ -367,7 +372,8 @@ that does so changes nothing:
 * Any offset not in the map, including one with ``paddr[1:0]`` not 0.
 * A write to ID, STATUS or a ``HIT_COUNTn`` register.
 * A write to ``WAY_DISABLE`` while ``FLUSH_BUSY`` is set.
-* A write to ``WAY_DISABLE`` with bits [7:0] all set.
+* A write to ``WAY_DISABLE`` with bits [7:0] all set, also while
+  ``INIT_BUSY`` is set.
 
 ``prdata`` is unspecified when ``pslverr`` is high. A read of CTRL is not an
 error.
@@ -385,14 +391,16 @@ behaviour of each port under each reset is as follows:
   before, is discarded with every other queued and in-flight transfer, and no
   response is returned for it.
 * ``req_ready`` and ``fill_ready`` stay low through the tag initialization that
-  follows, about 66 cycles after the first edge that samples ``rst_n`` high.
-  Every line is absent when they rise. A request or fill accepted at the first
-  edge at which they are high is handled normally.
-* An APB access waits with ``pready`` low while ``rst_n`` is low, and is then
-  performed. Register accesses are performed during tag initialization.
-* From the first edge of ``pclk`` that samples ``presetn`` low, ``pready`` is
-  low and an access in progress is abandoned. The core and its ports are not
-  affected by ``presetn``.
+  follows. Counting the first edge that samples ``rst_n`` high as edge 1, they
+  are set at edge 65, so a request or fill can first be accepted at edge 66.
+  Every line is absent then, and a request or fill accepted at that edge is
+  handled normally.
+* An APB access that reaches the core while ``rst_n`` is low waits with
+  ``pready`` low, and is performed after the reset. Register accesses are
+  performed during tag initialization.
+* From the first edge of ``pclk`` that samples ``presetn`` low, ``pready`` and
+  ``pslverr`` are low and an access in progress is dropped. ``prdata`` has no
+  reset. The core and its ports are not affected by ``presetn``.
 
 Where requests meet
 ===================
@@ -524,15 +532,16 @@ The outcomes of an APB access that meets a reset are given below.
        mask and starts no walk
    * - ``rst_n`` falls after the core has performed the access
      - The access completes with the read data and error flag from before the
-       reset. A register that the reset clears, such as ``WAY_DISABLE``, then
-       reads as its reset value
+       reset, and ``pready`` can rise while ``rst_n`` is still low. A register
+       that the reset clears, such as ``WAY_DISABLE``, then reads as its reset
+       value
    * - ``rst_n`` falls while the access is crossing into ``clk``
      - Waits with ``pready`` low, and is performed after ``rst_n`` rises
    * - Access in the first cycle after ``rst_n`` rises
      - Performed normally. STATUS reads ``INIT_BUSY`` = 1 during tag
        initialization
    * - ``presetn`` falls during an access
-     - The access is abandoned without ``pready``. A write may or may not have
+     - The access is dropped and never completed. A write may or may not have
        been performed, and software must read the register back
    * - Access in the first cycle after ``presetn`` rises
      - Completes normally, after extra wait states while the acknowledge of an
@@ -557,3 +566,17 @@ answered and every accepted fill is performed.
 5. ``fill_state`` is S, E or M.
 6. Both lines of a pair reach the same bank. The L2 control removes the four
    bank-select bits, which lie above line-address bit 0.
+7. ``psel`` is low while ``presetn`` is low.
+8. The ``clk`` period is less than a quarter of the ``pclk`` period, which is
+   below 1.25 ns with ``pclk`` at 5 ns (the bank runs at 0.937 ns). An access
+   cut off by ``presetn`` then finishes its handshake on the core side within
+   one ``pclk`` period.
+9. The interconnect never snoops a line, by INVALIDATE or DOWNGRADE through the
+   L2 control, whose fill it has granted but not yet transferred. The snoop
+   would miss, and the fill would then place a line that the interconnect
+   counts as invalidated.
+10. A victim can leave after a fill of the same line has been accepted, and it
+    then carries the state from before that fill. For example, a clean
+    ``A^1`` is evicted by an earlier operation while a fill that upgrades
+    ``A^1`` to M waits behind it. The interconnect must not take such a victim
+    as releasing the grant of the fill that followed it.

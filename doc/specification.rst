@@ -26,8 +26,8 @@ group. That shape has been withdrawn, and the data array is rebanked onto four
 256x128 macros per group at the same latency and bandwidth.
 
 The bank is built on ASAP7 for 1.067 GHz at the slow corner (SS, 0.63 V, 100
-C). It is hardened flat as one level with ten SRAM macros and about 48,000
-placed cells. A partition would add abstracts, a split IR budget and flat
+C). It is hardened flat as one level with ten SRAM macros and the cell count
+of section 4.4. A partition would add abstracts, a split IR budget and flat
 timing without a timing or capacity reason.
 
 The RTL is divided into the modules below, one per file. Parameters and shared
@@ -146,6 +146,10 @@ written as 0 and ignored on read. States are MESI, coded 0 I, 1 S, 2 E, 3 M.
    * - [63:35]
      - Zero
 
+When a line becomes I, the state, compressed flag and encoding of its sub-line
+are written as 0. A flush step that finds valid lines writes the whole entry as
+0. DOWNGRADE changes only the state and keeps the compressed flag and encoding.
+
 Macro map
 ---------
 
@@ -223,12 +227,46 @@ of group ``g``, which is frame bytes ``16k`` to ``16k+15``, and bits
      - 4 to 7
      - Entry of way ``4+i`` in bits ``[64i+63:64i]``
 
-A read or write of a compressed line enables only the two macros of its half,
-``D[g][2u]`` and ``D[g][2u+1]``, and every other data access enables the four
-macros of the group. The macros have no write mask, so each enabled macro takes
-a whole 128-bit word, and the other half of the frame is left untouched because
-its macros are not enabled. Both tag macros are read together by all
-operations, and a tag macro is always written as a whole 256-bit word.
+A data access enables either the two macros of one half, ``D[g][2u]`` and
+``D[g][2u+1]``, or the four macros of the group for the whole frame. The
+accesses of each operation are given below. An operation that has nothing to
+read enables no macro in its read slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Operation
+     - Read
+     - Write
+   * - READ, INVALIDATE, DOWNGRADE
+     - On a hit, its half when the line is compressed, otherwise the whole
+       frame
+     - None
+   * - WRITE
+     - On a hit, the whole frame when the line is uncompressed or its
+       partner is valid, otherwise its half
+     - Its half when the merged line fits, otherwise the whole frame. Nothing
+       when it splits
+   * - Fill
+     - The whole frame of its own way when it is in place with a valid
+       partner. Otherwise the whole frame of the allocation way when that way
+       holds lines, even if the fill then pairs
+     - Its half when the line fits, otherwise the whole frame. Nothing when it
+       splits
+   * - Split
+     - The whole frame of the target way when it holds lines, or of its own
+       way when there is no target and the partner is evicted
+     - The partner's half in the target at ``@3``, the grown line's whole
+       frame at ``@4``
+   * - Flush step
+     - The whole frame when the way holds lines
+     - None
+
+The macros have no write mask, so each enabled macro takes a whole 128-bit
+word, and the other half of the frame is left untouched because its macros are
+not enabled. Both tag macros are read together by all operations, and a tag
+macro is always written as a whole 256-bit word.
 
 Operations
 ==========
@@ -291,8 +329,7 @@ the first of the following cases that applies is performed.
    in ``v``, compressed in half ``u`` if it fits and in the whole frame
    otherwise, and the other sub-line of ``v`` is left I.
 
-The pseudo-LRU tree is updated for the way written. Fills are not counted as
-hits.
+Fills are not counted as hits.
 
 Split
 -----
@@ -301,14 +338,15 @@ A split moves the partner out of a way whose other line has grown past 32
 bytes. It starts from a WRITE hit whose merged line no longer fits, or from an
 in-place fill whose data no longer fits, in a way ``w`` whose partner line is
 valid. It runs as an internal operation that keeps the set interlock and the
-two victim-queue entries of the operation that started it.
+two victim-queue entries of the operation that started it. That operation
+writes neither data nor tags at its own commit, and the split writes both
+(section 6.2).
 
 The grown line stays in ``w``, uncompressed in the whole frame. The partner
 keeps its state and moves, still compressed with the same image and code, into
 the target way chosen as in section 5.2. The valid lines of the target way are
 evicted, and the target's other sub-line is left I. When no enabled way other
-than ``w`` exists, the partner is evicted through the victim port instead. The
-pseudo-LRU tree is then updated for the target way.
+than ``w`` exists, the partner is evicted through the victim port instead.
 
 Both tag entries that change, those of ``w`` and of the target, are written in
 one final tag write per tag macro, in the same cycle. Both tag macros can be
@@ -324,27 +362,35 @@ Evicted lines, whether by allocation, split or flush, leave through the victim
 queue uncompressed. ``victim_dirty`` is set when its state was M. A line in the
 victim queue is still the bank's. Requests and fills to it wait at issue until
 its victim transfer has completed and are then handled as for an absent line.
-Victims leave in the order of the operations that evicted them.
+Victims leave in the order of the operations that evicted them. An evicting
+operation decompresses the first valid line of its frame at ``@4`` and pushes
+it at ``@5``. When the frame holds a pair, sub-line 0 goes first, and sub-line
+1 is decompressed at ``@5`` and pushed at ``@6``.
 
 Tag initialization and flush
 ----------------------------
 
-After ``rst_n`` rises, the initialization walker writes the 64 sets of both tag
-macros to zero, one set per cycle, for 64 cycles. ``STATUS.INIT_BUSY`` is set,
-and ``req_ready`` and ``fill_ready`` stay low, until it has ended.
+The initialization walker writes both tag macros to zero, one set per cycle. It
+writes zeros while ``rst_n`` is low, and after ``rst_n`` rises it writes the 64
+sets in 64 cycles. ``STATUS.INIT_BUSY`` is set while ``rst_n`` is low and from
+the first cycle after it rises until the walk has ended, and ``req_ready`` and
+``fill_ready`` stay low until then. The cycle in which they rise is given in
+the Quedgeley-L2C interface specification, section 6.
 
 A ``WAY_DISABLE`` write starts a flush walk over the ways that it newly
-disables. The walk has one step for each set and way, in set order and, within
-a set, in way order. A step reads the tags of its set and, when its way holds
-valid lines, evicts them and writes the way empty. ``STATUS.FLUSH_BUSY`` is set
-until the last action of the last step. Allocation, pairing and split targets
-exclude a disabled way from the register write on. Hits in the way complete
-until its set has been walked.
+disables. The walk takes the sets in order, and within a set the newly
+disabled ways in ascending order, one step for each. A step reads the tags of
+its set and, when its way holds valid lines, evicts them and writes the way
+empty. ``STATUS.FLUSH_BUSY`` is set from the cycle after the write through
+``@6`` of the last step. Allocation, pairing and split targets exclude a
+disabled way from the register write on. Hits in the way complete until its
+set has been walked.
 
 A ``WAY_DISABLE`` write during tag initialization records the mask and starts
 no walk, because all lines are being invalidated. Without this rule the walk
 would read tags that initialization had not yet written and send random dirty
-victims.
+victims. A write performed in the first cycle after ``rst_n`` rises already
+finds ``INIT_BUSY`` set.
 
 Compressed format
 =================
@@ -441,9 +487,10 @@ Decompression
 
 Each element is rebuilt as the base, or 0 where its mask bit is 0, plus its
 delta sign-extended to the element width, modulo the element width. REP8
-repeats ``E0`` in all eight elements and ZERO gives a line of zeros. A line
-whose compressed flag is 0 is the frame itself. The decompressor does this in
-one cycle, with the half select at its input.
+repeats ``E0`` in all eight elements. ZERO, and the unused codes 5, 6 and 7
+when the compressed flag is set, give a line of zeros. A line whose compressed
+flag is 0 is the frame itself. The decompressor does this in one cycle, with
+the half select at its input.
 
 Compressor
 ----------
@@ -454,15 +501,21 @@ flags, picks the encoding and packs the 256-bit image, and its result is the
 compressed flag, the code and the image. At 8 lanes stage 1 takes one cycle and
 the result follows 2 cycles after it starts. At 4 lanes stage 1 takes two
 cycles, ``E0`` to ``E3`` and then ``E4`` to ``E7`` with ``E0`` kept as the
-base, and the result follows 3 cycles after it starts.
+base, and the result follows 3 cycles after it starts. For a line that does
+not fit, the image is all zero. The compressor runs only for fills and WRITE
+hits.
 
 ``COMP_LANES`` is 4 or 8. Fills and WRITEs issue at most once every two cycles
 (section 6.5). Four lanes therefore sustain the same fill and write rate as 8.
-The lane count moves the bank's area more than any other choice. The value is
-set from the first synthesis cell count.
+The lane count moves the bank's area more than any other choice, so the value
+is set from the first synthesis cell count.
 
-**Lane count in use.** Until the first synthesis cell count is entered here,
-``COMP_LANES`` is 8, the default of ``l2c_bank``.
+**Lane count in use.** ``COMP_LANES`` is 4, the default of ``l2c_bank``. The
+first synthesis, at 8 lanes, gave 65,418 cells against the plan's 48,000 (run
+r01, RTL commit 6b4096f), and 4 is the accepted value nearest the plan. At 4
+lanes the bank synthesizes to 60,148 cells and places as 77,134, of which
+7,396 are taps (run r03, RTL commit c3fe87c). The excess over the plan is
+recorded and left in place.
 
 Replacement
 ===========
@@ -471,13 +524,27 @@ Pseudo-LRU
 ----------
 
 Each set has a 7-bit pseudo-LRU tree in flip-flops, reset to 0. Bit 0 is the
-root, which divides ways 0 to 3 from ways 4 to 7. Bits 1 and 2 divide those
-halves into pairs of ways, and bits 3 to 6 choose within the pairs 0-1, 2-3,
-4-5 and 6-7. A node bit of 0 means that the least recently used side is the
-lower-numbered half. An access to way ``w`` sets each node on the path to ``w``
-to point away from ``w``. The tree is updated for READ and WRITE hits at S2,
-for the way that a fill writes and for the target of a split. Misses,
+root, which divides ways 0 to 3 from ways 4 to 7. Bit 1 divides ways 0 to 3
+into the pairs 0-1 and 2-3, and bit 2 divides ways 4 to 7 into 4-5 and 6-7.
+Bits 3 to 6 choose within the pairs 0-1, 2-3, 4-5 and 6-7. A node bit of 0
+means that the least recently used side is the lower-numbered half. An access
+to way ``w`` sets each node on the path to ``w`` to point away from ``w``.
+
+The tree is updated by the operations below, at the cycle given. Misses,
 INVALIDATE, DOWNGRADE and flush steps leave it unchanged.
+
+* A READ or WRITE hit at its S2, also in a disabled way that has not yet been
+  walked.
+* A fill at its commit (``@3``), for the way that it writes. When it splits,
+  that is its own way.
+* A split at its own S2, for its target.
+
+An update is written into the tree in the cycle after it is made, and a read of
+that set in that cycle takes it through a bypass. An operation reads the tree
+of its set at issue and makes its choice at S2 with the update of its issue
+cycle applied. Every allocation and split target choice therefore sees the
+updates of all operations on its set that issued before it. None of this timing
+is visible at the ports.
 
 Way choice
 ----------
@@ -491,8 +558,9 @@ in which case it takes the other side. The ways are chosen as follows:
 * Pairing takes the way that holds the partner, which must be enabled.
 * A split target is the lowest-numbered empty enabled way other than the
   split's way ``w``, otherwise the pseudo-LRU choice over the enabled ways
-  other than ``w``. The choice is made on the tree as it stands after the
-  update of the operation that started the split. With no enabled way other
+  other than ``w``. The choice is made at the split's own S2, on the tree as
+  it stands after the update of the operation that started the split and with
+  the ``WAY_DISABLE`` mask in force in that cycle. With no enabled way other
   than ``w``, the partner is evicted.
 
 Excluding ``w`` from the split target keeps the partner out of the frame of
@@ -557,6 +625,10 @@ accepted. Offsets ``@k`` count cycles from the issue cycle, and S1 is ``@0``.
 S4 holds only the way-group select. The half select is at the decompressor
 input in S5, because with both selects S4 would exceed the period (section
 13.2).
+
+Both tag macros are read at S1 whenever a candidate is waiting and no issued
+operation holds the tag port in that cycle, so the macro enable does not wait
+for the issue choice. The read is used only if the candidate issues.
 
 Reservation slots
 -----------------
@@ -643,36 +715,42 @@ read-modify-write is therefore exact without bypasses.
 Issue rules
 -----------
 
-At most one operation issues per cycle, chosen in this priority order:
+At most one operation issues per cycle. The candidates are taken in the
+priority order below, and a candidate that cannot issue holds back every
+candidate below it.
 
-1. A pending split.
+1. A pending split, which holds back every other candidate.
 2. The older of the request-queue head and the fill-queue head. A fill accepted
    in the same cycle as a request counts as the older. If the older cannot
    issue, neither queue issues in that cycle.
-3. A flush-walker step. A step that has waited 16 cycles takes priority over
-   item 2 and holds both queues back until it issues.
+3. A flush-walker step. It issues only when no queue head is waiting, until it
+   has waited 16 cycles. It then takes priority over item 2 and holds both
+   queues back, and it issues in the 17th cycle, or later when its slots, its
+   set or two victim entries are not yet free.
 
 An operation issues only when all of the following hold:
 
 * All slots that it needs are free in the reservation table.
-* No older operation on the same set that writes a tag word is between its
-  issue and its last action (set interlock). READs never enter the interlock
-  but do wait on it. The last action is the commit for a WRITE, the last
-  victim push at ``@6`` for a fill, split or flush step, and the tag write at
-  ``@3`` for INVALIDATE and DOWNGRADE. A WRITE or fill that splits keeps the
-  interlock until its split's last action.
+* No operation on the same set holds the set interlock. Every operation that
+  can write a tag word holds it from the cycle after its issue through its
+  last action inclusive, whether it hits or misses. READs never hold it but do
+  wait on it. The last action is the commit for a WRITE, the last victim push
+  at ``@6`` for a fill, split or flush step, and the tag write at ``@3`` for
+  INVALIDATE and DOWNGRADE. A WRITE or fill that splits holds the interlock
+  until its split's last action.
 * Its line is not in the victim queue, by a compare of all 30 address bits.
 * For a WRITE, fill or flush step, two victim-queue entries are free, that is
   the entries minus those occupied and those reserved is at least 2. A WRITE
-  releases its two at S2 unless it hit a compressed line whose partner is
-  valid. A fill or flush step releases the unused ones at ``@3``. A split uses
-  the entries of the operation that started it.
+  releases its two at S2, unless it hit a compressed line whose partner is
+  valid, and then at its commit if it does not split. A fill or flush step
+  releases the unused ones at ``@3``. A split uses the entries of the
+  operation that started it and releases the unused ones at its own ``@3``.
 * For a WRITE or fill, no WRITE or fill issued in the previous cycle, and the
   split engine is free. A WRITE that hits a compressed line with a valid
   partner, or a fill that finds its line present with a valid partner, claims
   the split engine at S2. The claim ends at the commit when no split is
-  needed, and otherwise when the split's tag write is done. At most one
-  operation that can split is therefore in flight.
+  needed, and otherwise at the split's ``@4``. At most one operation that can
+  split is therefore in flight.
 * For a request or fill, the core is out of reset and tag initialization has
   ended.
 
@@ -782,8 +860,9 @@ and its response transfer. A read hit accepted in cycle ``c`` is taken from the
 response port in cycle ``c+7`` with ``rsp_ready`` high. A stream of read hits
 therefore has 7 requests outstanding at the end of each cycle. The ready
 register must then see 7 below ``RSP_DEPTH``, which makes 8 the least depth
-that streams. The queue holds all outstanding responses when ``rsp_ready``
-stays low, and no response waits inside the pipeline.
+that streams. The register that drives the response port is one of the 8
+entries. The queue holds all outstanding responses when ``rsp_ready`` stays
+low, and no response waits inside the pipeline.
 
 The victim queue has four entries, which is two for each of two evicting
 operations. An operation that can evict reserves two entries at issue, because
@@ -794,17 +873,30 @@ time no more lines can leave than come in, which is at most one every two
 cycles and half the victim port's rate. Deeper queues would only absorb longer
 bursts of pair evictions.
 
+The victim queue is built as the register that drives the victim port and a
+three-entry ring behind it, with the order and rate of a plain four-entry
+queue. ``victim_ready`` arrives late in the cycle, so it only moves a pointer
+and never steers the load of an entry.
+
 Registers
 =========
 
 The register block is in the ``clk`` domain and is reset by ``rst_n``. It holds
 the ID constant, ``WAY_DISABLE``, eight 32-bit hit counters and eight 32-bit
-snapshot registers, ``HIT_COUNT0`` to ``HIT_COUNT7``. A counter counts the READ
-and WRITE hits of its way at S2 and wraps. A SNAPSHOT write copies all counters
-into their snapshot registers and clears the counters in one cycle. A hit found
-in that cycle counts in the new period, and its counter becomes 1. The register
-map, the access rules and the error cases are given in the Quedgeley-L2C
-interface specification, section 5.
+snapshot registers, ``HIT_COUNT0`` to ``HIT_COUNT7``. The register map, the
+access rules and the error cases are given in the Quedgeley-L2C interface
+specification, section 5.
+
+The core performs an APB access in one cycle, in which a register write takes
+effect. The SNAPSHOT copy and the start of a flush walk follow in the next core
+cycle.
+
+A hit is reported to the register block at S2, registered, and counted in the
+next cycle. A counter counts the READ and WRITE hits of its way and wraps. A
+SNAPSHOT copies all counters into their snapshot registers and clears the
+counters in one cycle, and a hit counted in that cycle falls in the new period
+with its counter at 1. A hit found at S2 in the cycle before the SNAPSHOT cycle
+therefore counts in the new period. Each hit is counted exactly once.
 
 Resets
 ======
@@ -831,20 +923,21 @@ given below.
        The APB side, and an APB acknowledge that the core has raised, which
        stays high with its read data and error flag until the synchronized
        request falls
-     - The initialization walker starts and ``INIT_BUSY`` is set. Register
-       accesses are performed, including one that waited through the reset.
-       ``req_ready`` and ``fill_ready`` rise when the walk ends, about
-       66 cycles after the first edge that samples ``rst_n`` high, and all
+     - The initialization walk of section 3.5 runs, with ``INIT_BUSY`` set.
+       Register accesses are performed, including one that waited through the
+       reset. ``req_ready`` and ``fill_ready`` rise when the walk ends, and all
        lines are then absent
    * - ``presetn``
-     - The APB interface in ``pclk``. Its request level and ``pready`` fall,
-       an access in progress is abandoned, and the acknowledge synchronizer is
-       set to 1
-     - All registers and the whole ``clk`` domain, with its traffic on the
-       other ports
+     - The APB interface in ``pclk``. Its request level, ``pready`` and
+       ``pslverr`` fall, an access in progress is dropped and never completed,
+       and the acknowledge synchronizer is set to 1
+     - ``prdata``, which has no reset. All registers and the whole ``clk``
+       domain, with its traffic on the other ports
      - A new access can start. Its request is raised once the synchronized
        acknowledge reads 0, which takes at least two ``pclk`` edges, and longer
-       while the core completes an access that was under way
+       while the core completes the handshake of an access that was under way.
+       Under the clock ratio of the Quedgeley-L2C interface specification,
+       section 8, that handshake ends within one ``pclk`` period
 
 The core's acknowledge falls only after the synchronized request has fallen,
 and a core reset never shortens it. A one-cycle acknowledge cut by ``rst_n``
@@ -898,11 +991,13 @@ bound.
 Scan and clock gating
 =====================
 
-Scan is full. The flow swaps the flip-flops for ``SDFH`` cells after synthesis
-and stitches 16 chains by location, 15 on ``clk`` and 1 on ``pclk``. No chain
-crosses a clock domain or ends on the first stage of a synchronizer. The
-``clk`` chains hold about 930 flip-flops each, and one load at the 100 MHz
-shift clock takes about 9.3 us. ``SDFHx1`` has only an inverted output, and
+Scan is full. The flow swaps the flip-flops for ``SDFH`` cells after synthesis,
+connecting each SE pin to ``scan_en`` and tying each SI pin to the cell's own
+QN output. After placement it stitches 16 chains by location, chains 0 to 14 on
+``clk`` and chain 15 on ``pclk``. No chain crosses a clock domain or ends on
+the first stage of a synchronizer. The netlist of run r03 has 16,922
+flip-flops, so a ``clk`` chain holds about 1,120, and one load at the 100 MHz
+shift clock takes about 11.3 us. ``SDFHx1`` has only an inverted output, and
 data is inverted along a chain. ``scan_out`` is tied low in the RTL, and the
 scan ports are connected by the flow. ``scan_en`` is held at 0 in functional
 mode.
@@ -914,9 +1009,9 @@ Wide register groups, such as queue entries and pipeline data registers, are
 clocked through ``l2c_clock_gate``, which wraps ``ICGx1_ASAP7_75t_L`` with its
 test enable tied to ``scan_en``, which opens all gates during shift.
 
-The ``clk`` tree serves about 14,000 registers and the ten macros. The macro
-clock pins are balanced with the registers that launch and capture their data.
-Cells are LVT, with SLVT on at most 25% of instances.
+The ``clk`` tree serves almost all of these flip-flops and the ten macros. The
+macro clock pins are balanced with the registers that launch and capture their
+data. Cells are LVT, with SLVT on at most 25% of instances.
 
 Floorplan
 =========
@@ -926,14 +1021,17 @@ Outline and data flow
 
 The core is a rectangle 1.25 times as tall as it is wide. It is sized at 56%
 utilization from the macros and the netlist that enters placement, after the
-scan flip-flop swap and before taps and repair (section 13.1). At the present
-estimate it is 181.5 um wide and 226.8 um tall.
+scan flip-flop swap and before taps and repair (section 13.1). As built it is
+188.082 um wide and 235.170 um tall (aspect 1.2504), and placement in run r03
+brought it to 58.99% with taps and repair. The die adds 20 sites (1.08 um) on
+the west and east and 5 rows (1.35 um) on the south and north, for an outline
+of 190.242 x 237.870 um.
 
 Requests flow from west to east into the arrays, and responses return to the
 west edge. Fills flow from east to west, and victims leave to the east. The
 floorplan follows this flow. Group 1 data macros stand in a row along the north
 edge and group 0 macros in a row along the south edge. Between the rows, a
-central band about 59 um tall holds the way-group and half selects, the
+central band 67.2 um tall holds the way-group and half selects, the
 decompressor in its west part and the compressor in its east part.
 
 Macro placement
@@ -941,61 +1039,69 @@ Macro placement
 
 The macros have all their pins on one long edge, on M4, with the read-data pins
 at the end of that edge nearest the macro's origin. From west to east, a row
-holds a tag macro, a compare channel, slices 0 and 1 facing each other across a
-pin channel, and slices 2 and 3 facing each other across a second pin channel.
-Slices 1 and 2 stand back to back. Each facing pair delivers one frame half
-into the central band. Every macro is flush with the north or the south edge,
-and the south row is mirrored about the X axis, so both rows put their
-read-data pins toward the band. The tag macros face east across the compare
-channel, and the space between them in their column holds the request queue and
-the compare logic. The placement of each macro is given below.
+holds the tag column, a compare channel, slices 0 and 1 facing each other
+across a pin channel, and slices 2 and 3 facing each other across a second pin
+channel. Slices 1 and 2 stand back to back. Each facing pair delivers one frame
+half into the central band. The data rows are flush with the north and south
+edges, and the south row is mirrored about the X axis, so both rows put their
+read-data pins toward the band.
+
+The tag macros face east across the compare channel and meet at the core's
+horizontal centre line, ``T[1]`` above and ``T[0]`` below, with their read-data
+pins at the shared edge. Every lookup compares all eight ways, so both tag
+words reach the compare logic beside them over the same short distance. Macro x
+positions are rounded up to the M5 track grid and y positions moved onto the M4
+track grid, so that the pins line up with the routing tracks.
+
+The placement of each macro is given below, as the lower-left corner of its
+outline in die coordinates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 34 14 38
+   :widths: 14 22 14 50
 
    * - Instance
-     - Place
+     - x, y (um)
      - Orientation
      - Pins face
    * - ``T[1]``
-     - North edge, tag column
+     - 14.400, 118.944
      - MY
      - East, read data to the south
+   * - ``T[0]``
+     - 14.400, 72.120
+     - R180
+     - East, read data to the north
    * - ``D[1][0]``
-     - North edge, slice 0 column
+     - 67.872, 152.496
      - MY
      - East, read data to the south
    * - ``D[1][1]``
-     - North edge, slice 1 column
+     - 105.168, 152.496
      - R0
      - West, read data to the south
    * - ``D[1][2]``
-     - North edge, slice 2 column
+     - 121.920, 152.496
      - MY
      - East, read data to the south
    * - ``D[1][3]``
-     - North edge, slice 3 column
+     - 159.216, 152.496
      - R0
      - West, read data to the south
-   * - ``T[0]``
-     - South edge, tag column
-     - R180
-     - East, read data to the north
    * - ``D[0][0]``
-     - South edge, slice 0 column
+     - 67.872, 1.368
      - R180
      - East, read data to the north
    * - ``D[0][1]``
-     - South edge, slice 1 column
+     - 105.168, 1.368
      - MX
      - West, read data to the north
    * - ``D[0][2]``
-     - South edge, slice 2 column
+     - 121.920, 1.368
      - R180
      - East, read data to the north
    * - ``D[0][3]``
-     - South edge, slice 3 column
+     - 159.216, 1.368
      - MX
      - West, read data to the north
 
@@ -1008,10 +1114,13 @@ Channels
 Channels are sized from pin counts. A channel is as wide as the larger of its
 routing and its hold buffers need, plus the halo on each side. Routing uses
 half of the vertical tracks of M3, M5 and M7 (pitches 0.036, 0.048 and 0.064
-um, 64 tracks per um in all). Hold buffers are five ``BUFx2`` cells (0.073 um2
-each) for each macro input, since the macros need 50 ps of hold at every
-corner, placed at half density along the macro's height. The two channels are
-derived below.
+um, 64.2 tracks per um in all). Hold buffers are five ``BUFx2`` cells (0.073
+um2 each) for each macro input, since the macros need 50 ps of hold at every
+corner, placed at half density along the macro's height. A data macro has 266
+signal pins (128 read-data, 128 write-data, 8 address, a write enable and a
+chip enable), and a tag macro has 520 (256, 256 and 6 with the same two). The
+clock pin is not counted, because the clock tree reaches it. The two channels
+are derived below.
 
 .. list-table::
    :header-rows: 1
@@ -1022,28 +1131,28 @@ derived below.
      - Hold buffers
      - Width
    * - Pin channel of a facing data pair
-     - 534 pins / 32.1 per um = 16.6 um
+     - 532 pins / 32.1 per um = 16.56 um
      - 276 inputs over 84 um = 2.4 um
-     - 16.6 + 2 x 2 = 20.6 um
+     - 16.56 + 2 x 2 = 20.56 um
    * - Compare channel east of a tag macro
-     - 521 pins / 32.1 per um = 16.2 um
+     - 520 pins / 32.1 per um = 16.19 um
      - 264 inputs over 46.8 um = 4.1 um
-     - 16.2 + 2 x 2 = 20.2 um
+     - 16.19 + 2 x 2 = 20.19 um
 
-A data macro has 128 read-data, 128 write-data and 8 address pins, a write
-enable, a chip enable and a clock, and a tag macro has 256, 256 and 6 with the
-same three. With the present estimate, the macros and channels take 161.6 um of
-the 181.5 um width. The remaining 19.9 um is shared equally between a west
-region, which holds the response queue, and an east region, which holds the
-fill and victim queues. The APB block lies on the south edge below the tag
-column.
+The macros and channels take 161.4 um of the 188.082 um width. The remaining
+26.6 um is shared equally between a west region of 13.3 um, which holds the
+response queue, and an east region of 13.3 um, which holds the fill and victim
+queues. The APB block lies on the south edge below the tag column.
 
 Pins and layers
 ---------------
 
 The ports are placed on the edges given below. West and east pins are on M4,
-spread evenly over the edge's height, with the data buses interleaved by byte
-lane and the control ports in the middle. South pins are on M5 at a 0.288 um
+each on its own track, spread evenly over the core's height. The data buses
+are interleaved by byte lane, with each byte of ``rsp_data`` beside the same
+byte of ``req_wdata`` and its ``req_be`` bit on the west, and each byte of
+``fill_data`` beside the same byte of ``victim_data`` on the east. The control
+ports are in the middle of each edge. South pins are on M5 at a 0.288 um
 pitch, from the west, in the stretches of the edge that no macro covers.
 
 .. list-table::
@@ -1057,11 +1166,11 @@ pitch, from the west, in the stretches of the edge that no macro covers.
    * - West
      - ``clk``, ``rst_n``, ``req_*``, ``rsp_*``
      - 1,129
-     - 0.20 um
+     - 0.21 um on average
    * - East
      - ``fill_*``, ``victim_*``
      - 1,091
-     - 0.21 um
+     - 0.22 um on average
    * - South
      - ``pclk``, ``presetn``, APB3 ports, ``scan_en``, ``scan_in``,
        ``scan_out``
@@ -1072,10 +1181,49 @@ pitch, from the west, in the stretches of the edge that no macro covers.
      - 0
      -
 
-Signals, the clock included, are routed on M1 to M7. The power grid has rails
-on M1 and M2 under the cell rows and straps on M5 to M9, and the block's supply
-pins are on M9. M5 straps over each macro pick up its M4 supply bars. M8 and M9
-carry only the supply.
+Signals, the clock included, are routed on M1 to M7. M8 and M9 carry only the
+supply, and the block's supply pins are on M9.
+
+Power grid
+----------
+
+The power grid has rails on M1 and M2 under the cell rows and straps on M5 to
+M9, as given below. Over each macro, M5 straps at the same width and pitch pick
+up the macro's M4 supply bars and join the M6 straps of the core grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 20 36
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - Rails on the cell rows
+     - 0.018
+     - Row height, 0.27
+   * - M5
+     - Straps
+     - 0.120
+     - 5.4
+   * - M6
+     - Straps
+     - 0.288
+     - 5.4
+   * - M7
+     - Straps
+     - 0.544
+     - 10.8
+   * - M8, M9
+     - Straps, supply pins on M9
+     - 1.600
+     - 21.6
+
+The vias from M6 to M7 are placed at a cut pitch of 0.078 um and those from M8
+to M9 at 0.114 um, because the default via arrays break the cut spacing rule
+of those via layers. Tap cells are placed every 25 um along each row, inside
+the kit's limit of 30 um with room for legalization.
 
 Sizes and budgets
 =================
@@ -1085,24 +1233,28 @@ Core size
 
 The core area is the macro area plus the cell area after the scan swap, divided
 by the starting utilization of 56%. The macros are eight ``fakeram_256x128`` of
-16.72 x 84.0 um and two ``fakeram7_64x256`` of 33.25 x 46.8 um, 14,348 um2 in
-all. The cells are estimated at 8,700 um2, scan flip-flops included. The swap
-of about 14,000 ``DFFHQNx1`` for ``SDFHx1`` alone adds 14,000 x 0.0729 = 1,021
-um2, which would take a core sized before it from 56% to 59%. The core area is
-then (14,348 + 8,700) / 0.56 = 41,157 um2. With a height 1.25 times the width,
-the width is the square root of 41,157 / 1.25, which gives 181.5 x 226.8 um, or
-about 182 x 228 um on the placement grid. The cell area of the first synthesis
-replaces the estimate.
+16.72 x 84.0 um and two ``fakeram7_64x256`` of 33.25 x 46.8 um, 14,348.0 um2
+in all. The plan estimated the cells at 8,700 um2, which gave a core of 181.5 x
+226.8 um. The first synthesis replaced that estimate. Its cell area after the
+swap was 10,584 um2 at 8 lanes (run r01), and at 4 lanes it is 10,420.7 um2
+(run r03). The swap of the 16,922 ``DFFHQNx1`` for ``SDFHx1`` alone adds
+16,922 x 0.0729 = 1,234 um2, which would take a core sized before it from 56%
+to 59%. The core area is then (14,348.0 + 10,420.7) / 0.56 = 44,230 um2. With
+a height 1.25 times the width, the width is the square root of 44,230 / 1.25,
+or 188.1 um. On the site and row grid the core is 188.082 x 235.170 um, which
+is 44,231 um2 and 56.00%.
 
 Timing budgets
 --------------
 
 The core period is 937 ps, with 28 ps of setup uncertainty and 5% OCV on cells
 and nets, and a scan flip-flop needs about 25 ps of setup at the slow corner.
-Hold is met at the slow and fast corners with 8 ps of uncertainty, and the
-macro inputs need 50 ps of hold at every corner. The internal share of each
-boundary at the slow corner, before derates, is given below. The derate and the
-capture register's setup come out of it.
+The macros have only a typical Liberty view, so their delays are derated by 10%
+early and late at every corner instead of 5%. Hold is met at the slow and fast
+corners with 8 ps of uncertainty, and the macro inputs need 50 ps of hold at
+every corner. The internal share of each boundary at the slow corner, before
+derates, is given below. The derate and the capture register's setup come out
+of it.
 
 .. list-table::
    :header-rows: 1
@@ -1126,7 +1278,7 @@ capture register's setup come out of it.
 
 The S4 path is the tightest in the bank, because the 512-bit read word
 converges from eight macros. The macro's clock-to-output is 218 ps in its
-typical view, and 10% is added for the missing slow view, which gives 240 ps.
+typical view, and the 10% derate makes it 240 ps.
 With 600 ps of wire and select, the path is 240 + 600 x 1.05 + 25 + 28 = 923
 ps, 14 ps inside the period. With the half select also in S4 the wire and
 select would be about 650 ps, and the path 976 ps. The half select therefore
@@ -1154,3 +1306,105 @@ mA. The data macros draw 3.6 mA each and the tag macros 2.9 mA each. With the
 macros alone the grid's effective resistance from the supply pins must stay
 under 21 mV / 34.3 mA = 0.61 ohm. The cell power of the ``workload`` run adds
 to the current and lowers that figure in proportion.
+
+Protocol models
+===============
+
+Models and results
+------------------
+
+Two Murphi models check the bank's ownership, data, order and deadlock rules
+at the smallest size at which requests collide. ``make model`` translates each
+with rumur, compiles the C with ``-O2 -mcx16`` and runs it on two threads. A
+model that reports an error, runs past five minutes or cannot be built fails.
+The models run outside CI.
+
+The message model holds the lines ``A``, ``A^1`` and ``B`` in one set of two
+ways. Each bank operation is one atomic step at issue, in the order of
+acceptance. The outside stands for the interconnect and the other caches and
+records the state it granted, memory and the last value written, and every
+victim, snoop response and miss is checked against that record. It also
+checks that a line has one copy across the ways and the victim queue, that
+there is a single writer, that way contents are legal, that no dirty data is
+lost and that responses keep request order.
+
+The pipeline model runs the pipeline of section 6 cycle by cycle, with the
+slots of section 6.2, the set interlock, the split engine, the victim
+reservations and the walker priority. Each operation is also applied at its
+own S2, in issue order, to a reference copy of the set. Every tag read must
+find the reference's tags and every data read the reference's line, and every
+tag write must be built from its own last read with no other write of the word
+between them. It also checks that no resource, victim push or response write is
+used twice in a cycle, that victims stay within their reserved entries, that
+no fill or WRITE issues in consecutive cycles and that a flush step issues
+within its bound.
+
+The runs at model commit 59f9ec4 gave the results below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 14 46
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - Message
+     - 2,965,550
+     - 160 s
+     - No error
+   * - Pipeline
+     - 4,101,353
+     - 258 s
+     - No error, with the slot offsets of 8 lanes
+
+Three faults of the plan were seeded into the message model, and it fails on
+each: a fill in place that does not split, no wait at issue for a line in the
+victim queue, and ``victim_ready`` waiting on the response to a snoop. Faults
+seeded into the pipeline model were not seen to fail within 100 s, so that
+model has not yet been shown to catch a fault.
+
+What the models leave out
+-------------------------
+
+Both models were cut down to finish within five minutes. The message model
+leaves out byte enables (a WRITE replaces the whole line), the tree
+pseudo-LRU (two ways need one bit), ``WAY_DISABLE`` and the flush walk, more
+than one set, registers and reset, writes by other agents, upgrades to E, and
+WRITEs, E or M grants and DOWNGRADE of ``B``. Only ``A`` grows past 32 bytes.
+The core keeps one READ or WRITE and one snoop outstanding, the fill queue
+holds one entry and the victim queue two.
+
+The pipeline model leaves out DOWNGRADE (it has the slots of INVALIDATE), fill
+state E, byte enables, reset and tag initialization, hit counters, more than
+one ``WAY_DISABLE`` write, the second tag macro, response back-pressure
+(``rsp_ready`` is held high) and a second set. Two operations that write tags
+therefore never overlap in the reservation table, and only READs, splits and
+flush steps overlap one. Its requests are READ and WRITE of ``A`` and
+INVALIDATE of ``A^1``, ``B`` is filled only in M, and only ``A`` grows past
+32 bytes. Its request and fill queues hold one entry each and its victim queue
+two, and the walker takes priority after 2 cycles of waiting instead of 16.
+
+Findings
+--------
+
+The models settled the rules below, each stated where it belongs. Each
+counterexample is a case of the ``model_cases`` testbench run.
+
+* A victim can follow an accepted fill of its own line and then carries the
+  state from before that fill. The interconnect rule is in the Quedgeley-L2C
+  interface specification, section 8.
+* The interconnect never snoops a line whose fill it has not yet transferred
+  (interface specification, section 8).
+* A split chooses its target at its own S2 with the ``WAY_DISABLE`` mask then
+  in force (section 5.2).
+* A write that disables all eight ways fails even during tag initialization,
+  and re-enabling a way starts no walk (interface specification, section 5).
+  A hit in a disabled way that has not been walked updates the pseudo-LRU
+  tree and counts, and a flush step leaves the tree unchanged (section 5.1). A
+  WRITE that misses holds the set interlock to its commit (section 6.4).
+* The pipeline model checks that a flush step issues within 24 cycles with
+  ``victim_ready`` high once it has priority. This is looser than the 16
+  cycles derived in section 6.6, and the least bound was not searched. The
+  ``model_cases`` run checks steps against 16 + 24 cycles under a read stream
+  with growing WRITEs.
