@@ -106,11 +106,14 @@ FLOORPLAN_SCRIPTS := flow/common.tcl flow/link.tcl flow/scan_swap.py flow/floorp
 $(FLOW_STAMPS)/floorplan.sha256: $(FLOW_OUT)/1_synth.v flow_always
 	$(call write_stamp,$@,$(FLOORPLAN_SETTINGS),$(FLOW_OUT)/1_synth.v $(FUNC_SDC) $(FLOORPLAN_SCRIPTS))
 
-PLACE_SCRIPTS := flow/common.tcl flow/global_place.tcl flow/place.tcl flow/timing_report.tcl flow/picture.tcl \
+$(FLOW_STAMPS)/global.sha256: $(FLOW_OUT)/2_floorplan.odb flow_always
+	$(call write_stamp,$@,$(PLACE_SETTINGS),$(FLOW_OUT)/2_floorplan.odb $(FUNC_SDC) flow/common.tcl flow/global_place.tcl)
+
+PLACE_SCRIPTS := flow/common.tcl flow/place.tcl flow/timing_report.tcl flow/picture.tcl \
                  flow/cell_count.py flow/check_floorplan.py
 
-$(FLOW_STAMPS)/place.sha256: $(FLOW_OUT)/2_floorplan.odb flow_always
-	$(call write_stamp,$@,$(PLACE_SETTINGS),$(FLOW_OUT)/2_floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) $(PLACE_SCRIPTS))
+$(FLOW_STAMPS)/place.sha256: $(FLOW_OUT)/3_1_global.odb flow_always
+	$(call write_stamp,$@,$(PLACE_SETTINGS),$(FLOW_OUT)/3_1_global.odb $(FUNC_SDC) $(SHIFT_SDC) $(PLACE_SCRIPTS))
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -165,13 +168,18 @@ $(FLOW_OUT)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha256
 # Placement
 # ----------------------------------------------------------------------------
 
-.PHONY: place
+.PHONY: global place
+global: $(FLOW_OUT)/3_1_global.odb
 place: $(FLOW_OUT)/3_place.odb
+
+$(FLOW_OUT)/3_1_global.odb: $(FLOW_STAMPS)/global.sha256
+	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	INPUT_DB=$(FLOW_OUT)/2_floorplan.odb OUTPUT_DB=$(FLOW_OUT)/3_1_global.tmp.odb \
+	    $(OPENROAD) -log $(FLOW_LOGS)/3_1_global_place.log flow/global_place.tcl
+	mv $(FLOW_OUT)/3_1_global.tmp.odb $@
 
 $(FLOW_OUT)/3_place.odb: $(FLOW_STAMPS)/place.sha256
 	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
-	INPUT_DB=$(FLOW_OUT)/2_floorplan.odb OUTPUT_DB=$(FLOW_OUT)/3_1_global.odb \
-	    $(OPENROAD) -log $(FLOW_LOGS)/3_1_global_place.log flow/global_place.tcl
 	INPUT_DB=$(FLOW_OUT)/3_1_global.odb OUTPUT_DB=$(FLOW_OUT)/3_place.tmp.odb \
 	    $(OPENROAD) -log $(FLOW_LOGS)/3_2_place.log flow/place.tcl
 	INPUT_DB=$(FLOW_OUT)/3_place.tmp.odb MODE=func SDC=$(FUNC_SDC) \
@@ -203,3 +211,19 @@ check_floorplan_bad: $(FLOW_OUT)/3_place.odb
 	    cat $(FLOW_REPORTS)/check_floorplan_bad.txt; \
 	    echo "check_floorplan_bad: the check failed as expected"; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Checks after global placement (continuous integration)
+# ----------------------------------------------------------------------------
+
+# Both modes read their SDC with unmatched names as errors and stop on any
+# unconstrained endpoint; the floorplan check holds the outline, keep-outs,
+# pin sides, macro orientation and layers to their targets.
+.PHONY: global_checks
+global_checks: $(FLOW_OUT)/3_1_global.odb
+	@mkdir -p $(FLOW_OUT)/reports/global
+	INPUT_DB=$< MODE=func SDC=$(FUNC_SDC) FLOW_REPORTS=$(FLOW_OUT)/reports/global \
+	    $(OPENROAD) -log $(FLOW_LOGS)/3_1_timing_func.log flow/timing_report.tcl
+	INPUT_DB=$< MODE=shift SDC=$(SHIFT_SDC) FLOW_REPORTS=$(FLOW_OUT)/reports/global \
+	    $(OPENROAD) -log $(FLOW_LOGS)/3_1_timing_shift.log flow/timing_report.tcl
+	INPUT_DB=$< bash flow/logged.sh $(FLOW_REPORTS)/check_floorplan_global.txt $(OPENROAD_PY) flow/check_floorplan.py

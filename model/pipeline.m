@@ -27,13 +27,13 @@
 -- ----------------------------------------------------------------------------
 
 const
-  LANES         : 8;
+  LANES         : 4;
   WAYS          : 2;
   SETS          : 1;
   LINES         : 3;
   REQ_DEPTH     : 1;
   FILL_DEPTH    : 1;
-  RSP_DEPTH     : 9;
+  RSP_DEPTH     : 8;
   VQ_DEPTH      : 2;
   AGES          : 10;
   PRIORITY_WAIT : 2;

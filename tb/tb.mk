@@ -36,24 +36,24 @@ define tb_run_all
 	exit $$failed
 endef
 
-.PHONY: sim sim-lanes4
+.PHONY: sim sim-lanes8
 
-$(TB_BUILD)/lanes8/obj/Vl2c_bank_tb: $(TB_RTL) $(TB_MODELS) $(TB_SOURCES)
-	@mkdir -p $(TB_BUILD)/lanes8
-	verilator $(TB_FLAGS) --Mdir $(TB_BUILD)/lanes8/obj $(TB_RTL) $(TB_MODELS) $(TB_SOURCES) > $(TB_BUILD)/lanes8/build.log 2>&1 || (tail -n 20 $(TB_BUILD)/lanes8/build.log; exit 1)
+$(TB_BUILD)/default/obj/Vl2c_bank_tb: $(TB_RTL) $(TB_MODELS) $(TB_SOURCES)
+	@mkdir -p $(TB_BUILD)/default
+	verilator $(TB_FLAGS) --Mdir $(TB_BUILD)/default/obj $(TB_RTL) $(TB_MODELS) $(TB_SOURCES) > $(TB_BUILD)/default/build.log 2>&1 || (tail -n 20 $(TB_BUILD)/default/build.log; exit 1)
 
-sim: $(TB_BUILD)/lanes8/obj/Vl2c_bank_tb
-	$(call tb_run_all,$(TB_BUILD)/lanes8)
+sim: $(TB_BUILD)/default/obj/Vl2c_bank_tb
+	$(call tb_run_all,$(TB_BUILD)/default)
 
 # The top's COMP_LANES default is changed in a copy of the RTL, so that the
 # testbench builds the bank without a parameter override
-$(TB_BUILD)/lanes4/obj/Vl2c_bank_tb: $(TB_RTL) $(TB_MODELS) $(TB_SOURCES)
-	@rm -rf $(TB_BUILD)/lanes4/rtl
-	@mkdir -p $(TB_BUILD)/lanes4/rtl
-	cp $(TB_RTL) $(TB_BUILD)/lanes4/rtl/
-	sed -i -E 's/(parameter[[:space:]]+int[[:space:]]+COMP_LANES[[:space:]]*=[[:space:]]*)8/\14/' $(TB_BUILD)/lanes4/rtl/l2c_bank.sv
-	grep -Eq 'parameter[[:space:]]+int[[:space:]]+COMP_LANES[[:space:]]*=[[:space:]]*4' $(TB_BUILD)/lanes4/rtl/l2c_bank.sv
-	verilator $(TB_FLAGS) --Mdir $(TB_BUILD)/lanes4/obj $(addprefix $(TB_BUILD)/lanes4/,$(TB_RTL)) $(TB_MODELS) $(TB_SOURCES) > $(TB_BUILD)/lanes4/build.log 2>&1 || (tail -n 20 $(TB_BUILD)/lanes4/build.log; exit 1)
+$(TB_BUILD)/lanes8/obj/Vl2c_bank_tb: $(TB_RTL) $(TB_MODELS) $(TB_SOURCES)
+	@rm -rf $(TB_BUILD)/lanes8/rtl
+	@mkdir -p $(TB_BUILD)/lanes8/rtl
+	cp $(TB_RTL) $(TB_BUILD)/lanes8/rtl/
+	sed -i -E 's/(parameter[[:space:]]+int[[:space:]]+COMP_LANES[[:space:]]*=[[:space:]]*)4/\18/' $(TB_BUILD)/lanes8/rtl/l2c_bank.sv
+	grep -Eq 'parameter[[:space:]]+int[[:space:]]+COMP_LANES[[:space:]]*=[[:space:]]*8' $(TB_BUILD)/lanes8/rtl/l2c_bank.sv
+	verilator $(TB_FLAGS) --Mdir $(TB_BUILD)/lanes8/obj $(addprefix $(TB_BUILD)/lanes8/,$(TB_RTL)) $(TB_MODELS) $(TB_SOURCES) > $(TB_BUILD)/lanes8/build.log 2>&1 || (tail -n 20 $(TB_BUILD)/lanes8/build.log; exit 1)
 
-sim-lanes4: $(TB_BUILD)/lanes4/obj/Vl2c_bank_tb
-	$(call tb_run_all,$(TB_BUILD)/lanes4)
+sim-lanes8: $(TB_BUILD)/lanes8/obj/Vl2c_bank_tb
+	$(call tb_run_all,$(TB_BUILD)/lanes8)

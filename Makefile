@@ -1,0 +1,46 @@
+# ----------------------------------------------------------------------------
+# Makefile  --  Quedgeley-L2C build, flow and sign-off targets
+# ----------------------------------------------------------------------------
+
+.DEFAULT_GOAL := help
+
+BUILD   ?= build
+THREADS ?= 8
+SIGNOFF ?= signoff
+CONFIG  := signoff/l2c_bank.toml
+
+include flow/flow.mk
+include tb/tb.mk
+include model/model.mk
+
+.PHONY: help
+help:
+	@echo "make sim | sim-lanes8 | model | synth | floorplan | global | place | ci | signoff"
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The function checks and the flow to global placement run side by side; each
+# writes its own log, and the closing line counts the parts that passed.
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci ci-function ci-flow
+ci:
+	@mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1; echo $$? > $(CI_OUT)/function.rc & \
+	 $(MAKE) --no-print-directory ci-flow THREADS=8 > $(CI_OUT)/flow.log 2>&1; echo $$? > $(CI_OUT)/flow.rc; \
+	 wait; \
+	 passed=0; failed=0; \
+	 for part in function flow; do \
+	   echo "==== $$part"; tail -n 25 $(CI_OUT)/$$part.log; \
+	   if [ "$$(cat $(CI_OUT)/$$part.rc)" = 0 ]; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "ci: $$part FAILED"; fi; \
+	 done; \
+	 echo "ci: $$passed passed, $$failed failed"; \
+	 [ $$failed = 0 ]
+
+ci-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_function -j 6
+
+ci-flow: global_checks
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_OUT)/3_1_global.odb --out $(BUILD)/signoff/ci_early -j 4

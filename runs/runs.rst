@@ -1,0 +1,71 @@
+==================
+Quedgeley-L2C runs
+==================
+
+.. sectnum::
+
+Table of runs
+=============
+
+Every run of the flow that decided something is listed below, with the stage
+it reached and its figures at that stage. Timing is setup at SS (0.63 V,
+100 C) in the ``func`` mode with 5% derates and 28 ps of uncertainty, from
+placement parasitics and ideal clocks until the clock tree is built. Hold is
+at FF. Area is the core area, with the utilization of cells, taps and macros
+over the core. Cells are placed instances without the ten macros, taps
+included. The record of each run follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Flow
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold FF (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - r01
+     - 6b4096f
+     - first scripts, not committed
+     - placement
+     - -673.8
+     - -624,010.6
+     - -12.2
+     - not run
+     - not run
+     - 43,826 (59.20%)
+     - 81,497
+   * - r02
+     - 6b4096f
+     - r01 with tags centred, scan_en buffered, SLVT repair
+     - placement
+     - -80.9
+     - -111,953.6
+     - -9.6
+     - not run
+     - not run
+     - 43,851 (59.93%)
+     - 82,208
+   * - r03
+     - c3fe87c
+     - f96e350
+     - placement
+     - -2.4
+     - -5.8
+     - -5.5
+     - not run
+     - not run
+     - 44,231 (58.99%)
+     - 77,134
+
+Records
+=======
+
+Each run above has a short record in this folder, titled with the run's name:
+what the reports showed, the cause, the fix that followed and the figures
+before and after.
