@@ -50,7 +50,13 @@ package l2c_bank_tb_model;
   // margin covers the STATUS polls that observe it.
   localparam int          FLUSH_STEP_BOUND = 33;
   localparam int          FLUSH_MARGIN     = 80;
+
+  // A waiting flush step takes priority over the queues after 16 cycles and
+  // then waits at most 24 cycles with victim_ready high
+  localparam int          PRIORITY_WAIT    = 16;
+  localparam int          STEP_STALL_LIMIT = 24;
   localparam int          APB_WAIT_LIMIT  = 200;
+  localparam real         WATCHDOG_CYCLES = 250000.0;
 
   // --------------------------------------------------------------------------
   // Transfer records
@@ -61,6 +67,7 @@ package l2c_bank_tb_model;
     logic [29:0]  addr;
     logic [511:0] wdata;
     logic [63:0]  be;
+    bit           loose;
   } request_t;
 
   typedef struct {
@@ -79,6 +86,8 @@ package l2c_bank_tb_model;
     longint       accept_cycle;
     int           wait_victim;
     bit           measure;
+    bit           loose;
+    longint       seen_cycle;
   } response_t;
 
   typedef struct {
@@ -88,6 +97,8 @@ package l2c_bank_tb_model;
     int           id;
     int           stream;
     int           group;
+    bit           loose;
+    longint       seen_cycle;
   } victim_t;
 
   // Victim streams: evictions by requests, fills and their splits leave in
@@ -112,6 +123,11 @@ package l2c_bank_tb_model;
     victim_t   victim_expected[$];
     int        victim_next_id    = 0;
     int        victim_next_group = 0;
+
+    // Races whose order the ports do not show: victims are expected in no
+    // order, and loose ones only by address, for the case to judge
+    bit        unordered         = 1'b0;
+    bit        loose_victims     = 1'b0;
 
 
     logic [22:0]  m_tag      [SETS][WAYS];
@@ -307,8 +323,10 @@ package l2c_bank_tb_model;
       v.dirty  = dirty;
       v.data   = data;
       v.id     = victim_next_id;
-      v.stream = stream;
+      v.stream = unordered ? 1000 + victim_next_id : stream;
       v.group  = group;
+      v.loose  = loose_victims;
+      v.seen_cycle = -1;
       victim_next_id++;
       victim_expected.push_back(v);
     endfunction
@@ -420,6 +438,8 @@ package l2c_bank_tb_model;
       e.state    = old;
       e.has_data = 1'b0;
       e.data     = '0;
+      e.loose    = 1'b0;
+      e.seen_cycle = -1;
       case (r.op)
         OP_READ: begin
           if (w >= 0) begin
@@ -876,6 +896,13 @@ module l2c_bank_tb;
   request_t  req_q[$];
   fill_t     fill_q[$];
 
+  // Observed transfers of loose expectations, and the victim log
+  bit        loose_requests = 1'b0;
+  bit        log_victims    = 1'b0;
+  response_t rsp_observed[$];
+  victim_t   victim_observed[$];
+  victim_t   victim_log[$];
+
   // --------------------------------------------------------------------------
   // Port drivers and monitor
   // --------------------------------------------------------------------------
@@ -961,10 +988,19 @@ module l2c_bank_tb;
       return;
     end
     v = model.victim_expected[i];
-    if (victim_dirty !== v.dirty)
-      fail($sformatf("victim %h dirty %0d, expected %0d", victim_addr, victim_dirty, v.dirty));
-    if (victim_data !== v.data)
-      fail($sformatf("victim %h data\n  got      %h\n  expected %h", victim_addr, victim_data, v.data));
+    v.seen_cycle = cycle;
+    if (log_victims)
+      victim_log.push_back(v);
+    if (v.loose) begin
+      v.dirty = victim_dirty;
+      v.data  = victim_data;
+      victim_observed.push_back(v);
+    end else begin
+      if (victim_dirty !== v.dirty)
+        fail($sformatf("victim %h dirty %0d, expected %0d", victim_addr, victim_dirty, v.dirty));
+      if (victim_data !== v.data)
+        fail($sformatf("victim %h data\n  got      %h\n  expected %h", victim_addr, victim_data, v.data));
+    end
     for (int j = 0; j < i; j++)
       if (model.victim_expected[j].stream == v.stream && model.victim_expected[j].group < v.group)
         fail($sformatf("victim %h overtook the earlier victim %h", victim_addr, model.victim_expected[j].addr));
@@ -980,7 +1016,13 @@ module l2c_bank_tb;
     end
     e = model.rsp_expected.pop_front();
     head_seen = 1'b0;
-    if (rsp_hit !== e.hit || rsp_state !== e.state)
+    if (e.loose) begin
+      e.hit        = rsp_hit;
+      e.state      = rsp_state;
+      e.data       = rsp_data;
+      e.seen_cycle = cycle;
+      rsp_observed.push_back(e);
+    end else if (rsp_hit !== e.hit || rsp_state !== e.state)
       fail($sformatf("op %0d addr %h: rsp_hit %b rsp_state %0d, expected hit %0d state %0d",
                      e.op, e.addr, rsp_hit, rsp_state, e.hit, e.state));
     else if (e.has_data && rsp_data !== e.data)
@@ -1010,6 +1052,10 @@ module l2c_bank_tb;
         break;
     if (i >= 0)
       e.wait_victim = model.victim_expected[i].id;
+    if (r.loose) begin
+      e.loose       = 1'b1;
+      e.wait_victim = -1;
+    end
     model.rsp_expected.push_back(e);
     if (model.rsp_expected.size() > outstanding_max)
       outstanding_max = model.rsp_expected.size();
@@ -1113,6 +1159,7 @@ module l2c_bank_tb;
   bit     apb_acted         = 1'b0;
   bit     presetn_last      = 1'b0;
   realtime apb_free_time    = -1.0;
+  int     apb_wait_states   = 0;
 
   initial begin : apb_monitor
     forever begin
@@ -1168,6 +1215,7 @@ module l2c_bank_tb;
         rdata = prdata;
         err   = pslverr;
         done  = 1'b1;
+        apb_wait_states = waited;
         if ($isunknown(pslverr) || (!write && $isunknown(prdata)))
           fail($sformatf("APB %s %h completed with unknown prdata %h or pslverr %b",
                          write ? "write" : "read", addr, prdata, pslverr));
@@ -1289,6 +1337,7 @@ module l2c_bank_tb;
     r.addr  = addr;
     r.wdata = wdata;
     r.be    = be;
+    r.loose = loose_requests;
     req_q.push_back(r);
   endtask
 
@@ -1344,6 +1393,20 @@ module l2c_bank_tb;
       waited++;
       if (waited > limit) begin
         fail("req_ready and fill_ready did not rise after reset");
+        return;
+      end
+    end
+  endtask
+
+  // Waits until the bench has handed over every queued request and fill
+  task automatic wait_accepted(int limit = 600);
+    int waited;
+    waited = 0;
+    while (req_q.size() > 0 || req_shown || fill_q.size() > 0 || fill_shown) begin
+      @(sampled);
+      waited++;
+      if (waited > limit) begin
+        fail("requests or fills not accepted");
         return;
       end
     end
@@ -1673,6 +1736,87 @@ module l2c_bank_tb;
     read(model.line_address(800, 33, 0));
     request(OP_DOWNGRADE, model.line_address(800, 33, 0));
     drain();
+
+    for (int s = 22; s < 30; s++)
+      decode_over_stale_frames(s);
+  endtask
+
+  // A line of the given code whose bytes 56 to 63 are neither zero nor,
+  // except for REP8, bytes 0 to 7, so that a wrong decode of them shows
+  function automatic logic [511:0] line_upper_distinct(int code);
+    logic [511:0] line;
+    if (code == 0)
+      return '0;
+    for (int tries = 0; tries < 50; tries++) begin
+      line = model.make_line(code);
+      if (line[511:448] != '0 && (code == 1 || line[511:448] != line[63:0]))
+        return line;
+    end
+    fail($sformatf("bench could not make a line of code %0d with a distinct last element", code));
+    return line;
+  endfunction
+
+  // Compressed lines in both halves of frames that held other data, each
+  // read back over all 64 bytes: ZERO, REP8 and base-delta lines placed by
+  // allocation, pairing, in-place fill, WRITE and split
+  task automatic decode_over_stale_frames(int set);
+    int          codes [4] = '{0, 1, 2, 4};
+    logic [29:0] a;
+    logic [511:0] line;
+
+    for (int t = 0; t < 8; t++)
+      fill(model.line_address(500 + t, set, t % 2), ST_M, model.random_line());
+    drain();
+    for (int t = 0; t < 8; t++)
+      request(OP_INVALIDATE, model.line_address(500 + t, set, t % 2));
+    drain();
+
+    // allocation and pairing over stale frames, every order of codes
+    for (int t = 0; t < 8; t++) begin
+      a = model.line_address(520 + t, set, 0);
+      fill(a ^ 30'(t % 2), ST_E, line_upper_distinct(codes[t % 4]));
+      fill(a ^ 30'(1 - t % 2), ST_M, line_upper_distinct(codes[(t + set) % 4]));
+    end
+    drain();
+    read_set(set);
+    drain();
+
+    // in place: each line becomes ZERO, then REP8, then B8D1
+    for (int t = 0; t < 8; t++)
+      fill(model.line_address(520 + t, set, t % 2), ST_E, '0);
+    drain();
+    read_set(set);
+    drain();
+    for (int t = 0; t < 8; t++)
+      fill(model.line_address(520 + t, set, 1 - t % 2), ST_E, line_upper_distinct(1));
+    drain();
+    read_set(set);
+    drain();
+
+    // WRITEs that turn lines into ZERO and REP8 lines
+    for (int t = 0; t < 8; t++) begin
+      a = model.line_address(520 + t, set, t % 2);
+      write(a, '0, '1);
+      read(a);
+      line = line_upper_distinct(1);
+      write(a ^ 30'h1, line, '1);
+      read(a ^ 30'h1);
+    end
+    drain();
+
+    // a split moves a ZERO or REP8 partner into a stale frame
+    request(OP_INVALIDATE, model.line_address(520, set, 0));
+    request(OP_INVALIDATE, model.line_address(520, set, 1));
+    drain();
+    fill(model.line_address(540, set, 0), ST_M, model.random_line());
+    drain();
+    scenario(model.m_find(model.line_address(540, set, 0)) == 0, "random line in way 0");
+    request(OP_INVALIDATE, model.line_address(540, set, 0));
+    drain();
+    grow(model.line_address(521 + set % 4, set, set % 2));
+    drain();
+    read_set(set);
+    drain();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1854,6 +1998,128 @@ module l2c_bank_tb;
     for (int s = 16; s < 40; s++)
       read_set(s);
     drain();
+
+    upper_set_conflicts();
+  endtask
+
+  // Set interlock on sets 32 to 63: a follower on the writer's own set at
+  // every distance from the writer's acceptance must see its effect, and a
+  // follower on the set 32 apart must not wait on it for ever.
+  task automatic upper_set_conflicts();
+    int          upper [3] = '{33, 46, 63};
+    int          set;
+    int          lower;
+    logic [29:0] x;
+    logic [29:0] y;
+    logic [29:0] a;
+
+    foreach (upper[i])
+      for (int k = 0; k < 2; k++) begin
+        set = upper[i] ^ (32 * k);
+        fill(model.line_address(201, set, 0), ST_M, model.make_line(RAW));
+        fill(model.line_address(202, set, 1), ST_E, model.make_line(RAW));
+        fill(model.line_address(203, set, 0), ST_E, model.make_line(2));
+      end
+    drain();
+
+    for (int d = 0; d < 21; d++) begin
+      set   = upper[d % 3];
+      lower = set ^ 32;
+      x = model.line_address(201, set, 0);
+      y = model.line_address(202, set, 1);
+      a = model.line_address(300 + d, set, d % 2);
+      fill(a, ST_E, model.make_line(1));
+      fill(a ^ 30'h1, ST_M, model.make_line(3));
+      if (model.m_find(x) < 0)
+        fill(x, ST_M, model.make_line(RAW));
+      if (model.m_find(y) < 0)
+        fill(y, ST_E, model.make_line(RAW));
+      drain();
+
+      // WRITE, then a READ of the same line
+      write(x, (d % 2) ? model.make_line(RAW) : model.compressible_line(), random_be());
+      wait_accepted();
+      wait_cycles(d);
+      read(x);
+
+      // the same with two more writers on other sets in flight
+      write(x, model.any_line(), random_be());
+      request(OP_INVALIDATE, model.line_address(900 + d, 7, 0));
+      request(OP_DOWNGRADE, model.line_address(901 + d, 9, 1));
+      wait_accepted();
+      wait_cycles(d);
+      read(x);
+
+      // WRITE, then a fill of the same line in place
+      write(y, model.any_line(), random_be());
+      wait_accepted();
+      wait_cycles(d);
+      fill(y, ST_E, model.any_line());
+      wait_accepted();
+      read(y);
+
+      // growing WRITE, then reads of the partner and of the set
+      grow(a);
+      wait_accepted();
+      wait_cycles(d);
+      read(a ^ 30'h1);
+      read(x);
+      read(a);
+
+      // writer and follower 32 sets apart, both ways round
+      write(model.line_address(201, lower, 0), model.any_line(), random_be());
+      wait_accepted();
+      wait_cycles(d);
+      read(x);
+      fill(model.line_address(210 + d, lower, 1), ST_E, model.any_line());
+      wait_accepted();
+      wait_cycles(d % 5);
+      read(model.line_address(201, lower, 0));
+      write(x, model.any_line(), random_be());
+      wait_accepted();
+      wait_cycles(d);
+      read(model.line_address(201, lower, 0));
+      read(model.line_address(203, lower, 0));
+      drain();
+    end
+    read_set(33);
+    read_set(1);
+    read_set(63);
+    read_set(31);
+    drain();
+
+    // a fill or a split evicts a pair on an upper set while victim_ready is
+    // low, and the evicted lines are read at every distance: no answer may
+    // come before their victim transfers
+    for (int d = 0; d < 20; d++) begin
+      logic [29:0] evicted [2];
+      int          way;
+      int          target;
+      set = 34 + 2 * (d % 14);
+      fill_pairs(set, 600 + 10 * d, 8, ST_M);
+      drain();
+      victim_hold_low = 1'b1;
+      if (d % 2 == 0) begin
+        way = model.m_choose(set, model.m_enabled());
+        evicted[0] = model.way_line(set, way, 0);
+        evicted[1] = model.way_line(set, way, 1);
+        fill(model.line_address(700 + d, set, 0), ST_E, model.make_line(RAW));
+      end else begin
+        way    = model.m_find(model.line_address(600 + 10 * d, set, 0));
+        target = model.split_target(set, way);
+        scenario(target >= 0 && !model.m_empty(set, target), "split target holds a pair");
+        evicted[0] = model.way_line(set, target, 0);
+        evicted[1] = model.way_line(set, target, 1);
+        grow(model.line_address(600 + 10 * d, set, 0));
+      end
+      wait_accepted();
+      wait_cycles(d / 2 + ((d % 2) ? 8 : 0));
+      read(evicted[1]);
+      read(evicted[0]);
+      wait_cycles(60);
+      victim_hold_low = 1'b0;
+      drain();
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2164,6 +2430,9 @@ module l2c_bank_tb;
     logic [31:0]   value;
     logic          err;
     int            bound;
+    int            worst;
+    int            least;
+    int            steps;
 
     start_bench();
     reg_check_model(REG_WAY_DISABLE);
@@ -2245,6 +2514,8 @@ module l2c_bank_tb;
     streaming = 1'b1;
     stream_end = 0;
     bound = FLUSH_STEP_BOUND * 64 + 7 + FLUSH_MARGIN;
+    victim_log.delete();
+    log_victims = 1'b1;
     fork
       begin
         while (streaming) begin
@@ -2265,10 +2536,141 @@ module l2c_bank_tb;
       end
     join
     drain();
+    log_victims = 1'b0;
+
+    // Every step waits behind the read stream until it has waited 16
+    // cycles and then issues, so adjacent steps issue 17 cycles apart.
+    step_waits(worst, least, steps);
+    $display("INFO flush steps %0d to %0d cycles apart under read hits", least, worst);
+    scenario(steps == SETS - 1, "a flush victim from every set");
+    if (least != PRIORITY_WAIT + 1 || worst != PRIORITY_WAIT + 1)
+      fail($sformatf("flush steps %0d to %0d cycles apart under read hits, expected %0d", least, worst, PRIORITY_WAIT + 1));
+
     reg_write(REG_CTRL, 32'h1, 1'b0);
     for (int w = 0; w < WAYS; w++)
       reg_check_model(REG_HIT_COUNT + 12'(4 * w));
     set_way_disable(8'h00);
+
+    // flush step of set 0 against a WRITE, a fill and a split in flight
+    for (int kind = 0; kind < 4; kind++) begin
+      int outcomes [2];
+      outcomes = '{0, 0};
+      for (int lead = -6; lead <= 30; lead += 2)
+        flush_race(kind, lead, outcomes);
+      $display("INFO flush race %0d: step first %0d times, operation first %0d times", kind, outcomes[0], outcomes[1]);
+      scenario(outcomes[0] > 0 && outcomes[1] > 0, "both orders of a flush step and an operation");
+    end
+  endtask
+
+  // Way 1 of set 0 holds the clean line X, and a WAY_DISABLE write of way 1
+  // meets operations on set 0: a WRITE of X (kind 0), a fill of X in M
+  // (kind 1), or either behind a growing WRITE of A in way 0 that splits
+  // (kinds 2 and 3), which start lead cycles after the write. The step and
+  // each operation may take effect in either order, and X must leave
+  // exactly once, with the data of that order.
+  task automatic flush_race(int kind, int lead, inout int outcomes [2]);
+    logic [29:0]  a;
+    logic [29:0]  x;
+    logic [511:0] old_x;
+    logic [511:0] new_x;
+    logic [31:0]  unused;
+    logic         err;
+    bit           done;
+    int           taken;
+    bit           step_first;
+    response_t    r;
+    victim_t      v;
+
+    start_bench();
+    a = model.line_address(10, 0, 0);
+    x = model.line_address(20, 0, 0);
+    old_x = model.make_line(RAW);
+    new_x = model.make_line(RAW);
+    fill(a, ST_E, model.make_line(2));
+    fill(a ^ 30'h1, ST_M, model.make_line(4));
+    fill(x, ST_E, old_x);
+    fill(model.line_address(21, 0, 0), ST_M, model.make_line(RAW));
+    drain();
+    scenario(model.m_find(a) == 0 && model.m_find(a ^ 30'h1) == 0 && model.m_find(x) == 1, "pair in way 0, X in way 1");
+
+    rsp_observed.delete();
+    victim_observed.delete();
+    model.unordered     = 1'b1;
+    model.loose_victims = 1'b1;
+    model.m_disable     = 8'h02;
+    model.m_flush(8'h02);
+    model.loose_victims = 1'b0;
+    fork
+      begin
+        wait_cycles((lead < 0) ? -lead : 0);
+        apb_access(1'b1, REG_WAY_DISABLE, 32'h02, unused, err, done);
+        if (!done || err !== 1'b0)
+          fail("WAY_DISABLE write against traffic failed");
+      end
+      begin
+        wait_cycles((lead > 0) ? lead : 0);
+        if (kind >= 2)
+          grow(a);
+        loose_requests = 1'b1;
+        if (kind % 2 == 0)
+          write(x, new_x);
+        else
+          fill(x, ST_M, new_x);
+        loose_requests = 1'b0;
+        wait_accepted();
+      end
+    join
+    wait_flush(2000, taken);
+    drain();
+    model.unordered = 1'b0;
+    loose_requests = 1'b1;
+    read(x);
+    loose_requests = 1'b0;
+    if (kind >= 2) begin
+      read(a);
+      read(a ^ 30'h1);
+    end
+    drain();
+
+    // judge the order from the victim of X
+    if (victim_observed.size() != 1 || victim_observed[0].addr != x) begin
+      fail($sformatf("flush race %0d at %0d: X left %0d times", kind, lead, victim_observed.size()));
+      return;
+    end
+    v = victim_observed[0];
+    step_first = v.data == old_x;
+    if (step_first) begin
+      if (v.dirty !== 1'b0)
+        fail($sformatf("flush race %0d at %0d: X left dirty with its old data", kind, lead));
+    end else if (v.data !== new_x || v.dirty !== 1'b1)
+      fail($sformatf("flush race %0d at %0d: X left with dirty %0d and data\n  got      %h\n  old      %h\n  new      %h",
+                     kind, lead, v.dirty, v.data, old_x, new_x));
+    outcomes[step_first ? 0 : 1]++;
+
+    // the WRITE hits only if it came before the step; the final READ finds
+    // X only where a fill after the step placed it anew
+    foreach (rsp_observed[i]) begin
+      r = rsp_observed[i];
+      if (r.op == OP_WRITE) begin
+        if (step_first && (r.hit !== 1'b0 || r.state !== ST_I))
+          fail($sformatf("flush race %0d at %0d: WRITE hit %b state %0d, but X left with its old data", kind, lead, r.hit, r.state));
+        if (!step_first && (r.hit !== 1'b1 || r.state !== ST_E))
+          fail($sformatf("flush race %0d at %0d: WRITE hit %b state %0d, but X left with its data", kind, lead, r.hit, r.state));
+        if (step_first && r.seen_cycle <= v.seen_cycle)
+          fail($sformatf("flush race %0d at %0d: WRITE missed before X left", kind, lead));
+      end else if (kind % 2 == 1 && step_first) begin
+        if (r.hit !== 1'b1 || r.state !== ST_M || r.data !== new_x)
+          fail($sformatf("flush race %0d at %0d: X filled after the step, READ hit %b state %0d", kind, lead, r.hit, r.state));
+      end else if (r.hit !== 1'b0 || r.state !== ST_I)
+        fail($sformatf("flush race %0d at %0d: X still present after the walk, READ hit %b state %0d", kind, lead, r.hit, r.state));
+    end
+    scenario(rsp_observed.size() == 1 + (kind % 2 == 0), "loose responses seen");
+
+    // a second walk of way 1 must find nothing left behind
+    reg_write(REG_WAY_DISABLE, 32'h00, 1'b0);
+    reg_write(REG_WAY_DISABLE, 32'h02, 1'b0);
+    wait_flush(2000, taken);
+    drain();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2562,14 +2964,294 @@ module l2c_bank_tb;
       read_set(s);
     drain();
     set_way_disable(8'h00);
+
+    apb_reset_against_acknowledge();
+    for (int k = 0; k < 2; k++)
+      reset_mid_walk(12 + 40 * k);
+  endtask
+
+  // presetn pulsed at each point of an access, including those in which the
+  // core holds its acknowledge, and a new access at once. The new access
+  // must return its own register, and its request waits until the
+  // acknowledge synchronizer, reset to 1, has read 0: two pclk edges more
+  // than an access in normal operation.
+  task automatic apb_reset_against_acknowledge();
+    logic [31:0] value;
+    logic        err;
+    bit          done;
+    logic [11:0] first;
+    logic [11:0] second;
+    logic [31:0] expected;
+    int          normal;
+
+    set_way_disable(8'h24);
+    normal = 1 << 30;
+    for (int i = 0; i < 4; i++) begin
+      reg_check_model((i % 2) ? REG_WAY_DISABLE : REG_ID);
+      if (apb_wait_states < normal)
+        normal = apb_wait_states;
+    end
+    $display("INFO APB access: %0d wait states", normal);
+
+    for (int offset = 0; offset < 40; offset++) begin
+      first  = (offset % 2) ? REG_WAY_DISABLE : REG_ID;
+      second = (offset % 2) ? REG_ID : REG_WAY_DISABLE;
+      fork
+        apb_access(1'b0, first, '0, value, err, done);
+        begin
+          wait_cycles(offset);
+          apb_reset(1);
+        end
+      join
+      void'(model.reg_expected(second, expected));
+      apb_access(1'b0, second, '0, value, err, done);
+      if (!done || err !== 1'b0)
+        fail($sformatf("access after presetn at offset %0d failed", offset));
+      else if (value !== expected)
+        fail($sformatf("read of %h after presetn at offset %0d returned %h, expected %h", second, offset, value, expected));
+      else if (apb_wait_states < normal + 2)
+        fail($sformatf("access after presetn at offset %0d took %0d wait states, an access normally %0d",
+                       offset, apb_wait_states, normal));
+    end
+    set_way_disable(8'h00);
+  endtask
+
+  // Core reset in the middle of a flush walk. Every set is then empty, and
+  // the next walk starts at set 0 and evicts the lines of its way in all
+  // 64 sets, in set order.
+  task automatic reset_mid_walk(int delay);
+    address_list_t earlier;
+    address_list_t later;
+
+    for (int s = 0; s < SETS; s++) begin
+      fill(model.line_address(70, s, 0), ST_M, model.make_line(RAW));
+      fill(model.line_address(71, s, 1), ST_E, model.compressible_line());
+      fill(model.line_address(72, s, 0), ST_M, model.compressible_line());
+    end
+    drain();
+    for (int s = 0; s < SETS; s++)
+      model.lines_of_set(s, earlier);
+    reg_write(REG_WAY_DISABLE, 32'h0000_0006, 1'b0);
+    wait_cycles(delay);
+    core_reset(3);
+    wait_ready(400);
+    reg_check(REG_STATUS, 32'h0, 1'b0);
+    reg_check_model(REG_WAY_DISABLE);
+    read_list(earlier);
+    drain();
+
+    for (int s = 0; s < SETS; s++) begin
+      fill(model.line_address(73, s, 1), ST_M, model.make_line(RAW));
+      fill(model.line_address(74, s, 0), ST_E, model.make_line(RAW));
+    end
+    drain();
+    for (int s = 0; s < SETS; s++)
+      scenario(!model.m_empty(s, 1), "a line in way 1 of every set");
+    set_way_disable(8'h02);
+    for (int s = 0; s < SETS; s++)
+      model.lines_of_set(s, later);
+    read_list(later);
+    read_list(earlier);
+    for (int s = 0; s < SETS; s++)
+      read(model.line_address(74, s, 0));
+    drain();
+    set_way_disable(8'h00);
   endtask
 
   // --------------------------------------------------------------------------
   // Test: model_cases
   // --------------------------------------------------------------------------
 
+  // A^1 is held in S beside A, and the fill of B evicts the pair while a
+  // fill of A^1 in M follows at once. The victim of A^1 carries its state
+  // and data from before that fill, which then places A^1 anew.
+  task automatic upgrade_crossing(int set, bit hold_victims, bit grown, bit read_early);
+    logic [29:0] a;
+    logic [29:0] b;
+    int          way;
+    a = model.line_address(10, set, 0);
+    b = model.line_address(50, set, 0);
+    fill_pairs(set, 10, 8, ST_M);
+    drain();
+    request(OP_DOWNGRADE, a ^ 30'h1);
+    drain();
+    way = model.m_find(a);
+    scenario(way >= 0 && model.m_find(a ^ 30'h1) == way && model.m_state[set][way][1] == ST_S, "A^1 in S paired with A");
+    steer_plru(set, way);
+    scenario(model.m_choose(set, model.m_enabled()) == way, "the fill of B evicts the pair");
+
+    victim_hold_low = hold_victims;
+    fill(b, ST_E, model.compressible_line());
+    fill(a ^ 30'h1, ST_M, grown ? model.make_line(RAW) : model.compressible_line());
+    if (read_early)
+      read(a ^ 30'h1);
+    wait_accepted();
+    if (!read_early)
+      read(a ^ 30'h1);
+    read(a);
+    read(b);
+    if (hold_victims) begin
+      wait_cycles(40);
+      scenario(model.find_victim(a ^ 30'h1) >= 0, "A^1 waits in the victim queue");
+      victim_hold_low = 1'b0;
+    end
+    drain();
+    scenario(model.m_state[set][model.m_find(a ^ 30'h1)][1] == ST_M, "A^1 placed anew in M");
+  endtask
+
+  // The growing WRITE or in-place fill of A splits while a WAY_DISABLE write
+  // that leaves only A's way enabled lands before or after the split's S2.
+  // Either way each line of the set leaves once with its data, so the
+  // victims are expected in no order. The operation starts lead cycles
+  // after the write, or before it when lead is negative.
+  task automatic split_against_disable(bit by_fill, int lead);
+    logic [29:0] a;
+    logic [31:0] unused;
+    logic        err;
+    bit          done;
+    int          taken;
+
+    start_bench();
+    a = model.line_address(10, 0, 0);
+    fill(a, ST_E, model.make_line(2));
+    fill(a ^ 30'h1, ST_M, model.make_line(4));
+    fill_pairs(0, 20, 2, ST_M);
+    fill(model.line_address(30, 0, 1), ST_M, model.make_line(RAW));
+    fill(model.line_address(31, 0, 0), ST_E, model.make_line(RAW));
+    fill(model.line_address(32, 0, 0), ST_S, model.make_line(1));
+    fill(model.line_address(33, 0, 1), ST_E, model.make_line(3));
+    fill(model.line_address(34, 0, 0), ST_M, model.make_line(RAW));
+    drain();
+    scenario(model.m_find(a) == 0 && model.m_find(a ^ 30'h1) == 0 && model.m_lines_in(0) == 11, "set 0 full, pair in way 0");
+
+    model.unordered = 1'b1;
+    model.m_disable = 8'hFE;
+    model.m_flush(8'hFE);
+    fork
+      begin
+        wait_cycles((lead < 0) ? -lead : 0);
+        apb_access(1'b1, REG_WAY_DISABLE, 32'hFE, unused, err, done);
+        if (!done || err !== 1'b0)
+          fail("WAY_DISABLE write around a split failed");
+      end
+      begin
+        wait_cycles((lead > 0) ? lead : 0);
+        if (by_fill)
+          fill(a, ST_M, model.make_line(RAW));
+        else
+          grow(a);
+        wait_accepted();
+      end
+    join
+    wait_flush(4000, taken);
+    drain();
+    model.unordered = 1'b0;
+    read(a);
+    read(a ^ 30'h1);
+    drain();
+  endtask
+
+  // Flush of way 0 under a stream of read hits at one per cycle; growing
+  // WRITEs can be put into the stream just after chosen steps, so that the
+  // next step finds its set held by a split. Returns the worst and least
+  // wait of a step, measured between the flush victims of adjacent sets.
+  task automatic flush_under_stream(int split_every, int bound, output int worst, output int least);
+    address_list_t lines;
+    bit            streaming;
+    int            taken;
+    int            injected;
+    int            steps;
+
+    for (int s = 0; s < SETS; s++) begin
+      fill(model.line_address(60, s, 0), ST_M, model.make_line(RAW));
+      fill(model.line_address(61, s, 0), ST_E, model.make_line(2));
+      fill(model.line_address(61, s, 1), ST_E, model.make_line(4));
+      fill(model.line_address(62, s, 0), ST_E, model.make_line(RAW));
+      fill(model.line_address(63, s, 1), ST_S, model.compressible_line());
+    end
+    drain();
+    for (int s = 0; s < SETS; s++)
+      for (int w = 1; w < WAYS; w++)
+        for (int u = 0; u < 2; u++)
+          if (model.m_state[s][w][u] != ST_I)
+            lines.push_back(model.way_line(s, w, u));
+    scenario(lines.size() == 4 * SETS && model.m_lines_in(SETS - 1) == 5, "a dirty line in way 0 of every set");
+
+    victim_log.delete();
+    log_victims = 1'b1;
+    streaming   = 1'b1;
+    injected    = 0;
+    fork
+      begin
+        while (streaming) begin
+          if (req_q.size() < 4)
+            read(lines[$urandom_range(lines.size() - 1, 0)]);
+          else
+            @(sampled);
+        end
+      end
+      begin
+        wait_cycles(50);
+        reg_write(REG_WAY_DISABLE, 32'h01, 1'b0);
+        wait_flush(bound, taken);
+        $display("INFO flush of one way under read hits: %0d cycles", taken);
+        wait_cycles(30);
+        streaming = 1'b0;
+      end
+      begin
+        int scanned;
+        int set;
+        scanned = 0;
+        while (streaming && split_every > 0) begin
+          @(sampled);
+          while (scanned < victim_log.size()) begin
+            set = victim_log[scanned].addr[6:1];
+            scanned++;
+            if (victim_log[scanned - 1].stream == STREAM_FLUSH && set + 1 < SETS && (set + 1) % split_every == 0) begin
+              wait_cycles(injected % 6);
+              grow(model.line_address(61, set + 1, injected % 2));
+              injected++;
+            end
+          end
+        end
+      end
+    join
+    drain();
+    log_victims = 1'b0;
+    step_waits(worst, least, steps);
+    scenario(steps == SETS - 1, "a flush victim from every set");
+    if (split_every > 0)
+      scenario(injected >= SETS / split_every - 1, "growing WRITEs in the stream");
+    reg_write(REG_WAY_DISABLE, 32'h00, 1'b0);
+  endtask
+
+  // Step waits from the first flush victim of each set in the victim log
+  task automatic step_waits(output int worst, output int least, output int steps);
+    longint first [SETS];
+    int     gap;
+    for (int s = 0; s < SETS; s++)
+      first[s] = -1;
+    foreach (victim_log[i])
+      if (victim_log[i].stream == STREAM_FLUSH && first[victim_log[i].addr[6:1]] < 0)
+        first[victim_log[i].addr[6:1]] = victim_log[i].seen_cycle;
+    worst = 0;
+    least = 1 << 30;
+    steps = 0;
+    for (int s = 1; s < SETS; s++)
+      if (first[s] >= 0 && first[s - 1] >= 0) begin
+        gap = int'(first[s] - first[s - 1]);
+        if (gap > worst)
+          worst = gap;
+        if (gap < least)
+          least = gap;
+        steps++;
+      end
+  endtask
+
   task automatic test_model_cases();
     logic [29:0] b;
+    int          worst;
+    int          least;
 
     start_bench();
 
@@ -2620,6 +3302,27 @@ module l2c_bank_tb;
     wait_cycles(300);
     victim_hold_low = 1'b0;
     drain();
+
+    // clean victim of A^1 crossing its own upgrade fill
+    upgrade_crossing(20, 1'b0, 1'b0, 1'b0);
+    upgrade_crossing(21, 1'b0, 1'b1, 1'b0);
+    upgrade_crossing(22, 1'b1, 1'b0, 1'b0);
+    upgrade_crossing(23, 1'b1, 1'b1, 1'b1);
+    upgrade_crossing(24, 1'b0, 1'b0, 1'b1);
+
+    // split target against a WAY_DISABLE write landing around it
+    for (int lead = -24; lead <= 12; lead += 3) begin
+      split_against_disable(1'b0, lead);
+      split_against_disable(1'b1, lead);
+    end
+
+    // flush step bound while growing WRITEs hold sets in the read stream
+    start_bench();
+    flush_under_stream(2, (PRIORITY_WAIT + STEP_STALL_LIMIT) * SETS + 7 + FLUSH_MARGIN, worst, least);
+    $display("FIGURE flush_step_worst_cycles %0d", worst);
+    $display("INFO flush steps %0d to %0d cycles apart with splits in the stream", least, worst);
+    if (worst > PRIORITY_WAIT + STEP_STALL_LIMIT)
+      fail($sformatf("a flush step waited %0d cycles, above %0d", worst, PRIORITY_WAIT + STEP_STALL_LIMIT));
   endtask
 
   // --------------------------------------------------------------------------
@@ -2662,7 +3365,7 @@ module l2c_bank_tb;
 
   initial begin : watchdog
     wait (clocks_on);
-    #(period_ns * 60000.0);
+    #(period_ns * WATCHDOG_CYCLES);
     $display("BENCH FAIL watchdog: test %s still running at cycle %0d", test_name, cycle);
     $finish;
   end
