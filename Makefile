@@ -10,6 +10,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/l2c_bank.toml
 
 include flow/flow.mk
+include tests/checks.mk
 include tb/tb.mk
 include model/model.mk
 
@@ -43,4 +44,5 @@ ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_function -j 6
 
 ci-flow: global_checks
+	$(MAKE) --no-print-directory four_state
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_OUT)/3_1_global.odb --out $(BUILD)/signoff/ci_early -j 4

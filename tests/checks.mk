@@ -1,0 +1,90 @@
+# ----------------------------------------------------------------------------
+# checks.mk  --  Scan shift, four-state and design checks
+# ----------------------------------------------------------------------------
+
+CHECKS_OUT         := $(BUILD)/checks
+CHECKS_LIBERTY      = $(filter-out %SRAM%,$(wildcard $(KIT_DIR)/lib/NLDM/*_TT_*.lib))
+CHECK_RUN          := bash tests/checks/run_check.sh
+
+# A bad input must fail by the check's own verdict, not by a crash or a
+# missing file. Arguments: check, log, time limit, command, and an optional
+# shell condition that the log must also meet.
+define expect_failure
+	@if $(CHECK_RUN) $(1) $(2) $(3) $(4); then \
+	    echo "$(1)_bad: the check passed a bad input"; echo "$(1)_bad: 0 passed, 1 failed"; exit 1; \
+	elif ! grep -Eq "^$(1): [0-9]+ passed, [1-9][0-9]* failed" $(2); then \
+	    echo "$(1)_bad: the check did not run to a verdict"; echo "$(1)_bad: 0 passed, 1 failed"; exit 1; \
+	elif ! ( $(or $(5),true) ); then \
+	    echo "$(1)_bad: the check failed, but not as expected"; echo "$(1)_bad: 0 passed, 1 failed"; exit 1; \
+	fi; \
+	echo "$(1)_bad: the check failed on the bad input, as it must"; echo "$(1)_bad: 1 passed, 0 failed"
+endef
+
+# Inputs, each overridable on the command line
+SCAN_NETLIST        = $(or $(NETLIST),$(FLOW_OUT)/6_final.v)
+SCAN_CHAIN_REPORT   = $(or $(CHAINS),$(FLOW_OUT)/4_1_scan_chains.txt)
+FOUR_STATE_NETLIST  = $(or $(NETLIST),$(FLOW_OUT)/1_synth.v)
+DESIGN_DB           = $(or $(DB),$(FLOW_OUT)/6_final.odb)
+
+# Time limits in seconds; a check that runs past its limit fails
+SCAN_TIMEOUT       := 900
+FOUR_STATE_TIMEOUT := 300
+DESIGN_TIMEOUT     := 300
+
+.PHONY: checks checks_bad scan_sim scan_sim_bad four_state four_state_bad design_checks design_checks_bad
+
+checks: scan_sim four_state design_checks
+
+checks_bad: scan_sim_bad four_state_bad design_checks_bad
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+
+scan_sim:
+	@$(CHECK_RUN) scan_sim $(CHECKS_OUT)/scan/scan_sim.log $(SCAN_TIMEOUT) \
+	    bash tests/scan/scan_sim.sh $(SCAN_NETLIST) $(SCAN_CHAIN_REPORT) $(CHECKS_OUT)/scan $(CHECKS_LIBERTY)
+
+# Two flip-flops of different chains exchange their SI nets in a copy of the
+# netlist, so both chains change length and carry each other's data
+scan_sim_bad:
+	@mkdir -p $(CHECKS_OUT)/scan_bad
+	python3 tests/scan/break_chain.py $(SCAN_NETLIST) $(SCAN_CHAIN_REPORT) $(CHECKS_OUT)/scan_bad/broken.v
+	$(call expect_failure,scan_sim,$(CHECKS_OUT)/scan_bad/scan_sim.log,$(SCAN_TIMEOUT),\
+	    bash tests/scan/scan_sim.sh $(CHECKS_OUT)/scan_bad/broken.v $(SCAN_CHAIN_REPORT) \
+	    $(CHECKS_OUT)/scan_bad $(CHECKS_LIBERTY))
+
+# ----------------------------------------------------------------------------
+# Four-state simulation from reset
+# ----------------------------------------------------------------------------
+
+four_state:
+	@$(CHECK_RUN) four_state $(CHECKS_OUT)/four_state/four_state.log $(FOUR_STATE_TIMEOUT) \
+	    bash tests/four_state/four_state.sh $(FOUR_STATE_NETLIST) $(CHECKS_OUT)/four_state $(CHECKS_LIBERTY)
+
+# The flip-flop that drives rsp_valid loses its rst_n term in a copy of the
+# netlist
+four_state_bad:
+	@mkdir -p $(CHECKS_OUT)/four_state_bad
+	python3 tests/four_state/break_reset.py $(FOUR_STATE_NETLIST) $(CHECKS_OUT)/four_state_bad/broken.v
+	$(call expect_failure,four_state,$(CHECKS_OUT)/four_state_bad/four_state.log,$(FOUR_STATE_TIMEOUT),\
+	    bash tests/four_state/four_state.sh $(CHECKS_OUT)/four_state_bad/broken.v \
+	    $(CHECKS_OUT)/four_state_bad $(CHECKS_LIBERTY))
+
+# ----------------------------------------------------------------------------
+# Vt mix, utilization and cell count
+# ----------------------------------------------------------------------------
+
+design_checks:
+	@$(CHECK_RUN) design_checks $(CHECKS_OUT)/design/design_checks.log $(DESIGN_TIMEOUT) \
+	    env DESIGN_DB=$(DESIGN_DB) $(OPENROAD_PY) tests/checks/design_checks.py
+
+# A third of the LVT cells move to SLVT and the recorded starting cell area
+# grows by a tenth in a copy of the database; both bounds must fail
+design_checks_bad:
+	@mkdir -p $(CHECKS_OUT)/design_bad
+	INPUT_DB=$(DESIGN_DB) OUTPUT_DB=$(CHECKS_OUT)/design_bad/broken.odb $(OPENROAD_PY) tests/checks/break_design.py
+	$(call expect_failure,design_checks,$(CHECKS_OUT)/design_bad/design_checks.log,$(DESIGN_TIMEOUT),\
+	    env DESIGN_DB=$(CHECKS_OUT)/design_bad/broken.odb $(OPENROAD_PY) tests/checks/design_checks.py,\
+	    grep -q "^FAIL  Vt mix" $(CHECKS_OUT)/design_bad/design_checks.log && \
+	    grep -q "^FAIL  start utilization" $(CHECKS_OUT)/design_bad/design_checks.log)
