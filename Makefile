@@ -10,6 +10,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/l2c_bank.toml
 
 include flow/flow.mk
+include flow/backend.mk
 include tests/checks.mk
 include tb/tb.mk
 include model/model.mk

@@ -62,6 +62,17 @@ included. The record of each run follows the table.
      - not run
      - 44,231 (58.99%)
      - 77,134
+   * - r04
+     - c3fe87c
+     - r03 with flow/backend.mk, not committed at the time of the run
+     - clock tree; global routing stopped with overflow
+     - -98.4
+     - -10,014.8
+     - -2.8
+     - not cleared after 28 extra iterations
+     - not run
+     - 44,231
+     - 99,435
 
 Records
 =======

@@ -1,0 +1,167 @@
+# ----------------------------------------------------------------------------
+# backend.mk  --  Scan stitching, clock trees, routing and finish
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Scan settings
+# ----------------------------------------------------------------------------
+
+SCAN_CHAINS       := 16
+SCAN_APB_CHAIN    := 15
+SCAN_PORT_BUFFER  := BUFx2_ASAP7_75t_L
+CHAIN_FILE        := $(FLOW_OUT)/4_1_scan_chains.txt
+
+# ----------------------------------------------------------------------------
+# Clock tree settings
+# ----------------------------------------------------------------------------
+
+CLOCK_GATE_FANOUT   := 24
+CLOCK_GATE_CELL     := ICGx4_ASAP7_75t_L
+CLOCK_STAGE_DELAY   := 28
+CLOCK_WIRE_LAYER    := M5
+CLOCK_ROOT_BUFFER   := BUFx12_ASAP7_75t_L
+CLOCK_BUFFERS       := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# Margins in ps on top of the constraints' uncertainty. The hold margin covers
+# the gap between placement estimates and extracted parasitics.
+SETUP_MARGIN        := 0
+HOLD_MARGIN         := 10
+HOLD_BUFFER_PERCENT := 30
+
+# ----------------------------------------------------------------------------
+# Routing settings
+# ----------------------------------------------------------------------------
+
+# Capacity removed from each layer in global routing, M1 to M7
+ROUTE_ADJUSTMENTS   := 0.50 0.45 0.40 0.30 0.25 0.25 0.25
+ROUTE_ITERATIONS    := 64
+FILL_CELLS          := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+                       DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+EXTRACTION_RULES    := $(KIT_DIR)/rcx_patterns.rules
+
+export SCAN_CHAINS SCAN_APB_CHAIN SCAN_PORT_BUFFER CHAIN_FILE
+export CLOCK_GATE_FANOUT CLOCK_GATE_CELL CLOCK_STAGE_DELAY CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+export ROUTE_ADJUSTMENTS ROUTE_ITERATIONS FILL_CELLS EXTRACTION_RULES
+
+STITCH_SETTINGS = $(SCAN_CHAINS) $(SCAN_APB_CHAIN) $(SCAN_PORT_BUFFER) $(FLOW_VT) $(THREADS)
+CTS_SETTINGS    = $(STITCH_SETTINGS) $(DONT_USE) $(CLOCK_GATE_FANOUT) $(CLOCK_GATE_CELL) $(CLOCK_STAGE_DELAY) $(CLOCK_WIRE_LAYER) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) \
+                  $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT)
+ROUTE_SETTINGS  = $(CTS_SETTINGS) $(SIGNAL_LAYERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS) $(FILL_CELLS)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+STITCH_SCRIPTS := flow/common.tcl flow/scan_stitch.py flow/scan_place.tcl
+CTS_SCRIPTS    := flow/common.tcl flow/clock_gate_split.py flow/cts.tcl flow/clock_balance.tcl flow/cts_repair.tcl \
+                  flow/stage_timing.tcl
+GRT_SCRIPTS    := flow/common.tcl flow/global_route.tcl flow/stage_timing.tcl flow/picture.tcl
+ROUTE_SCRIPTS  := flow/common.tcl flow/detail_route.tcl
+FINISH_SCRIPTS := flow/common.tcl flow/finish.tcl flow/final_timing.tcl flow/stage_timing.tcl \
+                  flow/clock_report.tcl flow/stream_gds.py flow/picture.tcl flow/cell_count.py
+
+$(FLOW_STAMPS)/stitch.sha256: $(FLOW_OUT)/3_place.odb flow_always
+	$(call write_stamp,$@,$(STITCH_SETTINGS),$(FLOW_OUT)/3_place.odb $(STITCH_SCRIPTS))
+
+$(FLOW_STAMPS)/cts.sha256: $(FLOW_OUT)/4_1_scan.odb flow_always
+	$(call write_stamp,$@,$(CTS_SETTINGS),$(FLOW_OUT)/4_1_scan.odb $(FUNC_SDC) $(SHIFT_SDC) $(CTS_SCRIPTS))
+
+$(FLOW_STAMPS)/clock_report.sha256: $(FLOW_OUT)/4_cts.odb flow_always
+	$(call write_stamp,$@,$(CLOCK_WIRE_LAYER),$(FLOW_OUT)/4_cts.odb $(FUNC_SDC) flow/common.tcl flow/clock_report.tcl)
+
+$(FLOW_STAMPS)/global_route.sha256: $(FLOW_OUT)/4_cts.odb flow_always
+	$(call write_stamp,$@,$(ROUTE_SETTINGS),$(FLOW_OUT)/4_cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(GRT_SCRIPTS))
+
+$(FLOW_STAMPS)/route.sha256: $(FLOW_OUT)/5_1_global.odb flow_always
+	$(call write_stamp,$@,$(ROUTE_SETTINGS),$(FLOW_OUT)/5_1_global.odb $(ROUTE_SCRIPTS))
+
+$(FLOW_STAMPS)/finish.sha256: $(FLOW_OUT)/5_route.odb flow_always
+	$(call write_stamp,$@,$(ROUTE_SETTINGS) $(EXTRACTION_RULES),$(FLOW_OUT)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) \
+	    $(FINISH_SCRIPTS) $(KIT_DIR)/KLayout/asap7.lyt $(KIT_DIR)/MANIFEST)
+
+# ----------------------------------------------------------------------------
+# Scan stitching
+# ----------------------------------------------------------------------------
+
+.PHONY: stitch
+stitch: $(FLOW_OUT)/4_1_scan.odb
+
+$(FLOW_OUT)/4_1_scan.odb: $(FLOW_STAMPS)/stitch.sha256
+	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	INPUT_DB=$(FLOW_OUT)/3_place.odb OUTPUT_DB=$(FLOW_OUT)/4_1_stitch.odb \
+	    bash flow/logged.sh $(FLOW_LOGS)/4_1_scan_stitch.log $(OPENROAD_PY) flow/scan_stitch.py
+	INPUT_DB=$(FLOW_OUT)/4_1_stitch.odb OUTPUT_DB=$(FLOW_OUT)/4_1_scan.tmp.odb \
+	    $(OPENROAD) -log $(FLOW_LOGS)/4_1_scan_place.log flow/scan_place.tcl
+	mv $(FLOW_OUT)/4_1_scan.tmp.odb $@
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+.PHONY: cts
+cts: $(FLOW_OUT)/4_cts.odb $(FLOW_REPORTS)/4_cts_clocks.txt
+
+$(FLOW_OUT)/4_cts.odb: $(FLOW_STAMPS)/cts.sha256
+	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	INPUT_DB=$(FLOW_OUT)/4_1_scan.odb OUTPUT_DB=$(FLOW_OUT)/4_2_gates.odb \
+	    bash flow/logged.sh $(FLOW_LOGS)/4_2_clock_gate_split.log $(OPENROAD_PY) flow/clock_gate_split.py
+	INPUT_DB=$(FLOW_OUT)/4_2_gates.odb OUTPUT_DB=$(FLOW_OUT)/4_2_tree.odb \
+	    $(OPENROAD) -log $(FLOW_LOGS)/4_2_cts.log flow/cts.tcl
+	INPUT_DB=$(FLOW_OUT)/4_2_tree.odb OUTPUT_DB=$(FLOW_OUT)/4_3_balanced.odb \
+	    $(OPENROAD) -log $(FLOW_LOGS)/4_3_clock_balance.log flow/clock_balance.tcl
+	INPUT_DB=$(FLOW_OUT)/4_3_balanced.odb OUTPUT_DB=$(FLOW_OUT)/4_cts.tmp.odb \
+	    $(OPENROAD) -log $(FLOW_LOGS)/4_4_cts_repair.log flow/cts_repair.tcl
+	mv $(FLOW_OUT)/4_cts.tmp.odb $@
+
+# Insertion delay and skew of the built trees, macros included
+$(FLOW_REPORTS)/4_cts_clocks.txt: $(FLOW_STAMPS)/clock_report.sha256
+	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	INPUT_DB=$(FLOW_OUT)/4_cts.odb STAGE=4_cts PARASITICS=placement \
+	    $(OPENROAD) -log $(FLOW_LOGS)/4_5_clock_report.log flow/clock_report.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+.PHONY: global_route route
+global_route: $(FLOW_OUT)/5_1_global.odb
+route: $(FLOW_OUT)/5_route.odb
+
+$(FLOW_OUT)/5_1_global.odb: $(FLOW_STAMPS)/global_route.sha256
+	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	INPUT_DB=$(FLOW_OUT)/4_cts.odb OUTPUT_DB=$(FLOW_OUT)/5_1_global.tmp.odb \
+	    GUIDES=$(FLOW_OUT)/5_1_global.guide \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_LOGS)/5_1_global_route.log flow/global_route.tcl
+	mv $(FLOW_OUT)/5_1_global.tmp.odb $@
+
+$(FLOW_OUT)/5_route.odb: $(FLOW_STAMPS)/route.sha256
+	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	INPUT_DB=$(FLOW_OUT)/5_1_global.odb OUTPUT_DB=$(FLOW_OUT)/5_route.tmp.odb \
+	    GUIDES=$(FLOW_OUT)/5_1_global.guide \
+	    $(OPENROAD) -log $(FLOW_LOGS)/5_2_detail_route.log flow/detail_route.tcl
+	mv $(FLOW_OUT)/5_route.tmp.odb $@
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+.PHONY: finish
+finish: $(FLOW_OUT)/6_final.gds
+
+$(FLOW_OUT)/6_final.gds: $(FLOW_STAMPS)/finish.sha256
+	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	INPUT_DB=$(FLOW_OUT)/5_route.odb OUTPUT_PREFIX=$(FLOW_OUT)/6_final \
+	    $(OPENROAD) -log $(FLOW_LOGS)/6_1_finish.log flow/finish.tcl
+	for mode in func shift; do \
+	    INPUT_DB=$(FLOW_OUT)/6_final.odb SPEF=$(FLOW_OUT)/6_final.spef MODE=$$mode \
+	        $(OPENROAD) -log $(FLOW_LOGS)/6_2_timing_$$mode.log flow/final_timing.tcl || exit 1; \
+	done
+	INPUT_DB=$(FLOW_OUT)/6_final.odb STAGE=6_final PARASITICS=$(FLOW_OUT)/6_final.spef \
+	    $(OPENROAD) -log $(FLOW_LOGS)/6_3_clock_report.log flow/clock_report.tcl
+	$(OPENROAD_PY) flow/cell_count.py $(FLOW_OUT)/6_final.odb "Routed database" > $(FLOW_REPORTS)/final_cells.txt
+	INPUT_DB=$(FLOW_OUT)/6_final.odb IMAGE=$(FLOW_REPORTS)/final.png VIEW=final \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_LOGS)/6_4_picture.log flow/picture.tcl
+	DEF=$(FLOW_OUT)/6_final.def OUTPUT=$(FLOW_OUT)/6_final.tmp.gds \
+	    bash flow/logged.sh $(FLOW_LOGS)/6_5_stream.log \
+	    klayout -zz -r flow/stream_gds.py
+	mv $(FLOW_OUT)/6_final.tmp.gds $@

@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl  --  Global routing, repair and timing at global route
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/stage_timing.tcl
+
+read_db $::env(INPUT_DB)
+read_kit_liberty
+set_kit_dont_use
+set_kit_parasitics
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+# M1 holds the cell pins and rails, so signals start on M2. Clock nets stay on
+# M4 and above, where the tree was sized.
+lassign $::env(SIGNAL_LAYERS) lowest highest
+set_routing_layers -signal M2-$highest -clock M4-$highest
+
+set layer 1
+foreach adjustment $::env(ROUTE_ADJUSTMENTS) {
+    if {$layer >= 2} {
+        set_global_routing_layer_adjustment M$layer $adjustment
+    }
+    incr layer
+}
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# Overflow stops the stage. The congestion report and a picture of the
+# congestion map are kept for the diagnosis.
+set congestion $::env(FLOW_REPORTS)/5_1_congestion.rpt
+pin_access
+if {[catch {global_route -congestion_iterations $::env(ROUTE_ITERATIONS) \
+                -congestion_report_file $congestion -verbose} message]} {
+    write_db [file rootname $::env(OUTPUT_DB)].failed.odb
+    catch {
+        save_image -width 1400 -display_option {{Heat Maps/Routing Congestion} true} \
+            -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+            $::env(FLOW_REPORTS)/5_1_congestion.png
+    }
+    error "global_route: $message"
+}
+
+# ----------------------------------------------------------------------------
+# Timing at global route
+# ----------------------------------------------------------------------------
+
+use_mode func
+estimate_parasitics -global_routing
+report_stage_timing 5_1_pre func
+
+# Repair with the routed wire estimates, then route the changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+use_mode shift
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage_timing 5_1_global shift
+use_mode func
+estimate_parasitics -global_routing
+report_stage_timing 5_1_global func
+
+global_connect
+write_guides $::env(GUIDES)
+write_db $::env(OUTPUT_DB)
