@@ -47,3 +47,16 @@ ci-function:
 ci-flow: global_checks
 	$(MAKE) --no-print-directory four_state
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_OUT)/3_1_global.odb --out $(BUILD)/signoff/ci_early -j 4
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Rebuilds every stage to GDS, runs the sign-off command in both modes at
+# both corners, then the project's own checks; either failing fails the target.
+.PHONY: signoff
+signoff: finish
+	@status=0; \
+	 $(SIGNOFF) run $(CONFIG) -j $(THREADS) || status=1; \
+	 $(MAKE) --no-print-directory checks || status=1; \
+	 exit $$status
