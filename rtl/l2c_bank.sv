@@ -246,7 +246,6 @@ module l2c_bank
   );
 
   logic [SET_BITS-1:0] choose_read_set;
-  logic [SET_BITS-1:0] choose_set;
   logic [WAYS-1:0]     choose_mask;
   logic [WAY_BITS-1:0] choose_way;
   logic                access_update;
@@ -260,7 +259,6 @@ module l2c_bank
     .clk         (clk),
     .rst_n       (rst_n),
     .read_set    (choose_read_set),
-    .choose_set  (choose_set),
     .choose_mask (choose_mask),
     .choose_way  (choose_way),
     .hit_update  (access_update),
@@ -276,6 +274,7 @@ module l2c_bank
   // --------------------------------------------------------------------------
 
   logic                 compress_valid;
+  logic                 compress_enable;
   logic                 compress_first;
   logic [LINE_BITS-1:0] compress_line;
   logic                 compress_fits;
@@ -288,6 +287,7 @@ module l2c_bank
     .clk            (clk),
     .test_enable    (scan_en),
     .in_valid       (compress_valid),
+    .in_enable      (compress_enable),
     .in_first       (compress_first),
     .in_line        (compress_line),
     /* verilator lint_off PINCONNECTEMPTY */
@@ -400,6 +400,7 @@ module l2c_bank
     .fill_addr           (fill_head_addr),
     .fill_state          (fill_head_state),
     .fill_data           (fill_head_data),
+    .fill_incoming       (fill_data),
     .fill_accept         (fill_accept),
     .fill_pop            (fill_pop),
     .init_busy           (init_busy),
@@ -413,7 +414,6 @@ module l2c_bank
     .hit_valid           (hit_valid),
     .hit_way             (hit_way),
     .choose_read_set     (choose_read_set),
-    .choose_set          (choose_set),
     .choose_mask         (choose_mask),
     .choose_way          (choose_way),
     .access_update       (access_update),
@@ -433,6 +433,7 @@ module l2c_bank
     .data_wdata          (data_wdata),
     .data_frame          (data_frame),
     .compress_valid      (compress_valid),
+    .compress_enable     (compress_enable),
     .compress_first      (compress_first),
     .compress_line       (compress_line),
     .compress_fits       (compress_fits),

@@ -10,6 +10,8 @@ module l2c_compressor
   input  logic                 clk,
   input  logic                 test_enable,
   input  logic                 in_valid,
+  // Superset of in_valid from flip-flops, for the stage-1 clock gates
+  input  logic                 in_enable,
   // in_first steers the lanes at 4 lanes and is not read at 8
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                 in_first,
@@ -154,12 +156,14 @@ module l2c_compressor
     logic     gated_clk;
     element_t slot [LANES];
 
+    // A load in a cycle without in_valid is never read: the group it
+    // overwrites has already passed to stage 2
     if (GROUPS == 1) begin : g_single
-      assign load = in_valid;
+      assign load = in_enable;
     end else if (g == 0) begin : g_first
-      assign load = in_valid & in_first;
+      assign load = in_enable & in_first;
     end else begin : g_second
-      assign load = in_valid & ~in_first;
+      assign load = in_enable & ~in_first;
     end
 
     l2c_clock_gate u_gate (

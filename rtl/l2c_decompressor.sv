@@ -24,20 +24,22 @@ module l2c_decompressor
   // --------------------------------------------------------------------------
 
   // The controls are loaded in the cycle before their frame, so they start
-  // the cycle from flip-flops. The half select and the encoding selects are
-  // kept in one copy per 64-bit element to split their fanout, and the keep
-  // attribute stops synthesis from merging the copies.
-  localparam int COPIES     = 8;
-  localparam int IMAGE_BITS = 200;
-  localparam int HALF_SPAN  = IMAGE_BITS / COPIES;
+  // the cycle from flip-flops. The encoding selects are kept in one copy per
+  // 64-bit element and the half select in one copy per image byte, to split
+  // their fanout, and the keep attribute stops synthesis from merging the
+  // copies. The half select heads the deepest path, through the adds.
+  localparam int COPIES      = 8;
+  localparam int IMAGE_BITS  = 200;
+  localparam int HALF_COPIES = IMAGE_BITS / 8;
+  localparam int HALF_SPAN   = 8;
 
-  logic              valid;
-  logic [COPIES-1:0] half;
-  logic [COPIES-1:0] take_frame;
-  logic [COPIES-1:0] take_rep8;
-  logic [COPIES-1:0] take_b8d1;
-  logic [COPIES-1:0] take_b8d2;
-  logic [COPIES-1:0] take_b4d1;
+  logic                   valid;
+  logic [HALF_COPIES-1:0] half;
+  logic [COPIES-1:0]      take_frame;
+  logic [COPIES-1:0]      take_rep8;
+  logic [COPIES-1:0]      take_b8d1;
+  logic [COPIES-1:0]      take_b8d2;
+  logic [COPIES-1:0]      take_b4d1;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -46,8 +48,18 @@ module l2c_decompressor
       valid <= next_valid;
   end
 
-  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+  for (genvar c = 0; c < HALF_COPIES; c++) begin : g_half
     logic half_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      half_copy <= next_half;
+    end
+
+    assign half[c] = half_copy;
+  end
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
     logic frame_copy;
     logic rep8_copy;
     logic b8d1_copy;
@@ -56,7 +68,6 @@ module l2c_decompressor
 
     (* keep *)
     always_ff @(posedge clk) begin
-      half_copy  <= next_half;
       frame_copy <= ~next_compressed;
       rep8_copy  <= next_compressed & (next_code == CODE_REP8);
       b8d1_copy  <= next_compressed & (next_code == CODE_B8D1);
@@ -64,7 +75,6 @@ module l2c_decompressor
       b4d1_copy  <= next_compressed & (next_code == CODE_B4D1);
     end
 
-    assign half[c]       = half_copy;
     assign take_frame[c] = frame_copy;
     assign take_rep8[c]  = rep8_copy;
     assign take_b8d1[c]  = b8d1_copy;
@@ -80,7 +90,7 @@ module l2c_decompressor
   logic [IMAGE_BITS-1:0] image;
   logic [63:0]           base;
 
-  for (genvar c = 0; c < COPIES; c++) begin : g_image
+  for (genvar c = 0; c < HALF_COPIES; c++) begin : g_image
     assign image[HALF_SPAN*c +: HALF_SPAN] = half[c] ? in_frame[HALF_BITS + HALF_SPAN*c +: HALF_SPAN]
                                                      : in_frame[HALF_SPAN*c +: HALF_SPAN];
   end
@@ -171,10 +181,19 @@ module l2c_decompressor
       end
     end
 
-    // B8D2
-    assign delta16 = image[64 + 16*j +: 16];
-    assign mask16  = image[192 + j];
-    assign sum16   = {1'b0, base[15:0]} + {1'b0, delta16};
+    // B8D2, with a carry select at bit 8: both sums of the upper byte are
+    // formed beside the lower byte's add, so the carry that steers the
+    // upper field is one multiplexer after an 8-bit carry
+    logic [8:0] low16;
+    logic [8:0] high16_plain;
+    logic [8:0] high16_carry;
+
+    assign delta16      = image[64 + 16*j +: 16];
+    assign mask16       = image[192 + j];
+    assign low16        = {1'b0, base[7:0]} + {1'b0, delta16[7:0]};
+    assign high16_plain = {1'b0, base[15:8]} + {1'b0, delta16[15:8]};
+    assign high16_carry = {1'b0, base[15:8]} + {1'b0, delta16[15:8]} + 9'd1;
+    assign sum16        = low16[8] ? {high16_carry, low16[7:0]} : {high16_plain, low16[7:0]};
 
     always_comb begin
       if (!mask16) begin

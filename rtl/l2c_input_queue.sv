@@ -25,21 +25,16 @@ module l2c_input_queue #(
   // The head entry drives out_data. A second entry moves up when the head is
   // taken, so the head is always the older one. in_ready is low while two
   // entries are held, so no transfer arrives when the queue is full.
-  logic             head_valid;
-  logic             tail_valid;
-  logic             push;
-  logic             head_valid_next;
-  logic             tail_valid_next;
-  logic             load_head;
-  logic             load_tail;
+  logic head_valid;
+  logic tail_valid;
+  logic push;
+  logic head_valid_next;
+  logic tail_valid_next;
 
   assign push = in_valid & in_ready;
 
   assign head_valid_next = tail_valid | push | (head_valid & ~out_pop);
   assign tail_valid_next = head_valid & ~out_pop & (tail_valid | push);
-
-  assign load_head = (out_pop & tail_valid) | (push & (~head_valid | out_pop));
-  assign load_tail = push & head_valid & ~out_pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -60,26 +55,37 @@ module l2c_input_queue #(
   // Entries
   // --------------------------------------------------------------------------
 
+  // in_valid and out_pop arrive late, so no clock-gate enable depends on
+  // them. The tail is free whenever in_ready is high and takes in_data in
+  // every such cycle, and tail_valid decides whether it counts. The head is
+  // clocked whenever it may change and picks its next value through its data
+  // input. An empty head takes in_data, which counts only if a transfer
+  // takes place.
   logic             head_clk;
   logic             tail_clk;
   logic [WIDTH-1:0] tail;
+  logic [WIDTH-1:0] head_kept;
+  logic [WIDTH-1:0] head_taken;
 
   l2c_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (load_head),
+    .enable      (in_ready | tail_valid),
     .test_enable (test_enable),
     .gated_clk   (head_clk)
   );
 
   l2c_clock_gate u_tail_gate (
     .clk         (clk),
-    .enable      (load_tail),
+    .enable      (in_ready),
     .test_enable (test_enable),
     .gated_clk   (tail_clk)
   );
 
+  assign head_kept  = head_valid ? out_data : in_data;
+  assign head_taken = tail_valid ? tail : in_data;
+
   always_ff @(posedge head_clk) begin
-    out_data <= tail_valid ? tail : in_data;
+    out_data <= out_pop ? head_taken : head_kept;
   end
 
   always_ff @(posedge tail_clk) begin

@@ -25,6 +25,7 @@ module l2c_pipeline
   input  logic [ADDR_BITS-1:0] fill_addr,
   input  logic [1:0]           fill_state,
   input  logic [LINE_BITS-1:0] fill_data,
+  input  logic [LINE_BITS-1:0] fill_incoming,
   input  logic                 fill_accept,
   output logic                 fill_pop,
 
@@ -44,7 +45,6 @@ module l2c_pipeline
 
   // Pseudo-LRU
   output logic [SET_BITS-1:0]  choose_read_set,
-  output logic [SET_BITS-1:0]  choose_set,
   output logic [WAYS-1:0]      choose_mask,
   input  logic [WAY_BITS-1:0]  choose_way,
   output logic                 access_update,
@@ -70,6 +70,7 @@ module l2c_pipeline
 
   // Compressor
   output logic                 compress_valid,
+  output logic                 compress_enable,
   output logic                 compress_first,
   output logic [LINE_BITS-1:0] compress_line,
   input  logic                 compress_fits,
@@ -304,7 +305,6 @@ module l2c_pipeline
 
   // The tree of the issue candidate's set is read at issue
   assign choose_read_set = issue_set;
-  assign choose_set      = s1.addr[6:1];
   assign choose_mask     = eligible;
 
   logic                hit_any;
@@ -487,32 +487,43 @@ module l2c_pipeline
   // Fill and write data holding registers
   // --------------------------------------------------------------------------
 
-  // Fill line, from issue until the data write (or its split)
+  // Fill line, from issue until the data write (or its split). It copies the
+  // compressor input, which equals the fill queue head when a fill issues,
+  // in every cycle that a fill waits, and holds only while a fill issued
+  // earlier still needs it. The issue decision so stays off the clock gate.
   logic [LINE_BITS-1:0] fill_line;
   logic                 fill_line_clk;
+  logic                 fill_line_live;
+
+  assign fill_line_live = kind_is(stage_valid[1], stage[1].kind, KIND_FILL) | (split_claimed & split_from_fill);
 
   l2c_clock_gate u_fill_line_gate (
     .clk         (clk),
-    .enable      (issue_fill),
+    .enable      (fill_valid & ~fill_line_live),
     .test_enable (test_enable),
     .gated_clk   (fill_line_clk)
   );
 
   always_ff @(posedge fill_line_clk) begin
-    fill_line <= fill_data;
+    fill_line <= compress_line;
   end
 
   // WRITE data and byte enables from issue to the merge. WRITEs issue at
   // most every second cycle and merge five cycles later, so three are live.
+  // The slot under write_in is loaded in every cycle that a WRITE waits at
+  // the request queue head, so its clock-gate enable does not wait for the
+  // issue decision. Its last WRITE merges no later than that cycle.
   localparam int WRITE_SLOTS = 3;
 
   logic [1:0]           write_in;
   logic [1:0]           write_out;
   logic [LINE_BITS-1:0] write_data   [WRITE_SLOTS];
   logic [63:0]          write_enable [WRITE_SLOTS];
+  logic                 write_waiting;
   logic                 write_issue;
   logic                 write_merge_slot;
 
+  assign write_waiting    = request_valid & (request_op == OP_WRITE);
   assign write_issue      = issue_request & (request_op == OP_WRITE);
   assign write_merge_slot = kind_is(stage_valid[5], stage[5].kind, KIND_WRITE);
 
@@ -535,7 +546,7 @@ module l2c_pipeline
 
     l2c_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_issue & (write_in == 2'(i))),
+      .enable      (write_waiting & (write_in == 2'(i))),
       .test_enable (test_enable),
       .gated_clk   (slot_clk)
     );
@@ -620,11 +631,12 @@ module l2c_pipeline
   // Compressor input
   // --------------------------------------------------------------------------
 
-  // The input select and first flag are decoded a cycle ahead into their own
-  // registers: the fill queue head is passed whenever no later stage has the
-  // compressor, so the issue decision reaches only the stage-1 load enable.
-  // The one-hot selects are kept in one copy per 64-bit element to split
-  // their fanout, and the keep attribute stops synthesis from merging them.
+  // The compressor reads its own input register, which follows the fill
+  // queue head (or the fill arriving at an empty head) and takes the merged
+  // line in the cycle before a WRITE's first stage-1 cycle. A fill that
+  // issues leaves the register holding its line for one more cycle, its
+  // second stage-1 cycle at 4 lanes. No fill can issue in that cycle, so the
+  // register never lags the head when a fill issues.
   logic fill_second_next;
   logic write_first_next;
   logic write_second_next;
@@ -644,23 +656,40 @@ module l2c_pipeline
     end
   end
 
-  for (genvar j = 0; j < 8; j++) begin : g_compress_select
-    logic from_queue;
-    logic from_fill_line;
-    logic from_merged;
+  logic [LINE_BITS-1:0] compress_next;
 
-    (* keep *)
-    always_ff @(posedge clk) begin
-      from_queue     <= ~(fill_second_next | write_first_next | write_second_next);
-      from_fill_line <= fill_second_next;
-      from_merged    <= write_first_next | write_second_next;
-    end
-
-    assign compress_line[64*j +: 64] = ({64{from_queue}}     & fill_data[64*j +: 64])
-                                     | ({64{from_fill_line}} & fill_line[64*j +: 64])
-                                     | ({64{from_merged}}    & merged_line[64*j +: 64]);
+  always_comb begin
+    if (write_first_next)
+      compress_next = merged_next;
+    else if (fill_valid)
+      compress_next = fill_data;
+    else
+      compress_next = fill_incoming;
   end
 
+  if (COMP_LANES == 8) begin : g_compress_in_direct
+    always_ff @(posedge clk) begin
+      compress_line <= compress_next;
+    end
+  end else begin : g_compress_in_gated
+    logic compress_clk;
+
+    // Held through a WRITE's second stage-1 cycle
+    l2c_clock_gate u_compress_gate (
+      .clk         (clk),
+      .enable      (~write_second_next),
+      .test_enable (test_enable),
+      .gated_clk   (compress_clk)
+    );
+
+    always_ff @(posedge compress_clk) begin
+      compress_line <= compress_next;
+    end
+  end
+
+  // The stage-1 registers are clocked whenever a fill waits or a later
+  // stage-1 cycle is due, so the issue decision does not reach their gates
+  assign compress_enable = fill_valid | compress_later;
   assign compress_valid = issue_fill | compress_later;
 
   // --------------------------------------------------------------------------

@@ -114,9 +114,11 @@ module l2c_regs
       read_data = hit_count[apb_addr[4:2]];
   end
 
-  // Held while the acknowledge is high
+  // Held while the acknowledge is high. The load does not wait for rst_n,
+  // because the acknowledge cannot rise in reset, and a request that waits
+  // through a reset is loaded again when it is performed.
   always_ff @(posedge clk) begin
-    if (access) begin
+    if (request && !apb_ack) begin
       apb_rdata <= read_data;
       apb_err   <= apb_write ? write_error : read_error;
     end

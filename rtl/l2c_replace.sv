@@ -12,7 +12,6 @@ module l2c_replace
   input  logic [SET_BITS-1:0] read_set,
 
   // Way choice for the operation in S2
-  input  logic [SET_BITS-1:0] choose_set,
   input  logic [WAYS-1:0]     choose_mask,
   output logic [WAY_BITS-1:0] choose_way,
 
@@ -84,6 +83,15 @@ module l2c_replace
     return result;
   endfunction
 
+  // The trees are cleared by a registered copy of rst_n, so the reset input
+  // does not reach the 448 tree bits through their update logic. No update
+  // can arrive in the cycle after rst_n rises, since tag initialization runs.
+  logic clear;
+
+  always_ff @(posedge clk) begin
+    clear <= ~rst_n;
+  end
+
   for (genvar s = 0; s < SETS; s++) begin : g_set
     logic hit_here;
     logic fill_here;
@@ -92,7 +100,7 @@ module l2c_replace
     assign fill_here = fill_pending & (fill_pending_set == SET_BITS'(s));
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (clear) begin
         tree[s] <= '0;
       end else if (hit_here) begin
         tree[s] <= touch(tree[s], hit_pending_way);
@@ -107,15 +115,26 @@ module l2c_replace
   // --------------------------------------------------------------------------
 
   // The candidate's tree is read at issue, with the update written in that
-  // cycle applied. In S2 the update reported in the issue cycle is applied.
-  logic [6:0] bits_read;
-  logic [6:0] bits;
+  // cycle applied. The update reported in the issue cycle is compared with
+  // the issuing set in that cycle and applied in S2 from registered flags.
+  logic [6:0]          bits_read;
+  logic [6:0]          bits;
+  logic                hit_match;
+  logic                fill_match;
 
   always_ff @(posedge clk) begin
-    bits_read <= with_pending(tree[read_set], read_set);
+    bits_read  <= with_pending(tree[read_set], read_set);
+    hit_match  <= hit_update & (hit_set == read_set);
+    fill_match <= fill_update & (fill_set == read_set);
   end
 
-  assign bits = with_pending(bits_read, choose_set);
+  always_comb begin
+    bits = bits_read;
+    if (hit_match)
+      bits = touch(bits_read, hit_pending_way);
+    else if (fill_match)
+      bits = touch(bits_read, fill_pending_way);
+  end
 
   logic       upper;
   logic [3:0] half_mask;

@@ -64,7 +64,9 @@ module l2c_rsp_queue
   // --------------------------------------------------------------------------
 
   // One-hot pointers: the write pointer selects the entry's clock gate, the
-  // read pointer drives an AND-OR select into the port register
+  // read pointer drives an AND-OR select into the port register. A push
+  // always writes the entry under the write pointer, which is free, so the
+  // clock-gate enables do not wait for rsp_ready.
   logic [BUFFER_DEPTH-1:0] entry_valid;
   logic [BUFFER_DEPTH-1:0] write_pointer;
   logic [BUFFER_DEPTH-1:0] read_pointer;
@@ -72,13 +74,11 @@ module l2c_rsp_queue
   logic                    port_free;
   logic                    write_buffer;
   logic                    read_buffer;
-  logic                    load_port;
 
   assign buffer_empty = ~|entry_valid;
   assign port_free    = ~rsp_valid | rsp_ready;
   assign read_buffer  = port_free & ~buffer_empty;
   assign write_buffer = push & ~(port_free & buffer_empty);
-  assign load_port    = port_free & (push | ~buffer_empty);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -112,7 +112,7 @@ module l2c_rsp_queue
 
     l2c_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_buffer & write_pointer[i]),
+      .enable      (push & write_pointer[i]),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -135,21 +135,24 @@ module l2c_rsp_queue
   // Response port register
   // --------------------------------------------------------------------------
 
-  logic port_clk;
+  // The port register holds through its data input while the port is busy.
+  // The hold is decided from rsp_valid first, so rsp_ready is the last select.
+  logic                     port_clk;
+  logic [RESPONSE_BITS-1:0] port_next;
+  logic [RESPONSE_BITS-1:0] port_kept;
 
   l2c_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (load_port),
+    .enable      (push | ~buffer_empty),
     .test_enable (test_enable),
     .gated_clk   (port_clk)
   );
 
+  assign port_next = buffer_empty ? {push_hit, push_state, push_data} : oldest;
+  assign port_kept = rsp_valid ? {rsp_hit, rsp_state, rsp_data} : port_next;
+
   always_ff @(posedge port_clk) begin
-    if (buffer_empty) begin
-      {rsp_hit, rsp_state, rsp_data} <= {push_hit, push_state, push_data};
-    end else begin
-      {rsp_hit, rsp_state, rsp_data} <= oldest;
-    end
+    {rsp_hit, rsp_state, rsp_data} <= rsp_ready ? port_next : port_kept;
   end
 
 endmodule

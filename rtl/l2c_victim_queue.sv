@@ -54,12 +54,14 @@ module l2c_victim_queue
   logic [2:0] count;
   logic [2:0] reserved;
   logic       pop;
+  logic       popped;
   logic [2:0] held_early;
   logic [2:0] reserved_early;
   logic [2:0] total_early;
   logic [3:0] room_plain;
   logic [3:0] room_reserve;
-  logic [1:0] late_select;
+  logic       free_kept;
+  logic       free_popped;
 
   assign pop = victim_valid & victim_ready;
 
@@ -69,7 +71,6 @@ module l2c_victim_queue
   assign held_early     = count + 3'(push);
   assign reserved_early = reserved - release_count - 3'(push);
   assign total_early    = held_early + reserved_early;
-  assign late_select    = {release_pair, pop};
 
   for (genvar k = 0; k < 4; k++) begin : g_room
     logic [2:0] total;
@@ -79,11 +80,15 @@ module l2c_victim_queue
     assign room_reserve[k] = total == 3'd0;
   end
 
+  // Both outcomes of the pop are registered and the registered pop picks one,
+  // so victim_ready does not pass through the room selects
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count     <= '0;
-      reserved  <= '0;
-      free_pair <= 1'b0;
+      count       <= '0;
+      reserved    <= '0;
+      popped      <= 1'b0;
+      free_kept   <= 1'b0;
+      free_popped <= 1'b0;
     end else begin
       count <= held_early - 3'(pop);
       case ({reserve, release_pair})
@@ -91,9 +96,13 @@ module l2c_victim_queue
         2'b10:   reserved <= reserved_early + 3'd2;
         default: reserved <= reserved_early;
       endcase
-      free_pair <= reserve ? room_reserve[late_select] : room_plain[late_select];
+      popped      <= pop;
+      free_kept   <= reserve ? room_reserve[{release_pair, 1'b0}] : room_plain[{release_pair, 1'b0}];
+      free_popped <= reserve ? room_reserve[{release_pair, 1'b1}] : room_plain[{release_pair, 1'b1}];
     end
   end
+
+  assign free_pair = popped ? free_popped : free_kept;
 
   // --------------------------------------------------------------------------
   // Ring control
@@ -105,17 +114,32 @@ module l2c_victim_queue
   logic [RING_DEPTH-1:0] write_pointer;
   logic [RING_DEPTH-1:0] read_pointer;
   logic                  ring_empty;
-  logic                  port_free;
-  logic                  write_ring;
-  logic                  read_ring;
-  logic                  load_port;
 
   assign ring_empty = ~|ring_valid;
-  assign port_free  = ~victim_valid | victim_ready;
-  assign read_ring  = port_free & ~ring_empty;
-  assign write_ring = push & ~(port_free & ring_empty);
-  assign load_port  = port_free & (push | ~ring_empty);
 
+  function automatic logic [RING_DEPTH-1:0] rotate(input logic [RING_DEPTH-1:0] pointer);
+    return {pointer[RING_DEPTH-2:0], pointer[RING_DEPTH-1]};
+  endfunction
+
+  // Valid bits and pointers after this cycle, for a free or a busy port
+  function automatic logic [3*RING_DEPTH-1:0] ring_after(input logic free);
+    logic                  read_ring;
+    logic                  write_ring;
+    logic [RING_DEPTH-1:0] valid_next;
+    logic [RING_DEPTH-1:0] write_next;
+    logic [RING_DEPTH-1:0] read_next;
+
+    read_ring  = free & ~ring_empty;
+    write_ring = push & ~(free & ring_empty);
+    valid_next = (ring_valid & ~({RING_DEPTH{read_ring}} & read_pointer))
+               | ({RING_DEPTH{write_ring}} & write_pointer);
+    write_next = write_ring ? rotate(write_pointer) : write_pointer;
+    read_next  = read_ring ? rotate(read_pointer) : read_pointer;
+    return {valid_next, write_next, read_next};
+  endfunction
+
+  // victim_ready arrives late, so both outcomes are formed from the early
+  // terms and victim_ready selects one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_valid    <= '0;
@@ -123,12 +147,7 @@ module l2c_victim_queue
       read_pointer  <= RING_DEPTH'(1);
       victim_valid  <= 1'b0;
     end else begin
-      ring_valid <= (ring_valid & ~({RING_DEPTH{read_ring}} & read_pointer))
-                  | ({RING_DEPTH{write_ring}} & write_pointer);
-      if (write_ring)
-        write_pointer <= {write_pointer[RING_DEPTH-2:0], write_pointer[RING_DEPTH-1]};
-      if (read_ring)
-        read_pointer <= {read_pointer[RING_DEPTH-2:0], read_pointer[RING_DEPTH-1]};
+      {ring_valid, write_pointer, read_pointer} <= victim_ready ? ring_after(1'b1) : ring_after(~victim_valid);
       victim_valid <= (victim_valid & ~victim_ready) | push | ~ring_empty;
     end
   end
@@ -137,6 +156,9 @@ module l2c_victim_queue
   // Ring entries
   // --------------------------------------------------------------------------
 
+  // Every push writes the entry under the write pointer, which is free. A
+  // push that goes straight to the port register leaves the entry invalid,
+  // so the clock-gate enable does not wait for victim_ready.
   logic [ENTRY_BITS_TOTAL-1:0] entry [RING_DEPTH];
   logic [ENTRY_BITS_TOTAL-1:0] oldest;
 
@@ -146,7 +168,7 @@ module l2c_victim_queue
 
     l2c_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_ring & write_pointer[i]),
+      .enable      (push & write_pointer[i]),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -169,20 +191,26 @@ module l2c_victim_queue
   // Victim port register
   // --------------------------------------------------------------------------
 
-  logic port_clk;
+  // The clock gate opens whenever there is something to load, and the port
+  // register holds through its data input while the port is busy. The hold
+  // is decided from victim_valid first, so victim_ready is the last select.
+  logic                        port_clk;
+  logic [ENTRY_BITS_TOTAL-1:0] port_next;
 
   l2c_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (load_port),
+    .enable      (push | ~ring_empty),
     .test_enable (test_enable),
     .gated_clk   (port_clk)
   );
 
+  logic [ENTRY_BITS_TOTAL-1:0] port_kept;
+
+  assign port_next = ring_empty ? {push_addr, push_dirty, push_data} : oldest;
+  assign port_kept = victim_valid ? {victim_addr, victim_dirty, victim_data} : port_next;
+
   always_ff @(posedge port_clk) begin
-    if (ring_empty)
-      {victim_addr, victim_dirty, victim_data} <= {push_addr, push_dirty, push_data};
-    else
-      {victim_addr, victim_dirty, victim_data} <= oldest;
+    {victim_addr, victim_dirty, victim_data} <= victim_ready ? port_next : port_kept;
   end
 
   // --------------------------------------------------------------------------
