@@ -514,8 +514,10 @@ is set from the first synthesis cell count.
 first synthesis, at 8 lanes, gave 65,418 cells against the plan's 48,000 (run
 r01, RTL commit 6b4096f), and 4 is the accepted value nearest the plan. At 4
 lanes the bank synthesizes to 60,148 cells and places as 77,134, of which
-7,396 are taps (run r03, RTL commit c3fe87c). The excess over the plan is
-recorded and left in place.
+7,396 are taps (run r03, RTL commit c3fe87c). With the port and compressor
+input registers of RTL commit d24df79 it synthesizes to 64,681 cells and
+places as 81,095, of which 7,451 are taps (run r05). The excess over the plan
+is recorded and left in place.
 
 Replacement
 ===========
@@ -875,8 +877,11 @@ bursts of pair evictions.
 
 The victim queue is built as the register that drives the victim port and a
 three-entry ring behind it, with the order and rate of a plain four-entry
-queue. ``victim_ready`` arrives late in the cycle, so it only moves a pointer
-and never steers the load of an entry.
+queue. ``victim_ready`` arrives late in the cycle, so it never reaches a
+clock-gate enable. The ring entries are written on a push alone, and the port
+register holds through its data input with ``victim_ready`` as the last
+select. The response port register and the heads of the input queues are
+built the same way for ``rsp_ready``, ``req_valid`` and ``fill_valid``.
 
 Registers
 =========
@@ -1022,8 +1027,10 @@ Outline and data flow
 The core is a rectangle 1.25 times as tall as it is wide. It is sized at 56%
 utilization from the macros and the netlist that enters placement, after the
 scan flip-flop swap and before taps and repair (section 13.1). As built it is
-188.082 um wide and 235.170 um tall (aspect 1.2504), and placement in run r03
-brought it to 58.99% with taps and repair. The die adds 20 sites (1.08 um) on
+188.082 um wide and 235.170 um tall (aspect 1.2504) for the netlist of run
+r03, and placement brought it to 58.99% with taps and repair. The netlist of
+run r05 sizes it to 190.242 x 237.870 um (55.97% at the start, 58.93%
+placed). The macro places and channel widths below are those of run r03. The die adds 20 sites (1.08 um) on
 the west and east and 5 rows (1.35 um) on the south and north, for an outline
 of 190.242 x 237.870 um.
 

@@ -73,6 +73,17 @@ included. The record of each run follows the table.
      - not run
      - 44,231
      - 99,435
+   * - r05
+     - d24df79
+     - 500f64a
+     - placement
+     - -10.9
+     - -147.8
+     - -5.3
+     - not run
+     - not run
+     - 45,253 (58.93%)
+     - 81,095
 
 Records
 =======

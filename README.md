@@ -8,55 +8,60 @@ at one 64-byte line per cycle. The bank is built flat on ASAP7 for
 1.067 GHz at the slow corner, on eight 256x128 data macros and two 64x256
 tag macros. The specification is in `doc/`.
 
-![Placed bank, run r03](runs/img/r03_place.png)
+![Placed bank, run r05](runs/img/r05_place.png)
 
 ## Status
 
 The bank is **not signed off**. The RTL, testbench, protocol models,
 constraints and the flow through placement are in place, and placed timing
-meets the trial target in both modes (run r03). The first back-end pass (run
-r04) stitched the scan chains and built the clock trees, but missed setup by
-98.4 ps after the tree and stopped in global routing with overflow, so there
-is no routed database, GDS or sign-off run yet. RTL freeze has not been
-declared.
+meets the trial target in both modes (runs r03 and r05). The first back-end
+pass (run r04, on the RTL of r03) stitched the scan chains and built the clock
+trees, but missed setup by 98.4 ps after the tree and stopped in global
+routing with overflow, so there is no routed database, GDS or sign-off run
+yet. The RTL of commit d24df79 removes the causes of that setup miss that lay
+in the RTL (run r05, placement only). RTL freeze has not been declared.
 
 Open:
-- setup after the clock tree: port inputs (`victim_ready`, `fill_valid`,
-  `rsp_ready`) reach clock-gate enables, and the fill compressor's input is
-  long (run r04);
+- setup after the clock tree, not yet measured on the RTL of d24df79, which
+  keeps port inputs out of clock-gate enables (runs r04 and r05); the fill
+  queue head's 544-bit select is the worst placed path (-10.9 ps, r05);
 - clock skew of 160 ps between gated and free registers, which brought
   20,668 hold buffers (run r04);
 - global routing overflow, detailed routing, GDS, the hand-off views, IR drop
   and every sign-off check that needs a routed layout;
-- the placed cell count, 77,134 against about 48,000 (run r03);
-- one mutation survivor (an interlock set bit) that no bench run catches.
+- the placed cell count, 81,095 against about 48,000 (run r05);
+- two mutation survivors (a victim-queue room term, a request-write term of
+  the issue check) that no bench run catches yet.
 
 Closed: the specification and review table, both protocol models with no
 error, the reference model, the bench (12 runs, 100% line and branch
-coverage, 90% and 95% of mutants caught), placed timing within 5% of the
+coverage, 93% and 85% of mutants caught), placed timing within 5% of the
 period in both modes, the floorplan and scan targets at placement, and the
 early sign-off run (constraints, exceptions, taps).
 
-The figures come from commit c3fe87c (RTL) with the flow of commit f96e350,
-in the run that the table names. The runs are described in `runs/runs.rst`.
+The figures come from commit d24df79 (RTL) with the flow of commit 500f64a
+(run r05), unless the table names another run: r03 is commit c3fe87c with
+the flow of f96e350, r04 the back-end pass on r03's placement. The runs are
+described in `runs/runs.rst`.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | placed WNS -2.4 ps, TNS -5.8 ps (within 5% of the period) | r03 |
-| Scan shift clock, SS | 10 ns | placed WNS +371.6 ps | r03 |
-| APB clock | 5 ns, asynchronous | timed in r03, crossings bounded at 937 ps | r03 |
-| Hold, FF | >= 0 | -5.5 ps before the clock tree and hold repair; -2.8 ps after (r04) | r03, r04 |
-| Core clock after the clock tree | 937 ps | WNS -98.4 ps, TNS -10,014.8 ps, placement parasitics | r04 |
-| Hit latency | at most 7 cycles | 7 cycles | bench run workload, c3fe87c |
-| Hit throughput | 64 bytes per cycle (68.3 GB/s) | 64 bytes per cycle | bench run workload, c3fe87c |
-| Outline | 1.25 times as tall as wide, 56% at start | 188.08 x 235.17 um, 56.00% at start, 58.99% placed | r03 |
-| Pin edges | core west, interconnect east, APB and scan south | met (floorplan check) | r03 |
-| Layers | signals M1 to M7, power M8 and M9 | grid to M9; signals not routed yet | r03 |
-| Vt mix | SLVT on at most 25% of instances | 449 of 77,134 (0.6%) | r03 |
-| Placed cells | about 48,000 | 77,134 with 7,396 taps (60,148 synthesized) | r03 |
+| Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | placed WNS -10.9 ps, TNS -147.8 ps (within 5% of the period) | r05 |
+| Core clock after the clock tree | 937 ps | WNS -98.4 ps, TNS -10,014.8 ps, placement parasitics, on the RTL of c3fe87c | r04 |
+| Scan shift clock, SS | 10 ns | placed WNS +411.9 ps | r05 |
+| APB clock | 5 ns, asynchronous | timed, crossings bounded at 937 ps | r05 |
+| Hold, FF | >= 0 | -5.3 ps placed, before hold repair; -2.8 ps after the tree | r05, r04 |
+| Clock skew | balanced registers and macros | clk 160.2 ps at SS | r04 |
+| Hit latency | at most 7 cycles | 7 cycles | bench run workload, d24df79 |
+| Hit throughput | 64 bytes per cycle (68.3 GB/s) | 64 bytes per cycle | bench run workload, d24df79 |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off function checks, d24df79 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 85% | sign-off function checks, d24df79 |
+| Outline | 1.25 times as tall as wide, 56% at start | 190.24 x 237.87 um, 55.97% at start, 58.93% placed | r05 |
+| Pin edges | core west, interconnect east, APB and scan south | met (floorplan check) | r05 |
+| Layers | signals M1 to M7, power M8 and M9 | grid to M9; signals not routed yet | r05 |
+| Vt mix | SLVT on at most 25% of instances | 381 of 81,095 (0.5%) | r05 |
+| Placed cells | about 48,000 | 81,095 with 7,451 taps (64,681 synthesized) | r05 |
 | Static IR drop | within 3% per rail | not analysed yet | open |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off function checks, 67b9590 |
-| Mutants | 85% of 30, 70% of 20 in control | 90%, 95% | sign-off function checks, 67b9590 |
 | Sign-off | SIGNOFF PASS | not run: no routed database | open |
 
 Open items stand in `signoff/pending` as they are met by the sign-off
