@@ -31,7 +31,10 @@ Open:
   and every sign-off check that needs a routed layout;
 - the placed cell count, 81,095 against about 48,000 (run r05);
 - two mutation survivors (a victim-queue room term, a request-write term of
-  the issue check) that no bench run catches yet.
+  the issue check) that no bench run catches yet;
+- the pipeline protocol model has not yet been seen to fail on a seeded
+  fault (its seeded runs were stopped at 100 s), while the message model
+  has.
 
 Closed: the specification and review table, both protocol models with no
 error, the reference model, the bench (12 runs, 100% line and branch
