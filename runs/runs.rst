@@ -84,6 +84,17 @@ included. The record of each run follows the table.
      - not run
      - 45,253 (58.93%)
      - 81,095
+   * - r06
+     - d24df79
+     - 500f64a
+     - clock tree
+     - -51.9
+     - -18,023.3
+     - 2.3
+     - not run
+     - not run
+     - 45,253
+     - 103,153
 
 Records
 =======

@@ -18,15 +18,15 @@ meets the trial target in both modes (runs r03 and r05). The first back-end
 pass (run r04, on the RTL of r03) stitched the scan chains and built the clock
 trees, but missed setup by 98.4 ps after the tree and stopped in global
 routing with overflow, so there is no routed database, GDS or sign-off run
-yet. The RTL of commit d24df79 removes the causes of that setup miss that lay
-in the RTL (run r05, placement only). RTL freeze has not been declared.
+yet. On the RTL of commit d24df79 the clock tree (run r06) misses setup by
+51.9 ps and meets hold at both corners; routing has not been run on it. RTL
+freeze has not been declared.
 
 Open:
-- setup after the clock tree, not yet measured on the RTL of d24df79, which
-  keeps port inputs out of clock-gate enables (runs r04 and r05); the fill
-  queue head's 544-bit select is the worst placed path (-10.9 ps, r05);
-- clock skew of 160 ps between gated and free registers, which brought
-  20,668 hold buffers (run r04);
+- setup after the clock tree, -51.9 ps (run r06): `rsp_ready` and
+  `victim_ready` into the 512-bit hold multiplexers of the port registers;
+- clock skew of 154 ps between gated and free registers, which brings many
+  hold buffers (103,153 cells after the tree, run r06);
 - global routing overflow, detailed routing, GDS, the hand-off views, IR drop
   and every sign-off check that needs a routed layout;
 - the placed cell count, 81,095 against about 48,000 (run r05);
@@ -43,18 +43,18 @@ period in both modes, the floorplan and scan targets at placement, and the
 early sign-off run (constraints, exceptions, taps).
 
 The figures come from commit d24df79 (RTL) with the flow of commit 500f64a
-(run r05), unless the table names another run: r03 is commit c3fe87c with
-the flow of f96e350, r04 the back-end pass on r03's placement. The runs are
+(runs r05 and r06), unless the table names another run: r03 is commit
+c3fe87c with the flow of f96e350, r04 the back-end pass on r03's placement. The runs are
 described in `runs/runs.rst`.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | placed WNS -10.9 ps, TNS -147.8 ps (within 5% of the period) | r05 |
-| Core clock after the clock tree | 937 ps | WNS -98.4 ps, TNS -10,014.8 ps, placement parasitics, on the RTL of c3fe87c | r04 |
+| Core clock after the clock tree | 937 ps | WNS -51.9 ps, TNS -18,023.3 ps, placement parasitics (r04 on the RTL of c3fe87c: -98.4 ps) | r06 |
 | Scan shift clock, SS | 10 ns | placed WNS +411.9 ps | r05 |
 | APB clock | 5 ns, asynchronous | timed, crossings bounded at 937 ps | r05 |
-| Hold, FF | >= 0 | -5.3 ps placed, before hold repair; -2.8 ps after the tree | r05, r04 |
-| Clock skew | balanced registers and macros | clk 160.2 ps at SS | r04 |
+| Hold, FF | >= 0 | +2.3 ps after the tree and hold repair | r06 |
+| Clock skew | balanced registers and macros | clk 153.6 ps at SS | r06 |
 | Hit latency | at most 7 cycles | 7 cycles | bench run workload, d24df79 |
 | Hit throughput | 64 bytes per cycle (68.3 GB/s) | 64 bytes per cycle | bench run workload, d24df79 |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off function checks, d24df79 |
