@@ -862,8 +862,8 @@ and its response transfer. A read hit accepted in cycle ``c`` is taken from the
 response port in cycle ``c+7`` with ``rsp_ready`` high. A stream of read hits
 therefore has 7 requests outstanding at the end of each cycle. The ready
 register must then see 7 below ``RSP_DEPTH``, which makes 8 the least depth
-that streams. The register that drives the response port is one of the 8
-entries. The queue holds all outstanding responses when ``rsp_ready`` stays
+that streams. The two port slots that drive the response port are two of the
+8 entries. The queue holds all outstanding responses when ``rsp_ready`` stays
 low, and no response waits inside the pipeline.
 
 The victim queue has four entries, which is two for each of two evicting
@@ -875,13 +875,21 @@ time no more lines can leave than come in, which is at most one every two
 cycles and half the victim port's rate. Deeper queues would only absorb longer
 bursts of pair evictions.
 
-The victim queue is built as the register that drives the victim port and a
-three-entry ring behind it, with the order and rate of a plain four-entry
-queue. ``victim_ready`` arrives late in the cycle, so it never reaches a
-clock-gate enable. The ring entries are written on a push alone, and the port
-register holds through its data input with ``victim_ready`` as the last
-select. The response port register and the heads of the input queues are
-built the same way for ``rsp_ready``, ``req_valid`` and ``fill_valid``.
+The response and victim queues are each built as two port slots and a ring of
+entries behind them (six for responses, two for victims), with the order and
+rate of a plain queue. The slots take turns. A select register picks the slot
+that drives the port, and a pop only moves that register and clears the slot's
+valid bit. ``rsp_ready`` and ``victim_ready`` arrive late in the cycle, so they
+reach no data register and no clock-gate enable. A slot freed by a pop is
+refilled at the next edge while the other slot drives the port, so a stream
+of transfers runs at one per cycle. The payload outputs pass one 2-to-1
+multiplexer after the slot registers.
+
+The input queues keep the operation, address and state in a head register and
+a tail register, and the line data and byte enables in two entries read by
+pointer. The head holds through its data input with ``req_valid`` or
+``fill_valid`` as the last select. A pop comes from the issue decision, so it
+only moves the read pointer and loads no data register.
 
 Registers
 =========

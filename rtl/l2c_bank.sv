@@ -160,7 +160,8 @@ module l2c_bank
   assign request_accept = req_valid & req_ready;
 
   l2c_input_queue #(
-    .WIDTH (REQUEST_BITS)
+    .WIDTH      (REQUEST_BITS),
+    .ARRAY_BITS (64 + LINE_BITS)
   ) u_request_queue (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -191,7 +192,8 @@ module l2c_bank
   assign fill_accept = fill_valid & fill_ready;
 
   l2c_input_queue #(
-    .WIDTH (FILL_BITS)
+    .WIDTH      (FILL_BITS),
+    .ARRAY_BITS (LINE_BITS)
   ) u_fill_queue (
     .clk         (clk),
     .rst_n       (rst_n),

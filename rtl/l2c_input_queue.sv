@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 
 module l2c_input_queue #(
-  parameter int WIDTH = 8
+  parameter int WIDTH      = 8,
+  parameter int ARRAY_BITS = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -52,20 +53,24 @@ module l2c_input_queue #(
   assign count     = {tail_valid, head_valid & ~tail_valid};
 
   // --------------------------------------------------------------------------
-  // Entries
+  // Head and tail entries
   // --------------------------------------------------------------------------
 
-  // in_valid and out_pop arrive late, so no clock-gate enable depends on
-  // them. The tail is free whenever in_ready is high and takes in_data in
-  // every such cycle, and tail_valid decides whether it counts. The head is
-  // clocked whenever it may change and picks its next value through its data
-  // input. An empty head takes in_data, which counts only if a transfer
-  // takes place.
-  logic             head_clk;
-  logic             tail_clk;
-  logic [WIDTH-1:0] tail;
-  logic [WIDTH-1:0] head_kept;
-  logic [WIDTH-1:0] head_taken;
+  // The upper HEAD_BITS of an entry (address and operation) move from tail
+  // to head, so the head drives them straight from a register. in_valid and
+  // out_pop arrive late, so no clock-gate enable depends on them. The tail is
+  // free whenever in_ready is high and takes in_data in every such cycle, and
+  // tail_valid decides whether it counts. The head is clocked whenever it may
+  // change and picks its next value through its data input. An empty head
+  // takes in_data, which counts only if a transfer takes place.
+  localparam int HEAD_BITS = WIDTH - ARRAY_BITS;
+
+  logic                 head_clk;
+  logic                 tail_clk;
+  logic [HEAD_BITS-1:0] head;
+  logic [HEAD_BITS-1:0] tail;
+  logic [HEAD_BITS-1:0] head_kept;
+  logic [HEAD_BITS-1:0] head_taken;
 
   l2c_clock_gate u_head_gate (
     .clk         (clk),
@@ -81,15 +86,64 @@ module l2c_input_queue #(
     .gated_clk   (tail_clk)
   );
 
-  assign head_kept  = head_valid ? out_data : in_data;
-  assign head_taken = tail_valid ? tail : in_data;
+  assign head_kept  = head_valid ? head : in_data[WIDTH-1 -: HEAD_BITS];
+  assign head_taken = tail_valid ? tail : in_data[WIDTH-1 -: HEAD_BITS];
 
   always_ff @(posedge head_clk) begin
-    out_data <= out_pop ? head_taken : head_kept;
+    head <= out_pop ? head_taken : head_kept;
   end
 
   always_ff @(posedge tail_clk) begin
-    tail <= in_data;
+    tail <= in_data[WIDTH-1 -: HEAD_BITS];
+  end
+
+  // --------------------------------------------------------------------------
+  // Array entries
+  // --------------------------------------------------------------------------
+
+  // The lower ARRAY_BITS (line data and byte enables) stay in one of two
+  // entries from the transfer until the pop. A pop only moves the read
+  // pointer, so out_pop, which comes from the issue decision, loads no data
+  // register. The entry under the write pointer is free whenever in_ready is
+  // high and takes in_data in every such cycle.
+  if (ARRAY_BITS > 0) begin : g_array
+    logic                  write_entry;
+    logic                  read_entry;
+    logic [ARRAY_BITS-1:0] entry [2];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_entry <= 1'b0;
+        read_entry  <= 1'b0;
+      end else begin
+        write_entry <= write_entry ^ push;
+        read_entry  <= read_entry ^ (out_pop & head_valid);
+      end
+    end
+
+    for (genvar i = 0; i < 2; i++) begin : g_entry
+      logic entry_clk;
+
+      l2c_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (in_ready & (write_entry == 1'(i))),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry[i] <= in_data[ARRAY_BITS-1:0];
+      end
+    end
+
+    assign out_data = {head, read_entry ? entry[1] : entry[0]};
+
+`ifndef SYNTHESIS
+    // The pointers differ exactly when one entry is held
+    assert property (@(posedge clk) disable iff (!rst_n) (write_entry != read_entry) == (head_valid & ~tail_valid));
+`endif
+  end else begin : g_head_only
+    assign out_data = head;
   end
 
 endmodule

@@ -23,9 +23,9 @@ module l2c_rsp_queue
   output logic [LINE_BITS-1:0] rsp_data
 );
 
-  // The response port register is one entry and the buffer behind it holds
-  // the others, so DEPTH responses fit in all
-  localparam int BUFFER_DEPTH  = DEPTH - 1;
+  // The two port slots are entries and the buffer behind them holds the
+  // others, so DEPTH responses fit in all
+  localparam int BUFFER_DEPTH  = DEPTH - 2;
   localparam int RESPONSE_BITS = 1 + 2 + LINE_BITS;
 
   function automatic int count_bits(input int largest);
@@ -60,32 +60,66 @@ module l2c_rsp_queue
   end
 
   // --------------------------------------------------------------------------
+  // Port slots
+  // --------------------------------------------------------------------------
+
+  // Two port slots in turn drive the response port through a two-way select
+  // whose select is a register. rsp_ready only moves the slot read pointer
+  // and clears a valid bit: no data register loads or holds on it, so its
+  // fan-out is a few control registers. A slot is loaded only while its
+  // registered valid bit is clear, so a slot freed by a pop refills on the
+  // next edge while the other slot drives the port.
+  logic [1:0] slot_valid;
+  logic       slot_read;
+  logic       slot_write;
+  logic       slot_free;
+  logic       load_slot;
+  logic [1:0] slot_valid_next;
+  logic       slot_read_next;
+
+  assign slot_free       = ~slot_valid[slot_write];
+  assign slot_valid_next = (slot_valid & ~(2'(pop) << slot_read)) | (2'(load_slot) << slot_write);
+  assign slot_read_next  = slot_read ^ pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      slot_read  <= 1'b0;
+      slot_write <= 1'b0;
+      rsp_valid  <= 1'b0;
+    end else begin
+      slot_valid <= slot_valid_next;
+      slot_read  <= slot_read_next;
+      slot_write <= slot_write ^ load_slot;
+      rsp_valid  <= slot_valid_next[slot_read_next];
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Buffer control
   // --------------------------------------------------------------------------
 
   // One-hot pointers: the write pointer selects the entry's clock gate, the
-  // read pointer drives an AND-OR select into the port register. A push
+  // read pointer drives an AND-OR select into the free port slot. A push
   // always writes the entry under the write pointer, which is free, so the
   // clock-gate enables do not wait for rsp_ready.
   logic [BUFFER_DEPTH-1:0] entry_valid;
   logic [BUFFER_DEPTH-1:0] write_pointer;
   logic [BUFFER_DEPTH-1:0] read_pointer;
   logic                    buffer_empty;
-  logic                    port_free;
   logic                    write_buffer;
   logic                    read_buffer;
 
   assign buffer_empty = ~|entry_valid;
-  assign port_free    = ~rsp_valid | rsp_ready;
-  assign read_buffer  = port_free & ~buffer_empty;
-  assign write_buffer = push & ~(port_free & buffer_empty);
+  assign load_slot    = slot_free & (push | ~buffer_empty);
+  assign read_buffer  = slot_free & ~buffer_empty;
+  assign write_buffer = push & ~(slot_free & buffer_empty);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid   <= '0;
       write_pointer <= BUFFER_DEPTH'(1);
       read_pointer  <= BUFFER_DEPTH'(1);
-      rsp_valid     <= 1'b0;
     end else begin
       entry_valid <= (entry_valid & ~({BUFFER_DEPTH{read_buffer}} & read_pointer))
                    | ({BUFFER_DEPTH{write_buffer}} & write_pointer);
@@ -95,7 +129,6 @@ module l2c_rsp_queue
       if (read_buffer) begin
         read_pointer <= {read_pointer[BUFFER_DEPTH-2:0], read_pointer[BUFFER_DEPTH-1]};
       end
-      rsp_valid <= (rsp_valid & ~rsp_ready) | push | ~buffer_empty;
     end
   end
 
@@ -132,27 +165,43 @@ module l2c_rsp_queue
   end
 
   // --------------------------------------------------------------------------
-  // Response port register
+  // Port slot registers and the port select
   // --------------------------------------------------------------------------
 
-  // The port register holds through its data input while the port is busy.
-  // The hold is decided from rsp_valid first, so rsp_ready is the last select.
-  logic                     port_clk;
-  logic [RESPONSE_BITS-1:0] port_next;
-  logic [RESPONSE_BITS-1:0] port_kept;
+  logic [RESPONSE_BITS-1:0] slot_next;
+  logic [RESPONSE_BITS-1:0] slot [2];
 
-  l2c_clock_gate u_port_gate (
-    .clk         (clk),
-    .enable      (push | ~buffer_empty),
-    .test_enable (test_enable),
-    .gated_clk   (port_clk)
-  );
+  assign slot_next = buffer_empty ? {push_hit, push_state, push_data} : oldest;
 
-  assign port_next = buffer_empty ? {push_hit, push_state, push_data} : oldest;
-  assign port_kept = rsp_valid ? {rsp_hit, rsp_state, rsp_data} : port_next;
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    logic slot_clk;
 
-  always_ff @(posedge port_clk) begin
-    {rsp_hit, rsp_state, rsp_data} <= rsp_ready ? port_next : port_kept;
+    l2c_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load_slot & (slot_write == 1'(i))),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot[i] <= slot_next;
+    end
   end
+
+  assign {rsp_hit, rsp_state, rsp_data} = slot_read ? slot[1] : slot[0];
+
+`ifndef SYNTHESIS
+  // The port shows the slot under the read pointer, and rsp_valid is its
+  // valid bit
+  assert property (@(posedge clk) disable iff (!rst_n) rsp_valid == slot_valid[slot_read]);
+  // Slots are taken in order, so the slot under the read pointer is never
+  // empty while the other one holds a response
+  assert property (@(posedge clk) disable iff (!rst_n) slot_valid[slot_read] || !slot_valid[~slot_read]);
+  // A slot is refilled on the edge after it is freed, so the buffer holds
+  // responses only while at least one slot is taken
+  assert property (@(posedge clk) disable iff (!rst_n) buffer_empty || (|slot_valid));
+  // The credit count keeps the buffer from overflowing
+  assert property (@(posedge clk) disable iff (!rst_n) !(write_buffer && (&entry_valid) && !read_buffer));
+`endif
 
 endmodule

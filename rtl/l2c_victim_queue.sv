@@ -43,8 +43,8 @@ module l2c_victim_queue
 
   localparam int ENTRY_BITS_TOTAL = ADDR_BITS + 1 + LINE_BITS;
 
-  // The port register is one entry and a ring behind it holds the others
-  localparam int RING_DEPTH = VICTIM_DEPTH - 1;
+  // The two port slots are entries and a ring behind them holds the others
+  localparam int RING_DEPTH = VICTIM_DEPTH - 2;
 
   // --------------------------------------------------------------------------
   // Occupancy and reservations
@@ -105,50 +105,76 @@ module l2c_victim_queue
   assign free_pair = popped ? free_popped : free_kept;
 
   // --------------------------------------------------------------------------
+  // Port slots
+  // --------------------------------------------------------------------------
+
+  // Two port slots in turn drive the victim port through a two-way select
+  // whose select is a register. victim_ready only moves the slot read pointer
+  // and clears a valid bit: no data register loads or holds on it. A slot is
+  // loaded only while its registered valid bit is clear, so a slot freed by
+  // a pop refills on the next edge while the other slot drives the port.
+  logic [1:0] slot_valid;
+  logic       slot_read;
+  logic       slot_write;
+  logic       slot_free;
+  logic       load_slot;
+  logic [1:0] slot_valid_next;
+  logic       slot_read_next;
+
+  assign slot_free       = ~slot_valid[slot_write];
+  assign slot_valid_next = (slot_valid & ~(2'(pop) << slot_read)) | (2'(load_slot) << slot_write);
+  assign slot_read_next  = slot_read ^ pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid   <= '0;
+      slot_read    <= 1'b0;
+      slot_write   <= 1'b0;
+      victim_valid <= 1'b0;
+    end else begin
+      slot_valid   <= slot_valid_next;
+      slot_read    <= slot_read_next;
+      slot_write   <= slot_write ^ load_slot;
+      victim_valid <= slot_valid_next[slot_read_next];
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Ring control
   // --------------------------------------------------------------------------
 
   // Entries never move. One-hot pointers pick the entry written by a push and
-  // the oldest entry, which refills the port register.
+  // the oldest entry, which refills the free port slot.
   logic [RING_DEPTH-1:0] ring_valid;
   logic [RING_DEPTH-1:0] write_pointer;
   logic [RING_DEPTH-1:0] read_pointer;
   logic                  ring_empty;
+  logic                  read_ring;
+  logic                  write_ring;
 
   assign ring_empty = ~|ring_valid;
+  assign load_slot  = slot_free & (push | ~ring_empty);
+  assign read_ring  = slot_free & ~ring_empty;
+  assign write_ring = push & ~(slot_free & ring_empty);
 
   function automatic logic [RING_DEPTH-1:0] rotate(input logic [RING_DEPTH-1:0] pointer);
     return {pointer[RING_DEPTH-2:0], pointer[RING_DEPTH-1]};
   endfunction
 
-  // Valid bits and pointers after this cycle, for a free or a busy port
-  function automatic logic [3*RING_DEPTH-1:0] ring_after(input logic free);
-    logic                  read_ring;
-    logic                  write_ring;
-    logic [RING_DEPTH-1:0] valid_next;
-    logic [RING_DEPTH-1:0] write_next;
-    logic [RING_DEPTH-1:0] read_next;
-
-    read_ring  = free & ~ring_empty;
-    write_ring = push & ~(free & ring_empty);
-    valid_next = (ring_valid & ~({RING_DEPTH{read_ring}} & read_pointer))
-               | ({RING_DEPTH{write_ring}} & write_pointer);
-    write_next = write_ring ? rotate(write_pointer) : write_pointer;
-    read_next  = read_ring ? rotate(read_pointer) : read_pointer;
-    return {valid_next, write_next, read_next};
-  endfunction
-
-  // victim_ready arrives late, so both outcomes are formed from the early
-  // terms and victim_ready selects one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_valid    <= '0;
       write_pointer <= RING_DEPTH'(1);
       read_pointer  <= RING_DEPTH'(1);
-      victim_valid  <= 1'b0;
     end else begin
-      {ring_valid, write_pointer, read_pointer} <= victim_ready ? ring_after(1'b1) : ring_after(~victim_valid);
-      victim_valid <= (victim_valid & ~victim_ready) | push | ~ring_empty;
+      ring_valid <= (ring_valid & ~({RING_DEPTH{read_ring}} & read_pointer))
+                  | ({RING_DEPTH{write_ring}} & write_pointer);
+      if (write_ring) begin
+        write_pointer <= rotate(write_pointer);
+      end
+      if (read_ring) begin
+        read_pointer <= rotate(read_pointer);
+      end
     end
   end
 
@@ -157,8 +183,8 @@ module l2c_victim_queue
   // --------------------------------------------------------------------------
 
   // Every push writes the entry under the write pointer, which is free. A
-  // push that goes straight to the port register leaves the entry invalid,
-  // so the clock-gate enable does not wait for victim_ready.
+  // push that goes straight to a port slot leaves the entry invalid, so the
+  // clock-gate enable does not wait for the slot's state.
   logic [ENTRY_BITS_TOTAL-1:0] entry [RING_DEPTH];
   logic [ENTRY_BITS_TOTAL-1:0] oldest;
 
@@ -188,30 +214,30 @@ module l2c_victim_queue
   end
 
   // --------------------------------------------------------------------------
-  // Victim port register
+  // Port slot registers and the port select
   // --------------------------------------------------------------------------
 
-  // The clock gate opens whenever there is something to load, and the port
-  // register holds through its data input while the port is busy. The hold
-  // is decided from victim_valid first, so victim_ready is the last select.
-  logic                        port_clk;
-  logic [ENTRY_BITS_TOTAL-1:0] port_next;
+  logic [ENTRY_BITS_TOTAL-1:0] slot_next;
+  logic [ENTRY_BITS_TOTAL-1:0] slot [2];
 
-  l2c_clock_gate u_port_gate (
-    .clk         (clk),
-    .enable      (push | ~ring_empty),
-    .test_enable (test_enable),
-    .gated_clk   (port_clk)
-  );
+  assign slot_next = ring_empty ? {push_addr, push_dirty, push_data} : oldest;
 
-  logic [ENTRY_BITS_TOTAL-1:0] port_kept;
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    logic slot_clk;
 
-  assign port_next = ring_empty ? {push_addr, push_dirty, push_data} : oldest;
-  assign port_kept = victim_valid ? {victim_addr, victim_dirty, victim_data} : port_next;
+    l2c_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load_slot & (slot_write == 1'(i))),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
 
-  always_ff @(posedge port_clk) begin
-    {victim_addr, victim_dirty, victim_data} <= victim_ready ? port_next : port_kept;
+    always_ff @(posedge slot_clk) begin
+      slot[i] <= slot_next;
+    end
   end
+
+  assign {victim_addr, victim_dirty, victim_data} = slot_read ? slot[1] : slot[0];
 
   // --------------------------------------------------------------------------
   // Address compare
@@ -219,7 +245,10 @@ module l2c_victim_queue
 
   function automatic logic queued(input logic [ADDR_BITS-1:0] addr);
     logic found;
-    found = victim_valid & (victim_addr == addr);
+    found = 1'b0;
+    for (int i = 0; i < 2; i++) begin
+      found |= slot_valid[i] & (slot[i][ENTRY_BITS_TOTAL-1 -: ADDR_BITS] == addr);
+    end
     for (int i = 0; i < RING_DEPTH; i++) begin
       found |= ring_valid[i] & (entry[i][ENTRY_BITS_TOTAL-1 -: ADDR_BITS] == addr);
     end
@@ -236,11 +265,14 @@ module l2c_victim_queue
   assert property (@(posedge clk) disable iff (!rst_n)
     4'(reserved) >= 4'(release_count) + 4'(push) + (release_pair ? 4'd2 : 4'd0));
 
-  // The port register is refilled whenever it is free, so it is never empty
-  // while the ring holds entries
-  assert property (@(posedge clk) disable iff (!rst_n) victim_valid || ring_empty);
+  // A port slot is refilled on the edge after it is freed, so the ring holds
+  // entries only while at least one slot is taken, and the port shows the
+  // slot under the read pointer
+  assert property (@(posedge clk) disable iff (!rst_n) ring_empty || (|slot_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) victim_valid == slot_valid[slot_read]);
+  assert property (@(posedge clk) disable iff (!rst_n) slot_valid[slot_read] || !slot_valid[~slot_read]);
   assert property (@(posedge clk) disable iff (!rst_n)
-    count == 3'(victim_valid) + 3'($countones(ring_valid)));
+    count == 3'($countones(slot_valid)) + 3'($countones(ring_valid)));
 
   // An evicted line stays the bank's until its victim transfer: a request or
   // fill passes issue only once its line has left the queue and no evicting

@@ -44,3 +44,31 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+
+# Four-phase request and acknowledge between the APB interface (pclk) and the
+# register block (clk), each through a two-stage synchronizer: the specification,
+# section Clocking and the APB crossing.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_if.apb_req", "u_regs.apb_ack"]
+reason = "request and acknowledge levels of the APB handshake, two stages each"
+
+# Address, write flag and write data are held in pclk registers from the
+# request's launch until the acknowledge returns; the core reads them only
+# when its synchronized request rises.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_if.apb_addr", "u_apb_if.apb_wdata", "u_apb_if.apb_write"]
+reason = "held by the APB interface while apb_req is high; sampled by the register block on the synchronized request"
+
+# Read data and error are held in clk registers from the request until the
+# acknowledge falls; the APB side reads them only when its synchronized
+# acknowledge rises.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.apb_rdata", "u_regs.apb_err"]
+reason = "held by the register block while apb_ack is high; sampled by the APB interface on the synchronized acknowledge"
