@@ -122,7 +122,8 @@ module l2c_input_queue #(
     end
 
     for (genvar i = 0; i < 2; i++) begin : g_entry
-      logic entry_clk;
+      logic                  entry_clk;
+      logic [ARRAY_BITS-1:0] held;
 
       l2c_clock_gate u_gate (
         .clk         (clk),
@@ -132,8 +133,10 @@ module l2c_input_queue #(
       );
 
       always_ff @(posedge entry_clk) begin
-        entry[i] <= in_data[ARRAY_BITS-1:0];
+        held <= in_data[ARRAY_BITS-1:0];
       end
+
+      assign entry[i] = held;
     end
 
     assign out_data = {head, read_entry ? entry[1] : entry[0]};

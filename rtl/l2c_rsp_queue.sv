@@ -174,7 +174,8 @@ module l2c_rsp_queue
   assign slot_next = buffer_empty ? {push_hit, push_state, push_data} : oldest;
 
   for (genvar i = 0; i < 2; i++) begin : g_slot
-    logic slot_clk;
+    logic                     slot_clk;
+    logic [RESPONSE_BITS-1:0] held;
 
     l2c_clock_gate u_gate (
       .clk         (clk),
@@ -184,8 +185,10 @@ module l2c_rsp_queue
     );
 
     always_ff @(posedge slot_clk) begin
-      slot[i] <= slot_next;
+      held <= slot_next;
     end
+
+    assign slot[i] = held;
   end
 
   assign {rsp_hit, rsp_state, rsp_data} = slot_read ? slot[1] : slot[0];

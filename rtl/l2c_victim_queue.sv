@@ -223,7 +223,8 @@ module l2c_victim_queue
   assign slot_next = ring_empty ? {push_addr, push_dirty, push_data} : oldest;
 
   for (genvar i = 0; i < 2; i++) begin : g_slot
-    logic slot_clk;
+    logic                        slot_clk;
+    logic [ENTRY_BITS_TOTAL-1:0] held;
 
     l2c_clock_gate u_gate (
       .clk         (clk),
@@ -233,8 +234,10 @@ module l2c_victim_queue
     );
 
     always_ff @(posedge slot_clk) begin
-      slot[i] <= slot_next;
+      held <= slot_next;
     end
+
+    assign slot[i] = held;
   end
 
   assign {victim_addr, victim_dirty, victim_data} = slot_read ? slot[1] : slot[0];
