@@ -32,8 +32,10 @@ HOLD_BUFFER_PERCENT := 30
 # Routing settings
 # ----------------------------------------------------------------------------
 
-# Capacity removed from each layer in global routing, M1 to M7
-ROUTE_ADJUSTMENTS   := 0.50 0.45 0.40 0.30 0.25 0.25 0.25
+# Capacity removed from each layer in global routing, M1 to M7. The upper
+# horizontal layers keep more of their tracks, because the overflow of the
+# first routing (run r07) was horizontal on M4 and M6 at 41 and 43% average use.
+ROUTE_ADJUSTMENTS   := 0.50 0.45 0.40 0.20 0.25 0.15 0.25
 ROUTE_ITERATIONS    := 64
 FILL_CELLS          := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
                        DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
@@ -165,3 +167,19 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_STAMPS)/finish.sha256
 	    bash flow/logged.sh $(FLOW_LOGS)/6_5_stream.log \
 	    klayout -zz -r flow/stream_gds.py
 	mv $(FLOW_OUT)/6_final.tmp.gds $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR   := $(BUILD)/views
+VIEW_CORNER := slow
+
+.PHONY: views
+views: $(FLOW_OUT)/6_final.gds
+	@mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
+	INPUT_DB=$(FLOW_OUT)/6_final.odb SPEF=$(FLOW_OUT)/6_final.spef VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(VIEW_CORNER) \
+	    $(OPENROAD) -log $(FLOW_LOGS)/7_views.log flow/views.tcl
+	cp $(FLOW_OUT)/6_final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds
+	cp $(FLOW_OUT)/6_final.spef $(VIEWS_DIR)/$(DESIGN_TOP).spef
+	@ls -l $(VIEWS_DIR)

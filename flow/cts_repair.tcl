@@ -8,6 +8,11 @@ source [file dirname [info script]]/stage_timing.tcl
 read_db $::env(INPUT_DB)
 read_kit_liberty
 set_kit_dont_use
+
+# Hold repair may use the kit's delay cells, which the platform's pattern for
+# weak cells (*xp*) bars. Each gives the delay of several buffers, which cut
+# the hold cells after the tree from 20,528 to 6,203 on run r06's tree.
+unset_dont_use [get_lib_cells */HB*xp67*]
 set_kit_parasitics
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 

@@ -8,6 +8,11 @@ source [file dirname [info script]]/stage_timing.tcl
 read_db $::env(INPUT_DB)
 read_kit_liberty
 set_kit_dont_use
+
+# Hold repair may use the kit's delay cells, which the platform's pattern for
+# weak cells (*xp*) bars. Each gives the delay of several buffers, which cut
+# the hold cells after the tree from 20,528 to 6,203 on run r06's tree.
+unset_dont_use [get_lib_cells */HB*xp67*]
 set_kit_parasitics
 
 # ----------------------------------------------------------------------------
@@ -32,17 +37,18 @@ foreach adjustment $::env(ROUTE_ADJUSTMENTS) {
 # ----------------------------------------------------------------------------
 
 # Overflow stops the stage. The congestion report and a picture of the
-# congestion map are kept for the diagnosis.
+# congestion map are kept for the diagnosis. The constraints are read first,
+# because the router finds the clock nets through them.
 set congestion $::env(FLOW_REPORTS)/5_1_congestion.rpt
+use_mode func
 pin_access
-if {[catch {global_route -congestion_iterations $::env(ROUTE_ITERATIONS) \
-                -congestion_report_file $congestion -verbose} message]} {
+set failed [catch {global_route -congestion_iterations $::env(ROUTE_ITERATIONS) \
+                       -congestion_report_file $congestion -verbose} message]
+save_image -width 1400 -display_option {{Heat Maps/Routing Congestion} true} \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(FLOW_REPORTS)/5_1_congestion.png
+if {$failed} {
     write_db [file rootname $::env(OUTPUT_DB)].failed.odb
-    catch {
-        save_image -width 1400 -display_option {{Heat Maps/Routing Congestion} true} \
-            -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-            $::env(FLOW_REPORTS)/5_1_congestion.png
-    }
     error "global_route: $message"
 }
 
