@@ -95,6 +95,17 @@ included. The record of each run follows the table.
      - not run
      - 45,253
      - 103,153
+   * - r07
+     - d24df79
+     - 4ed9467 global routing of r06's tree, six extra iterations
+     - global routing, stopped with overflow
+     - not reported
+     - not reported
+     - 5.9 with delay cells
+     - 168
+     - not run
+     - 45,253
+     - 103,153
 
 Records
 =======
