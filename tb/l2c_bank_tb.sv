@@ -2392,6 +2392,11 @@ module l2c_bank_tb;
     victim_hold_low = 1'b0;
     drain();
 
+    // a full victim queue freed one entry at a time, with victim_ready
+    // then held high from each cycle of the last fill's pushes
+    for (int delay = 0; delay < 10; delay++)
+      victim_room_after_transfer(8 + 3 * delay, delay);
+
     // long low and high stretches of both ready inputs under random traffic
     traffic_first_set = 0;
     traffic_sets      = 8;
@@ -2415,6 +2420,37 @@ module l2c_bank_tb;
     random_traffic(600, 35, 20, 15);
     rsp_ready_pct     = 100;
     victim_ready_pct  = 100;
+    drain();
+  endtask
+
+  // Three fills each evict a pair while victim_ready is low, and the third
+  // waits for room behind the first four victims. victim_ready is then high
+  // for one cycle twice, and from release_delay cycles after the second
+  // transfer on, so that over the sweep an entry leaves between the third
+  // fill's two pushes. Every victim must leave once, in order.
+  task automatic victim_room_after_transfer(int first_set, int release_delay);
+    int seen;
+
+    for (int i = 0; i < 3; i++)
+      fill_pairs(first_set + i, 10, 8, ST_M);
+    drain();
+
+    victim_hold_low = 1'b1;
+    for (int i = 0; i < 3; i++)
+      fill(model.line_address(50, first_set + i, 0), ST_E, model.make_line(RAW));
+    wait_accepted();
+    wait_cycles(30);
+    scenario(model.victim_expected.size() == 6, "three pairs evicted");
+
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      seen = victim_count;
+      victim_hold_low = 1'b0;
+      wait_cycles(1);
+      victim_hold_low = 1'b1;
+      scenario(victim_count == seen + 1, "one victim transfer per pulse");
+      wait_cycles((pulse == 0) ? 16 : release_delay);
+    end
+    victim_hold_low = 1'b0;
     drain();
   endtask
 
