@@ -229,3 +229,42 @@ as in the testbench, and ``make model`` runs the Murphi models.
      - Fixed. A split holds its set in the interlock through its last victim
        push at ``@6``.
      - ``backpressure``
+
+Mutation survivors
+==================
+
+The sign-off mutation check draws 30 mutants from all of the logic and 20
+from control logic. At commit 1f50ea8 with the testbench of the following
+commit, the bench catches 28 of 30 and 19 of 20 (93.3% and 95%). The two
+victim-queue survivors of the previous draw (room after a pop inverted, ring
+empty stuck at 0) are caught by the ``backpressure`` run, which lets single
+victims out of a full queue between a fill's two pushes. The three survivors
+below were not caught, and each is argued to change nothing at the ports or
+registers. The arguments were not checked by a proof, because the sign-off
+prover cannot model the design's macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no port or register can show it
+   * - Flush walker wait counter, bit 2 of its increment inverted
+     - The mutated counter runs 0, 5, 2, 7, 12, 9, 14, 11, 8, 13, 10, 15, 20,
+       17, 22, 19 and reaches 16 at its sixteenth increment, as the correct
+       counter does, and at no earlier step. The counter is read only by the
+       compare that makes a waiting step urgent, and it is cleared on each
+       step issue and while no walk runs, so the step gains priority in the
+       same cycle.
+   * - Decompressor, REP8 select of element 7 with ``next_code[0]`` stuck
+       at 1
+     - The mutated compare also selects REP8 for element 7 of a ZERO line,
+       which then takes bytes 0 to 7 of the stored image. The image of a ZERO
+       line is all zero, because the compressor packs nothing for it, and a
+       split copies the image unchanged. The element is therefore zero in
+       both designs.
+   * - Flush walker step set, reset value 8 instead of 0
+     - Every walk begins with ``flush_start``, which loads the step set with 0
+       in the cycle that starts the walk. While no walk runs no step issues,
+       so the reset value reaches only an S1 record that does not issue and
+       a data macro address while the macro enables are low.
