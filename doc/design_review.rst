@@ -234,8 +234,8 @@ Mutation survivors
 ==================
 
 The sign-off mutation check draws 30 mutants from all of the logic and 20
-from control logic. At commit 1f50ea8 with the testbench of the following
-commit, the bench catches 28 of 30 and 19 of 20 (93.3% and 95%). The two
+from control logic. At RTL commit 1f50ea8 with the testbench of commit
+bf49e30, the bench catches 28 of 30 and 19 of 20 (93.3% and 95%). The two
 victim-queue survivors of the previous draw (room after a pop inverted, ring
 empty stuck at 0) are caught by the ``backpressure`` run, which lets single
 victims out of a full queue between a fill's two pushes. The three survivors
