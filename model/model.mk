@@ -11,7 +11,7 @@ MODEL_NAMES    := messages pipeline
 RUMUR          ?= rumur
 MODEL_CC       ?= cc
 
-.PHONY: model model-python
+.PHONY: model model-faults model-python
 .PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.bin
 
 # ----------------------------------------------------------------------------
@@ -33,6 +33,58 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.bin
 	timeout $(MODEL_SECONDS) $< > $@.partial 2>&1 || { tail -n 60 $@.partial; exit 1; }
 	grep -q "No error found" $@.partial
 	mv $@.partial $@
+
+# ----------------------------------------------------------------------------
+# Seeded faults
+# ----------------------------------------------------------------------------
+
+MODEL_FAULTS        := $(MODEL_BUILD)/faults
+MODEL_FAULT_SECONDS := 600
+MODEL_FAULT_THREADS := 1
+MODEL_FAULT_NAMES   := $(basename $(notdir $(wildcard model/faults/*.patch)))
+
+.PRECIOUS: $(MODEL_FAULTS)/messages-%.m $(MODEL_FAULTS)/pipeline-%.m
+.PRECIOUS: $(MODEL_FAULTS)/%.c $(MODEL_FAULTS)/%.bin
+
+# Each patch is named after its model and names the error that its copy must
+# report. make -k runs every seed when one of them fails.
+model-faults: $(addprefix $(MODEL_FAULTS)/,$(addsuffix .log,$(MODEL_FAULT_NAMES)))
+	@cat $(addsuffix .result,$(basename $^))
+
+$(MODEL_FAULTS)/messages-%.m: model/faults/messages-%.patch model/messages.m
+	@mkdir -p $(MODEL_FAULTS)
+	patch --batch --quiet --fuzz=0 --reject-file=- --output=$@.tmp model/messages.m $<
+	mv $@.tmp $@
+
+$(MODEL_FAULTS)/pipeline-%.m: model/faults/pipeline-%.patch model/pipeline.m
+	@mkdir -p $(MODEL_FAULTS)
+	patch --batch --quiet --fuzz=0 --reject-file=- --output=$@.tmp model/pipeline.m $<
+	mv $@.tmp $@
+
+# One thread keeps the search breadth-first, so a seed reports the same
+# shortest counterexample on every run
+$(MODEL_FAULTS)/%.c: $(MODEL_FAULTS)/%.m
+	$(RUMUR) --threads $(MODEL_FAULT_THREADS) --output $@ $<
+
+$(MODEL_FAULTS)/%.bin: $(MODEL_FAULTS)/%.c
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $<
+
+# The seed passes only on its expected error; a clean finish, a time-out or
+# another error fails it
+$(MODEL_FAULTS)/%.log: $(MODEL_FAULTS)/%.bin model/faults/%.patch
+	@expected="$$(sed -n 's/^# Expected error: *//p' model/faults/$*.patch)"; \
+	 start=$$(date +%s); \
+	 timeout $(MODEL_FAULT_SECONDS) $< > $@.partial 2>&1; \
+	 status=$$?; \
+	 seconds=$$(( $$(date +%s) - start )); \
+	 error="$$(grep -m1 -A2 'error trace for the error' $@.partial | sed -n '3s/^[[:space:]]*//p')"; \
+	 if [ $$status = 124 ]; then outcome="time-out"; \
+	 elif grep -q "No error found" $@.partial; then outcome="no-error"; \
+	 elif [ -n "$$expected" ] && [ -z "$${error##*"$$expected"*}" ]; then outcome="caught"; \
+	 else outcome="unexpected"; fi; \
+	 printf '%-38s %-10s %5d s  %s\n' $* $$outcome $$seconds "$$error" | tee $(MODEL_FAULTS)/$*.result; \
+	 [ $$outcome = caught ] || { tail -n 20 $@.partial; exit 1; }
+	@mv $@.partial $@
 
 # ----------------------------------------------------------------------------
 # Python reference model

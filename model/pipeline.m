@@ -587,8 +587,11 @@ begin
   return walkPending() & slotsFree(FLUSH) & !interlocked(walkSet) & victimRoom();
 end;
 
+-- An evicted line stays the bank's from the evicting S2 until its victim
+-- transfer, whether or not it has reached the victim queue
 procedure issueInput(e : InEntry);
 begin
+  assert isundefined(evicted[e.line].queued) "request or fill issued before its line's victim transfer";
   undefine pipe[0];
   if e.fill then
     pipe[0].kind := FILL;
