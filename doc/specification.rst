@@ -1351,10 +1351,10 @@ find the reference's tags and every data read the reference's line, and every
 tag write must be built from its own last read with no other write of the word
 between them. It also checks that no resource, victim push or response write is
 used twice in a cycle, that victims stay within their reserved entries, that
-no fill or WRITE issues in consecutive cycles and that a flush step issues
-within its bound.
+no request or fill issues while its line is evicted and its victim transfer
+has not completed, and that a flush step issues within its bound.
 
-The runs at model commit 59f9ec4 gave the results below.
+The runs at model commit 246e087 gave the results below.
 
 .. list-table::
    :header-rows: 1
@@ -1366,18 +1366,61 @@ The runs at model commit 59f9ec4 gave the results below.
      - Result
    * - Message
      - 2,965,550
-     - 160 s
+     - 152 s
      - No error
    * - Pipeline
-     - 4,101,353
-     - 258 s
-     - No error, with the slot offsets of 8 lanes
+     - 4,141,234
+     - 250 s
+     - No error, with the slot offsets of 4 lanes
 
-Three faults of the plan were seeded into the message model, and it fails on
-each: a fill in place that does not split, no wait at issue for a line in the
-victim queue, and ``victim_ready`` waiting on the response to a snoop. Faults
-seeded into the pipeline model were not seen to fail within 100 s, so that
-model has not yet been shown to catch a fault.
+Each model is also run on copies with seeded faults. ``make model-faults``
+applies each patch in ``model/faults`` to a copy of its model and runs the
+copy on one thread for at most 600 s. The target passes only when the
+verifier reports the error that the patch names. A copy that finishes without
+error, runs out of time, reports another error or cannot be built fails the
+target. The search on one thread is breadth-first, so every run reports the
+same shortest counterexample. The seeds and their results are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 34 12
+
+   * - Seed
+     - Fault
+     - Error reported
+     - Time
+   * - Message 1
+     - An in-place fill that no longer fits does not split
+     - Miss on a line the bank still owns
+     - 3 s
+   * - Message 2
+     - Issue does not wait for a line in the victim queue
+     - Snoop missed a line the bank still owns
+     - 9 s
+   * - Message 3
+     - ``victim_ready`` waits for the response to a snoop
+     - Deadlock
+     - 16 s
+   * - Pipeline 1
+     - READs do not wait on the set interlock
+     - S2 found tags that differ from the reference
+     - 34 s
+   * - Pipeline 2
+     - Fills, splits and flush steps release the set interlock at ``@3``
+     - Request or fill issued before its line's victim transfer
+     - 90 s
+   * - Pipeline 3
+     - A WRITE that may split releases its victim entries at S2
+     - Victim pushed without a reserved entry
+     - 325 s
+
+The pipeline model cannot check the fill and WRITE rate rule or the
+reservation slots. With one set, the set interlock keeps every operation that
+writes tags apart, so neither rule ever decides an issue. Copies without the
+rate rule, and without any slot check, explore the same 4,141,234 states as
+the clean model and find no error. Checking these rules needs a second set,
+which the model does not have. The bench run ``workload`` measures the
+fill and WRITE rate instead.
 
 What the models leave out
 -------------------------
