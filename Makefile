@@ -53,10 +53,12 @@ ci-flow: global_checks
 # ----------------------------------------------------------------------------
 
 # Rebuilds every stage to GDS, runs the sign-off command in both modes at
-# both corners, then the project's own checks; either failing fails the target.
+# both corners, the project's own checks and the hand-off views; any of them
+# failing fails the target.
 .PHONY: signoff
 signoff: finish
 	@status=0; \
 	 $(SIGNOFF) run $(CONFIG) -j $(THREADS) || status=1; \
 	 $(MAKE) --no-print-directory checks || status=1; \
+	 $(MAKE) --no-print-directory views || status=1; \
 	 exit $$status
