@@ -12,9 +12,8 @@ read_guides $::env(GUIDES)
 # ----------------------------------------------------------------------------
 
 lassign $::env(SIGNAL_LAYERS) lowest highest
+set_routing_layers -signal M2-$highest -clock M4-$highest
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer    $highest \
     -output_drc           $::env(FLOW_REPORTS)/5_2_route_drc.rpt \
     -drc_report_iter_step 5 \
     -verbose 1

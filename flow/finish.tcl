@@ -20,6 +20,7 @@ write_verilog $prefix.v
 # ----------------------------------------------------------------------------
 
 # The kit has one set of extraction rules, used at both corners
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
 write_spef $prefix.spef
 
