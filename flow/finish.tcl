@@ -23,6 +23,9 @@ write_verilog $prefix.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
 write_spef $prefix.spef
+if {![file exists $prefix.spef]} {
+    error "finish: extraction wrote no parasitics"
+}
 
 # ----------------------------------------------------------------------------
 # Area
