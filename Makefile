@@ -54,11 +54,12 @@ ci-flow: global_checks
 
 # Rebuilds every stage to GDS, runs the sign-off command in both modes at
 # both corners, the project's own checks and the hand-off views; any of them
-# failing fails the target.
+# failing fails the target. SIGNOFF_FLAGS=--record writes the run's figures
+# to runs/signoff.csv.
 .PHONY: signoff
 signoff: finish
 	@status=0; \
-	 $(SIGNOFF) run $(CONFIG) -j $(THREADS) || status=1; \
+	 $(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	 $(MAKE) --no-print-directory checks || status=1; \
 	 $(MAKE) --no-print-directory views || status=1; \
 	 exit $$status
