@@ -8,8 +8,8 @@ Block
 =====
 
 Quedgeley-L2C is delivered as one flat hard block, ``l2c_bank``, holding ten
-SRAM macros and 77,134 placed cells in run r03. Its outline is a rectangle
-1.25 times as tall as it is wide, 190.242 x 237.870 um as built. Sixteen
+SRAM macros and 78,451 placed cells in run r08. Its core is a rectangle 1.25
+times as tall as it is wide, and its outline is 191.322 x 239.220 um as built. Sixteen
 copies make up one core's 512 KB L2, and the chip places 64. What the ports do
 is specified in the Quedgeley-L2C interface specification, and the design in
 the Quedgeley-L2C specification.

@@ -1034,19 +1034,18 @@ Outline and data flow
 
 The core is a rectangle 1.25 times as tall as it is wide. It is sized at 56%
 utilization from the macros and the netlist that enters placement, after the
-scan flip-flop swap and before taps and repair (section 13.1). As built it is
-188.082 um wide and 235.170 um tall (aspect 1.2504) for the netlist of run
-r03, and placement brought it to 58.99% with taps and repair. The netlist of
-run r05 sizes it to 190.242 x 237.870 um (55.97% at the start, 58.93%
-placed). The macro places and channel widths below are those of run r03. The die adds 20 sites (1.08 um) on
-the west and east and 5 rows (1.35 um) on the south and north, for an outline
-of 190.242 x 237.870 um.
+scan flip-flop swap and before taps and repair (section 13.1). As built for
+the RTL of commit 1f50ea8 (run r08) it is 189.162 um wide and 236.520 um tall
+(aspect 1.2504), and placement brought it to 58.85% with taps and repair. The
+die adds 20 sites (1.08 um) on the west and east and 5 rows (1.35 um) on the
+south and north, for an outline of 191.322 x 239.220 um. The macro places
+and channel widths below are those of run r08.
 
 Requests flow from west to east into the arrays, and responses return to the
 west edge. Fills flow from east to west, and victims leave to the east. The
 floorplan follows this flow. Group 1 data macros stand in a row along the north
 edge and group 0 macros in a row along the south edge. Between the rows, a
-central band 67.2 um tall holds the way-group and half selects, the
+central band 68.52 um tall holds the way-group and half selects, the
 decompressor in its west part and the compressor in its east part.
 
 Macro placement
@@ -1080,43 +1079,43 @@ outline in die coordinates.
      - Orientation
      - Pins face
    * - ``T[1]``
-     - 14.400, 118.944
+     - 14.976, 119.616
      - MY
      - East, read data to the south
    * - ``T[0]``
-     - 14.400, 72.120
+     - 14.976, 72.792
      - R180
      - East, read data to the north
    * - ``D[1][0]``
-     - 67.872, 152.496
+     - 68.448, 153.840
      - MY
      - East, read data to the south
    * - ``D[1][1]``
-     - 105.168, 152.496
+     - 105.744, 153.840
      - R0
      - West, read data to the south
    * - ``D[1][2]``
-     - 121.920, 152.496
+     - 122.496, 153.840
      - MY
      - East, read data to the south
    * - ``D[1][3]``
-     - 159.216, 152.496
+     - 159.792, 153.840
      - R0
      - West, read data to the south
    * - ``D[0][0]``
-     - 67.872, 1.368
+     - 68.448, 1.368
      - R180
      - East, read data to the north
    * - ``D[0][1]``
-     - 105.168, 1.368
+     - 105.744, 1.368
      - MX
      - West, read data to the north
    * - ``D[0][2]``
-     - 121.920, 1.368
+     - 122.496, 1.368
      - R180
      - East, read data to the north
    * - ``D[0][3]``
-     - 159.216, 1.368
+     - 159.792, 1.368
      - MX
      - West, read data to the north
 
@@ -1154,10 +1153,10 @@ are derived below.
      - 264 inputs over 46.8 um = 4.1 um
      - 16.19 + 2 x 2 = 20.19 um
 
-The macros and channels take 161.4 um of the 188.082 um width. The remaining
-26.6 um is shared equally between a west region of 13.3 um, which holds the
-response queue, and an east region of 13.3 um, which holds the fill and victim
-queues. The APB block lies on the south edge below the tag column.
+The macros and channels take 161.4 um of the 189.162 um width. The remaining
+27.7 um is shared equally between a west region of 13.86 um, which holds the
+response queue, and an east region of 13.86 um, which holds the fill and
+victim queues. The APB block lies on the south edge below the tag column.
 
 Pins and layers
 ---------------
@@ -1251,13 +1250,13 @@ by the starting utilization of 56%. The macros are eight ``fakeram_256x128`` of
 16.72 x 84.0 um and two ``fakeram7_64x256`` of 33.25 x 46.8 um, 14,348.0 um2
 in all. The plan estimated the cells at 8,700 um2, which gave a core of 181.5 x
 226.8 um. The first synthesis replaced that estimate. Its cell area after the
-swap was 10,584 um2 at 8 lanes (run r01), and at 4 lanes it is 10,420.7 um2
-(run r03). The swap of the 16,922 ``DFFHQNx1`` for ``SDFHx1`` alone adds
-16,922 x 0.0729 = 1,234 um2, which would take a core sized before it from 56%
-to 59%. The core area is then (14,348.0 + 10,420.7) / 0.56 = 44,230 um2. With
-a height 1.25 times the width, the width is the square root of 44,230 / 1.25,
-or 188.1 um. On the site and row grid the core is 188.082 x 235.170 um, which
-is 44,231 um2 and 56.00%.
+swap was 10,584 um2 at 8 lanes (run r01), and at 4 lanes with the RTL of
+commit 1f50ea8 it is 10,698.2 um2 (run r08). The swap of the 17,438
+``DFFHQNx1`` for ``SDFHx1`` alone adds 17,438 x 0.0729 = 1,271 um2, which
+would take a core sized before it from 56% to 59%. The core area is then
+(14,348.0 + 10,698.2) / 0.56 = 44,725 um2. With a height 1.25 times the width,
+the width is the square root of 44,725 / 1.25, or 189.2 um. On the site and
+row grid the core is 189.162 x 236.520 um, which is 44,740.6 um2 and 55.98%.
 
 Timing budgets
 --------------
