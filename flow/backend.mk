@@ -37,8 +37,12 @@ HOLD_BUFFER_PERCENT := 30
 # first routing (run r07) was horizontal on M4 and M6 at 41 and 43% average use.
 ROUTE_ADJUSTMENTS   := 0.50 0.45 0.40 0.20 0.25 0.15 0.25
 ROUTE_ITERATIONS    := 64
-FILL_CELLS          := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-                       DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# Fill cells of each flavour in use, since a row gap beside an SLVT cell takes
+# an SLVT filler (DPL-0050). Decap cells are left out: they are placed after
+# routing, and their M1 shapes could break spacing to the routed wires.
+FILL_MASTERS        := FILLERxp5 FILLER
+FILL_CELLS          := $(foreach flavour,$(subst SLVT,SL,$(subst LVT,L,$(FLOW_VT))), \
+                         $(addsuffix _ASAP7_75t_$(flavour),$(FILL_MASTERS)))
 EXTRACTION_RULES    := $(KIT_DIR)/rcx_patterns.rules
 
 export SCAN_CHAINS SCAN_APB_CHAIN SCAN_PORT_BUFFER CHAIN_FILE

@@ -18,6 +18,10 @@ detailed_route \
     -drc_report_iter_step 5 \
     -verbose 1
 
+# The routed database is kept before fill, so a failure after this point
+# costs no second routing run.
+write_db [file rootname $::env(OUTPUT_DB)].unfilled.odb
+
 # ----------------------------------------------------------------------------
 # Fill cells
 # ----------------------------------------------------------------------------
