@@ -52,7 +52,8 @@ export ROUTE_ADJUSTMENTS ROUTE_ITERATIONS FILL_CELLS EXTRACTION_RULES
 STITCH_SETTINGS = $(SCAN_CHAINS) $(SCAN_APB_CHAIN) $(SCAN_PORT_BUFFER) $(FLOW_VT) $(THREADS)
 CTS_SETTINGS    = $(STITCH_SETTINGS) $(DONT_USE) $(CLOCK_GATE_FANOUT) $(CLOCK_GATE_CELL) $(CLOCK_STAGE_DELAY) $(CLOCK_WIRE_LAYER) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) \
                   $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT)
-ROUTE_SETTINGS  = $(CTS_SETTINGS) $(SIGNAL_LAYERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS) $(FILL_CELLS)
+GRT_SETTINGS    = $(CTS_SETTINGS) $(SIGNAL_LAYERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS)
+ROUTE_SETTINGS  = $(GRT_SETTINGS) $(FILL_CELLS)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -76,7 +77,7 @@ $(FLOW_STAMPS)/clock_report.sha256: $(FLOW_OUT)/4_cts.odb flow_always
 	$(call write_stamp,$@,$(CLOCK_WIRE_LAYER),$(FLOW_OUT)/4_cts.odb $(FUNC_SDC) flow/common.tcl flow/clock_report.tcl)
 
 $(FLOW_STAMPS)/global_route.sha256: $(FLOW_OUT)/4_cts.odb flow_always
-	$(call write_stamp,$@,$(ROUTE_SETTINGS),$(FLOW_OUT)/4_cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(GRT_SCRIPTS))
+	$(call write_stamp,$@,$(GRT_SETTINGS),$(FLOW_OUT)/4_cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(GRT_SCRIPTS))
 
 $(FLOW_STAMPS)/route.sha256: $(FLOW_OUT)/5_1_global.odb flow_always
 	$(call write_stamp,$@,$(ROUTE_SETTINGS),$(FLOW_OUT)/5_1_global.odb $(ROUTE_SCRIPTS))
