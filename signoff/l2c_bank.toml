@@ -46,6 +46,17 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
 
 # ------------------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------------------
+
+# No register implements write data above bit 7, and unlisted bits are ignored
+# on write: Quedgeley-L2C interface specification, section Registers.
+[[allow]]
+what   = "unread_input"
+names  = ["pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "register bits 31 to 8 are not implemented and are ignored on write"
+
+# ------------------------------------------------------------------------------
 # Clock domain crossings
 # ------------------------------------------------------------------------------
 
