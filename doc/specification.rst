@@ -1008,9 +1008,10 @@ Scan is full. The flow swaps the flip-flops for ``SDFH`` cells after synthesis,
 connecting each SE pin to ``scan_en`` and tying each SI pin to the cell's own
 QN output. After placement it stitches 16 chains by location, chains 0 to 14 on
 ``clk`` and chain 15 on ``pclk``. No chain crosses a clock domain or ends on
-the first stage of a synchronizer. The netlist of run r03 has 16,922
-flip-flops, so a ``clk`` chain holds about 1,120, and one load at the 100 MHz
-shift clock takes about 11.3 us. ``SDFHx1`` has only an inverted output, and
+the first stage of a synchronizer. The netlist of run r08 has 17,438
+flip-flops, so a ``clk`` chain holds 1,158 or 1,159, and one load at the
+100 MHz shift clock takes about 11.6 us. The scan ports are timed in both
+modes against their chain's clock, with 45% of its period outside the block. ``SDFHx1`` has only an inverted output, and
 data is inverted along a chain. ``scan_out`` is tied low in the RTL, and the
 scan ports are connected by the flow. ``scan_en`` is held at 0 in functional
 mode.
@@ -1465,3 +1466,12 @@ counterexample is a case of the ``model_cases`` testbench run.
   cycles derived in section 6.6, and the least bound was not searched. The
   ``model_cases`` run checks steps against 16 + 24 cycles under a read stream
   with growing WRITEs.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 1f50ea8, the RTL of the first full pass to GDS and
+the sign-off run (run r08). A later change to the RTL needs a reason from a
+report, a review finding or a failing test, and its commit message and run
+record name that reason. The first such reason on record is the write-data
+select of the data macros, which misses setup by 83.4 ps in run r08.

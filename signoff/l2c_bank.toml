@@ -46,6 +46,18 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
 
 # ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# In func the scan ports keep the shift budget of their chain's clock, 45% of
+# its period: Quedgeley-L2C specification, section Scan and clock gating.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+# ------------------------------------------------------------------------------
 # Netlist structure
 # ------------------------------------------------------------------------------
 
