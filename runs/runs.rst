@@ -106,10 +106,23 @@ included. The record of each run follows the table.
      - not run
      - 45,253
      - 103,153
+   * - r08
+     - 1f50ea8
+     - c8a69a7
+     - GDS and sign-off run (extracted)
+     - -83.4
+     - -6,288.1
+     - -4.4
+     - 0
+     - 0 router markers
+     - 44,741 (62.44%)
+     - 92,360
 
 Records
 =======
 
 Each run above has a short record in this folder, titled with the run's name:
 what the reports showed, the cause, the fix that followed and the figures
-before and after.
+before and after. ``signoff.csv`` holds the main figures of run r08, written
+by the sign-off command (``make signoff SIGNOFF_FLAGS=--record``); its
+``record`` check compares later runs with it.
