@@ -8,75 +8,85 @@ at one 64-byte line per cycle. The bank is built flat on ASAP7 for
 1.067 GHz at the slow corner, on eight 256x128 data macros and two 64x256
 tag macros. The specification is in `doc/`.
 
-![Placed bank, run r05](runs/img/r05_place.png)
+![Routed bank, run r08](runs/img/r08_final.png)
 
 ## Status
 
-The bank is **not signed off**. The RTL, testbench, protocol models,
-constraints and the flow through placement are in place, and placed timing
-meets the trial target in both modes (runs r03 and r05). The first back-end
-pass (run r04, on the RTL of r03) stitched the scan chains and built the clock
-trees, but missed setup by 98.4 ps after the tree and stopped in global
-routing with overflow, so there is no routed database, GDS or sign-off run
-yet. On the RTL of commit d24df79 the clock tree (run r06) misses setup by
-51.9 ps and meets hold at both corners; routing has not been run on it. RTL
-freeze has not been declared.
+The bank is **not signed off**. The RTL of commit 1f50ea8 has been taken from
+an empty build folder through synthesis, scan, placement, clock trees,
+routing and GDS, and through the sign-off run in both modes at both corners
+(run r08, flow of commit c8a69a7). Routing is clean, and placement, grid,
+crossings, equivalence with the synthesized netlist, the bench on the final
+netlist, DRC (on 96 of 480 windows, as the command samples them), LVS, power
+and IR drop pass, as do the project's scan shift simulation (16 of 16
+chains) and four-state simulation (18 of 18). The sdc and structure checks
+missed configuration entries (scan port budgets in `func`, unread APB
+write-data bits), which were added after the run; run again on the same
+database, both pass their own items. RTL freeze
+is declared at commit 1f50ea8: later RTL changes need a reason from a
+report, a review or a failing test.
 
 Open:
-- setup after the clock tree, -51.9 ps (run r06): `rsp_ready` and
-  `victim_ready` into the 512-bit hold multiplexers of the port registers;
-- clock skew of 154 ps between gated and free registers, which brings many
-  hold buffers (103,153 cells after the tree, run r06);
-- global routing overflow, detailed routing, GDS, the hand-off views, IR drop
-  and every sign-off check that needs a routed layout;
-- the placed cell count, 81,095 against about 48,000 (run r05);
-- two mutation survivors (a victim-queue room term, a request-write term of
-  the issue check) that no bench run catches yet;
-- the pipeline protocol model has not yet been seen to fail on a seeded
-  fault (its seeded runs were stopped at 100 s), while the message model
-  has.
+- setup misses by 83.4 ps at SS in `func` (355 endpoints, TNS -6.3 ns): one
+  flip-flop, the compressor's fit flag, selects the write data of all eight
+  data macros, and a 163 ps hold delay cell sits on that select at the macro
+  pins (run r08);
+- hold misses by 4.4 ps at FF in both modes on three endpoints (r08);
+- 192 pins over the 320 ps slew limit, most on `scan_en` into clock-gate
+  copies, which repair does not buffer while `scan_en` is held in `func`,
+  and 89 input ports that meet logic without a buffer;
+- port registers up to 72.0 ps from the mean clock arrival (46.9 ps
+  allowed) and clock-pin slew up to 190.2 ps at TT (60 ps allowed), at the
+  registers of clock-gate copies, which drive their groups with no tree;
+- the `rtl` check finds every output and most registers of the final netlist
+  different from the RTL, while `equiv` (final against synthesized netlist)
+  and the bench on the final netlist pass. The flip-flops hold the complement
+  of the RTL's register value (each is a `DFFHQNx1` with its data inverted in
+  front); whether that is the cause has not been shown;
+- clock skew of 183.5 ps at SS between leaves of `clk` (r08);
+- the placed cell count, 92,360 after routing and 78,451 placed, against
+  about 48,000;
+- the pipeline protocol model has one set, so it cannot exercise the fill and
+  WRITE rate rule or the reservation slots.
+
+Every open item stands in `signoff/pending` with its figure.
 
 Closed: the specification and review table, both protocol models with no
-error, the reference model, the bench (12 runs, 100% line and branch
-coverage, 93% and 85% of mutants caught), placed timing within 5% of the
-period in both modes, the floorplan and scan targets at placement, and the
-early sign-off run (constraints, exceptions, taps).
+error and each seen to fail on its seeded faults (`make model-faults`), the
+reference model, the bench (12 runs, 100% line and branch coverage, 93.3% and
+95% of mutants caught, three survivors argued in the design review), global
+routing without overflow and detailed routing without violations, and the
+sign-off groups named above.
 
-The figures come from commit d24df79 (RTL) with the flow of commit 500f64a
-(runs r05 and r06), unless the table names another run: r03 is commit
-c3fe87c with the flow of f96e350, r04 the back-end pass on r03's placement. The runs are
-described in `runs/runs.rst`.
+The figures come from run r08 (RTL 1f50ea8, flow c8a69a7) unless the table
+names another run. The runs are described in `runs/runs.rst`.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | placed WNS -10.9 ps, TNS -147.8 ps (within 5% of the period) | r05 |
-| Core clock after the clock tree | 937 ps | WNS -51.9 ps, TNS -18,023.3 ps, placement parasitics (r04 on the RTL of c3fe87c: -98.4 ps) | r06 |
-| Scan shift clock, SS | 10 ns | placed WNS +411.9 ps | r05 |
-| APB clock | 5 ns, asynchronous | timed, crossings bounded at 937 ps | r05 |
-| Hold, FF | >= 0 | +2.3 ps after the tree and hold repair | r06 |
-| Clock skew | balanced registers and macros | clk 153.6 ps at SS | r06 |
-| Hit latency | at most 7 cycles | 7 cycles | bench run workload, d24df79 |
-| Hit throughput | 64 bytes per cycle (68.3 GB/s) | 64 bytes per cycle | bench run workload, d24df79 |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off function checks, d24df79 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 85% | sign-off function checks, d24df79 |
-| Outline | 1.25 times as tall as wide, 56% at start | 190.24 x 237.87 um, 55.97% at start, 58.93% placed | r05 |
-| Pin edges | core west, interconnect east, APB and scan south | met (floorplan check) | r05 |
-| Layers | signals M1 to M7, power M8 and M9 | grid to M9; signals not routed yet | r05 |
-| Vt mix | SLVT on at most 25% of instances | 381 of 81,095 (0.5%) | r05 |
-| Placed cells | about 48,000 | 81,095 with 7,451 taps (64,681 synthesized) | r05 |
-| Static IR drop | within 3% per rail | not analysed yet | open |
-| Sign-off | SIGNOFF PASS | not run: no routed database | open |
-
-Open items stand in `signoff/pending` as they are met by the sign-off
-command.
+| Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | WNS -83.4 ps, TNS -6,288 ps, extracted | r08 |
+| Scan shift clock, SS | 10 ns | WNS +391.6 ps, extracted | r08 |
+| APB clock | 5 ns, asynchronous | timed, crossings listed and passing | r08 |
+| Hold, FF | >= 0 | -4.4 ps in func and shift (3 endpoints) | r08 |
+| Clock skew | balanced registers and macros | clk 183.5 ps at SS, macros 318.5 to 418.6 ps | r08 |
+| Hit latency | at most 7 cycles | 7 cycles | bench run workload |
+| Hit throughput | 64 bytes per cycle (68.3 GB/s) | 64 bytes per cycle | bench run workload |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off, r08 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95% | sign-off, r08 |
+| Outline | 1.25 times as tall as wide, 56% at start | core 189.162 x 236.520 um, 55.98% at start, 62.44% routed | r08 |
+| Pin edges | core west, interconnect east, APB and scan south | met (floorplan check) | r08 |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, grid to M9 | r08 |
+| Vt mix | SLVT on at most 25% of instances | 1,469 of 92,360 (1.6%) | r08 |
+| Placed cells | about 48,000 | 78,451 placed, 92,360 routed (62,251 synthesized) | r08 |
+| Static IR drop | within 3% per rail | 0.98% on VDD, 0.93% on VSS at 78.87 mW | r08 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: open slack, clocks, electrical, rtl (details in `runs/r08_first_full_pass.rst`) | r08 |
 
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which judges
 everything that is built (only its SIGNOFF PASS counts as signed off),
-OpenROAD, Yosys with its built-in `read_slang`, Verilator, KLayout, Python 3,
-the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and, for `make model`
-only, Debian's package `rumur`.
+OpenROAD, Yosys with its built-in `read_slang`, Verilator, Icarus Verilog,
+KLayout, Python 3, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`,
+and, for `make model` and `make model-faults` only, Debian's package `rumur`.
 
 ## Use
 
@@ -91,9 +101,12 @@ floorplan checks, the four-state simulation of the synthesized netlist, then
 `ci: N passed, N failed`.
 
 `make signoff` rebuilds every stage to GDS, runs the sign-off command in both
-modes at both corners and then the project's own checks (`make checks`: the
-scan shift simulation through every chain, the four-state simulation, the Vt
-mix, utilization and cell count). It stops today in global routing (run r04).
+modes at both corners, then the project's own checks (`make checks`: the scan
+shift simulation through every chain, the four-state simulation, the Vt mix,
+utilization and cell count) and `make views`. From an empty build folder it
+takes about three hours on eight threads (run r08).
+`make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
+`runs/signoff.csv`.
 
 Other targets:
 
@@ -103,7 +116,9 @@ Other targets:
 | `make sim-lanes8` | the same on a copy of the RTL with `COMP_LANES` = 8 (the default is 4) |
 | `make model` | the two Murphi protocol models (outside CI, about five minutes) |
 | `make synth`, `floorplan`, `global`, `place` | the flow stages into `build/flow/` |
-| `make stitch`, `cts`, `route`, `finish` | scan chains, clock trees, routing, final database and GDS |
+| `make stitch`, `cts`, `global_route`, `route`, `finish` | scan chains, clock trees, routing, final database and GDS |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty of the slow corner, netlist, SPEF and SDC |
+| `make model-faults` | each protocol model on copies with seeded faults, each of which must fail |
 | `make checks`, `checks_bad` | the project's own checks, and each on a broken input, where it must fail |
 
 `build/` is best made a link to a folder under `/var/cache`. A stage is
