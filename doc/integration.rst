@@ -155,11 +155,10 @@ its own grid from the bumps to the banks' pins within the rest.
 Hand-off views
 ==============
 
-The hand-off views are listed below. They will be written from the routed
-database by the flow's finish stage when that stage is added to the
-repository, and no make target builds them yet. The macro timing inside them
-rests on the macros' typical views, so figures that depend on it are
-estimates.
+``make views`` writes the hand-off views listed below into ``build/views``
+from the routed database, and ``make signoff`` calls it. Run r08 wrote them
+for the RTL of commit 1f50ea8. The macro timing inside them rests on the
+macros' typical views, so figures that depend on it are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -168,27 +167,31 @@ estimates.
    * - View
      - Content
    * - GDS
-     - Layout of the block, with the macro layouts
+     - ``l2c_bank.gds``, the layout of the block. The kit has no layout for
+       the fakeram macros, so they are empty cells with their names
    * - LEF
-     - Abstract with the outline, pins and obstructions
+     - ``l2c_bank.lef``, abstract with the outline, pins and obstructions
    * - Liberty
-     - Timing views at the slow, fast and typical corners. Each is to be
+     - ``l2c_bank_slow.lib``, the timing view at the slow corner. It is
        written with that corner alone loaded and from constraints without a
        driving cell, because several loaded corners give the fast view the
-       slow clock-to-output, and a driving cell adds its delay to every arc
+       slow clock-to-output, and a driving cell adds its delay to every arc.
+       ``VIEW_CORNER=fast`` writes the fast view in a session of its own
    * - Netlist
-     - Final Verilog netlist after scan insertion
+     - ``l2c_bank.v``, the final Verilog netlist after scan insertion
    * - SPEF
-     - Extracted parasitics for each corner
+     - ``l2c_bank.spef``, extracted parasitics. The kit has one set of
+       extraction rules, which serves both corners
    * - SDC
-     - Constraints for the functional and scan shift modes
+     - ``l2c_bank.sdc``, the functional constraints as the timer holds them
+       after the tree, with port delays against the mean clock arrival
 
 Scan
 ====
 
 The block has 16 scan chains, stitched by location, chains 0 to 14 on ``clk``
-and chain 15 on ``pclk``. A ``clk`` chain holds about 1,120 flip-flops, so one
-load at the 100 MHz shift clock takes about 11.3 us. ``scan_en`` high opens
+and chain 15 on ``pclk``. A ``clk`` chain holds 1,158 or 1,159 flip-flops in
+run r08, so one load at the 100 MHz shift clock takes about 11.6 us. ``scan_en`` high opens
 every clock gate in the block. Data is inverted along a chain, since the scan
 flip-flop has only an inverted output, and the chip's scan controller must
 allow for it.
