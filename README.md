@@ -58,8 +58,9 @@ reference model, the bench (12 runs, 100% line and branch coverage, 93.3% and
 routing without overflow and detailed routing without violations, and the
 sign-off groups named above.
 
-The figures come from run r08 (RTL 1f50ea8, flow c8a69a7) unless the table
-names another run. The runs are described in `runs/runs.rst`.
+Every figure in the table comes from run r08: RTL commit 1f50ea8, flow commit
+c8a69a7, testbench commit bf49e30, with the sign-off configuration as it was
+at c8a69a7 (the two entries added after the run are described above). The runs are described in `runs/runs.rst`.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -68,8 +69,8 @@ names another run. The runs are described in `runs/runs.rst`.
 | APB clock | 5 ns, asynchronous | timed, crossings listed and passing | r08 |
 | Hold, FF | >= 0 | -4.4 ps in func and shift (3 endpoints) | r08 |
 | Clock skew | balanced registers and macros | clk 183.5 ps at SS, macros 318.5 to 418.6 ps | r08 |
-| Hit latency | at most 7 cycles | 7 cycles | bench run workload |
-| Hit throughput | 64 bytes per cycle (68.3 GB/s) | 64 bytes per cycle | bench run workload |
+| Hit latency | at most 7 cycles | 7 cycles | bench run workload, r08 (RTL 1f50ea8, bench bf49e30) |
+| Hit throughput | 64 bytes per cycle (68.3 GB/s) | 64 bytes per cycle | bench run workload, r08 (RTL 1f50ea8, bench bf49e30) |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off, r08 |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95% | sign-off, r08 |
 | Outline | 1.25 times as tall as wide, 56% at start | core 189.162 x 236.520 um, 55.98% at start, 62.44% routed | r08 |
