@@ -280,25 +280,27 @@ module l2c_bank
   logic                 compress_first;
   logic [LINE_BITS-1:0] compress_line;
   logic                 compress_fits;
+  logic [3:0]           compress_fits_copy;
   logic [2:0]           compress_code;
   logic [HALF_BITS-1:0] compress_image;
 
   l2c_compressor #(
     .LANES (COMP_LANES)
   ) u_compressor (
-    .clk            (clk),
-    .test_enable    (scan_en),
-    .in_valid       (compress_valid),
-    .in_enable      (compress_enable),
-    .in_first       (compress_first),
-    .in_line        (compress_line),
+    .clk                 (clk),
+    .test_enable         (scan_en),
+    .in_valid            (compress_valid),
+    .in_enable           (compress_enable),
+    .in_first            (compress_first),
+    .in_line             (compress_line),
     /* verilator lint_off PINCONNECTEMPTY */
     // The reservation table fixes the cycle of every result, so the pulse is not needed
-    .out_valid      (),
+    .out_valid           (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .out_compressed (compress_fits),
-    .out_code       (compress_code),
-    .out_image      (compress_image)
+    .out_compressed      (compress_fits),
+    .out_compressed_copy (compress_fits_copy),
+    .out_code            (compress_code),
+    .out_image           (compress_image)
   );
 
   logic                 expand_valid;
@@ -439,6 +441,7 @@ module l2c_bank
     .compress_first      (compress_first),
     .compress_line       (compress_line),
     .compress_fits       (compress_fits),
+    .compress_fits_copy  (compress_fits_copy),
     .compress_code       (compress_code),
     .compress_image      (compress_image),
     .expand_valid        (expand_valid),

@@ -19,6 +19,8 @@ module l2c_compressor
   input  logic [LINE_BITS-1:0] in_line,
   output logic                 out_valid,
   output logic                 out_compressed,
+  // One copy of out_compressed for each data-macro pair's write-data select
+  output logic [3:0]           out_compressed_copy,
   output logic [2:0]           out_code,
   output logic [HALF_BITS-1:0] out_image
 );
@@ -287,6 +289,21 @@ module l2c_compressor
     out_compressed <= compressed;
     out_code       <= code;
     out_image      <= image;
+  end
+
+  // The fit flag selects the write data of all eight data macros in the
+  // cycle of the write. Each macro pair gets a flip-flop of its own, placed
+  // beside its macros, and the keep attribute stops synthesis from merging
+  // the copies (run r08 missed setup by 83 ps on the single shared flag).
+  for (genvar c = 0; c < 4; c++) begin : g_fit_copy
+    logic fit_copy;
+
+    (* keep *)
+    always_ff @(posedge result_clk) begin
+      fit_copy <= compressed;
+    end
+
+    assign out_compressed_copy[c] = fit_copy;
   end
 
   always_ff @(posedge clk) begin

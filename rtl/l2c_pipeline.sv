@@ -74,6 +74,7 @@ module l2c_pipeline
   output logic                 compress_first,
   output logic [LINE_BITS-1:0] compress_line,
   input  logic                 compress_fits,
+  input  logic [3:0]           compress_fits_copy,
   input  logic [2:0]           compress_code,
   input  logic [HALF_BITS-1:0] compress_image,
 
@@ -1162,16 +1163,26 @@ module l2c_pipeline
   // --------------------------------------------------------------------------
 
   logic write_fits;
-  logic image_now;
 
   // Non-late writes carry the same alternative twice
   assign write_fits = ~late | fit_now;
-  assign image_now  = write_image & late & fit_now;
 
   assign data_ce    = read_ce | ({8{write_cycle}} & (write_fits ? write_ce_fit : write_ce_no_fit));
   assign data_we    = write_cycle;
   assign data_addr  = write_cycle ? (write_fits ? write_addr_fit : write_addr_no_fit) : read_addr;
-  assign data_wdata = image_now ? {compress_image, compress_image} : write_buffer;
+
+  // Write data of each macro pair, selected by that pair's own fit flag copy
+  localparam int SLICE_BITS = LINE_BITS / 4;
+
+  for (genvar k = 0; k < 4; k++) begin : g_write_slice
+    logic image_now;
+
+    assign image_now = write_image & late
+                     & (late_from_compressor ? compress_fits_copy[k] : late_fit);
+    assign data_wdata[SLICE_BITS*k +: SLICE_BITS] =
+      image_now ? compress_image[SLICE_BITS*(k % 2) +: SLICE_BITS]
+                : write_buffer[SLICE_BITS*k +: SLICE_BITS];
+  end
 
   // --------------------------------------------------------------------------
   // Late commit registers
