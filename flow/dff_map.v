@@ -1,27 +1,27 @@
 // ----------------------------------------------------------------------------
-// dff_map.v  --  Flip-flop mapping onto DFFHQNx1 with inverted data
+// dff_map.v  --  Flip-flop mapping onto DFFHQNx1
 // ----------------------------------------------------------------------------
 
-// DFFHQNx1 stores the complement of D and drives it on QN. Inverting D in
-// front of the cell makes QN the register's own value, and the inverter folds
-// into the logic that drives D instead of standing after every QN.
+// DFFHQNx1 drives only the complement of its state. D goes in unchanged, so
+// each flip-flop holds its register's own value, and an inverter after QN
+// gives the register's output, for ABC to fold into the logic it feeds.
 module \$_DFF_P_ (
   input  D,
   input  C,
   output Q
 );
 
-  wire inverted;
-
-  \$_NOT_ invert (
-    .A (D),
-    .Y (inverted)
-  );
+  wire complement;
 
   DFFHQNx1_ASAP7_75t_L _TECHMAP_REPLACE_ (
     .CLK (C),
-    .D   (inverted),
-    .QN  (Q)
+    .D   (D),
+    .QN  (complement)
+  );
+
+  \$_NOT_ restore (
+    .A (complement),
+    .Y (Q)
   );
 
 endmodule

@@ -65,7 +65,7 @@ yosys rename -wire t:*DFF*
 # ----------------------------------------------------------------------------
 
 # Every register becomes a plain rising-edge flip-flop (resets and enables go
-# into logic), then DFFHQNx1 with its data inverted in front.
+# into logic), then DFFHQNx1 with an inverter after QN.
 dfflegalize -cell {$_DFF_P_} 01
 techmap -map [file dirname [info script]]/dff_map.v
 opt
