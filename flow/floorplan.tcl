@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# floorplan.tcl  --  Core outline from the scan netlist
+# floorplan.tcl  --  Fixed core outline and routing layers
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/common.tcl
@@ -15,8 +15,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # Core size
 # ----------------------------------------------------------------------------
 
-# The core is sized from the macros and the netlist after the scan swap,
-# before taps and repair buffers exist.
+# The outline was fixed at RTL freeze (run r08's core), so the core keeps its
+# size and the starting utilization is measured against it.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -33,9 +33,7 @@ set site        [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
 set site_width  [expr {double([$site getWidth]) / $dbu}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
 
-set core_area   [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set core_width  [expr {round(sqrt($core_area / $::env(CORE_ASPECT)) / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $::env(CORE_ASPECT) / $row_height) * $row_height}]
+lassign $::env(CORE_SIZE) core_width core_height
 
 # Margins of 20 sites and 5 rows keep the die at the core's aspect ratio.
 set margin_x [expr {20 * $site_width}]

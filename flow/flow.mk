@@ -44,6 +44,9 @@ SYNTH_DELAY   := 560
 # may swap critical cells to SLVT (the specification allows 25% of cells).
 FLOW_VT               := LVT SLVT
 
+# Core of the outline fixed at RTL freeze (run r08), width and height in um.
+# Utilization and aspect are the targets that the floorplan check holds it to.
+CORE_SIZE             := 189.162 236.520
 CORE_UTILIZATION      := 0.56
 CORE_ASPECT           := 1.25
 UTILIZATION_TOLERANCE := 0.005
@@ -64,19 +67,20 @@ TAP_DISTANCE          := 25
 # ----------------------------------------------------------------------------
 
 PLACE_DENSITY         := 0.60
+PORT_BUFFER           := BUFx2_ASAP7_75t_L
 
 export KIT_DIR FLOW_OUT FLOW_REPORTS THREADS DESIGN_TOP RTL_FILES FUNC_SDC SHIFT_SDC MACROS
 export SYNTH_VT DONT_USE SYNTH_DELAY
-export FLOW_VT CORE_UTILIZATION CORE_ASPECT UTILIZATION_TOLERANCE MACRO_HALO HOLD_BUFFERS_PER_PIN
+export FLOW_VT CORE_SIZE CORE_UTILIZATION CORE_ASPECT UTILIZATION_TOLERANCE MACRO_HALO HOLD_BUFFERS_PER_PIN
 export SOUTH_PIN_PITCH HOLD_BUFFER_DENSITY CHANNEL_ROUTE_SHARE WEST_REGION_SHARE DATA_MACRO_NAME TAG_MACRO_NAME
-export SIGNAL_LAYERS SUPPLY_TOP_LAYERS TAP_DISTANCE PLACE_DENSITY
+export SIGNAL_LAYERS SUPPLY_TOP_LAYERS TAP_DISTANCE PLACE_DENSITY PORT_BUFFER
 
 SYNTH_SETTINGS     = $(DESIGN_TOP) $(SYNTH_VT) $(DONT_USE) $(SYNTH_DELAY) $(MACROS)
-FLOORPLAN_SETTINGS = $(SYNTH_SETTINGS) $(FLOW_VT) $(CORE_UTILIZATION) $(CORE_ASPECT) $(MACRO_HALO) $(SOUTH_PIN_PITCH) \
+FLOORPLAN_SETTINGS = $(SYNTH_SETTINGS) $(FLOW_VT) $(CORE_SIZE) $(CORE_UTILIZATION) $(CORE_ASPECT) $(MACRO_HALO) $(SOUTH_PIN_PITCH) \
                      $(HOLD_BUFFERS_PER_PIN) $(HOLD_BUFFER_DENSITY) $(CHANNEL_ROUTE_SHARE) \
                      $(WEST_REGION_SHARE) $(DATA_MACRO_NAME) $(TAG_MACRO_NAME) $(SIGNAL_LAYERS) \
                      $(SUPPLY_TOP_LAYERS) $(TAP_DISTANCE) $(THREADS)
-PLACE_SETTINGS     = $(FLOORPLAN_SETTINGS) $(PLACE_DENSITY)
+PLACE_SETTINGS     = $(FLOORPLAN_SETTINGS) $(PLACE_DENSITY) $(PORT_BUFFER)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -138,6 +142,15 @@ $(FLOW_OUT)/1_synth.v: $(FLOW_STAMPS)/synth.sha256
 	$(PYTHON) flow/cell_count.py $(FLOW_OUT)/1_synth.tmp.v "Synthesized netlist" > $(FLOW_REPORTS)/synth_stat.txt
 	cat $(FLOW_REPORTS)/synth_stat_yosys.txt >> $(FLOW_REPORTS)/synth_stat.txt
 	mv $(FLOW_OUT)/1_synth.tmp.v $@
+
+# Cells by unit from a synthesis that keeps the hierarchy, with the same
+# libraries, flip-flop map and ABC script. It also compares its total with the
+# flat netlist of the same sources, so it runs after that synthesis.
+.PHONY: unit-size
+unit-size: $(FLOW_OUT)/1_synth.v
+	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	$(YOSYS) -q -l $(FLOW_LOGS)/1_unit_size.log -c flow/unit_size.tcl
+	@cat $(FLOW_REPORTS)/synth_units.txt
 
 # ----------------------------------------------------------------------------
 # Floorplan

@@ -21,6 +21,12 @@ set_routing_layers -signal M2-$highest -clock M2-$highest
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 
+# Each input port drives one buffer at its pin, so the chip sees one known
+# load and the logic behind it is sized by the repair. scan_en is under case
+# analysis, which buffer_ports skips, and gets its own tree after the clock
+# gates are split.
+buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
+
 # The repair sees a net under case analysis as constant and leaves it alone,
 # so scan_en is released while its tree is built and held again after.
 unset_case_analysis [get_ports scan_en]
