@@ -95,3 +95,21 @@ reason = "held by the APB interface while apb_req is high; sampled by the regist
 scheme = "qualified"
 from   = ["u_regs.apb_rdata", "u_regs.apb_err"]
 reason = "held by the register block while apb_ack is high; sampled by the APB interface on the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# Hit latency: the workload run fails when an isolated read hit is answered
+# later than 7 cycles after acceptance
+[[fault]]
+name  = "hit_register_stage"
+patch = "tests/cases/fault_hit_register_stage.patch"
+fails = "bench:run/test=workload"
+
+# Hit throughput: the workload run fails when its read hit stream falls below
+# 64 bytes per cycle
+[[fault]]
+name  = "read_every_other_cycle"
+patch = "tests/cases/fault_read_every_other_cycle.patch"
+fails = "bench:run/test=workload"

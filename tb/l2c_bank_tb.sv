@@ -46,6 +46,12 @@ package l2c_bank_tb_model;
   localparam int          MAX_ERRORS      = 25;
   localparam int          RSP_DEPTH       = 8;
 
+  // Read hit latency from acceptance to rsp_valid, and the length of the
+  // back-to-back stream that measures the hit rate
+  localparam int          HIT_LATENCY     = 7;
+  localparam int          STREAM_HITS     = 1200;
+  localparam real         LINE_BYTES      = 64.0;
+
   // A flush of k ways ends within 33 x 64k + 7 cycles of the write; the
   // margin covers the STATUS polls that observe it.
   localparam int          FLUSH_STEP_BOUND = 33;
@@ -931,6 +937,7 @@ module l2c_bank_tb;
 
   // Measurement windows
   bit     measure_hits       = 1'b0;
+  int     latency_min        = 0;
   int     latency_max        = 0;
   int     latency_count      = 0;
   longint window_first       = -1;
@@ -1118,6 +1125,8 @@ module l2c_bank_tb;
         head_seen = 1'b1;
         if (model.rsp_expected[0].measure) begin
           latency = int'(cycle - model.rsp_expected[0].accept_cycle);
+          if (latency_count == 0 || latency < latency_min)
+            latency_min = latency;
           if (latency > latency_max)
             latency_max = latency;
           latency_count++;
@@ -1330,6 +1339,25 @@ module l2c_bank_tb;
   task automatic wait_cycles(int n);
     repeat (n) @(sampled);
   endtask
+
+  // Requests accepted while measure_hits is set are timed from acceptance to
+  // the first cycle of rsp_valid, and their response transfers are counted
+  function automatic void restart_measure();
+    latency_min   = 0;
+    latency_max   = 0;
+    latency_count = 0;
+    window_first  = -1;
+    window_last   = -1;
+    window_count  = 0;
+  endfunction
+
+  function automatic void check_latency(string what, int expected_count);
+    if (latency_count != expected_count)
+      fail($sformatf("%s: %0d of %0d responses seen", what, latency_count, expected_count));
+    else if (latency_min != HIT_LATENCY || latency_max != HIT_LATENCY)
+      fail($sformatf("%s: rsp_valid %0d to %0d cycles after acceptance, the specification gives %0d",
+                     what, latency_min, latency_max, HIT_LATENCY));
+  endfunction
 
   task automatic request(logic [1:0] op, logic [29:0] addr, logic [511:0] wdata = '0, logic [63:0] be = '0);
     request_t r;
@@ -1570,30 +1598,36 @@ module l2c_bank_tb;
     for (int s = 0; s < SETS; s++)
       model.lines_of_set(s, lines);
 
-    // isolated hits
+    // isolated hits, each into an empty pipeline
+    restart_measure();
     measure_hits = 1'b1;
     for (int i = 0; i < 4; i++) begin
       read(lines[$urandom_range(lines.size() - 1, 0)]);
       drain();
-      if (latency_max > 7)
-        fail($sformatf("isolated read hit took %0d cycles, the specification gives 7", latency_max));
     end
     measure_hits = 1'b0;
-    latency_max   = 0;
-    window_first  = -1;
-    window_count  = 0;
+    check_latency("isolated read hits", 4);
+    $display("FIGURE hit_latency_cycles %0d", latency_max);
 
-    // back-to-back hits with rsp_ready held high
+    // back-to-back hits with rsp_ready held high, rate taken from the first
+    // response transfer to the last
+    restart_measure();
     measure_hits = 1'b1;
-    for (int i = 0; i < 1200; i++)
+    for (int i = 0; i < STREAM_HITS; i++)
       read(lines[$urandom_range(lines.size() - 1, 0)]);
     drain();
     measure_hits = 1'b0;
-    $display("FIGURE hit_latency_cycles %0d", latency_max);
-    if (window_count > 1)
-      $display("FIGURE hit_bytes_per_cycle %0.2f", 64.0 * real'(window_count) / real'(window_last - window_first + 1));
-    $display("INFO %0d hits streamed in %0d cycles, at most %0d requests outstanding",
-             window_count, window_last - window_first + 1, outstanding_max);
+    if (window_count != STREAM_HITS) begin
+      fail($sformatf("hit stream: %0d of %0d responses counted", window_count, STREAM_HITS));
+    end else begin
+      real bytes_per_cycle;
+      bytes_per_cycle = LINE_BYTES * real'(window_count) / real'(window_last - window_first + 1);
+      $display("FIGURE hit_bytes_per_cycle %0.2f", bytes_per_cycle);
+      if (bytes_per_cycle < LINE_BYTES)
+        fail($sformatf("hit stream: %0.2f bytes per cycle, the specification gives %0.0f", bytes_per_cycle, LINE_BYTES));
+    end
+    $display("INFO %0d hits streamed in %0d cycles, rsp_valid %0d to %0d cycles after acceptance, at most %0d requests outstanding",
+             window_count, window_last - window_first + 1, latency_min, latency_max, outstanding_max);
 
     reg_write(REG_CTRL, 32'h1, 1'b0);
     for (int w = 0; w < WAYS; w++)
@@ -2307,6 +2341,8 @@ module l2c_bank_tb;
     for (int s = 0; s < 8; s++)
       model.lines_of_set(s, lines);
 
+    reads_beside_write_rules(48);
+
     // rsp_ready low: requests stop at the response credit, none is lost
     rsp_hold_low = 1'b1;
     for (int i = 0; i < 40; i++)
@@ -2420,6 +2456,47 @@ module l2c_bank_tb;
     random_traffic(600, 35, 20, 15);
     rsp_ready_pct     = 100;
     victim_ready_pct  = 100;
+    drain();
+  endtask
+
+  // The rate rule, the split engine and the victim entries hold back fills
+  // and WRITEs only. Read hits behind a WRITE and beside a full victim queue
+  // must still be answered 7 cycles after acceptance, while a WRITE waits
+  // until two victim entries are free.
+  task automatic reads_beside_write_rules(int first_set);
+    for (int s = 0; s < 4; s++)
+      fill_pairs(first_set + s, 10, 8, ST_M);
+    drain();
+
+    // behind a WRITE to a pair that still fits, which claims the split engine
+    restart_measure();
+    measure_hits = 1'b1;
+    write(model.line_address(10, first_set, 0), model.compressible_line());
+    for (int i = 1; i <= 4; i++)
+      read(model.line_address(10 + i, first_set + 1 + (i % 3), i % 2));
+    drain();
+    measure_hits = 1'b0;
+    check_latency("WRITE and read hits behind it", 5);
+
+    // two fills evict a pair each while victim_ready is low
+    victim_hold_low = 1'b1;
+    fill(model.line_address(30, first_set + 2, 0), ST_E, model.make_line(RAW));
+    fill(model.line_address(30, first_set + 3, 0), ST_E, model.make_line(RAW));
+    wait_accepted();
+    wait_cycles(20);
+    scenario(model.victim_expected.size() == 4, "four victims wait in the victim queue");
+
+    restart_measure();
+    measure_hits = 1'b1;
+    for (int i = 0; i < 4; i++)
+      read(model.line_address(10 + i, first_set + 1, i % 2));
+    write(model.line_address(14, first_set + 1, 0), model.compressible_line());
+    wait_cycles(40);
+    measure_hits = 1'b0;
+    check_latency("read hits with the victim queue full", 4);
+    if (model.rsp_expected.size() == 0)
+      fail("a WRITE was answered while no two victim entries were free");
+    victim_hold_low = 1'b0;
     drain();
   endtask
 
