@@ -817,6 +817,59 @@ performed. The bound for each number of ways is given below.
 The bound holds under any request and fill traffic, and it assumes that
 ``victim_ready`` is high whenever ``victim_valid`` is.
 
+Performance measurement
+-----------------------
+
+The ``workload`` testbench run measures read hit latency and throughput at the
+ports. A request is accepted in the cycle in which ``req_valid`` and
+``req_ready`` are both high, which is cycle 0 of section 6.1. Its latency is
+the number of cycles from that cycle to the first cycle in which its response
+is shown with ``rsp_valid`` high.
+
+Latency is taken from four READ hits, each sent only after every earlier
+transfer has left the bank, with ``rsp_ready`` high. No other operation then
+holds a slot, a set or a queue entry, so the hit meets no contention. Each of
+the four must take exactly 7 cycles.
+
+Throughput is taken from 1,200 READ hits to lines spread over all 64 sets,
+offered back to back with ``rsp_ready`` held high. It is 64 bytes times the
+number of response transfers, divided by the cycles from the first transfer to
+the last, both included. The run fails when it is below 64 bytes per cycle.
+
+The run prints the two figures as ``hit_latency_cycles`` and
+``hit_bytes_per_cycle``, and the sign-off goals hold them to at most 7 cycles
+and at least 64 bytes per cycle. The ``backpressure`` run also times read hits
+in the cycle after a WRITE issues, while that WRITE holds the split engine, and
+while the victim queue is full. Each must take 7 cycles, because the rate rule,
+the split engine and the victim entries apply to fills and WRITEs only.
+
+The frozen architecture's figures and those measured are given below. The
+measurement is the ``workload`` run of ``make sim`` (seed 1, 0.937 ns clock)
+on the RTL of commit a345bef, in which 1,200 hits were transferred in 1,200
+cycles and every one was answered 7 cycles after acceptance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Frozen architecture
+     - Measured
+   * - Read hit latency
+     - 7 cycles
+     - 7 cycles
+   * - Read hit throughput
+     - 64 bytes per cycle
+     - 64.00 bytes per cycle
+   * - Read bandwidth at 1.067 GHz
+     - 68.3 GB/s
+     - 68.3 GB/s
+
+Two seeded faults in the sign-off configuration show that the ``workload`` run
+fails on a slower bank. One adds a register stage on the response push, which
+gives 8 cycles. The other makes a READ hold the tag port for two cycles, so
+read hits issue only every other cycle.
+
 Queues and credits
 ==================
 
@@ -1321,6 +1374,208 @@ mA. The data macros draw 3.6 mA each and the tag macros 2.9 mA each. With the
 macros alone the grid's effective resistance from the supply pins must stay
 under 21 mV / 34.3 mA = 0.61 ohm. The cell power of the ``workload`` run adds
 to the current and lowers that figure in proportion.
+
+Cell count
+----------
+
+At ``COMP_LANES`` = 4 the bank synthesizes to 62,251 cells, is placed as
+78,451 and is routed as 92,360 (run r08, RTL commit 1f50ea8, flow commit
+c8a69a7). These measured counts are the plan. The requirements estimated
+about 48,000 placed cells before any synthesis, and the placed count is 1.63
+times that estimate. The design is neither padded nor cut to meet a count.
+Counts are of standard cells with taps, without fill, decap or macros. The
+plan for each stage and the bound that the design check holds it to are
+given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 22 30
+
+   * - Stage
+     - Requirements' estimate
+     - Plan (run r08)
+     - Bound
+   * - Synthesis
+     -
+     - 62,251
+     -
+   * - Placement
+     - about 48,000
+     - 78,451
+     - at most 86,296 (+10%)
+   * - Routing
+     -
+     - 92,360
+     - at most 100,210 (+8.5%)
+
+Four compressor lanes are the fewest that the requirements accept, so the
+netlist has no smaller configuration. The first synthesis, at 8 lanes, gave
+65,418 cells (run r01). The synthesized netlist alone is above the estimate,
+and the flow adds 16,200 cells up to placement and 13,909 after it. The table
+below gives them for run r08, from the flow's cell reports by kind and the
+instance names in its databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 26 18
+
+   * - Cells added
+     - Stage
+     - Cells
+   * - Taps every 25 um, and end caps at both ends of each row segment
+       between macros (1,118 and 6,304)
+     - Floorplan
+     - 7,422
+   * - Buffers of electrical and setup repair, with the ``scan_en`` tree
+     - Placement
+     - 8,531
+   * - Tie cells, one for each constant load
+     - Placement
+     - 247
+   * - Copies of the 36 clock gates beside their registers
+     - Clock tree
+     - 621
+   * - Clock-tree buffers
+     - Clock tree
+     - 516
+   * - Hold cells, ``func`` and ``shift``
+     - Clock tree, global routing
+     - 12,299
+   * - Other repair after placement, net of removals, with the 16 scan input
+       buffers
+     - Clock tree to routing
+     - 473
+   * - Total
+     -
+     - 30,109
+
+Scan adds cells mainly through hold repair. The swap to ``SDFHx1`` keeps the
+count, but the shift path from one flip-flop to the next in a chain holds no
+logic and so needs hold cells at the fast corner. Of the 12,299 hold cells of
+run r08, 7,472 feed only ``SI`` pins and 782 feed ``SI`` pins among other
+loads, counted on the routed database by following each hold cell to the
+pins it drives.
+
+Where the synthesized cells go is given below, from ``make unit-size`` on the
+sources of run r08. That target synthesizes with the libraries, flip-flop map
+and ABC script of the flat synthesis but keeps each unit as its own module,
+so no logic is merged across units. Its total is 64,215 cells, 3.2% above the
+flat 62,251, with 17,475 flip-flops against 17,438 (0.2%) and 9,547.7 um2 of
+cell area against 9,427.0 um2 (1.3%). The shares apply to the flat netlist to
+about that accuracy. Area is before the scan swap, and clock gates are
+counted in the unit that they serve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 16 16
+
+   * - Unit (instance)
+     - Cells
+     - Flip-flops
+     - Area (um2)
+     - Share
+   * - Pipeline (``u_pipeline``)
+     - 22,435
+     - 5,926
+     - 3,221.0
+     - 34.9%
+   * - of which issue (``u_issue``)
+     - 750
+     - 121
+     - 94.7
+     - 1.2%
+   * - Decompressor (``u_decompressor``)
+     - 8,517
+     - 578
+     - 1,025.8
+     - 13.3%
+   * - Response queue (``u_rsp_queue``)
+     - 8,384
+     - 4,147
+     - 1,666.6
+     - 13.1%
+   * - Victim queue (``u_victim_queue``)
+     - 5,500
+     - 2,192
+     - 979.8
+     - 8.6%
+   * - Compressor (``u_compressor``)
+     - 5,176
+     - 631
+     - 618.2
+     - 8.1%
+   * - Replacement (``u_replace``)
+     - 3,667
+     - 478
+     - 441.0
+     - 5.7%
+   * - Request queue (``u_request_queue``)
+     - 3,169
+     - 1,221
+     - 500.8
+     - 4.9%
+   * - Fill queue (``u_fill_queue``)
+     - 2,849
+     - 1,093
+     - 449.5
+     - 4.4%
+   * - Data array, way-group select (``u_data_array``)
+     - 2,056
+     - 514
+     - 262.6
+     - 3.2%
+   * - Registers, with the request synchronizer (``u_regs``)
+     - 1,977
+     - 574
+     - 313.8
+     - 3.1%
+   * - APB interface, with the acknowledge synchronizer (``u_apb_if``)
+     - 255
+     - 83
+     - 41.2
+     - 0.4%
+   * - Walker (``u_walker``)
+     - 209
+     - 38
+     - 25.9
+     - 0.3%
+   * - Tag array (``u_tag_array``)
+     - 0
+     - 0
+     - 0.0
+     - 0.0%
+   * - Top level
+     - 21
+     - 0
+     - 1.5
+     - 0.0%
+   * - Total
+     - 64,215
+     - 17,475
+     - 9,547.7
+     - 100%
+
+The queues and the pipeline's line registers hold most of the flip-flops. The
+response and victim queues alone hold 6,339 of them, because each of their
+entries and port slots keeps a whole 512-bit line.
+
+The design check (``make design_checks``) reads the placed and the routed
+database and fails when either count is above its bound. The placed bound is
+10% above the plan, which is 7,845 cells. Taps are fixed by the outline, so
+this room is shared by growth of the netlist and of placement repair. It
+holds a netlist up to 12% larger than that of run r08, or a placement repair
+almost twice that of run r08, but not both. The routed margin is the same
+7,845 cells as a share of 92,360, rounded to 8.5%, which allows 7,850 cells.
+A design at its placed bound that then adds exactly the 13,909 cells of run
+r08 ends at 100,205 and passes, and any further growth after placement
+fails. At the planned placed count, the cells added after placement can grow
+by 7,850 (56%) before the check fails. On the placement of run r08, the hold
+repair of run r06 (20,528 hold cells, 8,229 more than run r08) would fail
+it. Counts below the plan are not bounded, because a smaller netlist needs no
+room, and logic that is lost is found by the equivalence check and the
+testbench. On the databases of run r08 the check passes at exactly the plan,
+and on copies of them with 8,000 extra cells both bounds fail
+(``make design_checks_bad``).
 
 Protocol models
 ===============

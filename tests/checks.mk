@@ -25,6 +25,7 @@ SCAN_NETLIST        = $(or $(NETLIST),$(FLOW_OUT)/6_final.v)
 SCAN_CHAIN_REPORT   = $(or $(CHAINS),$(FLOW_OUT)/4_1_scan_chains.txt)
 FOUR_STATE_NETLIST  = $(or $(NETLIST),$(FLOW_OUT)/1_synth.v)
 DESIGN_DB           = $(or $(DB),$(FLOW_OUT)/6_final.odb)
+PLACED_DESIGN_DB    = $(or $(PLACED_DB),$(FLOW_OUT)/3_place.odb)
 
 # Time limits in seconds; a check that runs past its limit fails
 SCAN_TIMEOUT       := 900
@@ -72,19 +73,36 @@ four_state_bad:
 	    $(CHECKS_OUT)/four_state_bad $(CHECKS_LIBERTY))
 
 # ----------------------------------------------------------------------------
-# Vt mix, utilization and cell count
+# Vt mix, utilization and cell counts
 # ----------------------------------------------------------------------------
 
 design_checks:
 	@$(CHECK_RUN) design_checks $(CHECKS_OUT)/design/design_checks.log $(DESIGN_TIMEOUT) \
-	    env DESIGN_DB=$(DESIGN_DB) $(OPENROAD_PY) tests/checks/design_checks.py
+	    env DESIGN_DB=$(DESIGN_DB) PLACED_DB=$(PLACED_DESIGN_DB) $(OPENROAD_PY) tests/checks/design_checks.py
+
+# Unplaced BUFx2 cells added to a copy of a database, 8,000 of them, which is
+# just over the room that either count bound leaves
+EXTRA_CELLS := 8000
+
+define add_cells
+	printf '%s\n' 'read_db $(1)' 'set block [ord::get_db_block]' \
+	    'set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]' \
+	    'for {set i 0} {$$i < $(EXTRA_CELLS)} {incr i} {odb::dbInst_create $$block $$master extra_cell_$$i}' \
+	    'write_db $(2)' | $(OPENROAD) > $(2).log 2>&1
+endef
 
 # A third of the LVT cells move to SLVT and the recorded starting cell area
-# grows by a tenth in a copy of the database; both bounds must fail
+# grows by a tenth in a copy of the routed database, and both that copy and a
+# copy of the placed database get the extra cells; all four bounds must fail
 design_checks_bad:
 	@mkdir -p $(CHECKS_OUT)/design_bad
 	INPUT_DB=$(DESIGN_DB) OUTPUT_DB=$(CHECKS_OUT)/design_bad/broken.odb $(OPENROAD_PY) tests/checks/break_design.py
+	$(call add_cells,$(CHECKS_OUT)/design_bad/broken.odb,$(CHECKS_OUT)/design_bad/broken.odb)
+	$(call add_cells,$(PLACED_DESIGN_DB),$(CHECKS_OUT)/design_bad/broken_placed.odb)
 	$(call expect_failure,design_checks,$(CHECKS_OUT)/design_bad/design_checks.log,$(DESIGN_TIMEOUT),\
-	    env DESIGN_DB=$(CHECKS_OUT)/design_bad/broken.odb $(OPENROAD_PY) tests/checks/design_checks.py,\
+	    env DESIGN_DB=$(CHECKS_OUT)/design_bad/broken.odb PLACED_DB=$(CHECKS_OUT)/design_bad/broken_placed.odb \
+	    $(OPENROAD_PY) tests/checks/design_checks.py,\
 	    grep -q "^FAIL  Vt mix" $(CHECKS_OUT)/design_bad/design_checks.log && \
-	    grep -q "^FAIL  start utilization" $(CHECKS_OUT)/design_bad/design_checks.log)
+	    grep -q "^FAIL  start utilization" $(CHECKS_OUT)/design_bad/design_checks.log && \
+	    grep -q "^FAIL  routed cells .* cells" $(CHECKS_OUT)/design_bad/design_checks.log && \
+	    grep -q "^FAIL  placed cells .* cells" $(CHECKS_OUT)/design_bad/design_checks.log)

@@ -1,10 +1,12 @@
 # ----------------------------------------------------------------------------
-# design_checks.py  --  Vt mix, utilization and cell count on a database
+# design_checks.py  --  Vt mix, utilization and cell counts on databases
 # ----------------------------------------------------------------------------
 
 import os
 import re
 import sys
+
+import odb
 
 passed = 0
 failed = 0
@@ -28,56 +30,72 @@ def finish():
     sys.exit(1 if failed else 0)
 
 
-path = os.environ.get("DESIGN_DB", "")
-if not os.path.isfile(path):
-    verdict(False, "database", f"cannot read '{path}'")
-    finish()
-
-import odb
-
-database = odb.dbDatabase.create()
-odb.read_db(database, path)
-chip = database.getChip()
-block = chip.getBlock() if chip else None
-if block is None:
-    verdict(False, "database", f"{path} holds no block")
-    finish()
-dbu = block.getDbUnitsPerMicron()
-print(f"database {path}, block {block.getName()}")
-
 SLVT_LIMIT_PCT    = float(os.environ.get("SLVT_LIMIT_PCT", "25"))
 START_UTIL_PCT    = float(os.environ.get("START_UTIL_PCT", "56"))
 START_UTIL_MARGIN = float(os.environ.get("START_UTIL_MARGIN", "0.5"))
-PLANNED_CELLS     = int(os.environ.get("PLANNED_CELLS", "48000"))
-PLAN_TOLERANCE    = float(os.environ.get("PLAN_TOLERANCE", "0.10"))
+PLANNED_PLACED    = int(os.environ.get("PLANNED_PLACED", "78451"))
+PLANNED_ROUTED    = int(os.environ.get("PLANNED_ROUTED", "92360"))
+PLACED_MARGIN     = float(os.environ.get("PLACED_MARGIN", "0.10"))
+ROUTED_MARGIN     = float(os.environ.get("ROUTED_MARGIN", "0.085"))
+ESTIMATE_CELLS    = 48000
 
 # ----------------------------------------------------------------------------
-# Instances by kind
+# Databases and instances by kind
 # ----------------------------------------------------------------------------
+
+FILL = re.compile(r"^(FILLER|DECAP)")
+TAP = re.compile(r"^TAPCELL")
+
+
+def read_block(variable):
+    path = os.environ.get(variable, "")
+    if not os.path.isfile(path):
+        verdict(False, "database", f"{variable}: cannot read '{path}'")
+        return None
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    chip = database.getChip()
+    block = chip.getBlock() if chip else None
+    if block is None:
+        verdict(False, "database", f"{variable}: {path} holds no block")
+        return None
+    print(f"database {path}, block {block.getName()}")
+    return block
+
+
+def sort_instances(block):
+    kinds = {"cells": [], "taps": [], "macros": [], "fill": []}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        name = master.getName()
+        if master.isBlock():
+            kinds["macros"].append(inst)
+        elif FILL.match(name) or master.getType() in ("CORE_SPACER", "CORE_ANTENNACELL"):
+            kinds["fill"].append(inst)
+        elif TAP.match(name) or master.getType() == "CORE_WELLTAP":
+            kinds["taps"].append(inst)
+        else:
+            kinds["cells"].append(inst)
+    return kinds
+
+
+def is_routed(block):
+    return any(net.getWire() is not None for net in block.getNets()
+               if net.getSigType() not in ("POWER", "GROUND"))
+
+
+block = read_block("DESIGN_DB")
+if block is None:
+    finish()
+
+dbu = block.getDbUnitsPerMicron()
+kinds = sort_instances(block)
+cells, taps, macros, fill = kinds["cells"], kinds["taps"], kinds["macros"], kinds["fill"]
 
 
 def area_um2(master):
     return master.getWidth() / dbu * master.getHeight() / dbu
 
-
-FILL = re.compile(r"^(FILLER|DECAP)")
-TAP = re.compile(r"^TAPCELL")
-
-macros = []
-cells = []
-taps = []
-fill = []
-for inst in block.getInsts():
-    master = inst.getMaster()
-    name = master.getName()
-    if master.isBlock():
-        macros.append(inst)
-    elif FILL.match(name) or master.getType() in ("CORE_SPACER", "CORE_ANTENNACELL"):
-        fill.append(inst)
-    elif TAP.match(name) or master.getType() == "CORE_WELLTAP":
-        taps.append(inst)
-    else:
-        cells.append(inst)
 
 # Cells as the flow counts them: every standard cell that is not fill or decap
 placed = cells + taps
@@ -134,23 +152,40 @@ if core_area > 0:
          f"{cell_area:.1f} um2 of cells and taps")
 
 # ----------------------------------------------------------------------------
-# Placed cell count against the plan
+# Cell counts against the plan
 # ----------------------------------------------------------------------------
 
-unplaced = sum(1 for inst in placed if not inst.isPlaced())
-ratio = len(placed) / PLANNED_CELLS
-print(f"FIGURE cells {len(placed)}")
-print(f"FIGURE placed_cells {len(placed) - unplaced}")
-print(f"FIGURE cells_without_taps {len(cells)}")
-print(f"FIGURE cells_to_plan_ratio {ratio:.3f}")
-if unplaced:
-    note("NOTE", "placement", f"{unplaced} of {len(placed)} cells not placed yet")
+# Only growth is bounded. A database of the wrong stage fails, because its
+# count says nothing about the bound.
+def count_bound(name, stage, target, counted, plan, margin):
+    limit = int(plan * (1.0 + margin))
+    ratio = counted / plan
+    print(f"FIGURE {name.replace(' ', '_')} {counted}")
+    print(f"FIGURE {name.replace(' ', '_')}_to_plan {ratio:.3f}")
+    if stage == "routed" and not is_routed(target):
+        verdict(False, name, "the database holds no signal routing")
+    elif stage == "placed" and is_routed(target):
+        verdict(False, name, "the database is already routed")
+    else:
+        verdict(counted <= limit, name, f"{counted} cells, {ratio:.3f} of the plan's {plan}, "
+                f"limit {limit} (+{100.0 * margin:g}%)")
 
-# The plan's figure is an estimate, so a miss is printed but sets no failure
-if abs(ratio - 1.0) > PLAN_TOLERANCE:
-    note("MISS", "planned cells", f"{len(placed)} cells ({len(cells)} without taps) are {ratio:.2f} times "
-         f"the plan's estimate of about {PLANNED_CELLS}")
-else:
-    note("NOTE", "planned cells", f"{len(placed)} cells, {ratio:.2f} times the plan's estimate of {PLANNED_CELLS}")
+
+unplaced = sum(1 for inst in placed if not inst.isPlaced())
+if unplaced:
+    note("NOTE", "placement", f"{unplaced} of {len(placed)} routed cells not placed")
+count_bound("routed cells", "routed", block, len(placed), PLANNED_ROUTED, ROUTED_MARGIN)
+
+placed_block = read_block("PLACED_DB")
+if placed_block is not None:
+    placed_kinds = sort_instances(placed_block)
+    placed_count = len(placed_kinds["cells"]) + len(placed_kinds["taps"])
+    unplaced = sum(1 for inst in placed_kinds["cells"] if not inst.isPlaced())
+    if unplaced:
+        note("NOTE", "placement", f"{unplaced} of {placed_count} placed cells not placed")
+    count_bound("placed cells", "placed", placed_block, placed_count, PLANNED_PLACED, PLACED_MARGIN)
+    note("NOTE", "growth", f"{len(placed) - placed_count} cells added after placement")
+    note("NOTE", "estimate", f"{placed_count} placed cells, {placed_count / ESTIMATE_CELLS:.2f} times "
+         f"the requirements' estimate of about {ESTIMATE_CELLS}")
 
 finish()
