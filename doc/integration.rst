@@ -4,15 +4,47 @@ Quedgeley-L2C integration notes
 
 .. sectnum::
 
+.. include:: integration_figures.inc
+   :start-after: .. begin run
+   :end-before: .. end run
+
 Block
 =====
 
-Quedgeley-L2C is delivered as one flat hard block, ``l2c_bank``, holding ten
-SRAM macros and 78,451 placed cells in run r08. Its core is a rectangle 1.25
-times as tall as it is wide, and its outline is 191.322 x 239.220 um as built. Sixteen
-copies make up one core's 512 KB L2, and the chip places 64. What the ports do
-is specified in the Quedgeley-L2C interface specification, and the design in
-the Quedgeley-L2C specification.
+Quedgeley-L2C is delivered as one flat hard block, ``l2c_bank``, a 32 KB bank
+of the compressed L2 that holds ten SRAM macros. Sixteen copies make up one
+core's 512 KB L2, and the chip places 64. Its outline is |outline| in run
+|run|. What the ports do is specified in the Quedgeley-L2C interface
+specification, and the design in the Quedgeley-L2C specification.
+
+The figures in the tables of this document are those of run |run|. The
+generator ``flow/integration_tables.py`` writes them from that run's hand-off
+views, final DEF and sign-off report (section 9). The macros have only a
+typical timing view and an assumed power, so every figure that includes them
+is an estimate. Sign-off gave |verdict| in run |run|, and the misses that
+concern the ports are stated where they apply.
+
+Pins and layers
+===============
+
+The ports are placed on the edges given below, each pin on its own track. The
+table gives the pins of each edge and layer, the least and the mean pitch
+between pin centres, and the ports, with the supply pins after them.
+
+.. include:: integration_figures.inc
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+The north edge has no pins. The block should be placed with its west edge
+toward the L2 control and its east edge toward the interconnect. A copy
+mirrored about the X axis keeps those edges and moves the APB and scan pins to
+the north. A copy mirrored about the Y axis swaps the west and east edges.
+
+Signals, the clock included, use M1 to M7 inside the block, and M8 and M9
+carry only the supply. The abstract obstructs the block's area on every layer
+that the block uses, so chip wiring does not cross the block. The supply
+straps on M9 are the block's supply pins, and the chip connects to them from
+above.
 
 Clocks and resets
 =================
@@ -37,161 +69,211 @@ block, and each port receives its clock directly.
      - 10 ns
      - APB clock, 200 MHz, asynchronous to ``clk``
 
+The insertion delay of each clock is given below for both corners. The
+Liberty figures are the earliest and the latest arrival over the sinks of the
+tree, measured from an edge at the port and without the 5% derates, as the
+timing views hold them. The sign-off figure is the mean arrival at the
+registers, with the derates and a ``BUFx4_ASAP7_75t_L`` driving the clock
+port, which is why it can lie above the latest Liberty figure.
+
+.. include:: integration_figures.inc
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+The port budgets of section 4 count from the mean arrival. The chip's tree
+should therefore be balanced so that this arrival lines up with the clock at
+the chip's registers on the other side of each port.
+
 Both resets are active low, and each is asserted and released synchronously
 to its own clock (``rst_n`` to ``clk``, ``presetn`` to ``pclk``). The block has
-no reset synchronizer, so the chip must synchronize both resets to their
-clocks. Either reset can be asserted alone. A core reset discards every queued
-and in-flight transfer and the whole cache contents, and the block accepts no
-request or fill for 65 cycles after ``rst_n`` rises while it initializes its
-tags (Quedgeley-L2C interface specification, section 6). An APB reset affects
-only the APB interface, and ``psel`` must be low while it is asserted. The APB
-crossing needs the ``clk`` period to stay below a quarter of the ``pclk``
-period.
-
-The block's port budgets count from the mean clock arrival at its own
-registers. The chip's clock tree should therefore be balanced to the insertion
-delay that the block's Liberty view gives for ``clk`` and ``pclk``.
-
-Rules for the system
-====================
-
-The integration rules of the Quedgeley-L2C interface specification, section 8,
-bind the logic around the block. The two on ready signals shape the design of
-the L2 control and the interconnect. The interconnect must accept victims
-without waiting for any output of the bank, ``rsp_valid`` included. The L2
-control must accept responses without waiting for ``req_ready`` or
-``fill_ready``. If either rule is broken, a WRITE or fill that needs victim
-space, or a full response queue, can stop the bank for good. Two further rules
-bind the interconnect's coherence logic: it must not snoop a line whose fill
-it has not yet transferred, and it must not take a victim that follows an
-accepted fill of the same line as releasing that fill's grant. The other rules
-cover the resets, ``psel`` during an APB reset, the clock ratio, ``scan_en``,
-``fill_state`` and the removal of the bank-select bits.
+no reset synchronizer. Either reset can be asserted alone. A core reset
+discards every queued and in-flight transfer and the whole cache contents.
+While the tags are initialized after ``rst_n`` rises, ``req_ready`` and
+``fill_ready`` stay low. Counting the first edge that samples ``rst_n`` high as
+edge 1, the first request or fill can be accepted at edge 66 (Quedgeley-L2C
+interface specification, section 6). An APB reset
+affects only the APB interface.
 
 Port budgets
 ============
 
 Each port has an external budget, counted from the mean clock arrival at the
-block's registers, and the block uses the rest of the period. The budgets are
-given below for each mode.
+block's registers, and the block uses the rest of the period. The minimum
+input and output delay is 0 on every port, and hold is checked against it.
+Every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load. The
+budgets of the functional mode are given below with the worst slack inside
+the block, from the hand-off constraints and parasitics of both corners.
+
+.. include:: integration_figures.inc
+   :start-after: .. begin budgets
+   :end-before: .. end budgets
+
+``scan_en`` is held at 0 in the functional mode, and the registers ignore
+``pwdata[31:8]`` (Quedgeley-L2C interface specification, section 5.1). In the
+scan shift mode every port has a budget of 4.5 ns against the 10 ns shift
+clock. Every ``*_valid``, ``*_ready`` and APB output comes directly from a
+register, and the response and victim payloads come from queue registers. The
+APB ports are timed against ``pclk`` alone.
+
+Rules at the ports
+==================
+
+The logic around the block must keep the rules given below. With them, every
+accepted request is answered and every accepted fill is performed. The
+reasons are given in the Quedgeley-L2C interface specification, section 8.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 16 16 20
+   :widths: 26 74
 
-   * - Ports
-     - Edge
-     - Input delay, max
-     - Output delay, max
-     - Clock
-   * - ``clk``, ``rst_n``, ``req_*``, ``rsp_*``
-     - West
-     - 330 ps
-     - 330 ps
-     - ``clk``
-   * - ``fill_*``, ``victim_*``
-     - East
-     - 470 ps
-     - 470 ps
-     - ``clk``
-   * - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``,
-       ``pwdata``, ``prdata``, ``pready``, ``pslverr``
-     - South
-     - 2,250 ps (45%)
-     - 2,250 ps (45%)
-     - ``pclk``
-   * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
-     - South
-     - 422 ps (45%)
-     - 422 ps (45%)
-     - ``clk``
-   * - ``scan_in[15]``, ``scan_out[15]``
-     - South
-     - 2,250 ps (45%)
-     - 2,250 ps (45%)
-     - ``pclk``
-   * - Every port, scan shift mode
-     -
-     - 4.5 ns (45%)
-     - 4.5 ns (45%)
-     - 10 ns shift clock
-
-The minimum input and output delay is 0 on every port, and hold is checked
-against it. Every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a
-5 fF load. Every ``*_valid``, ``*_ready`` and APB output comes directly from a
-register, and the response and victim payloads come from queue registers.
-The APB ports are timed against ``pclk`` alone.
-
-Pin edges and placement
-=======================
-
-The core-side ports are on the west edge, the interconnect ports on the east
-edge, and the APB and scan ports on the south edge. The north edge has no
-pins. The pin counts and pitches are given in the Quedgeley-L2C
-specification, section 12.4. The block should be placed with its west edge
-toward the L2 control and its east edge toward the interconnect. A copy
-mirrored about the X axis keeps those edges and moves the APB pins to the
-north. A copy mirrored about the Y axis swaps the west and east edges.
-
-Signals, the clock included, use M1 to M7 inside the block. M8 and M9 carry
-only the supply.
+   * - Port
+     - Rule
+   * - ``victim_ready``
+     - Never waits for any output of the bank, ``rsp_valid`` included.
+       Otherwise a WRITE or fill that needs victim space can stop the bank
+       for good
+   * - ``rsp_ready``
+     - Never waits for ``req_ready`` or ``fill_ready``. Otherwise a full
+       response queue can stop the bank for good
+   * - ``rst_n``, ``presetn``
+     - Synchronous to ``clk`` and ``pclk`` respectively
+   * - ``psel``
+     - Low while ``presetn`` is low
+   * - ``clk``, ``pclk``
+     - The ``clk`` period is less than a quarter of the ``pclk`` period,
+       below 1.25 ns with ``pclk`` at 5 ns
+   * - ``scan_en``
+     - 0 in functional operation. At 1 it opens every clock gate
+   * - ``fill_state``
+     - S, E or M (1, 2 or 3)
+   * - ``req_addr``, ``fill_addr``
+     - The L2 control removes the four bank-select bits, which lie above
+       line-address bit 0, so both lines of a pair reach the same bank
+   * - ``req_op``
+     - No INVALIDATE or DOWNGRADE of a line whose fill the interconnect has
+       granted but not yet transferred
+   * - ``victim_*``
+     - A victim that follows an accepted fill of the same line carries the
+       state from before that fill, and does not release the fill's grant
 
 Power and IR drop
 =================
 
-The block's supply grid reaches M8 and M9, and its supply pins are on M9, where
-the chip connects to it from above. The straps of each layer are given in the
-Quedgeley-L2C specification, section 12.5. At full activity each
-``fakeram_256x128`` takes 2.5 mW and each ``fakeram7_64x256`` 2.0 mW, 24 mW for
-the ten macros. The cell power comes from the ``workload`` testbench run on the
-final netlist.
+The power of the block in the ``workload`` activity is given below by group.
+The macro share rests on the macros' timing view and their assumed power, and
+the activity comes from a simulation without cell delays, which leaves out
+glitch power, so the figures are estimates.
 
-The static drop inside the block is held within 3% of the supply on each rail,
-measured from the block's own supply pins. In the chip, the drop in the grid
-and package above the block adds to it. The chip's drop budget must therefore
-reserve 3% of the supply, on each rail, for the inside of every bank, and hold
-its own grid from the bumps to the banks' pins within the rest.
+.. include:: integration_figures.inc
+   :start-after: .. begin power
+   :end-before: .. end power
 
-Hand-off views
-==============
+The static drop of each rail is given below. It is measured inside the block
+from its own supply pins on M9, taken as ideal sources, against the
+specification's limit of 3% of the supply.
 
-``make views`` writes the hand-off views listed below into ``build/views``
-from the routed database, and ``make signoff`` calls it. Run r08 wrote them
-for the RTL of commit 1f50ea8. The macro timing inside them rests on the
-macros' typical views, so figures that depend on it are estimates.
+.. include:: integration_figures.inc
+   :start-after: .. begin ir
+   :end-before: .. end ir
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
+In the chip, the drop in the grid and package above the block adds to it. The
+chip's drop budget must therefore reserve 3% of the supply, on each rail, for
+the inside of every bank, and hold its own grid from the bumps to the banks'
+pins within the rest.
 
-   * - View
-     - Content
-   * - GDS
-     - ``l2c_bank.gds``, the layout of the block. The kit has no layout for
-       the fakeram macros, so they are empty cells with their names
-   * - LEF
-     - ``l2c_bank.lef``, abstract with the outline, pins and obstructions
-   * - Liberty
-     - ``l2c_bank_slow.lib``, the timing view at the slow corner. It is
-       written with that corner alone loaded and from constraints without a
-       driving cell, because several loaded corners give the fast view the
-       slow clock-to-output, and a driving cell adds its delay to every arc.
-       ``VIEW_CORNER=fast`` writes the fast view in a session of its own
-   * - Netlist
-     - ``l2c_bank.v``, the final Verilog netlist after scan insertion
-   * - SPEF
-     - ``l2c_bank.spef``, extracted parasitics. The kit has one set of
-       extraction rules, which serves both corners
-   * - SDC
-     - ``l2c_bank.sdc``, the functional constraints as the timer holds them
-       after the tree, with port delays against the mean clock arrival
+Memory macros
+=============
+
+The data array is rebanked onto eight ``fakeram_256x128`` macros in two way
+groups, beside two ``fakeram7_64x256`` tag macros. Way ``w`` belongs to group
+``w[2]`` and lies at row ``w[1:0]`` of its group's data macros, so a data
+macro is addressed by ``{a[6:1], w[1:0]}`` and a tag macro by ``a[6:1]``.
+Bits ``[8j+7:8j]`` of the word of data macro ``D[g][k]`` hold frame byte
+``16k+j``, and bits ``[64i+63:64i]`` of the word of tag macro ``T[h]`` hold the
+entry of way ``4h+i``. A frame holds one line uncompressed or two compressed
+images, as given in the Quedgeley-L2C specification, sections 2.4 and 4.2. The
+macros, their part of the map
+and their places are given below, with the lower-left corner of each outline
+in block coordinates.
+
+.. include:: integration_figures.inc
+   :start-after: .. begin macros
+   :end-before: .. end macros
+
+The kit has no layout for the fakeram macros, so the block's GDS holds them as
+empty cells with their names. The chip's GDS merge must supply their layout
+by cell name.
 
 Scan
 ====
 
 The block has 16 scan chains, stitched by location, chains 0 to 14 on ``clk``
 and chain 15 on ``pclk``. A ``clk`` chain holds 1,158 or 1,159 flip-flops in
-run r08, so one load at the 100 MHz shift clock takes about 11.6 us. ``scan_en`` high opens
-every clock gate in the block. Data is inverted along a chain, since the scan
-flip-flop has only an inverted output, and the chip's scan controller must
-allow for it.
+run r08, so one load at the 100 MHz shift clock takes about 11.6 us.
+``scan_en`` high opens every clock gate in the block. Data is inverted along a
+chain, since the scan flip-flop has only an inverted output, and the chip's
+scan controller must allow for it.
+
+Hand-off views
+==============
+
+``make views`` writes the hand-off views listed below into ``build/views``
+from the routed database of ``make finish``, and ``make signoff`` calls it.
+No view is committed. Each timing view and its parasitics are written in an
+OpenROAD session that loads only that corner, because with both corners
+loaded the fast view takes the slow clock-to-output. The timing views are
+read from the functional constraints without their driving cell, whose delay
+would otherwise enter every arc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``l2c_bank.gds``
+     - Layout of the block, the final GDS of the flow
+   * - LEF
+     - ``l2c_bank.lef``
+     - Abstract with the outline, the pins and the obstructions of each layer
+   * - Liberty
+     - ``l2c_bank_slow.lib``, ``l2c_bank_fast.lib``
+     - Timing views of the functional mode at SS (0.63 V, 100 C) and FF
+       (0.77 V, 0 C), with the clock insertion delays. ``scan_en`` has no
+       arc, since the mode holds it at 0
+   * - Netlist
+     - ``l2c_bank.v``
+     - Final Verilog netlist after scan insertion
+   * - SPEF
+     - ``l2c_bank_slow.spef``, ``l2c_bank_fast.spef``
+     - Parasitics extracted in each corner's session. The kit has one set of
+       extraction rules, so both files carry the same values, as sign-off
+       uses them
+   * - SDC
+     - ``l2c_bank_func.sdc``, ``l2c_bank_shift.sdc``
+     - Constraints of the functional and scan shift modes as the timer holds
+       them on the routed block, with the port delays referred to a register
+       at the mean clock arrival
+
+The views and figures are rebuilt by the commands below, from a checkout with
+the build folder of the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - Result
+   * - ``make finish``
+     - Final database, DEF, netlist, parasitics and GDS in ``build/flow``
+   * - ``make views``
+     - The views above in ``build/views``, with the port slack in
+       ``build/views/reports`` and the logs in ``build/views/logs``
+   * - ``make signoff``
+     - Every stage, the sign-off run with its report in
+       ``build/signoff/l2c_bank``, the project's checks and the views
+   * - ``python3 flow/integration_tables.py --run NAME``
+     - The figure tables of this document in ``doc/integration_figures.inc``,
+       from the views, the final DEF and the sign-off report of run ``NAME``

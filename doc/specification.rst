@@ -1076,9 +1076,79 @@ Wide register groups, such as queue entries and pipeline data registers, are
 clocked through ``l2c_clock_gate``, which wraps ``ICGx1_ASAP7_75t_L`` with its
 test enable tied to ``scan_en``, which opens all gates during shift.
 
-The ``clk`` tree serves almost all of these flip-flops and the ten macros. The
-macro clock pins are balanced with the registers that launch and capture their
-data. Cells are LVT, with SLVT on at most 25% of instances.
+``scan_en`` reaches 18,649 enable pins (every scan flip-flop and every
+clock-gate copy in run r09). Its distribution is built by location once the
+clock gates are copied: leaf buffers (``BUFx4``) drive at most 32 pins within
+40 um, each higher level joins at most 8 buffers, and one buffer at the port
+drives the top level. The timing repair treats a net under case analysis as
+constant, so the tree is built by the flow's own script rather than by the
+repair, and ``scan_en`` is timed in ``shift``, where it is not held.
+
+Cells are LVT, with SLVT on at most 25% of instances.
+
+Clock distribution
+==================
+
+Every ``clk`` sink, whether a gated register, a free register or one of the
+ten macro clock pins, is driven by a leaf driver, and all leaf drivers sit at
+one level at the end of the tree:
+
+* A gated register hangs on a copy of its clock gate. Each clock gate is copied
+  so that a copy drives one local group of registers, with its enable and test
+  enable shared by all copies.
+* A free register hangs on a leaf buffer (``BUFx4``) that drives one local
+  group.
+* Each macro clock pin has a leaf buffer of its own (``BUFx8``) placed in front
+  of the pin.
+
+Groups are formed by recursive bisection of the registers' locations along the
+longer side, until a group holds at most 16 registers within a box of 40 um
+half perimeter. The tree builder then builds the tree on the leaf drivers'
+clock inputs alone, with clusters of about 10 leaf drivers within 40 um, and a
+balance step equalizes the arrival at the leaf drivers. ``pclk`` has the same
+leaf level, with its 59 registers on 4 leaf buffers.
+
+Leaf group size
+---------------
+
+The clock-pin slew limit is 60 ps at TT. A group is sized from the TT tables of
+``ICGx4_ASAP7_75t_L``, whose output transition rises by about 1.85 ps per fF
+above 7 ps, so the load must stay below about 28 fF. A register clock pin
+(``SDFHx1``) is 0.49 fF, and the wire of a group spread over a 40 um box is
+estimated at 60 to 80 um (about 12 fF at the clock layer's 0.17 fF/um). A
+group of 16 registers is then about 20 fF and 44 ps, which leaves 16 ps for
+detours of the routed wire and for the slew that the wire adds at the far
+pins. Groups are not sized by count alone, because the registers of one gate
+can lie across the die (the victim-queue slots): in an attempt with 16
+registers and no box limit the far pins reached 174 ps at TT.
+
+Skew budget
+-----------
+
+Registers on port paths must lie within 5% of the period (46.9 ps) of the mean
+clock arrival at every corner, and every register-to-register path carries the
+8 ps hold uncertainty. The tree is held to a spread of about 50 ps at SS over
+all ``clk`` sinks at the tree stage, so that the port registers keep about
+20 ps of margin on each side for the change from placement estimates to
+extracted wires.
+
+The tree builder left its clusters up to 128 ps apart at SS (run r09), while the leaf
+drivers of one cluster lie within a few ps of each other. The balance step
+therefore works on clusters. Each cluster whose mean arrival at its leaf
+drivers is more than 8 ps earlier than the 90th percentile of all clusters gets
+one ``BUFx2`` pad ahead of its cluster buffer per pass, until it reaches the
+target. Where a tree buffer drives leaf drivers beside other tree buffers, the
+leaf drivers move behind a ``BUFx4`` pad of their own, so that the padding
+delays no other cluster.
+
+Macro leaf level
+----------------
+
+A macro's leaf buffer is a leaf driver like any other and is balanced to the
+same target, since the registers that launch and capture the macro's data are
+on that target too. A macro buffer that arrives late is fed from a higher
+level of the tree, where its arrival comes closest to the target without
+passing it, and one that arrives early is padded as a cluster is.
 
 Floorplan
 =========

@@ -15,18 +15,46 @@ CHAIN_FILE        := $(FLOW_OUT)/4_1_scan_chains.txt
 # Clock tree settings
 # ----------------------------------------------------------------------------
 
-CLOCK_GATE_FANOUT   := 24
-CLOCK_GATE_CELL     := ICGx4_ASAP7_75t_L
-CLOCK_STAGE_DELAY   := 28
+# Leaf drivers: at most CLOCK_LEAF_SINKS registers within CLOCK_LEAF_SPAN um
+# (half perimeter) on each, as derived in the specification's clocking
+# section. Pairs are {most registers, cell}.
+CLOCK_LEAF_SINKS    := 16
+CLOCK_LEAF_SPAN     := 40
+CLOCK_GATE_SIZES    := 16 ICGx4_ASAP7_75t_L
+CLOCK_LEAF_SIZES    := 16 BUFx4_ASAP7_75t_L
+CLOCK_MACRO_BUFFER  := BUFx8_ASAP7_75t_L
+CLOCK_CLUSTER_SIZE  := 10
+CLOCK_CLUSTER_SPAN  := 40
 CLOCK_WIRE_LAYER    := M5
 CLOCK_ROOT_BUFFER   := BUFx12_ASAP7_75t_L
 CLOCK_BUFFERS       := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CLOCK_SLEW_LIMIT    := 60
+
+# Balance: clusters earlier than the given fraction of clusters, by more than
+# the tolerance in ps, get pad buffers, at most one a pass
+CLOCK_PAD_BUFFER         := BUFx2_ASAP7_75t_L
+CLOCK_GROUP_PAD_BUFFER   := BUFx4_ASAP7_75t_L
+CLOCK_BALANCE_PERCENTILE := 0.9
+CLOCK_BALANCE_TOLERANCE  := 8
+CLOCK_PAD_PASSES         := 6
+
+# scan_en tree: at most SCAN_ENABLE_SINKS pins within SCAN_ENABLE_SPAN um on a
+# leaf buffer and SCAN_ENABLE_FANOUT buffers on a branch
+SCAN_ENABLE_BUFFER  := BUFx4_ASAP7_75t_L
+SCAN_ENABLE_SINKS   := 32
+SCAN_ENABLE_SPAN    := 40
+SCAN_ENABLE_FANOUT  := 8
 
 # Margins in ps on top of the constraints' uncertainty. The hold margin covers
 # the gap between placement estimates and extracted parasitics.
 SETUP_MARGIN        := 0
 HOLD_MARGIN         := 10
 HOLD_BUFFER_PERCENT := 30
+
+# The repair on the routed database reads the extracted parasitics that
+# sign-off reads (run r08: the same hold slack to 0.1 ps), so it keeps only a
+# small hold margin.
+ECO_HOLD_MARGIN     := 2
 
 # ----------------------------------------------------------------------------
 # Routing settings
@@ -46,11 +74,18 @@ FILL_CELLS          := $(foreach flavour,$(subst SLVT,SL,$(subst LVT,L,$(FLOW_VT
 EXTRACTION_RULES    := $(KIT_DIR)/rcx_patterns.rules
 
 export SCAN_CHAINS SCAN_APB_CHAIN SCAN_PORT_BUFFER CHAIN_FILE
-export CLOCK_GATE_FANOUT CLOCK_GATE_CELL CLOCK_STAGE_DELAY CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+export CLOCK_LEAF_SINKS CLOCK_LEAF_SPAN CLOCK_GATE_SIZES CLOCK_LEAF_SIZES CLOCK_MACRO_BUFFER CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_SPAN
+export CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_SLEW_LIMIT SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+export ECO_HOLD_MARGIN
+export CLOCK_PAD_BUFFER CLOCK_GROUP_PAD_BUFFER CLOCK_BALANCE_PERCENTILE CLOCK_BALANCE_TOLERANCE CLOCK_PAD_PASSES
+export SCAN_ENABLE_BUFFER SCAN_ENABLE_SINKS SCAN_ENABLE_SPAN SCAN_ENABLE_FANOUT
 export ROUTE_ADJUSTMENTS ROUTE_ITERATIONS FILL_CELLS EXTRACTION_RULES
 
 STITCH_SETTINGS = $(SCAN_CHAINS) $(SCAN_APB_CHAIN) $(SCAN_PORT_BUFFER) $(FLOW_VT) $(THREADS)
-CTS_SETTINGS    = $(STITCH_SETTINGS) $(DONT_USE) $(CLOCK_GATE_FANOUT) $(CLOCK_GATE_CELL) $(CLOCK_STAGE_DELAY) $(CLOCK_WIRE_LAYER) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) \
+CTS_SETTINGS    = $(STITCH_SETTINGS) $(DONT_USE) $(CLOCK_LEAF_SINKS) $(CLOCK_LEAF_SPAN) $(CLOCK_GATE_SIZES) $(CLOCK_LEAF_SIZES) \
+                  $(CLOCK_MACRO_BUFFER) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_SPAN) $(CLOCK_WIRE_LAYER) $(CLOCK_ROOT_BUFFER) \
+                  $(CLOCK_BUFFERS) $(CLOCK_PAD_BUFFER) $(CLOCK_GROUP_PAD_BUFFER) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE) $(CLOCK_PAD_PASSES) \
+                  $(SCAN_ENABLE_BUFFER) $(SCAN_ENABLE_SINKS) $(SCAN_ENABLE_SPAN) $(SCAN_ENABLE_FANOUT) \
                   $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT)
 GRT_SETTINGS    = $(CTS_SETTINGS) $(SIGNAL_LAYERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS)
 ROUTE_SETTINGS  = $(GRT_SETTINGS) $(FILL_CELLS)
@@ -60,10 +95,11 @@ ROUTE_SETTINGS  = $(GRT_SETTINGS) $(FILL_CELLS)
 # ----------------------------------------------------------------------------
 
 STITCH_SCRIPTS := flow/common.tcl flow/scan_stitch.py flow/scan_place.tcl
-CTS_SCRIPTS    := flow/common.tcl flow/clock_gate_split.py flow/cts.tcl flow/clock_balance.tcl flow/cts_repair.tcl \
+CTS_SCRIPTS    := flow/common.tcl flow/clock_leaves.py flow/scan_enable_tree.py flow/cts.tcl flow/clock_balance.tcl flow/cts_repair.tcl \
                   flow/stage_timing.tcl
 GRT_SCRIPTS    := flow/common.tcl flow/global_route.tcl flow/stage_timing.tcl flow/picture.tcl
 ROUTE_SCRIPTS  := flow/common.tcl flow/detail_route.tcl
+ECO_SCRIPTS    := flow/common.tcl flow/eco.tcl flow/stage_timing.tcl
 FINISH_SCRIPTS := flow/common.tcl flow/finish.tcl flow/final_timing.tcl flow/stage_timing.tcl \
                   flow/clock_report.tcl flow/stream_gds.py flow/picture.tcl flow/cell_count.py
 
@@ -74,7 +110,7 @@ $(FLOW_STAMPS)/cts.sha256: $(FLOW_OUT)/4_1_scan.odb flow_always
 	$(call write_stamp,$@,$(CTS_SETTINGS),$(FLOW_OUT)/4_1_scan.odb $(FUNC_SDC) $(SHIFT_SDC) $(CTS_SCRIPTS))
 
 $(FLOW_STAMPS)/clock_report.sha256: $(FLOW_OUT)/4_cts.odb flow_always
-	$(call write_stamp,$@,$(CLOCK_WIRE_LAYER),$(FLOW_OUT)/4_cts.odb $(FUNC_SDC) flow/common.tcl flow/clock_report.tcl)
+	$(call write_stamp,$@,$(CLOCK_WIRE_LAYER) $(CLOCK_SLEW_LIMIT),$(FLOW_OUT)/4_cts.odb $(FUNC_SDC) flow/common.tcl flow/clock_report.tcl)
 
 $(FLOW_STAMPS)/global_route.sha256: $(FLOW_OUT)/4_cts.odb flow_always
 	$(call write_stamp,$@,$(GRT_SETTINGS),$(FLOW_OUT)/4_cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(GRT_SCRIPTS))
@@ -82,8 +118,11 @@ $(FLOW_STAMPS)/global_route.sha256: $(FLOW_OUT)/4_cts.odb flow_always
 $(FLOW_STAMPS)/route.sha256: $(FLOW_OUT)/5_1_global.odb flow_always
 	$(call write_stamp,$@,$(ROUTE_SETTINGS),$(FLOW_OUT)/5_1_global.odb $(ROUTE_SCRIPTS))
 
-$(FLOW_STAMPS)/finish.sha256: $(FLOW_OUT)/5_route.odb flow_always
-	$(call write_stamp,$@,$(ROUTE_SETTINGS) $(EXTRACTION_RULES),$(FLOW_OUT)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) \
+$(FLOW_STAMPS)/eco.sha256: $(FLOW_OUT)/5_route.odb flow_always
+	$(call write_stamp,$@,$(ROUTE_SETTINGS) $(EXTRACTION_RULES) $(ECO_HOLD_MARGIN),$(FLOW_OUT)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS))
+
+$(FLOW_STAMPS)/finish.sha256: $(FLOW_OUT)/5_3_eco.odb flow_always
+	$(call write_stamp,$@,$(ROUTE_SETTINGS) $(EXTRACTION_RULES),$(FLOW_OUT)/5_3_eco.odb $(FUNC_SDC) $(SHIFT_SDC) \
 	    $(FINISH_SCRIPTS) $(KIT_DIR)/KLayout/asap7.lyt $(KIT_DIR)/MANIFEST)
 
 # ----------------------------------------------------------------------------
@@ -110,9 +149,11 @@ cts: $(FLOW_OUT)/4_cts.odb $(FLOW_REPORTS)/4_cts_clocks.txt
 
 $(FLOW_OUT)/4_cts.odb: $(FLOW_STAMPS)/cts.sha256
 	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
-	INPUT_DB=$(FLOW_OUT)/4_1_scan.odb OUTPUT_DB=$(FLOW_OUT)/4_2_gates.odb \
-	    bash flow/logged.sh $(FLOW_LOGS)/4_2_clock_gate_split.log $(OPENROAD_PY) flow/clock_gate_split.py
-	INPUT_DB=$(FLOW_OUT)/4_2_gates.odb OUTPUT_DB=$(FLOW_OUT)/4_2_tree.odb \
+	INPUT_DB=$(FLOW_OUT)/4_1_scan.odb OUTPUT_DB=$(FLOW_OUT)/4_2_leaves.odb \
+	    bash flow/logged.sh $(FLOW_LOGS)/4_2_clock_leaves.log $(OPENROAD_PY) flow/clock_leaves.py
+	INPUT_DB=$(FLOW_OUT)/4_2_leaves.odb OUTPUT_DB=$(FLOW_OUT)/4_2_scan_enable.odb \
+	    bash flow/logged.sh $(FLOW_LOGS)/4_2_scan_enable_tree.log $(OPENROAD_PY) flow/scan_enable_tree.py
+	INPUT_DB=$(FLOW_OUT)/4_2_scan_enable.odb OUTPUT_DB=$(FLOW_OUT)/4_2_tree.odb \
 	    $(OPENROAD) -log $(FLOW_LOGS)/4_2_cts.log flow/cts.tcl
 	INPUT_DB=$(FLOW_OUT)/4_2_tree.odb OUTPUT_DB=$(FLOW_OUT)/4_3_balanced.odb \
 	    $(OPENROAD) -log $(FLOW_LOGS)/4_3_clock_balance.log flow/clock_balance.tcl
@@ -123,8 +164,10 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_STAMPS)/cts.sha256
 # Insertion delay and skew of the built trees, macros included
 $(FLOW_REPORTS)/4_cts_clocks.txt: $(FLOW_STAMPS)/clock_report.sha256
 	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
-	INPUT_DB=$(FLOW_OUT)/4_cts.odb STAGE=4_cts PARASITICS=placement \
-	    $(OPENROAD) -log $(FLOW_LOGS)/4_5_clock_report.log flow/clock_report.tcl
+	for corner in slow typical; do \
+	    INPUT_DB=$(FLOW_OUT)/4_cts.odb STAGE=4_cts PARASITICS=placement CORNER=$$corner \
+	        $(OPENROAD) -log $(FLOW_LOGS)/4_5_clock_report_$$corner.log flow/clock_report.tcl || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -152,19 +195,32 @@ $(FLOW_OUT)/5_route.odb: $(FLOW_STAMPS)/route.sha256
 # Finish
 # ----------------------------------------------------------------------------
 
+# Repair with the extracted parasitics of the routed wires, then routing of
+# the changed nets
+.PHONY: eco
+eco: $(FLOW_OUT)/5_3_eco.odb
+
+$(FLOW_OUT)/5_3_eco.odb: $(FLOW_STAMPS)/eco.sha256
+	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	INPUT_DB=$(FLOW_OUT)/5_route.odb OUTPUT_DB=$(FLOW_OUT)/5_3_eco.tmp.odb ECO_SPEF=$(FLOW_OUT)/5_3_eco_routed.spef \
+	    $(OPENROAD) -log $(FLOW_LOGS)/5_3_eco.log flow/eco.tcl
+	mv $(FLOW_OUT)/5_3_eco.tmp.odb $@
+
 .PHONY: finish
 finish: $(FLOW_OUT)/6_final.gds
 
 $(FLOW_OUT)/6_final.gds: $(FLOW_STAMPS)/finish.sha256
 	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
-	INPUT_DB=$(FLOW_OUT)/5_route.odb OUTPUT_PREFIX=$(FLOW_OUT)/6_final \
+	INPUT_DB=$(FLOW_OUT)/5_3_eco.odb OUTPUT_PREFIX=$(FLOW_OUT)/6_final \
 	    $(OPENROAD) -log $(FLOW_LOGS)/6_1_finish.log flow/finish.tcl
 	for mode in func shift; do \
 	    INPUT_DB=$(FLOW_OUT)/6_final.odb SPEF=$(FLOW_OUT)/6_final.spef MODE=$$mode \
 	        $(OPENROAD) -log $(FLOW_LOGS)/6_2_timing_$$mode.log flow/final_timing.tcl || exit 1; \
 	done
-	INPUT_DB=$(FLOW_OUT)/6_final.odb STAGE=6_final PARASITICS=$(FLOW_OUT)/6_final.spef \
-	    $(OPENROAD) -log $(FLOW_LOGS)/6_3_clock_report.log flow/clock_report.tcl
+	for corner in slow typical; do \
+	    INPUT_DB=$(FLOW_OUT)/6_final.odb STAGE=6_final PARASITICS=$(FLOW_OUT)/6_final.spef CORNER=$$corner \
+	        $(OPENROAD) -log $(FLOW_LOGS)/6_3_clock_report_$$corner.log flow/clock_report.tcl || exit 1; \
+	done
 	$(OPENROAD_PY) flow/cell_count.py $(FLOW_OUT)/6_final.odb "Routed database" > $(FLOW_REPORTS)/final_cells.txt
 	INPUT_DB=$(FLOW_OUT)/6_final.odb IMAGE=$(FLOW_REPORTS)/final.png VIEW=final \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_LOGS)/6_4_picture.log flow/picture.tcl
@@ -177,14 +233,25 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_STAMPS)/finish.sha256
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-VIEWS_DIR   := $(BUILD)/views
-VIEW_CORNER := slow
+VIEWS_DIR    := $(BUILD)/views
+VIEW_LOGS    := $(VIEWS_DIR)/logs
+VIEW_REPORTS := $(VIEWS_DIR)/reports
+VIEW_CORNERS := slow fast
+VIEW_MODES   := func shift
 
+# Every corner and every mode gets an OpenROAD session of its own. The slow
+# session also writes the abstract and the netlist, and the mode sessions
+# read both corners' parasitics, so they run last.
 .PHONY: views
 views: $(FLOW_OUT)/6_final.gds
-	@mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
-	INPUT_DB=$(FLOW_OUT)/6_final.odb SPEF=$(FLOW_OUT)/6_final.spef VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(VIEW_CORNER) \
-	    $(OPENROAD) -log $(FLOW_LOGS)/7_views.log flow/views.tcl
+	@mkdir -p $(VIEWS_DIR) $(VIEW_LOGS) $(VIEW_REPORTS)
+	for corner in $(VIEW_CORNERS); do \
+	    INPUT_DB=$(FLOW_OUT)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner \
+	        $(OPENROAD) -log $(VIEW_LOGS)/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	for mode in $(VIEW_MODES); do \
+	    INPUT_DB=$(FLOW_OUT)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) VIEW_REPORTS=$(VIEW_REPORTS) VIEW_MODE=$$mode \
+	        $(OPENROAD) -log $(VIEW_LOGS)/constraints_$$mode.log flow/view_constraints.tcl || exit 1; \
+	done
 	cp $(FLOW_OUT)/6_final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds
-	cp $(FLOW_OUT)/6_final.spef $(VIEWS_DIR)/$(DESIGN_TOP).spef
 	@ls -l $(VIEWS_DIR)

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# clock_balance.tcl  --  Balance gated branches and macros against registers
+# clock_balance.tcl  --  Pad early clusters of leaf drivers to one level
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/common.tcl
@@ -14,153 +14,243 @@ set ::clock_tree_built 1
 read_checked_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 
-set block  [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)]
+set block      [ord::get_db_block]
+set pad_master   [[ord::get_db] findMaster $::env(CLOCK_PAD_BUFFER)]
+set group_master [[ord::get_db] findMaster $::env(CLOCK_GROUP_PAD_BUFFER)]
+set tolerance  $::env(CLOCK_BALANCE_TOLERANCE)
 
-# Returns the clock gate that drives a register's clock, or NULL
-proc clock_gate_of {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return NULL
-        }
-        set cell [$driver getInst]
-        if {[string match {ICG*} [[$cell getMaster] getName]]} {
-            return $cell
-        }
-        set net [[$cell findITerm A] getNet]
-    }
-    return NULL
-}
-
-# Mean SS arrival of the clk registers behind clock gates and of the others
-proc branch_means {} {
-    set sums {gated 0.0 free 0.0}
-    set counts {gated 0 free 0}
-    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-        set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
-        if {$inst eq "NULL" || ![dict exists $corners slow]} {
-            continue
-        }
-        set kind [expr {[clock_gate_of $inst] eq "NULL" ? "free" : "gated"}]
-        dict set sums $kind [expr {[dict get $sums $kind] + [dict get $corners slow]}]
-        dict incr counts $kind
-    }
-    return [list [expr {1e12 * [dict get $sums gated] / [dict get $counts gated]}] \
-                 [expr {1e12 * [dict get $sums free] / [dict get $counts free]}]]
-}
+# The tree builder leaves its clusters of leaf drivers up to 90 ps apart,
+# while the drivers of one cluster lie within a few ps of each other. Each
+# cluster that arrives early gets pad buffers ahead of its cluster buffer,
+# one a pass, until it is within the tolerance of the target. A macro's leaf
+# buffer is padded on its own, since it alone sets its macro's clock.
 
 # ----------------------------------------------------------------------------
-# Gated branches
+# Balancing units
 # ----------------------------------------------------------------------------
 
-# The tree builder clocks the clock gates from a shallow tree of their own
-# and delays the free registers to match subtrees that the gate cloning has
-# since made short, so the gated registers come early. A chain of buffers
-# ahead of the gates' tree brings both groups to the same mean.
-lassign [branch_means] gated_before free_before
-
-foreach inst [$block getInsts] {
+# {input iterm of the unit's driver} {leaf driver output pins}
+proc leaf_output {inst} {
     if {[string match {ICG*} [[$inst getMaster] getName]]} {
-        set root [$inst findITerm CLK]
-        break
+        return [$inst findITerm GCLK]
+    }
+    return [$inst findITerm Y]
+}
+
+proc leaf_input {inst} {
+    if {[string match {ICG*} [[$inst getMaster] getName]]} {
+        return [$inst findITerm CLK]
+    }
+    return [$inst findITerm A]
+}
+
+# A unit is padded at its handle: the input of its cluster buffer when that
+# buffer drives the unit's leaf drivers alone, else the leaf drivers' own
+# inputs, which move behind a pad of their own at the first pass.
+set groups {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match {ICG*} [[$inst getMaster] getName]] && ![string match {clkleaf_clk_*} $name]} {
+        continue
+    }
+    set feed [[leaf_input $inst] getNet]
+    if {$feed eq "NULL"} {
+        puts "clock_balance: $name has no clock input"
+        continue
+    }
+    if {[string match {clkleaf_clk_macro*} $name]} {
+        dict set groups macro_$name [list [leaf_input $inst]] [list [leaf_output $inst]]
+        continue
+    }
+    dict update groups [$feed getName] group {
+        dict lappend group inputs [leaf_input $inst]
+        dict lappend group outputs [leaf_output $inst]
     }
 }
-while {[llength [[$root getNet] getBTerms]] == 0} {
-    set root [[[[$root getNet] getFirstOutput] getInst] findITerm A]
-}
-set stage_delay $::env(CLOCK_STAGE_DELAY)
-set stages [expr {max(0, round(($free_before - $gated_before) / $stage_delay))}]
 
-set previous [$root getNet]
-for {set index 0} {$index < $stages} {incr index} {
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_gate_delay_$index]
-    set net [odb::dbNet_create $block clknet_gate_delay_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}[[$root getInst] getLocation]
-    $buffer setPlacementStatus PLACED
-    set previous $net
+set units {}
+dict for {key group} $groups {
+    if {[string match {macro_*} $key]} {
+        lassign $group inputs outputs
+        dict set units $inputs $outputs
+        continue
+    }
+    set inputs [dict get $group inputs]
+    set feed [[lindex $inputs 0] getNet]
+    set driver [$feed getFirstOutput]
+    set loads 0
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$driver ne "NULL" && [string match {BUF*} [[[$driver getInst] getMaster] getName]] && $loads == [llength $inputs]} {
+        dict set units [list [[$driver getInst] findITerm A]] [dict get $group outputs]
+    } else {
+        dict set units $inputs [dict get $group outputs]
+    }
 }
-$root disconnect
-$root connect $previous
+
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Mean SS arrival at the unit's leaf driver outputs, in ps
+proc unit_arrival {outputs} {
+    set sum 0.0
+    foreach iterm $outputs {
+        set sum [expr {$sum + [get_property [sta_pin $iterm] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $outputs]}]
+}
+
+proc arrivals {units} {
+    set found {}
+    dict for {handle outputs} $units {
+        dict set found $handle [unit_arrival $outputs]
+    }
+    return $found
+}
+
+# The same, keyed by the name of the unit's first leaf driver
+proc arrivals_by_name {units} {
+    set found {}
+    dict for {handle outputs} $units {
+        dict set found [[[lindex $outputs 0] getInst] getName] [unit_arrival $outputs]
+    }
+    return $found
+}
+
+proc spread {values} {
+    return [format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# ----------------------------------------------------------------------------
+# Padding
+# ----------------------------------------------------------------------------
+
+set before [arrivals_by_name $units]
+set ranked [lsort -real [dict values $before]]
+set target [lindex $ranked [expr {int($::env(CLOCK_BALANCE_PERCENTILE) * ([llength $ranked] - 1))}]]
+puts "clock_balance: [dict size $units] units, arrivals [spread $ranked], target $target ps"
+
+# Early units get one pad buffer a pass ahead of their handle. A handle of
+# several leaf drivers first gets a pad of its own that drives them all.
+set pads 0
+proc pad_early {phase} {
+    global block pad_master group_master target tolerance pads units
+    for {set pass 0} {$pass < $::env(CLOCK_PAD_PASSES)} {incr pass} {
+        set padded 0
+        set next {}
+        dict for {handle arrival} [arrivals $units] {
+            set outputs [dict get $units $handle]
+            set is_macro [string match {clkleaf_clk_macro*} [[[lindex $outputs 0] getInst] getName]]
+            if {$arrival >= $target - $tolerance || $is_macro != ($phase eq "macro")} {
+                dict set next $handle $outputs
+                continue
+            }
+            set master [expr {[llength $handle] > 1 ? $group_master : $pad_master}]
+            set feed [[lindex $handle 0] getNet]
+            set pad  [odb::dbInst_create $block $master clkpad_$pads]
+            set net  [odb::dbNet_create $block clkpad_net_$pads]
+            $net setSigType CLOCK
+            [$pad findITerm A] connect $feed
+            [$pad findITerm Y] connect $net
+            foreach input $handle {
+                $input disconnect
+                $input connect $net
+            }
+            $pad setLocation {*}[[[lindex $handle 0] getInst] getLocation]
+            $pad setPlacementStatus PLACED
+            dict set next [list [$pad findITerm A]] $outputs
+            incr pads
+            incr padded
+        }
+        set units $next
+        if {$padded == 0} {
+            break
+        }
+        estimate_parasitics -placement
+        puts "clock_balance: $phase pass $pass added $padded pads"
+    }
+}
+
+# Clusters are padded first and macros last, since a macro's buffer may hang
+# on a cluster net and move with it.
+pad_early cluster
+
+# A macro's buffer that arrives late is fed from higher up the tree, at the
+# level whose estimate (its arrival plus the buffer's own branch) comes
+# closest to the target without passing it.
+set moves {}
+set moved {}
+dict for {handle outputs} $units {
+    set input [lindex $handle 0]
+    if {![string match {clkleaf_clk_macro*} [[$input getInst] getName]]} {
+        dict set moved $handle $outputs
+        continue
+    }
+    set arrival [unit_arrival $outputs]
+    if {$arrival <= $target + $tolerance} {
+        dict set moved $handle $outputs
+        continue
+    }
+    set feed [$input getNet]
+    set branch [expr {$arrival - [get_property [sta_pin [$feed getFirstOutput]] arrival_max_rise]}]
+    set choice ""
+    set net $feed
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+        set estimate [expr {[get_property [sta_pin $driver] arrival_max_rise] + $branch}]
+        if {![string match {clkpad_*} [[$driver getInst] getName]]} {
+            set choice $net
+            if {$estimate <= $target + $tolerance} {
+                break
+            }
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$choice ne "" && $choice ne $feed} {
+        $input disconnect
+        $input connect $choice
+        lappend moves [format "%-24s %-28s -> %s" [[$input getInst] getName] [$feed getName] [$choice getName]]
+    }
+    dict set moved $handle $outputs
+}
+set units $moved
+estimate_parasitics -placement
+
+pad_early macro
 
 global_connect
 detailed_placement
 estimate_parasitics -placement
-lassign [branch_means] gated_after free_after
+set after [arrivals_by_name $units]
 
 set summary [open $::env(FLOW_REPORTS)/cts_balance.txt w]
-puts $summary [format "%-32s %10s %10s" "mean SS arrival (ps)" "gated" "free"]
-puts $summary [format "%-32s %10.1f %10.1f" "tree as built" $gated_before $free_before]
-puts $summary [format "%-32s %10.1f %10.1f" "after $stages delay buffers" $gated_after $free_after]
+puts $summary "Mean SS arrival at the leaf drivers of each cluster or macro buffer\n"
+puts $summary [format "%-28s %8d" "Balancing units" [dict size $units]]
+puts $summary [format "%-28s %8.1f ps" "Target" $target]
+puts $summary [format "%-28s %s" "Tree as built" [spread [dict values $before]]]
+puts $summary [format "%-28s %s" "After padding" [spread [dict values $after]]]
+puts $summary [format "%-28s %8d" "Pad buffers" $pads]
+puts $summary "\nMacro buffers fed from higher up the tree"
+foreach move $moves {
+    puts $summary $move
+}
+puts $summary "\nLatest units after padding"
+set latest {}
+dict for {name arrival} $after {
+    lappend latest [list $arrival $name [dict get $before $name]]
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $latest] 0 7] {
+    puts $summary [format "%8.1f ps  (as built %6.1f)  %s" [lindex $entry 0] [lindex $entry 2] [lindex $entry 1]]
+}
+puts $summary "\nEarliest units after padding"
+foreach entry [lrange [lsort -real -increasing -index 0 $latest] 0 7] {
+    puts $summary [format "%8.1f ps  (as built %6.1f)  %s" [lindex $entry 0] [lindex $entry 2] [lindex $entry 1]]
+}
 close $summary
 puts [exec cat $::env(FLOW_REPORTS)/cts_balance.txt]
-
-# ----------------------------------------------------------------------------
-# Macro clock arrival
-# ----------------------------------------------------------------------------
-
-# The wire across to a macro makes its clock later than the registers'. Each
-# macro buffer is moved up the tree by as many levels as bring its pin
-# closest to the mean register arrival at SS. The branch below the buffer is
-# taken to keep its delay when the buffer's input moves.
-read_checked_sdc $::env(FUNC_SDC)
-estimate_parasitics -placement
-set target [mean_clock_arrival clk slow]
-
-set moves [open $::env(FLOW_REPORTS)/cts_macro_levels.txt w]
-puts $moves [format "%-16s %10s %10s %-36s %10s" "buffer" "before ps" "target ps" "fed from" "expect ps"]
-foreach buffer [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_macro_*] {
-    set buffer [$block findInst $buffer]
-    set macro_pin [lindex [[[$buffer findITerm Y] getNet] getITerms] 0]
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set macro_pin $iterm
-        }
-    }
-    set pin_name "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"
-    sta::redirect_string_begin
-    report_checks -from [get_pins $pin_name] -corner slow -path_delay max -format full_clock_expanded -digits 1
-    set text [sta::redirect_string_end]
-
-    # Clock buffer outputs on the way to the macro, with their arrivals
-    set stages {}
-    set arrival ""
-    set above 1
-    foreach line [split $text \n] {
-        if {[regexp {^\s*\S+\s+(\S+)\s+\^\s+(\S+)/Y\s+\(BUF} $line -> time driver]} {
-            if {$driver eq [$buffer getName]} {
-                set above 0
-            }
-            if {$above} {
-                lappend stages [list $driver $time]
-            }
-        }
-        if {[string first "[string map {\\ {}} $pin_name] (" $line] >= 0} {
-            set arrival [lindex $line 1]
-        }
-    }
-    if {$arrival eq "" || [llength $stages] == 0} {
-        error "clock_balance: no clock path found to $pin_name"
-    }
-    set branch [expr {$arrival - [lindex $stages end 1]}]
-    set choice [lindex $stages end]
-    foreach stage $stages {
-        if {abs([lindex $stage 1] + $branch - $target) < abs([lindex $choice 1] + $branch - $target)} {
-            set choice $stage
-        }
-    }
-    set feed [[[$block findInst [lindex $choice 0]] findITerm Y] getNet]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $feed
-    puts $moves [format "%-16s %10.1f %10.1f %-36s %10.1f" [$buffer getName] $arrival $target \
-        [$feed getName] [expr {[lindex $choice 1] + $branch}]]
-}
-close $moves
-puts [exec cat $::env(FLOW_REPORTS)/cts_macro_levels.txt]
 
 read_checked_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement

@@ -23,14 +23,14 @@ proc read_kit_lefs {} {
     }
 }
 
-# Slow (SS) and fast (FF) corners. The cell libraries go first, so that the
-# session works in their units (ps, fF). The macros' one typical view serves
-# both corners.
-proc read_kit_liberty {} {
+# Slow (SS) and fast (FF) corners, or those named. The cell libraries go
+# first, so that the session works in their units (ps, fF). The macros' one
+# typical view serves every corner.
+proc read_kit_liberty {{corners {slow SS fast FF}}} {
     global kit_dir
     source $kit_dir/liberty_suppressions.tcl
-    define_corners slow fast
-    foreach {corner process} {slow SS fast FF} {
+    define_corners {*}[dict keys $corners]
+    foreach {corner process} $corners {
         foreach flavour $::env(FLOW_VT) {
             foreach group {INVBUF SIMPLE AO OA SEQ} {
                 read_liberty -corner $corner \
@@ -80,4 +80,22 @@ proc require_constrained {label} {
     if {$messages ne ""} {
         error "$label: timing setup is incomplete"
     }
+}
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# A hold cell on a net into a macro delays every branch that meets there, the
+# late select of the write data too. The nets into the macros are held while
+# hold is first repaired, so the cells go on the short branches, and released
+# for a second pass that takes what is left.
+proc repair_hold_macros_last {margin} {
+    set macro_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] \
+                        -filter "direction == input && name != clk"]
+    set macro_nets [get_nets -of_objects $macro_pins]
+    set_dont_touch $macro_nets
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    unset_dont_touch $macro_nets
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 }

@@ -32,7 +32,8 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+repair_hold_macros_last $::env(HOLD_MARGIN)
 detailed_placement
 estimate_parasitics -placement
 

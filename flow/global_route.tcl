@@ -64,7 +64,7 @@ report_stage_timing 5_1_pre func
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_hold_macros_last $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# views.tcl  --  Hand-off views of the routed bank
+# views.tcl  --  Timing view and parasitics at one corner
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/common.tcl
@@ -9,6 +9,21 @@ read_db $::env(INPUT_DB)
 set views  $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
 set top    [[ord::get_db_block] getName]
+
+# ----------------------------------------------------------------------------
+# Abstract and netlist
+# ----------------------------------------------------------------------------
+
+# Neither depends on the corner, so only the slow session writes them. They
+# are written ahead of extraction, which drops the router's patches.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/$top.lef
+    write_verilog $views/$top.v
+}
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
 
 # One corner is loaded, so that the timing view carries only that corner's
 # delays. With both corners in one session, the fast view would take the
@@ -25,7 +40,18 @@ foreach macro $::env(MACROS) {
 }
 
 # ----------------------------------------------------------------------------
-# Constraints and parasitics
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The kit has one set of extraction rules, so both corners' files carry the
+# same values.
+define_process_corner -ext_model_index 0 $corner
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+write_spef $views/${top}_$corner.spef
+read_spef $views/${top}_$corner.spef
+
+# ----------------------------------------------------------------------------
+# Timing view
 # ----------------------------------------------------------------------------
 
 # The view's arcs start at the port itself, so the constraints' driving cell
@@ -37,14 +63,5 @@ set ::clock_tree_built 1
 read_checked_sdc $::env(FUNC_SDC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
-read_spef $::env(SPEF)
-
-write_sdc -no_timestamp $views/$top.sdc
-
-# ----------------------------------------------------------------------------
-# Views
-# ----------------------------------------------------------------------------
 
 write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
-write_abstract_lef -bloat_occupied_layers $views/$top.lef
-write_verilog $views/$top.v
