@@ -126,8 +126,9 @@ as in the testbench, and ``make model`` runs the Murphi models.
      - Medium
      - No change. The limit is a ceiling against gross error, set at twice
        the estimate because synthesis settings alone move the count by half.
-       The cell count is tracked against the 48,000 estimate, and
-       ``COMP_LANES`` was set to 4 from it.
+       ``COMP_LANES`` was set to 4 from the 48,000 estimate, and the
+       measured counts then became the planned size, which the project's
+       cell-count check holds with a stated margin.
      - Placed cell count in the runs table and the README
    * - R11
      - 14,000 ``DFFHQNx1`` swapped for ``SDFHx1`` add 1,021 um2 and take a

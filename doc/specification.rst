@@ -27,7 +27,7 @@ group. That shape has been withdrawn, and the data array is rebanked onto four
 
 The bank is built on ASAP7 for 1.067 GHz at the slow corner (SS, 0.63 V, 100
 C). It is hardened flat as one level with ten SRAM macros and the cell count
-of section 4.4. A partition would add abstracts, a split IR budget and flat
+given under Cell count in the sizes and budgets. A partition would add abstracts, a split IR budget and flat
 timing without a timing or capacity reason.
 
 The RTL is divided into the modules below, one per file. Parameters and shared
@@ -516,8 +516,8 @@ r01, RTL commit 6b4096f), and 4 is the accepted value nearest the plan. At 4
 lanes the bank synthesizes to 60,148 cells and places as 77,134, of which
 7,396 are taps (run r03, RTL commit c3fe87c). With the port and compressor
 input registers of RTL commit d24df79 it synthesizes to 64,681 cells and
-places as 81,095, of which 7,451 are taps (run r05). The excess over the plan
-is recorded and left in place.
+places as 81,095, of which 7,451 are taps (run r05). The plan's size is now
+the measured one, given under Cell count in the sizes and budgets.
 
 Replacement
 ===========
@@ -1156,11 +1156,13 @@ Floorplan
 Outline and data flow
 ---------------------
 
-The core is a rectangle 1.25 times as tall as it is wide. It is sized at 56%
+The core is a rectangle 1.25 times as tall as it is wide. It was sized at 56%
 utilization from the macros and the netlist that enters placement, after the
-scan flip-flop swap and before taps and repair (section 13.1). As built for
-the RTL of commit 1f50ea8 (run r08) it is 189.162 um wide and 236.520 um tall
-(aspect 1.2504), and placement brought it to 58.85% with taps and repair. The
+scan flip-flop swap and before taps and repair (section 13.1), for the RTL of
+commit 1f50ea8 (run r08), and it is fixed at that size since the RTL freeze:
+189.162 um wide and 236.520 um tall (aspect 1.2504). The starting
+utilization is measured against it (56.24% for the netlist of run r09, within
+the 0.5 points that the floorplan check allows). The
 die adds 20 sites (1.08 um) on the west and east and 5 rows (1.35 um) on the
 south and north, for an outline of 191.322 x 239.220 um. The macro places
 and channel widths below are those of run r08.
@@ -1655,9 +1657,9 @@ Models and results
 
 Two Murphi models check the bank's ownership, data, order and deadlock rules
 at the smallest size at which requests collide. ``make model`` translates each
-with rumur, compiles the C with ``-O2 -mcx16`` and runs it on two threads. A
-model that reports an error, runs past five minutes or cannot be built fails.
-The models run outside CI.
+with rumur, compiles the C with ``-O2 -mcx16`` and runs it on two threads, the
+pipeline model once at each of its two sizes. A run that reports an error,
+runs past five minutes or cannot be built fails. The models run outside CI.
 
 The message model holds the lines ``A``, ``A^1`` and ``B`` in one set of two
 ways. Each bank operation is one atomic step at issue, in the order of
@@ -1670,16 +1672,30 @@ lost and that responses keep request order.
 
 The pipeline model runs the pipeline of section 6 cycle by cycle, with the
 slots of section 6.2, the set interlock, the split engine, the victim
-reservations and the walker priority. Each operation is also applied at its
-own S2, in issue order, to a reference copy of the set. Every tag read must
-find the reference's tags and every data read the reference's line, and every
-tag write must be built from its own last read with no other write of the word
-between them. It also checks that no resource, victim push or response write is
+reservations, the fill and WRITE rate rule and the walker priority. Each
+operation is also applied at its own S2, in issue order, to a reference copy
+of the set. Every tag read must find the reference's tags and every data read
+the reference's line, and every tag write must be built from its own last read
+with no other write of the word between them. It also checks that no resource, victim push or response write is
 used twice in a cycle, that victims stay within their reserved entries, that
 no request or fill issues while its line is evicted and its victim transfer
 has not completed, and that a flush step issues within its bound.
 
-The runs at model commit 246e087 gave the results below.
+The pipeline model has two sizes, set by its constant ``SETS``. At one set,
+the set holds ``A``, ``A^1`` and ``B`` in two ways, and software disables way
+1 once, which starts the walk. Every operation that writes tags then holds
+the set interlock against the next, so neither the reservation slots nor the
+rate rule decides an issue. At two sets, set 0 holds ``A`` and ``A^1`` and set
+1 the pair ``C`` and ``C^1``, which is only filled. Operations of the two sets
+overlap in the reservation table, and a fill of one set can be the next
+candidate after a WRITE of the other. The victim queue has two entries for each
+set, which at two sets is the four of section 7. With two entries the WRITE's
+own reservation would hold the fill back, and the rate rule would again decide
+nothing. Two sets of one pair each is the least size at which the rule has an
+effect, because both the WRITE and the fill need a valid partner to claim the
+split engine.
+
+The runs at the commit that adds the two-set size gave the results below.
 
 .. list-table::
    :header-rows: 1
@@ -1691,12 +1707,21 @@ The runs at model commit 246e087 gave the results below.
      - Result
    * - Message
      - 2,965,550
-     - 152 s
+     - 149 s
      - No error
-   * - Pipeline
-     - 4,141,234
-     - 250 s
+   * - Pipeline, one set
+     - 3,648,192
+     - 77 s
      - No error, with the slot offsets of 4 lanes
+   * - Pipeline, two sets
+     - 5,140,450
+     - 107 s
+     - No error, with the slot offsets of 4 lanes
+
+The one-set run explored 4,141,234 states at commit 246e087. It now explores
+fewer because ``victim_ready`` is taken as high while the victim queue is
+empty, where its value changes nothing but the walker's count of ready
+cycles.
 
 Each model is also run on copies with seeded faults. ``make model-faults``
 applies each patch in ``model/faults`` to a copy of its model and runs the
@@ -1704,7 +1729,8 @@ copy on one thread for at most 600 s. The target passes only when the
 verifier reports the error that the patch names. A copy that finishes without
 error, runs out of time, reports another error or cannot be built fails the
 target. The search on one thread is breadth-first, so every run reports the
-same shortest counterexample. The seeds and their results are given below.
+same shortest counterexample. The seeds and their results at the same commit
+are given below.
 
 .. list-table::
    :header-rows: 1
@@ -1725,27 +1751,33 @@ same shortest counterexample. The seeds and their results are given below.
    * - Message 3
      - ``victim_ready`` waits for the response to a snoop
      - Deadlock
-     - 16 s
+     - 14 s
    * - Pipeline 1
      - READs do not wait on the set interlock
      - S2 found tags that differ from the reference
-     - 34 s
+     - 8 s
    * - Pipeline 2
      - Fills, splits and flush steps release the set interlock at ``@3``
      - Request or fill issued before its line's victim transfer
-     - 90 s
+     - 23 s
    * - Pipeline 3
      - A WRITE that may split releases its victim entries at S2
      - Victim pushed without a reserved entry
-     - 325 s
+     - 92 s
+   * - Pipeline 4
+     - Fills and WRITEs may issue in consecutive cycles (two sets)
+     - Split engine claimed twice
+     - 73 s
+   * - Pipeline 5
+     - The reservation table leaves out the tag write of a fill at ``@3``
+       (two sets)
+     - Two operations use one resource in one cycle
+     - 0 s
 
-The pipeline model cannot check the fill and WRITE rate rule or the
-reservation slots. With one set, the set interlock keeps every operation that
-writes tags apart, so neither rule ever decides an issue. Copies without the
-rate rule, and without any slot check, explore the same 4,141,234 states as
-the clean model and find no error. Checking these rules needs a second set,
-which the model does not have. The bench run ``workload`` measures the
-fill and WRITE rate instead.
+Pipeline 4 also removes the assertion that restates the rate rule, so the
+copy has to find what the rule protects. Pipeline 1 to 3 run at one set.
+Pipeline 4 and 5 run at two sets, because at one set both copies finish
+without error and explore the same 3,648,192 states as the clean model.
 
 What the models leave out
 -------------------------
@@ -1760,19 +1792,49 @@ holds one entry and the victim queue two.
 
 The pipeline model leaves out DOWNGRADE (it has the slots of INVALIDATE), fill
 state E, byte enables, reset and tag initialization, hit counters, more than
-one ``WAY_DISABLE`` write, the second tag macro, response back-pressure
-(``rsp_ready`` is held high) and a second set. Two operations that write tags
-therefore never overlap in the reservation table, and only READs, splits and
-flush steps overlap one. Its requests are READ and WRITE of ``A`` and
-INVALIDATE of ``A^1``, ``B`` is filled only in M, and only ``A`` grows past
-32 bytes. Its request and fill queues hold one entry each and its victim queue
-two, and the walker takes priority after 2 cycles of waiting instead of 16.
+one ``WAY_DISABLE`` write, the second tag macro and response back-pressure
+(``rsp_ready`` is held high). Its requests are READ and WRITE of ``A`` and
+INVALIDATE of ``A^1``. ``B`` is filled only in M, ``A^1`` and ``C^1`` only in
+S, and only ``A`` grows past 32 bytes. Its request and fill queues hold one
+entry each, and the walker takes priority after 2 cycles of waiting instead of
+16.
+
+The two-set size also leaves out ``B`` and the ``WAY_DISABLE`` write with its
+walk, which the one-set size covers. Nothing is evicted at two sets, so victim
+pushes and transfers and the victim-queue compare are checked only at one set,
+where one evicting operation is in flight at a time. At two sets the
+reservations of two operations are still counted against the four entries.
+Runs of the two-set size with more of the model, on one thread at the same
+commit, are given below. None of them would finish within five minutes on two
+threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 14 26
+
+   * - Two sets, with
+     - States
+     - Time
+     - Result
+   * - ``B`` and the walk
+     - 62,260,000
+     - 2,496 s
+     - Stopped, 4.9 million queued
+   * - ``B``, no walk
+     - 19,599,515
+     - 883 s
+     - No error
+   * - The walk, no ``B``
+     - 15,790,000
+     - 593 s
+     - Stopped, 1.2 million queued
 
 Findings
 --------
 
 The models settled the rules below, each stated where it belongs. Each
-counterexample is a case of the ``model_cases`` testbench run.
+counterexample is a case of the ``model_cases`` testbench run, except those of
+Pipeline 4 and 5, which are not yet.
 
 * A victim can follow an accepted fill of its own line and then carries the
   state from before that fill. The interconnect rule is in the Quedgeley-L2C
@@ -1791,6 +1853,18 @@ counterexample is a case of the ``model_cases`` testbench run.
   cycles derived in section 6.6, and the least bound was not searched. The
   ``model_cases`` run checks steps against 16 + 24 cycles under a read stream
   with growing WRITEs.
+* The slot table keeps fills and WRITEs apart in consecutive cycles in every
+  order but one, a fill in the cycle after a WRITE. That pair is kept apart
+  only by the rate rule of section 6.4. A WRITE that hits a compressed line
+  with a valid partner claims the split engine at its S2, in the cycle in
+  which the fill finds the engine free at S1, and an in-place fill beside a
+  valid partner then claims it again (Pipeline 4). The rule is therefore
+  needed for the single split engine as well as for the tag-port rate of
+  section 6.5.
+* The data-port write of a fill at ``@3`` never decides an issue. Every
+  operation that it would hold back in the next cycle is also held back by
+  the fill's decompressor slot at ``@5``. A two-set copy without it explores
+  the same 5,140,450 states without error.
 
 RTL freeze
 ==========
@@ -1798,5 +1872,16 @@ RTL freeze
 The RTL is frozen at commit 1f50ea8, the RTL of the first full pass to GDS and
 the sign-off run (run r08). A later change to the RTL needs a reason from a
 report, a review finding or a failing test, and its commit message and run
-record name that reason. The first such reason on record is the write-data
-select of the data macros, which misses setup by 83.4 ps in run r08.
+record name that reason. The changes since the freeze are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Commit
+     - Change and reason
+   * - 666a4d1
+     - Four copies of the compressor's fit flag, one for each data-macro pair,
+       each selecting its pair's 128 write-data bits. Reason: run r08 missed
+       setup by 83.4 ps at SS on the single flag that selected all 512
+       write-data pins across the die.

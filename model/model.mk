@@ -6,13 +6,13 @@ MODEL_BUILD    := $(BUILD)/model
 MODEL_THREADS  := 2
 MODEL_SECONDS  := 300
 MODEL_CFLAGS   := -std=c11 -O2 -mcx16 -pthread
-MODEL_NAMES    := messages pipeline
+MODEL_NAMES    := messages pipeline pipeline-two-sets
 
 RUMUR          ?= rumur
 MODEL_CC       ?= cc
 
 .PHONY: model model-faults model-python
-.PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.bin
+.PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.bin $(MODEL_BUILD)/pipeline-two-sets.m
 
 # ----------------------------------------------------------------------------
 # Murphi models
@@ -24,6 +24,16 @@ model: $(addprefix $(MODEL_BUILD)/,$(addsuffix .log,$(MODEL_NAMES)))
 
 $(MODEL_BUILD)/%.c: model/%.m
 	@mkdir -p $(MODEL_BUILD)
+	$(RUMUR) --threads $(MODEL_THREADS) --output $@ $<
+
+# The pipeline model also runs at two sets, its copy differing only in SETS
+$(MODEL_BUILD)/pipeline-two-sets.m: model/pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	sed 's/^  SETS          : 1;$$/  SETS          : 2;/' $< > $@.tmp
+	grep -q '^  SETS          : 2;$$' $@.tmp
+	mv $@.tmp $@
+
+$(MODEL_BUILD)/pipeline-two-sets.c: $(MODEL_BUILD)/pipeline-two-sets.m
 	$(RUMUR) --threads $(MODEL_THREADS) --output $@ $<
 
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c

@@ -9,18 +9,22 @@
 -- the reference's line, and every tag write must follow its own last read with
 -- no other write of the word between them.
 --
--- One set holds the pair A and A^1 and the line B in two ways that share one
--- tag word.
+-- The model has two sizes, chosen by SETS, and make runs both. At one set, the
+-- set holds the pair A and A^1 and the line B in two ways that share one tag
+-- word, and software disables way 1 once. At two sets, set 0 holds A and A^1
+-- and set 1 the pair C and C^1, and neither B nor the WAY_DISABLE write is
+-- present. Writers of the two sets then overlap in the reservation table, and
+-- only the fill and WRITE rate rule keeps a fill from issuing in the cycle
+-- after a WRITE.
 --
 -- Left out, to finish within five minutes on two threads: DOWNGRADE (it has
 -- the slots of INVALIDATE), fill state E, byte enables, reset and tag
 -- initialization, hit counters, more than one WAY_DISABLE write, a second tag
--- macro, response back-pressure (rsp_ready is held high; the message model
--- covers it), and a second set, so that two writers never overlap in the
--- reservation table; only READs, splits and flush steps overlap a writer. Requests are READ and WRITE of A and INVALIDATE of A^1, B is
--- filled only in M, and only A grows past 32 bytes. The request and fill queues hold one entry
--- each, the victim queue two, and the walker priority waits 2 cycles instead
--- of 16.
+-- macro and response back-pressure (rsp_ready is held high, and the message
+-- model covers it). Requests are READ and WRITE of A and INVALIDATE of A^1. B
+-- is filled only in M, A^1 and C^1 only in S, and only A grows past 32 bytes.
+-- The request and fill queues hold one entry each, the victim queue two for
+-- each set, and the walker priority waits 2 cycles instead of 16.
 
 -- ----------------------------------------------------------------------------
 -- Sizes and slot offsets
@@ -30,11 +34,11 @@ const
   LANES         : 4;
   WAYS          : 2;
   SETS          : 1;
-  LINES         : 3;
+  LINES         : 5;
   REQ_DEPTH     : 1;
   FILL_DEPTH    : 1;
   RSP_DEPTH     : 8;
-  VQ_DEPTH      : 2;
+  VQ_DEPTH      : 2 * SETS;
   AGES          : 10;
   PRIORITY_WAIT : 2;
   WALK_BOUND    : 24;
@@ -42,6 +46,8 @@ const
   LINE_A        : 0;
   LINE_A1       : 1;
   LINE_B        : 2;
+  LINE_C        : 3;
+  LINE_C1       : 4;
 
   LAST_INVAL    : 3;
   LAST_EVICT    : 6;
@@ -69,6 +75,7 @@ type
   Wait     : 0..PRIORITY_WAIT;
   Stall    : 0..WALK_BOUND+1;
   Use      : 0..8;
+  Mask     : 0..(1 << AGES) - 1;
 
   Data : record
     value : boolean;
@@ -147,6 +154,7 @@ type
 var
   -- pipeline
   pipe        : array [Age] of Op;
+  busy        : array [Resource] of Mask;
   tags        : array [SetIndex] of array [Way] of TagEntry;
   frames      : array [SetIndex] of array [Way] of array [Half] of Data;
   lru         : array [SetIndex] of Way;
@@ -185,7 +193,7 @@ var
 
 function setOf(l : Line) : SetIndex;
 begin
-  return 0;
+  if l = LINE_C | l = LINE_C1 then return 1; else return 0; endif;
 end;
 
 function pairOf(l : Line) : Pair;
@@ -195,23 +203,31 @@ end;
 
 function halfOf(l : Line) : Half;
 begin
-  if l = LINE_A1 then return 1; else return 0; endif;
+  if l = LINE_A1 | l = LINE_C1 then return 1; else return 0; endif;
 end;
 
 function lineAt(s : SetIndex; p : Pair; h : Half) : Line;
 begin
+  if s = 1 then
+    if h = 1 then return LINE_C1; else return LINE_C; endif;
+  endif;
   if p = 1 then return LINE_B; endif;
   if h = 1 then return LINE_A1; else return LINE_A; endif;
 end;
 
 function partnerOf(l : Line) : Line;
 begin
-  if l = LINE_A then return LINE_A1; else return LINE_A; endif;
+  switch l
+  case LINE_A:  return LINE_A1;
+  case LINE_A1: return LINE_A;
+  case LINE_C:  return LINE_C1;
+  else return LINE_C;
+  endswitch;
 end;
 
 function hasPartner(l : Line) : boolean;
 begin
-  return l = LINE_A | l = LINE_A1;
+  return l != LINE_B;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -536,18 +552,30 @@ end;
 -- Issue
 -- ----------------------------------------------------------------------------
 
+-- Bit o of busy[r] is set when an issued operation uses resource r o cycles
+-- from now. The table follows from the pipeline contents and adds no state.
+function slotFree(r : Resource; o : Age) : boolean;
+begin
+  return (busy[r] >> o) % 2 = 0;
+end;
+
 function slotsFree(k : Kind) : boolean;
 begin
-  for a : Age do
-    if a > 0 & !isundefined(pipe[a].kind) then
-      for r : Resource do
-        for o : Age do
-          if uses(k, r, o) & uses(pipe[a].kind, r, o + a) then return false; endif;
-        endfor;
-      endfor;
-    endif;
+  for r : Resource do
+    for o : Age do
+      if uses(k, r, o) & !slotFree(r, o) then return false; endif;
+    endfor;
   endfor;
   return true;
+end;
+
+procedure reserveSlots(k : Kind);
+begin
+  for r : Resource do
+    for o : Age do
+      if uses(k, r, o) & slotFree(r, o) then busy[r] := busy[r] + (1 << o); endif;
+    endfor;
+  endfor;
 end;
 
 function interlocked(s : SetIndex) : boolean;
@@ -656,6 +684,8 @@ begin
   elsif walkPending() then
     if walkWait < PRIORITY_WAIT then walkWait := walkWait + 1; endif;
   endif;
+
+  if !isundefined(pipe[0].kind) then reserveSlots(pipe[0].kind); endif;
 
   assert !(fillOrWrite & lastFillOrWrite) "fills and writes issued in consecutive cycles";
   lastFillOrWrite := fillOrWrite;
@@ -1114,10 +1144,12 @@ begin
 end;
 
 -- rsp_ready is held high: response back-pressure only delays acceptance
--- through the credit count, and the message model covers it
+-- through the credit count, and the message model covers it. victim_ready
+-- matters only while the victim queue holds a line, and the walker counts
+-- the cycles of an empty queue as ready ones.
 ruleset victimReady : boolean do
   rule "clock"
-    true
+    victimReady | vqCount > 0
   ==>
   var k : Kind;
   begin
@@ -1130,7 +1162,10 @@ ruleset victimReady : boolean do
       endif;
     endfor;
 
-    for r : Resource do usage[r] := 0; endfor;
+    for r : Resource do
+      busy[r] := busy[r] >> 1;
+      usage[r] := 0;
+    endfor;
     pushUse := 0;
     rspUse := 0;
 
@@ -1198,42 +1233,90 @@ begin
   inputCount := inputCount + 1;
 end;
 
-ruleset l : Line; k : Kind; value : boolean; big : boolean do
-  rule "core request"
-    (k = READ | k = INVAL | k = WRITE) & reqReady()
-    & (k = READ -> l = LINE_A) & (k = INVAL -> l = LINE_A1) & (k = WRITE -> l = LINE_A)
-    & (k != WRITE -> (!value & !big)) & (k = WRITE -> l != LINE_B)
-    & (l = LINE_A -> big = value) & (l != LINE_A -> (!big & !value))
+function lineData(value : boolean; big : boolean) : Data;
+var d : Data;
+begin
+  d.value := value;
+  d.big := big;
+  return d;
+end;
+
+rule "core reads A"
+  reqReady()
+==>
+begin
+  accept(false, READ, LINE_A, lineData(false, false), I);
+end;
+
+rule "core invalidates A^1"
+  reqReady()
+==>
+begin
+  accept(false, INVAL, LINE_A1, lineData(false, false), I);
+end;
+
+-- A has two values, a small one and one that grows past 32 bytes
+ruleset big : boolean do
+  rule "core writes A"
+    reqReady()
   ==>
-  var d : Data;
   begin
-    d.value := value;
-    d.big := big;
-    accept(false, k, l, d, I);
+    accept(false, WRITE, LINE_A, lineData(big, big), I);
   end;
 endruleset;
 
 -- The outside grants a line that the bank holds in S or not at all
-ruleset l : Line; g : Mesi; value : boolean; big : boolean do
-  rule "outside fill"
-    (g = S | g = M) & fillReady()
-    & (l = LINE_A -> big = value) & (l != LINE_A -> (!big & !value))
-    & (refState(l) = I | (refState(l) = S & g = M)) & (l = LINE_B -> g = M)
-    & (l = LINE_A1 -> g = S)
-    & !(exists i : InIndex do i < inputCount & input[i].fill & input[i].line = l endexists)
+function mayFill(l : Line; g : Mesi) : boolean;
+begin
+  return fillReady()
+         & (refState(l) = I | (refState(l) = S & g = M))
+         & !(exists i : InIndex do i < inputCount & input[i].fill & input[i].line = l endexists);
+end;
+
+ruleset modified : boolean; big : boolean do
+  rule "outside fills A"
+    mayFill(LINE_A, modified ? M : S)
   ==>
-  var d : Data;
   begin
-    d.value := value;
-    d.big := big;
-    accept(true, READ, l, d, g);
+    accept(true, READ, LINE_A, lineData(big, big), modified ? M : S);
   end;
 endruleset;
+
+rule "outside fills A^1"
+  mayFill(LINE_A1, S)
+==>
+begin
+  accept(true, READ, LINE_A1, lineData(false, false), S);
+end;
+
+rule "outside fills B"
+  SETS = 1 & mayFill(LINE_B, M)
+==>
+begin
+  accept(true, READ, LINE_B, lineData(false, false), M);
+end;
+
+-- An M fill of C in S beside a valid C^1 claims the split engine
+ruleset modified : boolean do
+  rule "outside fills C"
+    SETS = 2 & mayFill(LINE_C, modified ? M : S)
+  ==>
+  begin
+    accept(true, READ, LINE_C, lineData(false, false), modified ? M : S);
+  end;
+endruleset;
+
+rule "outside fills C^1"
+  SETS = 2 & mayFill(LINE_C1, S)
+==>
+begin
+  accept(true, READ, LINE_C1, lineData(false, false), S);
+end;
 
 -- One WAY_DISABLE write per run, of way 1. A grown line in way 0 then has no
 -- split target, and one in way 1 moves its partner to way 0.
 rule "software disables way 1"
-  !maskWritten
+  SETS = 1 & !maskWritten
 ==>
 begin
   maskWritten := true;
@@ -1251,6 +1334,7 @@ end;
 startstate
 begin
   undefine pipe;
+  for r : Resource do busy[r] := 0; endfor;
   undefine tags;
   undefine frames;
   undefine ref;
