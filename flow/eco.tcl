@@ -50,6 +50,10 @@ foreach adjustment $::env(ROUTE_ADJUSTMENTS) {
     }
     incr layer
 }
+# The database keeps no routing guides, and without them the detailed router
+# stopped (segmentation fault on r08's database). Every net is routed
+# globally first, and the repair then runs in the router's incremental mode.
+global_route -congestion_iterations $::env(ROUTE_ITERATIONS)
 global_route -start_incremental
 
 repair_design
