@@ -121,8 +121,8 @@ $(FLOW_STAMPS)/route.sha256: $(FLOW_OUT)/5_1_global.odb flow_always
 $(FLOW_STAMPS)/eco.sha256: $(FLOW_OUT)/5_route.odb flow_always
 	$(call write_stamp,$@,$(ROUTE_SETTINGS) $(EXTRACTION_RULES) $(ECO_HOLD_MARGIN),$(FLOW_OUT)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS))
 
-$(FLOW_STAMPS)/finish.sha256: $(FLOW_OUT)/5_3_eco.odb flow_always
-	$(call write_stamp,$@,$(ROUTE_SETTINGS) $(EXTRACTION_RULES),$(FLOW_OUT)/5_3_eco.odb $(FUNC_SDC) $(SHIFT_SDC) \
+$(FLOW_STAMPS)/finish.sha256: $(FLOW_OUT)/5_route.odb flow_always
+	$(call write_stamp,$@,$(ROUTE_SETTINGS) $(EXTRACTION_RULES),$(FLOW_OUT)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) \
 	    $(FINISH_SCRIPTS) $(KIT_DIR)/KLayout/asap7.lyt $(KIT_DIR)/MANIFEST)
 
 # ----------------------------------------------------------------------------
@@ -196,7 +196,9 @@ $(FLOW_OUT)/5_route.odb: $(FLOW_STAMPS)/route.sha256
 # ----------------------------------------------------------------------------
 
 # Repair with the extracted parasitics of the routed wires, then routing of
-# the changed nets
+# the changed nets. The stage is not yet part of finish and make signoff:
+# its detailed routing stopped on r08's database (segmentation fault, and
+# DRT-1231 on an untouched pin), so finish reads the routed database.
 .PHONY: eco
 eco: $(FLOW_OUT)/5_3_eco.odb
 
@@ -211,7 +213,7 @@ finish: $(FLOW_OUT)/6_final.gds
 
 $(FLOW_OUT)/6_final.gds: $(FLOW_STAMPS)/finish.sha256
 	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
-	INPUT_DB=$(FLOW_OUT)/5_3_eco.odb OUTPUT_PREFIX=$(FLOW_OUT)/6_final \
+	INPUT_DB=$(FLOW_OUT)/5_route.odb OUTPUT_PREFIX=$(FLOW_OUT)/6_final \
 	    $(OPENROAD) -log $(FLOW_LOGS)/6_1_finish.log flow/finish.tcl
 	for mode in func shift; do \
 	    INPUT_DB=$(FLOW_OUT)/6_final.odb SPEF=$(FLOW_OUT)/6_final.spef MODE=$$mode \
