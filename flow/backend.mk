@@ -99,7 +99,7 @@ CTS_SCRIPTS    := flow/common.tcl flow/clock_leaves.py flow/scan_enable_tree.py 
                   flow/stage_timing.tcl
 GRT_SCRIPTS    := flow/common.tcl flow/global_route.tcl flow/stage_timing.tcl flow/picture.tcl
 ROUTE_SCRIPTS  := flow/common.tcl flow/detail_route.tcl
-ECO_SCRIPTS    := flow/common.tcl flow/eco.tcl flow/stage_timing.tcl
+ECO_SCRIPTS    := flow/common.tcl flow/eco.tcl flow/eco_route.tcl flow/stage_timing.tcl
 FINISH_SCRIPTS := flow/common.tcl flow/finish.tcl flow/final_timing.tcl flow/stage_timing.tcl \
                   flow/clock_report.tcl flow/stream_gds.py flow/picture.tcl flow/cell_count.py
 
@@ -204,8 +204,10 @@ eco: $(FLOW_OUT)/5_3_eco.odb
 
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_STAMPS)/eco.sha256
 	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
-	INPUT_DB=$(FLOW_OUT)/5_route.odb OUTPUT_DB=$(FLOW_OUT)/5_3_eco.tmp.odb ECO_SPEF=$(FLOW_OUT)/5_3_eco_routed.spef \
+	INPUT_DB=$(FLOW_OUT)/5_route.odb OUTPUT_DB=$(FLOW_OUT)/5_3_eco_repaired.odb ECO_SPEF=$(FLOW_OUT)/5_3_eco_routed.spef \
 	    $(OPENROAD) -log $(FLOW_LOGS)/5_3_eco.log flow/eco.tcl
+	INPUT_DB=$(FLOW_OUT)/5_3_eco_repaired.odb OUTPUT_DB=$(FLOW_OUT)/5_3_eco.tmp.odb \
+	    $(OPENROAD) -log $(FLOW_LOGS)/5_3_eco_route.log flow/eco_route.tcl
 	mv $(FLOW_OUT)/5_3_eco.tmp.odb $@
 
 .PHONY: finish

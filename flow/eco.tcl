@@ -24,10 +24,24 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
 
-use_mode shift
-report_stage_timing 5_3_pre shift
-use_mode func
-report_stage_timing 5_3_pre func
+# Worst setup at SS and hold at FF of both modes, in ps
+proc worst_slacks {} {
+    set slacks {}
+    foreach mode {shift func} {
+        use_mode $mode
+        report_stage_timing 5_3_pre $mode
+        lappend slacks [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+        lappend slacks [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+    }
+    return $slacks
+}
+
+# A routed database that meets timing passes through unchanged
+if {[tcl::mathfunc::min {*}[worst_slacks]] >= 0} {
+    puts "eco: routed timing is met, nothing to repair"
+    write_db $::env(OUTPUT_DB)
+    exit
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -43,19 +57,6 @@ remove_fillers
 
 lassign $::env(SIGNAL_LAYERS) lowest highest
 set_routing_layers -signal M2-$highest -clock M4-$highest
-set layer 1
-foreach adjustment $::env(ROUTE_ADJUSTMENTS) {
-    if {$layer >= 2} {
-        set_global_routing_layer_adjustment M$layer $adjustment
-    }
-    incr layer
-}
-# The database keeps no routing guides, and without them the detailed router
-# stopped (segmentation fault on r08's database). Every net is routed
-# globally first, and the repair then runs in the router's incremental mode.
-global_route -congestion_iterations $::env(ROUTE_ITERATIONS)
-global_route -start_incremental
-
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_hold_macros_last $::env(ECO_HOLD_MARGIN)
@@ -100,31 +101,5 @@ dict for {name net} $touched {
     }
 }
 puts "eco: [dict size $touched] nets to route again"
-
-global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/5_3_eco_congestion.rpt
-
-# ----------------------------------------------------------------------------
-# Routing and fill
-# ----------------------------------------------------------------------------
-
-detailed_route \
-    -output_drc           $::env(FLOW_REPORTS)/5_3_eco_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose 1
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-set markers 0
-if {[file exists $::env(FLOW_REPORTS)/5_3_eco_drc.rpt]} {
-    set markers [llength [regexp -all -inline -line {^\s*violation type:} \
-                              [exec cat $::env(FLOW_REPORTS)/5_3_eco_drc.rpt]]]
-}
-set summary [open $::env(FLOW_REPORTS)/5_3_eco_summary.txt w]
-puts $summary [format "%-28s %8d" "Nets routed again" [dict size $touched]]
-puts $summary [format "%-28s %8d" "Router violations" $markers]
-close $summary
-puts [exec cat $::env(FLOW_REPORTS)/5_3_eco_summary.txt]
 
 write_db $::env(OUTPUT_DB)
