@@ -60,20 +60,20 @@ use_mode func
 estimate_parasitics -global_routing
 report_stage_timing 5_1_pre func
 
-# Repair with the routed wire estimates, then route the changed nets again
-global_route -start_incremental
+# Repair with the routed wire estimates. The incremental router stopped after
+# this repair in run r09 (GRT-0229, an edge usage of 65535 against 3400), so
+# the repaired placement is routed globally again from the start instead.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_hold_macros_last $::env(HOLD_MARGIN)
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
 
 use_mode shift
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+
+global_route -congestion_iterations $::env(ROUTE_ITERATIONS) -congestion_report_file $congestion
 check_placement -verbose
 
 estimate_parasitics -global_routing
