@@ -80,6 +80,13 @@ port, which is why it can lie above the latest Liberty figure.
    :start-after: .. begin clocks
    :end-before: .. end clocks
 
+The clock distribution was rebuilt after run r08 so that every sink sits on
+one balanced leaf level (Quedgeley-L2C specification, section Clock
+distribution). At the clock-tree stage of run r09, with placement parasitics,
+the ``clk`` sinks arrive between 369.1 and 419.0 ps at SS and between 193.2
+and 236.1 ps at FF, about 50 ps later than the mean of run r08, so the
+figures above will change with the next complete run.
+
 The port budgets of section 4 count from the mean arrival. The chip's tree
 should therefore be balanced so that this arrival lines up with the clock at
 the chip's registers on the other side of each port.

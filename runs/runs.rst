@@ -117,6 +117,50 @@ included. The record of each run follows the table.
      - 0 router markers
      - 44,741 (62.44%)
      - 92,360
+   * - r09-t1
+     - 1f50ea8
+     - leaf drivers of 16, no box; tree trial on r08's placement
+     - clock tree
+     - not repaired
+     - not repaired
+     - not repaired
+     - not run
+     - not run
+     - 44,741
+     - not counted
+   * - r09-t2
+     - 1f50ea8
+     - leaf drivers of 16 within 40 um, tree clusters of 10
+     - clock tree
+     - not repaired
+     - not repaired
+     - not repaired
+     - not run
+     - not run
+     - 44,741
+     - not counted
+   * - r09a
+     - 666a4d1
+     - 14f3ce1
+     - global routing, stopped with GRT-0229 after the repair
+     - -30.2
+     - -316.1
+     - -2.2
+     - 0 before the repair
+     - not run
+     - 44,741
+     - 87,516
+   * - r09
+     - 666a4d1
+     - d25446f
+     - see the record of r09
+     - see the record
+     - see the record
+     - see the record
+     - see the record
+     - see the record
+     - 44,741
+     - see the record
 
 Records
 =======
