@@ -140,8 +140,36 @@ Hold cells did not fall with the skew. Of the 8,753, 5,537 drive only scan
 inputs (SI) and 387 more drive SI among other loads: the chains are stitched
 by location before the leaf groups exist, so neighbours in a chain often sit
 on different leaf drivers, and the QN-to-SI path has no logic to absorb even
-20 ps of skew. Ordering each chain by leaf group is the next step and was not
-run.
+20 ps of skew.
+
+Trial r09-t3 took r09's leaf groups, reordered each chain so that the
+flip-flops of one leaf driver follow each other (each group entered where the
+chain first reached it, 17,349 of 17,441 positions changed), and ran the rest
+of the tree stage unchanged. The script was run from outside the repository
+and is not part of the flow, so the chain list of the stitch stage and the
+scan shift check do not know that order yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r09 tree stage
+     - r09-t3, chains by leaf group
+   * - Hold endpoints before repair (func, 10 ps margin)
+     - 9,208
+     - 4,039
+   * - Hold cells
+     - 8,753
+     - 3,822
+   * - Setup at SS, func
+     - -5.0 ps
+     - -6.6 ps
+   * - Hold at FF, func and shift
+     - +10.0 ps
+     - +10.0 ps
+
+Ordering the chains by leaf group in the stitch of the clock-tree stage, with
+its chain list, is the next step.
 
 The routed figures and the sign-off lines of r09 are in the sign-off record of
 that run.

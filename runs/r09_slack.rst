@@ -67,12 +67,16 @@ estimates (284 cells resized, 5 cloned) and hold to +2.5 ps with 7 cells at a
    * - 20 moved cells, full global routing first
      - ``detailed_route`` in the same session
      - stopped after iteration 0 with ``DRT-1231`` (``Pin u_rsp_queue.g_entry\[3\].held\[228\]$_DFF_P_/SE does not have access point``), a net that no change touched
-   * - Repair and routing in two sessions, retry on ``DRT-1231``
-     - see the sign-off record of r09
-     - see the sign-off record of r09
+   * - Repair, then routing in a session of its own (commit 93a8985)
+     - full global routing, then ``detailed_route`` with retries on ``DRT-1231``
+     - segmentation fault again, after track assignment, before the first
+       routing iteration
 
-Because the routing of the ECO did not complete, ``finish`` reads the routed
-database, and ``make eco`` is a target of its own (commit 0752c1b).
+The routing fails only on a database that the repair changed (the trial with
+20 moved cells and no repair reached the end of its first iteration), but the
+cause was not found. Because the routing of the ECO did not complete,
+``finish`` reads the routed database, and ``make eco`` is a target of its own
+(commit 0752c1b).
 
 Global routing of r09
 =====================

@@ -139,6 +139,17 @@ included. The record of each run follows the table.
      - not run
      - 44,741
      - not counted
+   * - r09-t3
+     - 666a4d1
+     - chains reordered by leaf group on r09's leaf groups (script outside the flow)
+     - clock tree
+     - -6.6
+     - -42.5
+     - 10.0
+     - not run
+     - not run
+     - 44,741
+     - not counted
    * - r09a
      - 666a4d1
      - 14f3ce1

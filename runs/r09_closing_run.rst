@@ -1,0 +1,58 @@
+=====================================================
+r09: closing run from a clean checkout (incomplete)
+=====================================================
+
+Run r09 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone
+with an empty build folder, on the RTL of commit 666a4d1 (the fit flag copies)
+and the flow of commit 14f3ce1. It did not reach sign-off.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Synthesis
+     - 64,299 cells, 17,441 flip-flops (r08: 62,251 and 17,438)
+   * - Floorplan
+     - core fixed at 189.162 x 236.520 um, 56.24% at start
+   * - Placement
+     - 80,709 cells (7,422 taps), 59.09%; func setup -2.0 ps at SS, hold
+       -5.7 ps at FF before repair; 1,181 input port buffers
+   * - Clock trees
+     - ``clk`` sinks 369.1 to 419.0 ps at SS, 193.2 to 236.1 ps at FF,
+       slew at most 46.0 ps at TT; func setup -5.0 ps (TNS -47.8 ps), hold
+       +10.0 ps at FF, shift setup +437.8 ps; 8,753 hold cells
+   * - Global routing, first attempt
+     - overflow 0 after 21 extra iterations (17 min); before repair setup
+       -434.2 ps and hold -105.3 ps with global-route parasitics; after repair
+       -30.2 ps and -2.2 ps; then ``GRT-0229`` in the incremental router
+   * - Global routing, second attempt
+     - flow of commit d25446f (routing again from the start after the
+       repair); see below
+
+The tree stage gave the same figures as the experiment build on the same
+commits, to the last digit, so the stages repeat at a fixed thread count.
+
+Global-route parasitics
+=======================
+
+Before the repair at global route the worst hold path ran from ``scan_in[13]``
+into a victim-queue flip-flop, whose clock passed a cluster buffer with
+191.2 ps of delay at FF:
+
+.. code-block:: text
+
+   147.8 ^ clkbuf_4_5_0_clk/Y (BUFx12_ASAP7_75t_L)
+   191.2  339.0 ^ clkbuf_leaf_113_clk/Y (BUFx8_ASAP7_75t_L)
+    30.2  369.3 ^ u_victim_queue.g_entry[0].u_gate.u_icg_clone17/GCLK (ICGx4_ASAP7_75t_L)
+   -105.3   slack (VIOLATED)
+
+``clknet_4_5_0_clk`` joins ten loads spread over about 60 by 58 um, one of
+them the pad in front of a macro's leaf buffer at the south edge. The balance
+step measured that net with the placement estimate of the clock layer, which
+understates the routed wire, so the clusters at its far end arrive later once
+the wire is routed. Keeping every tree net of the upper levels short (buffers
+along the trunk) or balancing with global-route parasitics is the next step.

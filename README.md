@@ -48,10 +48,12 @@ What changed, each with its run record in `runs/`:
 Open:
 - the closing `make signoff` of r09, and with it every routed figure;
 - setup and hold after routing; the ECO stage (`make eco`) is written, but
-  its detailed routing stopped on r08's database, so `finish` reads the routed
-  database without it;
+  its detailed routing stopped with a segmentation fault in both trials on
+  r08's repaired database, so `finish` reads the routed database without it;
 - hold cells: 8,753 after the tree (r08: 7,257), 5,924 of them on scan
-  inputs, because chains are stitched before the leaf groups exist;
+  inputs, because chains are stitched before the leaf groups exist; chains
+  ordered by leaf group took them to 3,822 in a trial outside the flow
+  (r09-t3);
 - the clock tree's skew with routed parasitics, which placement estimates
   understate (a level-4 tree net of r09 reached 191 ps of delay at FF at
   global route);
