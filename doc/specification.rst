@@ -1060,7 +1060,10 @@ Scan and clock gating
 Scan is full. The flow swaps the flip-flops for ``SDFH`` cells after synthesis,
 connecting each SE pin to ``scan_en`` and tying each SI pin to the cell's own
 QN output. After placement it stitches 16 chains by location, chains 0 to 14 on
-``clk`` and chain 15 on ``pclk``. No chain crosses a clock domain or ends on
+``clk`` and chain 15 on ``pclk``. Once the clock leaf groups exist (section
+Clock distribution), each chain is reordered so that the flip-flops of one
+leaf driver follow each other, which keeps the QN-to-SI paths off the skew
+between leaf drivers. No chain crosses a clock domain or ends on
 the first stage of a synchronizer. The netlist of run r08 has 17,438
 flip-flops, so a ``clk`` chain holds 1,158 or 1,159, and one load at the
 100 MHz shift clock takes about 11.6 us. The scan ports are timed in both

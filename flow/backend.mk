@@ -10,6 +10,7 @@ SCAN_CHAINS       := 16
 SCAN_APB_CHAIN    := 15
 SCAN_PORT_BUFFER  := BUFx2_ASAP7_75t_L
 CHAIN_FILE        := $(FLOW_OUT)/4_1_scan_chains.txt
+CHAIN_ORDER_FILE  := $(FLOW_OUT)/4_2_scan_chains.txt
 
 # ----------------------------------------------------------------------------
 # Clock tree settings
@@ -73,7 +74,7 @@ FILL_CELLS          := $(foreach flavour,$(subst SLVT,SL,$(subst LVT,L,$(FLOW_VT
                          $(addsuffix _ASAP7_75t_$(flavour),$(FILL_MASTERS)))
 EXTRACTION_RULES    := $(KIT_DIR)/rcx_patterns.rules
 
-export SCAN_CHAINS SCAN_APB_CHAIN SCAN_PORT_BUFFER CHAIN_FILE
+export SCAN_CHAINS SCAN_APB_CHAIN SCAN_PORT_BUFFER CHAIN_FILE CHAIN_ORDER_FILE
 export CLOCK_LEAF_SINKS CLOCK_LEAF_SPAN CLOCK_GATE_SIZES CLOCK_LEAF_SIZES CLOCK_MACRO_BUFFER CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_SPAN
 export CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_SLEW_LIMIT SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
 export ECO_HOLD_MARGIN
@@ -95,7 +96,7 @@ ROUTE_SETTINGS  = $(GRT_SETTINGS) $(FILL_CELLS)
 # ----------------------------------------------------------------------------
 
 STITCH_SCRIPTS := flow/common.tcl flow/scan_stitch.py flow/scan_place.tcl
-CTS_SCRIPTS    := flow/common.tcl flow/clock_leaves.py flow/scan_enable_tree.py flow/cts.tcl flow/clock_balance.tcl flow/cts_repair.tcl \
+CTS_SCRIPTS    := flow/common.tcl flow/clock_leaves.py flow/scan_reorder.py flow/scan_enable_tree.py flow/cts.tcl flow/clock_balance.tcl flow/cts_repair.tcl \
                   flow/stage_timing.tcl
 GRT_SCRIPTS    := flow/common.tcl flow/global_route.tcl flow/stage_timing.tcl flow/picture.tcl
 ROUTE_SCRIPTS  := flow/common.tcl flow/detail_route.tcl
@@ -107,7 +108,7 @@ $(FLOW_STAMPS)/stitch.sha256: $(FLOW_OUT)/3_place.odb flow_always
 	$(call write_stamp,$@,$(STITCH_SETTINGS),$(FLOW_OUT)/3_place.odb $(STITCH_SCRIPTS))
 
 $(FLOW_STAMPS)/cts.sha256: $(FLOW_OUT)/4_1_scan.odb flow_always
-	$(call write_stamp,$@,$(CTS_SETTINGS),$(FLOW_OUT)/4_1_scan.odb $(FUNC_SDC) $(SHIFT_SDC) $(CTS_SCRIPTS))
+	$(call write_stamp,$@,$(CTS_SETTINGS),$(FLOW_OUT)/4_1_scan.odb $(CHAIN_FILE) $(FUNC_SDC) $(SHIFT_SDC) $(CTS_SCRIPTS))
 
 $(FLOW_STAMPS)/clock_report.sha256: $(FLOW_OUT)/4_cts.odb flow_always
 	$(call write_stamp,$@,$(CLOCK_WIRE_LAYER) $(CLOCK_SLEW_LIMIT),$(FLOW_OUT)/4_cts.odb $(FUNC_SDC) flow/common.tcl flow/clock_report.tcl)
@@ -151,7 +152,9 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_STAMPS)/cts.sha256
 	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
 	INPUT_DB=$(FLOW_OUT)/4_1_scan.odb OUTPUT_DB=$(FLOW_OUT)/4_2_leaves.odb \
 	    bash flow/logged.sh $(FLOW_LOGS)/4_2_clock_leaves.log $(OPENROAD_PY) flow/clock_leaves.py
-	INPUT_DB=$(FLOW_OUT)/4_2_leaves.odb OUTPUT_DB=$(FLOW_OUT)/4_2_scan_enable.odb \
+	INPUT_DB=$(FLOW_OUT)/4_2_leaves.odb OUTPUT_DB=$(FLOW_OUT)/4_2_reordered.odb \
+	    bash flow/logged.sh $(FLOW_LOGS)/4_2_scan_reorder.log $(OPENROAD_PY) flow/scan_reorder.py
+	INPUT_DB=$(FLOW_OUT)/4_2_reordered.odb OUTPUT_DB=$(FLOW_OUT)/4_2_scan_enable.odb \
 	    bash flow/logged.sh $(FLOW_LOGS)/4_2_scan_enable_tree.log $(OPENROAD_PY) flow/scan_enable_tree.py
 	INPUT_DB=$(FLOW_OUT)/4_2_scan_enable.odb OUTPUT_DB=$(FLOW_OUT)/4_2_tree.odb \
 	    $(OPENROAD) -log $(FLOW_LOGS)/4_2_cts.log flow/cts.tcl

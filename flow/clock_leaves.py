@@ -112,7 +112,7 @@ for port in ("clk", "pclk"):
     for index, part in enumerate(parts):
         buffer = odb.dbInst_create(block, sized(leaf_sizes, len(part)), f"clkleaf_{port}_{index}")
         buffer.findITerm("A").connect(net)
-        leaf_net = new_net(f"clkleaf_{port}_{index}")
+        leaf_net = new_net(f"clkleaf_net_{port}_{index}")
         buffer.findITerm("Y").connect(leaf_net)
         for sink in part:
             sink.disconnect()
@@ -126,7 +126,7 @@ for port in ("clk", "pclk"):
     for index, iterm in enumerate(macro_pins):
         buffer = odb.dbInst_create(block, macro_master, f"clkleaf_{port}_macro{index}")
         buffer.findITerm("A").connect(net)
-        leaf_net = new_net(f"clkleaf_{port}_macro{index}")
+        leaf_net = new_net(f"clkleaf_net_{port}_macro{index}")
         buffer.findITerm("Y").connect(leaf_net)
         iterm.disconnect()
         iterm.connect(leaf_net)

@@ -168,8 +168,18 @@ scan shift check do not know that order yet.
      - +10.0 ps
      - +10.0 ps
 
-Ordering the chains by leaf group in the stitch of the clock-tree stage, with
-its chain list, is the next step.
+The order is now a step of the clock-tree stage (``flow/scan_reorder.py``,
+commit after a9053bf), which keeps each synchronizer's two stages together and
+writes its own chain list. On r09's leaf groups it changed 17,338 of 17,441
+positions, and the scan shift simulation passed all 16 chains on the netlist
+written after it, with the new list (``make scan_sim`` with that netlist and
+list, 246 s). The tree-stage figures above for r09 are without it, since r09
+was started before it.
+
+The same netlist first failed to compile in Icarus: ``clock_leaves.py`` gave
+each leaf buffer's output net its instance's name, which Verilog does not
+allow in one scope (``'clkleaf_pclk_3' has already been declared``). The nets
+now have names of their own. The netlists of r09 still carry the clash.
 
 The routed figures and the sign-off lines of r09 are in the sign-off record of
 that run.

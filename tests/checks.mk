@@ -22,7 +22,7 @@ endef
 
 # Inputs, each overridable on the command line
 SCAN_NETLIST        = $(or $(NETLIST),$(FLOW_OUT)/6_final.v)
-SCAN_CHAIN_REPORT   = $(or $(CHAINS),$(FLOW_OUT)/4_1_scan_chains.txt)
+SCAN_CHAIN_REPORT   = $(or $(CHAINS),$(FLOW_OUT)/4_2_scan_chains.txt)
 FOUR_STATE_NETLIST  = $(or $(NETLIST),$(FLOW_OUT)/1_synth.v)
 DESIGN_DB           = $(or $(DB),$(FLOW_OUT)/6_final.odb)
 PLACED_DESIGN_DB    = $(or $(PLACED_DB),$(FLOW_OUT)/3_place.odb)
