@@ -50,10 +50,14 @@ Open:
 - setup and hold after routing; the ECO stage (`make eco`) is written, but
   its detailed routing stopped with a segmentation fault in both trials on
   r08's repaired database, so `finish` reads the routed database without it;
-- hold cells: 8,753 after the tree (r08: 7,257), 5,924 of them on scan
-  inputs, because chains are stitched before the leaf groups exist; chains
-  ordered by leaf group took them to 3,822 in a trial outside the flow
-  (r09-t3);
+- hold cells: 8,753 after the tree in r09 (r08: 7,257), 5,924 of them on
+  scan inputs, because chains were stitched before the leaf groups exist;
+  chains ordered by leaf group took them to 3,822 in trial r09-t3, and that
+  order is now a step of the clock-tree stage (scan shift simulation 16 of 16
+  chains on its netlist), not yet in a full run;
+- the netlists of r09 give each free-register leaf buffer and its net one
+  name, which Icarus rejects; the flow now names the nets apart, so the next
+  run redoes the clock-tree stage;
 - the clock tree's skew with routed parasitics, which placement estimates
   understate (a level-4 tree net of r09 reached 191 ps of delay at FF at
   global route);
