@@ -1153,6 +1153,36 @@ on that target too. A macro buffer that arrives late is fed from a higher
 level of the tree, where its arrival comes closest to the target without
 passing it, and one that arrives early is padded as a cluster is.
 
+Tree as built
+-------------
+
+The tree of run r09 (RTL 666a4d1, flow 14f3ce1) is summarized below, with
+placement parasitics at the clock-tree stage. The routed figures are not yet
+available.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - SS
+     - FF
+   * - ``clk`` free registers (2,026)
+     - 378.0 to 415.1 ps
+     - 196.8 to 216.6 ps
+   * - ``clk`` gated registers (15,356)
+     - 369.1 to 419.0 ps
+     - 193.2 to 236.1 ps
+   * - ``clk`` macro clock pins (10)
+     - 390.5 to 405.5 ps
+     - 204.7 to 224.3 ps
+   * - ``pclk`` registers (59)
+     - 110.2 to 118.9 ps
+     - 55.3 to 60.1 ps
+
+The tree holds 1,208 clock-gate copies, 166 leaf buffers, 176 tree buffers
+and 333 pad buffers, and the worst clock-pin slew at TT is 46.0 ps.
+
 Floorplan
 =========
 
