@@ -4,7 +4,8 @@ r09: closing run from a clean checkout (incomplete)
 
 Run r09 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone
 with an empty build folder, on the RTL of commit 666a4d1 (the fit flag copies)
-and the flow of commit 14f3ce1. It did not reach sign-off.
+and the flow of commit 14f3ce1. It did not reach sign-off: the first attempt stopped in global routing, and
+the second did not finish detailed routing in the time available.
 
 Stages
 ======
@@ -30,8 +31,14 @@ Stages
        -434.2 ps and hold -105.3 ps with global-route parasitics; after repair
        -30.2 ps and -2.2 ps; then ``GRT-0229`` in the incremental router
    * - Global routing, second attempt
-     - flow of commit d25446f (routing again from the start after the
-       repair); see below
+     - flow of commit d25446f, from the same tree: repair with global-route
+       parasitics to -37.8 ps setup (27 endpoints) and -2.2 ps hold, then a
+       global routing from the start (overflow 0 after 21 extra iterations),
+       on whose wires setup is -200.7 ps at SS (TNS -37,121 ps) and hold
+       -39.8 ps at FF
+   * - Detailed routing
+     - started, and not finished when the work was landed;
+       finish, the sign-off run, the own checks and the views were not run
 
 The tree stage gave the same figures as the experiment build on the same
 commits, to the last digit, so the stages repeat at a fixed thread count.
@@ -56,3 +63,22 @@ step measured that net with the placement estimate of the clock layer, which
 understates the routed wire, so the clusters at its far end arrive later once
 the wire is routed. Keeping every tree net of the upper levels short (buffers
 along the trunk) or balancing with global-route parasitics is the next step.
+
+Routing again from the start
+============================
+
+The second global routing, of the repaired placement, gave other wires than
+the routing that the repair had read. Nets that the repair had left short now
+ran long, for example a ``BUFx2`` driving 35.9 fF and an ``AO22x2`` driving
+45.0 fF (226 ps of slew) on the worst path:
+
+.. code-block:: text
+
+   5_1_global func   setup SS  WNS    -200.7 ps  TNS    -37121.1 ps
+   5_1_global func   hold FF   WNS     -39.8 ps  TNS     -2966.7 ps
+   5_1_global shift  setup SS  WNS     413.3 ps  TNS         0.0 ps
+   5_1_global shift  hold FF   WNS     -39.8 ps  TNS     -3690.0 ps
+
+A repair that reads one routing and is then routed anew has no basis. The
+next step is a repair after the last global routing, or the incremental
+router without ``GRT-0229``.

@@ -93,4 +93,6 @@ incremental router failed on the repaired placement:
    Error: global_route.tcl, 69 GRT-0229
 
 The stage now routes the repaired placement globally from the start (commit
-d25446f).
+d25446f). In the second attempt that routing gave other wires than the repair
+had read, and setup fell from -37.8 ps to -200.7 ps at SS and hold from
+-2.2 ps to -39.8 ps at FF (record of r09).

@@ -164,14 +164,14 @@ included. The record of each run follows the table.
    * - r09
      - 666a4d1
      - d25446f
-     - see the record of r09
-     - see the record
-     - see the record
-     - see the record
-     - see the record
-     - see the record
+     - global routing, routed again from the start after the repair; detailed routing not finished
+     - -200.7
+     - -37,121.1
+     - -39.8
+     - 0
+     - not run
      - 44,741
-     - see the record
+     - not counted
 
 Records
 =======

@@ -37,7 +37,9 @@ What changed, each with its run record in `runs/`:
   as its reason), and hold repair first holds the nets into the macros. After
   the tree r09 has -5.0 ps setup at SS and +10.0 ps hold at FF; at global
   route the first attempt reached -30.2 ps and -2.2 ps before the global
-  router stopped with GRT-0229 (`runs/r09_slack.rst`).
+  router stopped with GRT-0229, and the second, which routes the repaired
+  placement again from the start, ended at -200.7 ps and -39.8 ps on its new
+  wires (`runs/r09_slack.rst`, `runs/r09_closing_run.rst`).
 - `electrical`: `scan_en` is rebuilt as a buffer tree by location after the
   gates are copied, and every input port has a buffer at its pin
   (`runs/r09_electrical.rst`).
@@ -46,7 +48,9 @@ What changed, each with its run record in `runs/`:
   counts to it.
 
 Open:
-- the closing `make signoff` of r09, and with it every routed figure;
+- the closing `make signoff` of r09, and with it every routed figure: its
+  first attempt stopped in global routing (GRT-0229), and its second had not
+  finished detailed routing when the work was landed;
 - setup and hold after routing; the ECO stage (`make eco`) is written, but
   its detailed routing stopped with a segmentation fault in both trials on
   r08's repaired database, so `finish` reads the routed database without it;
@@ -76,10 +80,10 @@ views`, one session per corner, tried on r08's database).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | WNS -83.4 ps routed, extracted (r08); -5.0 ps after the tree, -30.2 ps at global route (r09) | r08, r09 |
-| Scan shift clock, SS | 10 ns | WNS +391.6 ps routed (r08); +437.8 ps after the tree (r09) | r08, r09 |
+| Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | WNS -83.4 ps routed, extracted (r08); -5.0 ps after the tree, -200.7 ps at global route (r09) | r08, r09 |
+| Scan shift clock, SS | 10 ns | WNS +391.6 ps routed (r08); +413.3 ps at global route (r09) | r08, r09 |
 | APB clock | 5 ns, asynchronous | timed, crossings listed and passing | r08 |
-| Hold, FF | >= 0 | -4.4 ps routed (r08); +10.0 ps after the tree, -2.2 ps at global route (r09) | r08, r09 |
+| Hold, FF | >= 0 | -4.4 ps routed (r08); +10.0 ps after the tree, -39.8 ps at global route (r09) | r08, r09 |
 | Clock skew and slew | port registers within 46.9 ps of the mean, clock-pin slew 60 ps at TT | 72.0 ps and 190.2 ps routed (r08); sinks within 49.9 ps, slew 46.0 ps after the tree, placement parasitics (r09) | r08, r09 |
 | Hit latency | at most 7 cycles | 7 cycles | bench run workload, RTL 666a4d1, bench 5b2e193 |
 | Hit throughput | 64 bytes per cycle (68.3 GB/s) | 64.00 bytes per cycle over 1,200 hits | bench run workload, RTL 666a4d1, bench 5b2e193 |
