@@ -63,8 +63,8 @@ Open:
   name, which Icarus rejects; the flow now names the nets apart, so the next
   run redoes the clock-tree stage;
 - the clock tree's skew with routed parasitics, which placement estimates
-  understate (a level-4 tree net of r09 reached 191 ps of delay at FF at
-  global route);
+  understate (in r09 a cluster buffer at the end of a level-4 tree net of
+  about 120 um showed 191 ps of delay at FF with global-route parasitics);
 - survivors 4, 19 and 98 of the mutation draw, argued and not proven, and the
   limits of the pipeline model (no eviction at two sets).
 
