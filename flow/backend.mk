@@ -96,7 +96,7 @@ ROUTE_SETTINGS  = $(GRT_SETTINGS) $(FILL_CELLS)
 # ----------------------------------------------------------------------------
 
 STITCH_SCRIPTS := flow/common.tcl flow/scan_stitch.py flow/scan_place.tcl
-CTS_SCRIPTS    := flow/common.tcl flow/clock_leaves.py flow/scan_reorder.py flow/scan_enable_tree.py flow/cts.tcl flow/clock_balance.tcl flow/cts_repair.tcl \
+CTS_SCRIPTS    := flow/common.tcl flow/location_groups.py flow/clock_leaves.py flow/scan_reorder.py flow/scan_enable_tree.py flow/cts.tcl flow/clock_balance.tcl flow/cts_repair.tcl \
                   flow/stage_timing.tcl
 GRT_SCRIPTS    := flow/common.tcl flow/global_route.tcl flow/stage_timing.tcl flow/picture.tcl
 ROUTE_SCRIPTS  := flow/common.tcl flow/detail_route.tcl

@@ -2,10 +2,13 @@
 # clock_leaves.py  --  One level of leaf drivers for every clock sink
 # ----------------------------------------------------------------------------
 
-import math
 import os
+import sys
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from location_groups import centre, groups  # noqa: E402
 
 database = odb.dbDatabase.create()
 odb.read_db(database, os.environ["INPUT_DB"])
@@ -36,26 +39,6 @@ def sized(sizes, count):
 # its sinks and balances them, so gated, free and macro sinks share one level.
 
 
-def centre(iterm):
-    box = iterm.getInst().getBBox()
-    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
-
-
-# Recursive bisection along the longer side, down to groups of at most
-# leaf_sinks registers whose box is at most leaf_span round (half perimeter)
-def groups(sinks):
-    xs = [centre(sink)[0] for sink in sinks]
-    ys = [centre(sink)[1] for sink in sinks]
-    width, height = max(xs) - min(xs), max(ys) - min(ys)
-    if len(sinks) <= leaf_sinks and width + height <= leaf_span or len(sinks) == 1:
-        return [sinks]
-    axis = 0 if width >= height else 1
-    ordered = sorted(sinks, key=lambda sink: centre(sink)[axis])
-    parts = max(2, math.ceil(len(sinks) / leaf_sinks))
-    cut = (parts // 2) * len(sinks) // parts
-    return groups(ordered[:cut]) + groups(ordered[cut:])
-
-
 def place_at_centroid(inst, part):
     inst.setLocation(sum(centre(sink)[0] for sink in part) // len(part),
                      sum(centre(sink)[1] for sink in part) // len(part))
@@ -77,7 +60,7 @@ rows = []
 for gate in [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")]:
     output = gate.findITerm("GCLK").getNet()
     sinks = [iterm for iterm in output.getITerms() if iterm.isInputSignal()]
-    parts = groups(sinks)
+    parts = groups(sinks, leaf_sinks, leaf_span)
     for index, part in enumerate(parts[1:], start=1):
         clone = odb.dbInst_create(block, sized(gate_sizes, len(part)), f"{gate.getName()}_clone{index}")
         for pin in ("CLK", "ENA", "SE"):
@@ -108,7 +91,7 @@ for port in ("clk", "pclk"):
         elif iterm.getInst().getMaster().isSequential() and not iterm.getInst().getMaster().getName().startswith("ICG"):
             registers.append(iterm)
 
-    parts = groups(registers) if registers else []
+    parts = groups(registers, leaf_sinks, leaf_span) if registers else []
     for index, part in enumerate(parts):
         buffer = odb.dbInst_create(block, sized(leaf_sizes, len(part)), f"clkleaf_{port}_{index}")
         buffer.findITerm("A").connect(net)

@@ -2,10 +2,13 @@
 # scan_enable_tree.py  --  Buffer tree for scan_en by location
 # ----------------------------------------------------------------------------
 
-import math
 import os
+import sys
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from location_groups import centre, groups  # noqa: E402
 
 database = odb.dbDatabase.create()
 odb.read_db(database, os.environ["INPUT_DB"])
@@ -59,27 +62,6 @@ for net in old_nets:
 # ----------------------------------------------------------------------------
 # New tree
 # ----------------------------------------------------------------------------
-
-
-def centre(iterm):
-    box = iterm.getInst().getBBox()
-    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
-
-
-# Recursive bisection along the longer side, down to groups of at most size
-# pins within span (half perimeter)
-def groups(pins, size, span):
-    xs = [centre(pin)[0] for pin in pins]
-    ys = [centre(pin)[1] for pin in pins]
-    width, height = max(xs) - min(xs), max(ys) - min(ys)
-    if len(pins) <= size and width + height <= span or len(pins) == 1:
-        return [pins]
-    axis = 0 if width >= height else 1
-    ordered = sorted(pins, key=lambda pin: centre(pin)[axis])
-    parts = max(2, math.ceil(len(pins) / size))
-    cut = (parts // 2) * len(pins) // parts
-    return groups(ordered[:cut], size, span) + groups(ordered[cut:], size, span)
-
 
 level = 0
 levels = []

@@ -67,6 +67,12 @@ along the trunk) or balancing with global-route parasitics is the next step.
 Routing again from the start
 ============================
 
+The placement after the second global routing, with the eight data macros in
+two rows and the tag macros on the west side:
+
+.. image:: img/r09_global.png
+   :width: 60%
+
 The second global routing, of the repaired placement, gave other wires than
 the routing that the repair had read. Nets that the repair had left short now
 ran long, for example a ``BUFx2`` driving 35.9 fF and an ``AO22x2`` driving
