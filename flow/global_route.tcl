@@ -60,20 +60,37 @@ use_mode func
 estimate_parasitics -global_routing
 report_stage_timing 5_1_pre func
 
-# Repair with the routed wire estimates. The incremental router stopped after
-# this repair in run r09 (GRT-0229, an edge usage of 65535 against 3400), so
-# the repaired placement is routed globally again from the start instead.
+# Repair with the routed wire estimates. With global-route parasitics the
+# resizer routes each net that it changes again itself, so only the moves of
+# legalization are wrapped in the incremental router. Routing the repaired
+# placement again from the start (run r09) moved other nets' routes: setup
+# went from -37.8 ps in the repair's estimate to -200.7 ps. Starting the
+# incremental router ahead of the repair stopped with GRT-0229 (run r09a).
+# Should the incremental router stop, the placement is routed again from the
+# start, and the report 5_1_route_attempts.txt says so.
+proc legalize_routed {congestion} {
+    global_route -start_incremental
+    detailed_placement
+    if {[catch {global_route -end_incremental -congestion_report_file $congestion} message]} {
+        set notes [open $::env(FLOW_REPORTS)/5_1_route_attempts.txt a]
+        puts $notes "incremental global routing stopped ($message); routed again from the start"
+        close $notes
+        global_route -congestion_iterations $::env(ROUTE_ITERATIONS) -congestion_report_file $congestion
+    }
+}
+
 repair_design
+legalize_routed $congestion
+
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_hold_macros_last $::env(HOLD_MARGIN)
-detailed_placement
+legalize_routed $congestion
 
 use_mode shift
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-detailed_placement
-
-global_route -congestion_iterations $::env(ROUTE_ITERATIONS) -congestion_report_file $congestion
+legalize_routed $congestion
 check_placement -verbose
 
 estimate_parasitics -global_routing
