@@ -1866,8 +1866,15 @@ Findings
 --------
 
 The models settled the rules below, each stated where it belongs. Each
-counterexample is a case of the ``model_cases`` testbench run, except those of
-Pipeline 4 and 5, which are not yet.
+counterexample is a case of the ``model_cases`` testbench run. The case of
+Pipeline 4 accepts an M fill in place beside a valid partner one to three
+cycles after a WRITE that claims the split engine on the next set. A READ
+queued behind the fill must be answered at least 10 cycles after the WRITE,
+because the fill waits for the engine until the WRITE's commit. The case of
+Pipeline 5 accepts a fill one to five cycles after a fill of the next set, into
+an empty set or beside its partner in way 0. Both cases read every line back
+against the reference. On the RTL of commit d9e8662 they pass at 4 and 8
+lanes, and each fails on a copy of the RTL with its seed's fault.
 
 * A victim can follow an accepted fill of its own line and then carries the
   state from before that fill. The interconnect rule is in the Quedgeley-L2C

@@ -3361,6 +3361,89 @@ module l2c_bank_tb;
       end
   endtask
 
+  // A WRITE of A beside a valid A^1 claims the split engine at its S2, and
+  // an M fill of C beside a valid C^1 on the next set is accepted gap cycles
+  // after the WRITE. The fill must wait for the engine until the WRITE's
+  // commit (@8 at 8 lanes), so a READ queued behind it issues at the WRITE's
+  // @10 at the earliest and responds at least 10 cycles after the WRITE.
+  task automatic write_then_claiming_fill(int set, bit write_grows, bit fill_grows, int gap);
+    logic [29:0] a;
+    logic [29:0] c;
+    int          first;
+    int          waited;
+    longint      write_seen;
+    longint      read_seen;
+
+    a = model.line_address(70, set, 0);
+    c = model.line_address(70, set + 1, 0);
+    fill(a, ST_M, model.compressible_line());
+    fill(c, ST_S, model.compressible_line());
+    fill(a ^ 30'h1, ST_S, model.compressible_line());
+    fill(c ^ 30'h1, ST_S, model.compressible_line());
+    drain();
+    scenario(model.m_find(a) >= 0 && model.m_find(a ^ 30'h1) == model.m_find(a), "A paired with A^1");
+    scenario(model.m_find(c) >= 0 && model.m_find(c ^ 30'h1) == model.m_find(c), "C paired with C^1");
+
+    first = response_count;
+    write(a, write_grows ? model.make_line(RAW) : model.compressible_line());
+    wait_accepted();
+    wait_cycles(gap - 1);
+    fill(c, ST_M, fill_grows ? model.make_line(RAW) : model.compressible_line());
+    read(model.line_address(70, SETS - 1, 0));
+
+    write_seen = -1;
+    read_seen  = -1;
+    waited     = 0;
+    while (response_count < first + 2 && waited < 200) begin
+      @(sampled);
+      waited++;
+      if (response_count > first && write_seen < 0)
+        write_seen = cycle;
+      if (response_count > first + 1)
+        read_seen = cycle;
+    end
+    if (read_seen < 0)
+      fail("no response to the READ behind the fill of C");
+    else if (read_seen - write_seen < 10)
+      fail($sformatf("READ behind the fill of C answered %0d cycles after the WRITE of A, so the fill issued while the WRITE held the split engine",
+                     read_seen - write_seen));
+    drain();
+
+    read(a);
+    read(a ^ 30'h1);
+    read(c);
+    read(c ^ 30'h1);
+    drain();
+  endtask
+
+  // A fill of C on the next set is accepted gap cycles after a fill of A,
+  // and at a gap of 3 it would issue in the slot of A's tag write at @3.
+  // With partner set, C^1 waits in way 0, where a fill of C that lost its
+  // tag read would allocate and drop C^1.
+  task automatic fill_after_fill(int set, bit partner, int gap);
+    logic [29:0] a;
+    logic [29:0] c;
+
+    a = model.line_address(71, set, 0);
+    c = model.line_address(71, set + 1, 0);
+    if (partner) begin
+      fill(c ^ 30'h1, ST_S, model.compressible_line());
+      drain();
+    end
+
+    fill(a, ST_S, model.compressible_line());
+    wait_accepted();
+    wait_cycles(gap - 1);
+    fill(c, ST_S, model.compressible_line());
+    drain();
+    if (partner)
+      scenario(model.m_find(c) == 0 && model.m_find(c ^ 30'h1) == 0, "C paired with C^1 in way 0");
+
+    read_set(set);
+    read_set(set + 1);
+    drain();
+  endtask
+
   task automatic test_model_cases();
     logic [29:0] b;
     int          worst;
@@ -3428,6 +3511,17 @@ module l2c_bank_tb;
       split_against_disable(1'b0, lead);
       split_against_disable(1'b1, lead);
     end
+
+    // fill behind a WRITE that holds the split engine, on the other set
+    start_bench();
+    for (int gap = 1; gap <= 3; gap++)
+      for (int variant = 0; variant < 4; variant++)
+        write_then_claiming_fill(8 * (gap - 1) + 2 * variant, variant[0], variant[1], gap);
+
+    // fill on the other set in the slot of a fill's tag write
+    for (int gap = 1; gap <= 5; gap++)
+      for (int partner = 0; partner < 2; partner++)
+        fill_after_fill(24 + 4 * (gap - 1) + 2 * partner, partner[0], gap);
 
     // flush step bound while growing WRITEs hold sets in the read stream
     start_bench();
