@@ -66,6 +66,14 @@ ECO_HOLD_MARGIN     := 2
 # first routing (run r07) was horizontal on M4 and M6 at 41 and 43% average use.
 ROUTE_ADJUSTMENTS   := 0.50 0.45 0.40 0.20 0.25 0.15 0.25
 ROUTE_ITERATIONS    := 64
+# Lowest layer of the clock tree's upper nets (the leaf nets that reach the
+# registers route on the signal layers). On M4 and up, global routing of
+# run r10 took these nets around the congested M4 and M5: clknet_2_3_0_clk,
+# three pins 33 um apart, got 168 um of guides, and the clusters at the far
+# end of such nets arrived 209 ps later at FF than their neighbours (setup
+# -429.1 ps, hold -135.2 ps before repair). M6 and M7 have the lower
+# resistance and the lower use (39 and 23%), and the tree was sized with M5's.
+CLOCK_ROUTE_LAYER   := M6
 # Fill cells of each flavour in use, since a row gap beside an SLVT cell takes
 # an SLVT filler (DPL-0050). Decap cells are left out: they are placed after
 # routing, and their M1 shapes could break spacing to the routed wires.
@@ -80,7 +88,7 @@ export CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_SLEW_LIMIT SETUP_M
 export ECO_HOLD_MARGIN
 export CLOCK_PAD_BUFFER CLOCK_GROUP_PAD_BUFFER CLOCK_BALANCE_PERCENTILE CLOCK_BALANCE_TOLERANCE CLOCK_PAD_PASSES
 export SCAN_ENABLE_BUFFER SCAN_ENABLE_SINKS SCAN_ENABLE_SPAN SCAN_ENABLE_FANOUT
-export ROUTE_ADJUSTMENTS ROUTE_ITERATIONS FILL_CELLS EXTRACTION_RULES
+export ROUTE_ADJUSTMENTS ROUTE_ITERATIONS CLOCK_ROUTE_LAYER FILL_CELLS EXTRACTION_RULES
 
 STITCH_SETTINGS = $(SCAN_CHAINS) $(SCAN_APB_CHAIN) $(SCAN_PORT_BUFFER) $(FLOW_VT) $(THREADS)
 CTS_SETTINGS    = $(STITCH_SETTINGS) $(DONT_USE) $(CLOCK_LEAF_SINKS) $(CLOCK_LEAF_SPAN) $(CLOCK_GATE_SIZES) $(CLOCK_LEAF_SIZES) \
@@ -88,7 +96,7 @@ CTS_SETTINGS    = $(STITCH_SETTINGS) $(DONT_USE) $(CLOCK_LEAF_SINKS) $(CLOCK_LEA
                   $(CLOCK_BUFFERS) $(CLOCK_PAD_BUFFER) $(CLOCK_GROUP_PAD_BUFFER) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE) $(CLOCK_PAD_PASSES) \
                   $(SCAN_ENABLE_BUFFER) $(SCAN_ENABLE_SINKS) $(SCAN_ENABLE_SPAN) $(SCAN_ENABLE_FANOUT) \
                   $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT)
-GRT_SETTINGS    = $(CTS_SETTINGS) $(SIGNAL_LAYERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS)
+GRT_SETTINGS    = $(CTS_SETTINGS) $(SIGNAL_LAYERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS) $(CLOCK_ROUTE_LAYER)
 ROUTE_SETTINGS  = $(GRT_SETTINGS) $(FILL_CELLS)
 
 # ----------------------------------------------------------------------------
@@ -100,7 +108,7 @@ CTS_SCRIPTS    := flow/common.tcl flow/location_groups.py flow/clock_leaves.py f
                   flow/stage_timing.tcl
 GRT_SCRIPTS    := flow/common.tcl flow/global_route.tcl flow/stage_timing.tcl flow/picture.tcl
 ROUTE_SCRIPTS  := flow/common.tcl flow/detail_route.tcl
-ECO_SCRIPTS    := flow/common.tcl flow/eco.tcl flow/eco_route.tcl flow/stage_timing.tcl
+ECO_SCRIPTS    := flow/common.tcl flow/eco.tcl flow/stage_timing.tcl
 FINISH_SCRIPTS := flow/common.tcl flow/finish.tcl flow/final_timing.tcl flow/stage_timing.tcl \
                   flow/clock_report.tcl flow/stream_gds.py flow/picture.tcl flow/cell_count.py
 
@@ -207,10 +215,8 @@ eco: $(FLOW_OUT)/5_3_eco.odb
 
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_STAMPS)/eco.sha256
 	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
-	INPUT_DB=$(FLOW_OUT)/5_route.odb OUTPUT_DB=$(FLOW_OUT)/5_3_eco_repaired.odb ECO_SPEF=$(FLOW_OUT)/5_3_eco_routed.spef \
+	INPUT_DB=$(FLOW_OUT)/5_route.odb OUTPUT_DB=$(FLOW_OUT)/5_3_eco.tmp.odb ECO_SPEF=$(FLOW_OUT)/5_3_eco_routed.spef \
 	    $(OPENROAD) -log $(FLOW_LOGS)/5_3_eco.log flow/eco.tcl
-	INPUT_DB=$(FLOW_OUT)/5_3_eco_repaired.odb OUTPUT_DB=$(FLOW_OUT)/5_3_eco.tmp.odb \
-	    $(OPENROAD) -log $(FLOW_LOGS)/5_3_eco_route.log flow/eco_route.tcl
 	mv $(FLOW_OUT)/5_3_eco.tmp.odb $@
 
 .PHONY: finish

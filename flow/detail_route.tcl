@@ -12,7 +12,7 @@ read_guides $::env(GUIDES)
 # ----------------------------------------------------------------------------
 
 lassign $::env(SIGNAL_LAYERS) lowest highest
-set_routing_layers -signal M2-$highest -clock M4-$highest
+set_routing_layers -signal M2-$highest -clock $::env(CLOCK_ROUTE_LAYER)-$highest
 detailed_route \
     -output_drc           $::env(FLOW_REPORTS)/5_2_route_drc.rpt \
     -drc_report_iter_step 5 \

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  --  Timing repair on the routed database
+# eco.tcl  --  Timing repair on the routed database and routing of its changes
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/common.tcl
@@ -47,16 +47,50 @@ if {[tcl::mathfunc::min {*}[worst_slacks]] >= 0} {
 # Repair
 # ----------------------------------------------------------------------------
 
-# Every cell's master and place before the repair, to find the nets to reroute
-set before {}
+# Each signal net's pins, with their cells' masters and places. A net whose
+# list changes in the repair loses its wires: a new, resized or moved cell,
+# but also pins swapped on an unchanged cell and the loads of a removed
+# buffer. In the first version of this stage only nets on changed cells lost
+# their wires, and the detailed router stopped with a segmentation fault.
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set list {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend list [list [$inst getName] [[$iterm getMTerm] getName] \
+                              [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $list]
+    }
+    return $pins
+}
+set before [net_pins $block]
+set masters {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 remove_fillers
 
+# The routed nets are routed globally once more, so that the incremental
+# router knows every net's route; it then routes only the changed nets.
 lassign $::env(SIGNAL_LAYERS) lowest highest
-set_routing_layers -signal M2-$highest -clock M4-$highest
+set_routing_layers -signal M2-$highest -clock $::env(CLOCK_ROUTE_LAYER)-$highest
+set layer 1
+foreach adjustment $::env(ROUTE_ADJUSTMENTS) {
+    if {$layer >= 2} {
+        set_global_routing_layer_adjustment M$layer $adjustment
+    }
+    incr layer
+}
+global_route -congestion_iterations $::env(ROUTE_ITERATIONS) -allow_congestion
+global_route -start_incremental
+
+use_mode func
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_hold_macros_last $::env(ECO_HOLD_MARGIN)
@@ -68,8 +102,8 @@ use_mode func
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $masters $name] && [$inst getPlacementStatus] eq "PLACED"
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -79,27 +113,88 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Nets on a new, resized or moved cell lose their wires and are routed again
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+set after [net_pins $block]
+set changed 0
+dict for {name list} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $list} {
         continue
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
+    set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
+    incr changed
 }
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: $changed nets changed in the repair"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+# The router can stop on a pin it finds no access point for (DRT-1231), also
+# on nets that were not touched. Those nets lose their wires and the routing
+# runs again; at the third attempt every signal wire is routed anew.
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -output_drc           $::env(FLOW_REPORTS)/5_3_eco_drc.rpt \
+            -drc_report_iter_step 5 \
+            -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$attempt == 3 || [llength $pins] == 0} {
+        error "eco: detailed routing failed: $message"
+    }
+    set nets {}
+    if {$attempt == 1} {
+        foreach {match pin} $pins {
+            set iterm [$block findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                dict set nets [[$iterm getNet] getName] [$iterm getNet]
+            }
+        }
+    } else {
+        foreach net [$block getNets] {
+            if {![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: routing attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access,\
+          [dict size $nets] nets lose their wires"
+}
+
+# ----------------------------------------------------------------------------
+# Fill and checks
+# ----------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+set markers 0
+if {[file exists $::env(FLOW_REPORTS)/5_3_eco_drc.rpt]} {
+    set markers [llength [regexp -all -inline -line {^\s*violation type:} \
+                              [exec cat $::env(FLOW_REPORTS)/5_3_eco_drc.rpt]]]
+}
+set summary [open $::env(FLOW_REPORTS)/5_3_eco_summary.txt w]
+puts $summary [format "%-28s %8d" "Nets routed again" $changed]
+puts $summary [format "%-28s %8d" "Routing attempts" $attempt]
+puts $summary [format "%-28s %8d" "Router violations" $markers]
+close $summary
+puts [exec cat $::env(FLOW_REPORTS)/5_3_eco_summary.txt]
 
 write_db $::env(OUTPUT_DB)

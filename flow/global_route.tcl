@@ -19,10 +19,10 @@ set_kit_parasitics
 # Layers
 # ----------------------------------------------------------------------------
 
-# M1 holds the cell pins and rails, so signals start on M2. Clock nets stay on
-# M4 and above, where the tree was sized.
+# M1 holds the cell pins and rails, so signals start on M2. The clock tree's
+# upper nets stay on CLOCK_ROUTE_LAYER and above (see flow/backend.mk).
 lassign $::env(SIGNAL_LAYERS) lowest highest
-set_routing_layers -signal M2-$highest -clock M4-$highest
+set_routing_layers -signal M2-$highest -clock $::env(CLOCK_ROUTE_LAYER)-$highest
 
 set layer 1
 foreach adjustment $::env(ROUTE_ADJUSTMENTS) {

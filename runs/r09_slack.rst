@@ -71,6 +71,12 @@ estimates (284 cells resized, 5 cloned) and hold to +2.5 ps with 7 cells at a
      - full global routing, then ``detailed_route`` with retries on ``DRT-1231``
      - segmentation fault again, after track assignment, before the first
        routing iteration
+   * - Repair and routing in one session; every net whose pins, cells or
+       cell places changed loses its wires (679 nets, 40 of them by pin swaps)
+     - ``global_route -end_incremental``, then ``detailed_route`` with retries
+       on ``DRT-1231``
+     - segmentation fault again at the start of detailed routing, at 23 GB;
+       a backtrace was started and lost with the machine
 
 The routing fails only on a database that the repair changed (the trial with
 20 moved cells and no repair reached the end of its first iteration), but the
