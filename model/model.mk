@@ -57,18 +57,19 @@ MODEL_FAULT_NAMES   := $(basename $(notdir $(wildcard model/faults/*.patch)))
 .PRECIOUS: $(MODEL_FAULTS)/%.c $(MODEL_FAULTS)/%.bin
 
 # Each patch is named after its model and names the error that its copy must
-# report. make -k runs every seed when one of them fails.
+# report. patch writes to its standard output, because it refuses to create a
+# file under a build folder that is a symbolic link (ELOOP, GNU patch 2.8). make -k runs every seed when one of them fails.
 model-faults: $(addprefix $(MODEL_FAULTS)/,$(addsuffix .log,$(MODEL_FAULT_NAMES)))
 	@cat $(addsuffix .result,$(basename $^))
 
 $(MODEL_FAULTS)/messages-%.m: model/faults/messages-%.patch model/messages.m
 	@mkdir -p $(MODEL_FAULTS)
-	patch --batch --quiet --fuzz=0 --reject-file=- --output=$@.tmp model/messages.m $<
+	patch --batch --quiet --fuzz=0 --reject-file=- --output=- model/messages.m < $< > $@.tmp
 	mv $@.tmp $@
 
 $(MODEL_FAULTS)/pipeline-%.m: model/faults/pipeline-%.patch model/pipeline.m
 	@mkdir -p $(MODEL_FAULTS)
-	patch --batch --quiet --fuzz=0 --reject-file=- --output=$@.tmp model/pipeline.m $<
+	patch --batch --quiet --fuzz=0 --reject-file=- --output=- model/pipeline.m < $< > $@.tmp
 	mv $@.tmp $@
 
 # One thread keeps the search breadth-first, so a seed reports the same
