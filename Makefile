@@ -44,9 +44,9 @@ ci:
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_function -j 6
 
-ci-flow: global_checks
+ci-flow: floorplan_checks
 	$(MAKE) --no-print-directory four_state
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_OUT)/3_1_global.odb --out $(BUILD)/signoff/ci_early -j 4
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_OUT)/2_floorplan.odb --out $(BUILD)/signoff/ci_early -j 4
 
 # ----------------------------------------------------------------------------
 # Sign-off

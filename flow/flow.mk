@@ -226,17 +226,28 @@ check_floorplan_bad: $(FLOW_OUT)/3_place.odb
 	fi
 
 # ----------------------------------------------------------------------------
-# Checks after global placement (continuous integration)
+# Constraint and floorplan checks (continuous integration: floorplan)
 # ----------------------------------------------------------------------------
 
 # Both modes read their SDC with unmatched names as errors and stop on any
 # unconstrained endpoint; the floorplan check holds the outline, keep-outs,
-# pin sides, macro orientation and layers to their targets.
-.PHONY: global_checks
+# pin sides, macro orientation and layers to their targets. Continuous
+# integration runs them on the floorplan, where the constraints, macros, pins
+# and taps are final, because global placement alone takes about 14 minutes;
+# their timing figures there are without placement and only the constraint
+# checks count. global_checks runs the same on the globally placed database.
+.PHONY: floorplan_checks global_checks
+define stage_checks
+	@mkdir -p $(FLOW_OUT)/reports/$(2)
+	INPUT_DB=$(1) MODE=func SDC=$(FUNC_SDC) FLOW_REPORTS=$(FLOW_OUT)/reports/$(2) \
+	    $(OPENROAD) -log $(FLOW_LOGS)/$(2)_timing_func.log flow/timing_report.tcl
+	INPUT_DB=$(1) MODE=shift SDC=$(SHIFT_SDC) FLOW_REPORTS=$(FLOW_OUT)/reports/$(2) \
+	    $(OPENROAD) -log $(FLOW_LOGS)/$(2)_timing_shift.log flow/timing_report.tcl
+	INPUT_DB=$(1) bash flow/logged.sh $(FLOW_REPORTS)/check_floorplan_$(2).txt $(OPENROAD_PY) flow/check_floorplan.py
+endef
+
+floorplan_checks: $(FLOW_OUT)/2_floorplan.odb
+	$(call stage_checks,$<,floorplan)
+
 global_checks: $(FLOW_OUT)/3_1_global.odb
-	@mkdir -p $(FLOW_OUT)/reports/global
-	INPUT_DB=$< MODE=func SDC=$(FUNC_SDC) FLOW_REPORTS=$(FLOW_OUT)/reports/global \
-	    $(OPENROAD) -log $(FLOW_LOGS)/3_1_timing_func.log flow/timing_report.tcl
-	INPUT_DB=$< MODE=shift SDC=$(SHIFT_SDC) FLOW_REPORTS=$(FLOW_OUT)/reports/global \
-	    $(OPENROAD) -log $(FLOW_LOGS)/3_1_timing_shift.log flow/timing_report.tcl
-	INPUT_DB=$< bash flow/logged.sh $(FLOW_REPORTS)/check_floorplan_global.txt $(OPENROAD_PY) flow/check_floorplan.py
+	$(call stage_checks,$<,global)

@@ -138,10 +138,11 @@ The test command, which continuous integration runs:
     make ci
 
 It runs `signoff run signoff/l2c_bank.toml --only lock,design,bench,mutants,coverage`,
-and beside it the flow through global placement with its constraint and
+and beside it the flow through the floorplan with its constraint and
 floorplan checks, the four-state simulation of the synthesized netlist, then
-`signoff run --early` on the placed database. It ends with a line
-`ci: N passed, N failed`.
+`signoff run --early` on the floorplan database (constraints, exceptions and
+taps). Placement and every later stage run only in `make signoff`. It ends
+with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds every stage to GDS, runs the sign-off command in both
 modes at both corners, then the project's own checks (`make checks`: the scan
@@ -159,6 +160,7 @@ Other targets:
 | `make model` | the two Murphi protocol models, the pipeline model at one and at two sets (outside CI, about six minutes) |
 | `make model-faults` | each protocol model on copies with seeded faults, each of which must fail |
 | `make synth`, `floorplan`, `global`, `place` | the flow stages into `build/flow/` |
+| `make floorplan_checks`, `global_checks` | the constraint checks of both modes and the floorplan check, on the floorplan or the globally placed database |
 | `make unit-size` | cells by unit from a synthesis that keeps the hierarchy |
 | `make stitch`, `cts`, `global_route`, `route`, `finish` | scan chains, clock trees, routing, final database and GDS |
 | `make eco` | repair with the extracted parasitics of the routed database, then routing of the changed nets (not yet part of `finish`) |
