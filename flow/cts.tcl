@@ -75,6 +75,66 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Last trunk level beside its loads
+# ----------------------------------------------------------------------------
+
+# The tree builder keeps its buffers off the macros, so a branch point of the
+# H-tree that falls on a macro ends at the macro's edge. In run r10 the
+# last-level buffers of the east half stood at x = 102.8 um, up to 114 um
+# from the middle of their loads (clkbuf_4_5_0_clk: ten cluster buffers over
+# 36 by 68 um, 160 um of pins), and with global-route parasitics one of those
+# clusters arrived 150 ps after the others at FF. Each last-level buffer
+# whose loads' middle lies further than CLOCK_TRUNK_SLACK um away moves to
+# that middle (the centre of their bounding box, which bounds the longest
+# branch); legalization then finds it a site. Its own input net, a single
+# wire to one buffer, grows by as much.
+proc tree_buffer_level {name} {
+    if {[regexp {^clkbuf_(\d+)_\d+_0_clk$} $name -> level]} {
+        return $level
+    }
+    return -1
+}
+set moved 0
+foreach inst [$block getInsts] {
+    set level [tree_buffer_level [$inst getName]]
+    if {$level < 1} {
+        continue
+    }
+    set loads {}
+    set last 1
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm getInst] eq $inst} {
+            continue
+        }
+        if {[tree_buffer_level [[$iterm getInst] getName]] >= 0} {
+            set last 0
+        }
+        lappend loads $iterm
+    }
+    if {!$last || [llength $loads] == 0} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [$inst getLocation] old_x old_y
+    set distance [expr {abs($x - $old_x) + abs($y - $old_y)}]
+    if {$distance > $::env(CLOCK_TRUNK_SLACK) * [$block getDbUnitsPerMicron]} {
+        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+        incr moved
+        puts [format "cts: %s moves %.1f um to the middle of its %d loads" [$inst getName] \
+                  [expr {$distance / double([$block getDbUnitsPerMicron])}] [llength $loads]]
+    }
+}
+puts "cts: $moved last-level tree buffers moved"
+
+# ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
 
