@@ -8,10 +8,11 @@ source [file dirname [info script]]/common.tcl
 # is the corner of the specification's clock slew limit.
 read_db $::env(INPUT_DB)
 if {$::env(CORNER) eq "typical"} {
-    read_kit_liberty {typical TT}
+    set corners {typical TT}
 } else {
-    read_kit_liberty
+    set corners {slow SS fast FF}
 }
+read_kit_liberty $corners
 set ::clock_tree_built 1
 read_checked_sdc $::env(FUNC_SDC)
 set_kit_parasitics
@@ -20,7 +21,8 @@ if {$::env(PARASITICS) eq "placement"} {
     set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
     estimate_parasitics -placement
 } else {
-    foreach corner [sta::corner_names] {
+    # One parasitics file serves every corner of this session
+    foreach corner [dict keys $corners] {
         read_spef -corner $corner $::env(PARASITICS)
     }
 }
