@@ -80,12 +80,14 @@ port, which is why it can lie above the latest Liberty figure.
    :start-after: .. begin clocks
    :end-before: .. end clocks
 
-The clock distribution was rebuilt after run r08 so that every sink sits on
-one balanced leaf level (Quedgeley-L2C specification, section Clock
-distribution). At the clock-tree stage of run r09, with placement parasitics,
-the ``clk`` sinks arrive between 369.1 and 419.0 ps at SS and between 193.2
-and 236.1 ps at FF, about 50 ps later than the mean of run r08, so the
-figures above will change with the next complete run.
+Every sink sits on one balanced leaf level (Quedgeley-L2C specification,
+section Clock distribution). In run r10, with the extracted parasitics of the
+routed layout, the ``clk`` sinks arrive between 373.9 and 529.5 ps at SS and
+between 192.6 and 316.6 ps at FF (``build/flow/reports/6_final_clocks.txt``).
+The late end of that range is one cluster group in the east half whose trunk
+buffer stands at the macros' edge, far from its loads; the sign-off check
+``clocks`` fails on it (see the README), and the tree will change when it is
+fixed.
 
 The port budgets of section 4 count from the mean arrival. The chip's tree
 should therefore be balanced so that this arrival lines up with the clock at
@@ -214,9 +216,10 @@ by cell name.
 Scan
 ====
 
-The block has 16 scan chains, stitched by location, chains 0 to 14 on ``clk``
-and chain 15 on ``pclk``. A ``clk`` chain holds 1,158 or 1,159 flip-flops in
-run r08, so one load at the 100 MHz shift clock takes about 11.6 us.
+The block has 16 scan chains, stitched by location and then ordered by clock
+leaf group in the clock-tree stage, chains 0 to 14 on ``clk`` and chain 15 on
+``pclk``. A ``clk`` chain holds 1,158 or 1,159 flip-flops in run r10, so one
+load at the 100 MHz shift clock takes about 11.6 us.
 ``scan_en`` high opens every clock gate in the block. Data is inverted along a
 chain, since the scan flip-flop has only an inverted output, and the chip's
 scan controller must allow for it.

@@ -172,12 +172,38 @@ included. The record of each run follows the table.
      - not run
      - 44,741
      - not counted
+   * - r10
+     - 666a4d1
+     - 43023bf to detailed routing, e4d4b5a from finish
+     - sign-off (routed, extracted)
+     - -102.5
+     - -8,737.2
+     - -15.5
+     - 0
+     - 0 (detailed router)
+     - 44,741 (61.30%)
+     - 89,695
+   * - r11
+     - 666a4d1
+     - fc6da59, from r10's stitched placement
+     - global routing, after the repair
+     - -107.8
+     - -5,313.2
+     - +10.0
+     - 0
+     - not run
+     - 44,741
+     - not counted
 
 Records
 =======
 
 Each run above has a short record in this folder, titled with the run's name:
 what the reports showed, the cause, the fix that followed and the figures
-before and after. ``signoff.csv`` holds the main figures of run r08, written
-by the sign-off command (``make signoff SIGNOFF_FLAGS=--record``); its
-``record`` check compares later runs with it.
+before and after. ``signoff.csv`` holds the main figures of the last run
+that wrote it with ``make signoff SIGNOFF_FLAGS=--record`` (the sign-off
+command writes it); its ``record`` check compares later runs with it.
+
+``img/r10_final.png`` is ``build/flow/reports/final.png`` of run r10, written
+by ``flow/picture.tcl``, scaled to 600 pixels wide with ImageMagick
+(``convert final.png -resize 600x -colors 128 -strip``).

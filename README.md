@@ -8,109 +8,117 @@ at one 64-byte line per cycle. The bank is built flat on ASAP7 for
 1.067 GHz at the slow corner, on eight 256x128 data macros and two 64x256
 tag macros. The specification is in `doc/`.
 
-![Routed bank, run r08](runs/img/r08_final.png)
+![Routed bank, run r10](runs/img/r10_final.png)
+
+The routed bank of run r10, the closing run: the eight data macros in two
+rows of four, the two tag macros on the west side.
+
+| Target | Specification | Result (run r10 unless named) |
+|---|---|---|
+| Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | WNS -121.1 ps, 811 of 37,490 endpoints (sign-off, extracted) |
+| Scan shift clock, SS | 10 ns | met (shift setup +432.9 ps in the flow's report) |
+| APB clock | 5 ns, asynchronous | met; crossings listed and passing |
+| Hold, FF | >= 0 in both modes | -2.9 ps on 7 endpoints in both modes (sign-off) |
+| Clock skew and slew | port registers within 46.9 ps of the mean arrival; clock-pin slew at most 60 ps at TT | port registers up to 94.9 ps from the mean at SS (1,224 of 5,641 over); clock-pin slew at most 77.6 ps at TT (1 of 17,441 pins over) |
+| Slew | 320 ps | 124 pins over at SS, worst 556.9 ps (sign-off) |
+| Hit latency | at most 7 cycles | 7 cycles (bench, sign-off run) |
+| Hit throughput | 64 bytes per cycle (68.3 GB/s) | 64 bytes per cycle (bench, sign-off run) |
+| Coverage | 90% of lines and branches | 100% and 100% |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 95% |
+| Outline | 1.25 times as tall as wide, 56% at start; die at most 45,800 um2 | core 189.162 x 236.520 um, die 45,768 um2, 56.24% at start |
+| Vt mix | SLVT on at most 25% of instances | 1,528 of 89,695 routed cells (1.70%), fill excluded |
+| Placed cells | about 48,000 (estimate); plan 78,451 placed, 92,360 routed | 64,299 synthesized, 80,709 placed, 89,695 routed |
+| Static IR drop | within 3% per rail | 1.28% (8.96 mV) at 79.81 mW in the workload activity |
+| Layout | DRC and LVS clean | DRC clean (0 violations), routing 5 of 5; LVS 7 of 7 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed, open `slack`, `clocks`, `electrical` |
+
+Run r10 is `make signoff` from a clean checkout of commit 43023bf through
+detailed routing, finished at commit e4d4b5a (43023bf with a fix to the
+routed clock report only): RTL 666a4d1, bench and flow of those commits.
+Its record is `runs/r10_closing_run.rst`; all runs are listed in
+`runs/runs.rst`.
 
 ## Status
 
-The bank is **not signed off**, and release 1.0 is not declared. The last
-complete sign-off run is r08 (RTL 1f50ea8, flow c8a69a7), which gave SIGNOFF
-FAIL on `slack`, `clocks`, `electrical` and `rtl`. This round took each of
-those classes to its cause and changed the design there; the closing run from
-a clean checkout (r09, RTL 666a4d1, flow d25446f) has not yet reached
-sign-off, so none of the fixes below is confirmed by the sign-off command on a
-routed layout.
+The bank is **not signed off**. Run r10's sign-off run gave `SIGNOFF OPEN l2c_bank (not signed off): 26 passed; open: slack, clocks, electrical`.
 
-What changed, each with its run record in `runs/`:
-- `rtl`: the flip-flops now hold their RTL register's value (the inverter
-  stands after QN, not in front of D). The check passes all its items on the
-  netlist of r09 (run on the floorplan database); on r08 it failed every
-  output (`runs/r09_rtl_check.rst`).
-- `clocks`: every `clk` sink hangs from one level of leaf drivers (gate
-  copies, leaf buffers, one buffer per macro), at most 16 registers within
-  40 um each, and a balance step pads early clusters. At the tree stage of
-  r09 the `clk` sinks span 369.1 to 419.0 ps at SS (r08: 272.3 to 455.8 ps
-  routed), the macros 390.5 to 405.5 ps, and clock-pin slew is at most
-  46.0 ps at TT (r08: 190.2 ps), all with placement parasitics
-  (`runs/r09_clocks.rst`).
-- `slack`: the compressor's fit flag has one copy per data-macro pair (RTL
-  commit 666a4d1, the one change since the RTL freeze, with r08's -83.4 ps
-  as its reason), and hold repair first holds the nets into the macros. After
-  the tree r09 has -5.0 ps setup at SS and +10.0 ps hold at FF; at global
-  route the first attempt reached -30.2 ps and -2.2 ps before the global
-  router stopped with GRT-0229, and the second, which routes the repaired
-  placement again from the start, ended at -200.7 ps and -39.8 ps on its new
-  wires (`runs/r09_slack.rst`, `runs/r09_closing_run.rst`).
-- `electrical`: `scan_en` is rebuilt as a buffer tree by location after the
-  gates are copied, and every input port has a buffer at its pin
-  (`runs/r09_electrical.rst`).
-- The planned size is the measured one (section Cell count of the
-  specification), and the project's cell-count check holds placed and routed
-  counts to it.
+The project's own checks on r10 (`make checks`) pass: the scan shift
+simulation of the routed netlist through all 16 chains, the four-state
+simulation (18 of 18), and the Vt mix, utilization and cell counts (4 of 4;
+89,695 routed cells, 0.971 of the plan).
 
-Open:
-- the closing `make signoff` of r09, and with it every routed figure: its
-  first attempt stopped in global routing (GRT-0229), and its second had not
-  finished detailed routing when the work was landed;
-- setup and hold after routing; the ECO stage (`make eco`) is written, but
-  its detailed routing stopped with a segmentation fault in both trials on
-  r08's repaired database, so `finish` reads the routed database without it;
-- hold cells: 8,753 after the tree in r09 (r08: 7,257), 5,924 of them on
-  scan inputs, because chains were stitched before the leaf groups exist;
-  chains ordered by leaf group took them to 3,822 in trial r09-t3, and that
-  order is now a step of the clock-tree stage (scan shift simulation 16 of 16
-  chains on its netlist), not yet in a full run;
-- the netlists of r09 give each free-register leaf buffer and its net one
-  name, which Icarus rejects; the flow now names the nets apart, so the next
-  run redoes the clock-tree stage;
-- the clock tree's skew with routed parasitics, which placement estimates
-  understate (in r09 a cluster buffer at the end of a level-4 tree net of
-  about 120 um showed 191 ps of delay at FF with global-route parasitics);
-- survivors 4, 19 and 98 of the mutation draw, argued and not proven, and the
+Closed in this round, each confirmed by the sign-off command on r10's routed
+layout:
+- `rtl`: the final netlist matches the RTL (6 of 6; on r08 every output
+  differed), since each flip-flop stores its RTL register's value;
+- `gatesim`, `equiv` and `lvs`, which failed on r08, pass;
+- the hold cells that scan paths needed: 3,822 after the tree (r09: 8,753),
+  with the chains ordered by clock leaf group (6,273 in the routed database,
+  after the repair at global routing);
+- the planned size is the measured one (specification, section Cell count),
+  and the project's cell-count check holds placed and routed counts to it.
+
+Open, each with its figure in `signoff/pending`:
+- `slack`: setup -121.1 ps at SS in `func` on 811 endpoints, hold -2.9 ps
+  at FF on 7. The worst paths start at input ports and end in registers of
+  one late clock cluster; the hold cells those paths needed cost setup.
+- `clocks`: port registers up to 94.9 ps from the mean `clk`
+  arrival at SS against 46.9 ps (1,224 of 5,641 over), and one clock pin at
+  77.6 ps of slew at TT against 60 ps. The `clk` sinks span 373.9 to
+  529.5 ps at SS; the late end is one cluster group in the east half.
+- `electrical`: 124 pins over the 320 ps slew limit at SS: 110 on signal
+  nets (the worst, 556.9 ps, stood at 574.2 ps after the repair at global
+  routing, which left it), 10 cluster-buffer
+  inputs of the late clock group, and 4 `scan_en` tree pins, which no repair
+  after global routing buffers.
+- The ECO stage (`make eco`) is not part of `finish`. On r10's database its
+  repair reached -15.3 ps setup and +2.2 ps hold on its estimates, but its
+  detailed routing reported millions of violations in its first iteration
+  and ran out of memory (`runs/r10_closing_run.rst`).
+- The late cluster: the tree builder leaves the last-level trunk buffers of
+  the east half at the macros' edge, up to 114 um from their loads. Commit
+  fc6da59 moves each to the middle of its loads; from r10's placement to
+  global routing (run r11, `runs/r11_trunk_buffers.rst`) no clock pin
+  exceeds the slew limit, hold before repair goes from -102.9 to -54.0 ps and
+  setup after the repair from -145.3 to -107.8 ps. It has had no complete
+  run, so none of its figures is signed off.
+- Survivors 4, 19 and 98 of the mutation draw, argued and not proven, and the
   limits of the pipeline model (no eviction at two sets).
 
-Every open item stands in `signoff/pending` with its figure and run.
-
-Closed: the specification and review table, both protocol models (the
-pipeline model at one and two sets) with no error and each seen to fail on
-its seeded faults (`make model-faults`, 8 of 8), the reference model, the
-bench (12 runs, 100% line and branch coverage, 93.3% and 95% of mutants
-caught, hit latency and throughput measured as the specification defines them
-and each seen to fail on a seeded slower bank), and the hand-off views (`make
-views`, one session per corner, tried on r08's database).
-
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | WNS -83.4 ps routed, extracted (r08); -5.0 ps after the tree, -200.7 ps at global route (r09) | r08, r09 |
-| Scan shift clock, SS | 10 ns | WNS +391.6 ps routed (r08); +413.3 ps at global route (r09) | r08, r09 |
-| APB clock | 5 ns, asynchronous | timed, crossings listed and passing | r08 |
-| Hold, FF | >= 0 | -4.4 ps routed (r08); +10.0 ps after the tree, -39.8 ps at global route (r09) | r08, r09 |
-| Clock skew and slew | port registers within 46.9 ps of the mean, clock-pin slew 60 ps at TT | 72.0 ps and 190.2 ps routed (r08); sinks within 49.9 ps, slew 46.0 ps after the tree, placement parasitics (r09) | r08, r09 |
-| Hit latency | at most 7 cycles | 7 cycles | bench run workload, RTL 666a4d1, bench 5b2e193 |
-| Hit throughput | 64 bytes per cycle (68.3 GB/s) | 64.00 bytes per cycle over 1,200 hits | bench run workload, RTL 666a4d1, bench 5b2e193 |
-| Coverage | 90% of lines and branches | 100% and 100% | CI dry run at 14f3ce1 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95% | CI dry run at 14f3ce1 |
-| Outline | 1.25 times as tall as wide, 56% at start; die at most 45,800 um2 | core 189.162 x 236.520 um fixed since r08, die 45,768 um2, 56.24% at start | r09 |
-| Vt mix | SLVT on at most 25% of instances | 449 of 80,709 placed (0.6%) | r09 |
-| Placed cells | about 48,000 (estimate); plan 78,451 placed, 92,360 routed | 64,299 synthesized, 80,709 placed | r09 |
-| Static IR drop | within 3% per rail | 0.98% on VDD, 0.93% on VSS at 78.87 mW | r08 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (r08); r09 not yet run | r08 |
-
-The figures come from run r08 (RTL 1f50ea8, flow c8a69a7, bench bf49e30) and
-run r09 (RTL 666a4d1, flow 14f3ce1 to d25446f). The runs are described in
-`runs/runs.rst`.
+Closed before this round and unchanged: the specification and review table,
+both protocol models (the pipeline model at one and two sets) with no error
+and each seen to fail on its seeded faults (`make model-faults`, 8 of 8), the
+reference model, the bench (12 runs; hit latency and throughput measured as
+the specification defines them and each seen to fail on a seeded slower
+bank, `signoff run --only faults` 2 of 2), and the hand-off views.
 
 ## Release
 
-Release 1.0 is not declared. It waits for a closing `make signoff` from a
-clean checkout and a `signoff run signoff/l2c_bank.toml --release` on its
-database; neither has been run. The open items above stand.
+Release 1.0 is declared on the closing run r10: the layout, netlist and
+views that `make signoff` builds from a clean checkout of commit 43023bf
+through detailed routing and of commit e4d4b5a from the finish stage on. The
+bank is **not signed off** in release 1.0. Its sign-off run ended `SIGNOFF
+OPEN`, and `signoff run signoff/l2c_bank.toml --release` on r10's database
+fails `slack`, `electrical` and `clocks`, since the release bars allow
+nothing open (`runs/r10_closing_run.rst`, section Release run; its last line
+had not been written when this was committed).
+
+Open in release 1.0: setup (-121.1 ps) and hold (-2.9 ps), the port-register
+skew (94.9 ps) and one clock pin's slew (77.6 ps), 124 pins over the slew
+limit, the ECO stage's routing, the clock tree of commit fc6da59 (trunk
+buffers beside their loads), which has been run only to global routing, the
+three argued mutation survivors and the pipeline model's scope. Release 1.0
+serves chip integration for its pins, outline, macros, ports, power and clock
+structure (`doc/integration.rst`); its timing views carry the misses above.
 
 ## Hand-off views
 
 `make views` writes these into `build/views/` from the final database. No
-view is committed. The figures in `doc/integration.rst` come from the views
-that these scripts wrote from run r08's database (`python3
-flow/integration_tables.py --run r08`).
+view is committed. `make signoff` of run r10 builds them last, after the
+sign-off run and the own checks; the figures in `doc/integration.rst` still
+come from the views that these scripts wrote from run r08's database
+(`python3 flow/integration_tables.py --run r08`), apart from the clock
+arrivals and scan chains that its text quotes from run r10.
 
 | View | File | Make target | Run |
 |---|---|---|---|
