@@ -117,6 +117,12 @@ the block, from the hand-off constraints and parasitics of both corners.
    :start-after: .. begin budgets
    :end-before: .. end budgets
 
+In run r10 the block does not meet its side of the ``fill_*`` and ``req_*``
+input budgets at SS (the negative setup slacks above): those inputs end in
+registers of a clock cluster that arrives late, and the delay cells that
+their hold needed cost setup. Until the block is signed off, the chip should
+not take the budgets as met for these two groups.
+
 ``scan_en`` is held at 0 in the functional mode, and the registers ignore
 ``pwdata[31:8]`` (Quedgeley-L2C interface specification, section 5.1). In the
 scan shift mode every port has a budget of 4.5 ns against the 10 ns shift

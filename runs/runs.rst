@@ -175,10 +175,10 @@ included. The record of each run follows the table.
    * - r10
      - 666a4d1
      - 43023bf to detailed routing, e4d4b5a from finish
-     - sign-off (routed, extracted)
-     - -102.5
-     - -8,737.2
-     - -15.5
+     - sign-off (routed, extracted; figures of the sign-off command)
+     - -121.1
+     - -16,450
+     - -2.9
      - 0
      - 0 (detailed router)
      - 44,741 (61.30%)

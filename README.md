@@ -114,21 +114,20 @@ structure (`doc/integration.rst`); its timing views carry the misses above.
 ## Hand-off views
 
 `make views` writes these into `build/views/` from the final database. No
-view is committed. `make signoff` of run r10 builds them last, after the
-sign-off run and the own checks; the figures in `doc/integration.rst` still
-come from the views that these scripts wrote from run r08's database
-(`python3 flow/integration_tables.py --run r08`), apart from the clock
-arrivals and scan chains that its text quotes from run r10.
+view is committed. `make signoff` of run r10 built them last, after the
+sign-off run and the own checks, and the figures in `doc/integration.rst`
+come from those views, r10's final DEF and its sign-off report (`python3
+flow/integration_tables.py --run r10`).
 
 | View | File | Make target | Run |
 |---|---|---|---|
-| GDS | l2c_bank.gds | make views (after make finish) | r08 database |
-| LEF, pins and obstructions per layer | l2c_bank.lef | make views | r08 database |
-| Liberty at SS and FF | l2c_bank_slow.lib, l2c_bank_fast.lib | make views | r08 database |
-| Netlist | l2c_bank.v | make views | r08 database |
-| SPEF at SS and FF | l2c_bank_slow.spef, l2c_bank_fast.spef | make views | r08 database |
-| SDC of func and shift | l2c_bank_func.sdc, l2c_bank_shift.sdc | make views | r08 database |
-| Integration figures | doc/integration_figures.inc | python3 flow/integration_tables.py --run NAME | r08 |
+| GDS | l2c_bank.gds | make views (after make finish) | r10 database |
+| LEF, pins and obstructions per layer | l2c_bank.lef | make views | r10 database |
+| Liberty at SS and FF | l2c_bank_slow.lib, l2c_bank_fast.lib | make views | r10 database |
+| Netlist | l2c_bank.v | make views | r10 database |
+| SPEF at SS and FF | l2c_bank_slow.spef, l2c_bank_fast.spef | make views | r10 database |
+| SDC of func and shift | l2c_bank_func.sdc, l2c_bank_shift.sdc | make views | r10 database |
+| Integration figures | doc/integration_figures.inc | python3 flow/integration_tables.py --run NAME | r10 |
 
 ## Tools
 
