@@ -262,8 +262,12 @@ Release run
 
 ``signoff run signoff/l2c_bank.toml --release --out <own folder> -j 4`` was
 started on r10's database when the finish stage had written the GDS, beside
-the sign-off run. When this record was written the release run had
-judged 25 checks: ``slack``, ``electrical`` and ``clocks`` fail, since the
-release bars allow nothing open; the others that it had reached pass as in
-the sign-off run. Its last line had not yet been written; with three checks
-failed it cannot end in a pass.
+the sign-off run. It ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL l2c_bank (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels
+
+The release bars allow nothing open, so the three checks that the sign-off
+run left open on the pending list fail here; every other check passes as in
+the sign-off run. Release 1.0 is therefore declared not signed off.

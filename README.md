@@ -99,9 +99,9 @@ views that `make signoff` builds from a clean checkout of commit 43023bf
 through detailed routing and of commit e4d4b5a from the finish stage on. The
 bank is **not signed off** in release 1.0. Its sign-off run ended `SIGNOFF
 OPEN`, and `signoff run signoff/l2c_bank.toml --release` on r10's database
-fails `slack`, `electrical` and `clocks`, since the release bars allow
-nothing open (`runs/r10_closing_run.rst`, section Release run; its last line
-had not been written when this was committed).
+ended `SIGNOFF FAIL l2c_bank (not signed off): 27 passed; failed: slack,
+clocks, electrical`, since the release bars allow nothing open
+(`runs/r10_closing_run.rst`, section Release run).
 
 Open in release 1.0: setup (-121.1 ps) and hold (-2.9 ps), the port-register
 skew (94.9 ps) and one clock pin's slew (77.6 ps), 124 pins over the slew
