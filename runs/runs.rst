@@ -172,6 +172,17 @@ included. The record of each run follows the table.
      - not run
      - 44,741
      - not counted
+   * - r10, first start
+     - 666a4d1
+     - d9e8662 (clock trees' upper nets on M4 and up)
+     - global routing, before the repair; stopped when the machine was replaced
+     - -429.1
+     - not recorded
+     - -135.2
+     - 0
+     - not run
+     - 44,741
+     - not counted
    * - r10
      - 666a4d1
      - 43023bf to detailed routing, e4d4b5a from finish
@@ -183,6 +194,17 @@ included. The record of each run follows the table.
      - 0 (detailed router)
      - 44,741 (61.30%)
      - 89,695
+   * - r10 ECO trial
+     - 666a4d1
+     - 43023bf, ``make eco`` on r10's routed database
+     - ECO repair done (estimates); detailed routing stopped, out of memory
+     - -15.3 (repair estimate; -121.3 before)
+     - not recorded
+     - +2.2 (repair estimate; -2.9 before)
+     - not run
+     - 2,423,672 in iteration 0 at 60%
+     - 44,741
+     - not counted
    * - r11
      - 666a4d1
      - fc6da59, from r10's stitched placement

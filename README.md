@@ -13,24 +13,25 @@ tag macros. The specification is in `doc/`.
 The routed bank of run r10, the closing run: the eight data macros in two
 rows of four, the two tag macros on the west side.
 
-| Target | Specification | Result (run r10 unless named) |
-|---|---|---|
-| Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | WNS -121.1 ps, 811 of 37,490 endpoints (sign-off, extracted) |
-| Scan shift clock, SS | 10 ns | met (shift setup +432.9 ps in the flow's report) |
-| APB clock | 5 ns, asynchronous | met; crossings listed and passing |
-| Hold, FF | >= 0 in both modes | -2.9 ps on 7 endpoints in both modes (sign-off) |
-| Clock skew and slew | port registers within 46.9 ps of the mean arrival; clock-pin slew at most 60 ps at TT | port registers up to 94.9 ps from the mean at SS (1,224 of 5,641 over); clock-pin slew at most 77.6 ps at TT (1 of 17,441 pins over) |
-| Slew | 320 ps | 124 pins over at SS, worst 556.9 ps (sign-off) |
-| Hit latency | at most 7 cycles | 7 cycles (bench, sign-off run) |
-| Hit throughput | 64 bytes per cycle (68.3 GB/s) | 64 bytes per cycle (bench, sign-off run) |
-| Coverage | 90% of lines and branches | 100% and 100% |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 95% |
-| Outline | 1.25 times as tall as wide, 56% at start; die at most 45,800 um2 | core 189.162 x 236.520 um, die 45,768 um2, 56.24% at start |
-| Vt mix | SLVT on at most 25% of instances | 1,528 of 89,695 routed cells (1.70%), fill excluded |
-| Placed cells | about 48,000 (estimate); plan 78,451 placed, 92,360 routed | 64,299 synthesized, 80,709 placed, 89,695 routed |
-| Static IR drop | within 3% per rail | 1.28% (8.96 mV) at 79.81 mW in the workload activity |
-| Layout | DRC and LVS clean | DRC clean (0 violations), routing 5 of 5; LVS 7 of 7 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed, open `slack`, `clocks`, `electrical` |
+| Target | Specification | Result | Status | Run and commit |
+|---|---|---|---|---|
+| Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | WNS -121.1 ps, 811 of 37,490 endpoints | **missed** | r10 sign-off, commits 43023bf/e4d4b5a |
+| Scan shift clock, SS | 10 ns | WNS +432.9 ps | met | r10 sign-off, commits 43023bf/e4d4b5a |
+| APB clock | 5 ns, asynchronous | timed; crossings 5 of 5 | met | r10 sign-off, commits 43023bf/e4d4b5a |
+| Hold, FF | >= 0 in both modes | -2.9 ps on 7 endpoints in both modes | **missed** | r10 sign-off, commits 43023bf/e4d4b5a |
+| Clock skew | port registers within 46.9 ps of the mean arrival | up to 94.9 ps at SS (1,224 of 5,641 over) | **missed** | r10 sign-off, commits 43023bf/e4d4b5a |
+| Clock-pin slew | at most 60 ps at TT | 77.6 ps (1 of 17,441 pins over) | **missed** | r10 sign-off, commits 43023bf/e4d4b5a |
+| Slew | 320 ps | 124 pins over at SS, worst 556.9 ps | **missed** | r10 sign-off, commits 43023bf/e4d4b5a |
+| Hit latency | at most 7 cycles | 7 cycles | met | r10 sign-off bench, RTL 666a4d1, commit 43023bf |
+| Hit throughput | 64 bytes per cycle (68.3 GB/s) | 64 bytes per cycle | met | r10 sign-off bench, RTL 666a4d1, commit 43023bf |
+| Coverage | 90% of lines and branches | 100% and 100% | met | r10 sign-off, commits 43023bf/e4d4b5a |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 95% | met | r10 sign-off, commits 43023bf/e4d4b5a |
+| Outline | 1.25 times as tall as wide, 56% at start; die at most 45,800 um2 | core 189.162 x 236.520 um, die 45,768 um2, 56.24% at start | met | r10 make checks and sign-off, commit 43023bf |
+| Vt mix | SLVT on at most 25% of instances | 1,528 of 89,695 routed cells (1.70%), fill excluded | met | r10 make checks, commit e4d4b5a |
+| Placed cells | about 48,000 (estimate); plan 78,451 placed, 92,360 routed | 64,299 synthesized, 80,709 placed, 89,695 routed | within the plan's margins | r10 make checks, commit e4d4b5a |
+| Static IR drop | within 3% per rail | 1.28% (8.96 mV) at 79.81 mW in the workload activity | met | r10 sign-off, commits 43023bf/e4d4b5a |
+| Layout | DRC and LVS clean | 0 DRC violations, routing 5 of 5, LVS 7 of 7 | met | r10 sign-off, commits 43023bf/e4d4b5a |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (26 passed; open `slack`, `clocks`, `electrical`); release run SIGNOFF FAIL on the same three | **missed** | r10 sign-off and release runs, commit e4d4b5a |
 
 Run r10 is `make signoff` from a clean checkout of commit 43023bf through
 detailed routing, finished at commit e4d4b5a (43023bf with a fix to the
@@ -58,7 +59,7 @@ layout:
 - the planned size is the measured one (specification, section Cell count),
   and the project's cell-count check holds placed and routed counts to it.
 
-Open, each with its figure in `signoff/pending`:
+Open, the misses each with its figure in `signoff/pending`:
 - `slack`: setup -121.1 ps at SS in `func` on 811 endpoints, hold -2.9 ps
   at FF on 7. The worst paths start at input ports and end in registers of
   one late clock cluster; the hold cells those paths needed cost setup.
@@ -82,8 +83,18 @@ Open, each with its figure in `signoff/pending`:
   exceeds the slew limit, hold before repair goes from -102.9 to -54.0 ps and
   setup after the repair from -145.3 to -107.8 ps. It has had no complete
   run, so none of its figures is signed off.
-- Survivors 4, 19 and 98 of the mutation draw, argued and not proven, and the
-  limits of the pipeline model (no eviction at two sets).
+
+Weaknesses under which no check fails, so they stand here and not in
+`signoff/pending`:
+- survivors 4, 19 and 98 of the mutation draw are argued to change no port or
+  register (design review, section Mutation survivors), not proven, because
+  the prover cannot model the macros;
+- the two-set pipeline model evicts nothing, so two evicting operations that
+  push victims at once are checked only by the bench;
+- the flow's final timing report of r10 gives setup -102.5 ps and hold
+  -15.5 ps where sign-off and the ECO stage's own extraction give -121.1 ps
+  and -2.9 ps; the cause is not found, so that report is no stand-in for
+  sign-off.
 
 Closed before this round and unchanged: the specification and review table,
 both protocol models (the pipeline model at one and two sets) with no error
