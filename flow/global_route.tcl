@@ -79,7 +79,12 @@ proc legalize_routed {congestion} {
     }
 }
 
+# scan_en is held by case analysis in func, and the repair skips a held net,
+# so it is released while the repair runs: at global route in run r11 its
+# second-level buffers saw 1,586 ps of input slew.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 legalize_routed $congestion
 
 estimate_parasitics -global_routing
