@@ -14,10 +14,12 @@ if {$::env(CORNER) eq "typical"} {
 }
 read_kit_liberty $corners
 set ::clock_tree_built 1
-read_checked_sdc $::env(FUNC_SDC)
 set_kit_parasitics
 
+# The estimate needs the clocks to find the clock nets. Extracted parasitics
+# are read ahead of the constraints, as in flow/final_timing.tcl.
 if {$::env(PARASITICS) eq "placement"} {
+    read_checked_sdc $::env(FUNC_SDC)
     set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
     estimate_parasitics -placement
 } else {
@@ -25,6 +27,7 @@ if {$::env(PARASITICS) eq "placement"} {
     foreach corner [dict keys $corners] {
         read_spef -corner $corner $::env(PARASITICS)
     }
+    read_checked_sdc $::env(FUNC_SDC)
 }
 
 set block  [ord::get_db_block]
