@@ -91,7 +91,9 @@ global_route -congestion_iterations $::env(ROUTE_ITERATIONS) -allow_congestion
 global_route -start_incremental
 
 use_mode func
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_hold_macros_last $::env(ECO_HOLD_MARGIN)
 use_mode shift
@@ -128,6 +130,30 @@ dict for {name list} $after {
 }
 puts "eco: $changed nets changed in the repair"
 global_route -end_incremental
+
+# The global routing above gave every net guides, and the detailed router
+# routes each net that has guides over the wires that it keeps: on run r10's
+# database its first iteration reported 2,423,672 violations. With the guides
+# taken off the nets that kept their wires, so that only the 1,629 changed
+# nets were routed, it still reported 1,505,616 violations at 30% of its
+# first iteration, at the kept scan_en nets' pins. So every signal net loses
+# its wires, and the detailed router routes the whole block again on the
+# guides of the repaired placement.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unrouted
+    }
+}
+puts "eco: $unrouted further nets lose their wires"
+if {[info exists ::env(ECO_CHECKPOINT)]} {
+    write_db $::env(ECO_CHECKPOINT)
+}
 
 # ----------------------------------------------------------------------------
 # Detailed routing
