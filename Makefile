@@ -52,14 +52,20 @@ ci-flow: floorplan_checks
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Rebuilds every stage to GDS, runs the sign-off command in both modes at
-# both corners, the project's own checks and the hand-off views; any of them
-# failing fails the target. SIGNOFF_FLAGS=--record writes the run's figures
-# to runs/signoff.csv.
+# Rebuilds every stage to GDS, then runs the sign-off command in both modes
+# at both corners, the project's own checks and the hand-off views side by
+# side (each reads the finished database only; the checks and the views
+# write their logs to build/checks.log and build/views.log, printed at the
+# end); any of them failing fails the target. SIGNOFF_FLAGS=--record writes
+# the run's figures to runs/signoff.csv.
 .PHONY: signoff
 signoff: finish
 	@status=0; \
+	 $(MAKE) --no-print-directory checks > $(BUILD)/checks.log 2>&1 & checks=$$!; \
+	 $(MAKE) --no-print-directory views > $(BUILD)/views.log 2>&1 & views=$$!; \
 	 $(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	 $(MAKE) --no-print-directory checks || status=1; \
-	 $(MAKE) --no-print-directory views || status=1; \
+	 wait $$checks || { status=1; echo "make signoff: the project's checks failed"; }; \
+	 echo "==== make checks (build/checks.log)"; cat $(BUILD)/checks.log; \
+	 wait $$views || { status=1; echo "make signoff: the hand-off views failed"; }; \
+	 echo "==== make views (build/views.log)"; tail -n 25 $(BUILD)/views.log; \
 	 exit $$status
