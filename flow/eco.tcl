@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  --  Timing repair on the routed database and routing of its changes
+# eco.tcl  --  Timing repair on the routed database, then detailed routing again
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/common.tcl
@@ -217,7 +217,8 @@ if {[file exists $::env(FLOW_REPORTS)/5_3_eco_drc.rpt]} {
                               [exec cat $::env(FLOW_REPORTS)/5_3_eco_drc.rpt]]]
 }
 set summary [open $::env(FLOW_REPORTS)/5_3_eco_summary.txt w]
-puts $summary [format "%-28s %8d" "Nets routed again" $changed]
+puts $summary [format "%-28s %8d" "Nets changed in the repair" $changed]
+puts $summary [format "%-28s %8d" "Nets routed again in all" [expr {$changed + $unrouted}]]
 puts $summary [format "%-28s %8d" "Routing attempts" $attempt]
 puts $summary [format "%-28s %8d" "Router violations" $markers]
 close $summary
