@@ -216,6 +216,28 @@ included. The record of each run follows the table.
      - not run
      - 44,741
      - not counted
+   * - r12
+     - 666a4d1
+     - f5cffdc to global routing, c04d65a from global routing, 1952fb3 and 7ced027 from finish
+     - sign-off (routed, extracted; figures of the sign-off command)
+     - -134.3
+     - -10,940
+     - -2.7
+     - 0
+     - 0 (detailed router), 0 (sign-off)
+     - 44,741 (60.95%)
+     - 88,062
+   * - r13
+     - 666a4d1
+     - 79eb310 ECO stage on r10's routed database, finish 1952fb3
+     - sign-off of slack, electrical, clocks, drc and routing (ECO repaired, whole block routed again)
+     - -143.1
+     - -4,461
+     - +2.0 (shift), +3.8 (func)
+     - 0
+     - 0 (detailed router), drc passed
+     - 44,741
+     - 89,764
 
 Records
 =======
@@ -226,6 +248,7 @@ before and after. ``signoff.csv`` holds the main figures of the last run
 that wrote it with ``make signoff SIGNOFF_FLAGS=--record`` (the sign-off
 command writes it); its ``record`` check compares later runs with it.
 
-``img/r10_final.png`` is ``build/flow/reports/final.png`` of run r10, written
-by ``flow/picture.tcl``, scaled to 600 pixels wide with ImageMagick
+``img/r10_final.png`` and ``img/r12_final.png`` are
+``build/flow/reports/final.png`` of runs r10 and r12, written by
+``flow/picture.tcl``, scaled to 600 pixels wide with ImageMagick
 (``convert final.png -resize 600x -colors 128 -strip``).
