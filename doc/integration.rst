@@ -84,8 +84,8 @@ Every sink sits on one balanced leaf level (Quedgeley-L2C specification,
 section Clock distribution). In run r12, with the extracted parasitics of the
 routed layout, the ``clk`` sinks arrive between 363.6 and 511.9 ps at SS and
 between 188.2 and 278.0 ps at FF (``build/flow/reports/6_final_clocks.txt``).
-The late end of that range is the branch behind ``clkbuf_3_6_0_clk``, which
-clocks among others the data array's frame registers; the sign-off check
+The data array's frame registers, behind ``clkbuf_3_6_0_clk``, arrive at
+495.3 ps, near the late end of that range; the sign-off check
 ``clocks`` fails on the port registers' spread (67.3 ps from the mean at SS
 against 46.9 ps, see the README), and the tree will change when it is
 fixed.
