@@ -39,8 +39,8 @@ global routing), 1952fb3 (finish-stage reports) and 7ced027 (sign-off, checks
 and views side by side) were pulled before the stages that read them: RTL
 666a4d1, bench of f5cffdc, flow of 7ced027. Its record is
 `runs/r12_closing_run.rst`; all runs are listed in `runs/runs.rst`. Commits
-after 7ced027 change the ECO stage, which is not part of `make signoff`, and
-the records only.
+after 7ced027 change the ECO stage, which is not part of `make signoff`, the
+records and the documents only.
 
 ## Status
 
