@@ -85,6 +85,16 @@ every net was routed anew: the worst path of r13,
 had not seen as critical. Total negative slack fell to a quarter and every
 hold miss was mended.
 
+Layout
+======
+
+.. image:: img/r13_final.png
+
+The layout of r13 after the ECO stage and the finish stage
+(``build/flow/reports/final.png``, scaled as the other pictures in this
+folder): the same placement as r10 with 32 hold cells, 31 slew buffers and
+6 clones added, and every signal net routed again.
+
 Sign-off
 ========
 

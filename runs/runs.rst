@@ -227,6 +227,17 @@ included. The record of each run follows the table.
      - 0 (detailed router), 0 (sign-off)
      - 44,741 (60.95%)
      - 88,062
+   * - r13, first trial
+     - 666a4d1
+     - ECO stage with guides taken off the nets that kept their wires, on r10's routed database
+     - ECO detailed routing, first iteration; stopped
+     - -15.3 (repair estimate; -121.3 before)
+     - not recorded
+     - +2.2 (repair estimate; -2.9 before)
+     - not run
+     - 1,505,616 at 30% of iteration 0
+     - 44,741
+     - not counted
    * - r13
      - 666a4d1
      - 79eb310 ECO stage on r10's routed database, finish 1952fb3
@@ -248,7 +259,7 @@ before and after. ``signoff.csv`` holds the main figures of the last run
 that wrote it with ``make signoff SIGNOFF_FLAGS=--record`` (the sign-off
 command writes it); its ``record`` check compares later runs with it.
 
-``img/r10_final.png`` and ``img/r12_final.png`` are
-``build/flow/reports/final.png`` of runs r10 and r12, written by
+``img/r10_final.png``, ``img/r12_final.png`` and ``img/r13_final.png`` are
+``build/flow/reports/final.png`` of runs r10, r12 and r13, written by
 ``flow/picture.tcl``, scaled to 600 pixels wide with ImageMagick
 (``convert final.png -resize 600x -colors 128 -strip``).
