@@ -88,6 +88,13 @@ HOLD_BUFFER_PERCENT := 30
 # small hold margin.
 ECO_HOLD_MARGIN     := 2
 
+# Hold margin of the repair at global routing. In run r14 a4 a margin of 10 ps
+# there ended at +2.7 ps at FF and -2.9 ps at SS on the stage's own report
+# (legalization and the shift-mode repair after it), and routed at -0.5 and
+# -6.9 ps on input-port paths into u_fill_queue; run r12 lost 12.7 ps from
+# global routing to routed.
+ROUTE_HOLD_MARGIN   := 22
+
 # Rounds of that repair, each followed by detailed routing of the block, that
 # the finish stage reads after: 0 (the routed database), 1 (5_3_eco.odb) or
 # 2 (5_4_eco.odb, a second round on the first round's extracted parasitics,
@@ -137,7 +144,7 @@ EXTRACTION_RULES    := $(KIT_DIR)/rcx_patterns.rules
 export SCAN_CHAINS SCAN_APB_CHAIN SCAN_PORT_BUFFER CHAIN_FILE CHAIN_ORDER_FILE
 export CLOCK_LEAF_SINKS CLOCK_LEAF_SPAN CLOCK_GATE_SIZES CLOCK_LEAF_SIZES CLOCK_MACRO_BUFFER CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_SPAN
 export CLOCK_TRUNK_SLACK CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_SLEW_LIMIT SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
-export ECO_HOLD_MARGIN ECO_ROUNDS
+export ECO_HOLD_MARGIN ECO_ROUNDS ROUTE_HOLD_MARGIN
 export CLOCK_TREE_MODE CLOCK_TRUNK_ALL_LEVELS CLOCK_ROUTE_PAD_BUFFER CLOCK_ROUTE_PAD_STEP CLOCK_ROUTE_TOLERANCE CLOCK_ROUTE_ROUNDS CLOCK_ROUTE_MAX_PADS
 export JUDGE_SINK_SPREAD JUDGE_PORT_SKEW
 export CLOCK_PAD_BUFFER CLOCK_GROUP_PAD_BUFFER CLOCK_BALANCE_PERCENTILE CLOCK_BALANCE_TOLERANCE CLOCK_PAD_PASSES
@@ -152,7 +159,7 @@ CTS_SETTINGS    = $(STITCH_SETTINGS) $(DONT_USE) $(CLOCK_LEAF_SINKS) $(CLOCK_LEA
                   $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(CLOCK_TREE_MODE) $(CLOCK_TRUNK_ALL_LEVELS)
 GRT_SETTINGS    = $(CTS_SETTINGS) $(SIGNAL_LAYERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS) $(CLOCK_ROUTE_LAYER) \
                   $(CLOCK_ROUTE_PAD_BUFFER) $(CLOCK_ROUTE_PAD_STEP) $(CLOCK_ROUTE_TOLERANCE) $(CLOCK_ROUTE_ROUNDS) $(CLOCK_ROUTE_MAX_PADS) \
-                  $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN)
+                  $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN) $(ROUTE_HOLD_MARGIN)
 ROUTE_SETTINGS  = $(GRT_SETTINGS) $(FILL_CELLS)
 
 # ----------------------------------------------------------------------------

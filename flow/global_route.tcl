@@ -118,12 +118,20 @@ legalize_routed $congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_hold_macros_last $::env(HOLD_MARGIN)
+repair_hold_macros_last $::env(ROUTE_HOLD_MARGIN)
 legalize_routed $congestion
 
 use_mode shift
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+legalize_routed $congestion
+
+# The shift repair and legalization move cells after the func hold repair
+# (run r14 a4: +2.7 ps at FF against a 10 ps margin), so func is repaired
+# once more on the legalized placement
+use_mode func
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 legalize_routed $congestion
 check_placement -verbose
 
