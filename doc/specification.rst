@@ -389,8 +389,8 @@ set has been walked.
 A ``WAY_DISABLE`` write during tag initialization records the mask and starts
 no walk, because all lines are being invalidated. Without this rule the walk
 would read tags that initialization had not yet written and send random dirty
-victims. A write performed in the first cycle after ``rst_n`` rises already
-finds ``INIT_BUSY`` set.
+victims. A write that reaches the core in the first cycle after ``rst_n``
+rises is performed one cycle later (section 9.1) and finds ``INIT_BUSY`` set.
 
 Compressed format
 =================
@@ -990,9 +990,9 @@ given below.
        stays high with its read data and error flag until the synchronized
        request falls
      - The initialization walk of section 3.5 runs, with ``INIT_BUSY`` set.
-       Register accesses are performed, including one that waited through the
-       reset. ``req_ready`` and ``fill_ready`` rise when the walk ends, and all
-       lines are then absent
+       Register accesses are performed from the second cycle on, including
+       one that waited through the reset. ``req_ready`` and ``fill_ready``
+       rise when the walk ends, and all lines are then absent
    * - ``presetn``
      - The APB interface in ``pclk``. Its request level, ``pready`` and
        ``pslverr`` fall, an access in progress is dropped and never completed,
@@ -1009,6 +1009,78 @@ The core's acknowledge falls only after the synchronized request has fallen,
 and a core reset never shortens it. A one-cycle acknowledge cut by ``rst_n``
 would otherwise be missed by ``pclk`` or would raise ``pready`` with cleared
 read data.
+
+Core reset copies
+-----------------
+
+``rst_n`` is registered once in each unit, and the unit's registers are
+cleared by that copy, one edge after the pin. The pin then drives the copies
+and the few registers named below instead of every control register in the
+bank, so its paths fit the core side's input budget. The copies are given
+below. Each is kept as a flip-flop of its own in synthesis and is stitched into
+a scan chain like any other flip-flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Unit
+     - Copy
+     - Registers that it clears
+   * - Request queue
+     - ``u_request_queue.rst_copy_n``
+     - Entry valid bits and pointers, and ``req_ready`` together with the pin
+   * - Fill queue
+     - ``u_fill_queue.rst_copy_n``
+     - Entry valid bits and pointers, and ``fill_ready`` together with the pin
+   * - Pipeline
+     - ``u_pipeline.rst_copy_n``
+     - Stage valid bits, macro port state, write slots, split engine, and the
+       age order, reservation table and set interlock at issue
+   * - Response queue
+     - ``u_rsp_queue.rst_copy_n``
+     - Request credits, buffer and port slots, and ``rsp_valid`` together with
+       the pin
+   * - Victim queue
+     - ``u_victim_queue.rst_copy_n``
+     - Occupancy, reservations, ring and port slots, and ``victim_valid``
+       together with the pin
+   * - Walker
+     - ``u_walker.rst_copy_n``
+     - Flush walk
+   * - Register block
+     - ``u_regs.rst_copy_n``
+     - ``WAY_DISABLE``, flush start, SNAPSHOT, hit counters and snapshot
+       registers
+   * - Replacement
+     - ``u_replace.clear``, inverted
+     - Pseudo-LRU trees and their pending updates
+
+Each port handshake register (``req_ready``, ``fill_ready``, ``rsp_valid``
+and ``victim_valid``) is cleared while either the pin or its unit's copy is
+low. The pin makes it fall at the first edge that samples ``rst_n`` low, and
+the copy holds it low until the unit behind it has been cleared. With the copy
+alone, a response loaded at that edge would leave one edge late. No port
+therefore accepts or offers a transfer while the logic behind it is in reset.
+
+The walker's ``INIT_BUSY`` flag and set counter follow the pin alone. The walk
+therefore starts at the first edge that samples ``rst_n`` high, and
+``req_ready`` and ``fill_ready`` rise at the edge given in the Quedgeley-L2C
+interface specification, section 6, after a reset of any length, one cycle
+included.
+
+A register access is performed only while the pin and the register block's
+copy are both high. An access that reaches the core in the first cycle after
+``rst_n`` rises waits one more core cycle, until the registers have been
+cleared, and is then performed during tag initialization.
+
+In the cycle after the first edge that samples ``rst_n`` low, the units still
+hold their state from before the reset, and they are cleared at the next edge.
+Nothing that they do in that cycle leaves the bank or outlasts the reset. The
+port handshake registers are already low, ``INIT_BUSY`` is set and takes the
+tag port ahead of the pipeline, and a data macro write changes only contents
+that no tag reaches after initialization. The decompressor's valid flag only
+enables its output register and is cleared by the pin.
 
 Clocking and the APB crossing
 =============================

@@ -20,6 +20,19 @@ module l2c_input_queue #(
 );
 
   // --------------------------------------------------------------------------
+  // Reset copy
+  // --------------------------------------------------------------------------
+
+  // Registered copy of rst_n for this queue, kept apart from the other units'
+  // copies by the keep attribute
+  logic rst_copy_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_copy_n <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
   // Occupancy
   // --------------------------------------------------------------------------
 
@@ -38,15 +51,22 @@ module l2c_input_queue #(
   assign tail_valid_next = head_valid & ~out_pop & (tail_valid | push);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_copy_n) begin
       head_valid <= 1'b0;
       tail_valid <= 1'b0;
-      in_ready   <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
       tail_valid <= tail_valid_next;
-      in_ready   <= allow & ~tail_valid_next;
     end
+  end
+
+  // in_ready also clears on the pin, so it is low from the first edge that
+  // samples rst_n low, and on the copy until the entries have been cleared
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rst_copy_n)
+      in_ready <= 1'b0;
+    else
+      in_ready <= allow & ~tail_valid_next;
   end
 
   assign out_valid = head_valid;
@@ -112,7 +132,7 @@ module l2c_input_queue #(
     logic [ARRAY_BITS-1:0] entry [2];
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_copy_n) begin
         write_entry <= 1'b0;
         read_entry  <= 1'b0;
       end else begin
@@ -143,7 +163,7 @@ module l2c_input_queue #(
 
 `ifndef SYNTHESIS
     // The pointers differ exactly when one entry is held
-    assert property (@(posedge clk) disable iff (!rst_n) (write_entry != read_entry) == (head_valid & ~tail_valid));
+    assert property (@(posedge clk) disable iff (!rst_copy_n) (write_entry != read_entry) == (head_valid & ~tail_valid));
 `endif
   end else begin : g_head_only
     assign out_data = head;

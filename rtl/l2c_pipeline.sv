@@ -175,6 +175,19 @@ module l2c_pipeline
   endfunction
 
   // --------------------------------------------------------------------------
+  // Reset copy
+  // --------------------------------------------------------------------------
+
+  // Registered copy of rst_n for the pipeline and issue registers, kept apart
+  // from the other units' copies by the keep attribute
+  logic rst_copy_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_copy_n <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
   // Split engine state
   // --------------------------------------------------------------------------
 
@@ -203,7 +216,7 @@ module l2c_pipeline
     .COMP_LANES (COMP_LANES)
   ) u_issue (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (rst_copy_n),
     .init_busy        (init_busy),
     .request_valid    (request_valid),
     .request_op       (request_op),
@@ -466,7 +479,7 @@ module l2c_pipeline
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_copy_n) begin
       stage_valid <= '0;
     end else begin
       stage_valid <= {stage_valid[STAGES-1:1],
@@ -529,7 +542,7 @@ module l2c_pipeline
   assign write_merge_slot = kind_is(stage_valid[5], stage[5].kind, KIND_WRITE);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_copy_n) begin
       write_in  <= '0;
       write_out <= '0;
     end else begin
@@ -648,7 +661,7 @@ module l2c_pipeline
   assign write_second_next = (COMP_LANES == 4) & kind_is(stage_valid[6], stage[6].kind, KIND_WRITE) & stage[6].hit;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_copy_n) begin
       compress_later <= 1'b0;
       compress_first <= 1'b1;
     end else begin
@@ -905,7 +918,7 @@ module l2c_pipeline
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_copy_n) begin
       tag_read  <= 1'b0;
       tag_write <= 1'b0;
       late      <= 1'b0;
@@ -1129,7 +1142,7 @@ module l2c_pipeline
   logic                 write_buffer_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_copy_n) begin
       read_ce     <= '0;
       write_cycle <= 1'b0;
     end else begin
@@ -1212,7 +1225,7 @@ module l2c_pipeline
   assign split_done = kind_is(stage_valid[4], stage[4].kind, KIND_SPLIT);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_copy_n) begin
       split_claimed <= 1'b0;
       split_pending <= 1'b0;
     end else begin
@@ -1332,23 +1345,23 @@ module l2c_pipeline
 
 `ifndef SYNTHESIS
   // One operation on each macro port per cycle
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_ce != 8'h00 && write_cycle));
-  assert property (@(posedge clk) disable iff (!rst_n) !(tag_read && tag_write));
-  assert property (@(posedge clk) disable iff (!rst_n) !(init_busy && (tag_read || tag_write)));
+  assert property (@(posedge clk) disable iff (!rst_copy_n) !(read_ce != 8'h00 && write_cycle));
+  assert property (@(posedge clk) disable iff (!rst_copy_n) !(tag_read && tag_write));
+  assert property (@(posedge clk) disable iff (!rst_copy_n) !(init_busy && (tag_read || tag_write)));
 
   // The split engine is claimed by one operation at a time
-  assert property (@(posedge clk) disable iff (!rst_n) !(s1_valid && s2_claim && split_claimed));
-  assert property (@(posedge clk) disable iff (!rst_n) !(issue_split && !split_claimed));
+  assert property (@(posedge clk) disable iff (!rst_copy_n) !(s1_valid && s2_claim && split_claimed));
+  assert property (@(posedge clk) disable iff (!rst_copy_n) !(issue_split && !split_claimed));
 
   // One decompressor use and one victim push per cycle
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_copy_n)
     $onehot0({responds(s4_valid, s4.kind) && s4.hit, evicts(s4_valid, s4.kind) && |s4.victim_valid,
               evicts(s5_valid, s5.kind) && &s5.victim_valid}));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_copy_n)
     !(evicts(s5_valid, s5.kind) && |s5.victim_valid && evicts(s6_valid, s6.kind) && &s6.victim_valid));
 
   // At most one line holds a given address
-  assert property (@(posedge clk) disable iff (!rst_n) !s1_valid || $onehot0(way_hit));
+  assert property (@(posedge clk) disable iff (!rst_copy_n) !s1_valid || $onehot0(way_hit));
 `endif
 
 endmodule

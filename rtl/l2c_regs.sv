@@ -45,6 +45,19 @@ module l2c_regs
   localparam logic [31:0] ID_VALUE = {4'd0, 4'(COMP_LANES), 8'(LINE_BYTES), 8'(SETS), 8'(WAYS)};
 
   // --------------------------------------------------------------------------
+  // Reset copy
+  // --------------------------------------------------------------------------
+
+  // Registered copy of rst_n for the way mask and the hit counters, kept apart
+  // from the other units' copies by the keep attribute
+  logic rst_copy_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_copy_n <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
   // Request handshake
   // --------------------------------------------------------------------------
 
@@ -61,7 +74,9 @@ module l2c_regs
     .q     (request)
   );
 
-  assign access = request & ~apb_ack & rst_n;
+  // An access waits for the copy as well as the pin, because the registers
+  // are still being cleared in the cycle after rst_n rises
+  assign access = request & ~apb_ack & rst_n & rst_copy_n;
 
   // The acknowledge falls only after the request has fallen, and a core reset never shortens it,
   // because the APB side would otherwise load read data from a cut pulse
@@ -130,7 +145,7 @@ module l2c_regs
 
   // During tag initialization every line is being invalidated, so the mask is only recorded
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_copy_n) begin
       way_disable <= '0;
       flush_start <= 1'b0;
     end else begin
@@ -155,7 +170,7 @@ module l2c_regs
 
   // Registered, to keep the crossing path short and the counter enable fanout off it
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_copy_n)
       snapshot <= 1'b0;
     else
       snapshot <= access & apb_write & select_ctrl & apb_wdata[0];
@@ -165,7 +180,7 @@ module l2c_regs
   // the counter adders. The hit counted in the snapshot cycle, found at S2 one
   // cycle earlier, is the first of the new period.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_copy_n)
       way_hit <= '0;
     else
       way_hit <= {WAYS{hit_valid}} & (WAYS'(1) << hit_way);
@@ -174,7 +189,7 @@ module l2c_regs
   for (genvar w = 0; w < WAYS; w++) begin : g_way
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_copy_n) begin
         hit_counter[w] <= '0;
         hit_count[w]   <= '0;
       end else if (snapshot) begin

@@ -45,6 +45,16 @@ module l2c_replace
     return result;
   endfunction
 
+  // The trees and the pending flags are cleared by a registered copy of
+  // rst_n, so the reset input does not reach the 448 tree bits through their
+  // update logic. No update can arrive in the cycle after rst_n rises, since
+  // tag initialization runs.
+  logic clear;
+
+  always_ff @(posedge clk) begin
+    clear <= ~rst_n;
+  end
+
   // An update is written to its tree one cycle after it is reported, so the
   // tag compare does not reach the 64 trees. Until then every read of that
   // set applies the pending update. The set interlock keeps the two pending
@@ -57,7 +67,7 @@ module l2c_replace
   logic [WAY_BITS-1:0] fill_pending_way;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (clear) begin
       hit_pending  <= 1'b0;
       fill_pending <= 1'b0;
     end else begin
@@ -82,15 +92,6 @@ module l2c_replace
       result = touch(stored, fill_pending_way);
     return result;
   endfunction
-
-  // The trees are cleared by a registered copy of rst_n, so the reset input
-  // does not reach the 448 tree bits through their update logic. No update
-  // can arrive in the cycle after rst_n rises, since tag initialization runs.
-  logic clear;
-
-  always_ff @(posedge clk) begin
-    clear <= ~rst_n;
-  end
 
   for (genvar s = 0; s < SETS; s++) begin : g_set
     logic hit_here;
@@ -157,7 +158,7 @@ module l2c_replace
 
 `ifndef SYNTHESIS
   // The set interlock keeps the two update ports on different sets
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (clear)
     !(hit_update && fill_update && hit_set == fill_set));
 `endif
 

@@ -40,6 +40,19 @@ module l2c_rsp_queue
   localparam int CREDIT_BITS = count_bits(DEPTH);
 
   // --------------------------------------------------------------------------
+  // Reset copy
+  // --------------------------------------------------------------------------
+
+  // Registered copy of rst_n for this queue, kept apart from the other units'
+  // copies by the keep attribute
+  logic rst_copy_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_copy_n <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
   // Request credits
   // --------------------------------------------------------------------------
 
@@ -52,7 +65,7 @@ module l2c_rsp_queue
   assign credit           = outstanding_next < CREDIT_BITS'(DEPTH);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_copy_n) begin
       outstanding <= '0;
     end else begin
       outstanding <= outstanding_next;
@@ -82,17 +95,25 @@ module l2c_rsp_queue
   assign slot_read_next  = slot_read ^ pop;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_copy_n) begin
       slot_valid <= '0;
       slot_read  <= 1'b0;
       slot_write <= 1'b0;
-      rsp_valid  <= 1'b0;
     end else begin
       slot_valid <= slot_valid_next;
       slot_read  <= slot_read_next;
       slot_write <= slot_write ^ load_slot;
-      rsp_valid  <= slot_valid_next[slot_read_next];
     end
+  end
+
+  // rsp_valid also clears on the pin, so it is low from the first edge that
+  // samples rst_n low. With the copy alone, a slot loaded at that edge would
+  // reach the port.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rst_copy_n)
+      rsp_valid <= 1'b0;
+    else
+      rsp_valid <= slot_valid_next[slot_read_next];
   end
 
   // --------------------------------------------------------------------------
@@ -116,7 +137,7 @@ module l2c_rsp_queue
   assign write_buffer = push & ~(slot_free & buffer_empty);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_copy_n) begin
       entry_valid   <= '0;
       write_pointer <= BUFFER_DEPTH'(1);
       read_pointer  <= BUFFER_DEPTH'(1);
@@ -196,15 +217,15 @@ module l2c_rsp_queue
 `ifndef SYNTHESIS
   // The port shows the slot under the read pointer, and rsp_valid is its
   // valid bit
-  assert property (@(posedge clk) disable iff (!rst_n) rsp_valid == slot_valid[slot_read]);
+  assert property (@(posedge clk) disable iff (!rst_copy_n) rsp_valid == slot_valid[slot_read]);
   // Slots are taken in order, so the slot under the read pointer is never
   // empty while the other one holds a response
-  assert property (@(posedge clk) disable iff (!rst_n) slot_valid[slot_read] || !slot_valid[~slot_read]);
+  assert property (@(posedge clk) disable iff (!rst_copy_n) slot_valid[slot_read] || !slot_valid[~slot_read]);
   // A slot is refilled on the edge after it is freed, so the buffer holds
   // responses only while at least one slot is taken
-  assert property (@(posedge clk) disable iff (!rst_n) buffer_empty || (|slot_valid));
+  assert property (@(posedge clk) disable iff (!rst_copy_n) buffer_empty || (|slot_valid));
   // The credit count keeps the buffer from overflowing
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_buffer && (&entry_valid) && !read_buffer));
+  assert property (@(posedge clk) disable iff (!rst_copy_n) !(write_buffer && (&entry_valid) && !read_buffer));
 `endif
 
 endmodule

@@ -47,6 +47,19 @@ module l2c_victim_queue
   localparam int RING_DEPTH = VICTIM_DEPTH - 2;
 
   // --------------------------------------------------------------------------
+  // Reset copy
+  // --------------------------------------------------------------------------
+
+  // Registered copy of rst_n for this queue, kept apart from the other units'
+  // copies by the keep attribute
+  logic rst_copy_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_copy_n <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
   // Occupancy and reservations
   // --------------------------------------------------------------------------
 
@@ -83,7 +96,7 @@ module l2c_victim_queue
   // Both outcomes of the pop are registered and the registered pop picks one,
   // so victim_ready does not pass through the room selects
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_copy_n) begin
       count       <= '0;
       reserved    <= '0;
       popped      <= 1'b0;
@@ -126,17 +139,25 @@ module l2c_victim_queue
   assign slot_read_next  = slot_read ^ pop;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_valid   <= '0;
-      slot_read    <= 1'b0;
-      slot_write   <= 1'b0;
-      victim_valid <= 1'b0;
+    if (!rst_copy_n) begin
+      slot_valid <= '0;
+      slot_read  <= 1'b0;
+      slot_write <= 1'b0;
     end else begin
-      slot_valid   <= slot_valid_next;
-      slot_read    <= slot_read_next;
-      slot_write   <= slot_write ^ load_slot;
-      victim_valid <= slot_valid_next[slot_read_next];
+      slot_valid <= slot_valid_next;
+      slot_read  <= slot_read_next;
+      slot_write <= slot_write ^ load_slot;
     end
+  end
+
+  // victim_valid also clears on the pin, so it is low from the first edge
+  // that samples rst_n low. With the copy alone, a slot loaded at that edge
+  // would reach the port.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rst_copy_n)
+      victim_valid <= 1'b0;
+    else
+      victim_valid <= slot_valid_next[slot_read_next];
   end
 
   // --------------------------------------------------------------------------
@@ -162,7 +183,7 @@ module l2c_victim_queue
   endfunction
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_copy_n) begin
       ring_valid    <= '0;
       write_pointer <= RING_DEPTH'(1);
       read_pointer  <= RING_DEPTH'(1);
@@ -263,25 +284,25 @@ module l2c_victim_queue
 
 `ifndef SYNTHESIS
   // Pushes only ever use reserved entries
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && count == 3'(VICTIM_DEPTH) && !pop));
-  assert property (@(posedge clk) disable iff (!rst_n) (4'(count) + 4'(reserved)) <= 4'(VICTIM_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_copy_n) !(push && count == 3'(VICTIM_DEPTH) && !pop));
+  assert property (@(posedge clk) disable iff (!rst_copy_n) (4'(count) + 4'(reserved)) <= 4'(VICTIM_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_copy_n)
     4'(reserved) >= 4'(release_count) + 4'(push) + (release_pair ? 4'd2 : 4'd0));
 
   // A port slot is refilled on the edge after it is freed, so the ring holds
   // entries only while at least one slot is taken, and the port shows the
   // slot under the read pointer
-  assert property (@(posedge clk) disable iff (!rst_n) ring_empty || (|slot_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) victim_valid == slot_valid[slot_read]);
-  assert property (@(posedge clk) disable iff (!rst_n) slot_valid[slot_read] || !slot_valid[~slot_read]);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_copy_n) ring_empty || (|slot_valid));
+  assert property (@(posedge clk) disable iff (!rst_copy_n) victim_valid == slot_valid[slot_read]);
+  assert property (@(posedge clk) disable iff (!rst_copy_n) slot_valid[slot_read] || !slot_valid[~slot_read]);
+  assert property (@(posedge clk) disable iff (!rst_copy_n)
     count == 3'($countones(slot_valid)) + 3'($countones(ring_valid)));
 
   // An evicted line stays the bank's until its victim transfer: a request or
   // fill passes issue only once its line has left the queue and no evicting
   // operation on its set is still before its last push, so its lookup never
   // finds the line waiting here
-  assert property (@(posedge clk) disable iff (!rst_n) !(lookup_valid && queued(lookup_addr)));
+  assert property (@(posedge clk) disable iff (!rst_copy_n) !(lookup_valid && queued(lookup_addr)));
 `endif
 
 endmodule

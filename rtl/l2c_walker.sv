@@ -33,7 +33,9 @@ module l2c_walker
   // Tag initialization
   // --------------------------------------------------------------------------
 
-  // One set of both tag macros is written per cycle from the first cycle after reset
+  // One set of both tag macros is written per cycle from the first cycle after
+  // reset. These registers follow the pin and not a copy, so the walk ends on
+  // the same edge after rst_n rises.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_busy <= 1'b1;
@@ -48,6 +50,15 @@ module l2c_walker
   // --------------------------------------------------------------------------
   // Flush walk
   // --------------------------------------------------------------------------
+
+  // Registered copy of rst_n for the flush registers, kept apart from the
+  // other units' copies by the keep attribute
+  logic rst_copy_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_copy_n <= rst_n;
+  end
 
   logic                walking;
   logic [WAYS-1:0]     walk_ways;
@@ -73,7 +84,7 @@ module l2c_walker
   assign flush_busy  = walking | (drain != '0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_copy_n) begin
       walking    <= 1'b0;
       drain      <= '0;
       wait_count <= '0;
@@ -99,7 +110,7 @@ module l2c_walker
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_copy_n) begin
       walk_ways <= '0;
       remaining <= '0;
       step_set  <= '0;
