@@ -14,7 +14,9 @@ reported only faults that they could show with a failing case. A first review
 in three passes found R1 to R11. A second review of the corrected plan, done
 the same way, found D1 to D4. The plan was corrected for every finding but
 R10, which stands with its reason. The protocol models then found M1 to M5,
-and the testbench found T1.
+and the testbench found T1. A review of the third closure round's work order,
+read against the requirements, the specification and run r14's record, found
+R12 to R16 before the round began.
 
 Findings
 ========
@@ -230,6 +232,62 @@ as in the testbench, and ``make model`` runs the Murphi models.
      - Fixed. A split holds its set in the interlock through its last victim
        push at ``@6``.
      - ``backpressure``
+   * - R12
+     - r12's and r13's worst S5 paths start at ``u_data_array.frame`` and go
+       through the half multiplexer, ``base``, the prefix and the pick.
+       Forming each half's increment before the select moves the multiplexer
+       but keeps it, so only the paths from ``half_copy`` gain. An aim of
+       +70 ps at the tree stage also falls short of the +15 ps gate at global
+       routing after r14 a's loss of 77 ps from the tree stage to sign-off.
+     - High
+     - The prefix and the delta carries keep their nodes, so synthesis cannot
+       rebuild them as serial chains. The gain holds from every S5 start.
+       The tree-stage aim is the measured loss plus 15 ps, at least +83 ps.
+     - Class table of run r15 at the tree stage, global routing and routed
+   * - R13
+     - r14 a4 ended global routing with 5 slew pins over on its estimate,
+       which met a gate of at most 5, and had 25 routed. r12 had +10.0 ps of
+       hold at global routing and -2.7 ps routed.
+     - High
+     - The gate to detailed routing asks for no pin over the margined slew
+       limit (256 ps), no capacitance miss and at least +13 ps of hold at FF
+       and SS. The hold repair at global routing has a margin of its own
+       (22 ps).
+     - Run r15's figures of each candidate at global routing, beside the
+       routed figures of the closing run
+   * - R14
+     - r14 a starts at 56.24% of the fixed 44,740.6 um2 core, and the
+       floorplan check allows 56.5%, which leaves about 116 um2. A second
+       512-bit line register adds about 187 um2 and fails the check, and a
+       larger core would break the 45,800 um2 die limit.
+     - High
+     - Each RTL change states its synthesized area against the budget. The
+       slew fix uses no register copy.
+     - The floorplan check in ``make ci``, and the area line of each RTL
+       commit
+   * - R15
+     - With a registered reset copy alone, ``rsp_valid`` loads a valid slot
+       at the first edge that samples ``rst_n`` low and a response leaves one
+       edge late. With the pin alone on the port registers, a one-cycle reset
+       lets ``req_ready`` rise at the next edge before the walker has started,
+       so a request is accepted during initialization.
+     - High
+     - Each port handshake register clears while the pin or its unit's copy
+       is low, and the walker's initialization follows the pin, so the walk
+       keeps its end edge.
+     - ``reset_pulse``, ``reset_pulse_idle``, ``resets``
+   * - R16
+     - The S4 frame registers are fed from macros in both rows, and the
+       response queue spans the die's height. A clock branch per pipeline
+       stage covers most of the die and can share the tree only down to
+       trunk1 (178.8 ps routed), which returns about 18 ps of derate instead
+       of 9.4 ps.
+     - Medium
+     - Registers are grouped by the launch and capture pairs of the worst
+       classes, which lie within one unit and can share the clock down to
+       the clusters (about 440 ps).
+     - Common clock path of the 20 worst paths before and after, in run
+       r15's record
 
 Mutation survivors
 ==================

@@ -39,9 +39,10 @@ package l2c_bank_tb_model;
   localparam real         APB_DRIVE_NS    = 1.0;
   localparam real         APB_LEAD_NS     = 0.1;
 
-  // The tag walker clears 64 sets at one per cycle, so neither input port
-  // may accept for at least this many cycles after rst_n rises.
-  localparam int          INIT_LOW_CYCLES = 60;
+  // Tag initialization ends, and req_ready and fill_ready are set, at this
+  // edge after every core reset, counting the first edge that samples rst_n
+  // high as edge 1
+  localparam int          INIT_READY_EDGE = 65;
 
   localparam int          MAX_ERRORS      = 25;
   localparam int          RSP_DEPTH       = 8;
@@ -932,6 +933,8 @@ module l2c_bank_tb;
   int     since_release      = 0;
   bit     head_seen          = 1'b0;
   int     reset_count        = 0;
+  longint last_request_cycle = -1;
+  longint last_fill_cycle    = -1;
   int     victim_count       = 0;
   int     response_count     = 0;
 
@@ -1050,6 +1053,7 @@ module l2c_bank_tb;
     int        i;
     r = req_q.pop_front();
     req_shown = 1'b0;
+    last_request_cycle = cycle;
     e = model.m_request(r);
     e.accept_cycle = cycle;
     e.measure      = measure_hits;
@@ -1072,6 +1076,7 @@ module l2c_bank_tb;
     fill_t f;
     f = fill_q.pop_front();
     fill_shown = 1'b0;
+    last_fill_cycle = cycle;
     model.m_fill(f);
     if (measure_fills) begin
       if (fill_first < 0)
@@ -1098,9 +1103,14 @@ module l2c_bank_tb;
         fail($sformatf("handshake output unknown: req_ready %b fill_ready %b rsp_valid %b victim_valid %b",
                        req_ready, fill_ready, rsp_valid, victim_valid));
       if (!rst_last && (req_ready !== 1'b0 || fill_ready !== 1'b0 || rsp_valid !== 1'b0 || victim_valid !== 1'b0))
-        fail("an output handshake is high in core reset");
-      if (rst_last && since_release <= INIT_LOW_CYCLES && (req_ready !== 1'b0 || fill_ready !== 1'b0))
-        fail($sformatf("an input port is ready %0d cycles after core reset, during tag initialization", since_release));
+        fail($sformatf("req_ready %b fill_ready %b rsp_valid %b victim_valid %b after an edge that sampled rst_n low",
+                       req_ready, fill_ready, rsp_valid, victim_valid));
+      if (rst_last && since_release < INIT_READY_EDGE && (req_ready !== 1'b0 || fill_ready !== 1'b0))
+        fail($sformatf("req_ready %b fill_ready %b after edge %0d of tag initialization, before the walk ends at edge %0d",
+                       req_ready, fill_ready, since_release, INIT_READY_EDGE));
+      if (rst_last && since_release == INIT_READY_EDGE && (req_ready !== 1'b1 || fill_ready !== 1'b1))
+        fail($sformatf("req_ready %b fill_ready %b after edge %0d, where tag initialization ends",
+                       req_ready, fill_ready, INIT_READY_EDGE));
     end
 
     if (!rst_n) begin
@@ -2919,7 +2929,7 @@ module l2c_bank_tb;
   // --------------------------------------------------------------------------
 
   // Core reset pulsed a given number of clk cycles into an APB transfer
-  task automatic reset_during_apb(bit write_access, int offset);
+  task automatic reset_during_apb(bit write_access, int offset, int low_cycles = 2);
     logic [31:0] value;
     logic        err;
     bit          done;
@@ -2928,7 +2938,7 @@ module l2c_bank_tb;
       apb_access(write_access, write_access ? REG_WAY_DISABLE : REG_ID, 32'h0000_0024, value, err, done);
       begin
         wait_cycles(offset);
-        core_reset(2);
+        core_reset(low_cycles);
       end
     join
     wait_ready(400);
@@ -3132,7 +3142,7 @@ module l2c_bank_tb;
   // Core reset in the middle of a flush walk. Every set is then empty, and
   // the next walk starts at set 0 and evicts the lines of its way in all
   // 64 sets, in set order.
-  task automatic reset_mid_walk(int delay);
+  task automatic reset_mid_walk(int delay, int low_cycles = 3);
     address_list_t earlier;
     address_list_t later;
 
@@ -3146,7 +3156,7 @@ module l2c_bank_tb;
       model.lines_of_set(s, earlier);
     reg_write(REG_WAY_DISABLE, 32'h0000_0006, 1'b0);
     wait_cycles(delay);
-    core_reset(3);
+    core_reset(low_cycles);
     wait_ready(400);
     reg_check(REG_STATUS, 32'h0, 1'b0);
     reg_check_model(REG_WAY_DISABLE);
@@ -3169,6 +3179,350 @@ module l2c_bank_tb;
       read(model.line_address(74, s, 0));
     drain();
     set_way_disable(8'h00);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Tests: reset_pulse and reset_pulse_idle
+  // --------------------------------------------------------------------------
+
+  // Port activity at the first low edge of the last watched reset, and
+  // whether a request and a fill were offered at every edge of its walk
+  bit     flight_response = 1'b0;
+  bit     flight_victim   = 1'b0;
+  bit     flight_request  = 1'b0;
+  bit     flight_fill     = 1'b0;
+  bit     offered_request = 1'b0;
+  bit     offered_fill    = 1'b0;
+
+  // Holds rst_n low for low_cycles edges from the next edge on and watches
+  // the ports until the walk has ended, while STATUS is polled. A nonzero
+  // walk_mask is written to WAY_DISABLE during the walk first. Returns the
+  // edge that set req_ready, counting the first edge that samples rst_n high
+  // as edge 1. The caller must resume from a sample, so that the first low
+  // edge is the next one.
+  task automatic watched_reset(int low_cycles, logic [7:0] walk_mask, output int ready_edge);
+    int     resets_before;
+    longint rise_cycle;
+    bit     watching;
+    int     high;
+
+    resets_before = reset_count;
+    rise_cycle    = -1;
+    ready_edge    = -1;
+    watching      = 1'b1;
+    core_reset_request = 1'b1;
+    fork
+      begin
+        for (int k = 0; watching; k++) begin
+          @(sampled);
+          if (k == low_cycles - 1)
+            core_reset_request = 1'b0;
+
+          // Sample k shows the outputs of release edge high and offers the
+          // inputs of release edge high + 1
+          high = k - low_cycles;
+
+          // state at the first low edge
+          if (k == 0) begin
+            if (reset_count != resets_before + 1)
+              fail("bench: watched_reset did not start at the next edge");
+            flight_response = rsp_valid === 1'b1;
+            flight_victim   = victim_valid === 1'b1;
+            flight_request  = last_request_cycle >= cycle - HIT_LATENCY || (req_shown && req_ready === 1'b1);
+            flight_fill     = last_fill_cycle >= cycle - HIT_LATENCY || (fill_shown && fill_ready === 1'b1);
+          end
+
+          // nothing presented from the first low edge to the end of the walk
+          if (k > 0 && high <= 0 && (rsp_valid !== 1'b0 || victim_valid !== 1'b0))
+            fail($sformatf("%0d-cycle core reset: rsp_valid %b victim_valid %b after low edge %0d",
+                           low_cycles, rsp_valid, victim_valid, k - 1));
+          if (high > 0 && high <= INIT_READY_EDGE && (rsp_valid !== 1'b0 || victim_valid !== 1'b0))
+            fail($sformatf("%0d-cycle core reset: rsp_valid %b victim_valid %b after release edge %0d",
+                           low_cycles, rsp_valid, victim_valid, high));
+
+          if (high >= 1 && ready_edge < 0 && (req_ready === 1'b1 || fill_ready === 1'b1)) begin
+            ready_edge = high;
+            rise_cycle = cycle;
+          end
+
+          // a request and a fill offered from release edge 1 on are taken at
+          // the first edge after the walk
+          if (high == 0) begin
+            offered_request = 1'b1;
+            offered_fill    = 1'b1;
+          end
+          if (high >= 0 && high <= INIT_READY_EDGE) begin
+            offered_request &= req_shown || last_request_cycle == cycle;
+            offered_fill    &= fill_shown || last_fill_cycle == cycle;
+          end
+          if (high == INIT_READY_EDGE) begin
+            if (offered_request && last_request_cycle != cycle)
+              fail($sformatf("%0d-cycle core reset: a request offered through the walk was not accepted at release edge %0d",
+                             low_cycles, INIT_READY_EDGE + 1));
+            if (offered_fill && last_fill_cycle != cycle)
+              fail($sformatf("%0d-cycle core reset: a fill offered through the walk was not accepted at release edge %0d",
+                             low_cycles, INIT_READY_EDGE + 1));
+          end
+
+          if ((rise_cycle >= 0 && cycle >= rise_cycle + 4) || high > 4 * INIT_READY_EDGE)
+            watching = 1'b0;
+        end
+        if (ready_edge < 0)
+          fail($sformatf("%0d-cycle core reset: req_ready and fill_ready never rose", low_cycles));
+      end
+
+      // INIT_BUSY in every read completed before the ports are ready, and
+      // clear in reads started after it. FLUSH_BUSY never, since a
+      // WAY_DISABLE write during initialization starts no walk.
+      begin
+        logic [31:0] value;
+        logic        err;
+        bit          started_after;
+        int          during;
+
+        wait_cycles(1);
+        if (walk_mask != 8'h00)
+          reg_write(REG_WAY_DISABLE, {24'h0, walk_mask}, 1'b0);
+        during = 0;
+        do begin
+          started_after = rise_cycle >= 0;
+          reg_read(REG_STATUS, value, err);
+          if (err !== 1'b0 || $isunknown(value))
+            fail($sformatf("%0d-cycle core reset: STATUS read %h pslverr %b", low_cycles, value, err));
+          else if (value[1] !== 1'b0)
+            fail($sformatf("%0d-cycle core reset: STATUS %h, FLUSH_BUSY set after the reset", low_cycles, value));
+          else if (rise_cycle < 0 && value[0] !== 1'b1)
+            fail($sformatf("%0d-cycle core reset: STATUS %h, INIT_BUSY clear in a read completed during tag initialization",
+                           low_cycles, value));
+          else if (started_after && value[0] !== 1'b0)
+            fail($sformatf("%0d-cycle core reset: STATUS %h, INIT_BUSY set in a read started after req_ready rose",
+                           low_cycles, value));
+          if (rise_cycle < 0)
+            during++;
+        end while (!started_after && (watching || rise_cycle >= 0));
+        scenario(during > 0, "a STATUS read completed during tag initialization");
+      end
+    join
+  endtask
+
+  task automatic check_register_model();
+    reg_check_model(REG_WAY_DISABLE);
+    for (int w = 0; w < WAYS; w++)
+      reg_check_model(REG_HIT_COUNT + 12'(4 * w));
+  endtask
+
+  // A disabled way that has been flushed, and hit counts in HIT_COUNTn
+  task automatic registers_away_from_reset(logic [7:0] mask);
+    bit counted;
+    set_way_disable(mask);
+    reg_write(REG_CTRL, 32'h1, 1'b0);
+    counted = 1'b0;
+    for (int w = 0; w < WAYS; w++)
+      counted |= model.m_snapshot[w] != 0;
+    scenario(counted, "hit counts held before the reset");
+  endtask
+
+  // Either the queues are backed up with a response and a victim presented,
+  // or both input ports are ready with a request and a fill about to be shown
+  function automatic bit traffic_in_flight(bit flowing);
+    if (flowing)
+      return req_ready === 1'b1 && fill_ready === 1'b1 && req_q.size() > 0 && fill_q.size() > 0 &&
+             model.rsp_expected.size() >= 1;
+    return rsp_valid === 1'b1 && victim_valid === 1'b1 && model.rsp_expected.size() >= 2 &&
+           model.victim_expected.size() >= 2 && req_shown && fill_shown;
+  endfunction
+
+  // Reads the given lines and fills one more, then reads that
+  task automatic offer_after(int cycles, address_list_t lines, logic [29:0] fill_addr);
+    wait_cycles(cycles);
+    read_list(lines);
+    fill(fill_addr, ST_M, model.make_line(2));
+    read(fill_addr);
+  endtask
+
+  // One-cycle core reset once responses, victims, requests and fills are in
+  // flight. The lines present before it are read back and must miss. Even
+  // rounds replace what the bench was offering at the reset edge, odd rounds
+  // keep it and also write WAY_DISABLE during the walk.
+  task automatic test_reset_pulse();
+    address_list_t earlier;
+    int            ready_edge;
+    int            waited;
+    bit            reached;
+    bit            flowing;
+    int            rounds_response;
+    int            rounds_victim;
+    int            rounds_request;
+    int            rounds_fill;
+    logic [7:0]    masks [4] = '{8'h10, 8'h03, 8'h80, 8'h24};
+
+    start_bench();
+    check_id();
+    traffic_first_set = 0;
+    traffic_sets      = 6;
+    traffic_tags      = 10;
+    rounds_response   = 0;
+    rounds_victim     = 0;
+    rounds_request    = 0;
+    rounds_fill       = 0;
+
+    for (int k = 0; k < 12; k++) begin
+      rsp_ready_pct    = 100;
+      victim_ready_pct = 100;
+      random_traffic(150, 40, 20, 10);
+      drain();
+      registers_away_from_reset(masks[k % 4]);
+
+      // Traffic until everything is in flight at once. The other kind of
+      // round is taken when this one's state has not come in 2000 cycles.
+      flowing          = k % 3 == 2;
+      rsp_ready_pct    = flowing ? 90 : 40 + 10 * (k % 4);
+      victim_ready_pct = flowing ? 90 : 30 + 10 * (k % 3);
+      reached = 1'b0;
+      waited  = 0;
+      while (!reached && waited < 4000) begin
+        if (req_q.size() + fill_q.size() < 4)
+          random_operation(40, 20, 10);
+        else begin
+          @(sampled);
+          waited++;
+          reached = (traffic_in_flight(flowing) || (waited > 2000 && traffic_in_flight(!flowing))) && waited > 20 + 7 * k;
+        end
+      end
+      scenario(reached, $sformatf("responses, victims, requests and fills in flight in round %0d", k));
+      earlier.delete();
+      for (int s = 0; s < traffic_sets; s++)
+        model.lines_of_set(traffic_first_set + s, earlier);
+      if (!k[0])
+        earlier.shuffle();
+
+      fork
+        watched_reset(1, k[0] ? 8'h42 : 8'h00, ready_edge);
+        begin
+          wait_cycles(1);
+          if (!k[0]) begin
+            req_q.delete();
+            fill_q.delete();
+            req_shown  = 1'b0;
+            fill_shown = 1'b0;
+          end
+          offer_after(0, earlier, model.line_address(1, 1, 0));
+        end
+      join
+      rounds_response += flight_response;
+      rounds_victim   += flight_victim;
+      rounds_request  += flight_request;
+      rounds_fill     += flight_fill;
+      scenario(offered_request && offered_fill, "a request and a fill offered at every edge of the walk");
+
+      drain();
+      check_register_model();
+      random_traffic(200, 40, 20, 10);
+      rsp_ready_pct    = 100;
+      victim_ready_pct = 100;
+      drain();
+      reg_write(REG_CTRL, 32'h1, 1'b0);
+      check_register_model();
+    end
+    $display("INFO one-cycle core resets with a response %0d, a victim %0d, a request %0d, a fill %0d in flight, of 12",
+             rounds_response, rounds_victim, rounds_request, rounds_fill);
+    scenario(rounds_response > 0 && rounds_victim > 0 && rounds_request > 0 && rounds_fill > 0,
+             "a response, a victim, a request and a fill in flight at the reset edge");
+
+    // one-cycle reset in a flush walk and at every phase of an APB access
+    set_way_disable(8'h00);
+    for (int k = 0; k < 2; k++)
+      reset_mid_walk(12 + 40 * k, 1);
+    for (int offset = 1; offset <= 36; offset++) begin
+      reset_during_apb(1'b0, offset, 1);
+      reset_during_apb(1'b1, offset, 1);
+    end
+  endtask
+
+  // One-cycle core reset on an idle bank, again part way through the walk
+  // that follows it, and a long reset, each with traffic offered from the
+  // first cycle after it
+  task automatic test_reset_pulse_idle();
+    localparam int LONG_RESET_CYCLES = 16;
+    address_list_t earlier;
+    int            pulse_edge;
+    int            again_edge;
+    int            long_edge;
+
+    start_bench();
+    check_id();
+
+    // lines, pseudo-LRU state and registers away from reset
+    for (int s = 0; s < 16; s++)
+      fill_pairs(s, 30, 8, ST_M);
+    drain();
+    for (int s = 0; s < 16; s += 3)
+      read_set(s);
+    drain();
+    registers_away_from_reset(8'h81);
+    for (int s = 0; s < 16; s++)
+      model.lines_of_set(s, earlier);
+    scenario(earlier.size() > 150, "lines present before the reset");
+
+    // idle pulse, with a WAY_DISABLE write during the walk
+    wait_cycles(20);
+    fork
+      watched_reset(1, 8'h18, pulse_edge);
+      offer_after(1, earlier, model.line_address(1, 1, 0));
+    join
+    scenario(!(flight_response || flight_victim || flight_request || flight_fill), "an idle bank at the reset edge");
+    scenario(offered_request && offered_fill, "a request and a fill offered at every edge of the walk");
+    drain();
+    check_register_model();
+
+    // the same sets again, so that allocation follows the cleared trees
+    for (int s = 0; s < 16; s++)
+      fill_pairs(s, 50, 8, ST_E);
+    for (int s = 0; s < 16; s += 2)
+      for (int t = 0; t < 4; t++)
+        fill(model.line_address(60 + t, s, 0), ST_M, model.make_line(RAW));
+    drain();
+    for (int s = 0; s < 16; s++)
+      read_set(s);
+    drain();
+    reg_write(REG_CTRL, 32'h1, 1'b0);
+    check_register_model();
+
+    // a second pulse 30 cycles into the walk starts it again
+    earlier.delete();
+    for (int s = 0; s < 16; s++)
+      model.lines_of_set(s, earlier);
+    wait_cycles(1);
+    core_reset(1);
+    wait_cycles(30);
+    fork
+      watched_reset(1, 8'h00, again_edge);
+      offer_after(1, earlier, model.line_address(2, 1, 0));
+    join
+    scenario(offered_request && offered_fill, "a request and a fill offered at every edge of the walk");
+    drain();
+
+    // long reset
+    for (int s = 40; s < 48; s++)
+      fill_pairs(s, 20, 8, ST_M);
+    drain();
+    earlier.delete();
+    for (int s = 40; s < 48; s++)
+      model.lines_of_set(s, earlier);
+    wait_cycles(1);
+    fork
+      watched_reset(LONG_RESET_CYCLES, 8'h00, long_edge);
+      offer_after(1, earlier, model.line_address(3, 40, 0));
+    join
+    scenario(offered_request && offered_fill, "a request and a fill offered at every edge of the walk");
+    drain();
+    check_register_model();
+
+    if (pulse_edge != long_edge || again_edge != long_edge)
+      fail($sformatf("req_ready set at release edge %0d after a one-cycle reset, %0d after one in the walk, %0d after %0d cycles",
+                     pulse_edge, again_edge, long_edge, LONG_RESET_CYCLES));
+    $display("FIGURE init_ready_edge_pulse %0d", pulse_edge);
+    $display("FIGURE init_ready_edge_long %0d", long_edge);
   endtask
 
   // --------------------------------------------------------------------------
@@ -3592,6 +3946,8 @@ module l2c_bank_tb;
       "way_disable":  test_way_disable();
       "registers":    test_registers();
       "resets":       test_resets();
+      "reset_pulse":  test_reset_pulse();
+      "reset_pulse_idle": test_reset_pulse_idle();
       "model_cases":  test_model_cases();
       "random":       test_random();
       default:        fail({"unknown test ", test_name});

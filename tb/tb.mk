@@ -6,7 +6,7 @@ TB_BUILD    := $(BUILD)/tb
 TB_JOBS     := 4
 TB_PERIOD   := 0.937
 TB_SEED     := 1
-TB_RUNS     := workload pairing split evict write_merge snoop backpressure way_disable registers resets model_cases random
+TB_RUNS     := workload pairing split evict write_merge snoop backpressure way_disable registers resets reset_pulse reset_pulse_idle model_cases random
 TB_RTL      := rtl/l2c_pkg.sv $(filter-out rtl/l2c_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TB_MODELS   := sim/fakeram_256x128.sv sim/fakeram7_64x256.sv sim/ICGx1_ASAP7_75t_L.sv
 TB_SOURCES  := tb/l2c_bank_tb.sv
@@ -26,9 +26,9 @@ define tb_run_all
 	  end=$$(date +%s.%N); \
 	  seconds=$$(echo "$$end - $$start" | bc); \
 	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
-	    printf "PASS  %-14s %6.2f s\n" $$test $$seconds; \
+	    printf "PASS  %-16s %6.2f s\n" $$test $$seconds; \
 	  else \
-	    printf "FAIL  %-14s %6.2f s  %s\n" $$test $$seconds $$log; \
+	    printf "FAIL  %-16s %6.2f s  %s\n" $$test $$seconds $$log; \
 	    failed=1; \
 	  fi; \
 	  grep "^FIGURE" $$log | sed 's/^/      /'; \
