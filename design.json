@@ -65,8 +65,6 @@
       "+test=way_disable",
       "+test=registers",
       "+test=resets",
-      "+test=reset_pulse",
-      "+test=reset_pulse_idle",
       "+test=model_cases",
       "+test=random +seed=1"
     ]

@@ -275,7 +275,7 @@ as in the testbench, and ``make model`` runs the Murphi models.
      - Each port handshake register clears while the pin or its unit's copy
        is low, and the walker's initialization follows the pin, so the walk
        keeps its end edge.
-     - ``reset_pulse``, ``reset_pulse_idle``, ``resets``
+     - ``resets``, with its one-cycle pulses in mid-traffic and idle
    * - R16
      - The S4 frame registers are fed from macros in both rows, and the
        response queue spans the die's height. A clock branch per pipeline
