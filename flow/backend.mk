@@ -292,6 +292,19 @@ $(FLOW_REPORTS)/5_1_clock_levels.txt: $(FLOW_STAMPS)/clock_judge.sha256 $(FLOW_R
 	    global=$(FLOW_REPORTS)/5_1_clock_levels.tsv > $@.tmp
 	mv $@.tmp $@
 
+# Overflow of the first global-routing pass on the tree database, by region,
+# layer and net class. It reads the database as it stands and rebuilds
+# nothing, and FIRST_PASS=read takes an earlier pass's files instead of
+# routing again.
+FIRST_PASS ?= route
+
+.PHONY: congestion
+congestion:
+	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	INPUT_DB=$(if $(filter read,$(FIRST_PASS)),$(FLOW_OUT)/5_1_first.odb,$(FLOW_OUT)/4_cts.odb) \
+	    FIRST_PASS=$(FIRST_PASS) FIRST_PASS_DB=$(FLOW_OUT)/5_1_first.odb \
+	    $(OPENROAD) -log $(FLOW_LOGS)/5_1_congestion_classes.log flow/congestion_classes.tcl
+
 $(FLOW_OUT)/5_route.odb: $(FLOW_STAMPS)/route.sha256
 	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
 	INPUT_DB=$(FLOW_OUT)/5_1_global.odb OUTPUT_DB=$(FLOW_OUT)/5_route.tmp.odb \
