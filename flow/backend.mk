@@ -36,6 +36,20 @@ CLOCK_SLEW_LIMIT    := 60
 # there (flow/cts.tcl)
 CLOCK_TRUNK_SLACK   := 20
 
+# Branches for path groups (flow/cts.tcl): the tree clusters joined by the
+# CLOCK_BRANCH_PATHS worst register paths at or below CLOCK_BRANCH_SLACK ps,
+# with ideal clocks, form groups of at most CLOCK_BRANCH_FANOUT clusters
+# within CLOCK_BRANCH_SPAN um (half perimeter), and each group hangs from a
+# branch buffer of its own (0 paths: none). Off, because the decompressor's
+# classes form a column over the die's height that crosses both upper splits
+# of the tree; on cb4530e the branches left 17 of the 20 worst paths at
+# global routing sharing only the root, and doubled the port registers over
+# 30 ps at SS (run r15 c)
+CLOCK_BRANCH_PATHS  := 0
+CLOCK_BRANCH_SLACK  := 0
+CLOCK_BRANCH_SPAN   := 120
+CLOCK_BRANCH_FANOUT := 10
+
 # Distribution (flow/cts.tcl): "leaves", the project's leaf drivers under a
 # tree on the clock ports' nets, or "builder", the tree builder down to the
 # clock pins. With CLOCK_TRUNK_ALL_LEVELS = 1 every trunk buffer, not only the
@@ -48,14 +62,21 @@ CLOCK_TRUNK_ALL_LEVELS := 1
 # tolerance in ps get one pad buffer for each step in ps of the gap, in at
 # most the given rounds (0: no balance at global routing), and at most
 # CLOCK_ROUTE_MAX_PADS of them ahead of one member in a round. The pads gave
-# 29 to 54 ps each at SS as routed in run r14 a; with whole chains the balance
-# overshot (r14 a2 at 18 ps a pad, r14 a3 at 32 ps), and one pad a member and
-# round at 18 ps is the rule of r14 a, the best tree of that run.
+# 29 to 54 ps each at SS as routed in run r14 a, about 34 ps typically. A
+# step of 18 ps put a pad on every gap over 9 ps, and each level of a branch
+# that got one overshot, so the next round chased the sum. The step is the
+# typical pad, so a gap under half a pad gets none.
 CLOCK_ROUTE_PAD_BUFFER := BUFx4_ASAP7_75t_L
-CLOCK_ROUTE_PAD_STEP   := 18
+CLOCK_ROUTE_PAD_STEP   := 34
 CLOCK_ROUTE_MAX_PADS   := 1
 CLOCK_ROUTE_TOLERANCE  := 8
 CLOCK_ROUTE_ROUNDS     := 2
+# Tree nets routed over CLOCK_ROUTE_DETOUR times their half perimeter, and by
+# more than CLOCK_ROUTE_DETOUR_LENGTH um, are routed again before the balance,
+# their drivers moved by CLOCK_ROUTE_NUDGE um
+CLOCK_ROUTE_DETOUR        := 2.0
+CLOCK_ROUTE_DETOUR_LENGTH := 40
+CLOCK_ROUTE_NUDGE         := 2
 
 # Figures that a distribution is chosen by (flow/clock_judge.tcl): the clk
 # sinks' spread at SS and the port registers' distance from the mean, in ps
@@ -143,9 +164,11 @@ EXTRACTION_RULES    := $(KIT_DIR)/rcx_patterns.rules
 
 export SCAN_CHAINS SCAN_APB_CHAIN SCAN_PORT_BUFFER CHAIN_FILE CHAIN_ORDER_FILE
 export CLOCK_LEAF_SINKS CLOCK_LEAF_SPAN CLOCK_GATE_SIZES CLOCK_LEAF_SIZES CLOCK_MACRO_BUFFER CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_SPAN
+export CLOCK_BRANCH_PATHS CLOCK_BRANCH_SLACK CLOCK_BRANCH_SPAN CLOCK_BRANCH_FANOUT
 export CLOCK_TRUNK_SLACK CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_SLEW_LIMIT SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
 export ECO_HOLD_MARGIN ECO_ROUNDS ROUTE_HOLD_MARGIN
-export CLOCK_TREE_MODE CLOCK_TRUNK_ALL_LEVELS CLOCK_ROUTE_PAD_BUFFER CLOCK_ROUTE_PAD_STEP CLOCK_ROUTE_TOLERANCE CLOCK_ROUTE_ROUNDS CLOCK_ROUTE_MAX_PADS
+export CLOCK_TREE_MODE CLOCK_TRUNK_ALL_LEVELS CLOCK_ROUTE_PAD_BUFFER CLOCK_ROUTE_PAD_STEP CLOCK_ROUTE_TOLERANCE CLOCK_ROUTE_ROUNDS CLOCK_ROUTE_MAX_PADS \
+       CLOCK_ROUTE_DETOUR CLOCK_ROUTE_DETOUR_LENGTH CLOCK_ROUTE_NUDGE
 export JUDGE_SINK_SPREAD JUDGE_PORT_SKEW
 export CLOCK_PAD_BUFFER CLOCK_GROUP_PAD_BUFFER CLOCK_BALANCE_PERCENTILE CLOCK_BALANCE_TOLERANCE CLOCK_PAD_PASSES
 export SCAN_ENABLE_BUFFER SCAN_ENABLE_SINKS SCAN_ENABLE_SPAN SCAN_ENABLE_FANOUT
@@ -156,9 +179,11 @@ CTS_SETTINGS    = $(STITCH_SETTINGS) $(DONT_USE) $(CLOCK_LEAF_SINKS) $(CLOCK_LEA
                   $(CLOCK_MACRO_BUFFER) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_SPAN) $(CLOCK_TRUNK_SLACK) $(CLOCK_WIRE_LAYER) $(CLOCK_ROOT_BUFFER) \
                   $(CLOCK_BUFFERS) $(CLOCK_PAD_BUFFER) $(CLOCK_GROUP_PAD_BUFFER) $(CLOCK_BALANCE_PERCENTILE) $(CLOCK_BALANCE_TOLERANCE) $(CLOCK_PAD_PASSES) \
                   $(SCAN_ENABLE_BUFFER) $(SCAN_ENABLE_SINKS) $(SCAN_ENABLE_SPAN) $(SCAN_ENABLE_FANOUT) \
-                  $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(CLOCK_TREE_MODE) $(CLOCK_TRUNK_ALL_LEVELS)
+                  $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(CLOCK_TREE_MODE) $(CLOCK_TRUNK_ALL_LEVELS) \
+                  $(CLOCK_BRANCH_PATHS) $(CLOCK_BRANCH_SLACK) $(CLOCK_BRANCH_SPAN) $(CLOCK_BRANCH_FANOUT)
 GRT_SETTINGS    = $(CTS_SETTINGS) $(SIGNAL_LAYERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS) $(CLOCK_ROUTE_LAYER) \
                   $(CLOCK_ROUTE_PAD_BUFFER) $(CLOCK_ROUTE_PAD_STEP) $(CLOCK_ROUTE_TOLERANCE) $(CLOCK_ROUTE_ROUNDS) $(CLOCK_ROUTE_MAX_PADS) \
+                  $(CLOCK_ROUTE_DETOUR) $(CLOCK_ROUTE_DETOUR_LENGTH) $(CLOCK_ROUTE_NUDGE) \
                   $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN) $(ROUTE_HOLD_MARGIN)
 ROUTE_SETTINGS  = $(GRT_SETTINGS) $(FILL_CELLS)
 

@@ -114,6 +114,99 @@ proc crb_plan_below {iterm depth} {
     return $target
 }
 
+# Nets of the clk tree that drive tree cells (the root, trunk and cluster
+# nets and the nets of pads), as {db net, half perimeter in um}
+proc crb_trunk_nets {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set drives_tree 0
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [crb_is_tree_cell $iterm]} {
+                set drives_tree 1
+            }
+            lassign [$iterm getAvgXY] ok x y
+            lappend xs $x
+            lappend ys $y
+        }
+        foreach bterm [$net getBTerms] {
+            foreach pin [$bterm getBPins] {
+                set box [$pin getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+        if {!$drives_tree} {
+            continue
+        }
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        lappend found [list $net $span]
+    }
+    return $found
+}
+
+# Tree nets whose global route is longer than CLOCK_ROUTE_DETOUR times their
+# half perimeter and by more than CLOCK_ROUTE_DETOUR_LENGTH um. The ten
+# longest detours are written to the report either way.
+proc crb_detours {report label} {
+    set nets [crb_trunk_nets]
+    set lengths [clock_net_lengths [lmap entry $nets {get_nets [[lindex $entry 0] getName]}] 1 0]
+    set rows {}
+    foreach entry $nets {
+        lassign $entry net span
+        set length [lindex [dict get $lengths [clock_net_key [$net getName]]] 0]
+        lappend rows [list [expr {$length - $span}] $net $span $length]
+    }
+    set detoured {}
+    puts $report "$label: longest detours of the tree nets (global route over half perimeter, um)"
+    set rank 0
+    foreach row [lsort -real -decreasing -index 0 $rows] {
+        lassign $row excess net span length
+        set flagged [expr {$length > $::env(CLOCK_ROUTE_DETOUR) * $span && $excess > $::env(CLOCK_ROUTE_DETOUR_LENGTH)}]
+        if {$flagged} {
+            lappend detoured $net
+        }
+        if {$flagged || [incr rank] <= 10} {
+            puts $report [format "  %-40s %7.1f over %7.1f%s" [$net getName] $length $span \
+                              [expr {$flagged ? "  detoured" : ""}]]
+        }
+    }
+    puts $report ""
+    return $detoured
+}
+
+# Latest chain of the plan: from the port's group down, the member that sets
+# each group's target
+proc crb_latest_chain {iterm} {
+    set chain {}
+    while {1} {
+        set net [[clock_cell_output [$iterm getInst]] getNet]
+        set best ""
+        set best_arrival ""
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [crb_is_tree_cell $load]} {
+                set arrival [crb_plan_below $load 99]
+                if {$arrival ne "" && ($best eq "" || $arrival > $best_arrival)} {
+                    set best $load
+                    set best_arrival $arrival
+                }
+            }
+        }
+        if {$best eq ""} {
+            return $chain
+        }
+        lappend chain [format "%s %.1f" [[$best getInst] getName] $best_arrival]
+        set iterm $best
+    }
+}
+
 proc clock_route_balance {report_path route_command} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::env(CLOCK_ROUTE_PAD_BUFFER)]
@@ -127,11 +220,52 @@ proc clock_route_balance {report_path route_command} {
     # legal, so nothing moves.
     detailed_placement
 
+    # Detoured tree nets are routed again before the plan, so that the
+    # balance does not pad the rest of the tree towards a late branch. The
+    # incremental router routes a net again only when one of its pins has
+    # moved, so the driver of each such net moves by CLOCK_ROUTE_NUDGE um
+    # towards the middle of its loads and is legalized.
+    set detoured [crb_detours $report "first global route"]
+    if {[llength $detoured]} {
+        set dbu [$block getDbUnitsPerMicron]
+        set nudge [expr {int($::env(CLOCK_ROUTE_NUDGE) * $dbu)}]
+        global_route -start_incremental
+        foreach net $detoured {
+            if {[$net getFirstOutput] eq "NULL"} {
+                continue
+            }
+            set driver [[$net getFirstOutput] getInst]
+            lassign [$driver getLocation] x y
+            set xs {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lassign [$iterm getAvgXY] ok load_x load_y
+                    lappend xs $load_x
+                }
+            }
+            set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+            set step [expr {$middle < $x ? -$nudge : $nudge}]
+            $driver setLocation [expr {$x + $step}] $y
+            puts $report "  [$driver getName] moves [format %+.1f [expr {double($step) / $dbu}]] um"
+        }
+        detailed_placement
+        global_route -end_incremental
+        puts $report ""
+        crb_detours $report "after moving the drivers of [llength $detoured] nets"
+    }
+    flush $report
+
     set pads 0
     for {set round 1} {$round <= $::env(CLOCK_ROUTE_ROUNDS)} {incr round} {
         estimate_parasitics -global_routing
         set ::crb_plan {}
         set root_net [$block findNet clk]
+        foreach load [$root_net getITerms] {
+            if {[$load getInst] ne "NULL" && [[$load getInst] getName] eq "clkbuf_0_clk"} {
+                puts $report "round $round: latest chain [join [crb_latest_chain $load] {, }]"
+            }
+        }
+        set ::crb_plan {}
         # The port's net: its loads are the root buffer and the macros' buffers
         set members {}
         foreach load [$root_net getITerms] {

@@ -97,6 +97,226 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Branches for path groups
+# ----------------------------------------------------------------------------
+
+# The builder joins its clusters by location alone, so the two ends of a
+# critical path can share only the root. Clusters that the worst register
+# paths join are regrouped under one branch buffer each, a copy of the tree
+# buffer that most of them hang from, fed from that buffer's input. The
+# shared part then comes back through common-path pessimism removal, and the
+# branch keeps the builder's depth.
+
+# Tree cell that drives a cell's clock input
+proc clock_parent {inst} {
+    set net [[clock_cell_input $inst] getNet]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+        return ""
+    }
+    return [$driver getInst]
+}
+
+# Builder's cluster above a register's clock pin, through its leaf driver
+proc register_cluster {clock_pin} {
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+        return ""
+    }
+    set leaf [$driver getInst]
+    if {![string match {ICG*} [[$leaf getMaster] getName]] && ![regexp {^clkleaf_clk_\d+$} [$leaf getName]]} {
+        return ""
+    }
+    set cluster [clock_parent $leaf]
+    if {$cluster eq "" || ![string match {clkbuf_leaf_*_clk} [$cluster getName]]} {
+        return ""
+    }
+    return $cluster
+}
+
+proc register_clock_pin {sta_pin} {
+    if {[get_property $sta_pin is_port]} {
+        return ""
+    }
+    set pin [get_pins -quiet -of_objects [get_cells -of_objects $sta_pin] -filter "is_register_clock"]
+    if {[llength $pin] != 1} {
+        return ""
+    }
+    return [sta::sta_to_db_pin $pin]
+}
+
+proc half_perimeter {box} {
+    lassign $box x0 y0 x1 y1
+    return [expr {($x1 - $x0) + ($y1 - $y0)}]
+}
+
+proc joined_box {a b} {
+    return [list [expr {min([lindex $a 0], [lindex $b 0])}] [expr {min([lindex $a 1], [lindex $b 1])}] \
+                 [expr {max([lindex $a 2], [lindex $b 2])}] [expr {max([lindex $a 3], [lindex $b 3])}]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set branch_report [open $::env(FLOW_REPORTS)/clock_branches.txt w]
+
+if {$::env(CLOCK_TREE_MODE) eq "leaves" && $::env(CLOCK_BRANCH_PATHS) > 0} {
+    # Data paths with ideal clocks, so the tree as built does not bias the groups
+    estimate_parasitics -placement
+    set path_ends [find_timing_paths -path_delay max -sort_by_slack -to [all_registers -edge_triggered -data_pins] \
+                       -group_path_count $::env(CLOCK_BRANCH_PATHS) -endpoint_path_count 1]
+
+    # Worst path first. A join past CLOCK_BRANCH_SPAN or CLOCK_BRANCH_FANOUT is
+    # skipped, so that one path across the die does not chain local groups.
+    set span_limit [expr {$::env(CLOCK_BRANCH_SPAN) * $dbu}]
+    set group_of {}
+    set members {}
+    set boxes {}
+    set slacks {}
+    set used 0
+    set pairs {}
+    set shared_before 0
+    foreach path_end $path_ends {
+        set slack [get_property $path_end slack]
+        if {$slack > $::env(CLOCK_BRANCH_SLACK)} {
+            break
+        }
+        set launch_pin [register_clock_pin [get_property $path_end startpoint]]
+        set capture_pin [register_clock_pin [get_property $path_end endpoint]]
+        if {$launch_pin eq "" || $capture_pin eq ""} {
+            continue
+        }
+        set launch [register_cluster $launch_pin]
+        set capture [register_cluster $capture_pin]
+        if {$launch eq "" || $capture eq ""} {
+            continue
+        }
+        incr used
+        lappend pairs [list $launch $capture]
+        if {[clock_parent $launch] eq [clock_parent $capture]} {
+            incr shared_before
+        }
+        set ids {}
+        foreach cluster [list $launch $capture] {
+            set name [$cluster getName]
+            if {![dict exists $group_of $name]} {
+                lassign [$cluster getLocation] x y
+                dict set group_of $name $name
+                dict set members $name [list $cluster]
+                dict set boxes $name [list $x $y $x $y]
+                dict set slacks $name {}
+            }
+            lappend ids [dict get $group_of $name]
+        }
+        lassign $ids a b
+        if {$a ne $b} {
+            set box [joined_box [dict get $boxes $a] [dict get $boxes $b]]
+            set count [expr {[llength [dict get $members $a]] + [llength [dict get $members $b]]}]
+            if {[half_perimeter $box] > $span_limit || $count > $::env(CLOCK_BRANCH_FANOUT)} {
+                continue
+            }
+            foreach cluster [dict get $members $b] {
+                dict set group_of [$cluster getName] $a
+            }
+            dict set members $a [concat [dict get $members $a] [dict get $members $b]]
+            dict set boxes $a $box
+            dict set slacks $a [concat [dict get $slacks $a] [dict get $slacks $b]]
+            dict unset members $b
+            dict unset boxes $b
+            dict unset slacks $b
+        }
+        dict lappend slacks $a $slack
+    }
+    puts $branch_report [format "%d register paths of %d at or below %s ps with ideal clocks\n" \
+                             $used [llength $path_ends] $::env(CLOCK_BRANCH_SLACK)]
+    puts $branch_report [format "%-14s %8s %6s %9s %9s  %-20s %s" branch clusters paths "span um" "worst ps" \
+                             "copy of" "fed from"]
+
+    set branch_index 0
+    dict for {key clusters} $members {
+        if {[llength $clusters] < 2} {
+            continue
+        }
+        set counts {}
+        foreach cluster $clusters {
+            set parent [clock_parent $cluster]
+            if {$parent ne ""} {
+                dict incr counts [$parent getName]
+            }
+        }
+        set span [expr {[half_perimeter [dict get $boxes $key]] / double($dbu)}]
+        set worst [tcl::mathfunc::min {*}[dict get $slacks $key]]
+        if {[dict size $counts] < 2} {
+            puts $branch_report [format "%-14s %8d %6d %9.1f %9.1f  already below %s" - [llength $clusters] \
+                                     [llength [dict get $slacks $key]] $span $worst [lindex [dict keys $counts] 0]]
+            continue
+        }
+
+        # Branch buffer
+        set parent [$block findInst [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]]
+        set feed [[clock_cell_input $parent] getNet]
+        set branch [odb::dbInst_create $block [$parent getMaster] clkbranch_$branch_index]
+        set branch_net [odb::dbNet_create $block clkbranch_net_$branch_index]
+        $branch_net setSigType CLOCK
+        [clock_cell_input $branch] connect $feed
+        [clock_cell_output $branch] connect $branch_net
+
+        set xs {}
+        set ys {}
+        set emptied {}
+        foreach cluster $clusters {
+            set old_parent [clock_parent $cluster]
+            [clock_cell_input $cluster] disconnect
+            [clock_cell_input $cluster] connect $branch_net
+            if {$old_parent ne ""} {
+                lappend emptied $old_parent
+            }
+            lassign [$cluster getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        $branch setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                            [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        $branch setPlacementStatus PLACED
+        puts $branch_report [format "%-14s %8d %6d %9.1f %9.1f  %-20s %s" clkbranch_$branch_index [llength $clusters] \
+                                 [llength [dict get $slacks $key]] $span $worst [$parent getName] [$feed getName]]
+
+        # Tree buffers left without loads go
+        while {[llength $emptied]} {
+            set inst [lindex $emptied 0]
+            set emptied [lrange $emptied 1 end]
+            if {[$inst getName] eq "clkbuf_0_clk"} {
+                continue
+            }
+            set net [[clock_cell_output $inst] getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+                continue
+            }
+            set above [clock_parent $inst]
+            puts $branch_report "  [$inst getName] has no loads left and is removed"
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            if {$above ne ""} {
+                lappend emptied $above
+            }
+        }
+        incr branch_index
+    }
+
+    set shared_after 0
+    foreach pair $pairs {
+        if {[clock_parent [lindex $pair 0]] eq [clock_parent [lindex $pair 1]]} {
+            incr shared_after
+        }
+    }
+    puts $branch_report [format "\nPaths whose launch and capture clusters share a parent: %d before, %d after" \
+                             $shared_before $shared_after]
+} else {
+    puts $branch_report "Not run: CLOCK_TREE_MODE = $::env(CLOCK_TREE_MODE), CLOCK_BRANCH_PATHS = $::env(CLOCK_BRANCH_PATHS)"
+}
+close $branch_report
+puts [exec cat $::env(FLOW_REPORTS)/clock_branches.txt]
+
+# ----------------------------------------------------------------------------
 # Trunk buffers beside their loads
 # ----------------------------------------------------------------------------
 
