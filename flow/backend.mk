@@ -415,3 +415,43 @@ views: $(FLOW_OUT)/6_final.gds
 	done
 	cp $(FLOW_OUT)/6_final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds
 	@ls -l $(VIEWS_DIR)
+
+# ----------------------------------------------------------------------------
+# Path classes
+# ----------------------------------------------------------------------------
+
+# Failing setup endpoints at SS by unit and stage at the tree stage, at global
+# routing before and after its repair, and routed, for the run records. Each
+# stage times the worst path of every stage's classes, so the stages run a
+# second time once all class tables exist. The routed pins over the slew
+# limit are listed with the stage that made their drivers. The target reads
+# the databases as they are and rebuilds none of them.
+CLASS_DIR     ?= $(BUILD)/classes
+CLASS_STAGES  := 4_cts 5_1_pre 5_1_global 6_final
+CLASS_TABLES   = $(foreach stage,$(CLASS_STAGES),$(CLASS_DIR)/$(stage)_classes.tsv)
+CLASS_DRIVERS  = floorplan=$(FLOW_OUT)/2_floorplan.odb global_place=$(FLOW_OUT)/3_1_global.odb \
+                 placement=$(FLOW_OUT)/3_place.odb tree=$(FLOW_OUT)/4_cts.odb \
+                 global_route=$(FLOW_OUT)/5_1_global.odb
+
+define class_stage
+	INPUT_DB=$(FLOW_OUT)/$(1).odb STAGE=$(1) PARASITICS=$(2) PARASITICS_FAST=$(3) CLASS_DIR=$(CLASS_DIR) \
+	    CLASS_WATCH="$(4)" $(OPENROAD) -log $(CLASS_DIR)/logs/$(1)$(5).log flow/path_classes.tcl
+endef
+
+.PHONY: path_classes
+path_classes:
+	@mkdir -p $(CLASS_DIR)/logs
+	$(call class_stage,4_cts,placement,,,_first)
+	$(call class_stage,5_1_pre,global_route,,,_first)
+	$(call class_stage,5_1_global,global_route,,,_first)
+	$(call class_stage,6_final,$(FLOW_OUT)/6_final.spef,,,_first)
+	$(call class_stage,4_cts,placement,,$(CLASS_TABLES))
+	$(call class_stage,5_1_pre,global_route,,$(CLASS_TABLES))
+	$(call class_stage,5_1_global,global_route,,$(CLASS_TABLES))
+	$(call class_stage,6_final,$(FLOW_OUT)/6_final.spef,,$(CLASS_TABLES))
+	INPUT_DB=$(FLOW_OUT)/6_final.odb SPEF=$(FLOW_OUT)/6_final.spef SLEW_TABLE=$(CLASS_DIR)/6_final_slew_pins.tsv \
+	    $(OPENROAD) -log $(CLASS_DIR)/logs/slew_pins.log flow/slew_pins.tcl
+	$(OPENROAD_PY) flow/slew_pins.py $(CLASS_DIR)/6_final_slew_pins.tsv $(FLOW_OUT)/6_final.odb $(CLASS_DRIVERS) \
+	    > $(CLASS_DIR)/6_final_slew_pins.txt
+	$(PYTHON) flow/path_classes.py $(CLASS_DIR) $(CLASS_STAGES) > $(CLASS_DIR)/summary.txt
+	@cat $(CLASS_DIR)/summary.txt
