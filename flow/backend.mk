@@ -109,12 +109,12 @@ HOLD_BUFFER_PERCENT := 30
 # small hold margin.
 ECO_HOLD_MARGIN     := 2
 
-# Hold margin of the repair at global routing. In run r14 a4 a margin of 10 ps
-# there ended at +2.7 ps at FF and -2.9 ps at SS on the stage's own report
-# (legalization and the shift-mode repair after it), and routed at -0.5 and
-# -6.9 ps on input-port paths into u_fill_queue; run r12 lost 12.7 ps from
-# global routing to routed.
-ROUTE_HOLD_MARGIN   := 22
+# Hold margin of the repair at global routing. The repair routes the changed
+# nets again after every buffer, so its run time follows the count of
+# endpoints under the margin. With 22 ps it took in 17,655 endpoints and had
+# not finished after 2 h 17 min (run r15); with 10 ps it took in 1,646 and the
+# stage ended at +10.0 ps at FF and +19.0 ps at SS (run r15 p).
+ROUTE_HOLD_MARGIN   := 10
 
 # Rounds of that repair, each followed by detailed routing of the block, that
 # the finish stage reads after: 0 (the routed database), 1 (5_3_eco.odb) or
