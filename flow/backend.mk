@@ -63,20 +63,25 @@ CLOCK_TRUNK_ALL_LEVELS := 1
 # most the given rounds (0: no balance at global routing), and at most
 # CLOCK_ROUTE_MAX_PADS of them ahead of one member in a round. The pads gave
 # 29 to 54 ps each at SS as routed in run r14 a, about 34 ps typically. A
-# step of 18 ps put a pad on every gap over 9 ps, and each level of a branch
-# that got one overshot, so the next round chased the sum. The step is the
-# typical pad, so a gap under half a pad gets none.
+# step of 18 ps puts a pad on every gap over 9 ps, and a level that gets one
+# can overshoot, so the next round chases the sum.
 CLOCK_ROUTE_PAD_BUFFER := BUFx4_ASAP7_75t_L
-CLOCK_ROUTE_PAD_STEP   := 34
+CLOCK_ROUTE_PAD_STEP   := 18
 CLOCK_ROUTE_MAX_PADS   := 1
 CLOCK_ROUTE_TOLERANCE  := 8
 CLOCK_ROUTE_ROUNDS     := 2
 # Tree nets routed over CLOCK_ROUTE_DETOUR times their half perimeter, and by
-# more than CLOCK_ROUTE_DETOUR_LENGTH um, are routed again before the balance,
-# their drivers moved by CLOCK_ROUTE_NUDGE um
+# more than CLOCK_ROUTE_DETOUR_LENGTH um, are reported, and with a nudge
+# above 0 routed again before the balance, their drivers moved by
+# CLOCK_ROUTE_NUDGE um. Off, with the 18 ps step: on r15's placement the
+# nudge and a 34 ps step cut the pads from 1,123 to 452 (run r15 c), but on
+# the placement of RTL a0cc3ae the nudge shortened clknet_1_1_0_clk only
+# from 358 to 271 um, 381 pads left the sinks 135 ps apart, and setup ended
+# at -452.5 ps after the repair against -23.2 ps without it (runs r15 q and
+# r15 p)
 CLOCK_ROUTE_DETOUR        := 2.0
 CLOCK_ROUTE_DETOUR_LENGTH := 40
-CLOCK_ROUTE_NUDGE         := 2
+CLOCK_ROUTE_NUDGE         := 0
 
 # Figures that a distribution is chosen by (flow/clock_judge.tcl): the clk
 # sinks' spread at SS and the port registers' distance from the mean, in ps

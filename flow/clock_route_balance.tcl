@@ -224,9 +224,10 @@ proc clock_route_balance {report_path route_command} {
     # balance does not pad the rest of the tree towards a late branch. The
     # incremental router routes a net again only when one of its pins has
     # moved, so the driver of each such net moves by CLOCK_ROUTE_NUDGE um
-    # towards the middle of its loads and is legalized.
+    # towards the middle of its loads and is legalized. A nudge of 0 leaves
+    # the routes as they are and only reports the detours.
     set detoured [crb_detours $report "first global route"]
-    if {[llength $detoured]} {
+    if {[llength $detoured] && $::env(CLOCK_ROUTE_NUDGE) > 0} {
         set dbu [$block getDbUnitsPerMicron]
         set nudge [expr {int($::env(CLOCK_ROUTE_NUDGE) * $dbu)}]
         global_route -start_incremental
