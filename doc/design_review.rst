@@ -241,8 +241,11 @@ as in the testbench, and ``make model`` runs the Murphi models.
        routing after r14 a's loss of 77 ps from the tree stage to sign-off.
      - High
      - The prefix and the delta carries keep their nodes, so synthesis cannot
-       rebuild them as serial chains. The gain holds from every S5 start.
-       The tree-stage aim is the measured loss plus 15 ps, at least +83 ps.
+       rebuild them as serial chains. On the synthesized netlist the gain is
+       182 ps from the frame registers and 183 ps from the half-select
+       copies. The tree stage's repair brings every run to about 0 ps, so
+       the gain was measured before and after the repair at global routing
+       instead (runs r15 b and r15 p).
      - Class table of run r15 at the tree stage, global routing and routed
    * - R13
      - r14 a4 ended global routing with 5 slew pins over on its estimate,
@@ -251,8 +254,10 @@ as in the testbench, and ``make model`` runs the Murphi models.
      - High
      - The gate to detailed routing asks for no pin over the margined slew
        limit (256 ps), no capacitance miss and at least +13 ps of hold at FF
-       and SS. The hold repair at global routing has a margin of its own
-       (22 ps).
+       and SS. The hold repair at global routing ends with a ``func`` pass
+       after the shift repair. A 22 ps margin there did not finish (run r15),
+       so the margin is 10 ps, and r15 p ended at +10.0 ps at FF, short of
+       the gate.
      - Run r15's figures of each candidate at global routing, beside the
        routed figures of the closing run
    * - R14
@@ -283,9 +288,11 @@ as in the testbench, and ``make model`` runs the Murphi models.
        trunk1 (178.8 ps routed), which returns about 18 ps of derate instead
        of 9.4 ps.
      - Medium
-     - Registers are grouped by the launch and capture pairs of the worst
-       classes, which lie within one unit and can share the clock down to
-       the clusters (about 440 ps).
+     - Branches for the launch and capture groups of the worst classes were
+       built at the tree stage. The decompressor's registers form a column
+       over the die's height that crosses both upper splits, so 17 of the 20
+       worst paths still shared only the root, and the branches are left off
+       (``CLOCK_BRANCH_PATHS``).
      - Common clock path of the 20 worst paths before and after, in run
        r15's record
 

@@ -1232,9 +1232,21 @@ data repair (``flow/clock_route_balance.tcl``). Each round measures the mean
 SS arrival at the sinks below each tree cell on the global-route parasitics,
 plans from the sinks up, and puts ahead of each tree cell that is more than
 8 ps earlier than the latest member of its group a ``BUFx4`` pad, planned at
-18 ps for each pad's worth of the gap; two rounds are made. The balance pads towards the latest
-branch, so it buys the spread with insertion delay, and the OCV derates
-charge the longer unshared branches.
+18 ps for each pad's worth of the gap; two rounds are made. The balance pads
+towards the latest branch, so it buys the spread with insertion delay, and
+the OCV derates charge the longer unshared branches.
+
+The latest branch is set by detoured tree nets. In run r15
+``clknet_1_1_0_clk`` went 364 um over a half perimeter of 100 um, its
+quarter arrived about 200 ps late, and the first round's target was 621 ps
+with 1,123 pads. The balance can route such nets again before its first
+round, their drivers moved by ``CLOCK_ROUTE_NUDGE`` so that the incremental
+router takes them up. On r15's placement, with a 34 ps step, that gave 452
+pads and 41 ps less insertion delay (run r15 c). On the placement of the
+RTL with the reset copies and the kept decompressor prefix the same net
+came down only from 358 to 271 um, the sinks spread over 135 ps, and setup
+after the repair was -452.5 ps against -23.2 ps (runs r15 q and r15 p). The
+nudge is therefore off and the step stays at 18 ps.
 
 The distribution was chosen in run r14 against the tree builder down to the
 clock pins. At global routing before the data repair, on the same placement
@@ -1591,6 +1603,20 @@ ps, 14 ps inside the period. With the half select also in S4 the wire and
 select would be about 650 ps, and the path 976 ps. The half select therefore
 sits at the decompressor input in S5. Figures for the macros rest on their
 typical view alone and are estimates.
+
+S5 is the next tightest stage. The decompressor's increment and decrement of
+the base and the carries of its delta adds are log-depth prefix trees whose
+nodes are kept through synthesis, because the technology mapping otherwise
+meets its unloaded delay target with serial chains of wide AND gates and
+ripple carries. On the synthesized netlist at SS, with ideal clocks and no
+wires, that takes the worst arrival at ``out_line`` from 1,405.9 to
+1,223.6 ps from the frame registers and from 1,460.2 to 1,277.2 ps from the
+half-select copies, at 19.1 um2 of cells.
+
+The core reset has the core side's 330 ps input budget, so ``rst_n`` drives
+only the reset copies, the walker's initialization registers and the register
+block's access gate (section 9.1) and not every control
+register in the bank.
 
 Latency and bandwidth
 ---------------------

@@ -326,6 +326,61 @@ included. The record of each run follows the table.
      - 0 (detailed router)
      - 44,741
      - 88,515
+   * - r15
+     - 666a4d1
+     - cb4530e, clean checkout, ``make signoff`` (closing run)
+     - global routing, stopped in the hold repair (22 ps margin, 17,655 endpoints)
+     - -331.1 before repair, -56.6 after the setup repair
+     - -70,752.2 before repair
+     - -24.4 before repair
+     - 0 after 21 extra iterations
+     - not run
+     - 44,741
+     - not counted
+   * - r15 b
+     - a0cc3ae
+     - cb4530e's flow, empty build folder
+     - global routing, stopped in the hold repair (22 ps margin, 18,826 endpoints)
+     - -346.6 before repair
+     - -32,679.0 before repair
+     - -34.8 before repair
+     - 0 after 20 extra iterations
+     - not run
+     - 44,741
+     - not counted
+   * - r15 c
+     - 666a4d1
+     - bc6afcd's clock scripts with branches, 4 threads, r15's placement
+     - global routing before repair; the repair was stopped
+     - -234.6 before repair
+     - not recorded
+     - -23.4 before repair
+     - not recorded
+     - not run
+     - 44,741
+     - not counted
+   * - r15 p
+     - a0cc3ae
+     - 168d239, ``ROUTE_HOLD_MARGIN=10``, r15 b's tree stage
+     - global routing after repair (flow report)
+     - -23.2
+     - -154.7
+     - +10.0 (+19.0 at SS)
+     - 0 after 20 extra iterations
+     - not run
+     - 44,741
+     - not counted
+   * - r15 q
+     - a0cc3ae
+     - bc6afcd, ``ROUTE_HOLD_MARGIN=10``, r15 b's placement
+     - global routing after repair (flow report)
+     - -452.5
+     - -22,581.2
+     - +10.0 (+20.4 at SS)
+     - 0 after 20 extra iterations
+     - not run
+     - 44,741
+     - not counted
 
 Records
 =======
@@ -340,6 +395,7 @@ command writes it); its ``record`` check compares later runs with it.
 ``img/r14a_final.png`` and ``img/r14a4_final.png`` are
 ``build/flow/reports/final.png`` of runs r10, r12, r13, r14 a and r14 a4 (r14
 base's routed database is r12's, whose picture stands for it), and ``img/r14a_congestion.png`` is r14 a's
-``build/flow/reports/5_1_congestion.png`` (the first global route), written by
+``build/flow/reports/5_1_congestion.png`` (the first global route), and
+``img/r15p_congestion.png`` the same picture of run r15 p, written by
 ``flow/picture.tcl`` and ``flow/global_route.tcl``, scaled to 600 pixels wide with ImageMagick
 (``convert final.png -resize 600x -colors 128 -strip``).

@@ -59,6 +59,17 @@ sign-off), it leaves 25 pins over the slew limit at SS (r14 a: 109), setup
 -70.7 ps, and new small hold misses on input-port paths (-6.9 ps at SS,
 -0.5 ps at FF).
 
+The table's figures therefore come from RTL 666a4d1. The RTL of commit
+a0cc3ae and later (the decompressor's prefix kept, the core reset
+registered in each unit) has been taken through global routing only, in
+run r15 p with the flow of commit 168d239 and a 10 ps hold margin, which
+are the flow's defaults from commit 3d73f8a on: on the flow's estimate
+after the repair, setup -23.2 ps at SS on 24 endpoints, hold +10.0 ps at
+FF and +19.0 ps at SS, and 16 pins over the margined 256 ps slew limit
+with none over 320 ps (`runs/r15_closure_classes.rst`). The testbench's
+figures (hit latency 7 cycles, 64 bytes per cycle, coverage 100% and
+100%, mutants 93.3% and 100%) hold on that RTL in `make ci-function`.
+
 ## Status
 
 The bank is **not signed off**. Run r14 a's sign-off run gave `SIGNOFF FAIL l2c_bank (not signed off): 26 passed; failed: clocks, record; open: slack, electrical`.
@@ -68,58 +79,76 @@ simulation of the routed netlist through all 16 chains, the four-state
 simulation (18 of 18), and the Vt mix, utilization and cell counts (4 of 4;
 88,264 routed cells, 0.956 of the plan).
 
-Closed in this round (run r14, `runs/r14_clock_levels.rst`):
-- the cause of the clock skew of r12 is found: one second-level trunk net,
-  `clknet_2_3_0_clk`, 33 um of Steiner length, was routed over 133 um
-  (195 um at global routing) around the congested channel mouth between the
-  upper macros, and its quarter of the tree arrived about 65 ps late; the
-  level table of the tree stage, global routing and the routed database is
-  in the record;
-- port-register skew (`clocks`): 42.4 ps at SS against 46.9 ps, 0 of 5,641
-  over (r12: 67.3 ps, 638 over), with every trunk level beside its loads,
-  the tree sized with M6's wire RC and balanced again on its global-route
-  parasitics before the data repair; the routed trunk nets are within 1.01
-  to 1.06 times their Steiner length and the `clk` sinks span 83.7 ps at SS
-  routed (r12: 148.3 ps);
-- hold: met at every corner in both modes (r12: -2.7 ps at FF);
-- the tree builder down to the clock pins was judged beside it at global
-  routing and is worse on every figure (sinks spread 171.9 ps, 14,262 hold
-  cells);
-- the ECO stage runs in two rounds (`make eco2`) within 21.2 GB; it mends
-  hold but does not converge on setup or slew (below).
+This round (run r15, `runs/r15_closure_classes.rst`) sorted the failing
+setup endpoints into classes at their cause and judged fixes at global
+routing. Its closing run did not finish, so the sign-off figures above are
+still r14 a's:
+- The closing run r15 of commit cb4530e, `make signoff THREADS=8
+  SIGNOFF_FLAGS=--record` from a clean checkout with an empty build folder,
+  reproduced r14 a's tree stage and r14 a4's first global route, and was
+  stopped after 3 h 9 min at global routing. Its 22 ps hold margin there
+  took in 17,655 endpoints, each followed by incremental global routing.
+  The margin is back at 10 ps (commit d4c4dfd).
+- Before the repair at global routing r15 fails on 1,179 endpoints in 28
+  classes (-331.1 ps). The worst are the write path in `u_pipeline`
+  (`write_out` to `compress_line`, -331.1 ps, with 304 ps of wire gained
+  since the tree stage), the decompressor from `half_copy` (-312.0 ps) and
+  from `u_data_array.frame` (-299.4 ps), and `rst_n` into every control
+  register (-52.8 ps on 206 endpoints). Of the 20 worst paths, 13 share only
+  the root buffer of the clock tree.
+- The decompressor's prefix and delta carries keep their nodes through
+  synthesis (commit f844ba7, +19.1 um2), and `rst_n` is registered once in
+  each unit, with the port handshake registers cleared by the pin or the
+  copy (commit a0cc3ae, +10.1 um2, start utilization 56.29%). With both,
+  run r15 b fails on 642 endpoints in 19 classes before the repair, the
+  decompressor's classes at -239.1 and -140.5 ps, and the reset's gone.
+  After the repair, on the flow's estimate at global routing, run r15 p has
+  setup -23.2 ps on 24 endpoints, hold +10.0 ps at FF and +19.0 ps at SS,
+  and no pin over the slew limit; the same stage of r15 had reached
+  -56.6 ps after its setup repair. The testbench's `resets` run adds
+  one-cycle `rst_n` pulses in mid-traffic and idle, and `make sim`, `make
+  sim-lanes8` and `make ci-function` (bench, coverage 100%, mutants 93.3%
+  and 100%) pass on the new RTL.
+- Routing the clock tree's detoured nets again before the balance at
+  global routing, with the balance padding at 34 ps a step (commit
+  bc6afcd), was tried. On r15's placement it gave 452 pads against 1,123 and a mean insertion
+  delay of 456.4 ps against 497.4 ps (run r15 c, before the repair). On
+  the new RTL's placement the same change left the sinks 135 ps apart and
+  setup at -452.5 ps after the repair (run r15 q), so it is off (commit
+  3d73f8a), and the flow's defaults there are r15 p's settings.
+- Overflow of the first global route lies in the north macro row and its
+  pin channel (4,559 of 5,684 edges), not in the band, and the
+  decompressor's nets carry the most (`make congestion`). One density fix
+  moved it to the tag macro's corner and was not kept.
 
 Open, the misses each with its figure, cause and attempts in `signoff/pending`:
-- `slack`: setup -77.5 ps at SS in `func` on 482 endpoints (TNS -9.59 ns;
-  r12: -134.3 ps on 344, -10.94 ns). The worst path,
-  `u_decompressor.g_half[2].half_copy` to `u_decompressor.out_line[446]`,
-  is launched 88.6 ps after it is captured; about half of that is the OCV
-  derates on the unshared branches of a tree of 505 ps mean insertion delay,
-  which the balance's pads lengthened (r12: 410 ps).
-- `electrical`: 109 pins over the 320 ps slew limit at SS (r12: 99), all on
-  signal nets, none a clock pin. On r12's database the 99 pins lie on 33
-  nets routed up to 2.6 times their half perimeter across the macro rows,
-  mostly the expanded line that feeds both the response queue (west) and
-  the victim queue (east); 36 of them were already over on the global
-  router's estimate after its repair. The response queue sits at its ports,
-  so it was not moved. The 20% repair margin of commit a6f5430 leaves 25
-  pins over in r14 a4 on the flow's report (not yet in sign-off).
+- `slack`: setup -77.5 ps at SS in `func` on 482 endpoints in r14 a's
+  sign-off. No run of the new RTL has been routed: r15 p misses the gate to
+  detailed routing (setup +15 ps, hold +13 ps at global routing). Its worst
+  class is the interconnect-side input ports (`fill_data`, `fill_addr`,
+  `fill_valid`), whose capture registers are clocked 35 to 76 ps before the
+  ports' reference at SS and whose hold buffers cost setup.
+- `electrical`: 109 pins over the 320 ps slew limit at SS in r14 a's
+  sign-off, mostly the expanded line's nets that feed the response queue on
+  the west side and the victim queue on the east side. No slew fix was made
+  in this round.
+- `record`: `runs/signoff.csv` holds r12's figures; a closing run with
+  `SIGNOFF_FLAGS=--record` writes it again, and r15 did not finish.
+- Congestion: global routing still needs 20 to 21 extra iterations to reach
+  zero overflow, against an aim of 5.
 - The ECO stage is not part of `make signoff`: on r12's database two rounds
-  took setup from -134.3 to -159.4 to -143.8 ps and the slew misses from 99
-  to 103 to 89 (and one capacitance miss), because each round routes every
-  net again, the clock among them.
-- The balance at global routing pads the tree towards its latest branch:
-  with whole pad chains it overshot (r14 a2: 855 ps insertion delay, r14
-  a3: 647 ps); the default keeps r14 a's one pad a member and round.
-- `record` (pending row): `runs/signoff.csv` holds r12's figures; a closing run with
-  `SIGNOFF_FLAGS=--record` writes it again.
-- No closing run from a clean checkout of one commit was made in this
+  did not converge on setup or slew, because each round routes every net
+  again, the clock among them.
+- No closing run from a clean checkout of one commit finished in this
   round, so release 1.1 is not declared.
 
 Weaknesses under which no check fails, so they stand here and not in
 `signoff/pending`:
-- survivors 4, 19 and 98 of the mutation draw are argued to change no port or
-  register (design review, section Mutation survivors), not proven, because
-  the prover cannot model the macros;
+- survivors 4 and 19 of the mutation draw on RTL a0cc3ae (the flush
+  walker's wait counter and the decompressor's REP8 select; survivor 98 of
+  the earlier draw is not drawn on this RTL) are argued to change no port
+  or register (design review, section Mutation survivors), not proven,
+  because the prover cannot model the macros;
 - the two-set pipeline model evicts nothing, so two evicting operations that
   push victims at once are checked only by the bench;
 - why the detailed router reports violations at kept wires in an
@@ -128,12 +157,25 @@ Weaknesses under which no check fails, so they stand here and not in
 - the flow's final report and sign-off differ by about a picosecond on hold
   (r14 a: +0.3 ps at FF in `func` in the flow's report, +1.5 ps in
   sign-off; r12: -3.1 against -2.7 ps in `shift`); setup agrees (-77.5 ps);
-- the flow's defaults of commit c39a4b2 (r14 a's distribution and the 20%
-  repair margin) have been through `make finish` (r14 a4) but not through
-  the sign-off command;
+- the flow's defaults of commit 3d73f8a have been through global routing
+  only (r15 p), and the RTL of commit a0cc3ae has not been routed;
 - the balance at global routing pads towards the latest branch rather than
   mending it, which costs insertion delay and power (82.09 mW against
-  79.78 mW in r12, with 1,123 pads);
+  79.78 mW in r12, with 1,123 pads); routing the detoured tree nets again
+  works only where the incremental router finds a short route (r15 c
+  against r15 q);
+- the equivalence of the old and new decompressor rests on a yosys proof
+  run outside the repository; the sign-off `equiv` check of the new netlist
+  has not run;
+- the testbench's one-cycle reset rounds need every kind of transfer in
+  flight in only half of the 12 rounds, because the random stream does not
+  always bring all four into flight within 4,000 cycles (6 to 12 of 12 per
+  kind in `make sim` and `make sim-lanes8`);
+- a register access that reaches the core in the first cycle after `rst_n`
+  rises completes one core cycle later than before the reset copies (the
+  specification's Resets section);
+- `make congestion` repeats the layer and adjustment set-up of
+  `flow/global_route.tcl`, so the two must be kept alike by hand;
 - the judge's TT figures at global routing read the SS estimate file (the
   kit gives one wire RC for every corner), and the global-route length
   columns of r14's level tables written by the stage itself stop after
