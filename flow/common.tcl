@@ -101,6 +101,25 @@ proc repair_hold_macros_last {margin} {
 }
 
 # ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+# M1 holds the cell pins and rails, so signals start on M2. The clock tree's
+# upper nets stay on CLOCK_ROUTE_LAYER and above (see flow/backend.mk).
+proc set_route_layers {} {
+    lassign $::env(SIGNAL_LAYERS) lowest highest
+    set_routing_layers -signal M2-$highest -clock $::env(CLOCK_ROUTE_LAYER)-$highest
+
+    set layer 1
+    foreach adjustment $::env(ROUTE_ADJUSTMENTS) {
+        if {$layer >= 2} {
+            set_global_routing_layer_adjustment M$layer $adjustment
+        }
+        incr layer
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree cells
 # ----------------------------------------------------------------------------
 

@@ -302,17 +302,7 @@ proc class_of {net} {
 # Layers
 # ----------------------------------------------------------------------------
 
-# The same layers and capacity adjustments as flow/global_route.tcl
-lassign $::env(SIGNAL_LAYERS) lowest highest
-set_routing_layers -signal M2-$highest -clock $::env(CLOCK_ROUTE_LAYER)-$highest
-
-set layer 1
-foreach adjustment $::env(ROUTE_ADJUSTMENTS) {
-    if {$layer >= 2} {
-        set_global_routing_layer_adjustment M$layer $adjustment
-    }
-    incr layer
-}
+set_route_layers
 set layers {}
 for {set level 2} {$level <= [string range $highest 1 end]} {incr level} {
     lappend layers M$level

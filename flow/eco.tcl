@@ -93,15 +93,7 @@ remove_fillers
 
 # The routed nets are routed globally once more, so that the incremental
 # router knows every net's route; it then routes only the changed nets.
-lassign $::env(SIGNAL_LAYERS) lowest highest
-set_routing_layers -signal M2-$highest -clock $::env(CLOCK_ROUTE_LAYER)-$highest
-set layer 1
-foreach adjustment $::env(ROUTE_ADJUSTMENTS) {
-    if {$layer >= 2} {
-        set_global_routing_layer_adjustment M$layer $adjustment
-    }
-    incr layer
-}
+set_route_layers
 global_route -congestion_iterations $::env(ROUTE_ITERATIONS) -allow_congestion
 global_route -start_incremental
 

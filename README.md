@@ -174,8 +174,9 @@ Weaknesses under which no check fails, so they stand here and not in
 - a register access that reaches the core in the first cycle after `rst_n`
   rises completes one core cycle later than before the reset copies (the
   specification's Resets section);
-- `make congestion` repeats the layer and adjustment set-up of
-  `flow/global_route.tcl`, so the two must be kept alike by hand;
+- the routing-layer procedure that global routing, the ECO stage and `make
+  congestion` now share (commit after 3cde6c4) was checked only by loading
+  r15 p's tree database and calling it, not by a global routing run;
 - the judge's TT figures at global routing read the SS estimate file (the
   kit gives one wire RC for every corner), and the global-route length
   columns of r14's level tables written by the stage itself stop after
