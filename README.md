@@ -175,7 +175,7 @@ Weaknesses under which no check fails, so they stand here and not in
   rises completes one core cycle later than before the reset copies (the
   specification's Resets section);
 - the routing-layer procedure that global routing, the ECO stage and `make
-  congestion` now share (commit after 3cde6c4) was checked only by loading
+  congestion` now share (commit 783bd28) was checked only by loading
   r15 p's tree database and calling it, not by a global routing run;
 - the judge's TT figures at global routing read the SS estimate file (the
   kit gives one wire RC for every corner), and the global-route length
