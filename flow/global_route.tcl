@@ -105,21 +105,33 @@ repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_
 set_case_analysis 0 [get_ports scan_en]
 legalize_routed $congestion
 
-estimate_parasitics -global_routing
+# The port delays are referenced to a register at the mean clock arrival,
+# which the constraints pick when they are read. Read before the estimate,
+# they keep the pick of the balance's own timing, and the repair put two
+# hold cells on interconnect input ports that the stage's report then found
+# 120 ps over their hold (run r15 p), so each repair reads them again on its
+# own estimate.
+proc retime_mode {mode} {
+    use_mode $mode
+    estimate_parasitics -global_routing
+    use_mode $mode
+    estimate_parasitics -global_routing
+}
+
+retime_mode func
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+retime_mode func
 repair_hold_macros_last $::env(ROUTE_HOLD_MARGIN)
 legalize_routed $congestion
 
-use_mode shift
-estimate_parasitics -global_routing
+retime_mode shift
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 legalize_routed $congestion
 
 # The shift repair and legalization move cells after the func hold repair
 # (run r14 a4: +2.7 ps at FF against a 10 ps margin), so func is repaired
 # once more on the legalized placement
-use_mode func
-estimate_parasitics -global_routing
+retime_mode func
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 legalize_routed $congestion
 check_placement -verbose

@@ -428,6 +428,14 @@ mend of the late branch helps only where the incremental router finds a
 short route, so it is left off (commit 3d73f8a), and the flow's defaults
 at that commit are r15 p's settings.
 
+Run r15 s is r15 p again with the constraints read once more on each
+repair's own estimate (commit after 591ebf1, on the flow of 3d73f8a with
+r15 q's tree stage). After the repair it gives setup -6.5 ps at SS on 5
+endpoints in 4 classes (TNS -14.0 ps), the worst ``u_tag_array`` S1 to
+``u_victim_queue.reserved[2]``, hold +9.1 ps at FF and +12.9 ps at SS, and
+no pin over 320 ps (not measured at 256 ps). The input-port classes are
+gone. It misses the gate on setup and hold and was not routed.
+
 6. What was not run
 ===================
 

@@ -381,6 +381,17 @@ included. The record of each run follows the table.
      - not run
      - 44,741
      - not counted
+   * - r15 s
+     - a0cc3ae
+     - 3d73f8a with the constraints read again before each repair, r15 q's tree stage
+     - global routing after repair (flow report)
+     - -6.5
+     - -14.0
+     - +9.1 (+12.9 at SS)
+     - 0 after 20 extra iterations
+     - not run
+     - 44,741
+     - not counted
 
 Records
 =======

@@ -66,7 +66,10 @@ run r15 p with the flow of commit 168d239 and a 10 ps hold margin, which
 are the flow's defaults from commit 3d73f8a on: on the flow's estimate
 after the repair, setup -23.2 ps at SS on 24 endpoints, hold +10.0 ps at
 FF and +19.0 ps at SS, and 16 pins over the margined 256 ps slew limit
-with none over 320 ps (`runs/r15_closure_classes.rst`). The testbench's
+with none over 320 ps (`runs/r15_closure_classes.rst`). With the constraints
+read again before each repair at global routing (run r15 s, the flow's
+default from the last commit on), setup is -6.5 ps on 5 endpoints and hold
++9.1 ps at FF and +12.9 ps at SS, short of the gate to detailed routing. The testbench's
 figures (hit latency 7 cycles, 64 bytes per cycle, coverage 100% and
 100%, mutants 93.3% and 100%) hold on that RTL in `make ci-function`.
 
