@@ -119,6 +119,24 @@ proc set_route_layers {} {
     }
 }
 
+# Detailed-route length of a net and its length per layer as
+# LAYER:um,LAYER:um; the length is empty where the net has no route
+proc routed_net_length {net_name} {
+    utl::redirectStringBegin
+    report_wire_length -net [get_nets $net_name] -detailed_route -verbose
+    set text [utl::redirectStringEnd]
+    set total ""
+    set layers {}
+    foreach line [split $text \n] {
+        if {[regexp {detailed route wire length: ([0-9.]+)um} $line -> um]} {
+            set total $um
+        } elseif {[regexp {Layer (\S+)\s*:\s*([0-9.]+)um} $line -> layer um]} {
+            lappend layers $layer:$um
+        }
+    }
+    return [list $total [join $layers ,]]
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree cells
 # ----------------------------------------------------------------------------

@@ -525,22 +525,11 @@ foreach line [split $text \n] {
 set routed_db [grt::have_detailed_route $block]
 
 proc routed_length {net_name} {
-    utl::redirectStringBegin
-    report_wire_length -net [get_nets $net_name] -detailed_route -verbose
-    set text [utl::redirectStringEnd]
-    set total ""
-    set layers {}
-    foreach line [split $text \n] {
-        if {[regexp {detailed route wire length: ([0-9.]+)um} $line -> um]} {
-            set total $um
-        } elseif {[regexp {Layer (\S+)\s*:\s*([0-9.]+)um} $line -> layer um]} {
-            lappend layers $layer:$um
-        }
-    }
-    if {$total eq ""} {
+    set length [routed_net_length $net_name]
+    if {[lindex $length 0] eq ""} {
         error "path_classes: no routed length for $net_name"
     }
-    return [list $total [join $layers ,]]
+    return $length
 }
 
 proc unit_of {inst_name} {

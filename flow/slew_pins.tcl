@@ -50,19 +50,8 @@ if {[llength $rows] != [sta::max_slew_violation_count]} {
 }
 
 proc net_layers {net_name} {
-    utl::teeStringBegin
-    report_wire_length -net [get_nets $net_name] -detailed_route -verbose
-    set text [utl::teeStringEnd]
-    set total -
-    set layers {}
-    foreach line [split $text \n] {
-        if {[regexp {detailed route wire length: ([0-9.]+)um} $line -> um]} {
-            set total $um
-        } elseif {[regexp {Layer (\S+)\s*:\s*([0-9.]+)um} $line -> layer um]} {
-            lappend layers $layer:$um
-        }
-    }
-    return [list $total [join $layers ,]]
+    lassign [routed_net_length $net_name] total layers
+    return [list [expr {$total eq "" ? "-" : $total}] $layers]
 }
 
 set out [open $::env(SLEW_TABLE) w]
