@@ -664,15 +664,15 @@ for a read and w for a write. L8 and L4 stand for 8 and 4 compressor lanes.
      - @4
      - Response @5
    * - WRITE, L8
-     - r@0, r@7, w@8
-     - r@2, w@8
-     - @6
+     - r@0, w@11
+     - r@2, w@11
+     - @9
      - @4
      - Merge @5, response @5
    * - WRITE, L4
-     - r@0, r@8, w@9
-     - r@2, w@9
-     - @6, @7
+     - r@0, w@11
+     - r@2, w@11
+     - @8, @9
      - @4
      - Merge @5, response @5
    * - Fill, L8
@@ -710,9 +710,11 @@ Tag read-modify-write
 
 Each tag write is built from entries that the same operation read. Fills,
 INVALIDATE, DOWNGRADE and flush steps carry their S1 read to their write at
-``@3``. WRITEs and splits read the tags again in the cycle before their write.
-The set interlock keeps other tag writes to the set out of that window. Each
-read-modify-write is therefore exact without bypasses.
+``@3``. A WRITE that hits keeps the word of its hit way's tag macro from its S1
+read to its commit at ``@11``, in one of four holding registers, because WRITEs
+issue at least two cycles apart. A split reads the tags again in the cycle
+before its write. The set interlock keeps other tag writes to the set out of
+each of these windows, so every read-modify-write is exact without bypasses.
 
 Issue rules
 -----------
@@ -765,12 +767,25 @@ Fill and write rate
 -------------------
 
 Fills and WRITEs issue at most once every two cycles. Each of them takes two
-slots of the single tag port, a read at issue and a write at commit, and a fill
-also takes two decompressor slots. The tag port therefore cannot serve more
-than one every two cycles, whatever the compressor does. The rule states this
-limit, and with it 4 compressor lanes are as fast as 8. A read hit takes one
-slot each of the tag port, the data port and the decompressor at fixed offsets
-(``@0``, ``@2``, ``@4``), and read hits can issue in consecutive cycles.
+slots of the single tag port, a read at issue and a write at commit, and two of
+the data port, and at 4 lanes a fill or WRITE holds compressor stage 1 for two
+cycles. The tag port therefore cannot serve more than one every two cycles,
+whatever the compressor does. The rule states this limit, and with it 4
+compressor lanes are as fast as 8.
+
+The slots reach that limit in three streams. Fills alone and WRITEs alone
+issue every second cycle, because each takes its port reads at even offsets and
+its port writes at odd ones. Fills and WRITEs offered together are taken
+alternately in age order (section 6.4), a fill every fourth cycle and a WRITE
+two cycles after each fill. The WRITE's commit at ``@11`` then falls in the tag
+and data port cycles that the fills leave free, and at 4 lanes so do its
+stage-1 cycles ``@8`` and ``@9`` on the compressor. Other mixes can be slower,
+because a fill that would issue 8 cycles after a WRITE meets that WRITE's
+commit on both ports and waits.
+
+A read hit takes one slot each of the tag port, the data port and the
+decompressor at fixed offsets (``@0``, ``@2``, ``@4``), and read hits can
+issue in consecutive cycles.
 
 Flush progress bound
 --------------------
@@ -781,17 +796,17 @@ An offered step can wait behind requests and fills for 16 cycles. After that no
 request or fill issues, and the step waits only for operations that have
 already issued.
 
-The longest of these is a WRITE at 4 lanes, issued in the last cycle before the
-hold, that grows and splits. Its fit is known at its ``@9``, and its split
-issues at its ``@10`` at the latest. The split's last victim push comes 6
-cycles later, so 16 cycles into the hold the set interlock has ended and the
-step's slots and two victim entries are free. Operations issued earlier end
-sooner, and only one split can be in flight. A step therefore issues within 32
-cycles of being offered, and consecutive steps issue at most 33 cycles apart.
+The longest of these is a WRITE, issued in the last cycle before the hold, that
+grows and splits. Its fit is known at its ``@11``, and its split issues at its
+``@12`` at the latest. The split's last victim push comes 6 cycles later, so 18
+cycles into the hold the set interlock has ended and the step's slots and two
+victim entries are free. Operations issued earlier end sooner, and only one
+split can be in flight. A step therefore issues within 34 cycles of being
+offered, and consecutive steps issue at most 35 cycles apart.
 
 A flush of ``k`` ways has ``64k`` steps, and ``FLUSH_BUSY`` clears after the
 last action of the last step at ``@6``. With ``victim_ready`` high, the flush
-ends within ``33 x 64k + 7`` cycles of the ``WAY_DISABLE`` write being
+ends within ``35 x 64k + 7`` cycles of the ``WAY_DISABLE`` write being
 performed. The bound for each number of ways is given below.
 
 .. list-table::
@@ -802,17 +817,17 @@ performed. The bound for each number of ways is given below.
      - Bound (cycles)
      - Bound at 0.937 ns
    * - 1
-     - 2,119
-     - 1.99 us
+     - 2,247
+     - 2.11 us
    * - 2
-     - 4,231
-     - 3.96 us
+     - 4,487
+     - 4.20 us
    * - 4
-     - 8,455
-     - 7.92 us
+     - 8,967
+     - 8.40 us
    * - 7
-     - 14,791
-     - 13.86 us
+     - 15,687
+     - 14.70 us
 
 The bound holds under any request and fill traffic, and it assumes that
 ``victim_ready`` is high whenever ``victim_valid`` is.

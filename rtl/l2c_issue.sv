@@ -46,8 +46,8 @@ module l2c_issue
 );
 
   // Table length in cycles, and the WRITE commit offset
-  localparam int SLOTS        = 10;
-  localparam int WRITE_COMMIT = (COMP_LANES == 8) ? 8 : 9;
+  localparam int SLOTS        = 12;
+  localparam int WRITE_COMMIT = 11;
 
   // --------------------------------------------------------------------------
   // Slot masks, bit k is the cycle k after issue
@@ -78,10 +78,13 @@ module l2c_issue
     decompress: at(4)
   };
 
+  // The commit falls on the odd offset that fills of an alternating stream
+  // leave free on the tag and data ports, and stage 1 on the compressor
+  // cycles that they leave free at 4 lanes
   localparam slots_t SLOTS_WRITE = '{
-    tag:        at(0) | at(WRITE_COMMIT - 1) | at(WRITE_COMMIT),
+    tag:        at(0) | at(WRITE_COMMIT),
     data:       at(2) | at(WRITE_COMMIT),
-    compress:   (COMP_LANES == 8) ? at(6) : (at(6) | at(7)),
+    compress:   (COMP_LANES == 8) ? at(9) : (at(8) | at(9)),
     decompress: at(4)
   };
 

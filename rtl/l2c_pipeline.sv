@@ -104,9 +104,8 @@ module l2c_pipeline
   output logic [1:0]           response_state
 );
 
-  // Stage of the WRITE commit, and of its second tag read
-  localparam int WRITE_COMMIT = (COMP_LANES == 8) ? 8 : 9;
-  localparam int WRITE_REREAD = WRITE_COMMIT - 1;
+  // Stage of the WRITE commit
+  localparam int WRITE_COMMIT = 11;
   localparam int STAGES       = WRITE_COMMIT;
 
   // Operation kinds, request kinds equal to their opcodes
@@ -162,7 +161,8 @@ module l2c_pipeline
   endfunction
 
   function automatic logic holds_tags(input logic valid, input logic [2:0] kind);
-    return valid & (kind == KIND_INVALIDATE || kind == KIND_DOWNGRADE || kind == KIND_FILL || kind == KIND_STEP);
+    return valid & (kind == KIND_WRITE || kind == KIND_INVALIDATE || kind == KIND_DOWNGRADE || kind == KIND_FILL ||
+                    kind == KIND_STEP);
   endfunction
 
   // Macro enables for a frame of a way group, whole or one half
@@ -497,6 +497,15 @@ module l2c_pipeline
     end
   end
 
+  // WRITE hits by stage
+  logic [STAGES:1] write_hit_at;
+
+  always_comb begin
+    for (int k = 1; k <= STAGES; k++) begin
+      write_hit_at[k] = kind_is(stage_valid[k], stage[k].kind, KIND_WRITE) & stage[k].hit;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Fill and write data holding registers
   // --------------------------------------------------------------------------
@@ -600,27 +609,33 @@ module l2c_pipeline
     merged_line <= merged_next;
   end
 
-  // At 4 lanes the next WRITE merges before this one commits, so the line is copied once more
+  // Two later WRITEs merge before this one commits, so the line moves on
+  // twice: to the held line at stage 7 and to the commit line at stage 9
+  logic [LINE_BITS-1:0] held_line;
   logic [LINE_BITS-1:0] commit_line;
+  logic                 held_clk;
+  logic                 commit_clk;
 
-  if (COMP_LANES == 8) begin : g_commit_line_direct
-    assign commit_line = merged_line;
-  end else begin : g_commit_line_copy
-    logic                 copy_clk;
-    logic [LINE_BITS-1:0] copy;
+  l2c_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (write_hit_at[7]),
+    .test_enable (test_enable),
+    .gated_clk   (held_clk)
+  );
 
-    l2c_clock_gate u_copy_gate (
-      .clk         (clk),
-      .enable      (kind_is(stage_valid[7], stage[7].kind, KIND_WRITE) & stage[7].hit),
-      .test_enable (test_enable),
-      .gated_clk   (copy_clk)
-    );
+  l2c_clock_gate u_commit_gate (
+    .clk         (clk),
+    .enable      (write_hit_at[9]),
+    .test_enable (test_enable),
+    .gated_clk   (commit_clk)
+  );
 
-    always_ff @(posedge copy_clk) begin
-      copy <= merged_line;
-    end
+  always_ff @(posedge held_clk) begin
+    held_line <= merged_line;
+  end
 
-    assign commit_line = copy;
+  always_ff @(posedge commit_clk) begin
+    commit_line <= held_line;
   end
 
   // Partner image of a line that may split, from the frame read at stage 2
@@ -646,8 +661,8 @@ module l2c_pipeline
   // --------------------------------------------------------------------------
 
   // The compressor reads its own input register, which follows the fill
-  // queue head (or the fill arriving at an empty head) and takes the merged
-  // line in the cycle before a WRITE's first stage-1 cycle. A fill that
+  // queue head (or the fill arriving at an empty head) and takes the WRITE's
+  // line in the cycle before its first stage-1 cycle. A fill that
   // issues leaves the register holding its line for one more cycle, its
   // second stage-1 cycle at 4 lanes. No fill can issue in that cycle, so the
   // register never lags the head when a fill issues.
@@ -657,8 +672,8 @@ module l2c_pipeline
   logic compress_later;
 
   assign fill_second_next  = (COMP_LANES == 4) & issue_fill;
-  assign write_first_next  = kind_is(stage_valid[5], stage[5].kind, KIND_WRITE) & stage[5].hit;
-  assign write_second_next = (COMP_LANES == 4) & kind_is(stage_valid[6], stage[6].kind, KIND_WRITE) & stage[6].hit;
+  assign write_first_next  = (COMP_LANES == 8) ? write_hit_at[8] : write_hit_at[7];
+  assign write_second_next = (COMP_LANES == 4) & write_hit_at[8];
 
   always_ff @(posedge clk) begin
     if (!rst_copy_n) begin
@@ -674,7 +689,7 @@ module l2c_pipeline
 
   always_comb begin
     if (write_first_next)
-      compress_next = merged_next;
+      compress_next = (COMP_LANES == 8) ? held_line : merged_line;
     else if (fill_valid)
       compress_next = fill_data;
     else
@@ -746,6 +761,51 @@ module l2c_pipeline
   end
 
   // --------------------------------------------------------------------------
+  // Tag words held by WRITEs until their commit
+  // --------------------------------------------------------------------------
+
+  // A WRITE keeps the word of its hit way's macro from stage 3 to its commit
+  // in place of reading it again. WRITEs issue at least two cycles apart, so
+  // four are held at most. The set interlock keeps every other tag write to
+  // the set out of that time.
+  localparam int WORD_SLOTS = 4;
+  localparam int HALF_HELD  = WAYS / 2 * HELD_BITS;
+
+  logic [1:0]           word_in;
+  logic [1:0]           word_out;
+  logic [HALF_HELD-1:0] write_word [WORD_SLOTS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_copy_n) begin
+      word_in  <= '0;
+      word_out <= '0;
+    end else begin
+      if (write_hit_at[3])
+        word_in <= word_in + 2'd1;
+      if (write_hit_at[WRITE_COMMIT])
+        word_out <= word_out + 2'd1;
+    end
+  end
+
+  for (genvar i = 0; i < WORD_SLOTS; i++) begin : g_word_slot
+    logic                 slot_clk;
+    logic [HALF_HELD-1:0] slot_word;
+
+    l2c_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_hit_at[3] & (word_in == 2'(i))),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_word <= stage[3].way[WAY_BITS-1] ? tags_held[HALF_HELD +: HALF_HELD] : tags_held[0 +: HALF_HELD];
+    end
+
+    assign write_word[i] = slot_word;
+  end
+
+  // --------------------------------------------------------------------------
   // Tag port commands, registered one cycle ahead
   // --------------------------------------------------------------------------
 
@@ -765,6 +825,7 @@ module l2c_pipeline
   logic [SET_BITS-1:0] tag_read_set_next;
   logic                tag_write_next;
   logic                tag_modify_next;
+  logic                tag_word_next;
   logic [SET_BITS-1:0] tag_write_set_next;
   new_entry_t          entry_a_next;
   new_entry_t          entry_b_next;
@@ -778,6 +839,7 @@ module l2c_pipeline
   logic [SET_BITS-1:0] tag_read_set;
   logic                tag_write;
   logic                tag_modify;
+  logic                tag_from_word;
   logic [SET_BITS-1:0] tag_write_set;
   new_entry_t          entry_a;
   new_entry_t          entry_b;
@@ -787,7 +849,6 @@ module l2c_pipeline
   // drops the rest of the record where no later stage reads it
   /* verilator lint_off UNUSEDSIGNAL */
   op_t  s2;
-  op_t  write_reread;
   op_t  write_last;
   op_t  split_last;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -795,7 +856,6 @@ module l2c_pipeline
 
   assign s2           = stage[2];
   assign s2_valid     = stage_valid[2];
-  assign write_reread = stage[WRITE_REREAD-1];
   assign write_last   = stage[WRITE_COMMIT-1];
   assign split_last   = stage[3];
 
@@ -812,6 +872,7 @@ module l2c_pipeline
     tag_read_set_next         = '0;
     tag_write_next            = 1'b0;
     tag_modify_next           = 1'b0;
+    tag_word_next             = 1'b0;
     tag_write_set_next        = '0;
     entry_a_next              = '0;
     entry_b_next              = '0;
@@ -821,11 +882,7 @@ module l2c_pipeline
     late_code_next            = CODE_RAW;
     late_sub_next             = 1'b0;
 
-    // Second tag reads: WRITE before its commit, split before its final write
-    if (kind_is(stage_valid[WRITE_REREAD-1], write_reread.kind, KIND_WRITE) && write_reread.hit) begin
-      tag_read_next     = 1'b1;
-      tag_read_set_next = write_reread.addr[6:1];
-    end
+    // Second tag read of a split, before its final write
     if (kind_is(s2_valid, s2.kind, KIND_SPLIT)) begin
       tag_read_next     = 1'b1;
       tag_read_set_next = s2.addr[6:1];
@@ -898,10 +955,10 @@ module l2c_pipeline
       entry_b_next.line[~split_last.addr[0]] = split_partner;
     end
 
-    // WRITE commit over the word read in the cycle before
+    // WRITE commit over its held word
     if (kind_is(stage_valid[WRITE_COMMIT-1], write_last.kind, KIND_WRITE) && write_last.hit) begin
       tag_write_next            = 1'b1;
-      tag_modify_next           = 1'b1;
+      tag_word_next             = 1'b1;
       tag_write_set_next        = write_last.addr[6:1];
       late_next                 = 1'b1;
       late_from_compressor_next = 1'b1;
@@ -932,6 +989,7 @@ module l2c_pipeline
   always_ff @(posedge clk) begin
     tag_read_set         <= tag_read_set_next;
     tag_modify           <= tag_modify_next;
+    tag_from_word        <= tag_word_next;
     tag_write_set        <= tag_write_set_next;
     entry_a              <= entry_a_next;
     entry_b              <= entry_b_next;
@@ -981,7 +1039,16 @@ module l2c_pipeline
 
   assign write_a  = tag_write & (fit_now ? entry_a.on_fit : entry_a.on_no_fit);
   assign write_b  = tag_write & (fit_now ? entry_b.on_fit : entry_b.on_no_fit);
-  assign tag_base = tag_modify ? tags_read_next : tags_held;
+
+  // Only the hit macro is written from a WRITE's held word
+  always_comb begin
+    if (tag_from_word)
+      tag_base = {write_word[word_out], write_word[word_out]};
+    else if (tag_modify)
+      tag_base = tags_read_next;
+    else
+      tag_base = tags_held;
+  end
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
