@@ -838,10 +838,24 @@ the last, both included. The run fails when it is below 64 bytes per cycle.
 
 The run prints the two figures as ``hit_latency_cycles`` and
 ``hit_bytes_per_cycle``, and the sign-off goals hold them to at most 7 cycles
-and at least 64 bytes per cycle. The ``backpressure`` run also times read hits
-in the cycle after a WRITE issues, while that WRITE holds the split engine, and
-while the victim queue is full. Each must take 7 cycles, because the rate rule,
-the split engine and the victim entries apply to fills and WRITEs only.
+and at least 64 bytes per cycle.
+
+A read hit is answered 7 cycles after acceptance unless it waits for a
+reservation-table slot that an issued operation holds, for the set interlock,
+for its line to leave the victim queue, for a candidate ahead of it under the
+issue rules, or for ``rsp_ready``. The split engine, the rate rule and the
+victim-entry count hold back only fills, WRITEs and flush steps, and they
+delay a read hit only through such a candidate ahead of it. A read hit to
+another set that would issue 9 or 11 cycles after a WRITE, for example, waits
+one cycle for the WRITE's data or tag write.
+
+The ``backpressure`` run times read hits in two cases, and each must take 7
+cycles. In the first, a WRITE hits a compressed line beside a valid partner and
+still fits, so it holds the split engine to its commit. Four read hits to other
+sets are offered back to back behind it and issue 1 to 4 cycles after it, and
+the WRITE's own response is timed with them. In the second, four victims fill
+the victim queue with ``victim_ready`` low, and four read hits are accepted
+ahead of a WRITE to their set, which then waits for two victim entries.
 
 The frozen architecture's figures and those measured are given below. The
 measurement is the ``workload`` run of ``make sim`` (seed 1, 0.937 ns clock)
