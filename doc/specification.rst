@@ -922,16 +922,17 @@ With two entries it stays high while one transfer is accepted in each cycle and
 issued in the next, and one entry can wait at issue while a second is accepted.
 With one entry the ready would fall after each transfer and halve the rate.
 
-``req_ready`` is high only when the request queue has room and fewer than
-``RSP_DEPTH`` requests have been accepted and not yet taken from the response
-port. Both counts are taken after the current cycle, including its acceptance
-and its response transfer. A read hit accepted in cycle ``c`` is taken from the
-response port in cycle ``c+7`` with ``rsp_ready`` high. A stream of read hits
-therefore has 7 requests outstanding at the end of each cycle. The ready
-register must then see 7 below ``RSP_DEPTH``, which makes 8 the least depth
-that streams. The two port slots that drive the response port are two of the
-8 entries. The queue holds all outstanding responses when ``rsp_ready`` stays
-low, and no response waits inside the pipeline.
+Outside reset and tag initialization, ``req_ready`` is high exactly when the
+request queue has room and fewer than ``RSP_DEPTH`` requests have been accepted
+and not yet taken from the response port. Both counts are taken after the
+current cycle, including its acceptance and its response transfer. A read hit
+accepted in cycle ``c`` is taken from the response port in cycle ``c+7`` with
+``rsp_ready`` high. A stream of read hits therefore has 7 requests outstanding
+at the end of each cycle. The ready register must then see 7 below
+``RSP_DEPTH``, which makes 8 the least depth that streams. The two port slots
+that drive the response port are two of the 8 entries. The queue holds all
+outstanding responses when ``rsp_ready`` stays low, and no response waits
+inside the pipeline.
 
 The victim queue has four entries, which is two for each of two evicting
 operations. An operation that can evict reserves two entries at issue, because
