@@ -277,7 +277,7 @@ When the bank is otherwise idle, a READ hit accepted at edge ``n`` has
 is accepted at every edge and each response leaves 7 edges after its request,
 one 64-byte line per cycle (68.3 GB/s). Fills, WRITEs, walker steps, set
 conflicts and a low ``rsp_ready`` can lengthen the latency but change no
-outcome.
+outcome. The latency under contention has no stated bound.
 
 Fills and victims
 =================
