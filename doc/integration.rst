@@ -153,12 +153,16 @@ reasons are given in the Quedgeley-L2C interface specification, section 8.
      - Never waits for ``req_ready`` or ``fill_ready``. Otherwise a full
        response queue can stop the bank for good
    * - ``rst_n``, ``presetn``
-     - Synchronous to ``clk`` and ``pclk`` respectively
+     - Synchronous to ``clk`` and ``pclk`` respectively. At power-up,
+       ``presetn`` is held low with ``pclk`` running, and ``rst_n`` is
+       released only after a ``pclk`` edge has sampled ``presetn`` low and two
+       ``clk`` edges have followed
    * - ``psel``
      - Low while ``presetn`` is low
    * - ``clk``, ``pclk``
      - The ``clk`` period is less than a quarter of the ``pclk`` period,
-       below 1.25 ns with ``pclk`` at 5 ns
+       below 1.25 ns with ``pclk`` at 5 ns. ``pclk`` stops only while no APB
+       access is in progress
    * - ``scan_en``
      - 0 in functional operation. At 1 it opens every clock gate
    * - ``fill_state``

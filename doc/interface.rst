@@ -571,11 +571,19 @@ answered and every accepted fill is performed.
    below 1.25 ns with ``pclk`` at 5 ns (the bank runs at 0.937 ns). An access
    cut off by ``presetn`` then finishes its handshake on the core side within
    one ``pclk`` period.
-9. The interconnect never snoops a line, by INVALIDATE or DOWNGRADE through the
-   L2 control, whose fill it has granted but not yet transferred. The snoop
-   would miss, and the fill would then place a line that the interconnect
-   counts as invalidated.
-10. A victim can leave after a fill of the same line has been accepted, and it
+9. At power-up, ``presetn`` is held low with ``pclk`` running, and ``rst_n`` is
+   released only after a ``pclk`` edge has sampled ``presetn`` low and two
+   ``clk`` edges have followed. ``pclk`` may stop only while no APB access is
+   in progress. The request level in ``pclk`` is cleared only at a ``pclk``
+   edge, its address, write flag and write data have no reset, and the core's
+   request synchronizer keeps its value through a core reset. Otherwise the
+   core can perform an access from power-up values that no master issued, and
+   while ``pclk`` is stopped neither reset can cancel an access in progress.
+10. The interconnect never snoops a line, by INVALIDATE or DOWNGRADE through
+    the L2 control, whose fill it has granted but not yet transferred. The
+    snoop would miss, and the fill would then place a line that the
+    interconnect counts as invalidated.
+11. A victim can leave after a fill of the same line has been accepted, and it
     then carries the state from before that fill. For example, a clean
     ``A^1`` is evicted by an earlier operation while a fill that upgrades
     ``A^1`` to M waits behind it. The interconnect must not take such a victim

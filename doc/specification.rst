@@ -1025,6 +1025,16 @@ and a core reset never shortens it. A one-cycle acknowledge cut by ``rst_n``
 would otherwise be missed by ``pclk`` or would raise ``pready`` with cleared
 read data.
 
+At power-up, ``presetn`` is held low with ``pclk`` running, and ``rst_n`` is
+released only after a ``pclk`` edge has sampled ``presetn`` low and two ``clk``
+edges have followed. ``pclk`` may stop only while no APB access is in progress.
+The request level in ``pclk`` has a synchronous reset, and the ``pclk``
+address, write flag and write data registers have none. The core's request
+synchronizer has no reset, so that a core reset does not cut a waiting access.
+If ``rst_n`` is released before the request level has been cleared and
+synchronized, the core can perform the access that those registers powered up
+with, for example a ``WAY_DISABLE`` write that tag initialization records.
+
 Core reset copies
 -----------------
 
