@@ -236,6 +236,11 @@ load at the 100 MHz shift clock takes about 11.6 us.
 chain, since the scan flip-flop has only an inverted output, and the chip's
 scan controller must allow for it.
 
+Both modes hold ``scan_en`` constant by case analysis, so no path from it is
+timed, and its buffer tree is held only to the slew, capacitance and fanout
+limits. The time between a change of ``scan_en`` and the next clock edge must
+allow for the delay of that tree, which is not timed.
+
 Hand-off views
 ==============
 

@@ -1163,11 +1163,11 @@ leaf driver follow each other, which keeps the QN-to-SI paths off the skew
 between leaf drivers. No chain crosses a clock domain or ends on
 the first stage of a synchronizer. The netlist of run r08 has 17,438
 flip-flops, so a ``clk`` chain holds 1,158 or 1,159, and one load at the
-100 MHz shift clock takes about 11.6 us. The scan ports are timed in both
-modes against their chain's clock, with 45% of its period outside the block. ``SDFHx1`` has only an inverted output, and
-data is inverted along a chain. ``scan_out`` is tied low in the RTL, and the
-scan ports are connected by the flow. ``scan_en`` is held at 0 in functional
-mode.
+100 MHz shift clock takes about 11.6 us. ``scan_in`` and ``scan_out`` are
+timed in both modes against their chain's clock, with 45% of its period
+outside the block. ``SDFHx1`` has only an inverted output, and data is
+inverted along a chain. ``scan_out`` is tied low in the RTL, and the scan
+ports are connected by the flow.
 
 Flip-flops have at most a synchronous reset, because no ASAP7 scan flip-flop
 has an asynchronous one. Datapath registers have no reset.
@@ -1182,7 +1182,9 @@ clock gates are copied: leaf buffers (``BUFx4``) drive at most 32 pins within
 40 um, each higher level joins at most 8 buffers, and one buffer at the port
 drives the top level. The timing repair treats a net under case analysis as
 constant, so the tree is built by the flow's own script rather than by the
-repair, and ``scan_en`` is timed in ``shift``, where it is not held.
+repair. Case analysis holds ``scan_en`` at 0 in ``func`` and at 1 in
+``shift``, so no path from it is timed in either mode, and its tree is held
+only to the slew, capacitance and fanout limits.
 
 Cells are LVT, with SLVT on at most 25% of instances.
 
