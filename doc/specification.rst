@@ -853,10 +853,24 @@ the last, both included. The run fails when it is below 64 bytes per cycle.
 
 The run prints the two figures as ``hit_latency_cycles`` and
 ``hit_bytes_per_cycle``, and the sign-off goals hold them to at most 7 cycles
-and at least 64 bytes per cycle. The ``backpressure`` run also times read hits
-in the cycle after a WRITE issues, while that WRITE holds the split engine, and
-while the victim queue is full. Each must take 7 cycles, because the rate rule,
-the split engine and the victim entries apply to fills and WRITEs only.
+and at least 64 bytes per cycle.
+
+A read hit is answered 7 cycles after acceptance unless it waits for a
+reservation-table slot that an issued operation holds, for the set interlock,
+for its line to leave the victim queue, for a candidate ahead of it under the
+issue rules, or for ``rsp_ready``. The split engine, the rate rule and the
+victim-entry count hold back only fills, WRITEs and flush steps, and they
+delay a read hit only through such a candidate ahead of it. A read hit to
+another set that would issue 9 or 11 cycles after a WRITE, for example, waits
+one cycle for the WRITE's data or tag write.
+
+The ``backpressure`` run times read hits in two cases, and each must take 7
+cycles. In the first, a WRITE hits a compressed line beside a valid partner and
+still fits, so it holds the split engine to its commit. Four read hits to other
+sets are offered back to back behind it and issue 1 to 4 cycles after it, and
+the WRITE's own response is timed with them. In the second, four victims fill
+the victim queue with ``victim_ready`` low, and four read hits are accepted
+ahead of a WRITE to their set, which then waits for two victim entries.
 
 The frozen architecture's figures and those measured are given below. The
 measurement is the ``workload`` run of ``make sim`` (seed 1, 0.937 ns clock)
@@ -923,16 +937,17 @@ With two entries it stays high while one transfer is accepted in each cycle and
 issued in the next, and one entry can wait at issue while a second is accepted.
 With one entry the ready would fall after each transfer and halve the rate.
 
-``req_ready`` is high only when the request queue has room and fewer than
-``RSP_DEPTH`` requests have been accepted and not yet taken from the response
-port. Both counts are taken after the current cycle, including its acceptance
-and its response transfer. A read hit accepted in cycle ``c`` is taken from the
-response port in cycle ``c+7`` with ``rsp_ready`` high. A stream of read hits
-therefore has 7 requests outstanding at the end of each cycle. The ready
-register must then see 7 below ``RSP_DEPTH``, which makes 8 the least depth
-that streams. The two port slots that drive the response port are two of the
-8 entries. The queue holds all outstanding responses when ``rsp_ready`` stays
-low, and no response waits inside the pipeline.
+Outside reset and tag initialization, ``req_ready`` is high exactly when the
+request queue has room and fewer than ``RSP_DEPTH`` requests have been accepted
+and not yet taken from the response port. Both counts are taken after the
+current cycle, including its acceptance and its response transfer. A read hit
+accepted in cycle ``c`` is taken from the response port in cycle ``c+7`` with
+``rsp_ready`` high. A stream of read hits therefore has 7 requests outstanding
+at the end of each cycle. The ready register must then see 7 below
+``RSP_DEPTH``, which makes 8 the least depth that streams. The two port slots
+that drive the response port are two of the 8 entries. The queue holds all
+outstanding responses when ``rsp_ready`` stays low, and no response waits
+inside the pipeline.
 
 The victim queue has four entries, which is two for each of two evicting
 operations. An operation that can evict reserves two entries at issue, because
@@ -1024,6 +1039,16 @@ The core's acknowledge falls only after the synchronized request has fallen,
 and a core reset never shortens it. A one-cycle acknowledge cut by ``rst_n``
 would otherwise be missed by ``pclk`` or would raise ``pready`` with cleared
 read data.
+
+At power-up, ``presetn`` is held low with ``pclk`` running, and ``rst_n`` is
+released only after a ``pclk`` edge has sampled ``presetn`` low and two ``clk``
+edges have followed. ``pclk`` may stop only while no APB access is in progress.
+The request level in ``pclk`` has a synchronous reset, and the ``pclk``
+address, write flag and write data registers have none. The core's request
+synchronizer has no reset, so that a core reset does not cut a waiting access.
+If ``rst_n`` is released before the request level has been cleared and
+synchronized, the core can perform the access that those registers powered up
+with, for example a ``WAY_DISABLE`` write that tag initialization records.
 
 Core reset copies
 -----------------
@@ -1153,11 +1178,11 @@ leaf driver follow each other, which keeps the QN-to-SI paths off the skew
 between leaf drivers. No chain crosses a clock domain or ends on
 the first stage of a synchronizer. The netlist of run r08 has 17,438
 flip-flops, so a ``clk`` chain holds 1,158 or 1,159, and one load at the
-100 MHz shift clock takes about 11.6 us. The scan ports are timed in both
-modes against their chain's clock, with 45% of its period outside the block. ``SDFHx1`` has only an inverted output, and
-data is inverted along a chain. ``scan_out`` is tied low in the RTL, and the
-scan ports are connected by the flow. ``scan_en`` is held at 0 in functional
-mode.
+100 MHz shift clock takes about 11.6 us. ``scan_in`` and ``scan_out`` are
+timed in both modes against their chain's clock, with 45% of its period
+outside the block. ``SDFHx1`` has only an inverted output, and data is
+inverted along a chain. ``scan_out`` is tied low in the RTL, and the scan
+ports are connected by the flow.
 
 Flip-flops have at most a synchronous reset, because no ASAP7 scan flip-flop
 has an asynchronous one. Datapath registers have no reset.
@@ -1172,7 +1197,9 @@ clock gates are copied: leaf buffers (``BUFx4``) drive at most 32 pins within
 40 um, each higher level joins at most 8 buffers, and one buffer at the port
 drives the top level. The timing repair treats a net under case analysis as
 constant, so the tree is built by the flow's own script rather than by the
-repair, and ``scan_en`` is timed in ``shift``, where it is not held.
+repair. Case analysis holds ``scan_en`` at 0 in ``func`` and at 1 in
+``shift``, so no path from it is timed in either mode, and its tree is held
+only to the slew, capacitance and fanout limits.
 
 Cells are LVT, with SLVT on at most 25% of instances.
 
