@@ -7,7 +7,10 @@
 -- also applied to a reference copy of the set at its own S2, in issue order.
 -- Every tag read must find the tags that the reference holds, every data read
 -- the reference's line, and every tag write must follow its own last read with
--- no other write of the word between them.
+-- no other write of the word between them. The start state also checks that
+-- the slot table lets fills alone, WRITEs alone and fills and WRITEs in turn
+-- issue every two cycles. The runs cannot carry such streams, because the set
+-- interlock allows one writer per set and there are at most two sets.
 --
 -- The model has two sizes, chosen by SETS, and make runs both. At one set, the
 -- set holds the pair A and A^1 and the line B in two ways that share one tag
@@ -39,20 +42,26 @@ const
   FILL_DEPTH    : 1;
   RSP_DEPTH     : 8;
   VQ_DEPTH      : 2 * SETS;
-  AGES          : 10;
   PRIORITY_WAIT : 2;
-  WALK_BOUND    : 24;
+
+  LAST_INVAL    : 3;
+  LAST_EVICT    : 6;
+  WRITE_COMMIT  : 11;
+
+  -- The WRITE's commit is the last action of any operation
+  AGES          : WRITE_COMMIT + 1;
+
+  -- The walker counts from the cycle before the hold. A WRITE issued in that
+  -- cycle that grows and splits gives the longest wait. Its split issues at
+  -- @12 and holds the set through its own @6, so the step waits from the
+  -- WRITE's @0 through @18 and issues at @19.
+  WALK_BOUND    : WRITE_COMMIT + 1 + LAST_EVICT + 1;
 
   LINE_A        : 0;
   LINE_A1       : 1;
   LINE_B        : 2;
   LINE_C        : 3;
   LINE_C1       : 4;
-
-  LAST_INVAL    : 3;
-  LAST_EVICT    : 6;
-  WRITE_REREAD  : 7;
-  WRITE_COMMIT  : 8;
 
 type
   Line     : 0..LINES-1;
@@ -241,7 +250,7 @@ begin
     switch k
     case READ:  return o = 0;
     case INVAL: return o = 0 | o = 3;
-    case WRITE: if LANES = 8 then return o = 0 | o = 7 | o = 8; else return o = 0 | o = 8 | o = 9; endif;
+    case WRITE: return o = 0 | o = WRITE_COMMIT;
     case FILL:  return o = 0 | o = 3;
     case SPLIT: return o = 0 | o = 3 | o = 4;
     case FLUSH: return o = 0 | o = 3;
@@ -250,14 +259,14 @@ begin
     switch k
     case READ:  return o = 2;
     case INVAL: return o = 2;
-    case WRITE: if LANES = 8 then return o = 2 | o = 8; else return o = 2 | o = 9; endif;
+    case WRITE: return o = 2 | o = WRITE_COMMIT;
     case FILL:  return o = 2 | o = 3;
     case SPLIT: return o = 2 | o = 3 | o = 4;
     case FLUSH: return o = 2;
     endswitch;
   case COMPRESSOR:
     switch k
-    case WRITE: if LANES = 8 then return o = 6; else return o = 6 | o = 7; endif;
+    case WRITE: if LANES = 8 then return o = 9; else return o = 8 | o = 9; endif;
     case FILL:  if LANES = 8 then return o = 0; else return o = 0 | o = 1; endif;
     else return false;
     endswitch;
@@ -270,14 +279,26 @@ begin
   return false;
 end;
 
-function writeCommit() : Age;
+-- Fills alone, WRITEs alone, and fills and WRITEs in turn can each issue every
+-- two cycles. In turn, the rate rule puts the fills 4 cycles apart and each
+-- WRITE 2 cycles after a fill.
+function streamsFit() : boolean;
 begin
-  if LANES = 8 then return WRITE_COMMIT; else return WRITE_COMMIT + 1; endif;
-end;
-
-function writeReread() : Age;
-begin
-  if LANES = 8 then return WRITE_REREAD; else return WRITE_REREAD + 1; endif;
+  for d := 1 to AGES - 1 do
+    for r : Resource do
+      for o : Age do
+        if d % 2 = 0 then
+          if uses(FILL, r, o) & uses(FILL, r, o + d) then return false; endif;
+          if uses(WRITE, r, o) & uses(WRITE, r, o + d) then return false; endif;
+        endif;
+        if d % 4 = 2 then
+          if uses(FILL, r, o) & uses(WRITE, r, o + d) then return false; endif;
+          if uses(WRITE, r, o) & uses(FILL, r, o + d) then return false; endif;
+        endif;
+      endfor;
+    endfor;
+  endfor;
+  return true;
 end;
 
 -- Last action, after which the set interlock is released
@@ -286,7 +307,7 @@ begin
   switch k
   case READ:  return 0;
   case INVAL: return LAST_INVAL;
-  case WRITE: return writeCommit();
+  case WRITE: return WRITE_COMMIT;
   else return LAST_EVICT;
   endswitch;
 end;
@@ -818,9 +839,7 @@ begin
 
   if uses(WRITE, COMPRESSOR, a) then usage[COMPRESSOR] := usage[COMPRESSOR] + 1; endif;
 
-  if a = writeReread() then tagRead(op); endif;
-
-  if a = writeCommit() then
+  if a = WRITE_COMMIT then
     if op.hit & op.data.big & engine.claimed & engine.line = op.line & engine.set = op.set then
       -- Grown line with a valid partner: continue as a split
       usage[TAG_PORT] := usage[TAG_PORT] + 1;
@@ -830,6 +849,7 @@ begin
       engine.held := op.held;
       op.held := 0;
     elsif op.hit then
+      -- Built from the S1 read, which the set interlock keeps current
       tagWrite(op);
       undefine op.stale;
       dataUse();
@@ -1092,7 +1112,7 @@ function lastAge(k : Kind) : Age;
 begin
   switch k
   case READ, INVAL: return 5;
-  case WRITE: return writeCommit();
+  case WRITE: return WRITE_COMMIT;
   else return LAST_EVICT;
   endswitch;
 end;
@@ -1333,6 +1353,7 @@ end;
 
 startstate
 begin
+  assert streamsFit() "slot table holds back a stream of fills or WRITEs";
   undefine pipe;
   for r : Resource do busy[r] := 0; endfor;
   undefine tags;
