@@ -609,19 +609,29 @@ module l2c_pipeline
     merged_line <= merged_next;
   end
 
-  // Two later WRITEs merge before this one commits, so the line moves on
-  // twice: to the held line at stage 7 and to the commit line at stage 9
+  // Two later WRITEs merge before this one commits, so the line reaches the
+  // commit line at stage 9. At 4 lanes the compressor input holds it through
+  // stages 8 and 9, and at 8 lanes a held line copy does.
   logic [LINE_BITS-1:0] held_line;
   logic [LINE_BITS-1:0] commit_line;
-  logic                 held_clk;
   logic                 commit_clk;
 
-  l2c_clock_gate u_held_gate (
-    .clk         (clk),
-    .enable      (write_hit_at[7]),
-    .test_enable (test_enable),
-    .gated_clk   (held_clk)
-  );
+  if (COMP_LANES == 8) begin : g_held_line
+    logic held_clk;
+
+    l2c_clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (write_hit_at[7]),
+      .test_enable (test_enable),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held_line <= merged_line;
+    end
+  end else begin : g_held_in_compressor
+    assign held_line = compress_line;
+  end
 
   l2c_clock_gate u_commit_gate (
     .clk         (clk),
@@ -629,10 +639,6 @@ module l2c_pipeline
     .test_enable (test_enable),
     .gated_clk   (commit_clk)
   );
-
-  always_ff @(posedge held_clk) begin
-    held_line <= merged_line;
-  end
 
   always_ff @(posedge commit_clk) begin
     commit_line <= held_line;
