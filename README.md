@@ -124,14 +124,16 @@ still r14 a's:
   decompressor's nets carry the most (`make congestion`). One density fix
   moved it to the tag macro's corner and was not kept.
 
-Open, the misses each with its figure, cause and attempts in `signoff/pending`:
-- `slack`: setup -77.5 ps at SS in `func` on 482 endpoints in r14 a's
+Open, the misses each with its figure, cause and attempts in `signoff/pending`,
+keyed by the items that miss, so that a failure of any other item, such as
+hold, fails the run:
+- `slack`, item `setup/func/SS`: setup -77.5 ps on 482 endpoints in r14 a's
   sign-off. No run of the new RTL has been routed: r15 p misses the gate to
   detailed routing (setup +15 ps, hold +13 ps at global routing). Its worst
   class is the interconnect-side input ports (`fill_data`, `fill_addr`,
   `fill_valid`), whose capture registers are clocked 35 to 76 ps before the
   ports' reference at SS and whose hold buffers cost setup.
-- `electrical`: 109 pins over the 320 ps slew limit at SS in r14 a's
+- `electrical`, the `slew` items: 109 pins over the 320 ps limit at SS in r14 a's
   sign-off, mostly the expanded line's nets that feed the response queue on
   the west side and the victim queue on the east side. No slew fix was made
   in this round.
