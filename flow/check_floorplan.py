@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# check_floorplan.py  --  Floorplan and scan targets on a placed database
+# check_floorplan.py  --  Floorplan and scan targets on a database
 # ----------------------------------------------------------------------------
 
 import os
@@ -20,7 +20,9 @@ results = {}
 
 
 def check(ok, label, detail):
-    # Results are grouped by label; a group passes only if every item does
+    # Results are grouped by label; a group passes only if every item does.
+    # An item that could not be judged is None, which is neither a pass nor
+    # a failure.
     results.setdefault(label, []).append((ok, detail))
 
 
@@ -250,11 +252,18 @@ def own_output(inst):
             and driver.getInst().getName() == inst.getName())
 
 
+# Chains are stitched by location after placement, and until then every SI
+# is held on its own QN. On such a database the chain ends, forks and clock
+# domains cannot be judged, so the item is reported as not checked, and it
+# fails where SCAN_STITCHED=1 says that the chains must be there.
 self_tied = sum(1 for inst in flops if own_output(inst))
+stitched_expected = os.environ.get("SCAN_STITCHED", "0") == "1"
 if self_tied == len(flops):
-    # Chains are stitched by location after placement. Until then every SI
-    # is held on its own QN, and that is what is checked here.
-    check(True, "scan chains", f"not stitched yet: SI on own QN on all {len(flops)} flip-flops")
+    reason = f"the chains are not stitched yet (every SI on its own QN, {len(flops)} flip-flops)"
+    if stitched_expected:
+        check(False, "scan chains", f"{reason}, and SCAN_STITCHED=1 asks for stitched chains")
+    else:
+        check(None, "scan chains", f"not checked: {reason}")
 else:
     def clock_of(inst):
         net = inst.findITerm("CLK").getNet()
@@ -269,10 +278,13 @@ else:
                 else next(iterm for iterm in driver.getInst().getITerms() if iterm.isInputSignal()).getNet()
         return None
 
+    # Hold repair puts buffers and HB delay cells on the shift paths, between
+    # flip-flops and at the scan ports, so a chain is traced through them.
+    shift_path_cells = ("BUF", "INV", "HB")
     next_of = {}
     for inst in flops:
-        driver = source(inst.findITerm("SI").getNet(), ("BUF", "INV"))
-        key = driver if isinstance(driver, str) else driver.getInst().getName()
+        driver = source(inst.findITerm("SI").getNet(), shift_path_cells)
+        key = driver if driver is None or isinstance(driver, str) else driver.getInst().getName()
         next_of.setdefault(key, []).append(inst)
     chains = []
     seen = set()
@@ -287,7 +299,7 @@ else:
                 break
             members.append(followers[0])
             cursor = followers[0].getName()
-        end = source(block.findBTerm(f"scan_out[{chain}]").getNet(), ("BUF", "INV"))
+        end = source(block.findBTerm(f"scan_out[{chain}]").getNet(), shift_path_cells)
         if (not members or end is None or isinstance(end, str)
                 or end.getInst().getName() != members[-1].getName()):
             errors.append(f"chain {chain} does not end on scan_out[{chain}]")
@@ -306,18 +318,28 @@ else:
 # ----------------------------------------------------------------------------
 
 failures = []
+unchecked = []
+passed = 0
 for label, items in results.items():
-    bad = [detail for ok, detail in items if not ok]
+    bad = [detail for ok, detail in items if ok is False]
+    open_items = [detail for ok, detail in items if ok is None]
     if bad:
         failures.append(label)
         print(f"FAIL  {label:<20} {len(bad)} of {len(items)}")
         for detail in bad[:10]:
             print(f"          {detail}")
+    elif open_items:
+        unchecked.append(label)
+        print(f"SKIP  {label:<20} {open_items[0]}")
     else:
+        passed += 1
         shown = items[0][1] if len(items) == 1 else f"{len(items)} items, e.g. {items[0][1]}"
         print(f"PASS  {label:<20} {shown}")
 
+summary = f"check_floorplan: {passed} passed, {len(failures)} failed"
 if failures:
-    print(f"check_floorplan: {len(failures)} failed: {', '.join(failures)}")
-    sys.exit(1)
-print("check_floorplan: all passed")
+    summary += f" ({', '.join(failures)})"
+if unchecked:
+    summary += f", {len(unchecked)} not checked ({', '.join(unchecked)})"
+print(summary)
+sys.exit(1 if failures else 0)

@@ -31,12 +31,14 @@ PLACED_DESIGN_DB    = $(or $(PLACED_DB),$(FLOW_OUT)/3_place.odb)
 SCAN_TIMEOUT       := 900
 FOUR_STATE_TIMEOUT := 300
 DESIGN_TIMEOUT     := 300
+FLOORPLAN_TIMEOUT  := 300
 
-.PHONY: checks checks_bad scan_sim scan_sim_bad four_state four_state_bad design_checks design_checks_bad
+.PHONY: checks checks_bad scan_sim scan_sim_bad four_state four_state_bad design_checks design_checks_bad \
+        floorplan_stitched floorplan_stitched_bad
 
-checks: scan_sim four_state design_checks
+checks: scan_sim four_state design_checks floorplan_stitched
 
-checks_bad: scan_sim_bad four_state_bad design_checks_bad
+checks_bad: scan_sim_bad four_state_bad design_checks_bad floorplan_stitched_bad
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -106,3 +108,29 @@ design_checks_bad:
 	    grep -q "^FAIL  start utilization" $(CHECKS_OUT)/design_bad/design_checks.log && \
 	    grep -q "^FAIL  routed cells .* cells" $(CHECKS_OUT)/design_bad/design_checks.log && \
 	    grep -q "^FAIL  placed cells .* cells" $(CHECKS_OUT)/design_bad/design_checks.log)
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets on a stitched database
+# ----------------------------------------------------------------------------
+
+# The flow runs the floorplan check before the chains exist. Here it runs on
+# the final database, where the chains must be complete.
+floorplan_stitched:
+	@$(CHECK_RUN) check_floorplan $(CHECKS_OUT)/floorplan/check_floorplan.log $(FLOORPLAN_TIMEOUT) \
+	    env INPUT_DB=$(DESIGN_DB) SCAN_STITCHED=1 $(OPENROAD_PY) flow/check_floorplan.py
+
+# One chain forks and another takes the last pclk flip-flop of chain 15 in a
+# copy of the database; the scan chain item alone must fail, on both faults
+FLOORPLAN_BAD_LOG := $(CHECKS_OUT)/floorplan_bad/check_floorplan.log
+FLOORPLAN_BAD_SEEN = [ "$$(grep -c '^FAIL' $(FLOORPLAN_BAD_LOG))" = 1 ] && \
+                     grep -q "^FAIL  scan chains" $(FLOORPLAN_BAD_LOG) && \
+                     grep -q "chain 3 forks at" $(FLOORPLAN_BAD_LOG) && \
+                     grep -q "chain 0 clocked by \['clk', 'pclk'\]" $(FLOORPLAN_BAD_LOG)
+
+floorplan_stitched_bad:
+	@mkdir -p $(CHECKS_OUT)/floorplan_bad
+	INPUT_DB=$(DESIGN_DB) OUTPUT_DB=$(CHECKS_OUT)/floorplan_bad/broken.odb CHAIN_REPORT=$(SCAN_CHAIN_REPORT) \
+	    $(OPENROAD_PY) tests/checks/break_chains.py
+	$(call expect_failure,check_floorplan,$(FLOORPLAN_BAD_LOG),$(FLOORPLAN_TIMEOUT),\
+	    env INPUT_DB=$(CHECKS_OUT)/floorplan_bad/broken.odb SCAN_STITCHED=1 $(OPENROAD_PY) flow/check_floorplan.py,\
+	    $(FLOORPLAN_BAD_SEEN))

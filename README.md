@@ -80,7 +80,10 @@ The bank is **not signed off**. Run r14 a's sign-off run gave `SIGNOFF FAIL l2c_
 The project's own checks on r14 a (`make checks`) pass: the scan shift
 simulation of the routed netlist through all 16 chains, the four-state
 simulation (18 of 18), and the Vt mix, utilization and cell counts (4 of 4;
-88,264 routed cells, 0.956 of the plan).
+88,264 routed cells, 0.956 of the plan). The floorplan check on a stitched
+database joined `make checks` later. It has run on the tree-stage database
+of the current RTL (`make floorplan_stitched DB=build/flow/4_cts.odb`), where
+all 16 chains pass, but not yet on a routed one.
 
 This round (run r15, `runs/r15_closure_classes.rst`) sorted the failing
 setup endpoints into classes at their cause and judged fixes at global
@@ -256,13 +259,16 @@ It runs `signoff run signoff/l2c_bank.toml --only lock,design,bench,mutants,cove
 and beside it the flow through the floorplan with its constraint and
 floorplan checks, the four-state simulation of the synthesized netlist, then
 `signoff run --early` on the floorplan database (constraints, exceptions and
-taps). Placement and every later stage run only in `make signoff`. It ends
-with a line `ci: N passed, N failed`.
+taps). The chains are stitched after placement, so the floorplan check
+reports its scan chain item there as not checked. Placement and every later
+stage run only in `make signoff`. It ends with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds every stage to GDS, then runs side by side the
 sign-off command in both modes at both corners, the project's own checks
 (`make checks`: the scan shift simulation through every chain, the
-four-state simulation, the Vt mix, utilization and cell count) and `make
+four-state simulation, the Vt mix, utilization and cell count, and the
+floorplan check on the final database, where every chain must run from its
+`scan_in` to its `scan_out` without a fork on one clock) and `make
 views`; their logs are `build/checks.log` and `build/views.log`.
 `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
 `runs/signoff.csv`.
