@@ -317,13 +317,34 @@ else:
 # Verdict
 # ----------------------------------------------------------------------------
 
+# A miss may be listed in the pending file under floorplan_LABEL with its
+# reason, as the sign-off command lists its own. It is still printed as a
+# miss and counts as open, never as passed.
+listed = {}
+pending_path = os.environ.get("PENDING_FILE", "signoff/pending")
+if not os.path.exists(pending_path):
+    print(f"check_floorplan: pending file {pending_path} not found")
+    sys.exit(1)
+with open(pending_path) as pending:
+    for line in pending:
+        fields = line.split(None, 1)
+        if len(fields) == 2 and fields[0].startswith("floorplan_"):
+            listed[fields[0][len("floorplan_"):]] = fields[1].strip()
+
 failures = []
+open_misses = []
 unchecked = []
 passed = 0
 for label, items in results.items():
     bad = [detail for ok, detail in items if ok is False]
     open_items = [detail for ok, detail in items if ok is None]
-    if bad:
+    key = label.replace(" ", "_")
+    if bad and key in listed:
+        open_misses.append(label)
+        print(f"OPEN  {label:<20} {len(bad)} of {len(items)}, listed in {pending_path} as floorplan_{key}")
+        for detail in bad[:10]:
+            print(f"          {detail}")
+    elif bad:
         failures.append(label)
         print(f"FAIL  {label:<20} {len(bad)} of {len(items)}")
         for detail in bad[:10]:
@@ -339,6 +360,8 @@ for label, items in results.items():
 summary = f"check_floorplan: {passed} passed, {len(failures)} failed"
 if failures:
     summary += f" ({', '.join(failures)})"
+if open_misses:
+    summary += f", {len(open_misses)} missed and listed as pending ({', '.join(open_misses)})"
 if unchecked:
     summary += f", {len(unchecked)} not checked ({', '.join(unchecked)})"
 print(summary)
