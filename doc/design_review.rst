@@ -16,7 +16,8 @@ the same way, found D1 to D4. The plan was corrected for every finding but
 R10, which stands with its reason. The protocol models then found M1 to M5,
 and the testbench found T1. A review of the third closure round's work order,
 read against the requirements, the specification and run r14's record, found
-R12 to R16 before the round began.
+R12 to R16 before the round began. A measurement of WRITE streams at the ports
+then found R17.
 
 Findings
 ========
@@ -165,7 +166,7 @@ as in the testbench, and ``make model`` runs the Murphi models.
      - Medium
      - Fixed. A walker step that has waited 16 cycles holds requests and
        fills back until it issues. A flush of ``k`` ways ends within
-       ``33 x 64k + 7`` cycles with ``victim_ready`` high.
+       ``35 x 64k + 7`` cycles with ``victim_ready`` high.
      - ``way_disable``, a flush under a read-hit stream checked against the
        bound
    * - D4
@@ -176,7 +177,9 @@ as in the testbench, and ``make model`` runs the Murphi models.
      - Medium
      - Fixed. At most one fill or WRITE issues every two cycles, and
        ``COMP_LANES`` is 4.
-     - ``workload``, with ``fill_cycles_per_line`` = 2
+     - ``workload``, which fails above 2 cycles per line for fills, for
+       WRITEs and for both together, and three seeded faults, one for each
+       rate (R17)
    * - M1
      - A clean ``A^1`` is evicted by an earlier operation while a fill that
        upgrades ``A^1`` to M waits behind it. The clean victim leaves after
@@ -215,11 +218,11 @@ as in the testbench, and ``make model`` runs the Murphi models.
    * - M5
      - The flush bound rests on a derivation of 16 cycles from the time a
        step gains priority. The pipeline model, with a 2-cycle priority wait,
-       shows only that a step issues within 24 cycles with ``victim_ready``
+       showed only that a step issues within 24 cycles with ``victim_ready``
        high after it gains priority.
      - Low
-     - None to the design. The derived bound stands, the model's bound is
-       recorded, and the least bound was not searched.
+     - None to the design. The model now checks 19 cycles, the derived 18
+       plus the cycle of issue, and a copy with 18 fails.
      - ``model_cases``, steps within 16 + 24 cycles under a read stream with
        growing WRITEs. ``way_disable``. ``make model``
    * - T1
@@ -295,6 +298,22 @@ as in the testbench, and ``make model`` runs the Murphi models.
        (``CLOCK_BRANCH_PATHS``).
      - Common clock path of the 20 worst paths before and after, in run
        r15's record
+   * - R17
+     - 128 WRITEs to distinct sets, offered back to back with both sinks
+       ready, were accepted four every 16 cycles (0.255 per cycle at 4 lanes,
+       0.237 at 8). A WRITE held the tag port three times (r@0, a second
+       read before its commit, the write), and with fills its commit met
+       their tag and data writes and, at 4 lanes, their compressor cycles.
+       D4's cover measured fills only.
+     - Medium
+     - Fixed. A WRITE hit keeps its hit macro's tag word to its commit,
+       which moves to ``@11`` at both lane counts with stage 1 at ``@8`` and
+       ``@9`` (4 lanes) or ``@9`` (8 lanes). Fills alone, WRITEs alone and
+       fills and WRITEs alternating issue every second cycle. The held words
+       raise the starting utilization to 57.18% in the frozen outline.
+     - ``workload``, three rate figures of at most 2 cycles per line, and a
+       seeded fault for each. ``make model``, the slot table against the
+       three streams
 
 Mutation survivors
 ==================

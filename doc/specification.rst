@@ -1930,7 +1930,8 @@ nothing. Two sets of one pair each is the least size at which the rule has an
 effect, because both the WRITE and the fill need a valid partner to claim the
 split engine.
 
-The runs at the commit that adds the two-set size gave the results below.
+The runs of ``make model`` on the model with the WRITE's commit at ``@11``
+(commit 36a4d1e) gave the results below.
 
 .. list-table::
    :header-rows: 1
@@ -1942,21 +1943,24 @@ The runs at the commit that adds the two-set size gave the results below.
      - Result
    * - Message
      - 2,965,550
-     - 149 s
+     - 134 s
      - No error
    * - Pipeline, one set
-     - 3,648,192
-     - 77 s
+     - 3,730,680
+     - 71 s
      - No error, with the slot offsets of 4 lanes
    * - Pipeline, two sets
-     - 5,140,450
-     - 107 s
+     - 5,353,636
+     - 95 s
      - No error, with the slot offsets of 4 lanes
 
-The one-set run explored 4,141,234 states at commit 246e087. It now explores
-fewer because ``victim_ready`` is taken as high while the victim queue is
-empty, where its value changes nothing but the walker's count of ready
-cycles.
+Copies with the slot offsets of 8 lanes, run by hand, explored 3,730,680 and
+5,418,749 states without error. ``make model`` runs 4 lanes only. At its start
+the pipeline model also checks the slot table alone against the three streams
+of section 6.5 (fills alone, WRITEs alone, fills and WRITEs alternating), each
+issuing every second cycle. The interlock, the rate rule and the victim
+entries are not part of that check, because with at most two sets no such
+stream is reachable in the model.
 
 Each model is also run on copies with seeded faults. ``make model-faults``
 applies each patch in ``model/faults`` to a copy of its model and runs the
@@ -1964,8 +1968,9 @@ copy on one thread for at most 600 s. The target passes only when the
 verifier reports the error that the patch names. A copy that finishes without
 error, runs out of time, reports another error or cannot be built fails the
 target. The search on one thread is breadth-first, so every run reports the
-same shortest counterexample. The seeds and their results at the same commit
-are given below.
+same shortest counterexample. The seeds are given below, with the times of the
+commit that added the two-set size for Message 1 to Pipeline 5 and of commit
+a531e96 for Pipeline 6 to 8. At commit a531e96 every seed reports its error.
 
 .. list-table::
    :header-rows: 1
@@ -2008,6 +2013,19 @@ are given below.
        (two sets)
      - Two operations use one resource in one cycle
      - 0 s
+   * - Pipeline 6
+     - The reservation table leaves out the WRITE's tag write at ``@11``
+       (two sets)
+     - Two operations use one resource in one cycle
+     - 6 s
+   * - Pipeline 7
+     - A WRITE keeps a second tag read at ``@10``
+     - Slot table holds back a stream of fills or WRITEs
+     - 0 s
+   * - Pipeline 8
+     - A WRITE releases the set interlock at ``@9``
+     - Tag write is not built from the last write of its word
+     - 29 s
 
 Pipeline 4 also removes the assertion that restates the rate rule, so the
 copy has to find what the rule protects. Pipeline 1 to 3 run at one set.
@@ -2090,9 +2108,10 @@ lanes, and each fails on a copy of the RTL with its seed's fault.
   A hit in a disabled way that has not been walked updates the pseudo-LRU
   tree and counts, and a flush step leaves the tree unchanged (section 5.1). A
   WRITE that misses holds the set interlock to its commit (section 6.4).
-* The pipeline model checks that a flush step issues within 24 cycles with
-  ``victim_ready`` high once it has priority. This is looser than the 16
-  cycles derived in section 6.6, and the least bound was not searched. The
+* The pipeline model checks that a flush step issues within 19 cycles with
+  ``victim_ready`` high once it has priority, the 18 cycles derived in section
+  6.6 plus the cycle of issue. A copy with a bound of 18 fails, so 19 is the
+  least bound that passes. The
   ``model_cases`` run checks steps against 16 + 24 cycles under a read stream
   with growing WRITEs.
 * The slot table keeps fills and WRITEs apart in consecutive cycles in every
