@@ -53,6 +53,11 @@ package l2c_bank_tb_model;
   localparam int          STREAM_HITS     = 1200;
   localparam real         LINE_BYTES      = 64.0;
 
+  // Fills, WRITEs, and both together issue at most once every two cycles,
+  // and each input queue takes two transfers ahead of issue
+  localparam int          LINE_CYCLES     = 2;
+  localparam int          QUEUE_ENTRIES   = 2;
+
   // A flush of k ways ends within 33 x 64k + 7 cycles of the write; the
   // margin covers the STATUS polls that observe it.
   localparam int          FLUSH_STEP_BOUND = 33;
@@ -946,10 +951,9 @@ module l2c_bank_tb;
   longint window_first       = -1;
   longint window_last        = -1;
   int     window_count       = 0;
-  bit     measure_fills      = 1'b0;
-  longint fill_first         = -1;
-  longint fill_last          = -1;
-  int     fill_count         = 0;
+  bit     rate_fills         = 1'b0;
+  bit     rate_requests      = 1'b0;
+  longint rate_accepted[$];
   int     outstanding_max    = 0;
 
   event   sampled;
@@ -1070,6 +1074,8 @@ module l2c_bank_tb;
     model.rsp_expected.push_back(e);
     if (model.rsp_expected.size() > outstanding_max)
       outstanding_max = model.rsp_expected.size();
+    if (rate_requests)
+      rate_accepted.push_back(cycle);
   endfunction
 
   function automatic void accept_fill();
@@ -1078,12 +1084,8 @@ module l2c_bank_tb;
     fill_shown = 1'b0;
     last_fill_cycle = cycle;
     model.m_fill(f);
-    if (measure_fills) begin
-      if (fill_first < 0)
-        fill_first = cycle;
-      fill_last = cycle;
-      fill_count++;
-    end
+    if (rate_fills)
+      rate_accepted.push_back(cycle);
   endfunction
 
   // Outputs are sampled just before the rising edge, so they show the state
@@ -1585,6 +1587,101 @@ module l2c_bank_tb;
   // Test: workload
   // --------------------------------------------------------------------------
 
+  // Transfers accepted while rate_fills or rate_requests is set are timed at
+  // their acceptance, on either port
+  task automatic rate_start(bit fills, bit requests);
+    rate_accepted.delete();
+    rate_fills    = fills;
+    rate_requests = requests;
+  endtask
+
+  // Cycles per line of the stream just queued. The input queues take the
+  // first lines without waiting for issue, two on each port in use, so the
+  // figure is the cycles from the acceptance of the line after them to that
+  // of the last line, divided by the number of lines accepted after it. The
+  // stream fails above LINE_CYCLES.
+  task automatic rate_end(string what, int lines, output real cycles_per_line);
+    int     queued;
+    longint span;
+    queued = QUEUE_ENTRIES * (int'(rate_fills) + int'(rate_requests));
+    drain();
+    rate_fills      = 1'b0;
+    rate_requests   = 1'b0;
+    cycles_per_line = -1.0;
+    if (rate_accepted.size() != lines) begin
+      fail($sformatf("%s: %0d of %0d lines accepted", what, rate_accepted.size(), lines));
+      return;
+    end
+    span = rate_accepted[lines - 1] - rate_accepted[queued];
+    cycles_per_line = real'(span) / real'(lines - 1 - queued);
+    $display("INFO %s: %0d lines, the last %0d accepted over %0d cycles, %0.2f cycles per line",
+             what, lines, lines - 1 - queued, span, cycles_per_line);
+    if (span > longint'(LINE_CYCLES * (lines - 1 - queued)))
+      fail($sformatf("%s: %0.2f cycles per line, the specification allows %0d", what, cycles_per_line, LINE_CYCLES));
+  endtask
+
+  function automatic real worse(real a, real b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // Streams of incompressible lines through the sets in order, with both
+  // sinks ready. A figure is left out when its stream was not all accepted.
+  task automatic stream_rates();
+    localparam int FIRST_TAG  = 'h3000;
+    localparam int SECOND_TAG = 'h3400;
+    localparam int ABSENT_TAG = 'h3800;
+    real first_fills;
+    real second_fills;
+    real write_hits;
+    real write_misses;
+    real mixed;
+
+    // one line in every set
+    rate_start(1'b1, 1'b0);
+    for (int s = 0; s < SETS; s++)
+      fill(model.line_address(FIRST_TAG, s, 0), ST_E, model.make_line(RAW));
+    rate_end("fills", SETS, first_fills);
+
+    // WRITEs twice through the sets, to those lines and to absent ones
+    rate_start(1'b0, 1'b1);
+    for (int k = 0; k < 2 * SETS; k++)
+      write(model.line_address(FIRST_TAG, k % SETS, 0), model.make_line(RAW));
+    rate_end("WRITE hits", 2 * SETS, write_hits);
+
+    rate_start(1'b0, 1'b1);
+    for (int k = 0; k < 2 * SETS; k++)
+      write(model.line_address(ABSENT_TAG, k % SETS, 0), model.make_line(RAW));
+    rate_end("WRITE misses", 2 * SETS, write_misses);
+
+    // a second line in every set
+    rate_start(1'b1, 1'b0);
+    for (int s = 0; s < SETS; s++)
+      fill(model.line_address(SECOND_TAG, s, 0), ST_E, model.make_line(RAW));
+    rate_end("fills of second lines", SETS, second_fills);
+
+    // WRITE hits beside fills in place, half the sets apart
+    rate_start(1'b1, 1'b1);
+    for (int k = 0; k < 2 * SETS; k++) begin
+      write(model.line_address(FIRST_TAG, k % SETS, 0), model.make_line(RAW));
+      fill(model.line_address(SECOND_TAG, (k + SETS / 2) % SETS, 0), ST_E, model.make_line(RAW));
+    end
+    rate_end("fills and WRITEs", 4 * SETS, mixed);
+
+    if (first_fills >= 0.0 && second_fills >= 0.0)
+      $display("FIGURE fill_cycles_per_line %0.2f", worse(first_fills, second_fills));
+    if (write_hits >= 0.0 && write_misses >= 0.0)
+      $display("FIGURE write_cycles_per_line %0.2f", worse(write_hits, write_misses));
+    if (mixed >= 0.0)
+      $display("FIGURE fill_write_cycles_per_line %0.2f", mixed);
+
+    // empty the bank again
+    for (int s = 0; s < SETS; s++) begin
+      request(OP_INVALIDATE, model.line_address(FIRST_TAG, s, 0));
+      request(OP_INVALIDATE, model.line_address(SECOND_TAG, s, 0));
+    end
+    drain();
+  endtask
+
   task automatic test_workload();
     address_list_t lines;
     bit            apb_busy;
@@ -1593,17 +1690,14 @@ module l2c_bank_tb;
     check_id();
     reg_check(REG_STATUS, 32'h0, 1'b0);
 
+    stream_rates();
+
     // fill every set: four uncompressed lines and four pairs
-    // consecutive fills go to different sets, so no set interlock slows them
-    measure_fills = 1'b1;
     for (int t = 0; t < 8; t++)
       for (int u = 0; u < ((t < 4) ? 1 : 2); u++)
         for (int s = 0; s < SETS; s++)
           fill(model.line_address(t, s, u), (t % 3 == 0) ? ST_M : ST_E, (t < 4) ? model.make_line(RAW) : model.compressible_line());
     drain();
-    measure_fills = 1'b0;
-    if (fill_count > 1)
-      $display("FIGURE fill_cycles_per_line %0.2f", real'(fill_last - fill_first) / real'(fill_count - 1));
 
     for (int s = 0; s < SETS; s++)
       model.lines_of_set(s, lines);
