@@ -113,3 +113,24 @@ fails = "bench:run/test=workload"
 name  = "read_every_other_cycle"
 patch = "tests/cases/fault_read_every_other_cycle.patch"
 fails = "bench:run/test=workload"
+
+# Fill rate: the workload run fails when fills alone are accepted at more
+# than two cycles per line
+[[fault]]
+name  = "fill_every_third_cycle"
+patch = "tests/cases/fault_fill_every_third_cycle.patch"
+fails = "bench:run/test=workload"
+
+# WRITE rate: the workload run fails when WRITEs alone are accepted at more
+# than two cycles per line
+[[fault]]
+name  = "write_every_third_cycle"
+patch = "tests/cases/fault_write_every_third_cycle.patch"
+fails = "bench:run/test=workload"
+
+# Fill and WRITE rate: the workload run fails when fills and WRITEs offered
+# together are accepted at more than two cycles per line
+[[fault]]
+name  = "fill_late_after_write"
+patch = "tests/cases/fault_fill_late_after_write.patch"
+fails = "bench:run/test=workload"
