@@ -664,15 +664,15 @@ for a read and w for a write. L8 and L4 stand for 8 and 4 compressor lanes.
      - @4
      - Response @5
    * - WRITE, L8
-     - r@0, r@7, w@8
-     - r@2, w@8
-     - @6
+     - r@0, w@11
+     - r@2, w@11
+     - @9
      - @4
      - Merge @5, response @5
    * - WRITE, L4
-     - r@0, r@8, w@9
-     - r@2, w@9
-     - @6, @7
+     - r@0, w@11
+     - r@2, w@11
+     - @8, @9
      - @4
      - Merge @5, response @5
    * - Fill, L8
@@ -710,9 +710,11 @@ Tag read-modify-write
 
 Each tag write is built from entries that the same operation read. Fills,
 INVALIDATE, DOWNGRADE and flush steps carry their S1 read to their write at
-``@3``. WRITEs and splits read the tags again in the cycle before their write.
-The set interlock keeps other tag writes to the set out of that window. Each
-read-modify-write is therefore exact without bypasses.
+``@3``. A WRITE that hits keeps the word of its hit way's tag macro from its S1
+read to its commit at ``@11``, in one of four holding registers, because WRITEs
+issue at least two cycles apart. A split reads the tags again in the cycle
+before its write. The set interlock keeps other tag writes to the set out of
+each of these windows, so every read-modify-write is exact without bypasses.
 
 Issue rules
 -----------
@@ -765,12 +767,25 @@ Fill and write rate
 -------------------
 
 Fills and WRITEs issue at most once every two cycles. Each of them takes two
-slots of the single tag port, a read at issue and a write at commit, and a fill
-also takes two decompressor slots. The tag port therefore cannot serve more
-than one every two cycles, whatever the compressor does. The rule states this
-limit, and with it 4 compressor lanes are as fast as 8. A read hit takes one
-slot each of the tag port, the data port and the decompressor at fixed offsets
-(``@0``, ``@2``, ``@4``), and read hits can issue in consecutive cycles.
+slots of the single tag port, a read at issue and a write at commit, and two of
+the data port, and at 4 lanes a fill or WRITE holds compressor stage 1 for two
+cycles. The tag port therefore cannot serve more than one every two cycles,
+whatever the compressor does. The rule states this limit, and with it 4
+compressor lanes are as fast as 8.
+
+The slots reach that limit in three streams. Fills alone and WRITEs alone
+issue every second cycle, because each takes its port reads at even offsets and
+its port writes at odd ones. Fills and WRITEs offered together are taken
+alternately in age order (section 6.4), a fill every fourth cycle and a WRITE
+two cycles after each fill. The WRITE's commit at ``@11`` then falls in the tag
+and data port cycles that the fills leave free, and at 4 lanes so do its
+stage-1 cycles ``@8`` and ``@9`` on the compressor. Other mixes can be slower,
+because a fill that would issue 8 cycles after a WRITE meets that WRITE's
+commit on both ports and waits.
+
+A read hit takes one slot each of the tag port, the data port and the
+decompressor at fixed offsets (``@0``, ``@2``, ``@4``), and read hits can
+issue in consecutive cycles.
 
 Flush progress bound
 --------------------
@@ -781,17 +796,17 @@ An offered step can wait behind requests and fills for 16 cycles. After that no
 request or fill issues, and the step waits only for operations that have
 already issued.
 
-The longest of these is a WRITE at 4 lanes, issued in the last cycle before the
-hold, that grows and splits. Its fit is known at its ``@9``, and its split
-issues at its ``@10`` at the latest. The split's last victim push comes 6
-cycles later, so 16 cycles into the hold the set interlock has ended and the
-step's slots and two victim entries are free. Operations issued earlier end
-sooner, and only one split can be in flight. A step therefore issues within 32
-cycles of being offered, and consecutive steps issue at most 33 cycles apart.
+The longest of these is a WRITE, issued in the last cycle before the hold, that
+grows and splits. Its fit is known at its ``@11``, and its split issues at its
+``@12`` at the latest. The split's last victim push comes 6 cycles later, so 18
+cycles into the hold the set interlock has ended and the step's slots and two
+victim entries are free. Operations issued earlier end sooner, and only one
+split can be in flight. A step therefore issues within 34 cycles of being
+offered, and consecutive steps issue at most 35 cycles apart.
 
 A flush of ``k`` ways has ``64k`` steps, and ``FLUSH_BUSY`` clears after the
 last action of the last step at ``@6``. With ``victim_ready`` high, the flush
-ends within ``33 x 64k + 7`` cycles of the ``WAY_DISABLE`` write being
+ends within ``35 x 64k + 7`` cycles of the ``WAY_DISABLE`` write being
 performed. The bound for each number of ways is given below.
 
 .. list-table::
@@ -802,17 +817,17 @@ performed. The bound for each number of ways is given below.
      - Bound (cycles)
      - Bound at 0.937 ns
    * - 1
-     - 2,119
-     - 1.99 us
+     - 2,247
+     - 2.11 us
    * - 2
-     - 4,231
-     - 3.96 us
+     - 4,487
+     - 4.20 us
    * - 4
-     - 8,455
-     - 7.92 us
+     - 8,967
+     - 8.40 us
    * - 7
-     - 14,791
-     - 13.86 us
+     - 15,687
+     - 14.70 us
 
 The bound holds under any request and fill traffic, and it assumes that
 ``victim_ready`` is high whenever ``victim_valid`` is.
@@ -838,10 +853,24 @@ the last, both included. The run fails when it is below 64 bytes per cycle.
 
 The run prints the two figures as ``hit_latency_cycles`` and
 ``hit_bytes_per_cycle``, and the sign-off goals hold them to at most 7 cycles
-and at least 64 bytes per cycle. The ``backpressure`` run also times read hits
-in the cycle after a WRITE issues, while that WRITE holds the split engine, and
-while the victim queue is full. Each must take 7 cycles, because the rate rule,
-the split engine and the victim entries apply to fills and WRITEs only.
+and at least 64 bytes per cycle.
+
+A read hit is answered 7 cycles after acceptance unless it waits for a
+reservation-table slot that an issued operation holds, for the set interlock,
+for its line to leave the victim queue, for a candidate ahead of it under the
+issue rules, or for ``rsp_ready``. The split engine, the rate rule and the
+victim-entry count hold back only fills, WRITEs and flush steps, and they
+delay a read hit only through such a candidate ahead of it. A read hit to
+another set that would issue 9 or 11 cycles after a WRITE, for example, waits
+one cycle for the WRITE's data or tag write.
+
+The ``backpressure`` run times read hits in two cases, and each must take 7
+cycles. In the first, a WRITE hits a compressed line beside a valid partner and
+still fits, so it holds the split engine to its commit. Four read hits to other
+sets are offered back to back behind it and issue 1 to 4 cycles after it, and
+the WRITE's own response is timed with them. In the second, four victims fill
+the victim queue with ``victim_ready`` low, and four read hits are accepted
+ahead of a WRITE to their set, which then waits for two victim entries.
 
 The frozen architecture's figures and those measured are given below. The
 measurement is the ``workload`` run of ``make sim`` (seed 1, 0.937 ns clock)
@@ -908,16 +937,17 @@ With two entries it stays high while one transfer is accepted in each cycle and
 issued in the next, and one entry can wait at issue while a second is accepted.
 With one entry the ready would fall after each transfer and halve the rate.
 
-``req_ready`` is high only when the request queue has room and fewer than
-``RSP_DEPTH`` requests have been accepted and not yet taken from the response
-port. Both counts are taken after the current cycle, including its acceptance
-and its response transfer. A read hit accepted in cycle ``c`` is taken from the
-response port in cycle ``c+7`` with ``rsp_ready`` high. A stream of read hits
-therefore has 7 requests outstanding at the end of each cycle. The ready
-register must then see 7 below ``RSP_DEPTH``, which makes 8 the least depth
-that streams. The two port slots that drive the response port are two of the
-8 entries. The queue holds all outstanding responses when ``rsp_ready`` stays
-low, and no response waits inside the pipeline.
+Outside reset and tag initialization, ``req_ready`` is high exactly when the
+request queue has room and fewer than ``RSP_DEPTH`` requests have been accepted
+and not yet taken from the response port. Both counts are taken after the
+current cycle, including its acceptance and its response transfer. A read hit
+accepted in cycle ``c`` is taken from the response port in cycle ``c+7`` with
+``rsp_ready`` high. A stream of read hits therefore has 7 requests outstanding
+at the end of each cycle. The ready register must then see 7 below
+``RSP_DEPTH``, which makes 8 the least depth that streams. The two port slots
+that drive the response port are two of the 8 entries. The queue holds all
+outstanding responses when ``rsp_ready`` stays low, and no response waits
+inside the pipeline.
 
 The victim queue has four entries, which is two for each of two evicting
 operations. An operation that can evict reserves two entries at issue, because
@@ -1009,6 +1039,16 @@ The core's acknowledge falls only after the synchronized request has fallen,
 and a core reset never shortens it. A one-cycle acknowledge cut by ``rst_n``
 would otherwise be missed by ``pclk`` or would raise ``pready`` with cleared
 read data.
+
+At power-up, ``presetn`` is held low with ``pclk`` running, and ``rst_n`` is
+released only after a ``pclk`` edge has sampled ``presetn`` low and two ``clk``
+edges have followed. ``pclk`` may stop only while no APB access is in progress.
+The request level in ``pclk`` has a synchronous reset, and the ``pclk``
+address, write flag and write data registers have none. The core's request
+synchronizer has no reset, so that a core reset does not cut a waiting access.
+If ``rst_n`` is released before the request level has been cleared and
+synchronized, the core can perform the access that those registers powered up
+with, for example a ``WAY_DISABLE`` write that tag initialization records.
 
 Core reset copies
 -----------------
@@ -1138,11 +1178,11 @@ leaf driver follow each other, which keeps the QN-to-SI paths off the skew
 between leaf drivers. No chain crosses a clock domain or ends on
 the first stage of a synchronizer. The netlist of run r08 has 17,438
 flip-flops, so a ``clk`` chain holds 1,158 or 1,159, and one load at the
-100 MHz shift clock takes about 11.6 us. The scan ports are timed in both
-modes against their chain's clock, with 45% of its period outside the block. ``SDFHx1`` has only an inverted output, and
-data is inverted along a chain. ``scan_out`` is tied low in the RTL, and the
-scan ports are connected by the flow. ``scan_en`` is held at 0 in functional
-mode.
+100 MHz shift clock takes about 11.6 us. ``scan_in`` and ``scan_out`` are
+timed in both modes against their chain's clock, with 45% of its period
+outside the block. ``SDFHx1`` has only an inverted output, and data is
+inverted along a chain. ``scan_out`` is tied low in the RTL, and the scan
+ports are connected by the flow.
 
 Flip-flops have at most a synchronous reset, because no ASAP7 scan flip-flop
 has an asynchronous one. Datapath registers have no reset.
@@ -1157,7 +1197,9 @@ clock gates are copied: leaf buffers (``BUFx4``) drive at most 32 pins within
 40 um, each higher level joins at most 8 buffers, and one buffer at the port
 drives the top level. The timing repair treats a net under case analysis as
 constant, so the tree is built by the flow's own script rather than by the
-repair, and ``scan_en`` is timed in ``shift``, where it is not held.
+repair. Case analysis holds ``scan_en`` at 0 in ``func`` and at 1 in
+``shift``, so no path from it is timed in either mode, and its tree is held
+only to the slew, capacitance and fanout limits.
 
 Cells are LVT, with SLVT on at most 25% of instances.
 
