@@ -58,15 +58,14 @@ package l2c_bank_tb_model;
   localparam int          LINE_CYCLES     = 2;
   localparam int          QUEUE_ENTRIES   = 2;
 
-  // A flush of k ways ends within 33 x 64k + 7 cycles of the write; the
-  // margin covers the STATUS polls that observe it.
-  localparam int          FLUSH_STEP_BOUND = 33;
+  // Consecutive flush steps issue at most 35 cycles apart, and a flush of
+  // k ways ends within 35 x 64k + 7 cycles of the write; the margin covers
+  // the STATUS polls that observe it.
+  localparam int          FLUSH_STEP_BOUND = 35;
   localparam int          FLUSH_MARGIN     = 80;
 
-  // A waiting flush step takes priority over the queues after 16 cycles and
-  // then waits at most 24 cycles with victim_ready high
+  // A waiting flush step takes priority over the queues after 16 cycles
   localparam int          PRIORITY_WAIT    = 16;
-  localparam int          STEP_STALL_LIMIT = 24;
   localparam int          APB_WAIT_LIMIT  = 200;
   localparam real         WATCHDOG_CYCLES = 250000.0;
 
@@ -3821,8 +3820,8 @@ module l2c_bank_tb;
   // A WRITE of A beside a valid A^1 claims the split engine at its S2, and
   // an M fill of C beside a valid C^1 on the next set is accepted gap cycles
   // after the WRITE. The fill must wait for the engine until the WRITE's
-  // commit (@8 at 8 lanes), so a READ queued behind it issues at the WRITE's
-  // @10 at the earliest and responds at least 10 cycles after the WRITE.
+  // commit at @11, so a READ queued behind it issues at the WRITE's @13 at
+  // the earliest and responds at least 13 cycles after the WRITE.
   task automatic write_then_claiming_fill(int set, bit write_grows, bit fill_grows, int gap);
     logic [29:0] a;
     logic [29:0] c;
@@ -3861,7 +3860,7 @@ module l2c_bank_tb;
     end
     if (read_seen < 0)
       fail("no response to the READ behind the fill of C");
-    else if (read_seen - write_seen < 10)
+    else if (read_seen - write_seen < 13)
       fail($sformatf("READ behind the fill of C answered %0d cycles after the WRITE of A, so the fill issued while the WRITE held the split engine",
                      read_seen - write_seen));
     drain();
@@ -3982,11 +3981,11 @@ module l2c_bank_tb;
 
     // flush step bound while growing WRITEs hold sets in the read stream
     start_bench();
-    flush_under_stream(2, (PRIORITY_WAIT + STEP_STALL_LIMIT) * SETS + 7 + FLUSH_MARGIN, worst, least);
+    flush_under_stream(2, FLUSH_STEP_BOUND * SETS + 7 + FLUSH_MARGIN, worst, least);
     $display("FIGURE flush_step_worst_cycles %0d", worst);
     $display("INFO flush steps %0d to %0d cycles apart with splits in the stream", least, worst);
-    if (worst > PRIORITY_WAIT + STEP_STALL_LIMIT)
-      fail($sformatf("a flush step waited %0d cycles, above %0d", worst, PRIORITY_WAIT + STEP_STALL_LIMIT));
+    if (worst > FLUSH_STEP_BOUND)
+      fail($sformatf("flush steps %0d cycles apart, above %0d", worst, FLUSH_STEP_BOUND));
   endtask
 
   // --------------------------------------------------------------------------
