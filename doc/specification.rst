@@ -855,6 +855,19 @@ The run prints the two figures as ``hit_latency_cycles`` and
 ``hit_bytes_per_cycle``, and the sign-off goals hold them to at most 7 cycles
 and at least 64 bytes per cycle.
 
+The same run measures the fill and write rate of section 6.5 in five streams
+of incompressible lines, each through the sets in order with ``rsp_ready`` and
+``victim_ready`` high. Fills of one line into every empty set, 128 WRITE hits
+on those lines, 128 WRITEs to absent lines, fills of a second line into every
+set, and 128 WRITE hits offered with 128 fills in place of the second lines,
+each fill 32 sets from its WRITE. A stream's rate is the cycles from the
+acceptance that follows the first two of each kind (which enter empty queues)
+to the last acceptance, divided by the lines accepted in between. The run
+prints ``fill_cycles_per_line`` (the worse of the two fill streams),
+``write_cycles_per_line`` (the worse of hits and misses) and
+``fill_write_cycles_per_line``, and fails when a stream takes more than 2
+cycles per line. The sign-off goals hold each figure to at most 2.0.
+
 A read hit is answered 7 cycles after acceptance unless it waits for a
 reservation-table slot that an issued operation holds, for the set interlock,
 for its line to leave the victim queue, for a candidate ahead of it under the
@@ -894,10 +907,12 @@ cycles and every one was answered 7 cycles after acceptance.
      - 68.3 GB/s
      - 68.3 GB/s
 
-Two seeded faults in the sign-off configuration show that the ``workload`` run
+Five seeded faults in the sign-off configuration show that the ``workload`` run
 fails on a slower bank. One adds a register stage on the response push, which
-gives 8 cycles. The other makes a READ hold the tag port for two cycles, so
-read hits issue only every other cycle.
+gives 8 cycles. One makes a READ hold the tag port for two cycles, so read hits
+issue only every other cycle. The other three slow one rate each. Fills alone
+and WRITEs alone issue at most every third cycle, and a fill may not issue two
+cycles after a WRITE, which slows only fills and WRITEs offered together.
 
 Queues and credits
 ==================
