@@ -393,6 +393,18 @@ included. The record of each run follows the table.
      - 44,741
      - not counted
 
+   * - r16
+     - 04af4d2
+     - 672dfc5, clean clone, empty build folder
+     - finish (flow report; sign-off timing checks alone: the same WNS)
+     - -55.1
+     - -5,129.7
+     - -5.3
+     - 0 after 15 extra iterations
+     - 0
+     - 44,741
+     - 90,495
+
 Records
 =======
 
@@ -407,6 +419,7 @@ command writes it); its ``record`` check compares later runs with it.
 ``build/flow/reports/final.png`` of runs r10, r12, r13, r14 a and r14 a4 (r14
 base's routed database is r12's, whose picture stands for it), and ``img/r14a_congestion.png`` is r14 a's
 ``build/flow/reports/5_1_congestion.png`` (the first global route), and
-``img/r15p_congestion.png`` the same picture of run r15 p, written by
+``img/r15p_congestion.png`` the same picture of run r15 p, and
+``img/r16_final.png`` the final picture of run r16, written by
 ``flow/picture.tcl`` and ``flow/global_route.tcl``, scaled to 600 pixels wide with ImageMagick
 (``convert final.png -resize 600x -colors 128 -strip``).

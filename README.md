@@ -8,30 +8,33 @@ at one 64-byte line per cycle. The bank is built flat on ASAP7 for
 1.067 GHz at the slow corner, on eight 256x128 data macros and two 64x256
 tag macros. The specification is in `doc/`.
 
-![Routed bank, run r14 a](runs/img/r14a_final.png)
+![Routed bank, run r16](runs/img/r16_final.png)
 
-The routed bank of run r14 a, the newest run through sign-off: the eight
-data macros in two rows of four, the two tag macros on the west side.
+The routed bank of run r16 (RTL 04af4d2, flow 672dfc5), the newest layout:
+the eight data macros in two rows of four, the two tag macros on the west
+side. Run r16 went through sign-off's timing, clock and electrical checks
+only; the other rows of the table are r14 a's full sign-off on RTL 666a4d1.
 
 | Target | Specification | Result | Status | Run and commit |
 |---|---|---|---|---|
-| Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | WNS -77.5 ps, 482 of 37,490 endpoints (TNS -9.59 ns) | **missed** | r14 a sign-off, flow 5130fe3 |
+| Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | WNS -55.1 ps, 304 of 38,887 endpoints (TNS -5.13 ns) | **missed** | r16 sign-off timing checks, RTL 04af4d2, flow 672dfc5 |
 | Scan shift clock, SS | 10 ns | WNS +429.0 ps | met | r14 a sign-off, flow 5130fe3 |
 | APB clock | 5 ns, asynchronous | timed; crossings 5 of 5 | met | r14 a sign-off, flow 5130fe3 |
-| Hold | >= 0 in both modes at every corner | +0.2 ps at SS, +7.7 at TT, +1.5 at FF | met | r14 a sign-off, flow 5130fe3 |
-| Clock skew | port registers within 46.9 ps of the mean arrival | 42.4 ps at SS, 28.7 at TT, 21.6 at FF (0 of 5,641 over) | met | r14 a sign-off, flow 5130fe3 |
+| Hold | >= 0 in both modes at every corner | -18.5 ps at SS (1 endpoint), -2.7 at TT (5), -5.3 at FF (38), all on scan paths, both modes | **missed** | r16 sign-off timing checks |
+| Clock skew | port registers within 46.9 ps of the mean arrival | 71.9 ps at SS (602 of 5,016 over), 51.5 at TT (213 over) | **missed** | r16 sign-off clock checks |
 | Clock-pin slew | at most 60 ps at TT | 47.5 ps (0 of 17,441 pins over) | met | r14 a sign-off, flow 5130fe3 |
-| Slew | 320 ps | 109 pins over at SS (17 at TT, 10 at FF), worst 642.2 ps | **missed** | r14 a sign-off, flow 5130fe3 |
+| Slew | 320 ps | 0 pins over at any corner (r14 a: 109 at SS) | met | r16 sign-off electrical check |
 | Hit latency | at most 7 cycles | 7 cycles | met | r14 a sign-off bench, RTL 666a4d1 |
 | Hit throughput | 64 bytes per cycle (68.3 GB/s) | 64 bytes per cycle | met | r14 a sign-off bench, RTL 666a4d1 |
+| Fill and write rate | at most 2 cycles per line for fills, WRITEs, and both together | 2.00, 2.00 and 2.00 at 4 and 8 lanes (RTL 0c8ac23: WRITEs 3.98) | met | `make sim`, `make sim-lanes8` and sign-off bench, RTL 8ca6385 |
 | Coverage | 90% of lines and branches | 100% and 100% | met | r14 a sign-off, flow 5130fe3 |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% and 95% | met | r14 a sign-off, flow 5130fe3 |
-| Outline | 1.25 times as tall as wide, 56% at start; die at most 45,800 um2 | core 189.162 x 236.520 um, die 45,768 um2, 56.24% at start | met | r14 a make checks and sign-off, flow 5130fe3 |
+| Outline | 1.25 times as tall as wide, 56% at start; die at most 45,800 um2 | core 189.162 x 236.520 um, die 45,768 um2, 57.18% at start | **missed** (utilization, listed in `signoff/pending`) | r16 floorplan, RTL 04af4d2 |
 | Vt mix | SLVT on at most 25% of instances | 1,660 of 88,264 routed cells (1.88%), fill excluded | met | r14 a make checks, flow 5130fe3 |
 | Placed cells | about 48,000 (estimate); plan 78,451 placed, 92,360 routed | 64,299 synthesized, 80,709 placed, 88,264 routed | within the plan's margins | r14 a make checks, flow 5130fe3 |
 | Static IR drop | within 3% per rail | 1.29% (9.0 mV) on VDD, 0.89% on VSS, at 82.09 mW in the workload activity | met | r14 a sign-off, flow 5130fe3 |
 | Layout | DRC and LVS clean | 0 DRC violations, routing 5 of 5, LVS 7 of 7 | met | r14 a sign-off, flow 5130fe3 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (26 passed; failed `clocks`, `record`; open `slack`, `electrical`) | **missed** | r14 a sign-off run, flow 5130fe3 |
+| Sign-off | SIGNOFF PASS | r16, four checks only: SIGNOFF FAIL (`slack`, `clocks`, and `electrical` on the pending row that nothing fails under any more, since removed); r14 a full run: SIGNOFF FAIL | **missed** | r16 sign-off timing checks; r14 a sign-off run |
 
 Run r14 a is `make signoff THREADS=8 CLOCK_TREE_MODE=leaves
 CLOCK_WIRE_LAYER=M6` on RTL 666a4d1 and the flow of commit 5130fe3. It is
@@ -74,6 +77,23 @@ figures (hit latency 7 cycles, 64 bytes per cycle, coverage 100% and
 100%, mutants 93.3% and 100%) hold on that RTL in `make ci-function`.
 
 ## Status
+
+This round (run r16, `runs/r16_write_rate.rst`) moves the WRITE's commit to
+`@11` on a held tag word, so that fills, WRITEs and both together issue once
+every two cycles (specification, section Fill and write rate; the
+`workload` run fails above two cycles per line, and three seeded faults show
+it). The held words raise the starting utilization to 57.18% in the frozen
+outline, listed in `signoff/pending` as `floorplan_utilization`; the
+floorplan check prints it as OPEN and fails on any unlisted miss. Run r16 laid
+the new RTL out to a routed database in a clean clone of commit 672dfc5 and
+ran sign-off's `parasitics`, `slack`, `clocks` and `electrical` checks on it:
+setup -55.1 ps, hold misses on scan paths at every corner (listed item by
+item in `signoff/pending`), port-register skew 71.9 ps at SS (not listed, so
+it fails), and no slew miss. The full `make signoff` has not run on r16, so
+equivalence, gate simulation, DRC, LVS, power, the record and the project's
+checks on the final database are not yet known for this RTL. The figures of
+this section's older paragraphs are r14 a's and r15's.
+
 
 The bank is **not signed off**. Run r14 a's sign-off run gave `SIGNOFF FAIL l2c_bank (not signed off): 26 passed; failed: clocks, record; open: slack, electrical`.
 
@@ -130,20 +150,18 @@ still r14 a's:
 Open, the misses each with its figure, cause and attempts in `signoff/pending`,
 keyed by the items that miss, so that a failure of any other item, such as
 hold, fails the run:
-- `slack`, item `setup/func/SS`: setup -77.5 ps on 482 endpoints in r14 a's
-  sign-off. No run of the new RTL has been routed: r15 p misses the gate to
-  detailed routing (setup +15 ps, hold +13 ps at global routing). Its worst
-  class is the interconnect-side input ports (`fill_data`, `fill_addr`,
-  `fill_valid`), whose capture registers are clocked 35 to 76 ps before the
-  ports' reference at SS and whose hold buffers cost setup.
-- `electrical`, the `slew` items: 109 pins over the 320 ps limit at SS in r14 a's
-  sign-off, mostly the expanded line's nets that feed the response queue on
-  the west side and the victim queue on the east side. No slew fix was made
-  in this round.
+- `slack`, items `setup/func/SS` and `hold/MODE/CORNER` for both modes at
+  SS, TT and FF: in r16, setup -55.1 ps on 304 endpoints (worst from the
+  decompressor's `half_copy` to `out_line`), hold -18.5 ps at SS to -2.7 ps
+  at TT, all on scan paths (the worst from `scan_in[10]`).
+- `clocks`, port-register skew (not listed, so it fails): 71.9 ps at SS and
+  51.5 ps at TT against 46.9 ps in r16 (r14 a: 42.4 ps).
+- `floorplan_utilization`: 57.18% at start against 56%, in the frozen
+  outline.
 - `record`: `runs/signoff.csv` holds r12's figures; a closing run with
   `SIGNOFF_FLAGS=--record` writes it again, and r15 did not finish.
-- Congestion: global routing still needs 20 to 21 extra iterations to reach
-  zero overflow, against an aim of 5.
+- Congestion: global routing needs 15 extra iterations to reach zero
+  overflow in r16 (r15: 20 to 21), against an aim of 5.
 - The ECO stage is not part of `make signoff`: on r12's database two rounds
   did not converge on setup or slew, because each round routes every net
   again, the clock among them.
@@ -152,6 +170,16 @@ hold, fails the run:
 
 Weaknesses under which no check fails, so they stand here and not in
 `signoff/pending`:
+- only strict alternation of fills and WRITEs is measured; other mixes are
+  slower (a fill that would issue 8 cycles after a WRITE waits), as the
+  specification states, and no run measures them;
+- read hits issued 9 or 11 cycles after a WRITE wait one cycle, and no run
+  times them;
+- the `model_cases` limits tightened for the new timing (flush steps within
+  35 cycles, a READ behind a waiting fill at least 13 cycles after the
+  WRITE) were not seen to fail on a bad input;
+- gate simulation and the seeded faults at 8 lanes were not run on the new
+  RTL;
 - survivors 4 and 19 of the mutation draw on RTL a0cc3ae (the flush
   walker's wait counter and the decompressor's REP8 select; survivor 98 of
   the earlier draw is not drawn on this RTL) are argued to change no port
