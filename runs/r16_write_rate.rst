@@ -98,7 +98,8 @@ Sign-off's timing checks on the final database gave the lines below.
 Setup is 22 ps better than r14 a's -77.5 ps, and no pin is over the slew
 limit at any corner, so the electrical row is removed. Hold misses on scan
 paths at every corner in both modes, and the port registers spread 71.9 ps at
-SS against 46.9 ps. Neither was examined further, and no ECO ran.
+SS against 46.9 ps. Neither was examined further, and no ECO ran. Both are listed item by item in
+``signoff/pending``.
 
 3. Not run
 ==========

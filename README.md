@@ -21,7 +21,7 @@ only; the other rows of the table are r14 a's full sign-off on RTL 666a4d1.
 | Scan shift clock, SS | 10 ns | WNS +429.0 ps | met | r14 a sign-off, flow 5130fe3 |
 | APB clock | 5 ns, asynchronous | timed; crossings 5 of 5 | met | r14 a sign-off, flow 5130fe3 |
 | Hold | >= 0 in both modes at every corner | -18.5 ps at SS (1 endpoint), -2.7 at TT (5), -5.3 at FF (38), all on scan paths, both modes | **missed** | r16 sign-off timing checks |
-| Clock skew | port registers within 46.9 ps of the mean arrival | 71.9 ps at SS (602 of 5,016 over), 51.5 at TT (213 over) | **missed** | r16 sign-off clock checks |
+| Clock skew | port registers within 46.9 ps of the mean arrival | 71.9 ps at SS (602 of 5,016 over), 51.5 at TT (213 over) | **missed** (listed in `signoff/pending`) | r16 sign-off clock checks, RTL 04af4d2, flow 672dfc5 |
 | Clock-pin slew | at most 60 ps at TT | 47.5 ps (0 of 17,441 pins over) | met | r14 a sign-off, flow 5130fe3 |
 | Slew | 320 ps | 0 pins over at any corner (r14 a: 109 at SS) | met | r16 sign-off electrical check |
 | Hit latency | at most 7 cycles | 7 cycles | met | r14 a sign-off bench, RTL 666a4d1 |
@@ -88,8 +88,7 @@ floorplan check prints it as OPEN and fails on any unlisted miss. Run r16 laid
 the new RTL out to a routed database in a clean clone of commit 672dfc5 and
 ran sign-off's `parasitics`, `slack`, `clocks` and `electrical` checks on it:
 setup -55.1 ps, hold misses on scan paths at every corner (listed item by
-item in `signoff/pending`), port-register skew 71.9 ps at SS (not listed, so
-it fails), and no slew miss. The full `make signoff` has not run on r16, so
+item in `signoff/pending`), port-register skew 71.9 ps at SS (listed by item), and no slew miss. The full `make signoff` has not run on r16, so
 equivalence, gate simulation, DRC, LVS, power, the record and the project's
 checks on the final database are not yet known for this RTL. The figures of
 this section's older paragraphs are r14 a's and r15's.
@@ -154,8 +153,8 @@ hold, fails the run:
   SS, TT and FF: in r16, setup -55.1 ps on 304 endpoints (worst from the
   decompressor's `half_copy` to `out_line`), hold -18.5 ps at SS to -2.7 ps
   at TT, all on scan paths (the worst from `scan_in[10]`).
-- `clocks`, port-register skew (not listed, so it fails): 71.9 ps at SS and
-  51.5 ps at TT against 46.9 ps in r16 (r14 a: 42.4 ps).
+- `clocks`, items `port_skew/func/SS/clk` and `port_skew/func/TT/clk`: 71.9 ps
+  at SS and 51.5 ps at TT against 46.9 ps in r16 (r14 a: 42.4 ps).
 - `floorplan_utilization`: 57.18% at start against 56%, in the frozen
   outline.
 - `record`: `runs/signoff.csv` holds r12's figures; a closing run with
