@@ -109,10 +109,37 @@ SETUP_MARGIN        := 0
 HOLD_MARGIN         := 10
 HOLD_BUFFER_PERCENT := 30
 
-# The repair on the routed database reads the extracted parasitics that
-# sign-off reads (run r08: the same hold slack to 0.1 ps), so it keeps only a
-# small hold margin.
-ECO_HOLD_MARGIN     := 2
+# The ECO stage (flow/eco.tcl) repairs on the routed database with the
+# extracted parasitics that sign-off reads (run r08: the same hold slack to
+# 0.1 ps). Its margins cover what routing the block again on the same guides
+# moves: on run r16's database, hold repaired to +2.0 ps at FF came out at
+# -3.1 ps in sign-off, and setup repaired to +0.3 ps at SS at -7.0 ps (run
+# r17 trials C and D).
+ECO_HOLD_MARGIN     := 8
+ECO_SETUP_MARGIN    := 10
+# Port-register clock balance in the ECO stage: a clock driver whose earliest
+# port register arrives more than ECO_PORT_TARGET ps before the port
+# registers' mean at SS gets ECO_PORT_PAD_BUFFER pads ahead of its clock
+# input, one for each ECO_PORT_PAD_STEP ps of the rest of the gap, rounded up,
+# in at most ECO_PORT_PASSES passes. The sign-off bound is 46.9 ps; the
+# target leaves room for the gap between the stage's parasitics and
+# sign-off's.
+ECO_PORT_TARGET     := 20
+ECO_PORT_PAD_STEP   := 30
+ECO_PORT_PASSES     := 3
+ECO_PORT_PAD_BUFFER := BUFx4_ASAP7_75t_L
+# 1: the ECO stage also repairs setup, by sizing and buffering, ahead of
+# hold. On run r16's database it took setup from -55.1 to -7.0 ps in
+# sign-off, by 244 resized cells, 177 of them to a faster Vt (run r17
+# trial D). Runs r13 and r14, whose ECO stage routed the block globally
+# again before the repair and so gave every net new guides, did not
+# converge.
+ECO_SETUP           := 1
+# Detailed routing of the ECO stage: "all" routes every signal net again on
+# its guides, "changed" only the nets that the repair changed, on top of the
+# kept wires (stopped on run r16's database, run r17; flow/eco.tcl)
+ECO_ROUTE_SCOPE     := all
+ECO_ROUTE_ATTEMPTS  := 3
 
 # Hold margin of the repair at global routing. The repair routes the changed
 # nets again after every buffer, so its run time follows the count of
@@ -121,11 +148,12 @@ ECO_HOLD_MARGIN     := 2
 # stage ended at +10.0 ps at FF and +19.0 ps at SS (run r15 p).
 ROUTE_HOLD_MARGIN   := 10
 
-# Rounds of that repair, each followed by detailed routing of the block, that
-# the finish stage reads after: 0 (the routed database), 1 (5_3_eco.odb) or
-# 2 (5_4_eco.odb, a second round on the first round's extracted parasitics,
-# which passes the database through when the first left nothing to repair)
-ECO_ROUNDS          := 0
+# Rounds of the ECO stage (flow/eco.tcl), each followed by detailed routing
+# of the block, that the finish stage reads after: 0 (the routed database),
+# 1 (5_3_eco.odb) or 2 (5_4_eco.odb, a second round on the first round's
+# extracted parasitics, which passes the database through when the first
+# left nothing to repair)
+ECO_ROUNDS          := 2
 ifeq ($(ECO_ROUNDS),0)
 FINISH_INPUT := $(FLOW_OUT)/5_route.odb
 else ifeq ($(ECO_ROUNDS),1)
@@ -171,7 +199,8 @@ export SCAN_CHAINS SCAN_APB_CHAIN SCAN_PORT_BUFFER CHAIN_FILE CHAIN_ORDER_FILE
 export CLOCK_LEAF_SINKS CLOCK_LEAF_SPAN CLOCK_GATE_SIZES CLOCK_LEAF_SIZES CLOCK_MACRO_BUFFER CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_SPAN
 export CLOCK_BRANCH_PATHS CLOCK_BRANCH_SLACK CLOCK_BRANCH_SPAN CLOCK_BRANCH_FANOUT
 export CLOCK_TRUNK_SLACK CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_SLEW_LIMIT SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
-export ECO_HOLD_MARGIN ECO_ROUNDS ROUTE_HOLD_MARGIN
+export ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_ROUNDS ROUTE_HOLD_MARGIN ECO_PORT_TARGET ECO_PORT_PAD_STEP ECO_PORT_PASSES ECO_PORT_PAD_BUFFER \
+       ECO_SETUP ECO_ROUTE_SCOPE ECO_ROUTE_ATTEMPTS
 export CLOCK_TREE_MODE CLOCK_TRUNK_ALL_LEVELS CLOCK_ROUTE_PAD_BUFFER CLOCK_ROUTE_PAD_STEP CLOCK_ROUTE_TOLERANCE CLOCK_ROUTE_ROUNDS CLOCK_ROUTE_MAX_PADS \
        CLOCK_ROUTE_DETOUR CLOCK_ROUTE_DETOUR_LENGTH CLOCK_ROUTE_NUDGE
 export JUDGE_SINK_SPREAD JUDGE_PORT_SKEW
@@ -191,6 +220,8 @@ GRT_SETTINGS    = $(CTS_SETTINGS) $(SIGNAL_LAYERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_
                   $(CLOCK_ROUTE_DETOUR) $(CLOCK_ROUTE_DETOUR_LENGTH) $(CLOCK_ROUTE_NUDGE) \
                   $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN) $(ROUTE_HOLD_MARGIN)
 ROUTE_SETTINGS  = $(GRT_SETTINGS) $(FILL_CELLS)
+ECO_SETTINGS    = $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(HOLD_BUFFER_PERCENT) $(ECO_PORT_TARGET) $(ECO_PORT_PAD_STEP) $(ECO_PORT_PASSES) \
+                  $(ECO_PORT_PAD_BUFFER) $(ECO_SETUP) $(ECO_ROUTE_SCOPE) $(ECO_ROUTE_ATTEMPTS)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -229,10 +260,10 @@ $(FLOW_STAMPS)/route.sha256: $(FLOW_OUT)/5_1_global.odb flow_always
 	$(call write_stamp,$@,$(ROUTE_SETTINGS),$(FLOW_OUT)/5_1_global.odb $(ROUTE_SCRIPTS))
 
 $(FLOW_STAMPS)/eco.sha256: $(FLOW_OUT)/5_route.odb flow_always
-	$(call write_stamp,$@,$(ROUTE_SETTINGS) $(EXTRACTION_RULES) $(ECO_HOLD_MARGIN),$(FLOW_OUT)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS))
+	$(call write_stamp,$@,$(ROUTE_SETTINGS) $(EXTRACTION_RULES) $(ECO_SETTINGS),$(FLOW_OUT)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS))
 
 $(FLOW_STAMPS)/eco2.sha256: $(FLOW_OUT)/5_3_eco.odb flow_always
-	$(call write_stamp,$@,$(ROUTE_SETTINGS) $(EXTRACTION_RULES) $(ECO_HOLD_MARGIN),$(FLOW_OUT)/5_3_eco.odb $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS))
+	$(call write_stamp,$@,$(ROUTE_SETTINGS) $(EXTRACTION_RULES) $(ECO_SETTINGS),$(FLOW_OUT)/5_3_eco.odb $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS))
 
 $(FLOW_STAMPS)/finish.sha256: $(FINISH_INPUT) flow_always
 	$(call write_stamp,$@,$(ROUTE_SETTINGS) $(EXTRACTION_RULES) $(ECO_ROUNDS),$(FINISH_INPUT) $(FUNC_SDC) $(SHIFT_SDC) \
@@ -346,10 +377,10 @@ $(FLOW_OUT)/5_route.odb: $(FLOW_STAMPS)/route.sha256
 # Finish
 # ----------------------------------------------------------------------------
 
-# Repair with the extracted parasitics of the routed wires, then detailed
-# routing of the block again (flow/eco.tcl); eco2 is a second round on the
-# first round's database. finish reads the routed database or a round's, as
-# ECO_ROUNDS says.
+# Port-register clock balance and repair with the extracted parasitics of the
+# routed wires, then detailed routing of the block again on the kept guides
+# (flow/eco.tcl); eco2 is a second round on the first round's database.
+# finish reads the routed database or a round's, as ECO_ROUNDS says.
 .PHONY: eco eco2
 eco: $(FLOW_OUT)/5_3_eco.odb
 eco2: $(FLOW_OUT)/5_4_eco.odb

@@ -1,12 +1,31 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  --  Timing repair on the routed database, then detailed routing again
+# eco.tcl  --  Port-register clock balance and hold repair on the routed
+#              database, then detailed routing again on the kept guides
 # ----------------------------------------------------------------------------
+#
+# Reads the routed database and its extracted parasitics, and then:
+#   1. delays the clock drivers whose port registers arrive earlier than
+#      ECO_PORT_TARGET ps before the port registers' mean at SS, by pad
+#      buffers ahead of the driver's clock input (the sign-off clocks check
+#      bounds the port registers' distance from that mean);
+#   2. with ECO_SETUP = 1 repairs setup, by sizing and buffering, and then
+#      hold in both modes;
+#   3. legalizes the new and resized cells with every other cell locked;
+#   4. takes the wires off each net whose pins changed or moved and routes
+#      those nets globally; every other net keeps the global route (guides)
+#      of the routing stage;
+#   5. with ECO_ROUTE_SCOPE = all, takes the wires off every other signal
+#      net too, and routes the block in detail on those guides; with
+#      "changed", only the changed nets are routed in detail, on top of the
+#      kept wires.
+# On run r16's database the second scope stopped: the detailed router's
+# first iteration reported 1,533,259 violations at 30%, its markers at the
+# kept scan_en nets' pins, and 23 GB resident, as in run r13's trials of the
+# former ECO stage (run r17).
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/stage_timing.tcl
 
-# ECO_STAGE names the round's files: 5_3_eco for the first round on the
-# routed database, 5_4_eco for the second on the first round's database.
 set stage $::env(ECO_STAGE)
 set pre_stage [string map {_eco _pre} $stage]
 
@@ -17,6 +36,7 @@ unset_dont_use [get_lib_cells */HB*xp67*]
 set_kit_parasitics
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
@@ -29,44 +49,141 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
 
-# Worst setup at SS and hold at FF of both modes, in ps
-proc worst_slacks {} {
-    global pre_stage
+# Worst setup at SS and hold at SS and FF of both modes, in ps
+proc worst_slacks {label} {
     set slacks {}
     foreach mode {shift func} {
         use_mode $mode
-        report_stage_timing $pre_stage $mode
+        report_stage_timing $label $mode
         lappend slacks [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+        lappend slacks [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]]
         lappend slacks [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
     }
     return $slacks
 }
 
-# A routed database that meets timing with no pin over its slew or
-# capacitance limit passes through unchanged, so a further round changes
-# nothing that sign-off sees
-set slacks [worst_slacks]
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Registers on clk, clock gates and macros left out, that capture from an
+# input port or launch to an output port, as the clocks check counts them
+proc port_register_clock_pins {} {
+    set port_cells {}
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {clk pclk}} {
+            lappend inputs $port
+        }
+    }
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+        if {![get_property $pin is_port]} {
+            dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    set pins {}
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne "clk"} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[string match {ICG*} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+            lappend pins $pin
+        }
+    }
+    if {[llength $pins] == 0} {
+        error "eco: no port registers found"
+    }
+    return $pins
+}
+
+# The port registers' mean arrival at SS and, for each clock driver of a port
+# register, its port registers' earliest and latest arrival
+proc port_register_spread {pins} {
+    set sum 0.0
+    set drivers {}
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        set sum [expr {$sum + $arrival}]
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set driver [[$net getFirstOutput] getInst]
+        set name [$driver getName]
+        if {[dict exists $drivers $name]} {
+            lassign [dict get $drivers $name] inst low high count
+            dict set drivers $name [list $driver [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] \
+                                         [expr {$count + 1}]]
+        } else {
+            dict set drivers $name [list $driver $arrival $arrival 1]
+        }
+    }
+    return [list [expr {$sum / [llength $pins]}] $drivers]
+}
+
+proc report_port_spread {report label pins} {
+    lassign [port_register_spread $pins] mean drivers
+    set worst 0.0
+    set worst_driver ""
+    set over 0
+    set early 0
+    dict for {name entry} $drivers {
+        lassign $entry inst low high count
+        if {$mean - $low > $::env(ECO_PORT_TARGET)} {
+            incr early
+        }
+        foreach arrival [list $low $high] {
+            set distance [expr {abs($arrival - $mean)}]
+            if {$distance > $worst} {
+                set worst $distance
+                set worst_driver $name
+            }
+        }
+        if {$mean - $low > $::env(ECO_PORT_TARGET) || $high - $mean > $::env(ECO_PORT_TARGET)} {
+            incr over
+        }
+    }
+    puts $report [format "%-28s mean %6.1f ps, farthest %5.1f ps from it (under %s), %d of %d drivers beyond %s ps, %d of them early" \
+                      $label $mean $worst $worst_driver $over [dict size $drivers] $::env(ECO_PORT_TARGET) $early]
+    flush $report
+    return $early
+}
+
+# ----------------------------------------------------------------------------
+# Before the repair
+# ----------------------------------------------------------------------------
+
+set report [open $::env(FLOW_REPORTS)/${stage}_summary.txt w]
+set slacks [worst_slacks $pre_stage]
 use_mode func
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: worst slacks [join $slacks {, }] ps; $electrical slew and capacitance violations in func"
-if {[tcl::mathfunc::min {*}$slacks] >= 0 && $electrical == 0} {
-    puts "eco: routed timing and electrical limits are met, nothing to repair"
-    set summary [open $::env(FLOW_REPORTS)/${stage}_summary.txt w]
-    puts $summary "Timing and electrical limits met on the input; the database passes through unchanged"
-    close $summary
+puts $report [format "%-28s %s ps (setup SS, hold SS, hold FF: shift, then func)" "Input slacks" [join $slacks {, }]]
+puts $report [format "%-28s %d" "Input slew and cap misses" $electrical]
+set port_pins [port_register_clock_pins]
+set port_early [report_port_spread $report "Input port registers" $port_pins]
+
+# A routed database that meets timing, with no pin over its slew or
+# capacitance limit and no clock driver of port registers that arrives early
+# by more than the target, passes through unchanged, so a further round
+# changes nothing that sign-off sees. A late driver gets no pad, so it does
+# not count.
+if {[tcl::mathfunc::min {*}$slacks] >= 0 && $electrical == 0 && $port_early == 0} {
+    puts $report "Timing, electrical limits and early port registers met on the input; the database passes through unchanged"
+    close $report
+    puts [exec cat $::env(FLOW_REPORTS)/${stage}_summary.txt]
     write_db $::env(OUTPUT_DB)
     exit
 }
 
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
 # Each signal net's pins, with their cells' masters and places. A net whose
 # list changes in the repair loses its wires: a new, resized or moved cell,
 # but also pins swapped on an unchanged cell and the loads of a removed
-# buffer. In the first version of this stage only nets on changed cells lost
-# their wires, and the detailed router stopped with a segmentation fault.
+# buffer.
 proc net_pins {block} {
     set pins {}
     foreach net [$block getNets] {
@@ -90,18 +207,78 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-
-# The routed nets are routed globally once more, so that the incremental
-# router knows every net's route; it then routes only the changed nets.
+# insert_buffer legalizes each buffer as it goes, which needs the placer's
+# rows; the placement is legal, so nothing moves here.
+detailed_placement
 set_route_layers
-global_route -congestion_iterations $::env(ROUTE_ITERATIONS) -allow_congestion
 global_route -start_incremental
 
+# ----------------------------------------------------------------------------
+# Port-register clock balance
+# ----------------------------------------------------------------------------
+
+# A driver whose earliest port register is more than ECO_PORT_TARGET ps
+# before the mean gets pads for the rest of the gap, one pad for each
+# ECO_PORT_PAD_STEP ps rounded up, as long as its latest port register stays
+# within ECO_PORT_TARGET ps after the mean. The pads go ahead of the driver's
+# clock input, beside it. The mean moves with the pads, so the plan is made
+# again for up to ECO_PORT_PASSES passes.
+set pads 0
 use_mode func
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+for {set pass 1} {$pass <= $::env(ECO_PORT_PASSES)} {incr pass} {
+    lassign [port_register_spread $port_pins] mean drivers
+    set planned 0
+    dict for {name entry} $drivers {
+        lassign $entry driver low high count
+        set gap [expr {$mean - $low - $::env(ECO_PORT_TARGET)}]
+        if {$gap <= 0} {
+            continue
+        }
+        set count [expr {int(ceil($gap / $::env(ECO_PORT_PAD_STEP)))}]
+        while {$count > 0 && $high + $count * $::env(ECO_PORT_PAD_STEP) - $mean > $::env(ECO_PORT_TARGET)} {
+            incr count -1
+        }
+        if {$count == 0} {
+            puts $report [format "pass %d  %-56s %6.1f to %6.1f ps: no pad fits" $pass $name $low $high]
+            continue
+        }
+        set input [clock_cell_input $driver]
+        set pin "$name/[[$input getMTerm] getName]"
+        lassign [$driver getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+            set before_net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+            insert_buffer -buffer_cell $::env(ECO_PORT_PAD_BUFFER) \
+                -net [get_nets -of_objects [get_pins $pin]] -load_pins [get_pins $pin] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name clkport_pad_$pads -net_name clkport_pad_net_$pads
+            set net [get_nets -of_objects [get_pins $pin]]
+            set pad [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+            if {[get_full_name $net] eq $before_net || ![string match clkport_pad_* [get_full_name $pad]]} {
+                error "eco: no pad went in ahead of $pin"
+            }
+            set pin [get_full_name $pad]/A
+            incr pads
+            incr planned
+        }
+        puts $report [format "pass %d  %-56s %6.1f to %6.1f ps, mean %6.1f: %d pads" \
+                          $pass $name $low $high $mean $count]
+    }
+    report_port_spread $report "After pass $pass" $port_pins
+    if {$planned == 0} {
+        break
+    }
+}
+puts $report [format "%-28s %d" "Port clock pads" $pads]
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+use_mode func
+if {$::env(ECO_SETUP)} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
+        -skip_buffer_removal -repair_tns 100
+}
 repair_hold_macros_last $::env(ECO_HOLD_MARGIN)
 use_mode shift
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
@@ -123,7 +300,7 @@ foreach inst $locked {
 }
 
 set after [net_pins $block]
-set changed 0
+set changed {}
 dict for {name list} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $list} {
         continue
@@ -133,31 +310,36 @@ dict for {name list} $after {
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    incr changed
+    lappend changed $name
 }
-puts "eco: $changed nets changed in the repair"
+set new_cells 0
+foreach inst [$block getInsts] {
+    if {![dict exists $masters [$inst getName]]} {
+        incr new_cells
+    }
+}
+puts $report [format "%-28s %d" "Cells added" $new_cells]
+puts $report [format "%-28s %d" "Nets changed" [llength $changed]]
+flush $report
 global_route -end_incremental
 
-# The global routing above gave every net guides, and the detailed router
-# routes each net that has guides over the wires that it keeps: on run r10's
-# database its first iteration reported 2,423,672 violations. With the guides
-# taken off the nets that kept their wires, so that only the 1,629 changed
-# nets were routed, it still reported 1,505,616 violations at 30% of its
-# first iteration, at the kept scan_en nets' pins. So every signal net loses
-# its wires, and the detailed router routes the whole block again on the
-# guides of the repaired placement.
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
+if {$::env(ECO_ROUTE_SCOPE) eq "all"} {
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unrouted
+        }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr unrouted
-    }
+    puts $report [format "%-28s %d" "Further nets unrouted" $unrouted]
+} elseif {$::env(ECO_ROUTE_SCOPE) ne "changed"} {
+    error "eco: ECO_ROUTE_SCOPE is all or changed, not $::env(ECO_ROUTE_SCOPE)"
 }
-puts "eco: $unrouted further nets lose their wires"
+flush $report
 if {[info exists ::env(ECO_CHECKPOINT)]} {
     write_db $::env(ECO_CHECKPOINT)
 }
@@ -166,10 +348,10 @@ if {[info exists ::env(ECO_CHECKPOINT)]} {
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-# The router can stop on a pin it finds no access point for (DRT-1231), also
-# on nets that were not touched. Those nets lose their wires and the routing
-# runs again; at the third attempt every signal wire is routed anew.
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
+# The router can stop on a pin that it finds no access point for (DRT-1231),
+# also on nets that were not touched. Those nets lose their wires and the
+# routing runs again, at most ECO_ROUTE_ATTEMPTS times.
+for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
         detailed_route \
@@ -181,23 +363,16 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
     if {!$failed} {
         break
     }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {$attempt == 3 || [llength $pins] == 0} {
+    set access [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$attempt == $::env(ECO_ROUTE_ATTEMPTS) || [llength $access] == 0} {
         error "eco: detailed routing failed: $message"
     }
+    global_route -start_incremental
     set nets {}
-    if {$attempt == 1} {
-        foreach {match pin} $pins {
-            set iterm [$block findITerm $pin]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                dict set nets [[$iterm getNet] getName] [$iterm getNet]
-            }
-        }
-    } else {
-        foreach net [$block getNets] {
-            if {![$net isSpecial]} {
-                dict set nets [$net getName] $net
-            }
+    foreach {match pin} $access {
+        set iterm [$block findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict set nets [[$iterm getNet] getName] [$iterm getNet]
         }
     }
     dict for {name net} $nets {
@@ -206,8 +381,9 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "eco: routing attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access,\
-          [dict size $nets] nets lose their wires"
+    global_route -end_incremental
+    puts $report "Routing attempt $attempt stopped on [expr {[llength $access] / 2}] pins without access;\
+                  [dict size $nets] nets lose their wires"
 }
 
 # ----------------------------------------------------------------------------
@@ -223,12 +399,22 @@ if {[file exists $::env(FLOW_REPORTS)/${stage}_drc.rpt]} {
     set markers [llength [regexp -all -inline -line {^\s*violation type:} \
                               [exec cat $::env(FLOW_REPORTS)/${stage}_drc.rpt]]]
 }
-set summary [open $::env(FLOW_REPORTS)/${stage}_summary.txt w]
-puts $summary [format "%-28s %8d" "Nets changed in the repair" $changed]
-puts $summary [format "%-28s %8d" "Nets routed again in all" [expr {$changed + $unrouted}]]
-puts $summary [format "%-28s %8d" "Routing attempts" $attempt]
-puts $summary [format "%-28s %8d" "Router violations" $markers]
-close $summary
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+puts $report [format "%-28s %d" "Routing attempts" $attempt]
+puts $report [format "%-28s %d" "Router violations" $markers]
+puts $report [format "%-28s %d" "Nets without wires" $unrouted]
+close $report
 puts [exec cat $::env(FLOW_REPORTS)/${stage}_summary.txt]
+if {$unrouted > 0} {
+    error "eco: $unrouted nets have no wires"
+}
 
 write_db $::env(OUTPUT_DB)

@@ -312,7 +312,7 @@ Other targets:
 | `make floorplan_checks`, `global_checks` | the constraint checks of both modes and the floorplan check, on the floorplan or the globally placed database |
 | `make unit-size` | cells by unit from a synthesis that keeps the hierarchy |
 | `make stitch`, `cts`, `global_route`, `route`, `finish` | scan chains, clock trees, routing, final database and GDS |
-| `make eco`, `eco2` | repair with the extracted parasitics of the routed database, then detailed routing of the whole block again; `eco2` is a second round on the first round's database; `make finish ECO_ROUNDS=1` or `2` reads a round's database (the default, 0, reads the routed database; runs r13 and r14) |
+| `make eco`, `eco2` | the ECO stage on the routed database (`flow/eco.tcl`): pad buffers ahead of the clock drivers of early port registers, setup and hold repair on the extracted parasitics, then detailed routing of the whole block again on the kept guides; `eco2` is a second round on the first round's database, which passes it through when nothing is left to repair; `make finish` reads the second round's database (`ECO_ROUNDS=2`, the default; 0 reads the routed database, 1 the first round's). The former stage of runs r13 and r14 is `flow/retired/eco_reroute_r14.tcl`, outside the build; it runs from a checkout of commit 1238997 |
 | `make views` | hand-off views in `build/views/` (table below) |
 | `make checks`, `checks_bad` | the project's own checks, and each on a broken input, where it must fail |
 
