@@ -95,7 +95,8 @@ endef
 
 # A third of the LVT cells move to SLVT and the recorded starting cell area
 # grows by a tenth in a copy of the routed database, and both that copy and a
-# copy of the placed database get the extra cells; all four bounds must fail
+# copy of the placed database get the extra cells; all four bounds must fail,
+# read with an empty pending file
 design_checks_bad:
 	@mkdir -p $(CHECKS_OUT)/design_bad
 	INPUT_DB=$(DESIGN_DB) OUTPUT_DB=$(CHECKS_OUT)/design_bad/broken.odb $(OPENROAD_PY) tests/checks/break_design.py
@@ -103,7 +104,7 @@ design_checks_bad:
 	$(call add_cells,$(PLACED_DESIGN_DB),$(CHECKS_OUT)/design_bad/broken_placed.odb)
 	$(call expect_failure,design_checks,$(CHECKS_OUT)/design_bad/design_checks.log,$(DESIGN_TIMEOUT),\
 	    env DESIGN_DB=$(CHECKS_OUT)/design_bad/broken.odb PLACED_DB=$(CHECKS_OUT)/design_bad/broken_placed.odb \
-	    $(OPENROAD_PY) tests/checks/design_checks.py,\
+	    PENDING_FILE=/dev/null $(OPENROAD_PY) tests/checks/design_checks.py,\
 	    grep -q "^FAIL  Vt mix" $(CHECKS_OUT)/design_bad/design_checks.log && \
 	    grep -q "^FAIL  start utilization" $(CHECKS_OUT)/design_bad/design_checks.log && \
 	    grep -q "^FAIL  routed cells .* cells" $(CHECKS_OUT)/design_bad/design_checks.log && \
