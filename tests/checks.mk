@@ -82,9 +82,11 @@ design_checks:
 	@$(CHECK_RUN) design_checks $(CHECKS_OUT)/design/design_checks.log $(DESIGN_TIMEOUT) \
 	    env DESIGN_DB=$(DESIGN_DB) PLACED_DB=$(PLACED_DESIGN_DB) $(OPENROAD_PY) tests/checks/design_checks.py
 
-# Unplaced BUFx2 cells added to a copy of a database, 8,000 of them, which is
-# just over the room that either count bound leaves
-EXTRA_CELLS := 8000
+# Unplaced BUFx2 cells added to a copy of a database, 20,000 of them, more
+# than the room that either count bound leaves at any count near the plan
+# (8,000 left the routed bound unbroken on a database of 91,082 routed cells,
+# whose room is 9,128)
+EXTRA_CELLS := 20000
 
 define add_cells
 	printf '%s\n' 'read_db $(1)' 'set block [ord::get_db_block]' \
