@@ -81,14 +81,11 @@ port, which is why it can lie above the latest Liberty figure.
    :end-before: .. end clocks
 
 Every sink sits on one balanced leaf level (Quedgeley-L2C specification,
-section Clock distribution). In run r12, with the extracted parasitics of the
-routed layout, the ``clk`` sinks arrive between 363.6 and 511.9 ps at SS and
-between 188.2 and 278.0 ps at FF (``build/flow/reports/6_final_clocks.txt``).
-The data array's frame registers, behind ``clkbuf_3_6_0_clk``, arrive at
-495.3 ps, near the late end of that range; the sign-off check
-``clocks`` fails on the port registers' spread (67.3 ps from the mean at SS
-against 46.9 ps, see the README), and the tree will change when it is
-fixed.
+section Clock distribution). In run r17, with the extracted parasitics of the
+routed layout, the ``clk`` sinks arrive between 444.3 and 562.1 ps at SS and
+between 230.2 and 292.3 ps at FF (``build/flow/reports/6_final_clocks.txt``).
+The port registers lie within 33.4 ps of their mean arrival at SS, 26.0 ps at
+TT and 23.1 ps at FF, against 46.9 ps (sign-off check ``clocks``).
 
 The port budgets of section 4 count from the mean arrival. The chip's tree
 should therefore be balanced so that this arrival lines up with the clock at
@@ -118,12 +115,8 @@ the block, from the hand-off constraints and parasitics of both corners.
    :start-after: .. begin budgets
    :end-before: .. end budgets
 
-In run r12 the block does not meet its side of the ``fill_*`` and ``req_*``
-input budgets at SS (the negative setup slacks above, -39.2 and -34.8 ps).
-Their paths were not traced in r12; in r10 they ended in registers of a late
-clock cluster, and the delay cells that their hold needed cost setup. Until
-the block is signed off, the chip should not take the budgets as met for
-these two groups.
+In run r17 the block meets its side of every budget above, at both corners
+(no negative slack in the table).
 
 ``scan_en`` is held at 0 in the functional mode, and the registers ignore
 ``pwdata[31:8]`` (Quedgeley-L2C interface specification, section 5.1). In the
@@ -230,8 +223,8 @@ Scan
 
 The block has 16 scan chains, stitched by location and then ordered by clock
 leaf group in the clock-tree stage, chains 0 to 14 on ``clk`` and chain 15 on
-``pclk``. A ``clk`` chain holds 1,158 or 1,159 flip-flops in run r12, so one
-load at the 100 MHz shift clock takes about 11.6 us.
+``pclk``. A ``clk`` chain holds 1,203 or 1,204 flip-flops in run r17, so one
+load at the 100 MHz shift clock takes about 12.0 us.
 ``scan_en`` high opens every clock gate in the block. Data is inverted along a
 chain, since the scan flip-flop has only an inverted output, and the chip's
 scan controller must allow for it.

@@ -404,6 +404,17 @@ included. The record of each run follows the table.
      - 0
      - 44,741
      - 90,495
+   * - r17
+     - 04af4d2
+     - 6496efc, clean clone, r16's build folder to detailed routing, ECO stage in two rounds
+     - finish (flow report; sign-off: +1.0 ps, SIGNOFF PASS)
+     - +1.0
+     - 0.0
+     - +6.8
+     - 0 (r16's global route)
+     - 0
+     - 44,741
+     - 91,479
 
 Records
 =======
@@ -420,6 +431,7 @@ command writes it); its ``record`` check compares later runs with it.
 base's routed database is r12's, whose picture stands for it), and ``img/r14a_congestion.png`` is r14 a's
 ``build/flow/reports/5_1_congestion.png`` (the first global route), and
 ``img/r15p_congestion.png`` the same picture of run r15 p, and
-``img/r16_final.png`` the final picture of run r16, written by
+``img/r16_final.png`` and ``img/r17_final.png`` the final pictures of runs
+r16 and r17, written by
 ``flow/picture.tcl`` and ``flow/global_route.tcl``, scaled to 600 pixels wide with ImageMagick
 (``convert final.png -resize 600x -colors 128 -strip``).

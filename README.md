@@ -8,164 +8,82 @@ at one 64-byte line per cycle. The bank is built flat on ASAP7 for
 1.067 GHz at the slow corner, on eight 256x128 data macros and two 64x256
 tag macros. The specification is in `doc/`.
 
-![Routed bank, run r16](runs/img/r16_final.png)
+![Routed bank, run r17](runs/img/r17_final.png)
 
-The routed bank of run r16 (RTL 04af4d2, flow 672dfc5), the newest layout:
-the eight data macros in two rows of four, the two tag macros on the west
-side. Run r16 went through sign-off's timing, clock and electrical checks
-only; the other rows of the table are r14 a's full sign-off on RTL 666a4d1.
+The routed bank of the closing run r17 (RTL 04af4d2, flow and checks of
+commit 6496efc): the eight data macros in two rows of four, the two tag
+macros on the west side. Every figure in the table below comes from r17's
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record`, which ended `SIGNOFF PASS
+l2c_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+record` (the record check writes `runs/signoff.csv` in a recording run and
+compares nothing), with the project's own checks and the views passing
+beside it. Its record is `runs/r17_eco_closing.rst`.
 
-| Target | Specification | Result | Status | Run and commit |
-|---|---|---|---|---|
-| Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | WNS -55.1 ps, 304 of 38,887 endpoints (TNS -5.13 ns) | **missed** | r16 sign-off timing checks, RTL 04af4d2, flow 672dfc5 |
-| Scan shift clock, SS | 10 ns | WNS +429.0 ps | met | r14 a sign-off, flow 5130fe3 |
-| APB clock | 5 ns, asynchronous | timed; crossings 5 of 5 | met | r14 a sign-off, flow 5130fe3 |
-| Hold | >= 0 in both modes at every corner | -18.5 ps at SS (1 endpoint), -2.7 at TT (5), -5.3 at FF (38), all on scan paths, both modes | **missed** | r16 sign-off timing checks |
-| Clock skew | port registers within 46.9 ps of the mean arrival | 71.9 ps at SS (602 of 5,016 over), 51.5 at TT (213 over) | **missed** (listed in `signoff/pending`) | r16 sign-off clock checks, RTL 04af4d2, flow 672dfc5 |
-| Clock-pin slew | at most 60 ps at TT | 47.5 ps (0 of 17,441 pins over) | met | r14 a sign-off, flow 5130fe3 |
-| Slew | 320 ps | 0 pins over at any corner (r14 a: 109 at SS) | met | r16 sign-off electrical check |
-| Hit latency | at most 7 cycles | 7 cycles | met | r14 a sign-off bench, RTL 666a4d1 |
-| Hit throughput | 64 bytes per cycle (68.3 GB/s) | 64 bytes per cycle | met | r14 a sign-off bench, RTL 666a4d1 |
-| Fill and write rate | at most 2 cycles per line for fills, WRITEs, and both together | 2.00, 2.00 and 2.00 at 4 and 8 lanes (RTL 0c8ac23: WRITEs 3.98) | met | `make sim`, `make sim-lanes8` and sign-off bench, RTL 8ca6385 |
-| Coverage | 90% of lines and branches | 100% and 100% | met | r14 a sign-off, flow 5130fe3 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 95% | met | r14 a sign-off, flow 5130fe3 |
-| Outline | 1.25 times as tall as wide, 56% at start; die at most 45,800 um2 | core 189.162 x 236.520 um, die 45,768 um2, 57.18% at start | **missed** (utilization, listed in `signoff/pending`) | r16 floorplan, RTL 04af4d2 |
-| Vt mix | SLVT on at most 25% of instances | 1,660 of 88,264 routed cells (1.88%), fill excluded | met | r14 a make checks, flow 5130fe3 |
-| Placed cells | about 48,000 (estimate); plan 78,451 placed, 92,360 routed | 64,299 synthesized, 80,709 placed, 88,264 routed | within the plan's margins | r14 a make checks, flow 5130fe3 |
-| Static IR drop | within 3% per rail | 1.29% (9.0 mV) on VDD, 0.89% on VSS, at 82.09 mW in the workload activity | met | r14 a sign-off, flow 5130fe3 |
-| Layout | DRC and LVS clean | 0 DRC violations, routing 5 of 5, LVS 7 of 7 | met | r14 a sign-off, flow 5130fe3 |
-| Sign-off | SIGNOFF PASS | r16, four checks only: SIGNOFF FAIL (`slack`, `clocks`, and `electrical` on the pending row that nothing fails under any more, since removed); r14 a full run: SIGNOFF FAIL | **missed** | r16 sign-off timing checks; r14 a sign-off run |
+| Target | Specification | Result | Status |
+|---|---|---|---|
+| Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | WNS +1.0 ps (0 of 38,887 endpoints over) | met |
+| Scan shift clock, SS | 10 ns | WNS +365.2 ps | met |
+| APB clock | 5 ns, asynchronous | timed; crossings 5 of 5 | met |
+| Hold | >= 0 in both modes at every corner | +14.2 ps at SS, +14.1 ps at TT, +6.8 ps at FF | met |
+| Clock skew | port registers within 46.9 ps of the mean arrival | 33.4 ps at SS, 26.0 ps at TT, 23.1 ps at FF | met |
+| Clock-pin slew | at most 60 ps at TT | 48.7 ps (0 of 18,106 pins over) | met |
+| Slew and capacitance | 320 ps; Liberty's capacitance limits | 306.5 ps worst at SS, 0 pins over; 0 capacitance misses | met |
+| Hit latency | at most 7 cycles | 7 cycles | met |
+| Hit throughput | 64 bytes per cycle (68.3 GB/s) | 64 bytes per cycle | met |
+| Fill and write rate | at most 2 cycles per line for fills, WRITEs, and both together | 2, 2 and 2 (sign-off bench; `make sim-lanes8`: 2.00 at 8 lanes, RTL 8ca6385) | met |
+| Coverage | 90% of lines and branches | 100% (976 of 976) and 100% (384 of 384) | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% | met |
+| Outline | 1.25 times as tall as wide, 56% at start; die at most 45,800 um2 | core 189.162 x 236.520 um, die 45,768 um2, 57.18% at start | **missed** (utilization, listed in `signoff/pending`; the project's own floorplan and design checks print it as OPEN) |
+| Vt mix | SLVT on at most 25% of instances | 600 of 91,479 routed cells (0.66%), fill excluded | met |
+| Placed cells | about 48,000 (estimate); plan 78,451 placed, 92,360 routed | 67,122 synthesized, 83,089 placed, 91,479 routed | within the plan's margins |
+| Static IR drop | within 3% per rail | 0.88% (6.2 mV) on VDD, 0.96% on VSS, at 84.7 mW in the workload activity | met |
+| Layout | DRC and LVS clean | DRC 3 of 3, routing 5 of 5, LVS 7 of 7 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | met |
 
-Run r14 a is `make signoff THREADS=8 CLOCK_TREE_MODE=leaves
-CLOCK_WIRE_LAYER=M6` on RTL 666a4d1 and the flow of commit 5130fe3. It is
-not a closing run from a clean checkout of one commit: its checkout was a
-clone of commit dc8f9d9 with the flow of 5130fe3 laid over it, and its build
-folder was seeded with a stitched placement built in another folder from the
-same content (80,709 cells, as r12). Its `clocks` check failed only on the
-pending row for clocks, which nothing failed under any more (the row is
-removed since), and its `record` check failed because setup and power moved
-beyond `runs/signoff.csv`, which holds r12's figures until a closing run
-writes it again. Its record is `runs/r14_clock_levels.rst`, section 5; all
-runs are listed in `runs/runs.rst`. The last closing run from a clean
-checkout is r12 (commits f5cffdc to 7ced027, `SIGNOFF OPEN`: setup
--134.3 ps, hold -2.7 ps, port registers 67.3 ps, 99 slew pins;
-`runs/r12_closing_run.rst`).
-
-The flow's defaults since commit c39a4b2 are r14 a's distribution (tree
-sized with M6's RC, every trunk level beside its loads, the balance at
-global routing with one pad a member and round); run r14 a4 checks them to
-global routing on r14 a's tree stage and then through `make finish`
-(`runs/r14_clock_levels.rst`, sections 2 and 3). Commits after 5130fe3 also
-add the 20% slew and capacitance margin to the repair at global routing
-(a6f5430): in r14 a4, on the flow's report with extracted parasitics (not
-sign-off), it leaves 25 pins over the slew limit at SS (r14 a: 109), setup
--70.7 ps, and new small hold misses on input-port paths (-6.9 ps at SS,
--0.5 ps at FF).
-
-The table's figures therefore come from RTL 666a4d1. The RTL of commit
-a0cc3ae and later (the decompressor's prefix kept, the core reset
-registered in each unit) has been taken through global routing only, in
-run r15 p with the flow of commit 168d239 and a 10 ps hold margin, which
-are the flow's defaults from commit 3d73f8a on: on the flow's estimate
-after the repair, setup -23.2 ps at SS on 24 endpoints, hold +10.0 ps at
-FF and +19.0 ps at SS, and 16 pins over the margined 256 ps slew limit
-with none over 320 ps (`runs/r15_closure_classes.rst`). With the constraints
-read again before each repair at global routing (run r15 s, the flow's
-default from the last commit on), setup is -6.5 ps on 5 endpoints and hold
-+9.1 ps at FF and +12.9 ps at SS, short of the gate to detailed routing. The testbench's
-figures (hit latency 7 cycles, 64 bytes per cycle, coverage 100% and
-100%, mutants 93.3% and 100%) hold on that RTL in `make ci-function`.
+Run r17 is a clean clone of the repository whose build folder was a copy of
+run r16's: `make` decides by content, so it redid only the ECO stage and
+what follows it, and took synthesis to detailed routing from r16, built from
+commit 672dfc5 with the same RTL and flow files. Its clone moved from commit
+e4aae25 to 6496efc during the first ECO round; the two commits between them
+change only the project's design checks and their bad input, which ran after
+the finish stage. A run from an empty build folder has not been made of
+these commits; r16 is one from synthesis to detailed routing, and took
+1 h 35 min at eight threads.
 
 ## Status
 
-This round (run r16, `runs/r16_write_rate.rst`) moves the WRITE's commit to
-`@11` on a held tag word, so that fills, WRITEs and both together issue once
-every two cycles (specification, section Fill and write rate; the
-`workload` run fails above two cycles per line, and three seeded faults show
-it). The held words raise the starting utilization to 57.18% in the frozen
-outline, listed in `signoff/pending` as `floorplan_utilization`; the
-floorplan check prints it as OPEN and fails on any unlisted miss. Run r16 laid
-the new RTL out to a routed database in a clean clone of commit 672dfc5 and
-ran sign-off's `parasitics`, `slack`, `clocks` and `electrical` checks on it:
-setup -55.1 ps, hold misses on scan paths at every corner (listed item by
-item in `signoff/pending`), port-register skew 71.9 ps at SS (listed by item), and no slew miss. The full `make signoff` has not run on r16, so
-equivalence, gate simulation, DRC, LVS, power, the record and the project's
-checks on the final database are not yet known for this RTL. The figures of
-this section's older paragraphs are r14 a's and r15's.
+Closed by run r17:
+- fills, WRITEs and both together issue once every two cycles at 4 and 8
+  lanes (the WRITE's commit at `@11` on a held tag word; specification,
+  section Fill and write rate; the `workload` run fails above two cycles per
+  line, and three seeded faults show it);
+- setup, hold in both modes at every corner, and the port registers' skew,
+  by the ECO stage (`flow/eco.tcl`, two rounds by default): pad buffers ahead
+  of the clock drivers of early port registers (243 pads), setup repair by
+  sizing (421 cells resized, 331 of them to SLVT), hold repair (739 hold
+  cells), each round routing the block again in detail on the kept global
+  route;
+- the floorplan check on the routed database in `make checks`, where all
+  16 chains run from `scan_in` to `scan_out` without a fork on one clock
+  (`make checks` also runs the scan shift simulation, 16 of 16, and the
+  four-state simulation, 18 of 18);
+- `runs/signoff.csv` written by the closing run.
 
+Open, in `signoff/pending`:
+- `floorplan_utilization`: 57.18% at start against 56% (+/- 0.5%), in the
+  frozen outline. The held tag words and the commit copy of the line raise
+  the scan netlist's cell area from 10,836 to 11,233 um2; a core at 56% for
+  it needs a die of about 47,100 um2, over the locked 45,800 um2. The
+  sign-off command does not judge this figure; the project's floorplan check
+  and design checks print it as OPEN and fail on any unlisted miss.
 
-The bank is **not signed off**. Run r14 a's sign-off run gave `SIGNOFF FAIL l2c_bank (not signed off): 26 passed; failed: clocks, record; open: slack, electrical`.
-
-The project's own checks on r14 a (`make checks`) pass: the scan shift
-simulation of the routed netlist through all 16 chains, the four-state
-simulation (18 of 18), and the Vt mix, utilization and cell counts (4 of 4;
-88,264 routed cells, 0.956 of the plan). The floorplan check on a stitched
-database joined `make checks` later. It has run on the tree-stage database
-of the current RTL (`make floorplan_stitched DB=build/flow/4_cts.odb`), where
-all 16 chains pass, but not yet on a routed one.
-
-This round (run r15, `runs/r15_closure_classes.rst`) sorted the failing
-setup endpoints into classes at their cause and judged fixes at global
-routing. Its closing run did not finish, so the sign-off figures above are
-still r14 a's:
-- The closing run r15 of commit cb4530e, `make signoff THREADS=8
-  SIGNOFF_FLAGS=--record` from a clean checkout with an empty build folder,
-  reproduced r14 a's tree stage and r14 a4's first global route, and was
-  stopped after 3 h 9 min at global routing. Its 22 ps hold margin there
-  took in 17,655 endpoints, each followed by incremental global routing.
-  The margin is back at 10 ps (commit d4c4dfd).
-- Before the repair at global routing r15 fails on 1,179 endpoints in 28
-  classes (-331.1 ps). The worst are the write path in `u_pipeline`
-  (`write_out` to `compress_line`, -331.1 ps, with 304 ps of wire gained
-  since the tree stage), the decompressor from `half_copy` (-312.0 ps) and
-  from `u_data_array.frame` (-299.4 ps), and `rst_n` into every control
-  register (-52.8 ps on 206 endpoints). Of the 20 worst paths, 13 share only
-  the root buffer of the clock tree.
-- The decompressor's prefix and delta carries keep their nodes through
-  synthesis (commit f844ba7, +19.1 um2), and `rst_n` is registered once in
-  each unit, with the port handshake registers cleared by the pin or the
-  copy (commit a0cc3ae, +10.1 um2, start utilization 56.29%). With both,
-  run r15 b fails on 642 endpoints in 19 classes before the repair, the
-  decompressor's classes at -239.1 and -140.5 ps, and the reset's gone.
-  After the repair, on the flow's estimate at global routing, run r15 p has
-  setup -23.2 ps on 24 endpoints, hold +10.0 ps at FF and +19.0 ps at SS,
-  and no pin over the slew limit; the same stage of r15 had reached
-  -56.6 ps after its setup repair. The testbench's `resets` run adds
-  one-cycle `rst_n` pulses in mid-traffic and idle, and `make sim`, `make
-  sim-lanes8` and `make ci-function` (bench, coverage 100%, mutants 93.3%
-  and 100%) pass on the new RTL.
-- Routing the clock tree's detoured nets again before the balance at
-  global routing, with the balance padding at 34 ps a step (commit
-  bc6afcd), was tried. On r15's placement it gave 452 pads against 1,123 and a mean insertion
-  delay of 456.4 ps against 497.4 ps (run r15 c, before the repair). On
-  the new RTL's placement the same change left the sinks 135 ps apart and
-  setup at -452.5 ps after the repair (run r15 q), so it is off (commit
-  3d73f8a), and the flow's defaults there are r15 p's settings.
-- Overflow of the first global route lies in the north macro row and its
-  pin channel (4,559 of 5,684 edges), not in the band, and the
-  decompressor's nets carry the most (`make congestion`). One density fix
-  moved it to the tag macro's corner and was not kept.
-
-Open, the misses each with its figure, cause and attempts in `signoff/pending`,
-keyed by the items that miss, so that a failure of any other item, such as
-hold, fails the run:
-- `slack`, items `setup/func/SS` and `hold/MODE/CORNER` for both modes at
-  SS, TT and FF: in r16, setup -55.1 ps on 304 endpoints (worst from the
-  decompressor's `half_copy` to `out_line`), hold -18.5 ps at SS to -2.7 ps
-  at TT, all on scan paths (the worst from `scan_in[10]`).
-- `clocks`, items `port_skew/func/SS/clk` and `port_skew/func/TT/clk`: 71.9 ps
-  at SS and 51.5 ps at TT against 46.9 ps in r16 (r14 a: 42.4 ps).
-- `floorplan_utilization`: 57.18% at start against 56%, in the frozen
-  outline.
-- `record`: `runs/signoff.csv` holds r12's figures; a closing run with
-  `SIGNOFF_FLAGS=--record` writes it again, and r15 did not finish.
-- Congestion: global routing needs 15 extra iterations to reach zero
-  overflow in r16 (r15: 20 to 21), against an aim of 5.
-- The ECO stage is not part of `make signoff`: on r12's database two rounds
-  did not converge on setup or slew, because each round routes every net
-  again, the clock among them.
-- No closing run from a clean checkout of one commit finished in this
-  round, so release 1.1 is not declared.
+Other open points:
+- setup passes by 1.0 ps and hold at FF by 6.8 ps: a change that moves any
+  path needs the ECO stage's two rounds and sign-off again;
+- global routing needs 15 extra iterations to reach zero overflow (r16),
+  against an aim of 5;
+- release 1.1 waits for `signoff run --release` on r17's database
+  (section Release).
 
 Weaknesses under which no check fails, so they stand here and not in
 `signoff/pending`:
@@ -177,8 +95,8 @@ Weaknesses under which no check fails, so they stand here and not in
 - the `model_cases` limits tightened for the new timing (flush steps within
   35 cycles, a READ behind a waiting fill at least 13 cycles after the
   WRITE) were not seen to fail on a bad input;
-- gate simulation and the seeded faults at 8 lanes were not run on the new
-  RTL;
+- gate simulation and the seeded faults ran at 4 lanes only; at 8 lanes
+  only `make sim-lanes8` ran;
 - survivors 4 and 19 of the mutation draw on RTL a0cc3ae (the flush
   walker's wait counter and the decompressor's REP8 select; survivor 98 of
   the earlier draw is not drawn on this RTL) are argued to change no port
@@ -187,21 +105,21 @@ Weaknesses under which no check fails, so they stand here and not in
 - the two-set pipeline model evicts nothing, so two evicting operations that
   push victims at once are checked only by the bench;
 - why the detailed router reports violations at kept wires in an
-  incremental ECO routing was not found (`runs/r13_eco_routing.rst`), so the
-  ECO stage routes the clock again too;
-- the flow's final report and sign-off differ by about a picosecond on hold
-  (r14 a: +0.3 ps at FF in `func` in the flow's report, +1.5 ps in
-  sign-off; r12: -3.1 against -2.7 ps in `shift`); setup agrees (-77.5 ps);
-- the flow's defaults of commit 3d73f8a have been through global routing
-  only (r15 p), and the RTL of commit a0cc3ae has not been routed;
+  incremental ECO routing was not found (runs r13 and r17, trials A and B),
+  so the ECO stage routes every net again in detail, the clock among them,
+  on the kept global route; that moved repaired slacks by 5 to 7 ps in
+  r17's trials, which the stage's margins (10 ps setup, 8 ps hold) cover;
+- the flow's final report and sign-off agree on r17 to 0.1 ps (setup
+  +1.0 ps, hold +6.8 ps at FF);
 - the balance at global routing pads towards the latest branch rather than
-  mending it, which costs insertion delay and power (82.09 mW against
-  79.78 mW in r12, with 1,123 pads); routing the detoured tree nets again
-  works only where the incremental router finds a short route (r15 c
-  against r15 q);
+  mending it: in r16 it added 1,274 pads against a detour of one trunk net
+  in the first global route that the final route did not keep, and left the
+  clock gates of `u_victim_queue`, `u_fill_queue` and the compressor input
+  early; the ECO stage's pads mend the port registers only (clk sinks still
+  spread 117.8 ps at SS), and power is 84.7 mW against 79.78 mW in r12;
 - the equivalence of the old and new decompressor rests on a yosys proof
-  run outside the repository; the sign-off `equiv` check of the new netlist
-  has not run;
+  run outside the repository (sign-off's `equiv` compares each RTL with its
+  netlist, and passes);
 - the testbench's one-cycle reset rounds need every kind of transfer in
   flight in only half of the 12 rounds, because the random stream does not
   always bring all four into flight within 4,000 cycles (6 to 12 of 12 per
@@ -209,22 +127,22 @@ Weaknesses under which no check fails, so they stand here and not in
 - a register access that reaches the core in the first cycle after `rst_n`
   rises completes one core cycle later than before the reset copies (the
   specification's Resets section);
-- the routing-layer procedure that global routing, the ECO stage and `make
-  congestion` now share (commit 783bd28) was checked only by loading
-  r15 p's tree database and calling it, not by a global routing run;
+- the ECO stage finds port registers as `flow/clock_judge.tcl` does, with
+  a copy of its code, and counts unrouted nets as `flow/detail_route.tcl`
+  does; moving the shared code into `flow/common.tcl` would make every
+  stage run again, and was left;
 - the judge's TT figures at global routing read the SS estimate file (the
   kit gives one wire RC for every corner), and the global-route length
   columns of r14's level tables written by the stage itself stop after
   1,000 nets (mended in commit 92fc880; the record's routed tables were
   written with it).
 
-Closed before this round and unchanged: `rtl`, `gatesim`, `equiv` and `lvs`
-(passing since r10), the specification and review table,
+Closed before this round and unchanged: the specification and review table,
 both protocol models (the pipeline model at one and two sets) with no error
 and each seen to fail on its seeded faults (`make model-faults`, 8 of 8), the
 reference model, the bench (12 runs; hit latency and throughput measured as
 the specification defines them and each seen to fail on a seeded slower
-bank, `signoff run --only faults` 2 of 2), and the hand-off views.
+bank; in r17's sign-off the faults check catches 5 of 5).
 
 ## Release
 
@@ -244,28 +162,28 @@ pipeline model's scope. Release 1.0
 serves chip integration for its pins, outline, macros, ports, power and clock
 structure (`doc/integration.rst`); its timing views carry the misses above.
 
-The closing run r12 and run r14 a are newer than release 1.0 and are not
-released: no `--release` run was made on their databases, and r14 a is not
-a closing run from a clean checkout of one commit. Release 1.1 is not
-declared; it waits for a closing run that gives SIGNOFF PASS.
+The closing runs r12 and r17 and run r14 a are newer than release 1.0.
+Release 1.1 is not declared: r17's sign-off gave SIGNOFF PASS, and
+`signoff run signoff/l2c_bank.toml --release` on its database had not ended
+when this was written (`runs/r17_eco_closing.rst`, section 5).
 
 ## Hand-off views
 
 `make views` writes these into `build/views/` from the final database. No
-view is committed. `make signoff` of run r14 a built them last, beside the
-sign-off run and the own checks; the figures in `doc/integration.rst` still
-come from r12's views, final DEF and sign-off report (`python3
-flow/integration_tables.py --run r12`) and were not regenerated from r14 a.
+view is committed. `make signoff` of run r17 built them last, beside the
+sign-off run and the own checks, and the figures in `doc/integration.rst`
+come from r17's views, final DEF and sign-off report (`python3
+flow/integration_tables.py --run r17`).
 
 | View | File | Make target | Run |
 |---|---|---|---|
-| GDS | l2c_bank.gds | make views (after make finish) | r14 a database |
-| LEF, pins and obstructions per layer | l2c_bank.lef | make views | r14 a database |
-| Liberty at SS and FF | l2c_bank_slow.lib, l2c_bank_fast.lib | make views | r14 a database |
-| Netlist | l2c_bank.v | make views | r14 a database |
-| SPEF at SS and FF | l2c_bank_slow.spef, l2c_bank_fast.spef | make views | r14 a database |
-| SDC of func and shift | l2c_bank_func.sdc, l2c_bank_shift.sdc | make views | r14 a database |
-| Integration figures | doc/integration_figures.inc | python3 flow/integration_tables.py --run NAME | r12 |
+| GDS | l2c_bank.gds | make views (after make finish) | r17 database |
+| LEF, pins and obstructions per layer | l2c_bank.lef | make views | r17 database |
+| Liberty at SS and FF | l2c_bank_slow.lib, l2c_bank_fast.lib | make views | r17 database |
+| Netlist | l2c_bank.v | make views | r17 database |
+| SPEF at SS and FF | l2c_bank_slow.spef, l2c_bank_fast.spef | make views | r17 database |
+| SDC of func and shift | l2c_bank_func.sdc, l2c_bank_shift.sdc | make views | r17 database |
+| Integration figures | doc/integration_figures.inc | python3 flow/integration_tables.py --run NAME | r17 |
 
 ## Tools
 
