@@ -183,5 +183,12 @@ utilization OPEN). ``make views`` wrote every view.
 5. Release run
 ==============
 
-``signoff run signoff/l2c_bank.toml --release`` on the closing run's
-database was started at 20:18, after the sign-off run, in the same clone.
+``signoff run signoff/l2c_bank.toml --release -j 12`` on the closing run's
+database ran from 20:18 to 21:09, after the sign-off run, in the same clone,
+and ended::
+
+  SIGNOFF PASS l2c_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its ``record`` check compared the run's figures with the ``runs/signoff.csv``
+that the closing run had written: 24 of 24 items passed. Release 1.1 is
+declared on this database.

@@ -82,8 +82,9 @@ Other open points:
   path needs the ECO stage's two rounds and sign-off again;
 - global routing needs 15 extra iterations to reach zero overflow (r16),
   against an aim of 5;
-- release 1.1 waits for `signoff run --release` on r17's database
-  (section Release).
+- the release bars passed on r17's database, and release 1.1 is declared
+  on it (section Release); the figures above are of commit 6496efc's
+  layout, and later commits change only documents and run records.
 
 Weaknesses under which no check fails, so they stand here and not in
 `signoff/pending`:
@@ -162,10 +163,17 @@ pipeline model's scope. Release 1.0
 serves chip integration for its pins, outline, macros, ports, power and clock
 structure (`doc/integration.rst`); its timing views carry the misses above.
 
-The closing runs r12 and r17 and run r14 a are newer than release 1.0.
-Release 1.1 is not declared: r17's sign-off gave SIGNOFF PASS, and
-`signoff run signoff/l2c_bank.toml --release` on its database had not ended
-when this was written (`runs/r17_eco_closing.rst`, section 5).
+Release 1.1 is declared on the closing run r17: the layout, netlist and
+views that `make signoff` builds from a clone of commit 6496efc (RTL
+04af4d2), with synthesis to detailed routing as built from commit 672dfc5,
+whose RTL and flow files are the same. The bank is **signed off** in
+release 1.1: its sign-off run ended `SIGNOFF PASS`, and `signoff run
+signoff/l2c_bank.toml --release` on its database ended `SIGNOFF PASS
+l2c_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels`
+(`runs/r17_eco_closing.rst`, section 5). Open in release 1.1, outside the
+sign-off command's checks: the starting utilization of 57.18% against 56%
+(`signoff/pending`, `floorplan_utilization`). The runs r12 and r14 a lie
+between the two releases and are not released.
 
 ## Hand-off views
 
