@@ -404,6 +404,28 @@ included. The record of each run follows the table.
      - 0
      - 44,741
      - 90,495
+   * - r17 C
+     - 04af4d2
+     - ECO trial on r16's database: port pads and hold repair, every net routed again on the kept guides
+     - ECO (sign-off timing, clock and electrical checks)
+     - -53.0
+     - -5,247
+     - -3.1
+     - 0 (r16's global route)
+     - 0
+     - 44,741
+     - not counted
+   * - r17 D
+     - 04af4d2
+     - ECO trial as C, with setup repair by sizing
+     - ECO (sign-off timing checks)
+     - -7.0
+     - -49.2
+     - -2.6
+     - 0 (r16's global route)
+     - 0
+     - 44,741
+     - not counted
    * - r17
      - 04af4d2
      - 6496efc, clean clone, r16's build folder to detailed routing, ECO stage in two rounds

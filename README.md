@@ -19,26 +19,26 @@ record` (the record check writes `runs/signoff.csv` in a recording run and
 compares nothing), with the project's own checks and the views passing
 beside it. Its record is `runs/r17_eco_closing.rst`.
 
-| Target | Specification | Result | Status |
-|---|---|---|---|
-| Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | WNS +1.0 ps (0 of 38,887 endpoints over) | met |
-| Scan shift clock, SS | 10 ns | WNS +365.2 ps | met |
-| APB clock | 5 ns, asynchronous | timed; crossings 5 of 5 | met |
-| Hold | >= 0 in both modes at every corner | +14.2 ps at SS, +14.1 ps at TT, +6.8 ps at FF | met |
-| Clock skew | port registers within 46.9 ps of the mean arrival | 33.4 ps at SS, 26.0 ps at TT, 23.1 ps at FF | met |
-| Clock-pin slew | at most 60 ps at TT | 48.7 ps (0 of 18,106 pins over) | met |
-| Slew and capacitance | 320 ps; Liberty's capacitance limits | 306.5 ps worst at SS, 0 pins over; 0 capacitance misses | met |
-| Hit latency | at most 7 cycles | 7 cycles | met |
-| Hit throughput | 64 bytes per cycle (68.3 GB/s) | 64 bytes per cycle | met |
-| Fill and write rate | at most 2 cycles per line for fills, WRITEs, and both together | 2, 2 and 2 (sign-off bench; `make sim-lanes8`: 2.00 at 8 lanes, RTL 8ca6385) | met |
-| Coverage | 90% of lines and branches | 100% (976 of 976) and 100% (384 of 384) | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% | met |
-| Outline | 1.25 times as tall as wide, 56% at start; die at most 45,800 um2 | core 189.162 x 236.520 um, die 45,768 um2, 57.18% at start | **missed** (utilization, listed in `signoff/pending`; the project's own floorplan and design checks print it as OPEN) |
-| Vt mix | SLVT on at most 25% of instances | 600 of 91,479 routed cells (0.66%), fill excluded | met |
-| Placed cells | about 48,000 (estimate); plan 78,451 placed, 92,360 routed | 67,122 synthesized, 83,089 placed, 91,479 routed | within the plan's margins |
-| Static IR drop | within 3% per rail | 0.88% (6.2 mV) on VDD, 0.96% on VSS, at 84.7 mW in the workload activity | met |
-| Layout | DRC and LVS clean | DRC 3 of 3, routing 5 of 5, LVS 7 of 7 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | met |
+| Target | Specification | Result | Status | Run and commit |
+|---|---|---|---|---|
+| Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | WNS +1.0 ps (0 of 38,887 endpoints over) | met | r17 sign-off, commit 6496efc (RTL 04af4d2) |
+| Scan shift clock, SS | 10 ns | WNS +365.2 ps | met | r17 sign-off, commit 6496efc (RTL 04af4d2) |
+| APB clock | 5 ns, asynchronous | timed; crossings 5 of 5 | met | r17 sign-off, commit 6496efc (RTL 04af4d2) |
+| Hold | >= 0 in both modes at every corner | +14.2 ps at SS, +14.1 ps at TT, +6.8 ps at FF | met | r17 sign-off, commit 6496efc (RTL 04af4d2) |
+| Clock skew | port registers within 46.9 ps of the mean arrival | 33.4 ps at SS, 26.0 ps at TT, 23.1 ps at FF | met | r17 sign-off, commit 6496efc (RTL 04af4d2) |
+| Clock-pin slew | at most 60 ps at TT | 48.7 ps (0 of 18,106 pins over) | met | r17 sign-off, commit 6496efc (RTL 04af4d2) |
+| Slew and capacitance | 320 ps; Liberty's capacitance limits | 306.5 ps worst at SS, 0 pins over; 0 capacitance misses | met | r17 sign-off, commit 6496efc (RTL 04af4d2) |
+| Hit latency | at most 7 cycles | 7 cycles | met | r17 sign-off, commit 6496efc (RTL 04af4d2) |
+| Hit throughput | 64 bytes per cycle (68.3 GB/s) | 64 bytes per cycle | met | r17 sign-off, commit 6496efc (RTL 04af4d2) |
+| Fill and write rate | at most 2 cycles per line for fills, WRITEs, and both together | 2, 2 and 2 (sign-off bench; `make sim-lanes8`: 2.00 at 8 lanes, RTL 8ca6385) | met | r17 sign-off bench, commit 6496efc (RTL 04af4d2); 8 lanes: `make sim-lanes8` at RTL 8ca6385 |
+| Coverage | 90% of lines and branches | 100% (976 of 976) and 100% (384 of 384) | met | r17 sign-off, commit 6496efc (RTL 04af4d2) |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% | met | r17 sign-off, commit 6496efc (RTL 04af4d2) |
+| Outline | 1.25 times as tall as wide, 56% at start; die at most 45,800 um2 | core 189.162 x 236.520 um, die 45,768 um2, 57.18% at start | **missed** (utilization, listed in `signoff/pending`; the project's own floorplan and design checks print it as OPEN) | r17 `make checks` and sign-off, commit 6496efc (RTL 04af4d2; floorplan of r16, commit 672dfc5) |
+| Vt mix | SLVT on at most 25% of instances | 600 of 91,479 routed cells (0.66%), fill excluded | met | r17 `make checks` and sign-off, commit 6496efc (RTL 04af4d2; floorplan of r16, commit 672dfc5) |
+| Placed cells | about 48,000 (estimate); plan 78,451 placed, 92,360 routed | 67,122 synthesized, 83,089 placed, 91,479 routed | within the plan's margins | r17 `make checks` and sign-off, commit 6496efc (RTL 04af4d2; floorplan of r16, commit 672dfc5) |
+| Static IR drop | within 3% per rail | 0.88% (6.2 mV) on VDD, 0.96% on VSS, at 84.7 mW in the workload activity | met | r17 sign-off, commit 6496efc (RTL 04af4d2) |
+| Layout | DRC and LVS clean | DRC 3 of 3, routing 5 of 5, LVS 7 of 7 | met | r17 sign-off, commit 6496efc (RTL 04af4d2) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | met | r17 sign-off, commit 6496efc (RTL 04af4d2) |
 
 Run r17 is a clean clone of the repository whose build folder was a copy of
 run r16's: `make` decides by content, so it redid only the ECO stage and
