@@ -166,7 +166,7 @@ as in the testbench, and ``make model`` runs the Murphi models.
      - Medium
      - Fixed. A walker step that has waited 16 cycles holds requests and
        fills back until it issues. A flush of ``k`` ways ends within
-       ``35 x 64k + 7`` cycles with ``victim_ready`` high.
+       ``33 x 64k + 7`` cycles with ``victim_ready`` high.
      - ``way_disable``, a flush under a read-hit stream checked against the
        bound
    * - D4
@@ -304,16 +304,18 @@ as in the testbench, and ``make model`` runs the Murphi models.
        0.237 at 8). A WRITE held the tag port three times (r@0, a second
        read before its commit, the write), and with fills its commit met
        their tag and data writes and, at 4 lanes, their compressor cycles.
-       D4's cover measured fills only.
+       Fills and WRITEs in any order but strict alternation met in the same
+       way (0.434 per cycle for WRITE, fill, fill). D4's cover measured fills
+       only.
      - Medium
-     - Fixed. A WRITE hit keeps its hit macro's tag word to its commit,
-       which moves to ``@11`` at both lane counts with stage 1 at ``@8`` and
-       ``@9`` (4 lanes) or ``@9`` (8 lanes). Fills alone, WRITEs alone and
-       fills and WRITEs alternating issue every second cycle. The held words
-       raise the starting utilization to 57.18% in the frozen outline.
-     - ``workload``, three rate figures of at most 2 cycles per line, and a
-       seeded fault for each. ``make model``, the slot table against the
-       three streams
+     - Fixed. Fills and WRITEs take the same tag, data and stage-1 slots and
+       commit at ``@9``, keeping both tag words from S1. A fill's line waits
+       for the merge at ``@5`` with the WRITE data, and the victims of a fill
+       that may still pair are tentative until its commit. Any order issues
+       every second cycle.
+     - ``workload``, the worst of the fill and WRITE mixes at most 2 cycles
+       per line, and a seeded fault for each rate. ``make model``, the slot
+       table against every order of fills and WRITEs
 
 Mutation survivors
 ==================

@@ -367,6 +367,12 @@ operation decompresses the first valid line of its frame at ``@4`` and pushes
 it at ``@5``. When the frame holds a pair, sub-line 0 goes first, and sub-line
 1 is decompressed at ``@5`` and pushed at ``@6``.
 
+A fill whose line is absent and whose partner is pairable learns only at its
+commit whether it pairs or allocates. It pushes the lines of its allocation
+way as tentative entries, which the victim port does not offer. At the commit
+they are kept when the fill allocates and dropped from the queue when it
+pairs, and a dropped line stays in the bank.
+
 Tag initialization and flush
 ----------------------------
 
@@ -537,7 +543,7 @@ INVALIDATE, DOWNGRADE and flush steps leave it unchanged.
 
 * A READ or WRITE hit at its S2, also in a disabled way that has not yet been
   walked.
-* A fill at its commit (``@3``), for the way that it writes. When it splits,
+* A fill at its commit (``@9``), for the way that it writes. When it splits,
   that is its own way.
 * A split at its own S2, for its target.
 
@@ -595,7 +601,7 @@ accepted. Offsets ``@k`` count cycles from the issue cycle, and S1 is ``@0``.
      - 1
      - ``@0``
      - Issue choice, set interlock, victim-queue compare, reservation check.
-       Tag address and enable to both tag macros. Fill compressor stage 1
+       Tag address and enable to both tag macros
    * - S2
      - 2
      - ``@1``
@@ -664,29 +670,29 @@ for a read and w for a write. L8 and L4 stand for 8 and 4 compressor lanes.
      - @4
      - Response @5
    * - WRITE, L8
-     - r@0, w@11
-     - r@2, w@11
-     - @9
+     - r@0, w@9
+     - r@2, w@9
+     - @7
      - @4
      - Merge @5, response @5
    * - WRITE, L4
-     - r@0, w@11
-     - r@2, w@11
-     - @8, @9
+     - r@0, w@9
+     - r@2, w@9
+     - @6, @7
      - @4
      - Merge @5, response @5
    * - Fill, L8
-     - r@0, w@3
-     - r@2, w@3
-     - @0
+     - r@0, w@9
+     - r@2, w@9
+     - @7
      - @4, @5
-     - Fit known at @2, victims pushed @5, @6
+     - Line at the merge @5, victims pushed @5, @6
    * - Fill, L4
-     - r@0, w@3
-     - r@2, w@3
-     - @0, @1
+     - r@0, w@9
+     - r@2, w@9
+     - @6, @7
      - @4, @5
-     - Fit known at the end of @2, victims pushed @5, @6
+     - Line at the merge @5, victims pushed @5, @6
    * - Split
      - r@0, r@3, w@4
      - r@2, w@3, w@4
@@ -708,12 +714,13 @@ tag, because the pseudo-LRU bits and hit counters are flip-flops.
 Tag read-modify-write
 ---------------------
 
-Each tag write is built from entries that the same operation read. Fills,
+Each tag write is built from entries that the same operation read.
 INVALIDATE, DOWNGRADE and flush steps carry their S1 read to their write at
-``@3``. A WRITE that hits keeps the word of its hit way's tag macro from its S1
-read to its commit at ``@11``, in one of four holding registers, because WRITEs
-issue at least two cycles apart. A split reads the tags again in the cycle
-before its write. The set interlock keeps other tag writes to the set out of
+``@3``. A fill or a WRITE hit keeps the words of both tag macros from its S1
+read to its commit at ``@9``, in one of three holding registers, because fills
+and WRITEs issue at least two cycles apart. Both words are kept because a fill
+chooses between its partner's way and its allocation way only with the fit. A
+split reads the tags again in the cycle before its write. The set interlock keeps other tag writes to the set out of
 each of these windows, so every read-modify-write is exact without bypasses.
 
 Issue rules
@@ -738,16 +745,19 @@ An operation issues only when all of the following hold:
 * No operation on the same set holds the set interlock. Every operation that
   can write a tag word holds it from the cycle after its issue through its
   last action inclusive, whether it hits or misses. READs never hold it but do
-  wait on it. The last action is the commit for a WRITE, the last victim push
-  at ``@6`` for a fill, split or flush step, and the tag write at ``@3`` for
-  INVALIDATE and DOWNGRADE. A WRITE or fill that splits holds the interlock
+  wait on it. The last action is the commit at ``@9`` for a fill or WRITE, the
+  last victim push at ``@6`` for a split or flush step, and the tag write at
+  ``@3`` for INVALIDATE and DOWNGRADE. A WRITE or fill that splits holds the interlock
   until its split's last action.
 * Its line is not in the victim queue, by a compare of all 30 address bits.
 * For a WRITE, fill or flush step, two victim-queue entries are free, that is
   the entries minus those occupied and those reserved is at least 2. A WRITE
   releases its two at S2, unless it hit a compressed line whose partner is
   valid, and then at its commit if it does not split. A fill or flush step
-  releases the unused ones at ``@3``. A split uses the entries of the
+  releases the unused ones at ``@3``, except a fill that claims the split
+  engine, which releases both at its commit if it does not split. Entries of
+  tentative victims that are dropped are freed as they leave the queue. A
+  split uses the entries of the
   operation that started it and releases the unused ones at its own ``@3``.
 * For a WRITE or fill, no WRITE or fill issued in the previous cycle, and the
   split engine is free. A WRITE that hits a compressed line with a valid
@@ -773,15 +783,16 @@ cycles. The tag port therefore cannot serve more than one every two cycles,
 whatever the compressor does. The rule states this limit, and with it 4
 compressor lanes are as fast as 8.
 
-The slots reach that limit in three streams. Fills alone and WRITEs alone
-issue every second cycle, because each takes its port reads at even offsets and
-its port writes at odd ones. Fills and WRITEs offered together are taken
-alternately in age order (section 6.4), a fill every fourth cycle and a WRITE
-two cycles after each fill. The WRITE's commit at ``@11`` then falls in the tag
-and data port cycles that the fills leave free, and at 4 lanes so do its
-stage-1 cycles ``@8`` and ``@9`` on the compressor. Other mixes can be slower,
-because a fill that would issue 8 cycles after a WRITE meets that WRITE's
-commit on both ports and waits.
+The slots reach that limit for fills and WRITEs to distinct sets in any order.
+A stream of either kind issued every second cycle fills the tag port, the data
+port and, at 4 lanes, compressor stage 1, so fills and WRITEs take the same
+slots on all three: reads at ``@0`` and ``@2``, stage 1 at ``@6`` and ``@7``
+(``@7`` at 8 lanes) and the commit at ``@9``. Reads fall on even offsets and
+writes on odd ones, and two operations issued an even number of cycles apart
+never meet. A fill's line and a WRITE's data wait for the merge at ``@5`` in
+one of three holding registers, with all bytes enabled for a fill. The fill
+therefore knows its fit only at its commit, and its victims are tentative until
+then (section 3.4).
 
 A read hit takes one slot each of the tag port, the data port and the
 decompressor at fixed offsets (``@0``, ``@2``, ``@4``), and read hits can
@@ -796,17 +807,17 @@ An offered step can wait behind requests and fills for 16 cycles. After that no
 request or fill issues, and the step waits only for operations that have
 already issued.
 
-The longest of these is a WRITE, issued in the last cycle before the hold, that
-grows and splits. Its fit is known at its ``@11``, and its split issues at its
-``@12`` at the latest. The split's last victim push comes 6 cycles later, so 18
-cycles into the hold the set interlock has ended and the step's slots and two
-victim entries are free. Operations issued earlier end sooner, and only one
-split can be in flight. A step therefore issues within 34 cycles of being
-offered, and consecutive steps issue at most 35 cycles apart.
+The longest of these is a WRITE or fill, issued in the last cycle before the
+hold, that grows and splits. Its fit is known at its ``@9``, and its split
+issues at its ``@10`` at the latest. The split's last victim push comes 6 cycles
+later, so 16 cycles into the hold the set interlock has ended and the step's
+slots and two victim entries are free. Operations issued earlier end sooner,
+and only one split can be in flight. A step therefore issues within 32 cycles
+of being offered, and consecutive steps issue at most 33 cycles apart.
 
 A flush of ``k`` ways has ``64k`` steps, and ``FLUSH_BUSY`` clears after the
 last action of the last step at ``@6``. With ``victim_ready`` high, the flush
-ends within ``35 x 64k + 7`` cycles of the ``WAY_DISABLE`` write being
+ends within ``33 x 64k + 7`` cycles of the ``WAY_DISABLE`` write being
 performed. The bound for each number of ways is given below.
 
 .. list-table::
@@ -817,17 +828,17 @@ performed. The bound for each number of ways is given below.
      - Bound (cycles)
      - Bound at 0.937 ns
    * - 1
-     - 2,247
-     - 2.11 us
+     - 2,119
+     - 1.99 us
    * - 2
-     - 4,487
-     - 4.20 us
+     - 4,231
+     - 3.96 us
    * - 4
-     - 8,967
-     - 8.40 us
+     - 8,455
+     - 7.92 us
    * - 7
-     - 15,687
-     - 14.70 us
+     - 14,791
+     - 13.86 us
 
 The bound holds under any request and fill traffic, and it assumes that
 ``victim_ready`` is high whenever ``victim_valid`` is.
@@ -874,8 +885,8 @@ for its line to leave the victim queue, for a candidate ahead of it under the
 issue rules, or for ``rsp_ready``. The split engine, the rate rule and the
 victim-entry count hold back only fills, WRITEs and flush steps, and they
 delay a read hit only through such a candidate ahead of it. A read hit to
-another set that would issue 9 or 11 cycles after a WRITE, for example, waits
-one cycle for the WRITE's data or tag write.
+another set that would issue 7 or 9 cycles after a fill or WRITE, for example,
+waits one cycle for that operation's data or tag write.
 
 The ``backpressure`` run times read hits in two cases, and each must take 7
 cycles. In the first, a WRITE hits a compressed line beside a valid partner and
@@ -975,7 +986,8 @@ bursts of pair evictions.
 
 The response and victim queues are each built as two port slots and a ring of
 entries behind them (six for responses, two for victims), with the order and
-rate of a plain queue. The slots take turns. A select register picks the slot
+rate of a plain queue. A dropped tentative victim takes one cycle at the read
+slot and leaves it without a transfer. The slots take turns. A select register picks the slot
 that drives the port, and a pop only moves that register and clears the slot's
 valid bit. ``rsp_ready`` and ``victim_ready`` arrive late in the cycle, so they
 reach no data register and no clock-gate enable. A slot freed by a pop is

@@ -42,12 +42,13 @@ module l2c_issue
   output logic                issue_step,
   output logic                candidate,
   output logic [SET_BITS-1:0] candidate_set,
+  output logic                fill_first,
   output logic                reserve_victims
 );
 
-  // Table length in cycles, and the WRITE commit offset
-  localparam int SLOTS        = 12;
-  localparam int WRITE_COMMIT = 11;
+  // Table length in cycles, and the commit offset of fills and WRITEs
+  localparam int SLOTS  = 10;
+  localparam int COMMIT = 9;
 
   // --------------------------------------------------------------------------
   // Slot masks, bit k is the cycle k after issue
@@ -78,20 +79,22 @@ module l2c_issue
     decompress: at(4)
   };
 
-  // The commit falls on the odd offset that fills of an alternating stream
-  // leave free on the tag and data ports, and stage 1 on the compressor
-  // cycles that they leave free at 4 lanes
+  // Fills and WRITEs take the same tag, data and stage-1 slots. Each of those
+  // resources is full in a stream of either kind issued every second cycle,
+  // so any other offset would collide for some order of the two.
+  localparam logic [SLOTS-1:0] COMPRESS_SLOTS = (COMP_LANES == 8) ? at(7) : (at(6) | at(7));
+
   localparam slots_t SLOTS_WRITE = '{
-    tag:        at(0) | at(WRITE_COMMIT),
-    data:       at(2) | at(WRITE_COMMIT),
-    compress:   (COMP_LANES == 8) ? at(9) : (at(8) | at(9)),
+    tag:        at(0) | at(COMMIT),
+    data:       at(2) | at(COMMIT),
+    compress:   COMPRESS_SLOTS,
     decompress: at(4)
   };
 
   localparam slots_t SLOTS_FILL = '{
-    tag:        at(0) | at(3),
-    data:       at(2) | at(3),
-    compress:   (COMP_LANES == 8) ? at(0) : (at(0) | at(1)),
+    tag:        at(0) | at(COMMIT),
+    data:       at(2) | at(COMMIT),
+    compress:   COMPRESS_SLOTS,
     decompress: at(4) | at(5)
   };
 
@@ -193,7 +196,7 @@ module l2c_issue
 
   // Entry k holds the set of the tag-writing operation issued k+1 cycles ago
   // while that operation has not passed its last action
-  localparam int LOCK_DEPTH = WRITE_COMMIT;
+  localparam int LOCK_DEPTH = COMMIT;
 
   logic [LOCK_DEPTH-1:0] lock_valid;
   logic [3:0]            lock_last [LOCK_DEPTH];
@@ -205,10 +208,12 @@ module l2c_issue
   always_comb begin
     issue_writer = 1'b1;
     issue_last   = 4'd6;
+    if (issue_fill)
+      issue_last = 4'(COMMIT);
     if (issue_request) begin
       case (request_op)
         OP_READ:  issue_writer = 1'b0;
-        OP_WRITE: issue_last   = 4'(WRITE_COMMIT);
+        OP_WRITE: issue_last   = 4'(COMMIT);
         default:  issue_last   = 4'd3;
       endcase
     end
@@ -303,7 +308,8 @@ module l2c_issue
   assign issue_fill    = choose_head & fill_older & fill_ok;
   assign issue_request = choose_head & ~fill_older & request_ok;
 
-  assign candidate = split_pending | step_valid | request_valid | fill_valid;
+  assign candidate  = split_pending | step_valid | request_valid | fill_valid;
+  assign fill_first = fill_older;
 
   always_comb begin
     if (choose_split)

@@ -25,7 +25,6 @@ module l2c_pipeline
   input  logic [ADDR_BITS-1:0] fill_addr,
   input  logic [1:0]           fill_state,
   input  logic [LINE_BITS-1:0] fill_data,
-  input  logic [LINE_BITS-1:0] fill_incoming,
   input  logic                 fill_accept,
   output logic                 fill_pop,
 
@@ -95,6 +94,10 @@ module l2c_pipeline
   output logic                 victim_push,
   output logic [ADDR_BITS-1:0] victim_push_addr,
   output logic                 victim_push_dirty,
+  output logic                 victim_push_tentative,
+  output logic [1:0]           victim_push_mark,
+  output logic                 victim_settle,
+  output logic                 victim_settle_keep,
   output logic                 lookup_valid,
   output logic [ADDR_BITS-1:0] lookup_addr,
 
@@ -104,9 +107,9 @@ module l2c_pipeline
   output logic [1:0]           response_state
 );
 
-  // Stage of the WRITE commit
-  localparam int WRITE_COMMIT = 11;
-  localparam int STAGES       = WRITE_COMMIT;
+  // Commit stage of fills and WRITEs
+  localparam int COMMIT = 9;
+  localparam int STAGES = COMMIT;
 
   // Operation kinds, request kinds equal to their opcodes
   localparam logic [2:0] KIND_READ       = {1'b0, OP_READ};
@@ -143,6 +146,8 @@ module l2c_pipeline
     logic [1:0]            victim_valid;
     logic [TAG_BITS-1:0]   victim_tag;
     subline_t [1:0]        victim_line;
+    logic                  tentative;
+    logic [1:0]            mark;
   } op_t;
 
   logic [STAGES:1] stage_valid;
@@ -199,7 +204,6 @@ module l2c_pipeline
   logic [WAY_BITS-1:0]  split_way;
   logic [1:0]           split_state;
   subline_t             split_partner;
-  logic                 split_from_fill;
 
   // --------------------------------------------------------------------------
   // S1 issue
@@ -211,6 +215,7 @@ module l2c_pipeline
   logic                issue_step;
   logic                issue_candidate;
   logic [SET_BITS-1:0] issue_set;
+  logic                fill_first;
 
   l2c_issue #(
     .COMP_LANES (COMP_LANES)
@@ -240,6 +245,7 @@ module l2c_pipeline
     .issue_step       (issue_step),
     .candidate        (issue_candidate),
     .candidate_set    (issue_set),
+    .fill_first       (fill_first),
     .reserve_victims  (victim_reserve)
   );
 
@@ -373,8 +379,9 @@ module l2c_pipeline
   assign evict_line0 = entry[evict_way].line0;
   assign evict_line1 = entry[evict_way].line1;
 
-  op_t s2_next;
-  logic s2_claim;
+  op_t        s2_next;
+  logic       s2_claim;
+  logic [1:0] tentative_mark;
 
   always_comb begin
     s2_next = s1;
@@ -426,11 +433,24 @@ module l2c_pipeline
     end
     if (s1.kind[2] == 1'b0)
       s2_next.victim_valid = '0;
+
+    // A fill that may still pair pushes its victims as tentative entries,
+    // which its commit keeps or drops
+    s2_next.tentative = (s1.kind == KIND_FILL) & ~hit_any & pair_any & (|s2_next.victim_valid);
+    s2_next.mark      = tentative_mark;
   end
 
   logic s1_valid;
 
   assign s1_valid = stage_valid[1];
+
+  // Tentative fills in issue order
+  always_ff @(posedge clk) begin
+    if (!rst_copy_n)
+      tentative_mark <= '0;
+    else if (s1_valid && s2_next.tentative)
+      tentative_mark <= tentative_mark + 2'd1;
+  end
 
   // Hit counters and replacement update for hits and split targets
   assign hit_valid = s1_valid & (s1.kind == KIND_READ ? hit_any : (s1.kind == KIND_WRITE) & write_hit);
@@ -447,8 +467,8 @@ module l2c_pipeline
   // Stage registers
   // --------------------------------------------------------------------------
 
-  // Late commit: a fill at stage 3 or a WRITE at its commit stage takes the
-  // fit result in the cycle of its tag and data writes
+  // Late commit: a fill or WRITE takes the fit result in the cycle of its
+  // tag and data writes
   logic                 late;
   logic                 late_from_compressor;
   logic                 late_fit;
@@ -461,22 +481,9 @@ module l2c_pipeline
 
   op_t  s3;
   logic s3_valid;
-  logic fill_commit;
-  logic fill_split;
-  logic fill_pairs;
-  op_t  s4_next;
 
-  assign s3          = stage[3];
-  assign s3_valid    = stage_valid[3];
-  assign fill_commit = kind_is(s3_valid, s3.kind, KIND_FILL);
-  assign fill_split  = fill_commit & s3.claim & ~fit_now;
-  assign fill_pairs  = fill_commit & ~s3.hit & s3.pair & fit_now;
-
-  always_comb begin
-    s4_next = s3;
-    if (fill_pairs)
-      s4_next.victim_valid = '0;
-  end
+  assign s3       = stage[3];
+  assign s3_valid = stage_valid[3];
 
   always_ff @(posedge clk) begin
     if (!rst_copy_n) begin
@@ -490,158 +497,151 @@ module l2c_pipeline
   always_ff @(posedge clk) begin
     stage[1] <= issued;
     stage[2] <= s2_next;
-    stage[3] <= stage[2];
-    stage[4] <= s4_next;
-    for (int k = 5; k <= STAGES; k++) begin
+    for (int k = 3; k <= STAGES; k++) begin
       stage[k] <= stage[k-1];
     end
   end
 
-  // WRITE hits by stage
-  logic [STAGES:1] write_hit_at;
+  // Fills and WRITE hits by stage, the operations that carry a line
+  logic [STAGES:1] line_at;
 
   always_comb begin
     for (int k = 1; k <= STAGES; k++) begin
-      write_hit_at[k] = kind_is(stage_valid[k], stage[k].kind, KIND_WRITE) & stage[k].hit;
+      line_at[k] = kind_is(stage_valid[k], stage[k].kind, KIND_FILL)
+                 | (kind_is(stage_valid[k], stage[k].kind, KIND_WRITE) & stage[k].hit);
     end
   end
 
   // --------------------------------------------------------------------------
-  // Fill and write data holding registers
+  // Line holding registers
   // --------------------------------------------------------------------------
 
-  // Fill line, from issue until the data write (or its split). It copies the
-  // compressor input, which equals the fill queue head when a fill issues,
-  // in every cycle that a fill waits, and holds only while a fill issued
-  // earlier still needs it. The issue decision so stays off the clock gate.
-  logic [LINE_BITS-1:0] fill_line;
-  logic                 fill_line_clk;
-  logic                 fill_line_live;
+  // Fill line or WRITE data and byte enables from issue to the merge. Fills
+  // and WRITEs issue at most every second cycle and merge five cycles later,
+  // so three are live. The slot under line_in is loaded from the older queue
+  // head in every cycle that a fill or WRITE waits there, so its clock-gate
+  // enable does not wait for the issue decision. Its last line merges no
+  // later than that cycle.
+  localparam int LINE_SLOTS = 3;
 
-  assign fill_line_live = kind_is(stage_valid[1], stage[1].kind, KIND_FILL) | (split_claimed & split_from_fill);
+  logic [1:0]           line_in;
+  logic [1:0]           line_out;
+  logic [LINE_BITS-1:0] line_data   [LINE_SLOTS];
+  logic [63:0]          line_enable [LINE_SLOTS];
+  logic                 line_waiting;
+  logic                 line_issue;
+  logic                 line_merge;
+  logic [LINE_BITS-1:0] head_data;
+  logic [63:0]          head_enable;
 
-  l2c_clock_gate u_fill_line_gate (
-    .clk         (clk),
-    .enable      (fill_valid & ~fill_line_live),
-    .test_enable (test_enable),
-    .gated_clk   (fill_line_clk)
-  );
-
-  always_ff @(posedge fill_line_clk) begin
-    fill_line <= compress_line;
-  end
-
-  // WRITE data and byte enables from issue to the merge. WRITEs issue at
-  // most every second cycle and merge five cycles later, so three are live.
-  // The slot under write_in is loaded in every cycle that a WRITE waits at
-  // the request queue head, so its clock-gate enable does not wait for the
-  // issue decision. Its last WRITE merges no later than that cycle.
-  localparam int WRITE_SLOTS = 3;
-
-  logic [1:0]           write_in;
-  logic [1:0]           write_out;
-  logic [LINE_BITS-1:0] write_data   [WRITE_SLOTS];
-  logic [63:0]          write_enable [WRITE_SLOTS];
-  logic                 write_waiting;
-  logic                 write_issue;
-  logic                 write_merge_slot;
-
-  assign write_waiting    = request_valid & (request_op == OP_WRITE);
-  assign write_issue      = issue_request & (request_op == OP_WRITE);
-  assign write_merge_slot = kind_is(stage_valid[5], stage[5].kind, KIND_WRITE);
+  assign line_waiting = fill_first | (request_valid & (request_op == OP_WRITE));
+  assign line_issue   = issue_fill | (issue_request & (request_op == OP_WRITE));
+  assign line_merge   = kind_is(stage_valid[5], stage[5].kind, KIND_WRITE) | kind_is(stage_valid[5], stage[5].kind, KIND_FILL);
+  assign head_data    = fill_first ? fill_data : request_wdata;
+  assign head_enable  = fill_first ? '1 : request_be;
 
   always_ff @(posedge clk) begin
     if (!rst_copy_n) begin
-      write_in  <= '0;
-      write_out <= '0;
+      line_in  <= '0;
+      line_out <= '0;
     end else begin
-      if (write_issue)
-        write_in <= (write_in == 2'(WRITE_SLOTS - 1)) ? 2'd0 : write_in + 2'd1;
-      if (write_merge_slot)
-        write_out <= (write_out == 2'(WRITE_SLOTS - 1)) ? 2'd0 : write_out + 2'd1;
+      if (line_issue)
+        line_in <= (line_in == 2'(LINE_SLOTS - 1)) ? 2'd0 : line_in + 2'd1;
+      if (line_merge)
+        line_out <= (line_out == 2'(LINE_SLOTS - 1)) ? 2'd0 : line_out + 2'd1;
     end
   end
 
-  for (genvar i = 0; i < WRITE_SLOTS; i++) begin : g_write_slot
+  for (genvar i = 0; i < LINE_SLOTS; i++) begin : g_line_slot
     logic                 slot_clk;
     logic [LINE_BITS-1:0] slot_data;
     logic [63:0]          slot_enable;
 
     l2c_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_waiting & (write_in == 2'(i))),
+      .enable      (line_waiting & (line_in == 2'(i))),
       .test_enable (test_enable),
       .gated_clk   (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      slot_data   <= request_wdata;
-      slot_enable <= request_be;
+      slot_data   <= head_data;
+      slot_enable <= head_enable;
     end
 
-    assign write_data[i]   = slot_data;
-    assign write_enable[i] = slot_enable;
+    assign line_data[i]   = slot_data;
+    assign line_enable[i] = slot_enable;
   end
 
-  // Merge at stage 5 into the merged line register
-  logic [LINE_BITS-1:0] merged_line;
+  // Merge at stage 5, all bytes enabled for a fill
   logic [LINE_BITS-1:0] merged_next;
-  logic                 merge_load;
-  logic                 merged_clk;
-
-  assign merge_load = write_merge_slot & stage[5].hit;
 
   always_comb begin
     for (int b = 0; b < LINE_BYTES; b++) begin
-      merged_next[8*b +: 8] = write_enable[write_out][b] ? write_data[write_out][8*b +: 8]
-                                                        : expand_line[8*b +: 8];
+      merged_next[8*b +: 8] = line_enable[line_out][b] ? line_data[line_out][8*b +: 8]
+                                                      : expand_line[8*b +: 8];
     end
   end
 
-  l2c_clock_gate u_merged_gate (
-    .clk         (clk),
-    .enable      (merge_load),
-    .test_enable (test_enable),
-    .gated_clk   (merged_clk)
-  );
+  // The compressor input takes the merged line at stage 5 and holds it
+  // through stage 1 at @6 and @7 with 4 lanes. At 8 lanes stage 1 is @7, and
+  // a merged line register covers @6.
+  logic [LINE_BITS-1:0] compress_next;
+  logic                 compress_load;
 
-  always_ff @(posedge merged_clk) begin
-    merged_line <= merged_next;
+  if (COMP_LANES == 8) begin : g_merged_line
+    logic [LINE_BITS-1:0] merged_line;
+    logic                 merged_clk;
+
+    l2c_clock_gate u_merged_gate (
+      .clk         (clk),
+      .enable      (line_at[5]),
+      .test_enable (test_enable),
+      .gated_clk   (merged_clk)
+    );
+
+    always_ff @(posedge merged_clk) begin
+      merged_line <= merged_next;
+    end
+
+    assign compress_next = merged_line;
+    assign compress_load = line_at[6];
+  end else begin : g_merged_direct
+    assign compress_next = merged_next;
+    assign compress_load = line_at[5];
   end
 
-  // Two later WRITEs merge before this one commits, so the line reaches the
-  // commit line at stage 9. At 4 lanes the compressor input holds it through
-  // stages 8 and 9, and at 8 lanes a held line copy does.
-  logic [LINE_BITS-1:0] held_line;
+  logic compress_clk;
+
+  l2c_clock_gate u_compress_gate (
+    .clk         (clk),
+    .enable      (compress_load),
+    .test_enable (test_enable),
+    .gated_clk   (compress_clk)
+  );
+
+  always_ff @(posedge compress_clk) begin
+    compress_line <= compress_next;
+  end
+
+  assign compress_valid  = (COMP_LANES == 8) ? line_at[7] : (line_at[6] | line_at[7]);
+  assign compress_enable = compress_valid;
+  assign compress_first  = (COMP_LANES == 8) | line_at[6];
+
+  // Uncompressed line for the commit, and for the split's grown line. The
+  // next line enters the compressor input at the end of stage 7.
   logic [LINE_BITS-1:0] commit_line;
   logic                 commit_clk;
 
-  if (COMP_LANES == 8) begin : g_held_line
-    logic held_clk;
-
-    l2c_clock_gate u_held_gate (
-      .clk         (clk),
-      .enable      (write_hit_at[7]),
-      .test_enable (test_enable),
-      .gated_clk   (held_clk)
-    );
-
-    always_ff @(posedge held_clk) begin
-      held_line <= merged_line;
-    end
-  end else begin : g_held_in_compressor
-    assign held_line = compress_line;
-  end
-
   l2c_clock_gate u_commit_gate (
     .clk         (clk),
-    .enable      (write_hit_at[9]),
+    .enable      (line_at[7]),
     .test_enable (test_enable),
     .gated_clk   (commit_clk)
   );
 
   always_ff @(posedge commit_clk) begin
-    commit_line <= held_line;
+    commit_line <= compress_line;
   end
 
   // Partner image of a line that may split, from the frame read at stage 2
@@ -661,71 +661,6 @@ module l2c_pipeline
   always_ff @(posedge partner_clk) begin
     partner_image <= stage[4].addr[0] ? data_frame[0 +: HALF_BITS] : data_frame[HALF_BITS +: HALF_BITS];
   end
-
-  // --------------------------------------------------------------------------
-  // Compressor input
-  // --------------------------------------------------------------------------
-
-  // The compressor reads its own input register, which follows the fill
-  // queue head (or the fill arriving at an empty head) and takes the WRITE's
-  // line in the cycle before its first stage-1 cycle. A fill that
-  // issues leaves the register holding its line for one more cycle, its
-  // second stage-1 cycle at 4 lanes. No fill can issue in that cycle, so the
-  // register never lags the head when a fill issues.
-  logic fill_second_next;
-  logic write_first_next;
-  logic write_second_next;
-  logic compress_later;
-
-  assign fill_second_next  = (COMP_LANES == 4) & issue_fill;
-  assign write_first_next  = (COMP_LANES == 8) ? write_hit_at[8] : write_hit_at[7];
-  assign write_second_next = (COMP_LANES == 4) & write_hit_at[8];
-
-  always_ff @(posedge clk) begin
-    if (!rst_copy_n) begin
-      compress_later <= 1'b0;
-      compress_first <= 1'b1;
-    end else begin
-      compress_later <= fill_second_next | write_first_next | write_second_next;
-      compress_first <= ~(fill_second_next | write_second_next);
-    end
-  end
-
-  logic [LINE_BITS-1:0] compress_next;
-
-  always_comb begin
-    if (write_first_next)
-      compress_next = (COMP_LANES == 8) ? held_line : merged_line;
-    else if (fill_valid)
-      compress_next = fill_data;
-    else
-      compress_next = fill_incoming;
-  end
-
-  if (COMP_LANES == 8) begin : g_compress_in_direct
-    always_ff @(posedge clk) begin
-      compress_line <= compress_next;
-    end
-  end else begin : g_compress_in_gated
-    logic compress_clk;
-
-    // Held through a WRITE's second stage-1 cycle
-    l2c_clock_gate u_compress_gate (
-      .clk         (clk),
-      .enable      (~write_second_next),
-      .test_enable (test_enable),
-      .gated_clk   (compress_clk)
-    );
-
-    always_ff @(posedge compress_clk) begin
-      compress_line <= compress_next;
-    end
-  end
-
-  // The stage-1 registers are clocked whenever a fill waits or a later
-  // stage-1 cycle is due, so the issue decision does not reach their gates
-  assign compress_enable = fill_valid | compress_later;
-  assign compress_valid = issue_fill | compress_later;
 
   // --------------------------------------------------------------------------
   // Tag word held from S2 for the commits at stage 3
@@ -767,48 +702,47 @@ module l2c_pipeline
   end
 
   // --------------------------------------------------------------------------
-  // Tag words held by WRITEs until their commit
+  // Tag words held by fills and WRITEs until their commit
   // --------------------------------------------------------------------------
 
-  // A WRITE keeps the word of its hit way's macro from stage 3 to its commit
-  // in place of reading it again. WRITEs issue at least two cycles apart, so
-  // four are held at most. The set interlock keeps every other tag write to
-  // the set out of that time.
-  localparam int WORD_SLOTS = 4;
-  localparam int HALF_HELD  = WAYS / 2 * HELD_BITS;
+  // A fill or WRITE keeps both macro words from stage 3 to its commit in
+  // place of reading them again. A fill chooses its way only with the fit,
+  // so it can write either macro. Three are held at most, and the set
+  // interlock keeps every other tag write to the set out of that time.
+  localparam int WORD_SLOTS = 3;
 
-  logic [1:0]           word_in;
-  logic [1:0]           word_out;
-  logic [HALF_HELD-1:0] write_word [WORD_SLOTS];
+  logic [1:0]                word_in;
+  logic [1:0]                word_out;
+  logic [WAYS*HELD_BITS-1:0] line_word [WORD_SLOTS];
 
   always_ff @(posedge clk) begin
     if (!rst_copy_n) begin
       word_in  <= '0;
       word_out <= '0;
     end else begin
-      if (write_hit_at[3])
-        word_in <= word_in + 2'd1;
-      if (write_hit_at[WRITE_COMMIT])
-        word_out <= word_out + 2'd1;
+      if (line_at[3])
+        word_in <= (word_in == 2'(WORD_SLOTS - 1)) ? 2'd0 : word_in + 2'd1;
+      if (line_at[COMMIT])
+        word_out <= (word_out == 2'(WORD_SLOTS - 1)) ? 2'd0 : word_out + 2'd1;
     end
   end
 
   for (genvar i = 0; i < WORD_SLOTS; i++) begin : g_word_slot
-    logic                 slot_clk;
-    logic [HALF_HELD-1:0] slot_word;
+    logic                      slot_clk;
+    logic [WAYS*HELD_BITS-1:0] slot_word;
 
     l2c_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_hit_at[3] & (word_in == 2'(i))),
+      .enable      (line_at[3] & (word_in == 2'(i))),
       .test_enable (test_enable),
       .gated_clk   (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      slot_word <= stage[3].way[WAY_BITS-1] ? tags_held[HALF_HELD +: HALF_HELD] : tags_held[0 +: HALF_HELD];
+      slot_word <= tags_held;
     end
 
-    assign write_word[i] = slot_word;
+    assign line_word[i] = slot_word;
   end
 
   // --------------------------------------------------------------------------
@@ -855,14 +789,14 @@ module l2c_pipeline
   // drops the rest of the record where no later stage reads it
   /* verilator lint_off UNUSEDSIGNAL */
   op_t  s2;
-  op_t  write_last;
+  op_t  line_last;
   op_t  split_last;
   /* verilator lint_on UNUSEDSIGNAL */
   logic s2_valid;
 
   assign s2           = stage[2];
   assign s2_valid     = stage_valid[2];
-  assign write_last   = stage[WRITE_COMMIT-1];
+  assign line_last    = stage[COMMIT-1];
   assign split_last   = stage[3];
 
   function automatic subline_t new_line(input logic [1:0] state, input logic compressed, input logic [2:0] code);
@@ -920,23 +854,6 @@ module l2c_pipeline
           entry_a_next.tag       = '0;
           entry_a_next.keep      = '0;
         end
-        KIND_FILL: begin
-          // Entry A in place or beside the partner, entry B in the allocated way
-          tag_write_next            = 1'b1;
-          late_next                 = 1'b1;
-          late_from_compressor_next = COMP_LANES == 4;
-          late_fit_next             = compress_fits;
-          late_code_next            = compress_code;
-          entry_a_next.on_fit       = s2.hit | s2.pair;
-          entry_a_next.on_no_fit    = s2.hit & ~s2.claim;
-          entry_a_next.way          = s2.hit ? s2.way : s2.pair_way;
-          entry_a_next.line[s2.addr[0]].state = s2.state;
-          entry_b_next.on_fit       = ~s2.hit & ~s2.pair;
-          entry_b_next.on_no_fit    = ~s2.hit;
-          entry_b_next.way          = s2.victim_way;
-          entry_b_next.tag          = s2.addr[ADDR_BITS-1 -: TAG_BITS];
-          entry_b_next.line[s2.addr[0]].state = s2.state;
-        end
         default: begin
         end
       endcase
@@ -961,21 +878,45 @@ module l2c_pipeline
       entry_b_next.line[~split_last.addr[0]] = split_partner;
     end
 
-    // WRITE commit over its held word
-    if (kind_is(stage_valid[WRITE_COMMIT-1], write_last.kind, KIND_WRITE) && write_last.hit) begin
+    // Fill commit over its held words. Entry A is the line in place or
+    // beside its partner, entry B the line in the allocated way.
+    if (kind_is(stage_valid[COMMIT-1], line_last.kind, KIND_FILL)) begin
       tag_write_next            = 1'b1;
       tag_word_next             = 1'b1;
-      tag_write_set_next        = write_last.addr[6:1];
+      tag_write_set_next        = line_last.addr[6:1];
       late_next                 = 1'b1;
       late_from_compressor_next = 1'b1;
-      late_sub_next             = write_last.addr[0];
+      late_sub_next             = line_last.addr[0];
+      entry_a_next              = '0;
+      entry_a_next.on_fit       = line_last.hit | line_last.pair;
+      entry_a_next.on_no_fit    = line_last.hit & ~line_last.claim;
+      entry_a_next.way          = line_last.hit ? line_last.way : line_last.pair_way;
+      entry_a_next.tag          = line_last.addr[ADDR_BITS-1 -: TAG_BITS];
+      entry_a_next.keep[~line_last.addr[0]] = 1'b1;
+      entry_a_next.line[line_last.addr[0]].state = line_last.state;
+      entry_b_next              = '0;
+      entry_b_next.on_fit       = ~line_last.hit & ~line_last.pair;
+      entry_b_next.on_no_fit    = ~line_last.hit;
+      entry_b_next.way          = line_last.victim_way;
+      entry_b_next.tag          = line_last.addr[ADDR_BITS-1 -: TAG_BITS];
+      entry_b_next.line[line_last.addr[0]].state = line_last.state;
+    end
+
+    // WRITE commit over its held words
+    if (kind_is(stage_valid[COMMIT-1], line_last.kind, KIND_WRITE) && line_last.hit) begin
+      tag_write_next            = 1'b1;
+      tag_word_next             = 1'b1;
+      tag_write_set_next        = line_last.addr[6:1];
+      late_next                 = 1'b1;
+      late_from_compressor_next = 1'b1;
+      late_sub_next             = line_last.addr[0];
       entry_a_next              = '0;
       entry_a_next.on_fit       = 1'b1;
-      entry_a_next.on_no_fit    = ~write_last.claim;
-      entry_a_next.way          = write_last.way;
-      entry_a_next.tag          = write_last.addr[ADDR_BITS-1 -: TAG_BITS];
-      entry_a_next.keep[~write_last.addr[0]] = 1'b1;
-      entry_a_next.line[write_last.addr[0]].state = STATE_M;
+      entry_a_next.on_no_fit    = ~line_last.claim;
+      entry_a_next.way          = line_last.way;
+      entry_a_next.tag          = line_last.addr[ADDR_BITS-1 -: TAG_BITS];
+      entry_a_next.keep[~line_last.addr[0]] = 1'b1;
+      entry_a_next.line[line_last.addr[0]].state = STATE_M;
       entry_b_next              = '0;
     end
   end
@@ -1046,10 +987,9 @@ module l2c_pipeline
   assign write_a  = tag_write & (fit_now ? entry_a.on_fit : entry_a.on_no_fit);
   assign write_b  = tag_write & (fit_now ? entry_b.on_fit : entry_b.on_no_fit);
 
-  // Only the hit macro is written from a WRITE's held word
   always_comb begin
     if (tag_from_word)
-      tag_base = {write_word[word_out], write_word[word_out]};
+      tag_base = line_word[word_out];
     else if (tag_modify)
       tag_base = tags_read_next;
     else
@@ -1147,23 +1087,7 @@ module l2c_pipeline
     write_set_next        = '0;
     write_image_next      = 1'b0;
     buffer_load           = 1'b0;
-    buffer_next           = merged_line;
-
-    // Fill at stage 3
-    if (kind_is(s2_valid, s2.kind, KIND_FILL)) begin
-      write_next            = 1'b1;
-      write_set_next        = s2.addr[6:1];
-      write_way_fit_next    = s2.hit ? s2.way : (s2.pair ? s2.pair_way : s2.victim_way);
-      write_way_no_fit_next = s2.hit ? s2.way : s2.victim_way;
-      write_ce_fit_next     = slices(write_way_fit_next[2], 1'b0, s2.addr[0]);
-      write_ce_no_fit_next  = (s2.hit & s2.claim) ? 8'h00 : slices(write_way_no_fit_next[2], 1'b1, 1'b0);
-      write_image_next      = COMP_LANES == 4;
-      buffer_load           = 1'b1;
-      if (COMP_LANES == 8 && compress_fits)
-        buffer_next = {compress_image, compress_image};
-      else
-        buffer_next = fill_line;
-    end
+    buffer_next           = commit_line;
 
     // Split partner into the target at stage 3
     if (kind_is(s2_valid, s2.kind, KIND_SPLIT) && s2.target) begin
@@ -1186,17 +1110,18 @@ module l2c_pipeline
       write_ce_fit_next     = slices(split_last.way[2], 1'b1, 1'b0);
       write_ce_no_fit_next  = write_ce_fit_next;
       buffer_load           = 1'b1;
-      buffer_next           = split_from_fill ? fill_line : merged_line;
+      buffer_next           = commit_line;
     end
 
-    // WRITE commit
-    if (kind_is(stage_valid[WRITE_COMMIT-1], write_last.kind, KIND_WRITE) && write_last.hit) begin
+    // Fill or WRITE commit: its half when the line fits, otherwise the whole
+    // frame, and nothing when it splits
+    if (line_at[COMMIT-1]) begin
       write_next            = 1'b1;
-      write_set_next        = write_last.addr[6:1];
-      write_way_fit_next    = write_last.way;
-      write_way_no_fit_next = write_last.way;
-      write_ce_fit_next     = slices(write_last.way[2], 1'b0, write_last.addr[0]);
-      write_ce_no_fit_next  = write_last.claim ? 8'h00 : slices(write_last.way[2], 1'b1, 1'b0);
+      write_set_next        = line_last.addr[6:1];
+      write_way_fit_next    = line_last.hit ? line_last.way : (line_last.pair ? line_last.pair_way : line_last.victim_way);
+      write_way_no_fit_next = line_last.hit ? line_last.way : line_last.victim_way;
+      write_ce_fit_next     = slices(write_way_fit_next[2], 1'b0, line_last.addr[0]);
+      write_ce_no_fit_next  = (line_last.hit & line_last.claim) ? 8'h00 : slices(write_way_no_fit_next[2], 1'b1, 1'b0);
       write_image_next      = 1'b1;
       buffer_load           = 1'b1;
       buffer_next           = commit_line;
@@ -1274,20 +1199,29 @@ module l2c_pipeline
   // Late commit registers
   // --------------------------------------------------------------------------
 
-  // Fill decision at stage 3 and WRITE commit
   /* verilator lint_off UNUSEDSIGNAL */
   op_t  commit_op;
   /* verilator lint_on UNUSEDSIGNAL */
   logic write_commit;
   logic write_split;
+  logic fill_commit;
+  logic fill_split;
+  logic fill_pairs;
 
-  assign commit_op    = stage[WRITE_COMMIT];
-  assign write_commit = kind_is(stage_valid[WRITE_COMMIT], commit_op.kind, KIND_WRITE) & commit_op.hit;
+  assign commit_op    = stage[COMMIT];
+  assign write_commit = kind_is(stage_valid[COMMIT], commit_op.kind, KIND_WRITE) & commit_op.hit;
   assign write_split  = write_commit & commit_op.claim & ~fit_now;
+  assign fill_commit  = kind_is(stage_valid[COMMIT], commit_op.kind, KIND_FILL);
+  assign fill_split   = fill_commit & commit_op.claim & ~fit_now;
+  assign fill_pairs   = fill_commit & ~commit_op.hit & commit_op.pair & fit_now;
 
   assign fill_update     = fill_commit;
-  assign fill_update_set = s3.addr[6:1];
-  assign fill_update_way = s3.hit ? s3.way : (fill_pairs ? s3.pair_way : s3.victim_way);
+  assign fill_update_set = commit_op.addr[6:1];
+  assign fill_update_way = commit_op.hit ? commit_op.way : (fill_pairs ? commit_op.pair_way : commit_op.victim_way);
+
+  // Tentative victims are kept when the fill allocates
+  assign victim_settle      = fill_commit & commit_op.tentative;
+  assign victim_settle_keep = ~fill_pairs;
 
   // --------------------------------------------------------------------------
   // Split engine
@@ -1304,7 +1238,7 @@ module l2c_pipeline
     end else begin
       if (s1_valid && s2_claim)
         split_claimed <= 1'b1;
-      else if ((fill_commit && s3.claim && !fill_split) || (write_commit && commit_op.claim && !write_split) || split_done)
+      else if (((fill_commit || write_commit) && commit_op.claim && !fill_split && !write_split) || split_done)
         split_claimed <= 1'b0;
 
       if (fill_split || write_split)
@@ -1322,7 +1256,6 @@ module l2c_pipeline
       split_way       <= hit_index;
       split_state     <= (s1.kind == KIND_FILL) ? s1.state : STATE_M;
       split_partner   <= hit_other;
-      split_from_fill <= s1.kind == KIND_FILL;
     end
   end
 
@@ -1335,12 +1268,13 @@ module l2c_pipeline
   logic [2:0] release_commit;
 
   assign release_s2     = (kind_is(s1_valid, s1.kind, KIND_WRITE) & ~s2_claim) ? 3'd2 : 3'd0;
-  assign release_commit = (write_commit & commit_op.claim & ~write_split) ? 3'd2 : 3'd0;
+  assign release_commit = ((write_commit | fill_commit) & commit_op.claim & ~write_split & ~fill_split) ? 3'd2 : 3'd0;
 
+  // A fill that can split keeps its entries to its commit
   always_comb begin
     release_s3 = 3'd0;
-    if (evicts(s3_valid, s3.kind) && !fill_split)
-      release_s3 = 3'd2 - 3'(count_lines(s4_next.victim_valid));
+    if (evicts(s3_valid, s3.kind) && !(s3.kind == KIND_FILL && s3.claim))
+      release_s3 = 3'd2 - 3'(count_lines(s3.victim_valid));
   end
 
   // The S2 release depends on the tag compare, so it is passed on its own
@@ -1370,7 +1304,7 @@ module l2c_pipeline
   assign s5_first = ~s5.victim_valid[0];
 
   // Decompressor controls for stage 5, formed from stages 3 and 4 and
-  // registered inside the decompressor. A fill that pairs evicts nothing.
+  // registered inside the decompressor
   logic s3_first;
 
   assign s3_first = ~s3.victim_valid[0];
@@ -1383,7 +1317,7 @@ module l2c_pipeline
     if (responds(s3_valid, s3.kind)) begin
       expand_valid = s3.hit;
     end else if (evicts(s3_valid, s3.kind)) begin
-      expand_valid      = |s4_next.victim_valid;
+      expand_valid      = |s3.victim_valid;
       expand_half       = s3_first;
       expand_compressed = s3.victim_line[s3_first].compressed;
       expand_code       = s3.victim_line[s3_first].code;
@@ -1396,15 +1330,19 @@ module l2c_pipeline
   end
 
   always_comb begin
-    victim_push       = 1'b0;
-    victim_push_addr  = {s5.victim_tag, s5.addr[6:1], s5_first};
-    victim_push_dirty = s5.victim_line[s5_first].state == STATE_M;
+    victim_push           = 1'b0;
+    victim_push_addr      = {s5.victim_tag, s5.addr[6:1], s5_first};
+    victim_push_dirty     = s5.victim_line[s5_first].state == STATE_M;
+    victim_push_tentative = s5.tentative;
+    victim_push_mark      = s5.mark;
     if (evicts(s5_valid, s5.kind) && |s5.victim_valid) begin
       victim_push = 1'b1;
     end else if (evicts(s6_valid, s6.kind) && &s6.victim_valid) begin
-      victim_push       = 1'b1;
-      victim_push_addr  = {s6.victim_tag, s6.addr[6:1], 1'b1};
-      victim_push_dirty = s6.victim_line[1].state == STATE_M;
+      victim_push           = 1'b1;
+      victim_push_addr      = {s6.victim_tag, s6.addr[6:1], 1'b1};
+      victim_push_dirty     = s6.victim_line[1].state == STATE_M;
+      victim_push_tentative = s6.tentative;
+      victim_push_mark      = s6.mark;
     end
   end
 

@@ -32,6 +32,12 @@ module l2c_victim_queue
   input  logic [ADDR_BITS-1:0] push_addr,
   input  logic                 push_dirty,
   input  logic [LINE_BITS-1:0] push_data,
+  input  logic                 push_tentative,
+  input  logic [1:0]           push_mark,
+
+  // Tentative entries of the oldest unsettled fill, kept or dropped
+  input  logic                 settle,
+  input  logic                 settle_keep,
 
   // Victim port
   output logic                 victim_valid,
@@ -67,6 +73,7 @@ module l2c_victim_queue
   logic [2:0] count;
   logic [2:0] reserved;
   logic       pop;
+  logic       drop;
   logic       popped;
   logic [2:0] held_early;
   logic [2:0] reserved_early;
@@ -81,7 +88,7 @@ module l2c_victim_queue
   // victim_ready, the S2 release and the issue reservation arrive late in the
   // cycle, so every outcome is formed from the early terms and they only
   // select one
-  assign held_early     = count + 3'(push);
+  assign held_early     = count + 3'(push) - 3'(drop);
   assign reserved_early = reserved - release_count - 3'(push);
   assign total_early    = held_early + reserved_early;
 
@@ -118,6 +125,43 @@ module l2c_victim_queue
   assign free_pair = popped ? free_popped : free_kept;
 
   // --------------------------------------------------------------------------
+  // Entry flags
+  // --------------------------------------------------------------------------
+
+  // A tentative entry is not offered at the port until its fill settles it.
+  // A dropped entry leaves through the port slot without a transfer. Fills
+  // settle in issue order, so a settle applies to the entries whose mark
+  // equals the settle count.
+  typedef struct packed {
+    logic       wait_settle;
+    logic       dropped;
+    logic [1:0] mark;
+  } flags_t;
+
+  logic [1:0] settle_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_copy_n)
+      settle_mark <= '0;
+    else if (settle)
+      settle_mark <= settle_mark + 2'd1;
+  end
+
+  function automatic flags_t settled(input flags_t flags);
+    flags_t result;
+    result = flags;
+    if (settle && flags.wait_settle && flags.mark == settle_mark) begin
+      result.wait_settle = 1'b0;
+      result.dropped     = ~settle_keep;
+    end
+    return result;
+  endfunction
+
+  flags_t push_flags;
+
+  assign push_flags = '{wait_settle: push_tentative, dropped: 1'b0, mark: push_mark};
+
+  // --------------------------------------------------------------------------
   // Port slots
   // --------------------------------------------------------------------------
 
@@ -127,26 +171,40 @@ module l2c_victim_queue
   // loaded only while its registered valid bit is clear, so a slot freed by
   // a pop refills on the next edge while the other slot drives the port.
   logic [1:0] slot_valid;
+  flags_t     slot_flags [2];
+  flags_t     slot_flags_next [2];
+  flags_t     load_flags;
   logic       slot_read;
   logic       slot_write;
   logic       slot_free;
   logic       load_slot;
   logic [1:0] slot_valid_next;
+  logic [1:0] slot_offered_next;
   logic       slot_read_next;
+  logic       leave;
 
+  assign drop            = slot_valid[slot_read] & slot_flags[slot_read].dropped;
+  assign leave           = pop | drop;
   assign slot_free       = ~slot_valid[slot_write];
-  assign slot_valid_next = (slot_valid & ~(2'(pop) << slot_read)) | (2'(load_slot) << slot_write);
-  assign slot_read_next  = slot_read ^ pop;
+  assign slot_valid_next = (slot_valid & ~(2'(leave) << slot_read)) | (2'(load_slot) << slot_write);
+  assign slot_read_next  = slot_read ^ leave;
+
+  for (genvar i = 0; i < 2; i++) begin : g_slot_flags
+    assign slot_flags_next[i]   = (load_slot && slot_write == 1'(i)) ? load_flags : settled(slot_flags[i]);
+    assign slot_offered_next[i] = slot_valid_next[i] & ~slot_flags_next[i].wait_settle & ~slot_flags_next[i].dropped;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_copy_n) begin
       slot_valid <= '0;
       slot_read  <= 1'b0;
       slot_write <= 1'b0;
+      slot_flags <= '{default: '0};
     end else begin
       slot_valid <= slot_valid_next;
       slot_read  <= slot_read_next;
       slot_write <= slot_write ^ load_slot;
+      slot_flags <= slot_flags_next;
     end
   end
 
@@ -157,7 +215,7 @@ module l2c_victim_queue
     if (!rst_n || !rst_copy_n)
       victim_valid <= 1'b0;
     else
-      victim_valid <= slot_valid_next[slot_read_next];
+      victim_valid <= slot_offered_next[slot_read_next];
   end
 
   // --------------------------------------------------------------------------
@@ -182,11 +240,15 @@ module l2c_victim_queue
     return {pointer[RING_DEPTH-2:0], pointer[RING_DEPTH-1]};
   endfunction
 
+  flags_t ring_flags [RING_DEPTH];
+  flags_t oldest_flags;
+
   always_ff @(posedge clk) begin
     if (!rst_copy_n) begin
       ring_valid    <= '0;
       write_pointer <= RING_DEPTH'(1);
       read_pointer  <= RING_DEPTH'(1);
+      ring_flags    <= '{default: '0};
     end else begin
       ring_valid <= (ring_valid & ~({RING_DEPTH{read_ring}} & read_pointer))
                   | ({RING_DEPTH{write_ring}} & write_pointer);
@@ -196,8 +258,21 @@ module l2c_victim_queue
       if (read_ring) begin
         read_pointer <= rotate(read_pointer);
       end
+      for (int i = 0; i < RING_DEPTH; i++) begin
+        ring_flags[i] <= (write_ring && write_pointer[i]) ? push_flags : settled(ring_flags[i]);
+      end
     end
   end
+
+  always_comb begin
+    oldest_flags = '0;
+    for (int i = 0; i < RING_DEPTH; i++) begin
+      if (read_pointer[i])
+        oldest_flags = settled(ring_flags[i]);
+    end
+  end
+
+  assign load_flags = ring_empty ? push_flags : oldest_flags;
 
   // --------------------------------------------------------------------------
   // Ring entries
@@ -271,10 +346,10 @@ module l2c_victim_queue
     logic found;
     found = 1'b0;
     for (int i = 0; i < 2; i++) begin
-      found |= slot_valid[i] & (slot[i][ENTRY_BITS_TOTAL-1 -: ADDR_BITS] == addr);
+      found |= slot_valid[i] & ~slot_flags[i].dropped & (slot[i][ENTRY_BITS_TOTAL-1 -: ADDR_BITS] == addr);
     end
     for (int i = 0; i < RING_DEPTH; i++) begin
-      found |= ring_valid[i] & (entry[i][ENTRY_BITS_TOTAL-1 -: ADDR_BITS] == addr);
+      found |= ring_valid[i] & ~ring_flags[i].dropped & (entry[i][ENTRY_BITS_TOTAL-1 -: ADDR_BITS] == addr);
     end
     return found;
   endfunction
@@ -293,7 +368,8 @@ module l2c_victim_queue
   // entries only while at least one slot is taken, and the port shows the
   // slot under the read pointer
   assert property (@(posedge clk) disable iff (!rst_copy_n) ring_empty || (|slot_valid));
-  assert property (@(posedge clk) disable iff (!rst_copy_n) victim_valid == slot_valid[slot_read]);
+  assert property (@(posedge clk) disable iff (!rst_copy_n)
+    victim_valid == (slot_valid[slot_read] & ~slot_flags[slot_read].wait_settle & ~slot_flags[slot_read].dropped));
   assert property (@(posedge clk) disable iff (!rst_copy_n) slot_valid[slot_read] || !slot_valid[~slot_read]);
   assert property (@(posedge clk) disable iff (!rst_copy_n)
     count == 3'($countones(slot_valid)) + 3'($countones(ring_valid)));

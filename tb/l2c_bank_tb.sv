@@ -58,10 +58,10 @@ package l2c_bank_tb_model;
   localparam int          LINE_CYCLES     = 2;
   localparam int          QUEUE_ENTRIES   = 2;
 
-  // Consecutive flush steps issue at most 35 cycles apart, and a flush of
-  // k ways ends within 35 x 64k + 7 cycles of the write; the margin covers
+  // Consecutive flush steps issue at most 33 cycles apart, and a flush of
+  // k ways ends within 33 x 64k + 7 cycles of the write; the margin covers
   // the STATUS polls that observe it.
-  localparam int          FLUSH_STEP_BOUND = 35;
+  localparam int          FLUSH_STEP_BOUND = 33;
   localparam int          FLUSH_MARGIN     = 80;
 
   // A waiting flush step takes priority over the queues after 16 cycles
@@ -1421,7 +1421,10 @@ module l2c_bank_tb;
         return;
       end
     end
-    wait_cycles(24);
+
+    // Two fills still queued in the bank for the set of the last one issue
+    // 10 cycles apart behind the set interlock, and the last commits at @9
+    wait_cycles(40);
   endtask
 
   task automatic wait_ready(int limit);
@@ -3820,8 +3823,8 @@ module l2c_bank_tb;
   // A WRITE of A beside a valid A^1 claims the split engine at its S2, and
   // an M fill of C beside a valid C^1 on the next set is accepted gap cycles
   // after the WRITE. The fill must wait for the engine until the WRITE's
-  // commit at @11, so a READ queued behind it issues at the WRITE's @13 at
-  // the earliest and responds at least 13 cycles after the WRITE.
+  // commit at @9, so a READ queued behind it issues at the WRITE's @11 at
+  // the earliest and responds at least 11 cycles after the WRITE.
   task automatic write_then_claiming_fill(int set, bit write_grows, bit fill_grows, int gap);
     logic [29:0] a;
     logic [29:0] c;
@@ -3860,7 +3863,7 @@ module l2c_bank_tb;
     end
     if (read_seen < 0)
       fail("no response to the READ behind the fill of C");
-    else if (read_seen - write_seen < 13)
+    else if (read_seen - write_seen < 11)
       fail($sformatf("READ behind the fill of C answered %0d cycles after the WRITE of A, so the fill issued while the WRITE held the split engine",
                      read_seen - write_seen));
     drain();
@@ -3873,7 +3876,7 @@ module l2c_bank_tb;
   endtask
 
   // A fill of C on the next set is accepted gap cycles after a fill of A,
-  // and at a gap of 3 it would issue in the slot of A's tag write at @3.
+  // and at a gap of 9 it would issue in the slot of A's tag write at @9.
   // With partner set, C^1 waits in way 0, where a fill of C that lost its
   // tag read would allocate and drop C^1.
   task automatic fill_after_fill(int set, bit partner, int gap);
@@ -3899,6 +3902,8 @@ module l2c_bank_tb;
     read_set(set + 1);
     drain();
   endtask
+
+  localparam int FILL_GAPS [8] = '{1, 2, 3, 7, 8, 9, 10, 11};
 
   task automatic test_model_cases();
     logic [29:0] b;
@@ -3974,10 +3979,10 @@ module l2c_bank_tb;
       for (int variant = 0; variant < 4; variant++)
         write_then_claiming_fill(8 * (gap - 1) + 2 * variant, variant[0], variant[1], gap);
 
-    // fill on the other set in the slot of a fill's tag write
-    for (int gap = 1; gap <= 5; gap++)
+    // fill on the other set around the slots of a fill's tag reads and write
+    foreach (FILL_GAPS[j])
       for (int partner = 0; partner < 2; partner++)
-        fill_after_fill(24 + 4 * (gap - 1) + 2 * partner, partner[0], gap);
+        fill_after_fill(24 + 4 * j + 2 * partner, partner[0], FILL_GAPS[j]);
 
     // flush step bound while growing WRITEs hold sets in the read stream
     start_bench();
