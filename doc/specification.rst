@@ -2173,3 +2173,25 @@ record name that reason. The changes since the freeze are listed below.
        each selecting its pair's 128 write-data bits. Reason: run r08 missed
        setup by 83.4 ps at SS on the single flag that selected all 512
        write-data pins across the die.
+   * - f844ba7
+     - Decompressor increment, decrement and delta carries as prefix trees
+       whose nodes keep their wires. Reason: run r14 missed setup by 70.7 ps
+       at SS from the half-select copies to the decompressor output, through
+       a serial chain that ABC had mapped.
+   * - a0cc3ae
+     - Core reset registered once in each unit, and the port handshake
+       registers cleared by the pin or the copy. Reason: run r14 missed setup
+       by 70.1 ps at SS from ``rst_n``, which reached 698 registers through
+       884 cells.
+   * - b7c9329
+     - WRITEs commit at ``@11`` on a held tag word. Reason: review finding
+       R17, WRITE streams issued four every 16 cycles.
+   * - 04af4d2
+     - At 4 lanes the WRITE's line held in the compressor input in place of
+       a separate copy. Reason: the starting utilization of b7c9329, 57.68%
+       against 56%.
+   * - 0bc6f77
+     - Fills and WRITEs share one slot shape and commit at ``@9``, with both
+       tag words held and tentative victims for a fill that may pair.
+       Reason: review finding R17, fills and WRITEs in any order but strict
+       alternation issued slower than once every two cycles.
