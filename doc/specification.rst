@@ -866,18 +866,24 @@ The run prints the two figures as ``hit_latency_cycles`` and
 ``hit_bytes_per_cycle``, and the sign-off goals hold them to at most 7 cycles
 and at least 64 bytes per cycle.
 
-The same run measures the fill and write rate of section 6.5 in five streams
+The same run measures the fill and write rate of section 6.5 in eight streams
 of incompressible lines, each through the sets in order with ``rsp_ready`` and
 ``victim_ready`` high. Fills of one line into every empty set, 128 WRITE hits
 on those lines, 128 WRITEs to absent lines, fills of a second line into every
 set, and 128 WRITE hits offered with 128 fills in place of the second lines,
-each fill 32 sets from its WRITE. A stream's rate is the cycles from the
-acceptance that follows the first two of each kind (which enter empty queues)
-to the last acceptance, divided by the lines accepted in between. The run
-prints ``fill_cycles_per_line`` (the worse of the two fill streams),
+each fill 32 sets from its WRITE. Three more streams of 240 operations mix
+WRITE hits on the first lines with fills in place of the second ones, operation
+``i`` going to set ``i mod 64``. The first repeats WRITE, fill, fill, the
+second WRITE, WRITE, fill, and the third follows a random order drawn from a
+fixed seed. Each operation is offered in the cycle after the one before it is
+accepted, so the bank takes them in that order. A stream's rate is the cycles
+from the acceptance that follows the first two of each kind (which enter empty
+queues) to the last acceptance, divided by the lines accepted in between. The
+run prints ``fill_cycles_per_line`` (the worse of the two fill streams),
 ``write_cycles_per_line`` (the worse of hits and misses) and
-``fill_write_cycles_per_line``, and fails when a stream takes more than 2
-cycles per line. The sign-off goals hold each figure to at most 2.0.
+``fill_write_cycles_per_line`` (the worst of the four streams that mix fills
+and WRITEs), and fails when a stream takes more than 2 cycles per line. The
+sign-off goals hold each figure to at most 2.0.
 
 A read hit is answered 7 cycles after acceptance unless it waits for a
 reservation-table slot that an issued operation holds, for the set interlock,

@@ -930,6 +930,11 @@ module l2c_bank_tb;
   bit     req_shown          = 1'b0;
   bit     fill_shown         = 1'b0;
 
+  // Port order of an ordered stream. While it holds entries, only the port
+  // at its head shows a transfer.
+  typedef enum bit {PORT_REQUEST, PORT_FILL} port_t;
+  port_t  port_order[$];
+
   // Monitor state
   bit     core_acted         = 1'b0;
   bit     in_reset           = 1'b0;
@@ -953,6 +958,7 @@ module l2c_bank_tb;
   bit     rate_fills         = 1'b0;
   bit     rate_requests      = 1'b0;
   longint rate_accepted[$];
+  port_t  rate_ports[$];
   int     outstanding_max    = 0;
 
   event   sampled;
@@ -961,10 +967,14 @@ module l2c_bank_tb;
     return $urandom_range(99, 0) < pct;
   endfunction
 
+  function automatic bit port_turn(port_t port);
+    return port_order.size() == 0 || port_order[0] == port;
+  endfunction
+
   task automatic drive_ports();
     rst_n = ~core_reset_request;
 
-    if (!req_shown && req_q.size() > 0 && !chance(req_gap_pct))
+    if (!req_shown && req_q.size() > 0 && port_turn(PORT_REQUEST) && !chance(req_gap_pct))
       req_shown = 1'b1;
     req_valid = req_shown;
     if (req_shown) begin
@@ -974,7 +984,7 @@ module l2c_bank_tb;
       req_be    = req_q[0].be;
     end
 
-    if (!fill_shown && fill_q.size() > 0 && !chance(fill_gap_pct))
+    if (!fill_shown && fill_q.size() > 0 && port_turn(PORT_FILL) && !chance(fill_gap_pct))
       fill_shown = 1'b1;
     fill_valid = fill_shown;
     if (fill_shown) begin
@@ -1073,8 +1083,12 @@ module l2c_bank_tb;
     model.rsp_expected.push_back(e);
     if (model.rsp_expected.size() > outstanding_max)
       outstanding_max = model.rsp_expected.size();
-    if (rate_requests)
+    if (port_order.size() > 0)
+      void'(port_order.pop_front());
+    if (rate_requests) begin
       rate_accepted.push_back(cycle);
+      rate_ports.push_back(PORT_REQUEST);
+    end
   endfunction
 
   function automatic void accept_fill();
@@ -1083,8 +1097,12 @@ module l2c_bank_tb;
     fill_shown = 1'b0;
     last_fill_cycle = cycle;
     model.m_fill(f);
-    if (rate_fills)
+    if (port_order.size() > 0)
+      void'(port_order.pop_front());
+    if (rate_fills) begin
       rate_accepted.push_back(cycle);
+      rate_ports.push_back(PORT_FILL);
+    end
   endfunction
 
   // Outputs are sampled just before the rising edge, so they show the state
@@ -1418,6 +1436,7 @@ module l2c_bank_tb;
                      model.victim_expected[i].stream);
         req_q.delete();
         fill_q.delete();
+        port_order.delete();
         return;
       end
     end
@@ -1593,32 +1612,46 @@ module l2c_bank_tb;
   // their acceptance, on either port
   task automatic rate_start(bit fills, bit requests);
     rate_accepted.delete();
+    rate_ports.delete();
     rate_fills    = fills;
     rate_requests = requests;
   endtask
 
   // Cycles per line of the stream just queued. The input queues take the
-  // first lines without waiting for issue, two on each port in use, so the
-  // figure is the cycles from the acceptance of the line after them to that
-  // of the last line, divided by the number of lines accepted after it. The
-  // stream fails above LINE_CYCLES.
+  // first two lines of each port in use without waiting for issue, so the
+  // count starts at the acceptance that follows them. The figure is the
+  // cycles from that acceptance to the last one, divided by the number of
+  // lines accepted after it. An ordered stream of WRITE, fill, fill thus
+  // counts from line 4 and one of WRITE, WRITE, fill from line 6, both
+  // numbered from 0. The stream fails above LINE_CYCLES.
   task automatic rate_end(string what, int lines, output real cycles_per_line);
-    int     queued;
+    int     first;
+    int     seen [2];
     longint span;
-    queued = QUEUE_ENTRIES * (int'(rate_fills) + int'(rate_requests));
     drain();
-    rate_fills      = 1'b0;
-    rate_requests   = 1'b0;
     cycles_per_line = -1.0;
     if (rate_accepted.size() != lines) begin
       fail($sformatf("%s: %0d of %0d lines accepted", what, rate_accepted.size(), lines));
+      rate_fills    = 1'b0;
+      rate_requests = 1'b0;
       return;
     end
-    span = rate_accepted[lines - 1] - rate_accepted[queued];
-    cycles_per_line = real'(span) / real'(lines - 1 - queued);
+
+    seen  = '{0, 0};
+    first = 0;
+    while (first < lines - 1 && ((rate_requests && seen[PORT_REQUEST] < QUEUE_ENTRIES) ||
+                                 (rate_fills && seen[PORT_FILL] < QUEUE_ENTRIES))) begin
+      seen[rate_ports[first]]++;
+      first++;
+    end
+    rate_fills    = 1'b0;
+    rate_requests = 1'b0;
+
+    span = rate_accepted[lines - 1] - rate_accepted[first];
+    cycles_per_line = real'(span) / real'(lines - 1 - first);
     $display("INFO %s: %0d lines, the last %0d accepted over %0d cycles, %0.2f cycles per line",
-             what, lines, lines - 1 - queued, span, cycles_per_line);
-    if (span > longint'(LINE_CYCLES * (lines - 1 - queued)))
+             what, lines, lines - 1 - first, span, cycles_per_line);
+    if (span > longint'(LINE_CYCLES * (lines - 1 - first)))
       fail($sformatf("%s: %0.2f cycles per line, the specification allows %0d", what, cycles_per_line, LINE_CYCLES));
   endtask
 
@@ -1626,17 +1659,50 @@ module l2c_bank_tb;
     return (a > b) ? a : b;
   endfunction
 
+  // Tags of the rate streams
+  localparam int FIRST_TAG     = 'h3000;
+  localparam int SECOND_TAG    = 'h3400;
+  localparam int ABSENT_TAG    = 'h3800;
+
+  // Length of the ordered streams, and the seed of the random one
+  localparam int ORDERED_LINES = 240;
+  localparam int ORDER_SEED    = 5;
+
+  // WRITE hits on the first lines and fills in place of the second ones,
+  // operation i on set i mod 64, taken by the bank in the given order. Each
+  // is shown in the cycle after the one before it is accepted.
+  task automatic ordered_stream(string what, port_t order[$], output real cycles_per_line);
+    rate_start(1'b1, 1'b1);
+    foreach (order[i]) begin
+      port_order.push_back(order[i]);
+      if (order[i] == PORT_FILL)
+        fill(model.line_address(SECOND_TAG, i % SETS, 0), ST_E, model.make_line(RAW));
+      else
+        write(model.line_address(FIRST_TAG, i % SETS, 0), model.make_line(RAW));
+    end
+    rate_end(what, order.size(), cycles_per_line);
+
+    foreach (rate_ports[i])
+      if (rate_ports[i] != order[i]) begin
+        fail($sformatf("%s: line %0d accepted out of order", what, i));
+        break;
+      end
+  endtask
+
   // Streams of incompressible lines through the sets in order, with both
   // sinks ready. A figure is left out when its stream was not all accepted.
   task automatic stream_rates();
-    localparam int FIRST_TAG  = 'h3000;
-    localparam int SECOND_TAG = 'h3400;
-    localparam int ABSENT_TAG = 'h3800;
-    real first_fills;
-    real second_fills;
-    real write_hits;
-    real write_misses;
-    real mixed;
+    real   first_fills;
+    real   second_fills;
+    real   write_hits;
+    real   write_misses;
+    real   mixed;
+    real   write_fill_fill;
+    real   write_write_fill;
+    real   random_mix;
+    port_t order[$];
+    int    writes;
+    int    resume;
 
     // one line in every set
     rate_start(1'b1, 1'b0);
@@ -1669,12 +1735,38 @@ module l2c_bank_tb;
     end
     rate_end("fills and WRITEs", 4 * SETS, mixed);
 
+    // fixed orders, one operation at a time
+    for (int i = 0; i < ORDERED_LINES; i++)
+      order.push_back((i % 3 == 0) ? PORT_REQUEST : PORT_FILL);
+    ordered_stream("WRITE, fill, fill", order, write_fill_fill);
+
+    order.delete();
+    for (int i = 0; i < ORDERED_LINES; i++)
+      order.push_back((i % 3 == 2) ? PORT_FILL : PORT_REQUEST);
+    ordered_stream("WRITE, WRITE, fill", order, write_write_fill);
+
+    // The random order is drawn after reseeding with ORDER_SEED, so that it
+    // does not depend on the cycles the streams above took. The generator
+    // then resumes from a value drawn before, kept odd because Verilator
+    // seeds from the system clock when given zero.
+    resume = int'($urandom() | 1);
+    void'($urandom(ORDER_SEED));
+    order.delete();
+    writes = 0;
+    for (int i = 0; i < ORDERED_LINES; i++) begin
+      order.push_back(chance(50) ? PORT_REQUEST : PORT_FILL);
+      writes += (order[i] == PORT_REQUEST);
+    end
+    void'($urandom(resume));
+    ordered_stream($sformatf("random order of %0d WRITEs and %0d fills", writes, ORDERED_LINES - writes), order, random_mix);
+
     if (first_fills >= 0.0 && second_fills >= 0.0)
       $display("FIGURE fill_cycles_per_line %0.2f", worse(first_fills, second_fills));
     if (write_hits >= 0.0 && write_misses >= 0.0)
       $display("FIGURE write_cycles_per_line %0.2f", worse(write_hits, write_misses));
-    if (mixed >= 0.0)
-      $display("FIGURE fill_write_cycles_per_line %0.2f", mixed);
+    if (mixed >= 0.0 && write_fill_fill >= 0.0 && write_write_fill >= 0.0 && random_mix >= 0.0)
+      $display("FIGURE fill_write_cycles_per_line %0.2f",
+               worse(worse(mixed, write_fill_fill), worse(write_write_fill, random_mix)));
 
     // empty the bank again
     for (int s = 0; s < SETS; s++) begin
