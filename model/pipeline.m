@@ -8,17 +8,28 @@
 -- Every tag read must find the tags that the reference holds, every data read
 -- the reference's line, and every tag write must follow its own last read with
 -- no other write of the word between them. The start state also checks that
--- the slot table lets fills alone, WRITEs alone and fills and WRITEs in turn
--- issue every two cycles. The runs cannot carry such streams, because the set
--- interlock allows one writer per set and there are at most two sets.
+-- the slot table lets fills and WRITEs in any order issue every two cycles, by
+-- taking every pair of kinds at every even distance. The runs cannot carry
+-- such streams, because the set interlock allows one writer per set and there
+-- are at most two sets.
 --
 -- The model has two sizes, chosen by SETS, and make runs both. At one set, the
 -- set holds the pair A and A^1 and the line B in two ways that share one tag
 -- word, and software disables way 1 once. At two sets, set 0 holds A and A^1
 -- and set 1 the pair C and C^1, and neither B nor the WAY_DISABLE write is
--- present. Writers of the two sets then overlap in the reservation table, and
--- only the fill and WRITE rate rule keeps a fill from issuing in the cycle
+-- present. Writers of the two sets then overlap in the reservation table. At
+-- 4 lanes compressor stage 1 keeps fills and WRITEs out of consecutive cycles,
+-- and at 8 lanes only the rate rule keeps a fill from issuing in the cycle
 -- after a WRITE.
+--
+-- A fill decides between its cases at its commit, with its fit. At S2 it takes
+-- the way that it hits, or else the way that it would allocate and the way of
+-- a partner that it could pair with. A fill that could pair pushes the valid
+-- lines of its allocation way as tentative victims, which the port does not
+-- offer until the commit keeps or drops them. The bank knows the fit at @8, and
+-- the model leaves that cycle out. Only the one-set size evicts, and there a
+-- tentative push is a single line alone in the queue, because a fill issues
+-- only with both of the set's entries free and the other pair holds only B.
 --
 -- Left out, to finish within five minutes on two threads: DOWNGRADE (it has
 -- the slots of INVALIDATE), fill state E, byte enables, reset and tag
@@ -26,8 +37,9 @@
 -- macro and response back-pressure (rsp_ready is held high, and the message
 -- model covers it). Requests are READ and WRITE of A and INVALIDATE of A^1. B
 -- is filled only in M, A^1 and C^1 only in S, and only A grows past 32 bytes.
--- The request and fill queues hold one entry each, the victim queue two for
--- each set, and the walker priority waits 2 cycles instead of 16.
+-- At two sets A is filled only with a line that fits. The request and fill
+-- queues hold one entry each, the victim queue two for each set, and the
+-- walker priority waits 2 cycles instead of 16.
 
 -- ----------------------------------------------------------------------------
 -- Sizes and slot offsets
@@ -46,15 +58,19 @@ const
 
   LAST_INVAL    : 3;
   LAST_EVICT    : 6;
-  WRITE_COMMIT  : 11;
+  WRITE_COMMIT  : 9;
 
-  -- The WRITE's commit is the last action of any operation
+  -- Fills commit with WRITEs, so that both kinds take the tag port, the data
+  -- port and compressor stage 1 at the same offsets
+  FILL_COMMIT   : WRITE_COMMIT;
+
+  -- The commit is the last action of any operation
   AGES          : WRITE_COMMIT + 1;
 
-  -- The walker counts from the cycle before the hold. A WRITE issued in that
-  -- cycle that grows and splits gives the longest wait. Its split issues at
-  -- @12 and holds the set through its own @6, so the step waits from the
-  -- WRITE's @0 through @18 and issues at @19.
+  -- The walker counts from the cycle before the hold. A WRITE or fill issued in
+  -- that cycle that grows and splits gives the longest wait. Its split issues
+  -- at @10 and holds the set through its own @6, so the step waits from the
+  -- writer's @0 through @16 and issues at @17.
   WALK_BOUND    : WRITE_COMMIT + 1 + LAST_EVICT + 1;
 
   LINE_A        : 0;
@@ -114,18 +130,20 @@ type
   end;
 
   Op : record
-    kind    : Kind;
-    set     : SetIndex;
-    line    : Line;
-    data    : Data;
-    grant   : Mesi;
-    way     : Way;
-    hit     : boolean;
-    mode    : Mode;
-    victim  : array [Half] of Line;
-    count   : Held;
-    held    : Held;
-    stale   : boolean;
+    kind       : Kind;
+    set        : SetIndex;
+    line       : Line;
+    data       : Data;
+    grant      : Mesi;
+    way        : Way;
+    hit        : boolean;
+    mode       : Mode;
+    victim     : array [Half] of Line;
+    count      : Held;
+    tentative  : boolean;
+    partnerWay : Way;
+    held       : Held;
+    stale      : boolean;
   end;
 
   InEntry : record
@@ -134,6 +152,11 @@ type
     line  : Line;
     data  : Data;
     grant : Mesi;
+  end;
+
+  Victim : record
+    line      : Line;
+    tentative : boolean;
   end;
 
   Evicted : record
@@ -175,7 +198,7 @@ var
   input       : array [InIndex] of InEntry;
   inputCount  : InCount;
   rspCount    : RspCount;
-  vq          : array [VqIndex] of Line;
+  vq          : array [VqIndex] of Victim;
   vqCount     : VqCount;
   evicted     : array [Line] of Evicted;
 
@@ -251,7 +274,7 @@ begin
     case READ:  return o = 0;
     case INVAL: return o = 0 | o = 3;
     case WRITE: return o = 0 | o = WRITE_COMMIT;
-    case FILL:  return o = 0 | o = 3;
+    case FILL:  return o = 0 | o = FILL_COMMIT;
     case SPLIT: return o = 0 | o = 3 | o = 4;
     case FLUSH: return o = 0 | o = 3;
     endswitch;
@@ -260,14 +283,14 @@ begin
     case READ:  return o = 2;
     case INVAL: return o = 2;
     case WRITE: return o = 2 | o = WRITE_COMMIT;
-    case FILL:  return o = 2 | o = 3;
+    case FILL:  return o = 2 | o = FILL_COMMIT;
     case SPLIT: return o = 2 | o = 3 | o = 4;
     case FLUSH: return o = 2;
     endswitch;
   case COMPRESSOR:
     switch k
-    case WRITE: if LANES = 8 then return o = 9; else return o = 8 | o = 9; endif;
-    case FILL:  if LANES = 8 then return o = 0; else return o = 0 | o = 1; endif;
+    case WRITE: if LANES = 8 then return o = 7; else return o = 6 | o = 7; endif;
+    case FILL:  if LANES = 8 then return o = 7; else return o = 6 | o = 7; endif;
     else return false;
     endswitch;
   case DECOMPRESSOR:
@@ -279,21 +302,26 @@ begin
   return false;
 end;
 
--- Fills alone, WRITEs alone, and fills and WRITEs in turn can each issue every
--- two cycles. In turn, the rate rule puts the fills 4 cycles apart and each
--- WRITE 2 cycles after a fill.
+-- Fills and WRITEs in any order can issue every two cycles. Any two of such a
+-- stream stand an even distance apart, and each may be a fill or a WRITE.
+function meets(first : Kind; second : Kind; d : Age) : boolean;
+begin
+  for r : Resource do
+    for o : Age do
+      if uses(first, r, o + d) & uses(second, r, o) then return true; endif;
+    endfor;
+  endfor;
+  return false;
+end;
+
 function streamsFit() : boolean;
 begin
-  for d := 1 to AGES - 1 do
-    for r : Resource do
-      for o : Age do
-        if d % 2 = 0 then
-          if uses(FILL, r, o) & uses(FILL, r, o + d) then return false; endif;
-          if uses(WRITE, r, o) & uses(WRITE, r, o + d) then return false; endif;
-        endif;
-        if d % 4 = 2 then
-          if uses(FILL, r, o) & uses(WRITE, r, o + d) then return false; endif;
-          if uses(WRITE, r, o) & uses(FILL, r, o + d) then return false; endif;
+  for d := 2 to AGES - 1 by 2 do
+    for first : Kind do
+      for second : Kind do
+        if (first = FILL | first = WRITE) & (second = FILL | second = WRITE)
+           & meets(first, second, d) then
+          return false;
         endif;
       endfor;
     endfor;
@@ -308,6 +336,7 @@ begin
   case READ:  return 0;
   case INVAL: return LAST_INVAL;
   case WRITE: return WRITE_COMMIT;
+  case FILL:  return FILL_COMMIT;
   else return LAST_EVICT;
   endswitch;
 end;
@@ -437,6 +466,40 @@ begin
   endif;
 end;
 
+-- The first of in place, pair and allocate that applies, with the fit known
+procedure refFill(s : SetIndex; l : Line; st : Mesi; d : Data);
+var allowed : WayFlags;
+    empty : WayFlags;
+    w : Way;
+    found : boolean;
+begin
+  if refPresent(l) then
+    w := refWay(l);
+    refUpdateInPlace(s, w, l, st, d);
+  else
+    found := false;
+    if !d.big & hasPartner(l) then
+      for p : Way do
+        if !found & !disabled[p] & refHolds(s, p, partnerOf(l))
+           & !ref[s][p].sub[1 - halfOf(l)].data.big then
+          w := p;
+          found := true;
+        endif;
+      endfor;
+    endif;
+    if !found then
+      for v : Way do
+        allowed[v] := !disabled[v];
+        empty[v] := refEmpty(s, v);
+      endfor;
+      w := chooseWay(allowed, refLru[s], empty);
+      refEvictWay(s, w);
+    endif;
+    refStore(s, w, l, st, d);
+  endif;
+  refLru[s] := 1 - w;
+end;
+
 -- ----------------------------------------------------------------------------
 -- Pipeline tags and frames
 -- ----------------------------------------------------------------------------
@@ -444,6 +507,11 @@ end;
 function tagEmpty(s : SetIndex; w : Way) : boolean;
 begin
   return tags[s][w].sub[0].state = I & tags[s][w].sub[1].state = I;
+end;
+
+function tagHolds(s : SetIndex; w : Way; l : Line) : boolean;
+begin
+  return !tagEmpty(s, w) & tags[s][w].pair = pairOf(l) & tags[s][w].sub[halfOf(l)].state != I;
 end;
 
 -- The pipeline's tags agree with the reference's, field by field
@@ -538,26 +606,84 @@ begin
   endfor;
 end;
 
+-- A tentative victim that the reference has not evicted is still its line
+procedure checkTentativeVictims(s : SetIndex; w : Way);
+var l : Line;
+begin
+  for h : Half do
+    if tags[s][w].sub[h].state != I then
+      l := lineAt(s, tags[s][w].pair, h);
+      if isundefined(evicted[l].queued) then
+        checkFrame(s, w, h, refData(l));
+      else
+        checkFrame(s, w, h, evicted[l].data);
+      endif;
+    endif;
+  endfor;
+end;
+
 -- ----------------------------------------------------------------------------
 -- Victim queue
 -- ----------------------------------------------------------------------------
 
 function inVictimQueue(l : Line) : boolean;
 begin
-  return exists i : VqIndex do i < vqCount & vq[i] = l endexists;
+  return exists i : VqIndex do i < vqCount & vq[i].line = l endexists;
 end;
 
+-- Only a settled head is offered at the port
+function victimValid() : boolean;
+begin
+  return vqCount > 0 & !vq[0].tentative;
+end;
+
+-- A tentative victim may be a line that the reference keeps, because the fill
+-- that pushes it pairs
 procedure pushVictim(var op : Op; l : Line);
 begin
   pushUse := pushUse + 1;
   assert vqCount < VQ_DEPTH "victim queue overflow";
   assert op.held > 0 & reserved > 0 "victim pushed without a reserved entry";
-  assert !isundefined(evicted[l].queued) & !evicted[l].queued "victim pushed that was not evicted";
-  vq[vqCount] := l;
+  if op.tentative & isundefined(evicted[l].queued) then
+    assert refPresent(l) "tentative victim that the bank does not hold";
+  else
+    assert !isundefined(evicted[l].queued) & !evicted[l].queued "victim pushed that was not evicted";
+    evicted[l].queued := true;
+  endif;
+  vq[vqCount].line := l;
+  vq[vqCount].tentative := op.tentative;
   vqCount := vqCount + 1;
-  evicted[l].queued := true;
   op.held := op.held - 1;
   reserved := reserved - 1;
+end;
+
+-- The commit of a fill that could pair keeps its tentative victims when it
+-- allocates and drops them when it pairs. The rest keep their order.
+procedure settleVictims(s : SetIndex; keep : boolean);
+var n : VqCount;
+begin
+  n := 0;
+  for i : VqIndex do
+    if i < vqCount then
+      if vq[i].tentative & setOf(vq[i].line) = s then
+        if keep then
+          assert !isundefined(evicted[vq[i].line].queued) "kept a victim that the reference holds";
+          vq[n].line := vq[i].line;
+          vq[n].tentative := false;
+          n := n + 1;
+        else
+          assert isundefined(evicted[vq[i].line].queued) "dropped a victim that the reference evicted";
+        endif;
+      else
+        vq[n] := vq[i];
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  for i : VqIndex do
+    if i >= n then undefine vq[i]; endif;
+  endfor;
+  vqCount := n;
 end;
 
 procedure release(var held : Held; keep : Held);
@@ -673,6 +799,7 @@ begin
       pipe[0].set := engine.set;
       pipe[0].line := engine.line;
       pipe[0].held := engine.held;
+      pipe[0].tentative := false;
       undefine engine.held;
       engine.pending := false;
     endif;
@@ -698,6 +825,7 @@ begin
     pipe[0].set := walkSet;
     pipe[0].way := walkWay;
     pipe[0].held := 2;
+    pipe[0].tentative := false;
     reserved := reserved + 2;
     walkSet := walkSet + 1;
     walkWait := 0;
@@ -870,12 +998,15 @@ begin
   endif;
 end;
 
+-- The engine claim of this fill, held until its commit or its split
+function holdsEngine(op : Op) : boolean;
+begin
+  return engine.claimed & engine.line = op.line & engine.set = op.set;
+end;
+
 procedure actFill(var op : Op; a : Age);
-var w : Way;
-    allowed : WayFlags;
+var allowed : WayFlags;
     empty : WayFlags;
-    partnerWay : Way;
-    found : boolean;
     n : Held;
 begin
   if uses(FILL, COMPRESSOR, a) then usage[COMPRESSOR] := usage[COMPRESSOR] + 1; endif;
@@ -886,73 +1017,97 @@ begin
   case 1:
     compare(op);
     op.count := 0;
-    if refPresent(op.line) then
-      w := refWay(op.line);
+    op.tentative := false;
+    if exists v : Way do tagHolds(op.set, v, op.line) endexists then
+      -- in place
       op.mode := IN_PLACE;
-      op.way := w;
-      refLru[op.set] := 1 - w;
-      lru[op.set] := 1 - w;
-      if hasPartner(op.line) & ref[op.set][w].sub[1 - halfOf(op.line)].state != I then
+      for v : Way do
+        if tagHolds(op.set, v, op.line) then op.way := v; endif;
+      endfor;
+      if hasPartner(op.line) & tags[op.set][op.way].sub[1 - halfOf(op.line)].state != I then
         assert !engine.claimed "split engine claimed twice";
         engine.claimed := true;
         engine.set := op.set;
-        engine.way := w;
+        engine.way := op.way;
         engine.line := op.line;
         engine.state := op.grant;
         engine.data := op.data;
       endif;
-      refUpdateInPlace(op.set, w, op.line, op.grant, op.data);
     else
-      found := false;
-      if !op.data.big & hasPartner(op.line) then
+      -- partner to pair with
+      if hasPartner(op.line) then
         for p : Way do
-          if !found & !disabled[p] & refHolds(op.set, p, partnerOf(op.line))
-             & !ref[op.set][p].sub[1 - halfOf(op.line)].data.big then
-            partnerWay := p;
-            found := true;
+          if !op.tentative & !disabled[p] & tagHolds(op.set, p, partnerOf(op.line))
+             & tags[op.set][p].sub[1 - halfOf(op.line)].compressed then
+            op.tentative := true;
+            op.partnerWay := p;
           endif;
         endfor;
       endif;
-      if found then
-        op.mode := PAIRED;
-        op.way := partnerWay;
-      else
-        for v : Way do
-          allowed[v] := !disabled[v];
-          empty[v] := refEmpty(op.set, v);
-        endfor;
-        op.mode := ALLOCATED;
-        op.way := chooseWay(allowed, refLru[op.set], empty);
-        for h : Half do
-          if ref[op.set][op.way].sub[h].state != I then
-            op.victim[op.count] := lineAt(op.set, ref[op.set][op.way].pair, h);
-            op.count := op.count + 1;
-          endif;
-        endfor;
-        refEvictWay(op.set, op.way);
-      endif;
-      refStore(op.set, op.way, op.line, op.grant, op.data);
-      refLru[op.set] := 1 - op.way;
-      lru[op.set] := 1 - op.way;
+
+      -- allocation way and its victims
+      for v : Way do
+        allowed[v] := !disabled[v];
+        empty[v] := tagEmpty(op.set, v);
+      endfor;
+      op.mode := ALLOCATED;
+      op.way := chooseWay(allowed, lru[op.set], empty);
+      for h : Half do
+        if tags[op.set][op.way].sub[h].state != I then
+          op.victim[op.count] := lineAt(op.set, tags[op.set][op.way].pair, h);
+          op.count := op.count + 1;
+        endif;
+      endfor;
     endif;
+    refFill(op.set, op.line, op.grant, op.data);
 
   case 2:
     dataUse();
-    if op.mode = ALLOCATED then checkVictims(op.set, op.way); endif;
-    if op.mode = IN_PLACE & engine.claimed & engine.line = op.line & engine.set = op.set then
+    if op.mode = ALLOCATED then
+      if op.tentative then
+        checkTentativeVictims(op.set, op.way);
+      else
+        checkVictims(op.set, op.way);
+      endif;
+    endif;
+    if op.mode = IN_PLACE & holdsEngine(op) then
       engine.partner := frames[op.set][op.way][1 - halfOf(op.line)];
     endif;
 
+  -- A fill that may split keeps both entries until its commit
   case 3:
-    if op.mode = IN_PLACE & op.data.big & engine.claimed & engine.line = op.line & engine.set = op.set then
-      -- In-place fill that no longer fits beside a valid partner: split
+    if !holdsEngine(op) then
+      n := op.count;
+      release(op.held, n);
+    endif;
+
+  case 4: usage[DECOMPRESSOR] := usage[DECOMPRESSOR] + 1;
+  case 5:
+    usage[DECOMPRESSOR] := usage[DECOMPRESSOR] + 1;
+    if op.count >= 1 then pushVictim(op, op.victim[0]); endif;
+  case 6:
+    if op.count = 2 then pushVictim(op, op.victim[1]); endif;
+    undefine op.victim;
+    undefine op.count;
+
+  case FILL_COMMIT:
+    if op.mode = IN_PLACE & op.data.big & holdsEngine(op) then
+      -- in-place line grown beside a valid partner splits
       usage[TAG_PORT] := usage[TAG_PORT] + 1;
       dataUse();
       undefine op.stale;
+      lru[op.set] := 1 - op.way;
       engine.pending := true;
       engine.held := op.held;
       op.held := 0;
     else
+      -- pair when the line fits, else allocate
+      if op.tentative & !op.data.big then
+        op.mode := PAIRED;
+        op.way := op.partnerWay;
+      endif;
+      if op.tentative then settleVictims(op.set, op.mode = ALLOCATED); endif;
+
       tagWrite(op);
       undefine op.stale;
       dataUse();
@@ -964,26 +1119,23 @@ begin
       tagStore(op.set, op.way, op.line, op.grant, op.data);
       frameStore(op.set, op.way, halfOf(op.line), op.data);
       frameTidy(op.set);
-      if engine.claimed & engine.line = op.line & engine.set = op.set & !engine.pending then
+      lru[op.set] := 1 - op.way;
+      if holdsEngine(op) then
         undefine engine;
         engine.claimed := false;
         engine.pending := false;
       endif;
-      n := op.count;
-      release(op.held, n);
+      release(op.held, 0);
+      assert tagsMatch(op.set) & lru[op.set] = refLru[op.set] "fill's commit differs from the reference";
     endif;
     undefine op.data;
     undefine op.line;
     undefine op.grant;
     undefine op.mode;
     undefine op.way;
+    undefine op.tentative;
+    undefine op.partnerWay;
 
-  case 4: usage[DECOMPRESSOR] := usage[DECOMPRESSOR] + 1;
-  case 5:
-    usage[DECOMPRESSOR] := usage[DECOMPRESSOR] + 1;
-    if op.count >= 1 then pushVictim(op, op.victim[0]); endif;
-  case 6:
-    if op.count = 2 then pushVictim(op, op.victim[1]); endif;
   else
   endswitch;
 end;
@@ -1113,6 +1265,7 @@ begin
   switch k
   case READ, INVAL: return 5;
   case WRITE: return WRITE_COMMIT;
+  case FILL:  return FILL_COMMIT;
   else return LAST_EVICT;
   endswitch;
 end;
@@ -1165,11 +1318,11 @@ end;
 
 -- rsp_ready is held high: response back-pressure only delays acceptance
 -- through the credit count, and the message model covers it. victim_ready
--- matters only while the victim queue holds a line, and the walker counts
--- the cycles of an empty queue as ready ones.
+-- matters only while the port offers a line, and the walker counts the cycles
+-- in which none is offered as ready ones.
 ruleset victimReady : boolean do
   rule "clock"
-    victimReady | vqCount > 0
+    victimReady | victimValid()
   ==>
   var k : Kind;
   begin
@@ -1190,8 +1343,9 @@ ruleset victimReady : boolean do
     rspUse := 0;
 
     -- victim and response ports see the queues as they stood
-    if victimReady & vqCount > 0 then
-      undefine evicted[vq[0]];
+    if victimReady & victimValid() then
+      assert !isundefined(evicted[vq[0].line].queued) "victim sent that the bank still holds";
+      undefine evicted[vq[0].line];
       for i : VqIndex do
         if i + 1 < vqCount then vq[i] := vq[i + 1]; endif;
       endfor;
@@ -1293,9 +1447,10 @@ begin
          & !(exists i : InIndex do i < inputCount & input[i].fill & input[i].line = l endexists);
 end;
 
+-- At two sets only WRITEs grow A, which keeps the run within five minutes
 ruleset modified : boolean; big : boolean do
   rule "outside fills A"
-    mayFill(LINE_A, modified ? M : S)
+    (SETS = 1 | !big) & mayFill(LINE_A, modified ? M : S)
   ==>
   begin
     accept(true, READ, LINE_A, lineData(big, big), modified ? M : S);
@@ -1395,13 +1550,24 @@ end;
 -- Properties
 -- ----------------------------------------------------------------------------
 
+-- A fill pushes its victims at @5 and @6, before its commit writes the tags.
+-- The set interlock keeps every other operation of the set out of that gap.
+function fillBeforeCommit(s : SetIndex) : boolean;
+begin
+  return exists a : Age do
+           !isundefined(pipe[a].kind) & pipe[a].kind = FILL & pipe[a].set = s & a < FILL_COMMIT
+         endexists;
+end;
+
 invariant "a line in the victim queue is not valid in the tags"
   forall i : VqIndex do
-    i < vqCount ->
-      !(exists w : Way do
-          !tagEmpty(setOf(vq[i]), w) & tags[setOf(vq[i])][w].pair = pairOf(vq[i])
-          & tags[setOf(vq[i])][w].sub[halfOf(vq[i])].state != I
-        endexists)
+    (i < vqCount & !fillBeforeCommit(setOf(vq[i].line))) ->
+      !(exists w : Way do tagHolds(setOf(vq[i].line), w, vq[i].line) endexists)
+  endforall;
+
+invariant "a tentative victim belongs to a fill before its commit"
+  forall i : VqIndex do
+    (i < vqCount & vq[i].tentative) -> fillBeforeCommit(setOf(vq[i].line))
   endforall;
 
 invariant "a line is held in one way at most"
