@@ -1944,10 +1944,26 @@ reservations, the fill and WRITE rate rule and the walker priority. Each
 operation is also applied at its own S2, in issue order, to a reference copy
 of the set. Every tag read must find the reference's tags and every data read
 the reference's line, and every tag write must be built from its own last read
-with no other write of the word between them. It also checks that no resource, victim push or response write is
-used twice in a cycle, that victims stay within their reserved entries, that
-no request or fill issues while its line is evicted and its victim transfer
-has not completed, and that a flush step issues within its bound.
+with no other write of the word between them. A fill's commit must leave the
+tags and the pseudo-LRU state that the reference holds. The model also checks
+that no resource, victim push or response write is used twice in a cycle, that
+victims stay within their reserved entries, that no request or fill issues
+while its line is evicted and its victim transfer has not completed, that no
+line leaves the victim port while the bank still holds it, and that a flush
+step issues within its bound.
+
+In the model, fills and WRITEs commit at ``@9``. Both read the tag port at
+``@0`` and the data port at ``@2``, write both ports at ``@9``, use compressor
+stage 1 at ``@6`` and ``@7`` at 4 lanes or at ``@7`` at 8 lanes, and hold the
+set interlock through ``@9``. A fill takes its ways at S2 from its own tag
+read and chooses between in place, pair and allocate at its commit, with its
+fit. A fill whose line is absent and whose partner it could pair with pushes
+the valid lines of its allocation way at ``@5`` and ``@6`` as tentative
+victims. The victim port does not offer them, and the commit drops them when
+the fill pairs and keeps them when it allocates. A flush step must issue
+within 17 cycles once it has priority and ``victim_ready`` is high. A WRITE or
+fill that grows and splits gives the longest wait, and its split issues at
+``@10`` at the latest. A copy with a bound of 16 fails.
 
 The pipeline model has two sizes, set by its constant ``SETS``. At one set,
 the set holds ``A``, ``A^1`` and ``B`` in two ways, and software disables way
@@ -1961,10 +1977,11 @@ set, which at two sets is the four of section 7. With two entries the WRITE's
 own reservation would hold the fill back, and the rate rule would again decide
 nothing. Two sets of one pair each is the least size at which the rule has an
 effect, because both the WRITE and the fill need a valid partner to claim the
-split engine.
+split engine. At 4 lanes compressor stage 1 also keeps a fill out of the cycle
+after a WRITE, so the rule decides an issue only at 8 lanes.
 
-The runs of ``make model`` on the model with the WRITE's commit at ``@11``
-(commit 36a4d1e) gave the results below.
+The runs of ``make model`` at commit 9569cb3, with fills and WRITEs committing
+at ``@9``, gave the results below.
 
 .. list-table::
    :header-rows: 1
@@ -1976,24 +1993,36 @@ The runs of ``make model`` on the model with the WRITE's commit at ``@11``
      - Result
    * - Message
      - 2,965,550
-     - 134 s
+     - 204 s
      - No error
    * - Pipeline, one set
-     - 3,730,680
-     - 71 s
+     - 4,515,148
+     - 138 s
      - No error, with the slot offsets of 4 lanes
    * - Pipeline, two sets
-     - 5,353,636
-     - 95 s
+     - 5,008,757
+     - 143 s
      - No error, with the slot offsets of 4 lanes
 
-Copies with the slot offsets of 8 lanes, run by hand, explored 3,730,680 and
-5,418,749 states without error. ``make model`` runs 4 lanes only. At its start
-the pipeline model also checks the slot table alone against the three streams
-of section 6.5 (fills alone, WRITEs alone, fills and WRITEs alternating), each
-issuing every second cycle. The interlock, the rate rule and the victim
-entries are not part of that check, because with at most two sets no such
-stream is reachable in the model.
+The message model is unchanged since commit 36a4d1e, whose run took 134 s for
+it, so these runs were slower for each state than the earlier ones. A run by
+hand of the two-set size of commit 36a4d1e, on the machine of the runs above,
+took 158 s for its 5,353,636 states, where the run of that commit took 95 s.
+
+Copies of commit 9569cb3 with the slot offsets of 8 lanes, run by hand, explored
+the same 4,515,148 and 5,008,757 states without error, in 125 s and 124 s. The
+two lane counts differ only for two fills or WRITEs in consecutive cycles,
+which the rate rule forbids. ``make model`` runs 4 lanes only.
+
+At its start the pipeline model also checks the slot table alone against
+fills and WRITEs issued every second cycle in any order. It takes every
+ordered pair of kinds, a fill or a WRITE followed by a fill or a WRITE, at
+every even distance, and it fails when the two would use one resource in one
+cycle. On the slot table of commit 36a4d1e, with the WRITE's commit at ``@11``
+and the fill's writes at ``@3``, the check fails at the start state, because a
+fill 8 cycles after a WRITE meets the WRITE's commit. The interlock, the rate
+rule and the victim entries are not part of that check, because with at most
+two sets no such stream is reachable in the model.
 
 Each model is also run on copies with seeded faults. ``make model-faults``
 applies each patch in ``model/faults`` to a copy of its model and runs the
@@ -2001,9 +2030,9 @@ copy on one thread for at most 600 s. The target passes only when the
 verifier reports the error that the patch names. A copy that finishes without
 error, runs out of time, reports another error or cannot be built fails the
 target. The search on one thread is breadth-first, so every run reports the
-same shortest counterexample. The seeds are given below, with the times of the
-commit that added the two-set size for Message 1 to Pipeline 5 and of commit
-a531e96 for Pipeline 6 to 8. At commit a531e96 every seed reports its error.
+same shortest counterexample. The seeds are given below with the times of
+``make -j2 model-faults`` at commit 9569cb3, where every seed reports its
+error.
 
 .. list-table::
    :header-rows: 1
@@ -2016,54 +2045,69 @@ a531e96 for Pipeline 6 to 8. At commit a531e96 every seed reports its error.
    * - Message 1
      - An in-place fill that no longer fits does not split
      - Miss on a line the bank still owns
-     - 3 s
+     - 4 s
    * - Message 2
      - Issue does not wait for a line in the victim queue
      - Snoop missed a line the bank still owns
-     - 9 s
+     - 12 s
    * - Message 3
      - ``victim_ready`` waits for the response to a snoop
      - Deadlock
-     - 14 s
+     - 20 s
    * - Pipeline 1
      - READs do not wait on the set interlock
      - S2 found tags that differ from the reference
-     - 8 s
+     - 1 s
    * - Pipeline 2
-     - Fills, splits and flush steps release the set interlock at ``@3``
+     - Splits and flush steps release the set interlock at ``@3``
      - Request or fill issued before its line's victim transfer
-     - 23 s
+     - 55 s
    * - Pipeline 3
      - A WRITE that may split releases its victim entries at S2
      - Victim pushed without a reserved entry
-     - 92 s
+     - 135 s
    * - Pipeline 4
-     - Fills and WRITEs may issue in consecutive cycles (two sets)
+     - Fills and WRITEs may issue in consecutive cycles (two sets, 8 lanes)
      - Split engine claimed twice
-     - 73 s
+     - 147 s
    * - Pipeline 5
-     - The reservation table leaves out the tag write of a fill at ``@3``
+     - The reservation table leaves out the tag write of a fill at ``@9``
        (two sets)
      - Two operations use one resource in one cycle
-     - 0 s
+     - 4 s
    * - Pipeline 6
-     - The reservation table leaves out the WRITE's tag write at ``@11``
+     - The reservation table leaves out the WRITE's tag write at ``@9``
        (two sets)
      - Two operations use one resource in one cycle
-     - 6 s
+     - 4 s
    * - Pipeline 7
-     - A WRITE keeps a second tag read at ``@10``
+     - A WRITE keeps a second tag read at ``@8``
      - Slot table holds back a stream of fills or WRITEs
      - 0 s
    * - Pipeline 8
-     - A WRITE releases the set interlock at ``@9``
+     - A WRITE releases the set interlock at ``@7``
      - Tag write is not built from the last write of its word
-     - 29 s
+     - 39 s
+   * - Pipeline 9
+     - A fill releases the set interlock at ``@6``
+     - Tag write is not built from the last write of its word
+     - 8 s
+   * - Pipeline 10
+     - The victim port offers tentative victims at once
+     - Victim sent that the bank still holds
+     - 12 s
+   * - Pipeline 11
+     - A fill that pairs keeps its tentative victims
+     - Kept a victim that the reference holds
+     - 24 s
 
 Pipeline 4 also removes the assertion that restates the rate rule, so the
-copy has to find what the rule protects. Pipeline 1 to 3 run at one set.
-Pipeline 4 and 5 run at two sets, because at one set both copies finish
-without error and explore the same 3,648,192 states as the clean model.
+copy has to find what the rule protects. It runs at 8 lanes, because at 4
+lanes compressor stage 1 keeps the fill and the WRITE apart. A copy at 4 lanes
+explored the same 5,008,757 states as the clean model without error. Pipeline
+1 to 3 and 7 to 11 run at one set. Pipeline 4 to 6 run at two sets, because
+at one set the three copies finish without error and explore the same
+4,515,148 states as the clean model.
 
 What the models leave out
 -------------------------
@@ -2083,34 +2127,50 @@ one ``WAY_DISABLE`` write, the second tag macro and response back-pressure
 INVALIDATE of ``A^1``. ``B`` is filled only in M, ``A^1`` and ``C^1`` only in
 S, and only ``A`` grows past 32 bytes. Its request and fill queues hold one
 entry each, and the walker takes priority after 2 cycles of waiting instead of
-16.
+16. The bank knows a fill's fit at ``@8``, and the model decides the fill's
+case one cycle later, at the commit itself.
 
-The two-set size also leaves out ``B`` and the ``WAY_DISABLE`` write with its
-walk, which the one-set size covers. Nothing is evicted at two sets, so victim
-pushes and transfers and the victim-queue compare are checked only at one set,
-where one evicting operation is in flight at a time. At two sets the
-reservations of two operations are still counted against the four entries.
-Runs of the two-set size with more of the model, on one thread at the same
-commit, are given below. None of them would finish within five minutes on two
-threads.
+The two-set size also leaves out ``B``, the ``WAY_DISABLE`` write with its
+walk, and fills of ``A`` that do not fit, all of which the one-set size
+covers. Nothing is evicted at two sets, so victim pushes and transfers,
+tentative victims and the victim-queue compare are checked only at one set,
+where one evicting operation is in flight at a time. There a tentative victim
+is a single line alone in the queue, so no run drops one from between the
+entries of other operations. At two sets the reservations of two operations
+are still counted against the four entries. Runs of the two-set size with
+more of the model are given below. The first is a copy of commit 9569cb3 in
+which fills of ``A`` may grow, run by hand on two threads. The other three ran
+on one thread on the model of commit 36a4d1e and were not repeated. At one
+set, and at two sets with the same fills, the model of commit 9569cb3 has more
+states than that of commit 36a4d1e. None of these runs would finish within
+five minutes on two threads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 14 26
+   :widths: 32 14 18 12 24
 
    * - Two sets, with
+     - Commit
      - States
      - Time
      - Result
+   * - Fills of ``A`` that grow
+     - 9569cb3
+     - 14,565,854
+     - 433 s
+     - No error
    * - ``B`` and the walk
+     - 36a4d1e
      - 62,260,000
      - 2,496 s
      - Stopped, 4.9 million queued
    * - ``B``, no walk
+     - 36a4d1e
      - 19,599,515
      - 883 s
      - No error
    * - The walk, no ``B``
+     - 36a4d1e
      - 15,790,000
      - 593 s
      - Stopped, 1.2 million queued
