@@ -2182,12 +2182,14 @@ The models settled the rules below, each stated where it belongs. Each
 counterexample is a case of the ``model_cases`` testbench run. The case of
 Pipeline 4 accepts an M fill in place beside a valid partner one to three
 cycles after a WRITE that claims the split engine on the next set. A READ
-queued behind the fill must be answered at least 10 cycles after the WRITE,
+queued behind the fill must be answered at least 11 cycles after the WRITE,
 because the fill waits for the engine until the WRITE's commit. The case of
-Pipeline 5 accepts a fill one to five cycles after a fill of the next set, into
-an empty set or beside its partner in way 0. Both cases read every line back
-against the reference. On the RTL of commit d9e8662 they pass at 4 and 8
-lanes, and each fails on a copy of the RTL with its seed's fault.
+Pipeline 5 accepts a fill one to three and seven to eleven cycles after a fill
+of the next set, around the first fill's tag reads and its tag write, into an
+empty set or beside its partner in way 0. Both cases read every line back
+against the reference. On the RTL of commit 0bc6f77 they pass at 4 and 8
+lanes. Each was seen to fail on a copy of the RTL of commit d9e8662 with its
+seed's fault, and that was not repeated on the later RTL.
 
 * A victim can follow an accepted fill of its own line and then carries the
   state from before that fill. The interconnect rule is in the Quedgeley-L2C
@@ -2201,24 +2203,20 @@ lanes, and each fails on a copy of the RTL with its seed's fault.
   A hit in a disabled way that has not been walked updates the pseudo-LRU
   tree and counts, and a flush step leaves the tree unchanged (section 5.1). A
   WRITE that misses holds the set interlock to its commit (section 6.4).
-* The pipeline model checks that a flush step issues within 19 cycles with
-  ``victim_ready`` high once it has priority, the 18 cycles derived in section
-  6.6 plus the cycle of issue. A copy with a bound of 18 fails, so 19 is the
+* The pipeline model checks that a flush step issues within 17 cycles with
+  ``victim_ready`` high once it has priority, the 16 cycles derived in section
+  6.6 plus the cycle of issue. A copy with a bound of 16 fails, so 17 is the
   least bound that passes. The
   ``model_cases`` run checks steps against 16 + 24 cycles under a read stream
   with growing WRITEs.
-* The slot table keeps fills and WRITEs apart in consecutive cycles in every
-  order but one, a fill in the cycle after a WRITE. That pair is kept apart
-  only by the rate rule of section 6.4. A WRITE that hits a compressed line
+* At 4 lanes the stage-1 slots keep fills and WRITEs out of consecutive
+  cycles. At 8 lanes a fill in the cycle after a WRITE is kept apart only by
+  the rate rule of section 6.4. A WRITE that hits a compressed line
   with a valid partner claims the split engine at its S2, in the cycle in
   which the fill finds the engine free at S1, and an in-place fill beside a
   valid partner then claims it again (Pipeline 4). The rule is therefore
   needed for the single split engine as well as for the tag-port rate of
   section 6.5.
-* The data-port write of a fill at ``@3`` never decides an issue. Every
-  operation that it would hold back in the next cycle is also held back by
-  the fill's decompressor slot at ``@5``. A two-set copy without it explores
-  the same 5,140,450 states without error.
 
 RTL freeze
 ==========
