@@ -2442,6 +2442,19 @@ module l2c_bank_tb;
     end
     drain();
 
+    // reads behind a WRITE and a refill of their line, on sets above 31
+    for (int set = 40; set < 44; set++)
+      fill(model.line_address(7, set, set % 2), ST_E, model.make_line(RAW));
+    drain();
+    for (int set = 40; set < 44; set++) begin
+      a = model.line_address(7, set, set % 2);
+      write(a, model.random_line());
+      read(a);
+      fill(a, ST_E, model.random_line());
+      read(a);
+    end
+    drain();
+
     // random merges over a few sets, each read back at once
     traffic_first_set = 8;
     traffic_sets      = 2;
