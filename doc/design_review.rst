@@ -321,14 +321,11 @@ Mutation survivors
 ==================
 
 The sign-off mutation check draws 30 mutants from all of the logic and 20
-from control logic. At RTL commit 1f50ea8 with the testbench of commit
-bf49e30, the bench catches 28 of 30 and 19 of 20 (93.3% and 95%). The two
-victim-queue survivors of the previous draw (room after a pop inverted, ring
-empty stuck at 0) are caught by the ``backpressure`` run, which lets single
-victims out of a full queue between a fill's two pushes. The three survivors
-below were not caught, and each is argued to change nothing at the ports or
-registers. The arguments were not checked by a proof, because the sign-off
-prover cannot model the design's macros.
+from control logic. On RTL commit 0bc6f77 with the testbench of commit
+7d89b20, the bench catches 27 of 30 and 20 of 20 (90% and 100%). The three
+survivors below were not caught, and each is argued to change nothing at the
+ports or registers. The arguments were not checked by a proof, because the
+sign-off prover cannot model the design's macros.
 
 .. list-table::
    :header-rows: 1
@@ -350,8 +347,12 @@ prover cannot model the design's macros.
        line is all zero, because the compressor packs nothing for it, and a
        split copies the image unchanged. The element is therefore zero in
        both designs.
-   * - Flush walker step set, reset value 8 instead of 0
-     - Every walk begins with ``flush_start``, which loads the step set with 0
-       in the cycle that starts the walk. While no walk runs no step issues,
-       so the reset value reaches only an S1 record that does not issue and
-       a data macro address while the macro enables are low.
+   * - Set interlock, bit 5 of the set stuck at 0 in the shift into its
+       last stage
+     - The last stage covers the ninth cycle after the issue of a fill or
+       WRITE, its commit, and no other operation holds it. In that cycle the
+       commit's tag write holds the tag port, and every operation that checks
+       the interlock reads the tag port at its issue, so none can issue then
+       whatever the stage holds. The ``write_merge`` case of reads behind a
+       WRITE and a refill on sets 40 to 43 fails on a copy with the bit
+       cleared in every stage.
