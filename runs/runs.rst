@@ -437,6 +437,28 @@ included. The record of each run follows the table.
      - 0
      - 44,741
      - 91,479
+   * - r18
+     - 0bc6f77
+     - 482ae45, clean clone, empty build folder
+     - global routing (flow report)
+     - -42.4
+     - -86.0
+     - +10.0
+     - 0 (11 extra iterations)
+     - not run
+     - 44,741
+     - 80,059 placed
+   * - r18
+     - 0bc6f77
+     - 482ae45, the same run
+     - first ECO round (flow report; second round, finish and sign-off not run)
+     - -33.2
+     - -265.8
+     - -3.3
+     - 0
+     - 0
+     - 44,741
+     - not counted
 
 Records
 =======
@@ -454,6 +476,7 @@ base's routed database is r12's, whose picture stands for it), and ``img/r14a_co
 ``build/flow/reports/5_1_congestion.png`` (the first global route), and
 ``img/r15p_congestion.png`` the same picture of run r15 p, and
 ``img/r16_final.png`` and ``img/r17_final.png`` the final pictures of runs
-r16 and r17, written by
+r16 and r17, and ``img/r18_place.png`` the placement picture of run r18,
+written by
 ``flow/picture.tcl`` and ``flow/global_route.tcl``, scaled to 600 pixels wide with ImageMagick
 (``convert final.png -resize 600x -colors 128 -strip``).
