@@ -7,9 +7,9 @@ clone of commit 482ae45 (RTL 0bc6f77) with an empty build folder, started at
 23:01. Synthesis and the floorplan had been built in the same folder a few
 minutes before by ``make floorplan_checks THREADS=8`` from the same files,
 and ``make`` took them by content. The clone was moved forward to commit
-7d89b20 during global and detailed routing. The commits between them change only the
-testbench, the pipeline model and documents, which no stage before sign-off
-reads.
+7d89b20 during global and detailed routing. The commits between them change
+only the testbench, the pipeline model and documents, which no stage before
+sign-off reads.
 
 1. Cause and change
 ===================
