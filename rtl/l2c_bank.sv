@@ -330,7 +330,7 @@ module l2c_bank
   logic                 victim_free_pair;
   logic                 victim_reserve;
   logic [2:0]           victim_release;
-  logic                 victim_release_pair;
+  logic [1:0]           victim_release_lookup;
   logic                 victim_push;
   logic [ADDR_BITS-1:0] victim_push_addr;
   logic                 victim_push_dirty;
@@ -353,7 +353,7 @@ module l2c_bank
     .lookup_addr     (lookup_addr),
     .reserve         (victim_reserve),
     .release_count   (victim_release),
-    .release_pair    (victim_release_pair),
+    .release_lookup  (victim_release_lookup),
     .free_pair       (victim_free_pair),
     .push            (victim_push),
     .push_addr       (victim_push_addr),
@@ -461,7 +461,7 @@ module l2c_bank
     .victim_free_pair      (victim_free_pair),
     .victim_reserve        (victim_reserve),
     .victim_release        (victim_release),
-    .victim_release_pair   (victim_release_pair),
+    .victim_release_lookup (victim_release_lookup),
     .victim_push           (victim_push),
     .victim_push_addr      (victim_push_addr),
     .victim_push_dirty     (victim_push_dirty),

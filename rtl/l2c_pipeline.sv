@@ -90,7 +90,7 @@ module l2c_pipeline
   input  logic                 victim_free_pair,
   output logic                 victim_reserve,
   output logic [2:0]           victim_release,
-  output logic                 victim_release_pair,
+  output logic [1:0]           victim_release_lookup,
   output logic                 victim_push,
   output logic [ADDR_BITS-1:0] victim_push_addr,
   output logic                 victim_push_dirty,
@@ -1263,23 +1263,31 @@ module l2c_pipeline
   // Victim entries returned
   // --------------------------------------------------------------------------
 
-  logic [2:0] release_s2;
+  logic [1:0] release_s2;
   logic [2:0] release_s3;
   logic [2:0] release_commit;
 
-  assign release_s2     = (kind_is(s1_valid, s1.kind, KIND_WRITE) & ~s2_claim) ? 3'd2 : 3'd0;
+  // A WRITE that cannot split returns both entries at S2, and a fill that
+  // cannot split the ones that its victim frame leaves unused
+  always_comb begin
+    release_s2 = 2'd0;
+    if (kind_is(s1_valid, s1.kind, KIND_WRITE) && !s2_claim)
+      release_s2 = 2'd2;
+    if (kind_is(s1_valid, s1.kind, KIND_FILL) && !s2_claim)
+      release_s2 = 2'd2 - count_lines(s2_next.victim_valid);
+  end
+
   assign release_commit = ((write_commit | fill_commit) & commit_op.claim & ~write_split & ~fill_split) ? 3'd2 : 3'd0;
 
-  // A fill that can split keeps its entries to its commit
   always_comb begin
     release_s3 = 3'd0;
-    if (evicts(s3_valid, s3.kind) && !(s3.kind == KIND_FILL && s3.claim))
+    if (kind_is(s3_valid, s3.kind, KIND_SPLIT) || kind_is(s3_valid, s3.kind, KIND_STEP))
       release_s3 = 3'd2 - 3'(count_lines(s3.victim_valid));
   end
 
   // The S2 release depends on the tag compare, so it is passed on its own
-  assign victim_release      = release_s3 + release_commit;
-  assign victim_release_pair = release_s2 != 3'd0;
+  assign victim_release        = release_s3 + release_commit;
+  assign victim_release_lookup = release_s2;
 
   // --------------------------------------------------------------------------
   // Decompressor, victims and responses

@@ -24,7 +24,7 @@ package l2c_pkg;
   // --------------------------------------------------------------------------
 
   localparam int RSP_DEPTH    = 8;
-  localparam int VICTIM_DEPTH = 4;
+  localparam int VICTIM_DEPTH = 5;
 
   // --------------------------------------------------------------------------
   // Request operations and MESI states

@@ -24,7 +24,7 @@ module l2c_victim_queue
   // Entry reservation
   input  logic                 reserve,
   input  logic [2:0]           release_count,
-  input  logic                 release_pair,
+  input  logic [1:0]           release_lookup,
   output logic                 free_pair,
 
   // Push from the pipeline
@@ -78,8 +78,6 @@ module l2c_victim_queue
   logic [2:0] held_early;
   logic [2:0] reserved_early;
   logic [2:0] total_early;
-  logic [3:0] room_plain;
-  logic [3:0] room_reserve;
   logic       free_kept;
   logic       free_popped;
 
@@ -92,12 +90,17 @@ module l2c_victim_queue
   assign reserved_early = reserved - release_count - 3'(push);
   assign total_early    = held_early + reserved_early;
 
-  for (genvar k = 0; k < 4; k++) begin : g_room
+  // Outcome k counts k / 2 entries returned by the lookup and k % 2 popped.
+  // A reservation takes two entries on top of the outcome.
+  logic [5:0] room_plain;
+  logic [5:0] room_reserve;
+
+  for (genvar k = 0; k < 6; k++) begin : g_room
     logic [2:0] total;
 
-    assign total           = total_early - 3'(k % 2) - 3'(2 * (k / 2));
-    assign room_plain[k]   = total <= 3'd2;
-    assign room_reserve[k] = total == 3'd0;
+    assign total           = total_early - 3'(k % 2) - 3'(k / 2);
+    assign room_plain[k]   = total <= 3'(VICTIM_DEPTH - 2);
+    assign room_reserve[k] = total <= 3'(VICTIM_DEPTH - 4);
   end
 
   // Both outcomes of the pop are registered and the registered pop picks one,
@@ -110,15 +113,11 @@ module l2c_victim_queue
       free_kept   <= 1'b0;
       free_popped <= 1'b0;
     end else begin
-      count <= held_early - 3'(pop);
-      case ({reserve, release_pair})
-        2'b01:   reserved <= reserved_early - 3'd2;
-        2'b10:   reserved <= reserved_early + 3'd2;
-        default: reserved <= reserved_early;
-      endcase
+      count       <= held_early - 3'(pop);
+      reserved    <= reserved_early - 3'(release_lookup) + (reserve ? 3'd2 : 3'd0);
       popped      <= pop;
-      free_kept   <= reserve ? room_reserve[{release_pair, 1'b0}] : room_plain[{release_pair, 1'b0}];
-      free_popped <= reserve ? room_reserve[{release_pair, 1'b1}] : room_plain[{release_pair, 1'b1}];
+      free_kept   <= reserve ? room_reserve[{release_lookup, 1'b0}] : room_plain[{release_lookup, 1'b0}];
+      free_popped <= reserve ? room_reserve[{release_lookup, 1'b1}] : room_plain[{release_lookup, 1'b1}];
     end
   end
 
@@ -362,7 +361,7 @@ module l2c_victim_queue
   assert property (@(posedge clk) disable iff (!rst_copy_n) !(push && count == 3'(VICTIM_DEPTH) && !pop));
   assert property (@(posedge clk) disable iff (!rst_copy_n) (4'(count) + 4'(reserved)) <= 4'(VICTIM_DEPTH));
   assert property (@(posedge clk) disable iff (!rst_copy_n)
-    4'(reserved) >= 4'(release_count) + 4'(push) + (release_pair ? 4'd2 : 4'd0));
+    4'(reserved) >= 4'(release_count) + 4'(push) + 4'(release_lookup));
 
   // A port slot is refilled on the edge after it is freed, so the ring holds
   // entries only while at least one slot is taken, and the port shows the
