@@ -1668,6 +1668,13 @@ module l2c_bank_tb;
   localparam int ORDERED_LINES = 240;
   localparam int ORDER_SEED    = 5;
 
+  // Tags of the streams into full sets, and the code of a line of eight
+  // equal 64-bit words
+  localparam int EVICT_TAG     = 'h4000;
+  localparam int PAIR_TAG      = 'h5000;
+  localparam int LONE_TAG      = 'h6000;
+  localparam int REP8          = 1;
+
   // WRITE hits on the first lines and fills in place of the second ones,
   // operation i on set i mod 64, taken by the bank in the given order. Each
   // is shown in the cycle after the one before it is accepted.
@@ -1689,8 +1696,72 @@ module l2c_bank_tb;
       end
   endtask
 
-  // Streams of incompressible lines through the sets in order, with both
-  // sinks ready. A figure is left out when its stream was not all accepted.
+  // Worst of the streams, or -1 when one of them has no figure
+  function automatic real worst(real rates [$]);
+    real result;
+    result = 0.0;
+    foreach (rates[i]) begin
+      if (rates[i] < 0.0)
+        return -1.0;
+      result = worse(result, rates[i]);
+    end
+    return result;
+  endfunction
+
+  // Invalidates every line that the model holds
+  task automatic empty_bank();
+    drain();
+    for (int w = 0; w < WAYS; w++)
+      for (int u = 0; u < 2; u++)
+        for (int s = 0; s < SETS; s++)
+          if (model.m_state[s][w][u] != ST_I)
+            request(OP_INVALIDATE, model.way_line(s, w, u));
+    drain();
+  endtask
+
+  // Six incompressible lines and two compressible ones in every set, all E
+  // and each in its own way, and with paired set the second halves of the
+  // compressible ones beside them
+  task automatic full_sets(bit paired);
+    empty_bank();
+    for (int t = 0; t < 6; t++)
+      for (int s = 0; s < SETS; s++)
+        fill(model.line_address(LONE_TAG + t, s, 0), ST_E, model.make_line(RAW));
+    for (int u = 0; u < (paired ? 2 : 1); u++)
+      for (int t = 0; t < 2; t++)
+        for (int s = 0; s < SETS; s++)
+          fill(model.line_address(PAIR_TAG + t, s, u), ST_E, model.make_line(REP8));
+    drain();
+
+    for (int s = 0; s < SETS; s++) begin
+      int empty_ways;
+      empty_ways = 0;
+      for (int w = 0; w < WAYS; w++)
+        empty_ways += model.m_empty(s, w);
+      scenario(empty_ways == 0 && model.m_lines_in(s) == (paired ? 10 : 8),
+               $sformatf("set %0d holds %0d lines with %0d ways empty", s, model.m_lines_in(s), empty_ways));
+    end
+  endtask
+
+  // Operation k on set k mod 64 and tag first_tag + k / 64, all fills in
+  // state E or all WRITEs with every byte enabled
+  task automatic set_stream(string what, bit writes, int first_tag, int sub, int code, int lines,
+                            int victims, output real cycles_per_line);
+    int first_victim;
+    first_victim = model.victim_next_id;
+    rate_start(!writes, writes);
+    for (int k = 0; k < lines; k++)
+      if (writes)
+        write(model.line_address(first_tag + k / SETS, k % SETS, sub), model.make_line(code));
+      else
+        fill(model.line_address(first_tag + k / SETS, k % SETS, sub), ST_E, model.make_line(code));
+    rate_end(what, lines, cycles_per_line);
+    scenario(model.victim_next_id - first_victim == victims,
+             $sformatf("%s: %0d victims, expected %0d", what, model.victim_next_id - first_victim, victims));
+  endtask
+
+  // Streams through the sets in order, with both sinks ready. A figure is
+  // left out when its stream was not all accepted.
   task automatic stream_rates();
     real   first_fills;
     real   second_fills;
@@ -1700,6 +1771,13 @@ module l2c_bank_tb;
     real   write_fill_fill;
     real   write_write_fill;
     real   random_mix;
+    real   evicting_fills;
+    real   pairing_fills;
+    real   unpaired_fills;
+    real   in_place_fills;
+    real   partner_writes;
+    real   fill_rate;
+    real   write_rate;
     port_t order[$];
     int    writes;
     int    resume;
@@ -1760,20 +1838,45 @@ module l2c_bank_tb;
     void'($urandom(resume));
     ordered_stream($sformatf("random order of %0d WRITEs and %0d fills", writes, ORDERED_LINES - writes), order, random_mix);
 
-    if (first_fills >= 0.0 && second_fills >= 0.0)
-      $display("FIGURE fill_cycles_per_line %0.2f", worse(first_fills, second_fills));
-    if (write_hits >= 0.0 && write_misses >= 0.0)
-      $display("FIGURE write_cycles_per_line %0.2f", worse(write_hits, write_misses));
-    if (mixed >= 0.0 && write_fill_fill >= 0.0 && write_write_fill >= 0.0 && random_mix >= 0.0)
-      $display("FIGURE fill_write_cycles_per_line %0.2f",
-               worse(worse(mixed, write_fill_fill), worse(write_write_fill, random_mix)));
-
     // empty the bank again
     for (int s = 0; s < SETS; s++) begin
       request(OP_INVALIDATE, model.line_address(FIRST_TAG, s, 0));
       request(OP_INVALIDATE, model.line_address(SECOND_TAG, s, 0));
     end
     drain();
+
+    // fills that evict, four rounds into eight lines per set
+    for (int t = 0; t < WAYS; t++)
+      for (int s = 0; s < SETS; s++)
+        fill(model.line_address(EVICT_TAG + t, s, 0), ST_E, model.make_line(RAW));
+    drain();
+    set_stream("fills that evict", 1'b0, EVICT_TAG + WAYS, 0, RAW, 4 * SETS, 4 * SETS, evicting_fills);
+
+    // second halves beside a lone compressed partner
+    full_sets(1'b0);
+    set_stream("fills that pair", 1'b0, PAIR_TAG, 1, REP8, 2 * SETS, 0, pairing_fills);
+
+    full_sets(1'b0);
+    set_stream("fills beside a partner that cannot pair", 1'b0, PAIR_TAG, 1, RAW, 2 * SETS, 2 * SETS, unpaired_fills);
+
+    // first halves of two pairs per set, rewritten within 32 bytes
+    full_sets(1'b1);
+    set_stream("fills in place beside a partner", 1'b0, PAIR_TAG, 0, REP8, 2 * SETS, 0, in_place_fills);
+
+    full_sets(1'b1);
+    set_stream("WRITE hits beside a partner", 1'b1, PAIR_TAG, 0, REP8, 2 * SETS, 0, partner_writes);
+
+    empty_bank();
+
+    fill_rate  = worst('{first_fills, second_fills, evicting_fills, pairing_fills, unpaired_fills, in_place_fills});
+    write_rate = worst('{write_hits, write_misses, partner_writes});
+    if (fill_rate >= 0.0)
+      $display("FIGURE fill_cycles_per_line %0.2f", fill_rate);
+    if (write_rate >= 0.0)
+      $display("FIGURE write_cycles_per_line %0.2f", write_rate);
+    if (mixed >= 0.0 && write_fill_fill >= 0.0 && write_write_fill >= 0.0 && random_mix >= 0.0)
+      $display("FIGURE fill_write_cycles_per_line %0.2f",
+               worse(worse(mixed, write_fill_fill), worse(write_write_fill, random_mix)));
   endtask
 
   task automatic test_workload();
