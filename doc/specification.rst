@@ -61,7 +61,7 @@ types are in the package ``l2c_pkg``.
    * - ``l2c_rsp_queue``
      - Response queue and request credits
    * - ``l2c_victim_queue``
-     - Four-entry victim queue
+     - Five-entry victim queue
    * - ``l2c_regs``
      - Registers, hit counters, core side of the APB crossing
    * - ``l2c_apb_if``
@@ -751,14 +751,14 @@ An operation issues only when all of the following hold:
   until its split's last action.
 * Its line is not in the victim queue, by a compare of all 30 address bits.
 * For a WRITE, fill or flush step, two victim-queue entries are free, that is
-  the entries minus those occupied and those reserved is at least 2. A WRITE
-  releases its two at S2, unless it hit a compressed line whose partner is
-  valid, and then at its commit if it does not split. A fill or flush step
-  releases the unused ones at ``@3``, except a fill that claims the split
-  engine, which releases both at its commit if it does not split. Entries of
-  tentative victims that are dropped are freed as they leave the queue. A
-  split uses the entries of the
-  operation that started it and releases the unused ones at its own ``@3``.
+  the entries minus those occupied and those reserved is at least 2. At S2 a
+  WRITE releases both and a fill the ones that the valid lines of its victim
+  frame leave unused. A WRITE or fill that claims the split engine instead
+  keeps both and releases them at its commit if it does not split. A flush
+  step releases its unused ones at ``@3``. Entries of tentative victims that
+  are dropped are freed as they leave the queue. A split uses the entries of
+  the operation that started it and releases the unused ones at its own
+  ``@3``.
 * For a WRITE or fill, no WRITE or fill issued in the previous cycle, and the
   split engine is free. A WRITE that hits a compressed line with a valid
   partner, or a fill that finds its line present with a valid partner, claims
@@ -793,6 +793,51 @@ never meet. A fill's line and a WRITE's data wait for the merge at ``@5`` in
 one of three holding registers, with all bytes enabled for a fill. The fill
 therefore knows its fit only at its commit, and its victims are tentative until
 then (section 3.4).
+
+The slots alone do not set the rate. A fill or WRITE also needs two free
+victim entries and a free split engine (section 6.4), and two kinds of
+operation keep those past the slots' two cycles:
+
+* A fill whose line is absent and whose partner is pairable keeps its
+  tentative victim entries to its commit at ``@9``, and a dropped entry until
+  it passes the queue's read slot.
+* A fill in place beside a valid partner, and a WRITE hit on a compressed line
+  with a valid partner, claim the split engine at S2 and hold it, with both
+  victim entries, to the commit at ``@9``, so no other fill or WRITE issues
+  in between.
+
+Fills that evict one line, and fills and WRITEs without a compressed partner,
+reach the limit with the five victim entries of section 7. The streams of
+section 6.7 give the rates below, at 4 and 8 lanes alike, from the
+``workload`` run of ``make sim`` and ``make sim-lanes8`` on the RTL of commit
+1a84956.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Stream (section 6.7)
+     - Cycles per line
+     - Limit
+   * - Fills and WRITEs in sets with free ways, alone and in the four mixes
+     - 2.00
+     - 2
+   * - Fills that evict
+     - 2.00
+     - 2
+   * - Fills that pair, and fills beside a partner that cannot pair
+     - 2.99
+     - 2
+   * - Fills in place and WRITE hits beside a partner
+     - 10.00
+     - 2
+
+The last two rows miss the rate. A fill learns its fit at ``@8`` because
+compressor stage 1 is shared by fills and WRITEs at the same offsets, and
+the victim data and the split engine's partner image and grown line have to
+be kept until that fit is known. Keeping them for every fill or WRITE in
+flight needs storage that the frozen outline does not hold at 56%
+utilization (section 14.1).
 
 A read hit takes one slot each of the tag port, the data port and the
 decompressor at fixed offsets (``@0``, ``@2``, ``@4``), and read hits can
@@ -866,21 +911,57 @@ The run prints the two figures as ``hit_latency_cycles`` and
 ``hit_bytes_per_cycle``, and the sign-off goals hold them to at most 7 cycles
 and at least 64 bytes per cycle.
 
-The same run measures the fill and write rate of section 6.5 in eight streams
-of incompressible lines, each through the sets in order with ``rsp_ready`` and
-``victim_ready`` high. Fills of one line into every empty set, 128 WRITE hits
-on those lines, 128 WRITEs to absent lines, fills of a second line into every
-set, and 128 WRITE hits offered with 128 fills in place of the second lines,
-each fill 32 sets from its WRITE. Three more streams of 240 operations mix
-WRITE hits on the first lines with fills in place of the second ones, operation
-``i`` going to set ``i mod 64``. The first repeats WRITE, fill, fill, the
-second WRITE, WRITE, fill, and the third follows a random order drawn from a
-fixed seed. Each operation is offered in the cycle after the one before it is
-accepted, so the bank takes them in that order. A stream's rate is the cycles
-from the acceptance that follows the first two of each kind (which enter empty
+The same run measures the fill and write rate of section 6.5 in thirteen
+streams, each through the sets in order with ``rsp_ready`` and
+``victim_ready`` high. Eight are of incompressible lines in sets with free
+ways. Fills of one line into every empty set, 128 WRITE hits on those lines,
+128 WRITEs to absent lines, fills of a second line into every set, and 128
+WRITE hits offered with 128 fills in place of the second lines, each fill 32
+sets from its WRITE. Three more streams of 240 operations mix WRITE hits on
+the first lines with fills in place of the second ones, operation ``i``
+going to set ``i mod 64``. The first repeats WRITE, fill, fill, the second
+WRITE, WRITE, fill, and the third follows a random order drawn from a fixed
+seed.
+
+The other five run in full sets, operation ``k`` going to set ``k mod 64``,
+each from an idle bank whose lines are all in state E. Compressible lines
+there are eight equal 64-bit words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Stream
+     - Lines in every set before it
+     - Operations
+   * - Fills that evict
+     - Eight incompressible lines, one in each way
+     - 256 fills of new incompressible lines, each evicting one line
+   * - Fills that pair
+     - Six incompressible lines and two compressible ones, each alone in its
+       way
+     - 128 compressible fills of the partners of the two compressible lines,
+       each pairing
+   * - Fills beside a partner that cannot pair
+     - As for fills that pair
+     - The same 128 fills with incompressible lines, each allocating a way
+       and evicting its line
+   * - Fills in place beside a partner
+     - As for fills that pair, with both partners also filled, so that every
+       set holds two pairs
+     - 128 compressible fills in place of sub-line 0 of the pairs, each
+       staying within 32 bytes
+   * - WRITE hits beside a partner
+     - As for fills in place beside a partner
+     - 128 WRITE hits on sub-line 0 of the pairs, all bytes enabled, with
+       compressible data that stays within 32 bytes
+
+Each operation is offered in the cycle after the one before it is accepted,
+so the bank takes them in that order. A stream's rate is the cycles from the
+acceptance that follows the first two of each kind (which enter empty
 queues) to the last acceptance, divided by the lines accepted in between. The
-run prints ``fill_cycles_per_line`` (the worse of the two fill streams),
-``write_cycles_per_line`` (the worse of hits and misses) and
+run prints ``fill_cycles_per_line`` (the worst of the six fill streams),
+``write_cycles_per_line`` (the worst of the three WRITE streams) and
 ``fill_write_cycles_per_line`` (the worst of the four streams that mix fills
 and WRITEs), and fails when a stream takes more than 2 cycles per line. The
 sign-off goals hold each figure to at most 2.0.
@@ -959,7 +1040,7 @@ request order.
      - Hit, state, data
      - Request credit
    * - Victim queue
-     - 4
+     - 5
      - Address, dirty flag, data
      - Two entries reserved at issue
 
@@ -981,17 +1062,29 @@ that drive the response port are two of the 8 entries. The queue holds all
 outstanding responses when ``rsp_ready`` stays low, and no response waits
 inside the pipeline.
 
-The victim queue has four entries, which is two for each of two evicting
-operations. An operation that can evict reserves two entries at issue, because
-the frame it empties can hold a pair. The next fill or WRITE can issue two
-cycles later, while the first still holds its entries until at least ``@3``.
-With four entries it finds its two free. Each fill brings in one line, and over
-time no more lines can leave than come in, which is at most one every two
-cycles and half the victim port's rate. Deeper queues would only absorb longer
-bursts of pair evictions.
+The victim queue has five entries. An operation that can evict reserves two
+entries at issue, because the frame it empties can hold a pair, and a fill
+that evicts one line releases the other at S2. Its victim is pushed at ``@5``
+and can leave at ``@6``, and the entry count, which is a register, sees that
+transfer one cycle later. In a stream of fills that each evict one line,
+issued every second cycle to distinct sets, a fill about to issue at cycle
+``t`` therefore finds three entries taken: the victim of the fill issued at
+``t-6`` at the port, the entry reserved by the fill of ``t-4`` for its push at
+``t+1``, and the one kept by the fill of ``t-2``. With five entries it finds
+its two free, and with four it would issue only every fourth cycle. Each fill
+brings in one line, and over time no more lines can leave than come in, which
+is at most one every two cycles and half the victim port's rate.
+
+Five entries do not cover two other kinds of stream issued every second
+cycle. A fill that may still pair keeps one entry for each line of its
+allocation way from S2 until the line has left the queue at ``@10``, and a
+fill or WRITE that claims the split engine keeps both entries until its
+commit at ``@9``. Counted as above, a stream of the first kind needs seven
+entries, and one of the second kind twelve, besides a split engine for each
+claim in flight. Section 6.5 gives the rates that these streams reach.
 
 The response and victim queues are each built as two port slots and a ring of
-entries behind them (six for responses, two for victims), with the order and
+entries behind them (six for responses, three for victims), with the order and
 rate of a plain queue. A dropped tentative victim takes one cycle at the read
 slot and leaves it without a transfer. The slots take turns. A select register picks the slot
 that drives the port, and a pop only moves that register and clears the slot's
@@ -1638,6 +1731,12 @@ would take a core sized before it from 56% to 59%. The core area is then
 the width is the square root of 44,725 / 1.25, or 189.2 um. On the site and
 row grid the core is 189.162 x 236.520 um, which is 44,740.6 um2 and 55.98%.
 
+The core is fixed since then, and the RTL is held to the starting utilization
+of 56% with 0.5% either side. With the RTL of commit 1a84956 the cell area
+after the swap is 10,869.0 um2, which is 56.36% (run r19). The fifth victim
+entry of 543 bits, with its release at S2, took 0.57% of it, so the 0.14%
+left holds no further line of storage.
+
 Timing budgets
 --------------
 
@@ -1973,7 +2072,7 @@ rate rule decides an issue. At two sets, set 0 holds ``A`` and ``A^1`` and set
 1 the pair ``C`` and ``C^1``, which is only filled. Operations of the two sets
 overlap in the reservation table, and a fill of one set can be the next
 candidate after a WRITE of the other. The victim queue has two entries for each
-set, which at two sets is the four of section 7. With two entries the WRITE's
+set, which at two sets is four, one fewer than the five of section 7. With two entries the WRITE's
 own reservation would hold the fill back, and the rate rule would again decide
 nothing. Two sets of one pair each is the least size at which the rule has an
 effect, because both the WRITE and the fill need a valid partner to claim the
@@ -2137,7 +2236,7 @@ tentative victims and the victim-queue compare are checked only at one set,
 where one evicting operation is in flight at a time. There a tentative victim
 is a single line alone in the queue, so no run drops one from between the
 entries of other operations. At two sets the reservations of two operations
-are still counted against the four entries. Runs of the two-set size with
+are still counted against four entries. Runs of the two-set size with
 more of the model are given below. The first is a copy of commit 9569cb3 in
 which fills of ``A`` may grow, run by hand on two threads. The other three ran
 on one thread on the model of commit 36a4d1e and were not repeated. At one
@@ -2259,3 +2358,7 @@ record name that reason. The changes since the freeze are listed below.
        tag words held and tentative victims for a fill that may pair.
        Reason: review finding R17, fills and WRITEs in any order but strict
        alternation issued slower than once every two cycles.
+   * - 1a84956
+     - Five victim entries, and a fill releases the entries that its victim
+       frame leaves unused at S2. Reason: the ``workload`` run's stream of
+       fills that evict one line each issued once every four cycles.
