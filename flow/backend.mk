@@ -118,8 +118,8 @@ HOLD_BUFFER_PERCENT := 30
 ECO_HOLD_MARGIN     := 8
 ECO_SETUP_MARGIN    := 10
 # Port-register clock balance in the ECO stage: a clock driver whose earliest
-# port register arrives more than ECO_PORT_TARGET ps before the port
-# registers' mean at SS gets ECO_PORT_PAD_BUFFER pads ahead of its clock
+# port register arrives more than ECO_PORT_TARGET ps before the mean clock
+# arrival of all registers at SS gets ECO_PORT_PAD_BUFFER pads ahead of its clock
 # input, one for each ECO_PORT_PAD_STEP ps of the rest of the gap, rounded up,
 # in at most ECO_PORT_PASSES passes. The sign-off bound is 46.9 ps; the
 # target leaves room for the gap between the stage's parasitics and
@@ -178,9 +178,8 @@ endif
 # finish stage reads that database. Sign-off allows 46.85 ps (5% of the
 # period); on run r18's second-round database the flow read 59.0 ps where
 # sign-off read 56.9 ps, and the stage, run there outside the build, took
-# the flow's figure to 46.8 ps with 33 cells. Off until a sign-off run has
-# judged it.
-CLOCK_VT            := 0
+# the flow's figure to 46.8 ps with 33 cells.
+CLOCK_VT            := 1
 CLOCK_VT_TARGET     := 36
 ifeq ($(CLOCK_VT),1)
 FINISH_INPUT        := $(FLOW_OUT)/5_6_clock_vt.odb
@@ -257,7 +256,7 @@ CTS_SCRIPTS    := flow/common.tcl flow/location_groups.py flow/clock_leaves.py f
 GRT_SCRIPTS    := flow/common.tcl flow/global_route.tcl flow/stage_timing.tcl flow/picture.tcl flow/clock_levels.tcl \
                   flow/clock_route_balance.tcl
 ROUTE_SCRIPTS  := flow/common.tcl flow/detail_route.tcl
-ECO_SCRIPTS    := flow/common.tcl flow/eco.tcl flow/stage_timing.tcl
+ECO_SCRIPTS    := flow/common.tcl flow/eco.tcl flow/stage_timing.tcl flow/port_registers.tcl
 FINISH_SCRIPTS := flow/common.tcl flow/finish.tcl flow/final_timing.tcl flow/stage_timing.tcl \
                   flow/clock_report.tcl flow/stream_gds.py flow/picture.tcl flow/cell_count.py flow/clock_levels.tcl \
                   flow/clock_levels.py
@@ -295,7 +294,7 @@ $(FLOW_STAMPS)/eco3.sha256: $(FLOW_OUT)/5_4_eco.odb flow_always
 
 $(FLOW_STAMPS)/clock_vt.sha256: $(ECO_OUTPUT) flow_always
 	$(call write_stamp,$@,$(EXTRACTION_RULES) $(ECO_ROUNDS) $(CLOCK_VT_TARGET),$(ECO_OUTPUT) $(FUNC_SDC) $(SHIFT_SDC) \
-	    flow/common.tcl flow/eco_clock_vt.tcl flow/stage_timing.tcl)
+	    flow/common.tcl flow/eco_clock_vt.tcl flow/stage_timing.tcl flow/port_registers.tcl)
 
 $(FLOW_STAMPS)/finish.sha256: $(FINISH_INPUT) flow_always
 	$(call write_stamp,$@,$(ROUTE_SETTINGS) $(EXTRACTION_RULES) $(ECO_ROUNDS),$(FINISH_INPUT) $(FUNC_SDC) $(SHIFT_SDC) \

@@ -5,9 +5,9 @@
 #
 # Reads the routed database and its extracted parasitics, and then:
 #   1. delays the clock drivers whose port registers arrive earlier than
-#      ECO_PORT_TARGET ps before the port registers' mean at SS, by pad
-#      buffers ahead of the driver's clock input (the sign-off clocks check
-#      bounds the port registers' distance from that mean);
+#      ECO_PORT_TARGET ps before the mean clock arrival of all registers at
+#      SS, by pad buffers ahead of the driver's clock input (the sign-off
+#      clocks check bounds the port registers' distance from that mean);
 #   2. with ECO_SETUP = 1 repairs setup, by sizing and buffering, and then
 #      hold in both modes;
 #   3. legalizes the new and resized cells with every other cell locked;
@@ -66,52 +66,15 @@ proc worst_slacks {label} {
 # Port registers
 # ----------------------------------------------------------------------------
 
-# Registers on clk, clock gates and macros left out, that capture from an
-# input port or launch to an output port, as the clocks check counts them
-proc port_register_clock_pins {} {
-    set port_cells {}
-    set inputs {}
-    foreach port [all_inputs] {
-        if {[get_full_name $port] ni {clk pclk}} {
-            lappend inputs $port
-        }
-    }
-    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-        dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
-    }
-    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
-        if {![get_property $pin is_port]} {
-            dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
-        }
-    }
-    set pins {}
-    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
-        set clocks [get_property $pin clocks]
-        if {[llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne "clk"} {
-            continue
-        }
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {[string match {ICG*} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
-            lappend pins $pin
-        }
-    }
-    if {[llength $pins] == 0} {
-        error "eco: no port registers found"
-    }
-    return $pins
-}
+source [file dirname [info script]]/port_registers.tcl
 
-# The port registers' mean arrival at SS and, for each clock driver of a port
-# register, its port registers' earliest and latest arrival
-proc port_register_spread {pins} {
-    set sum 0.0
+# The mean clock arrival at SS of all registers on clk, which sign-off's
+# clocks check measures from, and for each clock driver of a port register
+# its port registers' earliest and latest arrival
+proc port_register_spread {pins register_pins} {
     set drivers {}
     foreach pin $pins {
         set arrival [get_property $pin arrival_max_rise]
-        set sum [expr {$sum + $arrival}]
         set net [[sta::sta_to_db_pin $pin] getNet]
         set driver [[$net getFirstOutput] getInst]
         set name [$driver getName]
@@ -123,11 +86,11 @@ proc port_register_spread {pins} {
             dict set drivers $name [list $driver $arrival $arrival 1]
         }
     }
-    return [list [expr {$sum / [llength $pins]}] $drivers]
+    return [list [mean_clock_arrival $register_pins] $drivers]
 }
 
-proc report_port_spread {report label pins} {
-    lassign [port_register_spread $pins] mean drivers
+proc report_port_spread {report label pins register_pins} {
+    lassign [port_register_spread $pins $register_pins] mean drivers
     set worst 0.0
     set worst_driver ""
     set over 0
@@ -164,8 +127,9 @@ use_mode func
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts $report [format "%-28s %s ps (setup SS, hold SS, hold FF: shift, then func)" "Input slacks" [join $slacks {, }]]
 puts $report [format "%-28s %d" "Input slew and cap misses" $electrical]
-set port_pins [port_register_clock_pins]
-set port_early [report_port_spread $report "Input port registers" $port_pins]
+set register_pins [clk_register_pins]
+set port_pins [port_register_pins $register_pins]
+set port_early [report_port_spread $report "Input port registers" $port_pins $register_pins]
 
 # A routed database that meets timing, with no pin over its slew or
 # capacitance limit and no clock driver of port registers that arrives early
@@ -226,7 +190,7 @@ global_route -start_incremental
 set pads 0
 use_mode func
 for {set pass 1} {$pass <= $::env(ECO_PORT_PASSES)} {incr pass} {
-    lassign [port_register_spread $port_pins] mean drivers
+    lassign [port_register_spread $port_pins $register_pins] mean drivers
     set planned 0
     dict for {name entry} $drivers {
         lassign $entry driver low high count
@@ -263,7 +227,7 @@ for {set pass 1} {$pass <= $::env(ECO_PORT_PASSES)} {incr pass} {
         puts $report [format "pass %d  %-56s %6.1f to %6.1f ps, mean %6.1f: %d pads" \
                           $pass $name $low $high $mean $count]
     }
-    report_port_spread $report "After pass $pass" $port_pins
+    report_port_spread $report "After pass $pass" $port_pins $register_pins
     if {$planned == 0} {
         break
     }

@@ -6,11 +6,10 @@
 #
 # Sign-off's clocks check holds every register on a port path within 5% of
 # the period of the mean clock arrival at all the registers, the same mean
-# that the port budgets count from. The ECO rounds' pads balance the port
-# registers against their own mean instead, which lies later: on run r18's
-# second-round database the port registers' mean at SS was 533.1 ps and the
-# mean of all registers 519.4 ps, and 130 port registers under 11 clock
-# drivers lay more than 46.85 ps after the latter (sign-off: 56.9 ps).
+# that the port budgets count from. The ECO rounds' pads only delay early
+# drivers, so a late driver stays late: on run r18's second-round database
+# 130 port registers under 11 clock drivers lay more than 46.85 ps after
+# that mean (sign-off: 56.9 ps).
 #
 # For each clock driver (clock gate or leaf buffer) whose latest port
 # register lies more than CLOCK_VT_TARGET ps after the mean of all registers
@@ -23,6 +22,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/stage_timing.tcl
+source [file dirname [info script]]/port_registers.tcl
 
 set stage 5_6_clock_vt
 set target $::env(CLOCK_VT_TARGET)
@@ -53,46 +53,9 @@ proc worst_slacks {} {
     return $slacks
 }
 
-# Clock pins of the edge-triggered registers on clk, clock gates left out,
-# and the set of cells on port paths, as flow/eco.tcl finds them
-proc clk_register_pins {} {
-    set pins {}
-    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
-        set clocks [get_property $pin clocks]
-        if {[llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne "clk"} {
-            continue
-        }
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {[string match {ICG*} [[$inst getMaster] getName]]} {
-            continue
-        }
-        lappend pins $pin
-    }
-    return $pins
-}
-
-proc port_cells {} {
-    set cells {}
-    set inputs {}
-    foreach port [all_inputs] {
-        if {[get_full_name $port] ni {clk pclk}} {
-            lappend inputs $port
-        }
-    }
-    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-        dict set cells [get_full_name [get_cells -of_objects $pin]] 1
-    }
-    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
-        if {![get_property $pin is_port]} {
-            dict set cells [get_full_name [get_cells -of_objects $pin]] 1
-        }
-    }
-    return $cells
-}
-
 use_mode func
 set register_pins [clk_register_pins]
-set port_set [port_cells]
+set port_set [port_register_cells]
 if {[llength $register_pins] == 0 || [dict size $port_set] == 0} {
     error "eco_clock_vt: no registers or no port registers found"
 }
