@@ -1061,6 +1061,12 @@ begin
     endif;
     refFill(op.set, op.line, op.grant, op.data);
 
+    -- A fill that may split keeps both entries until its commit
+    if !holdsEngine(op) then
+      n := op.count;
+      release(op.held, n);
+    endif;
+
   case 2:
     dataUse();
     if op.mode = ALLOCATED then
@@ -1072,13 +1078,6 @@ begin
     endif;
     if op.mode = IN_PLACE & holdsEngine(op) then
       engine.partner := frames[op.set][op.way][1 - halfOf(op.line)];
-    endif;
-
-  -- A fill that may split keeps both entries until its commit
-  case 3:
-    if !holdsEngine(op) then
-      n := op.count;
-      release(op.held, n);
     endif;
 
   case 4: usage[DECOMPRESSOR] := usage[DECOMPRESSOR] + 1;
