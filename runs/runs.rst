@@ -492,6 +492,28 @@ included. The record of each run follows the table.
      - 0
      - 44,741
      - 88,741
+   * - r18 clock Vt trial 2
+     - 0bc6f77
+     - flow/eco_clock_vt.tcl of commit 6122651 outside the build, on r18's third-round database
+     - no routing (flow's own report: latest port register 58.0 to 45.9 ps after the mean of all registers, 32 cells to SLVT; not judged by sign-off)
+     - +5.2
+     - 0.0
+     - +3.7
+     - 0
+     - 0
+     - 44,741
+     - 88,770
+   * - r19
+     - 1a84956
+     - commit 1a84956 from an empty build folder, the clone moved to commit 6122651 (ECO stages) before detailed routing
+     - clock tree (flow report; the run went on past this record)
+     - -15.8
+     - -86.7
+     - +10.0
+     - not run
+     - not run
+     - 44,741
+     - 80,851
 
 Records
 =======
@@ -510,6 +532,7 @@ base's routed database is r12's, whose picture stands for it), and ``img/r14a_co
 ``img/r15p_congestion.png`` the same picture of run r15 p, and
 ``img/r16_final.png`` and ``img/r17_final.png`` the final pictures of runs
 r16 and r17, and ``img/r18_place.png`` and ``img/r18_final.png`` the placement and final pictures of run r18,
+and ``img/r19_place.png`` the placement picture of run r19,
 written by
 ``flow/picture.tcl`` and ``flow/global_route.tcl``, scaled to 600 pixels wide with ImageMagick
 (``convert final.png -resize 600x -colors 128 -strip``).

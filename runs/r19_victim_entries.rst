@@ -1,0 +1,164 @@
+====================================================================
+r19: five victim entries, and fill and WRITE streams into full sets
+====================================================================
+
+Run r19 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean
+clone of commit 1a84956 with an empty build folder, started at 15:21. The
+RTL change and the rate figures below come first, because the run was not
+finished when this record was written. Section 4 gives the stage it had
+reached.
+
+1. Streams and causes
+=====================
+
+The ``workload`` run measured fills and WRITEs only in sets with free ways
+and on lines without a compressed partner. Five streams into full sets were
+added to it (testbench of commit fcad8cc, specification section Performance
+measurement). On RTL 0bc6f77 they gave the rates below, the same at 4 and at
+8 lanes, and the run failed on all five.
+
+.. list-table:: Rates of the new streams in cycles per line (``workload``
+   run, seed 1, 4 and 8 lanes alike)
+   :header-rows: 1
+
+   * - Stream
+     - RTL 0bc6f77
+     - RTL 1a84956
+     - Seven victim entries (not adopted)
+   * - Fills that evict
+     - 3.99
+     - 2.00
+     - 2.00
+   * - Fills that pair
+     - 4.00
+     - 2.99
+     - 2.00
+   * - Fills beside a partner that cannot pair
+     - 4.00
+     - 2.99
+     - 2.00
+   * - Fills in place beside a partner
+     - 10.00
+     - 10.00
+     - 10.00
+   * - WRITE hits beside a partner
+     - 10.00
+     - 10.00
+     - 10.00
+
+The figures for RTL 0bc6f77 come from ``make sim`` and ``make sim-lanes8``
+with the testbench of commit fcad8cc on that RTL, in which the other 11 runs
+passed. Those for RTL 1a84956 come from Verilator builds of commit fcad8cc at
+both lane counts, in which the other 11 runs passed too. The last column is
+a copy of that tree with ``VICTIM_DEPTH`` = 7, at 4 lanes only.
+
+Three causes were read from the issue cycles of the streams:
+
+* Fills that evict. A fill reserved two victim entries at issue, returned the
+  unused one at ``@3`` and pushed its victim at ``@5``, which left at
+  ``@6``. The entry count is a register, so that transfer was seen at
+  ``@7``. A fill about to issue two cycles after the one before found four
+  entries taken and issued only two cycles later again.
+* Fills that may still pair. The fit is known only at ``@8``, because
+  compressor stage 1 is shared by fills and WRITEs at the same offsets, so
+  such a fill pushes its allocation way's line as a tentative victim at
+  ``@5`` and keeps the entry until the line has left the queue at ``@10``.
+* Fills and WRITEs beside a compressed partner claim the split engine at S2
+  and hold it, with both their victim entries, to the commit at ``@9``. No
+  other fill or WRITE issues in between.
+
+2. Change
+=========
+
+The victim queue has five entries, three of them in the ring behind the two
+port slots, and a fill returns the entries that its victim frame leaves
+unused at S2, in the same late select as a WRITE's release (RTL commit
+1a84956). A fill about to issue in a stream of fills that evict one line
+each now finds three entries taken (the victim at the port, one entry
+reserved for the next push and one kept by the fill issued two cycles
+before), so it finds its two free.
+
+The scan netlist's cell area grows from 10,610.6 to 10,869.0 um2, which is a
+starting utilization of 56.36% in the frozen outline against 56% with 0.5%
+allowed either side (``make floorplan_checks THREADS=4`` on commit 1a84956,
+15 of the 15 items it judges passed; run r19's floorplan gave the same
+figure). The 12 runs of ``make sim`` and ``make sim-lanes8`` pass but for
+the ``workload`` run, whose four remaining misses are listed in
+``signoff/pending``. The pipeline model was changed to release a fill's
+unused entries at S2 as well, and ``make model`` finds no error at one and
+two sets.
+
+Sign-off's coverage and mutation checks need every bench run to pass, so on
+this tree they stop at the ``workload`` run and measure nothing
+(``signoff run --only lock,design,bench,mutants,coverage`` ended SIGNOFF
+PARTIAL with bench, coverage and mutants open). The same checks on a copy
+whose ``workload`` run allows 10 cycles per line gave 100% of lines (990 of
+990), 100% of branches (393 of 393), 90% of mutants (27 of 30) and 85% of
+control mutants (17 of 20). Survivors 3, 18 and 28 are those of RTL 0bc6f77.
+Survivors 91 and 92 change the dropped flag of a ring entry in the
+victim-queue compare, and 96 inverts the free-entry outcome chosen after a
+pop.
+
+3. What was not mended
+======================
+
+The pairing streams and the streams beside a partner miss the rate. Three
+ways to mend them were worked through, and each was rejected on area or on
+the rate of another order:
+
+* Seven victim entries. A copy of the tree with ``VICTIM_DEPTH`` = 7
+  brought both pairing streams to 2.00 and left the streams beside a
+  partner at 10.00 (table above). Its scan netlist's cell area is
+  11,452.1 um2, a starting utilization of 57.67%, against at most
+  56.5% (``make floorplan_checks THREADS=2`` on the copy).
+* A fit known before ``@8``. A fill's line is known at issue, but compressor
+  stage 1 takes two cycles of every fill and WRITE at 4 lanes and is full in
+  a stream issued every second cycle. A fill that used it at an offset
+  ``a`` other than the WRITE's ``@6`` meets a WRITE issued ``6 - a`` cycles
+  before it, an order that then issues more slowly. A second fit check for
+  fills alone needs the subtractors of every encoding over a whole line,
+  which is about the size of stage 1.
+* Claims that overlap. If a second fill or WRITE beside a partner issued
+  under a claim, it would overwrite the grown line (512 bits, loaded at
+  ``@7``) and the partner image (256 bits, loaded at ``@4``) that the first
+  one's split needs after its commit. In a stream issued every second cycle
+  up to five claims are in flight, each needing its own copies, and twelve
+  victim entries (specification, section Queues and credits).
+
+4. Layout
+=========
+
+.. list-table:: Flow reports of run r19 (func, setup at SS, hold at FF, ps)
+   :header-rows: 1
+
+   * - Stage
+     - WNS
+     - TNS
+     - Hold FF
+     - r18, WNS / hold FF
+   * - Placement
+     - -6.8
+     - -89.7
+     - -5.6
+     - -2.5 / -4.2
+   * - Clock tree
+     - -15.8
+     - -86.7
+     - +10.0
+     - -0.4 / +10.0
+
+Placement holds 80,851 cells with taps, 12,113.0 um2 and 59.14% of the core
+(r18: 80,059, 11,868.0 um2, 58.60%). Global routing had started when this
+record was written.
+
+The clone was moved to commit 6122651 during global routing, and ``make``
+was started again as detailed routing began, so that every stage from
+there on runs with that commit's makefiles. Its ECO stages pad the clock drivers of early
+port registers against the mean clock arrival of all registers, the mean
+that sign-off's clocks check measures from, and not against the port
+registers' own mean, which lay 13.7 ps later on run r18's second-round
+database. The clock Vt stage (``CLOCK_VT=1``, now the default) follows the
+last ECO round. Run outside the build on run r18's third-round database with
+that commit's script, it took the latest port register from 58.0 to 45.9 ps
+after the mean with 32 cells to SLVT, setup and hold unchanged, where
+sign-off allows 46.85 ps.

@@ -8,27 +8,34 @@ at one 64-byte line per cycle. The bank is built flat on ASAP7 for
 1.067 GHz at the slow corner, on eight 256x128 data macros and two 64x256
 tag macros. The specification is in `doc/`.
 
-The RTL of commit 0bc6f77 gives fills and WRITEs one slot shape, so that
-they issue once every two cycles in any order (specification, section Fill
-and write rate). Run r18 lays it out from an empty build folder through three
-ECO rounds (`runs/r18_any_order.rst`), and its closing sign-off run ended
-**SIGNOFF FAIL: the bank is not signed off**. Setup, hold, DRC, LVS,
-routing, power and IR drop pass on it; open are one data pin and one clock
-pin over their slew limits, the output `rsp_hit` without a port buffer, and
-the port registers' distance from the mean clock arrival. `signoff/pending` lists each of these misses with its figure (8 rows), so
-the same layout would now end SIGNOFF OPEN. The figures below come from run
-r18: the flow of commit 19a8682 on RTL 0bc6f77 (synthesis to the second ECO
-round built from commit 482ae45, whose flow files are the same).
+**The bank is not signed off.** The current RTL (commit 1a84956) issues
+fills and WRITEs once every two cycles in any order when they have no
+compressed partner, and fills that evict a line at the same rate, with five
+victim entries (specification, section Fill and write rate). Fills that
+pair and fills beside a line they could pair with issue once every 2.99
+cycles, and fills in place and WRITE hits beside a compressed partner once
+every 10 cycles, so the fill and write rate is missed
+(`runs/r19_victim_entries.rst`). Run r19 lays this RTL out from an empty
+build folder and had reached global routing when these figures were
+committed. The layout figures below are still those of run r18, the flow of
+commit 19a8682 on RTL 0bc6f77 (`runs/r18_any_order.rst`), whose closing
+sign-off run ended **SIGNOFF FAIL**. Setup, hold, DRC, LVS, routing, power
+and IR drop passed on it; one data pin and one clock pin over their slew
+limits, the output `rsp_hit` without a port buffer and the port registers'
+distance from the mean clock arrival were open. `signoff/pending` lists
+those eight misses of run r18 and the rate misses (the `workload` run, two
+sign-off goals, and the coverage and mutation checks, which stop at the
+failing run), each with its figure.
 
 | Target | Specification | Result | Status | Run and commit |
 |---|---|---|---|---|
 | Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | +5.2 ps at sign-off (flow report +5.2 ps, TNS 0) | met | r18, commit 19a8682 (RTL 0bc6f77) |
 | Hold | >= 0 in both modes at every corner | +3.7 ps, the worst of every corner in both modes, at FF (sign-off) | met | r18, commit 19a8682 |
-| Fill and write rate | at most 2 cycles per line for fills, WRITEs, and both together in any order | 2.00, 2.00 and 2.00, the last the worst of strict alternation, WRITE, fill, fill, WRITE, WRITE, fill and a random order, at 4 and 8 lanes | met in simulation; the sign-off bench reads 2 | `workload` run, testbench of commit 7d89b20 on RTL 0bc6f77 at both lane counts; sign-off of r18 |
-| Hit latency and throughput | at most 7 cycles; 64 bytes per cycle (68.3 GB/s) | 7 cycles; 64 bytes per cycle | met in simulation | the same runs |
-| Coverage | 90% of lines and branches | 100% (988 of 988) and 100% (394 of 394) | met | `.ci/run` on the tree of commit 7d89b20; sign-off of r18 |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30) and 100% (20 of 20); survivors 3, 18 and 28 argued to change nothing at the ports (design review, section Mutation survivors) | met | sign-off of r18 |
-| Outline | 1.25 times as tall as wide, 56% at start; die at most 45,800 um2 | core 189.162 x 236.520 um, die 45,768 um2, 55.79% at start | met | r18 floorplan, commit 482ae45 |
+| Fill and write rate | at most 2 cycles per line for fills, WRITEs, and both together in any order, in full sets as well, with fills that evict or pair and fills and WRITEs beside a compressed partner | fills 10.00 (fills in place beside a partner; fills that pair 2.99; fills that evict and the other fill streams 2.00), WRITEs 10.00 (WRITE hits beside a partner; the other two 2.00), mixes 2.00, at 4 and 8 lanes | **missed** | `workload` run of `make sim` and `make sim-lanes8`, testbench of commit fcad8cc on RTL 1a84956 |
+| Hit latency and throughput | at most 7 cycles; 64 bytes per cycle (68.3 GB/s) | 7 cycles; 64 bytes per cycle | met in simulation | the same runs; sign-off of r18 on RTL 0bc6f77 |
+| Coverage | 90% of lines and branches | not measured on RTL 1a84956, because the check stops at the failing `workload` run; on a copy whose `workload` run allows 10 cycles per line, 100% (990 of 990) and 100% (393 of 393) | **open** | `signoff run --only bench,mutants,coverage` on that copy (RTL 1a84956, testbench fcad8cc); r18 sign-off on RTL 0bc6f77: 100% and 100% |
+| Mutants | 85% of 30, 70% of 20 in control | not measured on RTL 1a84956, for the same reason; on the same copy 90% (27 of 30) and 85% (17 of 20), survivors 3, 18 and 28 as on RTL 0bc6f77 (design review, section Mutation survivors) and 91, 92 and 96 in the victim queue | **open** | the same run; r18 sign-off on RTL 0bc6f77: 90% and 100% |
+| Outline | 1.25 times as tall as wide, 56% at start; die at most 45,800 um2 | core 189.162 x 236.520 um, die 45,768 um2, 56.36% at start | met | r19 floorplan, commit 1a84956 |
 | Placed cells | about 48,000 (estimate); plan 78,451 placed, 92,360 routed | 63,665 synthesized, 80,059 placed, 88,770 routed (taps, no fill) | within the plan's margins | r18 |
 | Global routing | zero overflow | zero after 11 extra iterations | met | r18, commit 482ae45 |
 | Slew | at most 320 ps on data pins | one pin over: `place15467/A`, 386.5 ps at SS | **open** | r18 sign-off, check electrical |
@@ -48,23 +55,37 @@ met setup.
 
 ## Status
 
-Closed on the current RTL:
-- fills and WRITEs issue once every two cycles in any order, at 4 and 8
-  lanes; the `workload` run measures four mixes and fails above two cycles
-  per line (on RTL 04af4d2 the new mixes gave 2.33, 2.33 and 2.71);
-- the starting utilization, 55.79% against 56% +/- 0.5% in the frozen
-  outline (the scan netlist's cell area is 10,610.6 um2, against 11,233 on
-  RTL 04af4d2), so `signoff/pending` holds no utilization row;
+Closed on the current RTL (commit 1a84956):
+- fills and WRITEs without a compressed partner issue once every two cycles
+  in any order, and fills that evict one line each at the same rate, at 4
+  and 8 lanes (on RTL 0bc6f77 fills that evict gave 3.99 cycles per line);
+- the starting utilization, 56.36% against 56% +/- 0.5% in the frozen
+  outline (the scan netlist's cell area is 10,869.0 um2, against 10,610.6 on
+  RTL 0bc6f77), so `signoff/pending` holds no utilization row;
 - the pipeline model's slot-table check covers every order of fills and
   WRITEs issued two cycles apart and was seen to fail on the old table;
   `make model` finds no error at one and two sets, and `make model-faults`
   reports all 14 seeded faults;
-- on run r18's layout: setup and hold at every corner in both modes, DRC,
+- on run r18's layout (RTL 0bc6f77): setup and hold at every corner in both modes, DRC,
   LVS, routing, power, IR drop, gate simulation, equivalence, the bench,
   coverage, mutants and the project's own checks (`runs/r18_any_order.rst`,
   section Sign-off).
 
 Open:
+- the fill and write rate in four streams of the `workload` run: fills that
+  pair and fills beside a partner that cannot pair at 2.99 cycles per line,
+  fills in place and WRITE hits beside a compressed partner at 10.00,
+  against 2. A fill learns its fit only at `@8`, so such fills keep their
+  tentative victim entries, and such claims the split engine, past the two
+  cycles. Seven victim entries would bring the pairing streams to 2.00, and
+  overlapping claims would need a copy of the grown line and the partner
+  image for each claim, neither of which the outline holds at 56%
+  (`runs/r19_victim_entries.rst`, section 3);
+- run r19, the layout of RTL 1a84956, which had reached global routing when
+  this README was written; every layout figure above is of run r18. Its
+  sign-off will run gate simulation and the seeded faults, which need the
+  `workload` run to pass on the bank without a fault, and were not run on
+  this RTL;
 - the pin `place15467/A` (net `expand_line[324]`, an INVx2 driving two
   buffers) at 386.5 ps against the 320 ps slew limit at SS; the third ECO
   round's slew repair left it, and why was not found;
@@ -74,12 +95,15 @@ Open:
   `u_pipeline.g_line_slot[0].slot_enable[8]`, at 60.17 ps against 60 ps at
   TT; neither cause was read before these figures were committed;
 - the port registers' distance from the mean clock arrival of all
-  registers (55.9 ps at SS against 46.85); the ECO stage's pads balance the port registers
-  against their own mean, which lies about 14 ps later than sign-off's, and
-  11 clock drivers were late before any pad. `flow/eco_clock_vt.tcl`
-  (`CLOCK_VT=1`, off) swaps those drivers to SLVT without routing and took
-  the flow's figure from 59.0 to 46.8 ps on the second round's database,
-  outside the build; no sign-off run has judged it;
+  registers (55.9 ps at SS against 46.85 in run r18). In run r18 the ECO
+  stage's pads balanced the port registers against their own mean, about
+  14 ps later than sign-off's, and 11 clock drivers were late before any
+  pad. The pads now take the mean of all registers, and
+  `flow/eco_clock_vt.tcl` (`CLOCK_VT=1`, now the default) swaps late
+  drivers to SLVT without routing. Run on run r18's third-round database
+  outside the build, it took the flow's figure from 58.0 to 45.9 ps with 32
+  cells, setup and hold unchanged; run r19 is the first whose sign-off will
+  judge it;
 - `doc/integration.rst` and its figures are of run r17's layout (RTL
   04af4d2), and no release is declared on run r18;
 - the ECO stage needed three rounds in r18; the first two repaired setup to
@@ -88,9 +112,6 @@ Open:
 
 Weaknesses under which no check fails, so they stand here and not in
 `signoff/pending`:
-- a fill that may still pair holds its two victim entries to its commit at
-  `@9` when its allocation way holds lines, so streams of such fills issue
-  more slowly than before, and no run measures them;
 - read hits issued 7 or 9 cycles after a fill or WRITE wait one cycle, and
   no run times them;
 - the `model_cases` limits set for the new timing (flush steps within 33
@@ -124,10 +145,11 @@ Weaknesses under which no check fails, so they stand here and not in
 - a register access that reaches the core in the first cycle after `rst_n`
   rises completes one core cycle later than before the reset copies (the
   specification's Resets section);
-- the ECO stage and `flow/eco_clock_vt.tcl` find port registers as
-  `flow/clock_judge.tcl` does, each with a copy of its code, and counts unrouted nets as `flow/detail_route.tcl`
-  does; moving the shared code into `flow/common.tcl` would make every
-  stage run again, and was left;
+- the ECO stages find port registers with `flow/port_registers.tcl`, and
+  `flow/clock_judge.tcl` keeps its own copy of that search; the ECO stage
+  also counts unrouted nets as `flow/detail_route.tcl` does. Moving either
+  into a shared file would make the clock-tree and routing stages of run
+  r19 run again, and was left;
 - the judge's TT figures at global routing read the SS estimate file (the
   kit gives one wire RC for every corner).
 - `flow/eco_sizing.tcl` runs `flow/eco.tcl` unchanged, with `repair_timing`
@@ -233,7 +255,7 @@ Other targets:
 | `make unit-size` | cells by unit from a synthesis that keeps the hierarchy |
 | `make stitch`, `cts`, `global_route`, `route`, `finish` | scan chains, clock trees, routing, final database and GDS |
 | `make eco`, `eco2`, `eco3` | the ECO stage on the routed database (`flow/eco.tcl`): pad buffers ahead of the clock drivers of early port registers, setup and hold repair on the extracted parasitics, then detailed routing of the whole block again on the kept guides; `eco2` is a second round on the first round's database; `eco3` is a third round on the second's (`flow/eco_sizing.tcl`), whose setup repair only swaps Vt and sizes cells up, with the hold cells barred, and which then mends the pins over their slew or capacitance limit ahead of the hold repair. A round passes the database through when nothing is left to repair. `make finish` reads the third round's database (`ECO_ROUNDS=3`, the default; 0 reads the routed database, 1 and 2 the first and second round's). The former stage of runs r13 and r14 is `flow/retired/eco_reroute_r14.tcl`, outside the build; it runs from a checkout of commit 1238997 |
-| `make clock_vt` | with `CLOCK_VT=1`, SLVT cells for the clock drivers of port registers that lie more than `CLOCK_VT_TARGET` ps after the mean clock arrival of all registers at SS, and for the single-load buffers above them, on the last ECO round's database, without routing (`flow/eco_clock_vt.tcl`); `make finish` then reads its database. Off by default: no sign-off run has judged it |
+| `make clock_vt` | with `CLOCK_VT=1`, SLVT cells for the clock drivers of port registers that lie more than `CLOCK_VT_TARGET` ps after the mean clock arrival of all registers at SS, and for the single-load buffers above them, on the last ECO round's database, without routing (`flow/eco_clock_vt.tcl`); `make finish` then reads its database. On by default; `CLOCK_VT=0` makes `make finish` read the last ECO round's database |
 | `make views` | hand-off views in `build/views/` (table below) |
 | `make checks`, `checks_bad` | the project's own checks, and each on a broken input, where it must fail |
 
