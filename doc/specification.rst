@@ -923,9 +923,9 @@ going to set ``i mod 64``. The first repeats WRITE, fill, fill, the second
 WRITE, WRITE, fill, and the third follows a random order drawn from a fixed
 seed.
 
-The other five run in full sets, operation ``k`` going to set ``k mod 64``,
-each from an idle bank whose lines are all in state E. Compressible lines
-there are eight equal 64-bit words.
+The other five, listed below, run in full sets, operation ``k`` going to
+set ``k mod 64``, each from an idle bank whose lines are all in state E.
+Compressible lines there are eight equal 64-bit words.
 
 .. list-table::
    :header-rows: 1
