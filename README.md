@@ -56,9 +56,9 @@ met setup.
 ## Status
 
 Closed on the current RTL (commit 1a84956):
-- fills and WRITEs without a compressed partner issue once every two cycles
-  in any order, and fills that evict one line each at the same rate, at 4
-  and 8 lanes (on RTL 0bc6f77 fills that evict gave 3.99 cycles per line);
+- the stream of fills that evict one line each, at 2.00 cycles per line at
+  4 and 8 lanes (3.99 on RTL 0bc6f77); the fill and write rate as a whole
+  stays open, below;
 - the starting utilization, 56.36% against 56% +/- 0.5% in the frozen
   outline (the scan netlist's cell area is 10,869.0 um2, against 10,610.6 on
   RTL 0bc6f77), so `signoff/pending` holds no utilization row;
