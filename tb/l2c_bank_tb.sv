@@ -2747,6 +2747,9 @@ module l2c_bank_tb;
     for (int delay = 0; delay < 10; delay++)
       victim_room_after_transfer(8 + 3 * delay, delay);
 
+    victims_in_ring(52);
+    victim_room_after_one_transfer(56);
+
     // long low and high stretches of both ready inputs under random traffic
     traffic_first_set = 0;
     traffic_sets      = 8;
@@ -2841,6 +2844,102 @@ module l2c_bank_tb;
       scenario(victim_count == seen + 1, "one victim transfer per pulse");
       wait_cycles((pulse == 0) ? 16 : release_delay);
     end
+    victim_hold_low = 1'b0;
+    drain();
+  endtask
+
+  // With victim_ready low, victims behind the two port slots wait in the
+  // ring. A line whose tentative victim was dropped there is still a plain
+  // hit, and a READ of a line whose victim waits there is not answered.
+  task automatic victims_in_ring(int first_set);
+    int          partner_way;
+    int          way;
+    int          seen;
+    logic [29:0] dropped [2];
+
+    for (int i = 0; i < 4; i++)
+      fill_pairs(first_set + i, 10, 8, ST_E);
+    drain();
+
+    // partner left alone and made most recent, so the allocation way differs
+    request(OP_INVALIDATE, model.line_address(10, first_set + 1, 1));
+    read(model.line_address(10, first_set + 1, 0));
+    drain();
+    partner_way = model.m_find(model.line_address(10, first_set + 1, 0));
+    way         = model.m_choose(first_set + 1, model.m_enabled());
+    scenario(way != partner_way && model.m_lines_in(first_set + 1) == 15 &&
+             model.m_state[first_set + 1][way][0] != ST_I && model.m_state[first_set + 1][way][1] != ST_I,
+             "allocation way of the pairing fill holds a pair");
+    dropped[0] = model.way_line(first_set + 1, way, 0);
+    dropped[1] = model.way_line(first_set + 1, way, 1);
+
+    // a pair fills both port slots, then the pairing fill drops its victims
+    seen = victim_count;
+    victim_hold_low = 1'b1;
+    fill(model.line_address(30, first_set, 0), ST_E, model.make_line(RAW));
+    fill(model.line_address(10, first_set + 1, 1), ST_E, model.compressible_line());
+    wait_accepted();
+    wait_cycles(30);
+    scenario(model.victim_expected.size() == 2 && victim_count == seen &&
+             model.m_find(model.line_address(10, first_set + 1, 1)) == partner_way,
+             "a pair waits at the port and the fill pairs");
+
+    restart_measure();
+    measure_hits = 1'b1;
+    read(dropped[0]);
+    read(dropped[1]);
+    wait_cycles(40);
+    measure_hits = 1'b0;
+    check_latency("read hits on lines whose tentative victims were dropped in the ring", 2);
+    victim_hold_low = 1'b0;
+    drain();
+
+    // two pairs evicted: the second waits in the ring
+    victim_hold_low = 1'b1;
+    fill(model.line_address(30, first_set + 2, 0), ST_E, model.make_line(RAW));
+    fill(model.line_address(30, first_set + 3, 0), ST_E, model.make_line(RAW));
+    wait_accepted();
+    wait_cycles(30);
+    scenario(model.victim_expected.size() == 4, "four victims wait in the victim queue");
+    read(model.victim_expected[2].addr);
+    read(model.victim_expected[3].addr);
+    wait_cycles(60);
+    if (model.rsp_expected.size() != 2)
+      fail("a READ was answered while its line waited in the victim queue behind the port slots");
+    victim_hold_low = 1'b0;
+    drain();
+  endtask
+
+  // Five victims fill the queue with victim_ready low, and a fill that
+  // evicts a pair waits. One transfer leaves a single entry free, so the
+  // fill must go on waiting. Every victim must leave once, in order.
+  task automatic victim_room_after_one_transfer(int first_set);
+    int seen;
+
+    for (int t = 0; t < WAYS; t++)
+      fill(model.line_address(10 + t, first_set, 0), ST_E, model.make_line(RAW));
+    for (int i = 1; i < 4; i++)
+      fill_pairs(first_set + i, 10, 8, ST_M);
+    drain();
+
+    // a pair, a single line and a pair
+    seen = victim_count;
+    victim_hold_low = 1'b1;
+    fill(model.line_address(50, first_set + 1, 0), ST_E, model.make_line(RAW));
+    fill(model.line_address(50, first_set, 0), ST_E, model.make_line(RAW));
+    fill(model.line_address(50, first_set + 2, 0), ST_E, model.make_line(RAW));
+    wait_accepted();
+    wait_cycles(30);
+    fill(model.line_address(50, first_set + 3, 0), ST_E, model.make_line(RAW));
+    wait_accepted();
+    wait_cycles(30);
+    scenario(model.victim_expected.size() == 7 && victim_count == seen, "five victims queued and a pair behind them");
+
+    victim_hold_low = 1'b0;
+    wait_cycles(1);
+    victim_hold_low = 1'b1;
+    scenario(victim_count == seen + 1, "one victim transfer");
+    wait_cycles(30);
     victim_hold_low = 1'b0;
     drain();
   endtask
