@@ -103,6 +103,14 @@ module l2c_victim_queue
     assign room_reserve[k] = total <= 3'(VICTIM_DEPTH - 4);
   end
 
+  // Reservations after the cycle, for k / 3 taking a pair and k % 3 entries
+  // returned by the lookup
+  logic [2:0] reserved_after [6];
+
+  for (genvar k = 0; k < 6; k++) begin : g_reserved
+    assign reserved_after[k] = reserved_early - 3'(k % 3) + 3'(2 * (k / 3));
+  end
+
   // Both outcomes of the pop are registered and the registered pop picks one,
   // so victim_ready does not pass through the room selects
   always_ff @(posedge clk) begin
@@ -114,7 +122,7 @@ module l2c_victim_queue
       free_popped <= 1'b0;
     end else begin
       count       <= held_early - 3'(pop);
-      reserved    <= reserved_early - 3'(release_lookup) + (reserve ? 3'd2 : 3'd0);
+      reserved    <= reserve ? reserved_after[3'd3 + 3'(release_lookup)] : reserved_after[3'(release_lookup)];
       popped      <= pop;
       free_kept   <= reserve ? room_reserve[{release_lookup, 1'b0}] : room_plain[{release_lookup, 1'b0}];
       free_popped <= reserve ? room_reserve[{release_lookup, 1'b1}] : room_plain[{release_lookup, 1'b1}];
