@@ -752,10 +752,11 @@ An operation issues only when all of the following hold:
 * Its line is not in the victim queue, by a compare of all 30 address bits.
 * For a WRITE, fill or flush step, two victim-queue entries are free, that is
   the entries minus those occupied and those reserved is at least 2. At S2 a
-  WRITE releases both and a fill the ones that the valid lines of its victim
-  frame leave unused. A WRITE or fill that claims the split engine instead
-  keeps both and releases them at its commit if it does not split. A flush
-  step releases its unused ones at ``@3``. Entries of tentative victims that
+  WRITE releases both, and a fill releases one when no enabled way of its
+  set holds two lines. A fill releases the rest of those that its victim
+  frame leaves unused at ``@3``. A WRITE or fill that claims the split engine
+  instead keeps both and releases them at its commit if it does not split. A
+  flush step releases its unused ones at ``@3``. Entries of tentative victims that
   are dropped are freed as they leave the queue. A split uses the entries of
   the operation that started it and releases the unused ones at its own
   ``@3``.
@@ -810,7 +811,7 @@ Fills that evict one line, and fills and WRITEs without a compressed partner,
 reach the limit with the five victim entries of section 7. The streams of
 section 6.7 give the rates below, at 4 and 8 lanes alike, from the
 ``workload`` run of ``make sim`` and ``make sim-lanes8`` on the RTL of commit
-1a84956.
+f1d3bba.
 
 .. list-table::
    :header-rows: 1
@@ -825,14 +826,20 @@ section 6.7 give the rates below, at 4 and 8 lanes alike, from the
    * - Fills that evict
      - 2.00
      - 2
-   * - Fills that pair, and fills beside a partner that cannot pair
+   * - Fills that pair
+     - 3.47
+     - 2
+   * - Fills beside a partner that cannot pair
      - 2.99
      - 2
    * - Fills in place and WRITE hits beside a partner
      - 10.00
      - 2
 
-The last two rows miss the rate. A fill learns its fit at ``@8`` because
+The last three rows miss the rate. Fills that pair are slower than those
+that cannot, because once the first 64 have paired every set holds a way
+with two lines, and the fills of the second 64 then keep both entries to
+``@3`` (section 7). A fill learns its fit at ``@8`` because
 compressor stage 1 is shared by fills and WRITEs at the same offsets, and
 the victim data and the split engine's partner image and grown line have to
 be kept until that fit is known. Keeping them for every fill or WRITE in
@@ -1063,17 +1070,24 @@ outstanding responses when ``rsp_ready`` stays low, and no response waits
 inside the pipeline.
 
 The victim queue has five entries. An operation that can evict reserves two
-entries at issue, because the frame it empties can hold a pair, and a fill
-that evicts one line releases the other at S2. Its victim is pushed at ``@5``
-and can leave at ``@6``, and the entry count, which is a register, sees that
-transfer one cycle later. In a stream of fills that each evict one line,
-issued every second cycle to distinct sets, a fill about to issue at cycle
-``t`` therefore finds three entries taken: the victim of the fill issued at
-``t-6`` at the port, the entry reserved by the fill of ``t-4`` for its push at
-``t+1``, and the one kept by the fill of ``t-2``. With five entries it finds
-its two free, and with four it would issue only every fourth cycle. Each fill
-brings in one line, and over time no more lines can leave than come in, which
-is at most one every two cycles and half the victim port's rate.
+entries at issue, because the frame it empties can hold a pair. A fill
+releases one of them at S2 when no enabled way of its set holds two lines,
+because its victim frame then holds one line at most, and the rest at
+``@3``. The condition reads only the tag words and the way-disable mask, and
+not the pseudo-LRU choice, which comes too late in S2. A fill's victim is
+pushed at ``@5`` and can leave at ``@6``, and the entry count, which is a
+register, sees that transfer one cycle later.
+
+In a stream of fills issued every second cycle to distinct sets whose ways
+each hold one line, a fill about to issue at cycle ``t`` therefore finds
+three entries taken: the victim of the fill issued at ``t-6`` at the port,
+the entry reserved by the fill of ``t-4`` for its push at ``t+1``, and the
+one kept by the fill of ``t-2``. With five entries it finds its two free,
+and with four it would issue only every fourth cycle. Each fill brings in
+one line, and over time no more lines can leave than come in, which is at
+most one every two cycles and half the victim port's rate. A fill into a
+set where an enabled way holds two lines keeps both entries to ``@3``, and
+a stream of such fills issues more slowly.
 
 Five entries do not cover two other kinds of stream issued every second
 cycle. A fill that may still pair keeps one entry for each line of its
@@ -1732,10 +1746,10 @@ the width is the square root of 44,725 / 1.25, or 189.2 um. On the site and
 row grid the core is 189.162 x 236.520 um, which is 44,740.6 um2 and 55.98%.
 
 The core is fixed since then, and the RTL is held to the starting utilization
-of 56% with 0.5% either side. With the RTL of commit 1a84956 the cell area
-after the swap is 10,869.0 um2, which is 56.36% (run r19). The fifth victim
-entry of 543 bits, with its release at S2, took 0.57% of it, so the 0.14%
-left holds no further line of storage.
+of 56% with 0.5% either side. With the RTL of commit f1d3bba the cell area
+after the swap is 10,902.1 um2, which is 56.44% (run r19 b). The fifth
+victim entry of 543 bits, with its release at S2, took 0.65% of it, so the
+0.06% left holds no further line of storage.
 
 Timing budgets
 --------------
@@ -2362,3 +2376,9 @@ record name that reason. The changes since the freeze are listed below.
      - Five victim entries, and a fill releases the entries that its victim
        frame leaves unused at S2. Reason: the ``workload`` run's stream of
        fills that evict one line each issued once every four cycles.
+   * - f1d3bba
+     - A fill releases one victim entry at S2 only when no enabled way of its
+       set holds two lines, and the rest at ``@3``. Reason: run r19 missed
+       setup by 46.5 ps after the repair at global routing, from the
+       way-disable mask through the pseudo-LRU choice and the exact S2 count
+       to the victim queue's reservation count.
