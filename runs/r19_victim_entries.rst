@@ -3,10 +3,12 @@ r19: five victim entries, and fill and WRITE streams into full sets
 ====================================================================
 
 Run r19 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean
-clone of commit 1a84956 with an empty build folder, started at 15:21. The
-RTL change and the rate figures below come first, because the run was not
-finished when this record was written. Section 4 gives the stage it had
-reached.
+clone of commit 1a84956 with an empty build folder, started at 15:21 and
+stopped in its global routing at 18:05. Run r19 b is the same command in a
+clean clone of commit f1d3bba, whose RTL mends the path that r19's global
+routing showed, started at 18:09 with an empty build folder. The RTL
+changes and the rate figures come first, because run r19 b was not finished
+when this record was written. Section 4 gives the stage it had reached.
 
 1. Streams and causes
 =====================
@@ -24,20 +26,25 @@ measurement). On RTL 0bc6f77 they gave the rates below, the same at 4 and at
    * - Stream
      - RTL 0bc6f77
      - RTL 1a84956
-     - Seven victim entries (not adopted)
+     - RTL 1a84956 with seven victim entries (not adopted)
+     - RTL f1d3bba
    * - Fills that evict
      - 3.99
+     - 2.00
      - 2.00
      - 2.00
    * - Fills that pair
      - 4.00
      - 2.99
      - 2.00
+     - 3.47
    * - Fills beside a partner that cannot pair
      - 4.00
      - 2.99
      - 2.00
+     - 2.99
    * - Fills in place beside a partner
+     - 10.00
      - 10.00
      - 10.00
      - 10.00
@@ -45,12 +52,15 @@ measurement). On RTL 0bc6f77 they gave the rates below, the same at 4 and at
      - 10.00
      - 10.00
      - 10.00
+     - 10.00
 
 The figures for RTL 0bc6f77 come from ``make sim`` and ``make sim-lanes8``
 with the testbench of commit fcad8cc on that RTL, in which the other 11 runs
 passed. Those for RTL 1a84956 come from Verilator builds of commit fcad8cc at
-both lane counts, in which the other 11 runs passed too. The last column is
-a copy of that tree with ``VICTIM_DEPTH`` = 7, at 4 lanes only.
+both lane counts, in which the other 11 runs passed too. The fourth column is
+a copy of that tree with ``VICTIM_DEPTH`` = 7, at 4 lanes only. The last
+comes from Verilator builds of commit f1d3bba (testbench of commit 3737beb)
+at both lane counts, in which the other 11 runs pass.
 
 Three causes were read from the issue cycles of the streams:
 
@@ -82,22 +92,59 @@ The scan netlist's cell area grows from 10,610.6 to 10,869.0 um2, which is a
 starting utilization of 56.36% in the frozen outline against 56% with 0.5%
 allowed either side (``make floorplan_checks THREADS=4`` on commit 1a84956,
 15 of the 15 items it judges passed; run r19's floorplan gave the same
-figure). The 12 runs of ``make sim`` and ``make sim-lanes8`` pass but for
-the ``workload`` run, whose four remaining misses are listed in
-``signoff/pending``. The pipeline model was changed to release a fill's
-unused entries at S2 as well, and ``make model`` finds no error at one and
-two sets.
+figure).
+
+Run r19's global routing showed the cost of the exact count at S2. Its worst
+path before repair, at -108.9 ps, ran from the way-disable mask through the
+pseudo-LRU choice of the victim way, the valid lines of that way and five
+gates of arithmetic behind the late release, to the victim queue's
+reservation count. The repair left it at -46.5 ps, with 27 endpoints still
+failing, the other worst ones on the same cone (the reservation outcome
+``free_kept`` at -103.1 ps before repair):
+
+.. code-block:: text
+
+   Startpoint: u_regs.way_disable[5]$_SDFFE_PN0P_
+   Endpoint: u_victim_queue.reserved[2]$_SDFF_PN0_
+     ...  1202.0 ^ _058898_/Y (AOI22x1_ASAP7_75t_SL)
+     ...  1446.0 ^ u_victim_queue.reserved[2]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
+                            -108.9   slack (VIOLATED)
+       final |  ... |  -46.542 |   -58239.8 |     -395.5 |     27 | u_victim_queue.reserved\[2\]$_SDFF_PN0_/D
+
+RTL commit f1d3bba takes the count off that path. A fill returns one entry
+at S2 when no enabled way of its set holds two lines, a condition of the tag
+words and the mask alone, and the rest at ``@3``, and the victim queue
+selects its next reservation count among six precomputed values. Run r19 was
+stopped and r19 b started on that commit. The price is the pairing stream,
+3.47 instead of 2.99 cycles per line, because once its first 64 fills have
+paired every set holds a way with two lines. The scan netlist's cell area is
+10,902.1 um2, 56.44% at start (run r19 b's floorplan).
+
+The 12 runs of ``make sim`` and ``make sim-lanes8`` pass but for the
+``workload`` run, whose four remaining misses are listed in
+``signoff/pending``. The pipeline model releases a fill's entries as the RTL
+does, and ``make model`` finds no error at one and two sets.
 
 Sign-off's coverage and mutation checks need every bench run to pass, so on
 this tree they stop at the ``workload`` run and measure nothing
 (``signoff run --only lock,design,bench,mutants,coverage`` ended SIGNOFF
-PARTIAL with bench, coverage and mutants open). The same checks on a copy
-whose ``workload`` run allows 10 cycles per line gave 100% of lines (990 of
-990), 100% of branches (393 of 393), 90% of mutants (27 of 30) and 85% of
-control mutants (17 of 20). Survivors 3, 18 and 28 are those of RTL 0bc6f77.
-Survivors 91 and 92 change the dropped flag of a ring entry in the
-victim-queue compare, and 96 inverts the free-entry outcome chosen after a
-pop.
+PARTIAL with bench, coverage and mutants open). On RTL 1a84956 the same
+checks, run on a copy whose ``workload`` run allows 10 cycles per line, gave
+100% of lines (990 of 990), 100% of branches (393 of 393), 90% of mutants
+(27 of 30) and 85% of control mutants (17 of 20). Survivors 3, 18 and 28 are
+those of RTL 0bc6f77. Survivors 91 and 92 change the dropped flag of a ring
+entry in the victim-queue compare, and 96 inverts the free-entry outcome
+chosen after a pop. None of the three failed a run of the testbench of
+commit fcad8cc, so the ``backpressure`` run gained two checks with
+``victim_ready`` held low (testbench commit 3737beb). READs of lines whose
+tentative victims were dropped in the ring must be answered in 7 cycles,
+READs of lines whose victims wait in the ring must not be answered, and
+after one transfer from a queue of five victims a fill that needs two
+entries must keep waiting. Builds of each mutant fail these checks, with
+the RTL's own assertions on and off. On RTL f1d3bba with that testbench the
+same copy gave 100% of lines (993 of 993), 100% of branches (397 of 397),
+90% of mutants (27 of 30, survivors 3, 18 and 28) and 100% of control
+mutants (20 of 20).
 
 3. What was not mended
 ======================
@@ -128,37 +175,45 @@ the rate of another order:
 4. Layout
 =========
 
-.. list-table:: Flow reports of run r19 (func, setup at SS, hold at FF, ps)
+.. list-table:: Flow reports of runs r19 and r19 b (func, setup at SS, hold
+   at FF, ps)
    :header-rows: 1
 
    * - Stage
-     - WNS
-     - TNS
-     - Hold FF
-     - r18, WNS / hold FF
+     - r19 WNS / TNS / hold FF
+     - r19 b WNS / TNS / hold FF
+     - r18 WNS / hold FF
    * - Placement
-     - -6.8
-     - -89.7
-     - -5.6
+     - -6.8 / -89.7 / -5.6
+     - -42.4 / -125.8 / -9.8
      - -2.5 / -4.2
    * - Clock tree
-     - -15.8
-     - -86.7
-     - +10.0
+     - -15.8 / -86.7 / +10.0
+     - not reached
      - -0.4 / +10.0
+   * - Global routing, before repair
+     - -108.9 / -28,876.8 / -42.6
+     - not reached
+     - -161.5 / -39.7
 
-Placement holds 80,851 cells with taps, 12,113.0 um2 and 59.14% of the core
-(r18: 80,059, 11,868.0 um2, 58.60%). Global routing had started when this
-record was written.
+Run r19's placement holds 80,851 cells with taps, 12,113.0 um2 and 59.14% of
+the core, and run r19 b's 81,613 cells, 12,186.0 um2 and 59.31% (r18:
+80,059, 11,868.0 um2, 58.60%). The worst placement path of r19 b runs from
+the victim queue's slot select to the output ``victim_dirty`` (-42.4 ps, then
+``victim_addr`` at -13.5 ps), before the buffering of the later stages. Run
+r19 was stopped while its global routing repaired hold, after the setup
+repair had ended at -46.5 ps. Run r19 b had finished placement and was
+building its clock tree when this record was written.
 
-The clone was moved to commit 6122651 during global routing, and ``make``
-was started again as detailed routing began, so that every stage from
-there on runs with that commit's makefiles. Its ECO stages pad the clock drivers of early
-port registers against the mean clock arrival of all registers, the mean
-that sign-off's clocks check measures from, and not against the port
-registers' own mean, which lay 13.7 ps later on run r18's second-round
-database. The clock Vt stage (``CLOCK_VT=1``, now the default) follows the
-last ECO round. Run outside the build on run r18's third-round database with
-that commit's script, it took the latest port register from 58.0 to 45.9 ps
-after the mean with 32 cells to SLVT, setup and hold unchanged, where
-sign-off allows 46.85 ps.
+From detailed routing on, both runs use the flow of commit 6122651. Its ECO
+stages pad the clock drivers of early port registers against the mean clock
+arrival of all registers, the mean that sign-off's clocks check measures
+from, and not against the port registers' own mean, which lay 13.7 ps later
+on run r18's second-round database. The clock Vt stage (``CLOCK_VT=1``, now
+the default) follows the last ECO round. Run outside the build on run r18's
+third-round database with that commit's script, it took the latest port
+register from 58.0 to 45.9 ps after the mean with 32 cells to SLVT, setup
+and hold unchanged, where sign-off allows 46.85 ps.
+
+No stage after the clock tree of run r19 b, and no sign-off of RTL 1a84956
+or f1d3bba, had run when this record was written.

@@ -505,15 +505,26 @@ included. The record of each run follows the table.
      - 88,770
    * - r19
      - 1a84956
-     - commit 1a84956 from an empty build folder, the clone moved to commit 6122651 (ECO stages) before detailed routing
-     - clock tree (flow report; the run went on past this record)
-     - -15.8
-     - -86.7
-     - +10.0
-     - not run
+     - commit 1a84956 from an empty build folder
+     - global routing, before repair (stopped during the hold repair; setup repair ended at -46.5 ps on the victim queue's reservation count)
+     - -108.9
+     - -28,876.8
+     - -42.6
+     - not read
      - not run
      - 44,741
      - 80,851
+   * - r19 b
+     - f1d3bba
+     - commit f1d3bba from an empty build folder (ECO stages of commit 6122651)
+     - placement (the run went on past this record)
+     - -42.4
+     - -125.8
+     - -9.8
+     - not run
+     - not run
+     - 44,741
+     - 81,613
 
 Records
 =======

@@ -8,16 +8,15 @@ at one 64-byte line per cycle. The bank is built flat on ASAP7 for
 1.067 GHz at the slow corner, on eight 256x128 data macros and two 64x256
 tag macros. The specification is in `doc/`.
 
-**The bank is not signed off.** The current RTL (commit 1a84956) issues
+**The bank is not signed off.** The current RTL (commit f1d3bba) issues
 fills and WRITEs once every two cycles in any order when they have no
 compressed partner, and fills that evict a line at the same rate, with five
 victim entries (specification, section Fill and write rate). Fills that
-pair and fills beside a line they could pair with issue once every 2.99
-cycles, and fills in place and WRITE hits beside a compressed partner once
-every 10 cycles, so the fill and write rate is missed
-(`runs/r19_victim_entries.rst`). Run r19 lays this RTL out from an empty
-build folder and had reached global routing when these figures were
-committed. The layout figures below are still those of run r18, the flow of
+pair issue once every 3.47 cycles, fills beside a line they could pair with
+once every 2.99, and fills in place and WRITE hits beside a compressed
+partner once every 10, so the fill and write rate is missed
+(`runs/r19_victim_entries.rst`). Run r19 b lays this RTL out from an empty
+build folder and had reached placement when these figures were committed. The layout figures below are still those of run r18, the flow of
 commit 19a8682 on RTL 0bc6f77 (`runs/r18_any_order.rst`), whose closing
 sign-off run ended **SIGNOFF FAIL**. Setup, hold, DRC, LVS, routing, power
 and IR drop passed on it; one data pin and one clock pin over their slew
@@ -31,11 +30,11 @@ failing run), each with its figure.
 |---|---|---|---|---|
 | Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | +5.2 ps at sign-off (flow report +5.2 ps, TNS 0) | met | r18, commit 19a8682 (RTL 0bc6f77) |
 | Hold | >= 0 in both modes at every corner | +3.7 ps, the worst of every corner in both modes, at FF (sign-off) | met | r18, commit 19a8682 |
-| Fill and write rate | at most 2 cycles per line for fills, WRITEs, and both together in any order, in full sets as well, with fills that evict or pair and fills and WRITEs beside a compressed partner | fills 10.00 (fills in place beside a partner; fills that pair 2.99; fills that evict and the other fill streams 2.00), WRITEs 10.00 (WRITE hits beside a partner; the other two 2.00), mixes 2.00, at 4 and 8 lanes | **missed** | `workload` run of `make sim` and `make sim-lanes8`, testbench of commit fcad8cc on RTL 1a84956 |
+| Fill and write rate | at most 2 cycles per line for fills, WRITEs, and both together in any order, in full sets as well, with fills that evict or pair and fills and WRITEs beside a compressed partner | fills 10.00 (fills in place beside a partner; fills that pair 3.47, fills beside a partner that cannot pair 2.99; fills that evict and the other fill streams 2.00), WRITEs 10.00 (WRITE hits beside a partner; the other two 2.00), mixes 2.00, at 4 and 8 lanes | **missed** | `workload` run of `make sim` and `make sim-lanes8`, testbench of commit 3737beb on RTL f1d3bba |
 | Hit latency and throughput | at most 7 cycles; 64 bytes per cycle (68.3 GB/s) | 7 cycles; 64 bytes per cycle | met in simulation | the same runs; sign-off of r18 on RTL 0bc6f77 |
-| Coverage | 90% of lines and branches | not measured on RTL 1a84956, because the check stops at the failing `workload` run; on a copy whose `workload` run allows 10 cycles per line, 100% (990 of 990) and 100% (393 of 393) | **open** | `signoff run --only bench,mutants,coverage` on that copy (RTL 1a84956, testbench fcad8cc); r18 sign-off on RTL 0bc6f77: 100% and 100% |
-| Mutants | 85% of 30, 70% of 20 in control | not measured on RTL 1a84956, for the same reason; on the same copy 90% (27 of 30) and 85% (17 of 20), survivors 3, 18 and 28 as on RTL 0bc6f77 (design review, section Mutation survivors) and 91, 92 and 96 in the victim queue | **open** | the same run; r18 sign-off on RTL 0bc6f77: 90% and 100% |
-| Outline | 1.25 times as tall as wide, 56% at start; die at most 45,800 um2 | core 189.162 x 236.520 um, die 45,768 um2, 56.36% at start | met | r19 floorplan, commit 1a84956 |
+| Coverage | 90% of lines and branches | not measured on RTL f1d3bba, because the check stops at the failing `workload` run; on a copy whose `workload` run allows 10 cycles per line, 100% (993 of 993) and 100% (397 of 397) | **open** | `signoff run --only bench,mutants,coverage` on that copy (RTL f1d3bba, testbench 3737beb); r18 sign-off on RTL 0bc6f77: 100% and 100% |
+| Mutants | 85% of 30, 70% of 20 in control | not measured on RTL f1d3bba, for the same reason; on the same copy 90% (27 of 30) and 100% (20 of 20), survivors 3, 18 and 28 as on RTL 0bc6f77 (design review, section Mutation survivors) | **open** | the same run; r18 sign-off on RTL 0bc6f77: 90% and 100% |
+| Outline | 1.25 times as tall as wide, 56% at start; die at most 45,800 um2 | core 189.162 x 236.520 um, die 45,768 um2, 56.44% at start | met | r19 b floorplan, commit f1d3bba |
 | Placed cells | about 48,000 (estimate); plan 78,451 placed, 92,360 routed | 63,665 synthesized, 80,059 placed, 88,770 routed (taps, no fill) | within the plan's margins | r18 |
 | Global routing | zero overflow | zero after 11 extra iterations | met | r18, commit 482ae45 |
 | Slew | at most 320 ps on data pins | one pin over: `place15467/A`, 386.5 ps at SS | **open** | r18 sign-off, check electrical |
@@ -55,12 +54,12 @@ met setup.
 
 ## Status
 
-Closed on the current RTL (commit 1a84956):
+Closed on the current RTL (commit f1d3bba):
 - the stream of fills that evict one line each, at 2.00 cycles per line at
   4 and 8 lanes (3.99 on RTL 0bc6f77); the fill and write rate as a whole
   stays open, below;
-- the starting utilization, 56.36% against 56% +/- 0.5% in the frozen
-  outline (the scan netlist's cell area is 10,869.0 um2, against 10,610.6 on
+- the starting utilization, 56.44% against 56% +/- 0.5% in the frozen
+  outline (the scan netlist's cell area is 10,902.1 um2, against 10,610.6 on
   RTL 0bc6f77), so `signoff/pending` holds no utilization row;
 - the pipeline model's slot-table check covers every order of fills and
   WRITEs issued two cycles apart and was seen to fail on the old table;
@@ -73,17 +72,19 @@ Closed on the current RTL (commit 1a84956):
 
 Open:
 - the fill and write rate in four streams of the `workload` run: fills that
-  pair and fills beside a partner that cannot pair at 2.99 cycles per line,
-  fills in place and WRITE hits beside a compressed partner at 10.00,
+  pair at 3.47 cycles per line, fills beside a partner that cannot pair at
+  2.99, fills in place and WRITE hits beside a compressed partner at 10.00,
   against 2. A fill learns its fit only at `@8`, so such fills keep their
   tentative victim entries, and such claims the split engine, past the two
   cycles. Seven victim entries would bring the pairing streams to 2.00, and
   overlapping claims would need a copy of the grown line and the partner
   image for each claim, neither of which the outline holds at 56%
   (`runs/r19_victim_entries.rst`, section 3);
-- run r19, the layout of RTL 1a84956, which had reached global routing when
-  this README was written; every layout figure above is of run r18. Its
-  sign-off will run gate simulation and the seeded faults, which need the
+- run r19 b, the layout of RTL f1d3bba, which had reached placement when
+  this README was written; every layout figure above is of run r18. Run
+  r19, the layout of RTL 1a84956, was stopped in global routing, where the
+  exact victim-entry release at S2 missed setup by 46.5 ps after repair. The
+  sign-off of run r19 b will run gate simulation and the seeded faults, which need the
   `workload` run to pass on the bank without a fault, and were not run on
   this RTL;
 - the pin `place15467/A` (net `expand_line[324]`, an INVx2 driving two
@@ -102,7 +103,7 @@ Open:
   `flow/eco_clock_vt.tcl` (`CLOCK_VT=1`, now the default) swaps late
   drivers to SLVT without routing. Run on run r18's third-round database
   outside the build, it took the flow's figure from 58.0 to 45.9 ps with 32
-  cells, setup and hold unchanged; run r19 is the first whose sign-off will
+  cells, setup and hold unchanged; run r19 b is the first whose sign-off will
   judge it;
 - `doc/integration.rst` and its figures are of run r17's layout (RTL
   04af4d2), and no release is declared on run r18;
@@ -149,7 +150,7 @@ Weaknesses under which no check fails, so they stand here and not in
   `flow/clock_judge.tcl` keeps its own copy of that search; the ECO stage
   also counts unrouted nets as `flow/detail_route.tcl` does. Moving either
   into a shared file would make the clock-tree and routing stages of run
-  r19 run again, and was left;
+  r19 b run again, and was left;
 - the judge's TT figures at global routing read the SS estimate file (the
   kit gives one wire RC for every corner).
 - `flow/eco_sizing.tcl` runs `flow/eco.tcl` unchanged, with `repair_timing`
