@@ -151,6 +151,8 @@ Weaknesses under which no check fails, so they stand here and not in
   also counts unrouted nets as `flow/detail_route.tcl` does. Moving either
   into a shared file would make the clock-tree and routing stages of run
   r19 b run again, and was left;
+- two scenarios of the `backpressure` run repeat the six lines that evict
+  two pairs with `victim_ready` low;
 - the judge's TT figures at global routing read the SS estimate file (the
   kit gives one wire RC for every corner).
 - `flow/eco_sizing.tcl` runs `flow/eco.tcl` unchanged, with `repair_timing`
