@@ -343,35 +343,7 @@ module l2c_victim_queue
     assign slot[i] = held;
   end
 
-  // The port select is kept in one copy for the address and dirty flag and
-  // one for each 64 data bits, placed beside their multiplexers, and the keep
-  // attribute stops synthesis from merging the copies (runs r19 and r19 b
-  // missed setup at the victim outputs behind the single read pointer, which
-  // spread over the whole east edge).
-  localparam int SELECT_COPIES = 1 + LINE_BITS / 64;
-
-  logic [SELECT_COPIES-1:0] port_select;
-
-  for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_select
-    logic select_copy;
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (!rst_copy_n)
-        select_copy <= 1'b0;
-      else
-        select_copy <= slot_read_next;
-    end
-
-    assign port_select[c] = select_copy;
-  end
-
-  assign {victim_addr, victim_dirty} = port_select[0] ? slot[1][ENTRY_BITS_TOTAL-1 -: ADDR_BITS + 1]
-                                                      : slot[0][ENTRY_BITS_TOTAL-1 -: ADDR_BITS + 1];
-
-  for (genvar g = 0; g < LINE_BITS / 64; g++) begin : g_port_data
-    assign victim_data[64*g +: 64] = port_select[g + 1] ? slot[1][64*g +: 64] : slot[0][64*g +: 64];
-  end
+  assign {victim_addr, victim_dirty, victim_data} = slot_read ? slot[1] : slot[0];
 
   // --------------------------------------------------------------------------
   // Address compare
@@ -406,7 +378,6 @@ module l2c_victim_queue
   assert property (@(posedge clk) disable iff (!rst_copy_n)
     victim_valid == (slot_valid[slot_read] & ~slot_flags[slot_read].wait_settle & ~slot_flags[slot_read].dropped));
   assert property (@(posedge clk) disable iff (!rst_copy_n) slot_valid[slot_read] || !slot_valid[~slot_read]);
-  assert property (@(posedge clk) disable iff (!rst_copy_n) port_select == {SELECT_COPIES{slot_read}});
   assert property (@(posedge clk) disable iff (!rst_copy_n)
     count == 3'($countones(slot_valid)) + 3'($countones(ring_valid)));
 
