@@ -189,7 +189,7 @@ the rate of another order:
      - -2.5 / -4.2
    * - Clock tree
      - -15.8 / -86.7 / +10.0
-     - not reached
+     - -56.5 / -16,409.2 / +10.0
      - -0.4 / +10.0
    * - Global routing, before repair
      - -108.9 / -28,876.8 / -42.6
@@ -202,8 +202,21 @@ the core, and run r19 b's 81,613 cells, 12,186.0 um2 and 59.31% (r18:
 the victim queue's slot select to the output ``victim_dirty`` (-42.4 ps, then
 ``victim_addr`` at -13.5 ps), before the buffering of the later stages. Run
 r19 was stopped while its global routing repaired hold, after the setup
-repair had ended at -46.5 ps. Run r19 b had finished placement and was
-building its clock tree when this record was written.
+repair had ended at -46.5 ps.
+
+After the clock tree the worst paths of both runs run from the victim
+queue's slot select register to the victim outputs: -15.8 ps in r19 and
+-56.5 ps in r19 b, with 543 multiplexers under that one register. The
+queue's registers span 59 to 189 um in x and 6 to 234 um in y in both
+placements, so the select's fanout tree runs along the whole east edge. Run
+r19 c (RTL commit 904db09, stopped after its floorplan) kept the select in
+nine copies, one for the address and dirty flag and one for each 64 data
+bits. Its scan netlist grew by 1,107 cells and 63.4 um2 (483 of the cells
+inverters), to a starting utilization of 56.58% against at most 56.5%, so
+the copies were taken out again (commit 54462b7) and run r19 b was resumed
+from its clock-tree database. The victim outputs are left to the repair at
+global routing and the ECO rounds. Run r19 b was in its global routing when
+this record was written.
 
 From detailed routing on, both runs use the flow of commit 6122651. Its ECO
 stages pad the clock drivers of early port registers against the mean clock

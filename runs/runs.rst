@@ -517,14 +517,25 @@ included. The record of each run follows the table.
    * - r19 b
      - f1d3bba
      - commit f1d3bba from an empty build folder (ECO stages of commit 6122651)
-     - placement (the run went on past this record)
-     - -42.4
-     - -125.8
-     - -9.8
+     - clock tree (the run went on past this record; worst paths to the victim outputs)
+     - -56.5
+     - -16,409.2
+     - +10.0
      - not run
      - not run
      - 44,741
      - 81,613
+   * - r19 c
+     - 904db09
+     - commit 904db09 from an empty build folder
+     - floorplan (stopped: starting utilization 56.58% against at most 56.5%)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 44,741
+     - not placed
 
 Records
 =======

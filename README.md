@@ -16,7 +16,7 @@ pair issue once every 3.47 cycles, fills beside a line they could pair with
 once every 2.99, and fills in place and WRITE hits beside a compressed
 partner once every 10, so the fill and write rate is missed
 (`runs/r19_victim_entries.rst`). Run r19 b lays this RTL out from an empty
-build folder and had reached placement when these figures were committed. The layout figures below are still those of run r18, the flow of
+build folder and was in global routing when these figures were committed. The layout figures below are still those of run r18, the flow of
 commit 19a8682 on RTL 0bc6f77 (`runs/r18_any_order.rst`), whose closing
 sign-off run ended **SIGNOFF FAIL**. Setup, hold, DRC, LVS, routing, power
 and IR drop passed on it; one data pin and one clock pin over their slew
@@ -80,8 +80,11 @@ Open:
   overlapping claims would need a copy of the grown line and the partner
   image for each claim, neither of which the outline holds at 56%
   (`runs/r19_victim_entries.rst`, section 3);
-- run r19 b, the layout of RTL f1d3bba, which had reached placement when
-  this README was written; every layout figure above is of run r18. Run
+- run r19 b, the layout of RTL f1d3bba, which was in global routing when
+  this README was written, its worst paths after the clock tree at the
+  victim outputs (-56.5 ps, behind the victim queue's single select
+  register; nine copies of it, run r19 c, took the starting utilization to
+  56.58%); every layout figure above is of run r18. Run
   r19, the layout of RTL 1a84956, was stopped in global routing, where the
   exact victim-entry release at S2 missed setup by 46.5 ps after repair. The
   sign-off of run r19 b will run gate simulation and the seeded faults, which need the
