@@ -193,7 +193,7 @@ the rate of another order:
      - -0.4 / +10.0
    * - Global routing, before repair
      - -108.9 / -28,876.8 / -42.6
-     - not reached
+     - -171.4 / -105,200.9 / -26.9
      - -161.5 / -39.7
 
 Run r19's placement holds 80,851 cells with taps, 12,113.0 um2 and 59.14% of
@@ -215,8 +215,10 @@ bits. Its scan netlist grew by 1,107 cells and 63.4 um2 (483 of the cells
 inverters), to a starting utilization of 56.58% against at most 56.5%, so
 the copies were taken out again (commit 54462b7) and run r19 b was resumed
 from its clock-tree database. The victim outputs are left to the repair at
-global routing and the ECO rounds. Run r19 b was in its global routing when
-this record was written.
+global routing and the ECO rounds. Before the repair of run r19 b's global
+routing the worst path runs from the pipeline's stage record to the WRITE
+data buffer (-171.4 ps), and the victim outputs follow at -158.0 ps. Its
+repair was running when this record was written.
 
 From detailed routing on, both runs use the flow of commit 6122651. Its ECO
 stages pad the clock drivers of early port registers against the mean clock

@@ -517,10 +517,10 @@ included. The record of each run follows the table.
    * - r19 b
      - f1d3bba
      - commit f1d3bba from an empty build folder (ECO stages of commit 6122651)
-     - clock tree (the run went on past this record; worst paths to the victim outputs)
-     - -56.5
-     - -16,409.2
-     - +10.0
+     - global routing, before repair (the run went on past this record; clock tree -56.5 ps at the victim outputs)
+     - -171.4
+     - -105,200.9
+     - -26.9
      - not run
      - not run
      - 44,741

@@ -80,8 +80,9 @@ Open:
   overlapping claims would need a copy of the grown line and the partner
   image for each claim, neither of which the outline holds at 56%
   (`runs/r19_victim_entries.rst`, section 3);
-- run r19 b, the layout of RTL f1d3bba, which was in global routing when
-  this README was written, its worst paths after the clock tree at the
+- run r19 b, the layout of RTL f1d3bba, which was in the repair of its
+  global routing when this README was written (-171.4 ps before it, the
+  victim outputs at -158.0 ps), its worst paths after the clock tree at the
   victim outputs (-56.5 ps, behind the victim queue's single select
   register; nine copies of it, run r19 c, took the starting utilization to
   56.58%); every layout figure above is of run r18. Run
