@@ -8,13 +8,15 @@
 #      ECO_PORT_TARGET ps before the mean clock arrival of all registers at
 #      SS, by pad buffers ahead of the driver's clock input (the sign-off
 #      clocks check bounds the port registers' distance from that mean);
-#   2. with ECO_SETUP = 1 repairs setup, by sizing and buffering, and then
+#   2. buffers each output port that logic other than a buffer or an
+#      inverter drives;
+#   3. with ECO_SETUP = 1 repairs setup, by sizing and buffering, and then
 #      hold in both modes;
-#   3. legalizes the new and resized cells with every other cell locked;
-#   4. takes the wires off each net whose pins changed or moved and routes
+#   4. legalizes the new and resized cells with every other cell locked;
+#   5. takes the wires off each net whose pins changed or moved and routes
 #      those nets globally; every other net keeps the global route (guides)
 #      of the routing stage;
-#   5. with ECO_ROUTE_SCOPE = all, takes the wires off every other signal
+#   6. with ECO_ROUTE_SCOPE = all, takes the wires off every other signal
 #      net too, and routes the block in detail on those guides; with
 #      "changed", only the changed nets are routed in detail, on top of the
 #      kept wires.
@@ -131,13 +133,43 @@ set register_pins [clk_register_pins]
 set port_pins [port_register_pins $register_pins]
 set port_early [report_port_spread $report "Input port registers" $port_pins $register_pins]
 
+# Output ports whose driver is neither a buffer nor an inverter. Sign-off's
+# electrical check wants a buffer at each port that switches; placement
+# buffers only the inputs, and the outputs get theirs from the repairs, which
+# left rsp_hit on an AOI21 in run r18's third round and in run r19 b's
+# global routing.
+proc logic_driven_outputs {block} {
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver ""
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[[$iterm getInst] getMaster] getName]
+            }
+        }
+        if {$driver eq ""} {
+            error "eco: output port [$bterm getName] has no driver"
+        }
+        if {![string match BUF* $driver] && ![string match INV* $driver]} {
+            lappend ports $bterm
+        }
+    }
+    return $ports
+}
+set port_logic [logic_driven_outputs $block]
+puts $report [format "%-28s %d%s" "Outputs driven by logic" [llength $port_logic] \
+                  [expr {[llength $port_logic] ? " ([join [lmap bterm $port_logic {$bterm getName}] {, }])" : ""}]]
+
 # A routed database that meets timing, with no pin over its slew or
 # capacitance limit and no clock driver of port registers that arrives early
 # by more than the target, passes through unchanged, so a further round
 # changes nothing that sign-off sees. A late driver gets no pad, so it does
 # not count.
-if {[tcl::mathfunc::min {*}$slacks] >= 0 && $electrical == 0 && $port_early == 0} {
-    puts $report "Timing, electrical limits and early port registers met on the input; the database passes through unchanged"
+if {[tcl::mathfunc::min {*}$slacks] >= 0 && $electrical == 0 && $port_early == 0 && [llength $port_logic] == 0} {
+    puts $report "Timing, electrical limits, early port registers and output buffers met on the input; the database passes through unchanged"
     close $report
     puts [exec cat $::env(FLOW_REPORTS)/${stage}_summary.txt]
     write_db $::env(OUTPUT_DB)
@@ -233,6 +265,33 @@ for {set pass 1} {$pass <= $::env(ECO_PORT_PASSES)} {incr pass} {
     }
 }
 puts $report [format "%-28s %d" "Port clock pads" $pads]
+
+# ----------------------------------------------------------------------------
+# Output port buffers
+# ----------------------------------------------------------------------------
+
+# Each output port driven by logic gets a PORT_BUFFER at its pin, inside the
+# core; the setup repair below then runs with buffer removal off.
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm $port_logic {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {!$found} {
+        error "eco: output port [$bterm getName] has no placed pin"
+    }
+    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+    set name [$bterm getName]
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins [get_ports $name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name port_out_$port_buffers -net_name port_out_net_$port_buffers
+    incr port_buffers
+}
+set port_logic [logic_driven_outputs $block]
+if {[llength $port_logic] > 0} {
+    error "eco: outputs still driven by logic: [join [lmap bterm $port_logic {$bterm getName}] {, }]"
+}
+puts $report [format "%-28s %d" "Output port buffers" $port_buffers]
 
 # ----------------------------------------------------------------------------
 # Timing repair
