@@ -195,6 +195,14 @@ the rate of another order:
      - -108.9 / -28,876.8 / -42.6
      - -171.4 / -105,200.9 / -26.9
      - -161.5 / -39.7
+   * - Global routing, after repair
+     - not run
+     - -78.2 / -44,456.7 / +9.5
+     - -42.4 / +10.0
+   * - Detailed routing, extracted
+     - not run
+     - -104.8 / -41,794.3 / -10.9
+     - -49.9 / -13.0
 
 Run r19's placement holds 80,851 cells with taps, 12,113.0 um2 and 59.14% of
 the core, and run r19 b's 81,613 cells, 12,186.0 um2 and 59.31% (r18:
@@ -217,8 +225,58 @@ the copies were taken out again (commit 54462b7) and run r19 b was resumed
 from its clock-tree database. The victim outputs are left to the repair at
 global routing and the ECO rounds. Before the repair of run r19 b's global
 routing the worst path runs from the pipeline's stage record to the WRITE
-data buffer (-171.4 ps), and the victim outputs follow at -158.0 ps. Its
-repair was running when this record was written.
+data buffer (-171.4 ps), and the victim outputs follow at -158.0 ps.
+
+The repair at global routing (run again from the clock-tree database when
+the run was resumed, with the same figures before it) ended at -78.2 ps with
+TNS -44,456.7 ps, zero overflow after 13 extra iterations, and hold met at
+both corners. The failing endpoints were counted by unit and stage with
+``flow/path_classes.tcl`` on ``5_1_global.odb`` outside the build (the
+``path_classes`` target's first pass for that stage, 4 threads): 1,152 in 29
+classes, among them
+
+* the victim outputs, 508 endpoints from -78.3 ps, behind the slot select:
+  72.8 ps from its clock pin, 293.4 ps of cells and 143.7 ps of wire;
+* the pipeline's stage 6 to compressor stage 1, 236 endpoints from
+  -77.5 ps, and stage 7 to the victim queue's entry gates, 25 from -75.6 ps;
+* the decompressor's stage 4 to stage 5, 150 endpoints from -59.2 ps;
+* 25 further classes from -63.2 ps (tag macro read to the victim queue)
+  down to -4.7 ps.
+
+Run r18 stood at -42.4 ps with TNS -86.0 ps at the same point. Its starting
+utilization was 55.79% against 56.44% here, and its placement held 80,059
+cells against 81,613.
+
+On that database the slot select sits at x = 64.5 um, beside 53 of its 566
+loads behind its 37 buffers: most of them the victim address multiplexers
+(an AO21 and a NOR2 a bit), placed beside the slot registers' address bits,
+which the queue's address compare also reads. The other 513 are 512 AND2
+gates of the data multiplexers at x = 180 to 188 um over the whole height
+and an inverter among them, which drives a second tree of 37 buffers and
+527 loads for the other polarity. Run r18's register and multiplexers stood in
+the same places (its final database), and its ECO rounds met setup. Two
+probes, outside the build:
+
+* Rebuilding the buffer tree behind the select by location
+  (``flow/retired/fanout_tree_r19b.tcl``, on ``5_1_global.odb`` with
+  placement parasitics) took the worst victim output from -76.7 to
+  -388.8 ps. The trial fed the inverter's tree from one of its leaves and
+  grouped branches by count alone, so some branch nets spanned long wires.
+* A copy of the read pointer kept for the port multiplexers alone (a clone
+  of commit 49db4ce with one ``(* keep *)`` register in
+  ``l2c_victim_queue``) gave a starting utilization of 56.37%
+  (``make floorplan_checks THREADS=4``) and a placement at +1.1 ps with TNS
+  0 (``make place THREADS=4``; run r19 b's placement ran at 8 threads). The
+  copy was placed at x = 67.4 um, beside the address multiplexers. It was
+  not laid out further and is not in the RTL.
+
+Detailed routing ended with no router violation and no net without wires.
+On its extracted parasitics the worst path runs inside the decompressor,
+from ``g_half[14].half_copy`` to ``out_line[443]`` (-104.8 ps), with its
+launch clock at 562.0 ps and its capture at 450.2 ps: the captured register
+hangs on a clock-gate copy two buffers below a leaf driver, and the launched
+one three pads and a leaf buffer further down. Hold at FF was -10.9 ps,
+TNS -111.4 ps.
 
 From detailed routing on, both runs use the flow of commit 6122651. Its ECO
 stages pad the clock drivers of early port registers against the mean clock
@@ -230,5 +288,14 @@ third-round database with that commit's script, it took the latest port
 register from 58.0 to 45.9 ps after the mean with 32 cells to SLVT, setup
 and hold unchanged, where sign-off allows 46.85 ps.
 
-No stage after the clock tree of run r19 b, and no sign-off of RTL 1a84956
-or f1d3bba, had run when this record was written.
+Before its ECO rounds the run's clone was brought to commit 52512a1, whose
+ECO stage also buffers each output port that logic other than a buffer or an
+inverter drives. ``rsp_hit`` was driven by an AOI21 in run r18's final
+database and again on run r19 b's pre-repair global-routing database
+(``5_1_pre.odb``); on that database the step, run outside the build,
+reported ``rsp_hit``, inserted one BUFx2 and legalized it 0.7 um from its
+place. The RTL, constraints and every stage before the ECO rounds are those
+of commit f1d3bba.
+
+The first ECO round was running when this record was written. No ECO
+round, no finish stage and no sign-off of RTL 1a84956 or f1d3bba had ended.

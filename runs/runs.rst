@@ -516,15 +516,15 @@ included. The record of each run follows the table.
      - 80,851
    * - r19 b
      - f1d3bba
-     - commit f1d3bba from an empty build folder (ECO stages of commit 6122651)
-     - global routing, before repair (the run went on past this record; clock tree -56.5 ps at the victim outputs)
-     - -171.4
-     - -105,200.9
-     - -26.9
-     - not run
-     - not run
+     - commit f1d3bba from an empty build folder (ECO stages of commit 52512a1)
+     - detailed routing, before the first ECO round (the round was running at this record; global routing -171.4 ps / TNS -105,200.9 before repair and -78.2 / -44,456.7 after)
+     - -104.8
+     - -41,794.3
+     - -10.9
+     - 0
+     - 0 router violations
      - 44,741
-     - 81,613
+     - 81,613 placed
    * - r19 c
      - 904db09
      - commit 904db09 from an empty build folder
@@ -555,6 +555,9 @@ base's routed database is r12's, whose picture stands for it), and ``img/r14a_co
 ``img/r16_final.png`` and ``img/r17_final.png`` the final pictures of runs
 r16 and r17, and ``img/r18_place.png`` and ``img/r18_final.png`` the placement and final pictures of run r18,
 and ``img/r19_place.png`` the placement picture of run r19,
+and ``img/r19b_route.png`` the picture of run r19 b's routed database
+(``5_route.odb``, ``flow/picture.tcl`` with ``VIEW=route`` run on it outside
+the build),
 written by
 ``flow/picture.tcl`` and ``flow/global_route.tcl``, scaled to 600 pixels wide with ImageMagick
 (``convert final.png -resize 600x -colors 128 -strip``).

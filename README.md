@@ -16,7 +16,10 @@ pair issue once every 3.47 cycles, fills beside a line they could pair with
 once every 2.99, and fills in place and WRITE hits beside a compressed
 partner once every 10, so the fill and write rate is missed
 (`runs/r19_victim_entries.rst`). Run r19 b lays this RTL out from an empty
-build folder and was in global routing when these figures were committed. The layout figures below are still those of run r18, the flow of
+build folder and was in its first ECO round when these figures were
+committed: -78.2 ps (TNS -44,456.7 ps) after the repair at global routing,
+and -104.8 ps (TNS -41,794.3 ps) on the routed, extracted database before
+the ECO rounds, so its timing is far from closed. The layout figures below are still those of run r18, the flow of
 commit 19a8682 on RTL 0bc6f77 (`runs/r18_any_order.rst`), whose closing
 sign-off run ended **SIGNOFF FAIL**. Setup, hold, DRC, LVS, routing, power
 and IR drop passed on it; one data pin and one clock pin over their slew
@@ -36,7 +39,7 @@ failing run), each with its figure.
 | Mutants | 85% of 30, 70% of 20 in control | not measured on RTL f1d3bba, for the same reason; on the same copy 90% (27 of 30) and 100% (20 of 20), survivors 3, 18 and 28 as on RTL 0bc6f77 (design review, section Mutation survivors) | **open** | the same run; r18 sign-off on RTL 0bc6f77: 90% and 100% |
 | Outline | 1.25 times as tall as wide, 56% at start; die at most 45,800 um2 | core 189.162 x 236.520 um, die 45,768 um2, 56.44% at start | met | r19 b floorplan, commit f1d3bba |
 | Placed cells | about 48,000 (estimate); plan 78,451 placed, 92,360 routed | 63,665 synthesized, 80,059 placed, 88,770 routed (taps, no fill) | within the plan's margins | r18 |
-| Global routing | zero overflow | zero after 11 extra iterations | met | r18, commit 482ae45 |
+| Global routing | zero overflow | zero after 13 extra iterations | met | r19 b, commit f1d3bba (r18: zero after 11) |
 | Slew | at most 320 ps on data pins | one pin over: `place15467/A`, 386.5 ps at SS | **open** | r18 sign-off, check electrical |
 | Port-register clock skew | within 46.85 ps (5% of the period) of the mean clock arrival | 55.9 ps at SS (`u_request_queue.g_array.g_entry[1].held[252]`, 98 of 4,507 over); clock-pin slew 60.17 ps at TT against 60 on one pin | **open** | r18 sign-off, check clocks |
 | DRC, LVS, routing, power, IR drop | as in the specification | DRC 3 of 3, LVS 7 of 7, routing 5 of 5, power 84.3 mW, IR drop 1.25% | met | r18 sign-off |
@@ -80,12 +83,19 @@ Open:
   overlapping claims would need a copy of the grown line and the partner
   image for each claim, neither of which the outline holds at 56%
   (`runs/r19_victim_entries.rst`, section 3);
-- run r19 b, the layout of RTL f1d3bba, which was in the repair of its
-  global routing when this README was written (-171.4 ps before it, the
-  victim outputs at -158.0 ps), its worst paths after the clock tree at the
-  victim outputs (-56.5 ps, behind the victim queue's single select
-  register; nine copies of it, run r19 c, took the starting utilization to
-  56.58%); every layout figure above is of run r18. Run
+- run r19 b, the layout of RTL f1d3bba, which was in its first ECO round
+  when this README was written. Its repair at global routing ended at
+  -78.2 ps with 1,152 failing endpoints in 29 classes: the victim outputs
+  behind the victim queue's single select register (508 endpoints from
+  -78.3 ps), the pipeline into compressor stage 1 (236 from -77.5 ps), the
+  decompressor's last stage (150 from -59.2 ps) and others, where run r18
+  stood at -42.4 ps with TNS -86.0 ps. Routed and extracted it is at
+  -104.8 ps, worst inside the decompressor with its capture clock 111.8 ps
+  ahead of its launch clock. Nine copies of the select (run r19 c) took the
+  starting utilization to 56.58%; one copy for the port alone gave 56.37%
+  and placed it beside the address multiplexers on the west side, and is
+  not in the RTL (`runs/r19_victim_entries.rst`, section 4); every layout
+  figure above is of run r18. Run
   r19, the layout of RTL 1a84956, was stopped in global routing, where the
   exact victim-entry release at S2 missed setup by 46.5 ps after repair. The
   sign-off of run r19 b will run gate simulation and the seeded faults, which need the
@@ -96,7 +106,9 @@ Open:
   round's slew repair left it, and why was not found;
 - the output `rsp_hit`, which sign-off's electrical check finds with no
   buffer between its port and logic after the third ECO round (it passed
-  after the second), and one clock pin,
+  after the second); the ECO stage now buffers each output port that logic
+  other than a buffer or an inverter drives (commit 52512a1), which run
+  r19 b's sign-off will be the first to judge; and one clock pin,
   `u_pipeline.g_line_slot[0].slot_enable[8]`, at 60.17 ps against 60 ps at
   TT; neither cause was read before these figures were committed;
 - the port registers' distance from the mean clock arrival of all
