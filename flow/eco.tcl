@@ -88,7 +88,7 @@ proc port_register_spread {pins register_pins} {
             dict set drivers $name [list $driver $arrival $arrival 1]
         }
     }
-    return [list [mean_clock_arrival $register_pins] $drivers]
+    return [list [register_arrival_mean $register_pins] $drivers]
 }
 
 proc report_port_spread {report label pins register_pins} {

@@ -59,8 +59,11 @@ proc port_register_pins {register_pins} {
     return $pins
 }
 
-# Mean clock arrival at SS over these pins, in ps
-proc mean_clock_arrival {pins} {
+# Mean clock arrival at SS over these pins, in ps. The name differs from
+# mean_clock_arrival, a procedure of the sign-off SDC helper that the
+# constraints source, so that each read of the constraints leaves this one
+# in place.
+proc register_arrival_mean {pins} {
     set sum 0.0
     foreach pin $pins {
         set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
