@@ -278,7 +278,8 @@ hangs on a clock-gate copy two buffers below a leaf driver, and the launched
 one three pads and a leaf buffer further down. Hold at FF was -10.9 ps,
 TNS -111.4 ps.
 
-From detailed routing on, both runs use the flow of commit 6122651. Its ECO
+From detailed routing on, run r19 b uses the flow of commit 6122651 or later
+(run r19 did not reach it). Its ECO
 stages pad the clock drivers of early port registers against the mean clock
 arrival of all registers, the mean that sign-off's clocks check measures
 from, and not against the port registers' own mean, which lay 13.7 ps later
@@ -290,7 +291,14 @@ and hold unchanged, where sign-off allows 46.85 ps.
 
 Before its ECO rounds the run's clone was brought to commit 52512a1, whose
 ECO stage also buffers each output port that logic other than a buffer or an
-inverter drives. ``rsp_hit`` was driven by an AOI21 in run r18's final
+inverter drives. The first round then stopped at its port-register report
+(STA-0137): the procedure for the mean of all registers was named
+``mean_clock_arrival``, as is a procedure of the sign-off SDC helper that the
+constraints source, and the mode switch ahead of the report read the
+constraints again. The run on run r18's database described above had
+read no constraints after sourcing it. Commit dcefd6a renames
+the procedure, and the round was started again from the routed database
+with the clone at that commit. ``rsp_hit`` was driven by an AOI21 in run r18's final
 database and again on run r19 b's pre-repair global-routing database
 (``5_1_pre.odb``); on that database the step, run outside the build,
 reported ``rsp_hit``, inserted one BUFx2 and legalized it 0.7 um from its
