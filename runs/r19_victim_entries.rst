@@ -305,5 +305,15 @@ reported ``rsp_hit``, inserted one BUFx2 and legalized it 0.7 um from its
 place. The RTL, constraints and every stage before the ECO rounds are those
 of commit f1d3bba.
 
-The first ECO round was running when this record was written. No ECO
-round, no finish stage and no sign-off of RTL 1a84956 or f1d3bba had ended.
+The restarted first round read its input at -104.8 ps (hold at FF
+-10.9 ps) with three slew or capacitance misses. Its port-register pads, in
+three passes, took the farthest port-register driver from 49.5 to 48.1 ps
+from the mean of all registers (524.4 ps at SS), the farthest under a
+copy of a victim slot's clock gate throughout, against 46.85 ps at
+sign-off; two drivers more than 20 ps early were left. It buffered ``rsp_hit``. Its
+setup repair resized 1,091 cells and inserted 25 buffers and ended at
+-66.5 ps on its own view, with its 10 ps margin, and 725 endpoints still
+failing (worst ``victim_data[24]``); the hold repair added 237 buffers. The
+round added 374 cells, changed 2,386 nets and was routing the block again
+in detail when this record was written. No ECO round, no finish stage and
+no sign-off of RTL 1a84956 or f1d3bba had ended.

@@ -18,8 +18,9 @@ partner once every 10, so the fill and write rate is missed
 (`runs/r19_victim_entries.rst`). Run r19 b lays this RTL out from an empty
 build folder and was in its first ECO round when these figures were
 committed: -78.2 ps (TNS -44,456.7 ps) after the repair at global routing,
-and -104.8 ps (TNS -41,794.3 ps) on the routed, extracted database before
-the ECO rounds, so its timing is far from closed. The layout figures below are still those of run r18, the flow of
+-104.8 ps (TNS -41,794.3 ps) on the routed, extracted database, and -66.5 ps
+with 725 endpoints failing after the first round's repair, on its own view
+before its routing, so its timing is far from closed. The layout figures below are still those of run r18, the flow of
 commit 19a8682 on RTL 0bc6f77 (`runs/r18_any_order.rst`), whose closing
 sign-off run ended **SIGNOFF FAIL**. Setup, hold, DRC, LVS, routing, power
 and IR drop passed on it; one data pin and one clock pin over their slew
@@ -83,8 +84,10 @@ Open:
   overlapping claims would need a copy of the grown line and the partner
   image for each claim, neither of which the outline holds at 56%
   (`runs/r19_victim_entries.rst`, section 3);
-- run r19 b, the layout of RTL f1d3bba, which was in its first ECO round
-  when this README was written. Its repair at global routing ended at
+- run r19 b, the layout of RTL f1d3bba, which was routing its first ECO
+  round (flow of commit dcefd6a) when this README was written; its later
+  rounds, the clock Vt stage, the finish stage and its sign-off have not
+  run. Its repair at global routing ended at
   -78.2 ps with 1,152 failing endpoints in 29 classes: the victim outputs
   behind the victim queue's single select register (508 endpoints from
   -78.3 ps), the pipeline into compressor stage 1 (236 from -77.5 ps), the
