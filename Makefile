@@ -46,6 +46,7 @@ ci-function:
 
 ci-flow: floorplan_checks
 	$(MAKE) --no-print-directory four_state
+	$(MAKE) --no-print-directory eco_repair eco_repair_bad
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_OUT)/2_floorplan.odb --out $(BUILD)/signoff/ci_early -j 4
 
 # ----------------------------------------------------------------------------

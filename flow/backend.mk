@@ -290,7 +290,7 @@ $(FLOW_STAMPS)/eco2.sha256: $(FLOW_OUT)/5_3_eco.odb flow_always
 
 $(FLOW_STAMPS)/eco3.sha256: $(FLOW_OUT)/5_4_eco.odb flow_always
 	$(call write_stamp,$@,$(ROUTE_SETTINGS) $(EXTRACTION_RULES) $(ECO_SETTINGS) $(ECO_SLEW_MARGIN),$(FLOW_OUT)/5_4_eco.odb $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS) \
-	    flow/eco_sizing.tcl)
+	    flow/eco_sizing.tcl flow/eco_sizing_repair.tcl)
 
 $(FLOW_STAMPS)/clock_vt.sha256: $(ECO_OUTPUT) flow_always
 	$(call write_stamp,$@,$(EXTRACTION_RULES) $(ECO_ROUNDS) $(CLOCK_VT_TARGET),$(ECO_OUTPUT) $(FUNC_SDC) $(SHIFT_SDC) \

@@ -3,7 +3,8 @@
 #                     swaps their Vt, on the routed database of a round
 # ----------------------------------------------------------------------------
 #
-# The round is flow/eco.tcl with three changes to its setup repair:
+# The round is flow/eco.tcl with three changes to its setup repair, which
+# flow/eco_sizing_repair.tcl makes:
 #   - the moves are Vt swaps and larger sizes only ("vt_swap,sizeup"), so
 #     the repair adds no net and creates no wire that the extracted
 #     parasitics do not hold;
@@ -26,24 +27,5 @@
 # runs unchanged, so the rounds before keep the script that their stamps
 # name.
 
-set eco_hold_cells HB*xp67*
-
-rename repair_timing eco_stock_repair_timing
-proc repair_timing {args} {
-    if {"-setup" ni $args} {
-        return [eco_stock_repair_timing {*}$args]
-    }
-    set hold_cells [get_lib_cells */$::eco_hold_cells]
-    if {[llength $hold_cells] == 0} {
-        error "eco_sizing: no hold cells match $::eco_hold_cells"
-    }
-    set_dont_use $hold_cells
-    set failed [catch {
-        eco_stock_repair_timing {*}$args -sequence "vt_swap,sizeup"
-        repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-    } message options]
-    unset_dont_use $hold_cells
-    return -options $options $message
-}
-
+source [file dirname [info script]]/eco_sizing_repair.tcl
 source [file dirname [info script]]/eco.tcl

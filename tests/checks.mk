@@ -36,9 +36,9 @@ FLOORPLAN_TIMEOUT  := 300
 .PHONY: checks checks_bad scan_sim scan_sim_bad four_state four_state_bad design_checks design_checks_bad \
         floorplan_stitched floorplan_stitched_bad
 
-checks: scan_sim four_state design_checks floorplan_stitched
+checks: scan_sim four_state design_checks floorplan_stitched eco_repair
 
-checks_bad: scan_sim_bad four_state_bad design_checks_bad floorplan_stitched_bad
+checks_bad: scan_sim_bad four_state_bad design_checks_bad floorplan_stitched_bad eco_repair_bad
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -137,3 +137,46 @@ floorplan_stitched_bad:
 	$(call expect_failure,check_floorplan,$(FLOORPLAN_BAD_LOG),$(FLOORPLAN_TIMEOUT),\
 	    env INPUT_DB=$(CHECKS_OUT)/floorplan_bad/broken.odb SCAN_STITCHED=1 $(OPENROAD_PY) flow/check_floorplan.py,\
 	    $(FLOORPLAN_BAD_SEEN))
+
+# ----------------------------------------------------------------------------
+# Setup repair of the sizing ECO round on a small routed block
+# ----------------------------------------------------------------------------
+
+# tests/eco/eco_repair_block.tcl routes a block of 50 cells of the kit;
+# tests/eco/eco_repair_round.tcl reads it in a session of its own, as an ECO
+# round reads the bank's routed database, and runs the repair of
+# flow/eco_sizing_repair.tcl under a slew limit that the block breaks. Both
+# run at four threads.
+ECO_CHECK_OUT     := $(CHECKS_OUT)/eco
+ECO_BLOCK_DB      := $(ECO_CHECK_OUT)/block/eco_block.odb
+ECO_CHECK_TIMEOUT := 300
+ECO_CHECK_ENV     := FLOW_DIR=flow MACROS= THREADS=4 SLEW_LIMIT=40 BLOCK_DB=$(ECO_BLOCK_DB)
+
+$(ECO_BLOCK_DB): $(KIT_DIR)/MANIFEST flow/common.tcl tests/eco/eco_repair_block.tcl
+	@mkdir -p $(ECO_CHECK_OUT)/block
+	env $(ECO_CHECK_ENV) BLOCK_DIR=$(ECO_CHECK_OUT)/block FLOW_REPORTS=$(ECO_CHECK_OUT)/block \
+	    $(OPENROAD) -log $(ECO_CHECK_OUT)/block/eco_block.log tests/eco/eco_repair_block.tcl > /dev/null
+
+# Arguments: output folder, repair wrapper
+eco_round = env $(ECO_CHECK_ENV) BLOCK_DIR=$(1) FLOW_REPORTS=$(1) ECO_REPAIR_SCRIPT=$(2) $(OPENROAD) tests/eco/eco_repair_round.tcl
+
+.PHONY: eco_repair eco_repair_bad
+eco_repair: $(ECO_BLOCK_DB)
+	@mkdir -p $(ECO_CHECK_OUT)/round
+	@$(CHECK_RUN) eco_repair $(ECO_CHECK_OUT)/round/eco_repair.log $(ECO_CHECK_TIMEOUT) \
+	    $(call eco_round,$(ECO_CHECK_OUT)/round,flow/eco_sizing_repair.tcl)
+
+# Two broken copies of the wrapper: without the switch of the parasitics
+# source ahead of repair_design, the repair must stop on the block's net fan
+# with RSZ-0074; with a placement estimate of every net in its place, the
+# kept nets must lose their extracted wire capacitance
+eco_repair_bad: $(ECO_BLOCK_DB)
+	@mkdir -p $(ECO_CHECK_OUT)/drop $(ECO_CHECK_OUT)/estimate
+	python3 tests/eco/break_repair.py drop flow/eco_sizing_repair.tcl $(ECO_CHECK_OUT)/drop/broken.tcl
+	$(call expect_failure,eco_repair,$(ECO_CHECK_OUT)/drop/eco_repair.log,$(ECO_CHECK_TIMEOUT),\
+	    $(call eco_round,$(ECO_CHECK_OUT)/drop,$(ECO_CHECK_OUT)/drop/broken.tcl),\
+	    grep -q "^FAIL  repair .*RSZ-0074" $(ECO_CHECK_OUT)/drop/eco_repair.log)
+	python3 tests/eco/break_repair.py estimate flow/eco_sizing_repair.tcl $(ECO_CHECK_OUT)/estimate/broken.tcl
+	$(call expect_failure,eco_repair,$(ECO_CHECK_OUT)/estimate/eco_repair.log,$(ECO_CHECK_TIMEOUT),\
+	    $(call eco_round,$(ECO_CHECK_OUT)/estimate,$(ECO_CHECK_OUT)/estimate/broken.tcl),\
+	    grep -q "^FAIL  kept nets" $(ECO_CHECK_OUT)/estimate/eco_repair.log)
