@@ -517,7 +517,7 @@ included. The record of each run follows the table.
    * - r19 b
      - f1d3bba
      - commit f1d3bba from an empty build folder (ECO stages of commit dcefd6a)
-     - detailed routing, before the first ECO round (the round, started again after a stop on a procedure name, repaired to -66.5 ps on its own view and was routing at this record; global routing -171.4 ps / TNS -105,200.9 before repair and -78.2 / -44,456.7 after)
+     - detailed routing, before the first ECO round (the round, started again after a stop on a procedure name, repaired to -66.5 ps on its own view and was stopped in its detailed routing; the later rounds, finish and sign-off never ran; global routing -171.4 ps / TNS -105,200.9 before repair and -78.2 / -44,456.7 after)
      - -104.8
      - -41,794.3
      - -10.9

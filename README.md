@@ -15,12 +15,18 @@ victim entries (specification, section Fill and write rate). Fills that
 pair issue once every 3.47 cycles, fills beside a line they could pair with
 once every 2.99, and fills in place and WRITE hits beside a compressed
 partner once every 10, so the fill and write rate is missed
-(`runs/r19_victim_entries.rst`). Run r19 b lays this RTL out from an empty
-build folder and was in its first ECO round when these figures were
-committed: -78.2 ps (TNS -44,456.7 ps) after the repair at global routing,
--104.8 ps (TNS -41,794.3 ps) on the routed, extracted database, and -66.5 ps
-with 725 endpoints failing after the first round's repair, on its own view
-before its routing, so its timing is far from closed. The layout figures below are still those of run r18, the flow of
+(`runs/r19_victim_entries.rst`). Run r19 b laid this RTL out from an empty
+build folder and was stopped in its first ECO round: -78.2 ps (TNS
+-44,456.7 ps) after the repair at global routing, -104.8 ps (TNS
+-41,794.3 ps) on the routed, extracted database, and -66.5 ps with 725
+endpoints failing after the first round's repair, on its own view before
+its routing, so its timing is far from closed. `make signoff` from a clean
+checkout of commit f7cf13f stops in the third ECO round
+(`flow/eco_sizing.tcl`) with RSZ-0074 in its slew repair, so that commit
+gives no sign-off of the current RTL. Commit f6e03e7 mends that step
+(`flow/eco_sizing_repair.tcl`), which `make eco_repair` now judges on a
+small routed block; no `make signoff` has yet run through the mended round
+on the bank (run r20, below). The layout figures below are still those of run r18, the flow of
 commit 19a8682 on RTL 0bc6f77 (`runs/r18_any_order.rst`), whose closing
 sign-off run ended **SIGNOFF FAIL**. Setup, hold, DRC, LVS, routing, power
 and IR drop passed on it; one data pin and one clock pin over their slew
@@ -84,10 +90,26 @@ Open:
   overlapping claims would need a copy of the grown line and the partner
   image for each claim, neither of which the outline holds at 56%
   (`runs/r19_victim_entries.rst`, section 3);
-- run r19 b, the layout of RTL f1d3bba, which was routing its first ECO
-  round (flow of commit dcefd6a) when this README was written; its later
-  rounds, the clock Vt stage, the finish stage and its sign-off have not
-  run. Its repair at global routing ended at
+- a sign-off of the current RTL: `make signoff` from a clean checkout of
+  commit f7cf13f stops in the third ECO round, in the slew repair that
+  follows the sizing repair, with RSZ-0074 ("Failed to build tree from
+  global routes for pin 'split26097/Y' and net 'net26094' ...: found route
+  to 1 pins, expected 7"). The round's wrapper (`flow/eco_sizing_repair.tcl`)
+  now sets the resizer's parasitics source to placement ahead of that
+  repair. `make eco_repair` runs the wrapper on a routed block of 50 cells
+  under a 40 ps slew limit (73 pins over the limits before the repair, 0
+  after; 49 nets keep their extracted wire capacitance), and
+  `make eco_repair_bad` sees the former wrapper stop there with the same
+  RSZ-0074. Run r20, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from
+  an empty build folder, started from commit f7cf13f, whose stages before
+  the third ECO round are those of this commit, and takes the mended round
+  from this commit; it had finished its clock tree stage when this README
+  was committed, and its ECO rounds, finish stage and sign-off have not
+  run, so the bank has not been through the mended round;
+- run r19 b, the layout of RTL f1d3bba, which was stopped in the detailed
+  routing of its first ECO round (flow of commit dcefd6a); its later
+  rounds, the clock Vt stage, the finish stage and its sign-off never ran,
+  and its build folder is gone. Its repair at global routing ended at
   -78.2 ps with 1,152 failing endpoints in 29 classes: the victim outputs
   behind the victim queue's single select register (508 endpoints from
   -78.3 ps), the pipeline into compressor stage 1 (236 from -77.5 ps), the
@@ -175,9 +197,15 @@ Weaknesses under which no check fails, so they stand here and not in
 - the judge's TT figures at global routing read the SS estimate file (the
   kit gives one wire RC for every corner).
 - `flow/eco_sizing.tcl` runs `flow/eco.tcl` unchanged, with `repair_timing`
-  wrapped so that its setup repair takes only Vt swaps and larger sizes and
-  is followed by the slew repair; folding the options into `flow/eco.tcl`
-  would make the first two rounds of run r18 run again;
+  wrapped (`flow/eco_sizing_repair.tcl`) so that its setup repair takes
+  only Vt swaps and larger sizes and is followed by the slew repair;
+  folding the options into `flow/eco.tcl` would make the first two rounds
+  run again;
+- the first two ECO rounds' setup repair (`flow/eco.tcl`) runs in the same
+  router state as the third round's slew repair, with buffering allowed,
+  and no check covers it. On the check's routed block with setup misses
+  (clock periods of 150 and 100 ps, run outside the build) it inserted
+  three buffers and resized cells without stopping;
 - the tag-port commands of a fill's commit and of a WRITE's commit in
   `rtl/l2c_pipeline.sv` repeat six lines of set-up, and the pipeline model
   repeats its victim collection in two places and one way search of the
@@ -248,18 +276,20 @@ The test command, which continuous integration runs:
 
 It runs `signoff run signoff/l2c_bank.toml --only lock,design,bench,mutants,coverage`,
 and beside it the flow through the floorplan with its constraint and
-floorplan checks, the four-state simulation of the synthesized netlist, then
-`signoff run --early` on the floorplan database (constraints, exceptions and
-taps). The chains are stitched after placement, so the floorplan check
+floorplan checks, the four-state simulation of the synthesized netlist, the
+third ECO round's repair on a small routed block (`make eco_repair` and
+`eco_repair_bad`), then `signoff run --early` on the floorplan database
+(constraints, exceptions and taps). The chains are stitched after placement, so the floorplan check
 reports its scan chain item there as not checked. Placement and every later
 stage run only in `make signoff`. It ends with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds every stage to GDS, then runs side by side the
 sign-off command in both modes at both corners, the project's own checks
 (`make checks`: the scan shift simulation through every chain, the
-four-state simulation, the Vt mix, utilization and cell count, and the
+four-state simulation, the Vt mix, utilization and cell count, the
 floorplan check on the final database, where every chain must run from its
-`scan_in` to its `scan_out` without a fork on one clock) and `make
+`scan_in` to its `scan_out` without a fork on one clock, and the third ECO
+round's repair on a small routed block) and `make
 views`; their logs are `build/checks.log` and `build/views.log`.
 `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to
 `runs/signoff.csv`.
@@ -280,6 +310,7 @@ Other targets:
 | `make clock_vt` | with `CLOCK_VT=1`, SLVT cells for the clock drivers of port registers that lie more than `CLOCK_VT_TARGET` ps after the mean clock arrival of all registers at SS, and for the single-load buffers above them, on the last ECO round's database, without routing (`flow/eco_clock_vt.tcl`); `make finish` then reads its database. On by default; `CLOCK_VT=0` makes `make finish` read the last ECO round's database |
 | `make views` | hand-off views in `build/views/` (table below) |
 | `make checks`, `checks_bad` | the project's own checks, and each on a broken input, where it must fail |
+| `make eco_repair`, `eco_repair_bad` | the third ECO round's setup and slew repair (`flow/eco_sizing_repair.tcl`) on a block of 50 kit cells that `tests/eco/eco_repair_block.tcl` routes, read in a session of its own as an ECO round reads the bank (`tests/eco/eco_repair_round.tcl`): the repair must return, leave no pin over its slew or capacitance limit, keep the extracted wire capacitance of the nets it leaves and let the changed nets route; the bad target runs two broken copies of the wrapper, each of which must fail |
 
 `build/` is best made a link to a folder under `/var/cache`. A stage is
 redone only when the content of its inputs changes.
