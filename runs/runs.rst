@@ -536,6 +536,17 @@ included. The record of each run follows the table.
      - not run
      - 44,741
      - not placed
+   * - r20
+     - f1d3bba
+     - commit f7cf13f from an empty build folder, started again from commit 645bcd3 after the second ECO round
+     - finish (flow report; the third ECO round's mended repair passed on the database where the former one stops; sign-off not ended at this record)
+     - -71.9
+     - -17,155.7
+     - +4.6
+     - 0 (13 extra iterations)
+     - 0 router violations
+     - 44,741
+     - 89,749 placed
 
 Records
 =======
@@ -555,6 +566,7 @@ base's routed database is r12's, whose picture stands for it), and ``img/r14a_co
 ``img/r16_final.png`` and ``img/r17_final.png`` the final pictures of runs
 r16 and r17, and ``img/r18_place.png`` and ``img/r18_final.png`` the placement and final pictures of run r18,
 and ``img/r19_place.png`` the placement picture of run r19,
+and ``img/r20_final.png`` the final picture of run r20,
 and ``img/r19b_route.png`` the picture of run r19 b's routed database
 (``5_route.odb``, ``flow/picture.tcl`` with ``VIEW=route`` run on it outside
 the build),

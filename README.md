@@ -15,18 +15,18 @@ victim entries (specification, section Fill and write rate). Fills that
 pair issue once every 3.47 cycles, fills beside a line they could pair with
 once every 2.99, and fills in place and WRITE hits beside a compressed
 partner once every 10, so the fill and write rate is missed
-(`runs/r19_victim_entries.rst`). Run r19 b laid this RTL out from an empty
-build folder and was stopped in its first ECO round: -78.2 ps (TNS
--44,456.7 ps) after the repair at global routing, -104.8 ps (TNS
--41,794.3 ps) on the routed, extracted database, and -66.5 ps with 725
-endpoints failing after the first round's repair, on its own view before
-its routing, so its timing is far from closed. `make signoff` from a clean
-checkout of commit f7cf13f stops in the third ECO round
-(`flow/eco_sizing.tcl`) with RSZ-0074 in its slew repair, so that commit
-gives no sign-off of the current RTL. Commit f6e03e7 mends that step
-(`flow/eco_sizing_repair.tcl`), which `make eco_repair` now judges on a
-small routed block; no `make signoff` has yet run through the mended round
-on the bank (run r20, below). The layout figures below are still those of run r18, the flow of
+(`runs/r19_victim_entries.rst`). `make signoff` from a clean checkout of
+commit f7cf13f stops in the third ECO round (`flow/eco_sizing.tcl`) with
+RSZ-0074 in its slew repair, so that commit gives no sign-off of the
+current RTL. Commit f6e03e7 mends that step (`flow/eco_sizing_repair.tcl`),
+which `make eco_repair` judges on a small routed block. Run r20, `make
+signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty build folder, took
+the bank through the mended round on the very database where the former
+wrapper stops, and on to the finish stage: -71.9 ps (TNS -17,155.7 ps) at
+SS in func mode and hold +4.6 ps (func) and +1.5 ps (shift) at FF in the
+final flow report, so its timing is not closed. Its sign-off run had not
+ended when these figures were committed (`runs/r20_eco_repair.rst`). The
+layout figures below are still those of run r18, the flow of
 commit 19a8682 on RTL 0bc6f77 (`runs/r18_any_order.rst`), whose closing
 sign-off run ended **SIGNOFF FAIL**. Setup, hold, DRC, LVS, routing, power
 and IR drop passed on it; one data pin and one clock pin over their slew
@@ -90,7 +90,7 @@ Open:
   overlapping claims would need a copy of the grown line and the partner
   image for each claim, neither of which the outline holds at 56%
   (`runs/r19_victim_entries.rst`, section 3);
-- a sign-off of the current RTL: `make signoff` from a clean checkout of
+- a sign-off of the current RTL. `make signoff` from a clean checkout of
   commit f7cf13f stops in the third ECO round, in the slew repair that
   follows the sizing repair, with RSZ-0074 ("Failed to build tree from
   global routes for pin 'split26097/Y' and net 'net26094' ...: found route
@@ -100,16 +100,23 @@ Open:
   under a 40 ps slew limit (73 pins over the limits before the repair, 0
   after; 49 nets keep their extracted wire capacitance), and
   `make eco_repair_bad` sees the former wrapper stop there with the same
-  RSZ-0074. Run r20, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from
-  an empty build folder, started from commit f7cf13f, whose stages before
-  the third ECO round are those of this commit, and takes the mended round
-  from this commit; it had finished its clock tree stage when this README
-  was committed, and its ECO rounds, finish stage and sign-off have not
-  run, so the bank has not been through the mended round;
+  RSZ-0074. Run r20 started from a clean clone of commit f7cf13f, whose
+  stages before the third ECO round have the same inputs as this commit's,
+  and was started again from commit 645bcd3 (the mend and its check) once
+  its second round had written its database. On that database the former
+  wrapper, run outside the build, stops with the error above word for
+  word; in run r20's third round the mended one inserted 7 buffers in 10
+  nets and the round routed with 0 router violations. The finish stage's
+  report gives -71.9 ps at SS in func mode (TNS -17,155.7 ps; worst path
+  ending at a victim output), hold +4.6 ps (func) and +1.5 ps (shift) at
+  FF, and 89,749 placed cells; its sign-off run had not ended when this
+  README was committed, so no sign-off figure of the current RTL exists
+  yet (`runs/r20_eco_repair.rst`, section 4);
 - run r19 b, the layout of RTL f1d3bba, which was stopped in the detailed
   routing of its first ECO round (flow of commit dcefd6a); its later
   rounds, the clock Vt stage, the finish stage and its sign-off never ran,
-  and its build folder is gone. Its repair at global routing ended at
+  and its build folder is gone. Run r20 repeats its figures up to there.
+  Its repair at global routing ended at
   -78.2 ps with 1,152 failing endpoints in 29 classes: the victim outputs
   behind the victim queue's single select register (508 endpoints from
   -78.3 ps), the pipeline into compressor stage 1 (236 from -77.5 ps), the
