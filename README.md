@@ -38,8 +38,8 @@ failing run), each with its figure.
 
 | Target | Specification | Result | Status | Run and commit |
 |---|---|---|---|---|
-| Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | RTL 0bc6f77: +5.2 ps at sign-off (flow report +5.2 ps, TNS 0); current RTL f1d3bba: -104.8 ps (TNS -41,794.3 ps) routed before the ECO rounds, -66.5 ps after the first round's repair on its own view, no sign-off yet | met on RTL 0bc6f77; **open** on the current RTL | r18, commit 19a8682; r19 b, commit f1d3bba (ECO flow dcefd6a) |
-| Hold | >= 0 in both modes at every corner | RTL 0bc6f77: +3.7 ps, the worst of every corner in both modes, at FF (sign-off); current RTL: -10.9 ps at FF routed before the ECO rounds, no sign-off yet | met on RTL 0bc6f77; **open** on the current RTL | r18, commit 19a8682; r19 b, commit f1d3bba |
+| Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | RTL 0bc6f77: +5.2 ps at sign-off (flow report +5.2 ps, TNS 0); current RTL f1d3bba: -71.9 ps (TNS -17,155.7 ps) in the finish stage's flow report, worst at `victim_data[341]`; no sign-off yet | met on RTL 0bc6f77; **missed** in the flow report on the current RTL | r18, commit 19a8682; r20, commits f7cf13f and 645bcd3 |
+| Hold | >= 0 in both modes at every corner | RTL 0bc6f77: +3.7 ps, the worst of every corner in both modes, at FF (sign-off); current RTL: +4.6 ps (func) and +1.5 ps (shift) at FF in the finish stage's flow report, no sign-off yet | met on RTL 0bc6f77; **open** on the current RTL until sign-off | r18, commit 19a8682; r20, commits f7cf13f and 645bcd3 |
 | Fill and write rate | at most 2 cycles per line for fills, WRITEs, and both together in any order, in full sets as well, with fills that evict or pair and fills and WRITEs beside a compressed partner | fills 10.00 (fills in place beside a partner; fills that pair 3.47, fills beside a partner that cannot pair 2.99; fills that evict and the other fill streams 2.00), WRITEs 10.00 (WRITE hits beside a partner; the other two 2.00), mixes 2.00, at 4 and 8 lanes | **missed** | `workload` run of `make sim` and `make sim-lanes8`, testbench of commit 3737beb on RTL f1d3bba |
 | Hit latency and throughput | at most 7 cycles; 64 bytes per cycle (68.3 GB/s) | 7 cycles; 64 bytes per cycle | met in simulation | the same runs; sign-off of r18 on RTL 0bc6f77 |
 | Coverage | 90% of lines and branches | not measured on RTL f1d3bba, because the check stops at the failing `workload` run; on a copy whose `workload` run allows 10 cycles per line, 100% (993 of 993) and 100% (397 of 397) | **open** | `signoff run --only bench,mutants,coverage` on that copy (RTL f1d3bba, testbench 3737beb); r18 sign-off on RTL 0bc6f77: 100% and 100% |
