@@ -209,10 +209,35 @@ are new, since run r19 b was stopped before them:
        ``victim_data[341]``; 89,749 placed cells (taps, no fill), 61.39%
        of the core
 
-The sign-off run of ``make signoff`` started at 08:50 on the finish stage's
-database and had not ended when this record was committed, so neither
-``runs/signoff.csv`` nor ``signoff/pending`` holds run r20's figures; both
-still hold run r18's (RTL 0bc6f77). With -71.9 ps in the flow's own report,
-its slack check cannot pass. ``img/r20_final.png`` is the finish stage's
+The sign-off run of ``make signoff`` started at 08:49 on the finish stage's
+database and had not ended when this record was committed (routing,
+antenna, frozen, levels, goals, faults, rebuilt and record had not
+reported), so ``runs/signoff.csv`` still holds run r18's figures. The
+checks that had ended:
+
+* passed: lock, size, structure, design, crossings, equiv, placement, grid,
+  parasitics, corners, macros, rtl, exceptions, constrained, sdc;
+* open on their pending rows: bench, coverage, mutants (the rate misses);
+* slack: setup -26.0 ps at SS inside ``u_regs.hit_counter[1]`` (88
+  endpoints), output setup -71.3 ps at ``victim_data[341]`` (458 of 1,112
+  outputs); every hold item passed;
+* clocks: the port registers within the limit; clock-pin slew 65.252 ps at
+  TT against 60 ps at ``u_pipeline.g_line_slot[1].slot_enable[14]`` (4
+  pins over);
+* electrical: every slew, capacitance and port-buffer item passed; it
+  failed only on the five rows of run r18 in ``signoff/pending`` under which
+  nothing failed any more;
+* drc: 12 wires, vias or pins of the database on M2 missing from the GDS,
+  and markers of M2.S.6 (274), M3.S.6 (1,661), M4.S.2 (2), V1.M2.EN.2
+  (22,345) and V1.S.3 (5) on the 96 of 480 windows that the deck ran,
+  clustered near (145 to 152, 100 to 110) um for the first, second and
+  fourth; lvs: the same 12 missing shapes. Run r18 had none; the cause was
+  not read;
+* gatesim: the ``workload`` run fails on both netlists, on the RTL's rate
+  misses; power and ir: errors, since their activity is that run.
+
+``signoff/pending`` now holds these misses with run r20's figures in place
+of run r18's layout rows.
+``img/r20_final.png`` is the finish stage's
 picture (``build/flow/reports/final.png``).
 

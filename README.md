@@ -25,8 +25,12 @@ the bank through the mended round on the very database where the former
 wrapper stops, and on to the finish stage: -71.9 ps (TNS -17,155.7 ps) at
 SS in func mode and hold +4.6 ps (func) and +1.5 ps (shift) at FF in the
 final flow report, so its timing is not closed. Its sign-off run had not
-ended when these figures were committed (`runs/r20_eco_repair.rst`). The
-layout figures below are still those of run r18, the flow of
+ended when these figures were committed; it had failed slack, clocks (one
+clock pin's slew), DRC and LVS (shapes missing from the GDS, spacing and
+enclosure markers on M2, M3 and V1) and gate simulation (the `workload`
+run), and `signoff/pending` now lists those misses of run r20
+(`runs/r20_eco_repair.rst`, section 4). The other layout figures below
+are those of run r18, the flow of
 commit 19a8682 on RTL 0bc6f77 (`runs/r18_any_order.rst`), whose closing
 sign-off run ended **SIGNOFF FAIL**. Setup, hold, DRC, LVS, routing, power
 and IR drop passed on it; one data pin and one clock pin over their slew
@@ -47,10 +51,10 @@ failing run), each with its figure.
 | Outline | 1.25 times as tall as wide, 56% at start; die at most 45,800 um2 | core 189.162 x 236.520 um, die 45,768 um2, 56.44% at start | met | r19 b floorplan, commit f1d3bba |
 | Placed cells | about 48,000 (estimate); plan 78,451 placed, 92,360 routed | 63,665 synthesized, 80,059 placed, 88,770 routed (taps, no fill) | within the plan's margins | r18 |
 | Global routing | zero overflow | zero after 13 extra iterations | met | r19 b, commit f1d3bba (r18: zero after 11) |
-| Slew | at most 320 ps on data pins | one pin over: `place15467/A`, 386.5 ps at SS | **open** | r18 sign-off, check electrical |
-| Port-register clock skew | within 46.85 ps (5% of the period) of the mean clock arrival | 55.9 ps at SS (`u_request_queue.g_array.g_entry[1].held[252]`, 98 of 4,507 over); clock-pin slew 60.17 ps at TT against 60 on one pin | **open** | r18 sign-off, check clocks |
-| DRC, LVS, routing, power, IR drop | as in the specification | DRC 3 of 3, LVS 7 of 7, routing 5 of 5, power 84.3 mW, IR drop 1.25% | met | r18 sign-off |
-| Sign-off | SIGNOFF PASS, the project's checks passing and nothing in `signoff/pending` | SIGNOFF FAIL: 27 passed; failed: clocks (port-register skew, one clock pin's slew), electrical (one pin's slew, the output `rsp_hit` without a port buffer) | **not signed off** | r18, commit 19a8682 |
+| Slew | at most 320 ps on data pins | current RTL: no pin over (sign-off of run r20); RTL 0bc6f77: one pin over, `place15467/A`, 386.5 ps at SS (r18) | met on the current RTL at sign-off | r20 sign-off, check electrical; r18 |
+| Port-register clock skew | within 46.85 ps (5% of the period) of the mean clock arrival | current RTL: within the limit (sign-off of run r20); clock-pin slew 65.252 ps at TT against 60 at `u_pipeline.g_line_slot[1].slot_enable[14]`, 4 of 17,906 pins over; RTL 0bc6f77: 55.9 ps skew and 60.17 ps pin slew (r18) | skew met on the current RTL; clock-pin slew **open** | r20 sign-off, check clocks; r18 |
+| DRC, LVS, routing, power, IR drop | as in the specification | current RTL: DRC fails (12 M2 shapes of the database missing from the GDS; markers of M2.S.6 274, M3.S.6 1,661, M4.S.2 2, V1.M2.EN.2 22,345, V1.S.3 5 on the deck's 96 windows), LVS fails on the same 12 missing shapes, power and IR drop not measured (their activity run is the failing `workload` run); RTL 0bc6f77: DRC 3 of 3, LVS 7 of 7, routing 5 of 5, power 84.3 mW, IR drop 1.25% (r18) | **open** on the current RTL | r20 sign-off; r18 sign-off |
+| Sign-off | SIGNOFF PASS, the project's checks passing and nothing in `signoff/pending` | current RTL: the sign-off run of `make signoff` had not ended at this commit; failed so far: slack (-71.3 ps at `victim_data[341]`, -26.0 ps inside `u_regs.hit_counter[1]`), clocks (clock-pin slew), drc, lvs, gatesim (the `workload` run), electrical (only on the five run r18 rows of `signoff/pending` that no longer fail, now removed); errors: power, ir; RTL 0bc6f77: SIGNOFF FAIL, 27 passed (r18) | **not signed off** | r20; r18, commit 19a8682 |
 
 ![Routed bank, run r18](runs/img/r18_final.png)
 
@@ -109,9 +113,10 @@ Open:
   nets and the round routed with 0 router violations. The finish stage's
   report gives -71.9 ps at SS in func mode (TNS -17,155.7 ps; worst path
   ending at a victim output), hold +4.6 ps (func) and +1.5 ps (shift) at
-  FF, and 89,749 placed cells; its sign-off run had not ended when this
-  README was committed, so no sign-off figure of the current RTL exists
-  yet (`runs/r20_eco_repair.rst`, section 4);
+  FF, and 89,749 placed cells. Its sign-off run had not ended when this
+  README was committed; the checks that had ended are in the table above
+  and in `signoff/pending`, and the DRC and LVS misses, which run r18 did
+  not have, were not read further (`runs/r20_eco_repair.rst`, section 4);
 - run r19 b, the layout of RTL f1d3bba, which was stopped in the detailed
   routing of its first ECO round (flow of commit dcefd6a); its later
   rounds, the clock Vt stage, the finish stage and its sign-off never ran,
@@ -133,26 +138,16 @@ Open:
   sign-off of run r19 b will run gate simulation and the seeded faults, which need the
   `workload` run to pass on the bank without a fault, and were not run on
   this RTL;
-- the pin `place15467/A` (net `expand_line[324]`, an INVx2 driving two
-  buffers) at 386.5 ps against the 320 ps slew limit at SS; the third ECO
-  round's slew repair left it, and why was not found;
-- the output `rsp_hit`, which sign-off's electrical check finds with no
-  buffer between its port and logic after the third ECO round (it passed
-  after the second); the ECO stage now buffers each output port that logic
-  other than a buffer or an inverter drives (commit 52512a1), which run
-  r19 b's sign-off will be the first to judge; and one clock pin,
-  `u_pipeline.g_line_slot[0].slot_enable[8]`, at 60.17 ps against 60 ps at
-  TT; neither cause was read before these figures were committed;
-- the port registers' distance from the mean clock arrival of all
-  registers (55.9 ps at SS against 46.85 in run r18). In run r18 the ECO
-  stage's pads balanced the port registers against their own mean, about
-  14 ps later than sign-off's, and 11 clock drivers were late before any
-  pad. The pads now take the mean of all registers, and
-  `flow/eco_clock_vt.tcl` (`CLOCK_VT=1`, now the default) swaps late
-  drivers to SLVT without routing. Run on run r18's third-round database
-  outside the build, it took the flow's figure from 58.0 to 45.9 ps with 32
-  cells, setup and hold unchanged; run r19 b is the first whose sign-off will
-  judge it;
+- one clock pin's slew at TT: 65.252 ps against 60 ps at
+  `u_pipeline.g_line_slot[1].slot_enable[14]`, 4 of 17,906 clock pins over
+  (run r20's sign-off; run r18 had 60.17 ps at `slot_enable[8]` of the
+  other slot); its cause was not read. Run r20's sign-off passed the three
+  other items that run r18 missed: no data pin over the slew limit, a
+  buffer at every output port (the ECO stage buffers each output port that
+  logic drives, commit 52512a1; it buffered `rsp_hit` in the first round),
+  and the port registers within 46.85 ps of the mean clock arrival of all
+  registers (the ECO pads against that mean and `flow/eco_clock_vt.tcl`,
+  14 cells to SLVT);
 - `doc/integration.rst` and its figures are of run r17's layout (RTL
   04af4d2), and no release is declared on run r18;
 - the ECO stage needed three rounds in r18; the first two repaired setup to
