@@ -236,6 +236,16 @@ checks that had ended:
 * gatesim: the ``workload`` run fails on both netlists, on the RTL's rate
   misses; power and ir: errors, since their activity is that run.
 
+* routing: 17 of 21 items failed, on corner spacing from M2 to M7 (760,
+  5,533, 1,944, 231, 16 and 6) and end-of-line and metal spacing on M3 and
+  M4, where the flow's router reported none. The check notes that no wire
+  has a patch, because ``extract_parasitics`` drops them. The clock Vt stage
+  (``flow/eco_clock_vt.tcl``, first run in a closing run here) extracts
+  parasitics and then writes the database that the finish stage reads,
+  which may explain these and the DRC and LVS misses; this was not tried;
+* goals: errors, since the failing ``workload`` run measured no bench
+  figure; levels: not applicable.
+
 ``signoff/pending`` now holds these misses with run r20's figures in place
 of run r18's layout rows.
 ``img/r20_final.png`` is the finish stage's

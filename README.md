@@ -28,7 +28,12 @@ final flow report, so its timing is not closed. Its sign-off run had not
 ended when these figures were committed; it had failed slack, clocks (one
 clock pin's slew), DRC and LVS (shapes missing from the GDS, spacing and
 enclosure markers on M2, M3 and V1) and gate simulation (the `workload`
-run), and `signoff/pending` now lists those misses of run r20
+run), routing (corner and end-of-line spacing on M2 to M7, none in the
+flow's own router reports; the check notes that `extract_parasitics`
+drops the router's patches, and the clock Vt stage extracts before it
+writes its database, which was not yet tried as the cause) and goals (no
+bench figure, the `workload` run failing), and `signoff/pending` now lists
+those misses of run r20
 (`runs/r20_eco_repair.rst`, section 4). The other layout figures below
 are those of run r18, the flow of
 commit 19a8682 on RTL 0bc6f77 (`runs/r18_any_order.rst`), whose closing
@@ -54,7 +59,7 @@ failing run), each with its figure.
 | Slew | at most 320 ps on data pins | current RTL: no pin over (sign-off of run r20); RTL 0bc6f77: one pin over, `place15467/A`, 386.5 ps at SS (r18) | met on the current RTL at sign-off | r20 sign-off, check electrical; r18 |
 | Port-register clock skew | within 46.85 ps (5% of the period) of the mean clock arrival | current RTL: within the limit (sign-off of run r20); clock-pin slew 65.252 ps at TT against 60 at `u_pipeline.g_line_slot[1].slot_enable[14]`, 4 of 17,906 pins over; RTL 0bc6f77: 55.9 ps skew and 60.17 ps pin slew (r18) | skew met on the current RTL; clock-pin slew **open** | r20 sign-off, check clocks; r18 |
 | DRC, LVS, routing, power, IR drop | as in the specification | current RTL: DRC fails (12 M2 shapes of the database missing from the GDS; markers of M2.S.6 274, M3.S.6 1,661, M4.S.2 2, V1.M2.EN.2 22,345, V1.S.3 5 on the deck's 96 windows), LVS fails on the same 12 missing shapes, power and IR drop not measured (their activity run is the failing `workload` run); RTL 0bc6f77: DRC 3 of 3, LVS 7 of 7, routing 5 of 5, power 84.3 mW, IR drop 1.25% (r18) | **open** on the current RTL | r20 sign-off; r18 sign-off |
-| Sign-off | SIGNOFF PASS, the project's checks passing and nothing in `signoff/pending` | current RTL: the sign-off run of `make signoff` had not ended at this commit; failed so far: slack (-71.3 ps at `victim_data[341]`, -26.0 ps inside `u_regs.hit_counter[1]`), clocks (clock-pin slew), drc, lvs, gatesim (the `workload` run), electrical (only on the five run r18 rows of `signoff/pending` that no longer fail, now removed); errors: power, ir; RTL 0bc6f77: SIGNOFF FAIL, 27 passed (r18) | **not signed off** | r20; r18, commit 19a8682 |
+| Sign-off | SIGNOFF PASS, the project's checks passing and nothing in `signoff/pending` | current RTL: the sign-off run of `make signoff` had not ended at this commit; failed so far: slack (-71.3 ps at `victim_data[341]`, -26.0 ps inside `u_regs.hit_counter[1]`), clocks (clock-pin slew), drc, lvs, routing (spacing on M2 to M7), gatesim (the `workload` run), electrical (only on the five run r18 rows of `signoff/pending` that no longer fail, now removed); errors: power, ir, goals; RTL 0bc6f77: SIGNOFF FAIL, 27 passed (r18) | **not signed off** | r20; r18, commit 19a8682 |
 
 ![Routed bank, run r18](runs/img/r18_final.png)
 
