@@ -294,7 +294,7 @@ $(FLOW_STAMPS)/eco3.sha256: $(FLOW_OUT)/5_4_eco.odb flow_always
 
 $(FLOW_STAMPS)/clock_vt.sha256: $(ECO_OUTPUT) flow_always
 	$(call write_stamp,$@,$(EXTRACTION_RULES) $(ECO_ROUNDS) $(CLOCK_VT_TARGET),$(ECO_OUTPUT) $(FUNC_SDC) $(SHIFT_SDC) \
-	    flow/common.tcl flow/eco_clock_vt.tcl flow/stage_timing.tcl flow/port_registers.tcl)
+	    flow/common.tcl flow/extract_spef.tcl flow/eco_clock_vt.tcl flow/stage_timing.tcl flow/port_registers.tcl)
 
 $(FLOW_STAMPS)/finish.sha256: $(FINISH_INPUT) flow_always
 	$(call write_stamp,$@,$(ROUTE_SETTINGS) $(EXTRACTION_RULES) $(ECO_ROUNDS),$(FINISH_INPUT) $(FUNC_SDC) $(SHIFT_SDC) \
@@ -441,6 +441,8 @@ clock_vt: $(FLOW_OUT)/5_6_clock_vt.odb
 
 $(FLOW_OUT)/5_6_clock_vt.odb: $(FLOW_STAMPS)/clock_vt.sha256
 	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	INPUT_DB=$(ECO_OUTPUT) SPEF_OUT=$(FLOW_OUT)/5_6_clock_vt_routed.spef \
+	    $(OPENROAD) -log $(FLOW_LOGS)/5_6_clock_vt_extract.log flow/extract_spef.tcl
 	INPUT_DB=$(ECO_OUTPUT) OUTPUT_DB=$(FLOW_OUT)/5_6_clock_vt.tmp.odb CLOCK_VT_SPEF=$(FLOW_OUT)/5_6_clock_vt_routed.spef \
 	    $(OPENROAD) -log $(FLOW_LOGS)/5_6_clock_vt.log flow/eco_clock_vt.tcl
 	mv $(FLOW_OUT)/5_6_clock_vt.tmp.odb $@

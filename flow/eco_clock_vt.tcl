@@ -31,9 +31,9 @@ read_db $::env(INPUT_DB)
 read_kit_liberty
 set_kit_parasitics
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-write_spef $::env(CLOCK_VT_SPEF)
+# The parasitics come from flow/extract_spef.tcl, run on the same database
+# in a session of its own: extract_parasitics would drop the router's
+# patches from the database that this stage writes.
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(CLOCK_VT_SPEF)
 }
