@@ -167,12 +167,13 @@ puts $report [format "%-28s %d%s" "Outputs driven by logic" [llength $port_logic
 # capacitance limit and no clock driver of port registers that arrives early
 # by more than the target, passes through unchanged, so a further round
 # changes nothing that sign-off sees. A late driver gets no pad, so it does
-# not count.
+# not count. The input file is copied, because the database in memory has
+# lost the router's patches to the extraction above.
 if {[tcl::mathfunc::min {*}$slacks] >= 0 && $electrical == 0 && $port_early == 0 && [llength $port_logic] == 0} {
     puts $report "Timing, electrical limits, early port registers and output buffers met on the input; the database passes through unchanged"
     close $report
     puts [exec cat $::env(FLOW_REPORTS)/${stage}_summary.txt]
-    write_db $::env(OUTPUT_DB)
+    file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
     exit
 }
 

@@ -1062,11 +1062,11 @@ begin
     refFill(op.set, op.line, op.grant, op.data);
 
     -- A fill that may split keeps both entries until its commit. Another
-    -- returns one at S2 when no enabled way holds two lines.
-    if !holdsEngine(op) & !exists v : Way do
-         !disabled[v] & !tagEmpty(op.set, v) & tags[op.set][v].sub[0].state != I & tags[op.set][v].sub[1].state != I
-       endexists then
-      release(op.held, 1);
+    -- returns the ones that its victim frame leaves unused. The bank counts
+    -- them at the issue of @2, which this rule, acting after the issue, gives.
+    if !holdsEngine(op) then
+      n := op.count;
+      release(op.held, n);
     endif;
 
   case 2:
@@ -1080,12 +1080,6 @@ begin
     endif;
     if op.mode = IN_PLACE & holdsEngine(op) then
       engine.partner := frames[op.set][op.way][1 - halfOf(op.line)];
-    endif;
-
-  case 3:
-    if !holdsEngine(op) then
-      n := op.count;
-      release(op.held, n);
     endif;
 
   case 4: usage[DECOMPRESSOR] := usage[DECOMPRESSOR] + 1;

@@ -331,6 +331,7 @@ module l2c_bank
   logic                 victim_reserve;
   logic [2:0]           victim_release;
   logic [1:0]           victim_release_lookup;
+  logic [1:0]           victim_release_now;
   logic                 victim_push;
   logic [ADDR_BITS-1:0] victim_push_addr;
   logic                 victim_push_dirty;
@@ -354,6 +355,7 @@ module l2c_bank
     .reserve         (victim_reserve),
     .release_count   (victim_release),
     .release_lookup  (victim_release_lookup),
+    .release_now     (victim_release_now),
     .free_pair       (victim_free_pair),
     .push            (victim_push),
     .push_addr       (victim_push_addr),
@@ -462,6 +464,7 @@ module l2c_bank
     .victim_reserve        (victim_reserve),
     .victim_release        (victim_release),
     .victim_release_lookup (victim_release_lookup),
+    .victim_release_now    (victim_release_now),
     .victim_push           (victim_push),
     .victim_push_addr      (victim_push_addr),
     .victim_push_dirty     (victim_push_dirty),

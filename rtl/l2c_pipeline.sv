@@ -91,6 +91,7 @@ module l2c_pipeline
   output logic                 victim_reserve,
   output logic [2:0]           victim_release,
   output logic [1:0]           victim_release_lookup,
+  output logic [1:0]           victim_release_now,
   output logic                 victim_push,
   output logic [ADDR_BITS-1:0] victim_push_addr,
   output logic                 victim_push_dirty,
@@ -148,7 +149,6 @@ module l2c_pipeline
     subline_t [1:0]        victim_line;
     logic                  tentative;
     logic [1:0]            mark;
-    logic                  early;
   } op_t;
 
   logic [STAGES:1] stage_valid;
@@ -290,7 +290,6 @@ module l2c_pipeline
   logic [WAYS-1:0]     way_partner;
   logic [WAYS-1:0]     way_pairable;
   logic [WAYS-1:0]     way_empty;
-  logic [WAYS-1:0]     way_full;
   logic [WAYS-1:0]     eligible;
   logic [WAYS-1:0]     eligible_empty;
 
@@ -312,7 +311,6 @@ module l2c_pipeline
     assign way_partner[w]  = (entry[w].tag == s1_tag) & (other_state != STATE_I);
     assign way_pairable[w] = way_partner[w] & other_compressed & ~way_disable[w];
     assign way_empty[w]    = (entry[w].line0.state == STATE_I) & (entry[w].line1.state == STATE_I);
-    assign way_full[w]     = (entry[w].line0.state != STATE_I) & (entry[w].line1.state != STATE_I);
   end
 
   // A split looks for a target among the enabled ways other than its own.
@@ -441,11 +439,6 @@ module l2c_pipeline
     // which its commit keeps or drops
     s2_next.tentative = (s1.kind == KIND_FILL) & ~hit_any & pair_any & (|s2_next.victim_valid);
     s2_next.mark      = tentative_mark;
-
-    // A fill whose allocation way cannot hold a pair returns one entry at S2.
-    // Any enabled way with two lines holds it back, so the release does not
-    // wait for the pseudo-LRU choice.
-    s2_next.early = (s1.kind == KIND_FILL) & ~s2_claim & ~|(way_full & eligible);
   end
 
   logic s1_valid;
@@ -1272,18 +1265,24 @@ module l2c_pipeline
   // --------------------------------------------------------------------------
 
   logic [1:0] release_s2;
+  logic [1:0] release_fill;
   logic [2:0] release_s3;
   logic [2:0] release_commit;
 
-  // A WRITE that cannot split returns both entries at S2. A fill that cannot
-  // split returns the ones that its victim frame leaves unused, one of them
-  // at S2 when it can and the rest at @3.
+  // A WRITE that cannot split returns both entries at S2
   always_comb begin
     release_s2 = 2'd0;
     if (kind_is(s1_valid, s1.kind, KIND_WRITE) && !s2_claim)
       release_s2 = 2'd2;
-    if (s1_valid && s2_next.early)
-      release_s2 = 2'd1;
+  end
+
+  // A fill that cannot split returns at @2 the entries that its victim frame
+  // leaves unused. The count comes from registers, so the issue check takes
+  // it in the same cycle and a fill can issue two cycles after the last.
+  always_comb begin
+    release_fill = 2'd0;
+    if (kind_is(stage_valid[2], s2.kind, KIND_FILL) && !s2.claim)
+      release_fill = 2'd2 - count_lines(s2.victim_valid);
   end
 
   assign release_commit = ((write_commit | fill_commit) & commit_op.claim & ~write_split & ~fill_split) ? 3'd2 : 3'd0;
@@ -1292,12 +1291,11 @@ module l2c_pipeline
     release_s3 = 3'd0;
     if (kind_is(s3_valid, s3.kind, KIND_SPLIT) || kind_is(s3_valid, s3.kind, KIND_STEP))
       release_s3 = 3'd2 - 3'(count_lines(s3.victim_valid));
-    if (kind_is(s3_valid, s3.kind, KIND_FILL) && !s3.claim)
-      release_s3 = 3'd2 - 3'(count_lines(s3.victim_valid)) - 3'(s3.early);
   end
 
   // The S2 release depends on the tag compare, so it is passed on its own
-  assign victim_release        = release_s3 + release_commit;
+  assign victim_release        = release_s3 + release_commit + 3'(release_fill);
+  assign victim_release_now    = release_fill;
   assign victim_release_lookup = release_s2;
 
   // --------------------------------------------------------------------------

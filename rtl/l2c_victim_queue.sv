@@ -25,6 +25,7 @@ module l2c_victim_queue
   input  logic                 reserve,
   input  logic [2:0]           release_count,
   input  logic [1:0]           release_lookup,
+  input  logic [1:0]           release_now,
   output logic                 free_pair,
 
   // Push from the pipeline
@@ -80,6 +81,8 @@ module l2c_victim_queue
   logic [2:0] total_early;
   logic       free_kept;
   logic       free_popped;
+  logic       single_kept;
+  logic       single_popped;
 
   assign pop = victim_valid & victim_ready;
 
@@ -94,6 +97,8 @@ module l2c_victim_queue
   // A reservation takes two entries on top of the outcome.
   logic [5:0] room_plain;
   logic [5:0] room_reserve;
+  logic [5:0] one_plain;
+  logic [5:0] one_reserve;
 
   for (genvar k = 0; k < 6; k++) begin : g_room
     logic [2:0] total;
@@ -101,6 +106,8 @@ module l2c_victim_queue
     assign total           = total_early - 3'(k % 2) - 3'(k / 2);
     assign room_plain[k]   = total <= 3'(VICTIM_DEPTH - 2);
     assign room_reserve[k] = total <= 3'(VICTIM_DEPTH - 4);
+    assign one_plain[k]    = total <= 3'(VICTIM_DEPTH - 1);
+    assign one_reserve[k]  = total <= 3'(VICTIM_DEPTH - 3);
   end
 
   // Reservations after the cycle, for k / 3 taking a pair and k % 3 entries
@@ -120,16 +127,27 @@ module l2c_victim_queue
       popped      <= 1'b0;
       free_kept   <= 1'b0;
       free_popped <= 1'b0;
+      single_kept   <= 1'b0;
+      single_popped <= 1'b0;
     end else begin
       count       <= held_early - 3'(pop);
       reserved    <= reserve ? reserved_after[3'd3 + 3'(release_lookup)] : reserved_after[3'(release_lookup)];
       popped      <= pop;
       free_kept   <= reserve ? room_reserve[{release_lookup, 1'b0}] : room_plain[{release_lookup, 1'b0}];
       free_popped <= reserve ? room_reserve[{release_lookup, 1'b1}] : room_plain[{release_lookup, 1'b1}];
+      single_kept   <= reserve ? one_reserve[{release_lookup, 1'b0}] : one_plain[{release_lookup, 1'b0}];
+      single_popped <= reserve ? one_reserve[{release_lookup, 1'b1}] : one_plain[{release_lookup, 1'b1}];
     end
   end
 
-  assign free_pair = popped ? free_popped : free_kept;
+  // Entries that a fill returns in this cycle count at once. Its count
+  // comes from registers, so it only gates the registered outcomes.
+  logic free_registered;
+  logic single_registered;
+
+  assign free_registered   = popped ? free_popped : free_kept;
+  assign single_registered = popped ? single_popped : single_kept;
+  assign free_pair         = free_registered | (single_registered & (|release_now)) | release_now[1];
 
   // --------------------------------------------------------------------------
   // Entry flags
