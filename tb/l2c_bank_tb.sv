@@ -1675,6 +1675,13 @@ module l2c_bank_tb;
   localparam int LONE_TAG      = 'h6000;
   localparam int REP8          = 1;
 
+  // Tags of the streams that evict beside a pair and evict a pair
+  localparam int SINGLE_TAG       = 'h7000;
+  localparam int KEPT_PAIR_TAG    = 'h7100;
+  localparam int EVICT_SINGLE_TAG = 'h7200;
+  localparam int PAIRED_WAY_TAG   = 'h7400;
+  localparam int EVICT_PAIR_TAG   = 'h7600;
+
   // WRITE hits on the first lines and fills in place of the second ones,
   // operation i on set i mod 64, taken by the bank in the given order. Each
   // is shown in the cycle after the one before it is accepted.
@@ -1743,6 +1750,56 @@ module l2c_bank_tb;
     end
   endtask
 
+  // Both sub-lines of the tag in one way
+  function automatic bit holds_pair(int tag, int set);
+    int way;
+    way = model.m_find(model.line_address(tag, set, 0));
+    return way >= 0 && model.m_find(model.line_address(tag, set, 1)) == way;
+  endfunction
+
+  // Seven incompressible lines and one pair in every set, all E. The pair
+  // is filled before the seventh line, so the tree never points at its way
+  // in the three fills that follow.
+  task automatic sets_with_pair();
+    empty_bank();
+    for (int t = 0; t < 6; t++)
+      for (int s = 0; s < SETS; s++)
+        fill(model.line_address(SINGLE_TAG + t, s, 0), ST_E, model.make_line(RAW));
+    for (int u = 0; u < 2; u++)
+      for (int s = 0; s < SETS; s++)
+        fill(model.line_address(KEPT_PAIR_TAG, s, u), ST_E, model.make_line(REP8));
+    for (int s = 0; s < SETS; s++)
+      fill(model.line_address(SINGLE_TAG + 6, s, 0), ST_E, model.make_line(RAW));
+    drain();
+
+    for (int s = 0; s < SETS; s++) begin
+      int singles;
+      singles = 0;
+      for (int t = 0; t < 7; t++)
+        singles += (model.m_find(model.line_address(SINGLE_TAG + t, s, 0)) >= 0);
+      scenario(singles == 7 && holds_pair(KEPT_PAIR_TAG, s) && model.m_lines_in(s) == 9,
+               $sformatf("set %0d holds %0d of 7 single lines, %0d lines in all", s, singles, model.m_lines_in(s)));
+    end
+  endtask
+
+  // A pair of compressible lines in every way of every set, all E
+  task automatic sets_of_pairs();
+    empty_bank();
+    for (int t = 0; t < WAYS; t++)
+      for (int u = 0; u < 2; u++)
+        for (int s = 0; s < SETS; s++)
+          fill(model.line_address(PAIRED_WAY_TAG + t, s, u), ST_E, model.make_line(REP8));
+    drain();
+
+    for (int s = 0; s < SETS; s++) begin
+      int pairs;
+      pairs = 0;
+      for (int t = 0; t < WAYS; t++)
+        pairs += holds_pair(PAIRED_WAY_TAG + t, s);
+      scenario(pairs == WAYS, $sformatf("set %0d holds %0d of %0d pairs", s, pairs, WAYS));
+    end
+  endtask
+
   // Operation k on set k mod 64 and tag first_tag + k / 64, all fills in
   // state E or all WRITEs with every byte enabled
   task automatic set_stream(string what, bit writes, int first_tag, int sub, int code, int lines,
@@ -1776,6 +1833,8 @@ module l2c_bank_tb;
     real   unpaired_fills;
     real   in_place_fills;
     real   partner_writes;
+    real   single_evicting_fills;
+    real   pair_evicting_fills;
     real   fill_rate;
     real   write_rate;
     port_t order[$];
@@ -1866,9 +1925,18 @@ module l2c_bank_tb;
     full_sets(1'b1);
     set_stream("WRITE hits beside a partner", 1'b1, PAIR_TAG, 0, REP8, 2 * SETS, 0, partner_writes);
 
+    // single lines evicted from sets that hold a pair, then whole pairs
+    sets_with_pair();
+    set_stream("fills that evict one line beside a pair", 1'b0, EVICT_SINGLE_TAG, 0, RAW, 3 * SETS, 3 * SETS,
+               single_evicting_fills);
+
+    sets_of_pairs();
+    set_stream("fills that evict a pair", 1'b0, EVICT_PAIR_TAG, 0, RAW, 2 * SETS, 4 * SETS, pair_evicting_fills);
+
     empty_bank();
 
-    fill_rate  = worst('{first_fills, second_fills, evicting_fills, pairing_fills, unpaired_fills, in_place_fills});
+    fill_rate  = worst('{first_fills, second_fills, evicting_fills, pairing_fills, unpaired_fills, in_place_fills,
+                         single_evicting_fills, pair_evicting_fills});
     write_rate = worst('{write_hits, write_misses, partner_writes});
     if (fill_rate >= 0.0)
       $display("FIGURE fill_cycles_per_line %0.2f", fill_rate);
