@@ -918,7 +918,7 @@ The run prints the two figures as ``hit_latency_cycles`` and
 ``hit_bytes_per_cycle``, and the sign-off goals hold them to at most 7 cycles
 and at least 64 bytes per cycle.
 
-The same run measures the fill and write rate of section 6.5 in thirteen
+The same run measures the fill and write rate of section 6.5 in fifteen
 streams, each through the sets in order with ``rsp_ready`` and
 ``victim_ready`` high. Eight are of incompressible lines in sets with free
 ways. Fills of one line into every empty set, 128 WRITE hits on those lines,
@@ -930,7 +930,7 @@ going to set ``i mod 64``. The first repeats WRITE, fill, fill, the second
 WRITE, WRITE, fill, and the third follows a random order drawn from a fixed
 seed.
 
-The other five, listed below, run in full sets, operation ``k`` going to
+The other seven, listed below, run in full sets, operation ``k`` going to
 set ``k mod 64``, each from an idle bank whose lines are all in state E.
 Compressible lines there are eight equal 64-bit words.
 
@@ -962,12 +962,20 @@ Compressible lines there are eight equal 64-bit words.
      - As for fills in place beside a partner
      - 128 WRITE hits on sub-line 0 of the pairs, all bytes enabled, with
        compressible data that stays within 32 bytes
+   * - Fills that evict one line beside a pair
+     - Seven incompressible lines and one pair of compressible lines, the
+       pair filled before the last incompressible line
+     - 192 fills of new incompressible lines, each evicting one
+       incompressible line and never the pair
+   * - Fills that evict a pair
+     - Eight pairs of compressible lines, one in each way
+     - 128 fills of new incompressible lines, each evicting a pair
 
 Each operation is offered in the cycle after the one before it is accepted,
 so the bank takes them in that order. A stream's rate is the cycles from the
 acceptance that follows the first two of each kind (which enter empty
 queues) to the last acceptance, divided by the lines accepted in between. The
-run prints ``fill_cycles_per_line`` (the worst of the six fill streams),
+run prints ``fill_cycles_per_line`` (the worst of the eight fill streams),
 ``write_cycles_per_line`` (the worst of the three WRITE streams) and
 ``fill_write_cycles_per_line`` (the worst of the four streams that mix fills
 and WRITEs), and fails when a stream takes more than 2 cycles per line. The
