@@ -752,11 +752,11 @@ An operation issues only when all of the following hold:
 * Its line is not in the victim queue, by a compare of all 30 address bits.
 * For a WRITE, fill or flush step, two victim-queue entries are free, that is
   the entries minus those occupied and those reserved is at least 2. At S2 a
-  WRITE releases both, and a fill releases one when no enabled way of its
-  set holds two lines. A fill releases the rest of those that its victim
-  frame leaves unused at ``@3``. A WRITE or fill that claims the split engine
-  instead keeps both and releases them at its commit if it does not split. A
-  flush step releases its unused ones at ``@3``. Entries of tentative victims that
+  WRITE releases both. At ``@2`` a fill releases those that its victim frame
+  leaves unused, and the check of that cycle already counts them. A WRITE or
+  fill that claims the split engine instead keeps both and releases them at
+  its commit if it does not split. A flush step releases its unused ones at
+  ``@3``. Entries of tentative victims that
   are dropped are freed as they leave the queue. A split uses the entries of
   the operation that started it and releases the unused ones at its own
   ``@3``.
@@ -796,9 +796,11 @@ therefore knows its fit only at its commit, and its victims are tentative until
 then (section 3.4).
 
 The slots alone do not set the rate. A fill or WRITE also needs two free
-victim entries and a free split engine (section 6.4), and two kinds of
+victim entries and a free split engine (section 6.4), and three kinds of
 operation keep those past the slots' two cycles:
 
+* A fill that evicts a pair keeps both entries until its second victim has
+  left the queue at ``@7``.
 * A fill whose line is absent and whose partner is pairable keeps its
   tentative victim entries to its commit at ``@9``, and a dropped entry until
   it passes the queue's read slot.
@@ -807,11 +809,9 @@ operation keep those past the slots' two cycles:
   victim entries, to the commit at ``@9``, so no other fill or WRITE issues
   in between.
 
-Fills that evict one line, and fills and WRITEs without a compressed partner,
-reach the limit with the five victim entries of section 7. The streams of
-section 6.7 give the rates below, at 4 and 8 lanes alike, from the
-``workload`` run of ``make sim`` and ``make sim-lanes8`` on the RTL of commit
-f1d3bba.
+The streams of section 6.7 give the rates below, at 4 and 8 lanes alike, from
+the ``workload`` run of ``make sim`` and ``make sim-lanes8`` at commit
+fdf835a (RTL b2021bf, testbench 01e011f).
 
 .. list-table::
    :header-rows: 1
@@ -823,11 +823,14 @@ f1d3bba.
    * - Fills and WRITEs in sets with free ways, alone and in the four mixes
      - 2.00
      - 2
-   * - Fills that evict
+   * - Fills that evict one line, in sets of single lines and beside a pair
      - 2.00
      - 2
+   * - Fills that evict a pair
+     - 3.98
+     - 2
    * - Fills that pair
-     - 3.47
+     - 2.99
      - 2
    * - Fills beside a partner that cannot pair
      - 2.99
@@ -836,10 +839,8 @@ f1d3bba.
      - 10.00
      - 2
 
-The last three rows miss the rate. Fills that pair are slower than those
-that cannot, because once the first 64 have paired every set holds a way
-with two lines, and the fills of the second 64 then keep both entries to
-``@3`` (section 7). A fill learns its fit at ``@8`` because
+The last four rows miss the rate. Section 7 counts the victim entries that
+each of these streams needs. A fill learns its fit at ``@8`` because
 compressor stage 1 is shared by fills and WRITEs at the same offsets, and
 the victim data and the split engine's partner image and grown line have to
 be kept until that fit is known. Keeping them for every fill or WRITE in
@@ -1079,31 +1080,33 @@ inside the pipeline.
 
 The victim queue has five entries. An operation that can evict reserves two
 entries at issue, because the frame it empties can hold a pair. A fill
-releases one of them at S2 when no enabled way of its set holds two lines,
-because its victim frame then holds one line at most, and the rest at
-``@3``. The condition reads only the tag words and the way-disable mask, and
-not the pseudo-LRU choice, which comes too late in S2. A fill's victim is
-pushed at ``@5`` and can leave at ``@6``, and the entry count, which is a
-register, sees that transfer one cycle later.
+returns at ``@2`` the entries that its victim frame leaves unused. That count
+comes from registers of the S2 result, so the issue check of the same cycle
+adds it to the registered free count and no tag compare or pseudo-LRU choice
+lies on the path. A fill's victim is pushed at ``@5`` and can leave at
+``@6``, and the entry count, which is a register, sees that transfer one
+cycle later.
 
-In a stream of fills issued every second cycle to distinct sets whose ways
-each hold one line, a fill about to issue at cycle ``t`` therefore finds
+In a stream of fills issued every second cycle to distinct sets, each
+evicting one line, a fill about to issue at cycle ``t`` therefore finds
 three entries taken: the victim of the fill issued at ``t-6`` at the port,
 the entry reserved by the fill of ``t-4`` for its push at ``t+1``, and the
-one kept by the fill of ``t-2``. With five entries it finds its two free,
-and with four it would issue only every fourth cycle. Each fill brings in
-one line, and over time no more lines can leave than come in, which is at
-most one every two cycles and half the victim port's rate. A fill into a
-set where an enabled way holds two lines keeps both entries to ``@3``, and
-a stream of such fills issues more slowly.
+one kept by the fill of ``t-2``, whose second entry returns in that cycle.
+With five entries it finds its two free, and with four it would issue only
+every fourth cycle. Pairs in other ways of the set make no difference. Each
+fill brings in one line, and over time no more lines can leave than come in,
+which is at most one every two cycles and half the victim port's rate.
 
-Five entries do not cover two other kinds of stream issued every second
-cycle. A fill that may still pair keeps one entry for each line of its
-allocation way from S2 until the line has left the queue at ``@10``, and a
-fill or WRITE that claims the split engine keeps both entries until its
-commit at ``@9``. Counted as above, a stream of the first kind needs seven
-entries, and one of the second kind twelve, besides a split engine for each
-claim in flight. Section 6.5 gives the rates that these streams reach.
+Five entries do not cover three other kinds of stream issued every second
+cycle. A fill that evicts a pair keeps both entries until its victims have
+left at ``@6`` and ``@7``, so the fills of ``t-2``, ``t-4`` and ``t-6`` hold
+six entries, and the stream needs eight. A fill that may still pair keeps
+one entry for each line of its allocation way from S2 until the line has
+left the queue at ``@10``, and a fill or WRITE that claims the split engine
+keeps both entries until its commit at ``@9``. Counted as above, a stream of
+the second kind needs seven entries, and one of the third kind twelve,
+besides a split engine for each claim in flight. Section 6.5 gives the rates
+that these streams reach.
 
 The response and victim queues are each built as two port slots and a ring of
 entries behind them (six for responses, three for victims), with the order and
@@ -1754,10 +1757,10 @@ the width is the square root of 44,725 / 1.25, or 189.2 um. On the site and
 row grid the core is 189.162 x 236.520 um, which is 44,740.6 um2 and 55.98%.
 
 The core is fixed since then, and the RTL is held to the starting utilization
-of 56% with 0.5% either side. With the RTL of commit f1d3bba the cell area
-after the swap is 10,902.1 um2, which is 56.44% (run r19 b). The fifth
-victim entry of 543 bits, with its release at S2, took 0.65% of it, so the
-0.06% left holds no further line of storage.
+of 56% with 0.5% either side. With the RTL of commit b2021bf the cell area
+after the swap is 10,886.2 um2, which is 56.40% (``make floorplan_checks``
+at that commit). The fifth victim entry of 543 bits took 0.65% of it, so the
+0.10% left holds no further line of storage.
 
 Timing budgets
 --------------
@@ -2101,8 +2104,10 @@ effect, because both the WRITE and the fill need a valid partner to claim the
 split engine. At 4 lanes compressor stage 1 also keeps a fill out of the cycle
 after a WRITE, so the rule decides an issue only at 8 lanes.
 
-The runs of ``make model`` at commit 9569cb3, with fills and WRITEs committing
-at ``@9``, gave the results below.
+In the model a fill returns its unused victim entries at S2, after the issue
+of that cycle, which gives the bank's release at ``@2`` that the issue check
+of that cycle counts. The runs of ``make model`` at commit b2021bf gave the
+results below.
 
 .. list-table::
    :header-rows: 1
@@ -2114,21 +2119,16 @@ at ``@9``, gave the results below.
      - Result
    * - Message
      - 2,965,550
-     - 204 s
+     - 168 s
      - No error
    * - Pipeline, one set
      - 4,515,148
-     - 138 s
+     - 114 s
      - No error, with the slot offsets of 4 lanes
    * - Pipeline, two sets
      - 5,008,757
-     - 143 s
+     - 111 s
      - No error, with the slot offsets of 4 lanes
-
-The message model is unchanged since commit 36a4d1e, whose run took 134 s for
-it, so these runs were slower for each state than the earlier ones. A run by
-hand of the two-set size of commit 36a4d1e, on the machine of the runs above,
-took 158 s for its 5,353,636 states, where the run of that commit took 95 s.
 
 Copies of commit 9569cb3 with the slot offsets of 8 lanes, run by hand, explored
 the same 4,515,148 and 5,008,757 states without error, in 125 s and 124 s. The
@@ -2153,7 +2153,7 @@ error, runs out of time, reports another error or cannot be built fails the
 target. The search on one thread is breadth-first, so every run reports the
 same shortest counterexample. The seeds are given below with the times of
 ``make -j2 model-faults`` at commit 9569cb3, where every seed reports its
-error.
+error, and for Pipeline 12 with the time of its own run at commit b2021bf.
 
 .. list-table::
    :header-rows: 1
@@ -2221,12 +2221,17 @@ error.
      - A fill that pairs keeps its tentative victims
      - Kept a victim that the reference holds
      - 24 s
+   * - Pipeline 12
+     - A fill that cannot split returns both victim entries at S2, also when
+       its victim frame holds lines
+     - Victim pushed without a reserved entry
+     - 9 s
 
 Pipeline 4 also removes the assertion that restates the rate rule, so the
 copy has to find what the rule protects. It runs at 8 lanes, because at 4
 lanes compressor stage 1 keeps the fill and the WRITE apart. A copy at 4 lanes
 explored the same 5,008,757 states as the clean model without error. Pipeline
-1 to 3 and 7 to 11 run at one set. Pipeline 4 to 6 run at two sets, because
+1 to 3 and 7 to 12 run at one set. Pipeline 4 to 6 run at two sets, because
 at one set the three copies finish without error and explore the same
 4,515,148 states as the clean model.
 
@@ -2390,3 +2395,8 @@ record name that reason. The changes since the freeze are listed below.
        setup by 46.5 ps after the repair at global routing, from the
        way-disable mask through the pseudo-LRU choice and the exact S2 count
        to the victim queue's reservation count.
+   * - b2021bf
+     - A fill returns at ``@2`` the victim entries that its frame leaves
+       unused, from registers, and the issue check of that cycle counts them.
+       Reason: the ``workload`` run's stream of fills that evict one line in
+       sets that also hold a pair issued three in every eight cycles.

@@ -251,3 +251,34 @@ of run r18's layout rows.
 ``img/r20_final.png`` is the finish stage's
 picture (``build/flow/reports/final.png``).
 
+
+5. Run r20 b: the clock Vt stage without extraction
+====================================================
+
+The final DEF of run r20 holds 3 patch shapes (``RECT`` in a net's
+routing), where the third ECO round's database written out as DEF holds
+150,439. The clock Vt stage had called ``extract_parasitics`` and then
+written its database, and the extraction drops the detailed router's
+patches from the database in memory. The ECO rounds write their database
+after detailed routing, which lays the patches again, so only the clock Vt
+stage lost them.
+
+Commit 3f0d6a4 extracts the stage's parasitics in a session of its own
+(``flow/extract_spef.tcl``), and the stage reads that file. Commit b2021bf
+also makes an ECO round that passes its input through copy the file instead
+of writing the extracted database. Run r20 b is ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` in a clean clone of commit 3f0d6a4 on run r20's
+build folder, started at 10:32. It took the clock Vt stage, the finish stage
+and sign-off again on run r20's third-round database. The stage swapped the
+same 14 cells and gave the same figures (-71.9 ps at SS, hold +4.6 ps func
+and +1.5 ps shift at FF), and the final DEF holds 150,439 patch shapes.
+
+Its sign-off passed DRC, LVS and routing, whose only failures were the
+rows of ``signoff/pending`` that run r20 had left under them and under which
+nothing failed any more. These rows are gone. The other checks gave run
+r20's figures: slack (-26.0 ps in ``u_regs.hit_counter[1]``, -71.3 ps at
+``victim_data[341]``), clocks (65.252 ps clock-pin slew at TT), and the
+bench, coverage, mutants, gatesim, power, ir and goals checks open on the
+rate misses. Electrical, grid, macros, placement, exceptions, constrained,
+sdc, equiv, crossings and the rest passed. ``signoff/pending`` holds run r20
+b's misses.

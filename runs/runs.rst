@@ -547,6 +547,28 @@ included. The record of each run follows the table.
      - 0 router violations
      - 44,741
      - 89,749 placed
+   * - r20 b
+     - f1d3bba
+     - commit 3f0d6a4 on run r20's build folder, from the clock Vt stage on
+     - sign-off (SIGNOFF FAIL: DRC, LVS and routing passed, failing only on run r20's stale pending rows; slack -26.0 ps and -71.3 ps at outputs, clock-pin slew 65.252 ps; rate checks open)
+     - -71.9
+     - -17,155.7
+     - +4.6
+     - 0 (run r20)
+     - 0 at sign-off
+     - 44,741
+     - 89,749 placed
+   * - r21
+     - b2021bf
+     - commit b2021bf from an empty build folder
+     - clock tree (global routing not ended at this record)
+     - -20.0
+     - -2,013.7
+     - +9.0
+     - not reported
+     - not run
+     - 44,741
+     - 81,444 placed
 
 Records
 =======
@@ -567,6 +589,7 @@ base's routed database is r12's, whose picture stands for it), and ``img/r14a_co
 r16 and r17, and ``img/r18_place.png`` and ``img/r18_final.png`` the placement and final pictures of run r18,
 and ``img/r19_place.png`` the placement picture of run r19,
 and ``img/r20_final.png`` the final picture of run r20,
+and ``img/r21_place.png`` the placement picture of run r21,
 and ``img/r19b_route.png`` the picture of run r19 b's routed database
 (``5_route.odb``, ``flow/picture.tcl`` with ``VIEW=route`` run on it outside
 the build),

@@ -1,0 +1,198 @@
+=====================================================================
+r21: victim entries returned at @2, and the layout of RTL b2021bf
+=====================================================================
+
+Run r21 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean
+clone of commit b2021bf with an empty build folder, started at 10:56. Its
+RTL returns a fill's unused victim entries at ``@2``. The streams that led to
+that change, the change itself and the copies tried for the streams that
+still miss come first. Section 4 gives the stage that the layout had
+reached when this record was written.
+
+1. Streams
+==========
+
+Two fill streams into full sets joined the ``workload`` run (testbench of
+commit 01e011f, specification section Performance measurement). In the
+first, every set holds seven incompressible lines and one compressible pair,
+and 192 incompressible fills each evict one single line, never the pair. In
+the second, every way of every set holds a pair, and 128 incompressible
+fills each evict a pair. On RTL f1d3bba they took 2.67 and 3.98 cycles per
+line at 4 and 8 lanes alike, so the run fails on both.
+
+The first stream was slow for the reason given in run r19 b's record: a
+fill returned one of its two reserved entries at S2 only when no enabled
+way of its set held two lines, and the rest at ``@3``. A pair in another
+way of the set held back the early return, so the fill about to issue two
+cycles later found four entries taken and waited.
+
+2. Change
+=========
+
+A fill now returns at ``@2`` the entries that its victim frame leaves
+unused (RTL commit b2021bf). The count is formed from the registered S2
+result (kind, claim and the victim frame's valid lines), and the victim
+queue keeps two more registered outcomes, "one entry free" with and without
+a pop, beside the two "two entries free" outcomes that it had. The issue
+check of the same cycle then takes the registered outcome and the early
+count:
+
+.. code-block:: text
+
+   free_pair = free_registered | (single_registered & |release_now) | release_now[1]
+
+No tag compare, pseudo-LRU choice or adder lies on that path, unlike the
+exact S2 count of RTL 1a84956, which missed setup by 46.5 ps after repair in
+run r19. The S2 release of one entry and its condition on the ways of the
+set are gone.
+
+.. list-table:: Cycles per line of the fill streams in full sets
+   (``workload`` run, seed 1, the same at 4 and 8 lanes)
+   :header-rows: 1
+
+   * - Stream
+     - RTL f1d3bba
+     - RTL b2021bf
+   * - Fills that evict one line, sets of single lines
+     - 2.00
+     - 2.00
+   * - Fills that evict one line beside a pair
+     - 2.67
+     - 2.00
+   * - Fills that evict a pair
+     - 3.98
+     - 3.98
+   * - Fills that pair
+     - 3.47
+     - 2.99
+   * - Fills beside a partner that cannot pair
+     - 2.99
+     - 2.99
+   * - Fills in place beside a partner
+     - 10.00
+     - 10.00
+   * - WRITE hits beside a partner
+     - 10.00
+     - 10.00
+
+The figures for RTL f1d3bba come from ``make sim`` and ``make sim-lanes8``
+with the testbench of commit 01e011f on that RTL, and those for RTL
+b2021bf from the same targets at commit fdf835a. The other 11 runs
+pass on both, and the streams in sets with free ways and the four mixes
+stay at 2.00. The scan netlist's cell area is 10,886.2 um2, a starting
+utilization of 56.40% (``make floorplan_checks THREADS=4`` at commit
+b2021bf, 15 of 15 items passed; run r21's floorplan gives the same figure),
+against 10,902.1 um2 and 56.44% on RTL f1d3bba.
+
+The pipeline model returns a fill's unused entries at S2, after the issue of
+that cycle, which is when the bank's issue check first counts them. ``make
+model`` found no error at one and two sets (4,515,148 and 5,008,757 states).
+A seeded fault in which such a fill returns both entries whatever its
+victim frame holds (``model/faults/pipeline-fill-entries-released.patch``)
+is caught with "victim pushed without a reserved entry" in 9 s.
+
+3. Copies tried for the streams that still miss
+===============================================
+
+Three kinds of stream still miss the rate. Copies of commit b2021bf with a
+deeper victim queue (``VICTIM_DEPTH`` in ``rtl/l2c_pkg.sv``, the queue's
+counters widened to four bits for 8 and 9 entries) were built outside the
+repository, run with ``make sim`` and put through ``make floorplan_checks
+THREADS=4``. Their ``backpressure`` run fails, because it fills a queue of
+five entries, and the table gives only the rates of the ``workload`` run.
+
+.. list-table:: Victim-queue depth, 4 lanes
+   :header-rows: 1
+
+   * - Entries
+     - Fills that evict a pair
+     - Fills that pair, and beside a partner
+     - Fills in place and WRITE hits beside a partner
+     - Starting utilization
+   * - 5 (b2021bf)
+     - 3.98
+     - 2.99
+     - 10.00
+     - 56.40%
+   * - 7
+     - 2.66
+     - 2.00
+     - 10.00
+     - 57.72%
+   * - 8
+     - 2.00
+     - 2.00
+     - 10.00
+     - 58.19%
+   * - 9
+     - 2.00
+     - 2.00
+     - 10.00
+     - not synthesized
+
+Eight entries meet the rate for every stream but those beside a partner, as
+section Queues and credits of the specification counts, and take the
+starting utilization 1.69% past the 56.5% that the frozen outline allows.
+The copies with seven and eight entries are the third and fourth attempts
+at the pairing streams, after the exact S2 count of RTL 1a84956 (2.99 at
+the time, setup missed) and the release at ``@2`` (2.99), and run r19's
+record works through two more (a fit known before ``@8``, and claims that
+overlap).
+
+The streams beside a partner stay at 10.00 with any number of entries,
+because the split engine and not the entries holds them back. A claim
+lasts from S2 to the commit at ``@9``, so one engine serves one claim in
+nine cycles. The engine keeps the partner image (256 bits, loaded at
+``@4``) and the grown line (512 bits in the commit register) for the split
+after the commit. Reaching one claim every two cycles needs five engines,
+each with its own partner image and grown line or a grown line written at
+the claimer's own commit, and twelve victim entries. That was counted and
+not built: the partner images alone are 1,280 bits, more than two victim
+entries, which already take the outline past 56.5%.
+
+4. Layout
+=========
+
+.. list-table:: Run r21, flow reports, func mode (SS setup, FF hold)
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - WNS (ps)
+     - TNS (ps)
+     - Hold FF (ps)
+     - Other
+   * - Synthesis
+     - 10:58
+     -
+     -
+     -
+     - 65,049 cells
+   * - Floorplan
+     - 10:59
+     -
+     -
+     -
+     - starting utilization 56.40%
+   * - Placement
+     - 11:13
+     - -1.0
+     - -7.3
+     - -7.2
+     - 81,444 cells with taps
+   * - Clock tree (placement parasitics)
+     - 11:28
+     - -20.0
+     - -2,013.7
+     - +9.0
+     - run r20: -56.5 / -16,409.2 / +10.0
+
+Global routing had not ended when this record was written.
+``img/r21_place.png`` is the placement picture.
+
+5. Not run
+==========
+
+The copies of section 3 ran at 4 lanes only, with no gate simulation, model
+run or layout. The depth of 9 was not synthesized. The five-engine copy was
+not built.

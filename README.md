@@ -8,156 +8,84 @@ at one 64-byte line per cycle. The bank is built flat on ASAP7 for
 1.067 GHz at the slow corner, on eight 256x128 data macros and two 64x256
 tag macros. The specification is in `doc/`.
 
-**The bank is not signed off.** The current RTL (commit f1d3bba) issues
-fills and WRITEs once every two cycles in any order when they have no
-compressed partner, and fills that evict a line at the same rate, with five
-victim entries (specification, section Fill and write rate). Fills that
-pair issue once every 3.47 cycles, fills beside a line they could pair with
-once every 2.99, and fills in place and WRITE hits beside a compressed
-partner once every 10, so the fill and write rate is missed
-(`runs/r19_victim_entries.rst`). `make signoff` from a clean checkout of
-commit f7cf13f stops in the third ECO round (`flow/eco_sizing.tcl`) with
-RSZ-0074 in its slew repair, so that commit gives no sign-off of the
-current RTL. Commit f6e03e7 mends that step (`flow/eco_sizing_repair.tcl`),
-which `make eco_repair` judges on a small routed block. Run r20, `make
-signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty build folder, took
-the bank through the mended round on the very database where the former
-wrapper stops, and on to the finish stage: -71.9 ps (TNS -17,155.7 ps) at
-SS in func mode and hold +4.6 ps (func) and +1.5 ps (shift) at FF in the
-final flow report, so its timing is not closed. Its sign-off run had not
-ended when these figures were committed; it had failed slack, clocks (one
-clock pin's slew), DRC and LVS (shapes missing from the GDS, spacing and
-enclosure markers on M2, M3 and V1) and gate simulation (the `workload`
-run), routing (corner and end-of-line spacing on M2 to M7, none in the
-flow's own router reports; the check notes that `extract_parasitics`
-drops the router's patches, and the clock Vt stage extracts before it
-writes its database, which was not yet tried as the cause) and goals (no
-bench figure, the `workload` run failing), and `signoff/pending` now lists
-those misses of run r20
-(`runs/r20_eco_repair.rst`, section 4). The other layout figures below
-are those of run r18, the flow of
-commit 19a8682 on RTL 0bc6f77 (`runs/r18_any_order.rst`), whose closing
-sign-off run ended **SIGNOFF FAIL**. Setup, hold, DRC, LVS, routing, power
-and IR drop passed on it; one data pin and one clock pin over their slew
-limits, the output `rsp_hit` without a port buffer and the port registers'
-distance from the mean clock arrival were open. `signoff/pending` lists
-those eight misses of run r18 and the rate misses (the `workload` run, two
-sign-off goals, and the coverage and mutation checks, which stop at the
-failing run), each with its figure.
+**The bank is not signed off.** The current RTL (commit b2021bf) issues
+fills and WRITEs once every two cycles in any order in sets with free ways,
+and fills that evict one line at the same rate, also in sets where other
+ways hold pairs. Fills that evict a pair issue once every 3.98 cycles,
+fills that pair and fills beside a line they could pair with once every
+2.99, and fills in place and WRITE hits beside a compressed partner once
+every 10, so the fill and write rate is missed (specification, section Fill
+and write rate; `runs/r21_victim_release.rst`). Run r21, `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` from an empty build folder at commit
+b2021bf, lays out this RTL and had reached its global routing when these figures
+were committed, so the current RTL has no sign-off yet. The last sign-off of
+a layout is that of run r20 b, the previous RTL (f1d3bba) through the
+current flow, which ended SIGNOFF FAIL: DRC, LVS and routing passed, and
+setup, one clock array's pin slew and the checks that rest on the
+`workload` run missed. `signoff/pending` lists the rate misses and run
+r20 b's misses, each with its figure.
 
 | Target | Specification | Result | Status | Run and commit |
 |---|---|---|---|---|
-| Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | RTL 0bc6f77: +5.2 ps at sign-off (flow report +5.2 ps, TNS 0); current RTL f1d3bba: -71.9 ps (TNS -17,155.7 ps) in the finish stage's flow report, worst at `victim_data[341]`; no sign-off yet | met on RTL 0bc6f77; **missed** in the flow report on the current RTL | r18, commit 19a8682; r20, commits f7cf13f and 645bcd3 |
-| Hold | >= 0 in both modes at every corner | RTL 0bc6f77: +3.7 ps, the worst of every corner in both modes, at FF (sign-off); current RTL: +4.6 ps (func) and +1.5 ps (shift) at FF in the finish stage's flow report, no sign-off yet | met on RTL 0bc6f77; **open** on the current RTL until sign-off | r18, commit 19a8682; r20, commits f7cf13f and 645bcd3 |
-| Fill and write rate | at most 2 cycles per line for fills, WRITEs, and both together in any order, in full sets as well, with fills that evict or pair and fills and WRITEs beside a compressed partner | fills 10.00 (fills in place beside a partner; fills that pair 3.47, fills beside a partner that cannot pair 2.99; fills that evict and the other fill streams 2.00), WRITEs 10.00 (WRITE hits beside a partner; the other two 2.00), mixes 2.00, at 4 and 8 lanes | **missed** | `workload` run of `make sim` and `make sim-lanes8`, testbench of commit 3737beb on RTL f1d3bba |
-| Hit latency and throughput | at most 7 cycles; 64 bytes per cycle (68.3 GB/s) | 7 cycles; 64 bytes per cycle | met in simulation | the same runs; sign-off of r18 on RTL 0bc6f77 |
-| Coverage | 90% of lines and branches | not measured on RTL f1d3bba, because the check stops at the failing `workload` run; on a copy whose `workload` run allows 10 cycles per line, 100% (993 of 993) and 100% (397 of 397) | **open** | `signoff run --only bench,mutants,coverage` on that copy (RTL f1d3bba, testbench 3737beb); r18 sign-off on RTL 0bc6f77: 100% and 100% |
-| Mutants | 85% of 30, 70% of 20 in control | not measured on RTL f1d3bba, for the same reason; on the same copy 90% (27 of 30) and 100% (20 of 20), survivors 3, 18 and 28 as on RTL 0bc6f77 (design review, section Mutation survivors) | **open** | the same run; r18 sign-off on RTL 0bc6f77: 90% and 100% |
-| Outline | 1.25 times as tall as wide, 56% at start; die at most 45,800 um2 | core 189.162 x 236.520 um, die 45,768 um2, 56.44% at start | met | r19 b floorplan, commit f1d3bba |
-| Placed cells | about 48,000 (estimate); plan 78,451 placed, 92,360 routed | 63,665 synthesized, 80,059 placed, 88,770 routed (taps, no fill) | within the plan's margins | r18 |
-| Global routing | zero overflow | zero after 13 extra iterations | met | r19 b, commit f1d3bba (r18: zero after 11) |
-| Slew | at most 320 ps on data pins | current RTL: no pin over (sign-off of run r20); RTL 0bc6f77: one pin over, `place15467/A`, 386.5 ps at SS (r18) | met on the current RTL at sign-off | r20 sign-off, check electrical; r18 |
-| Port-register clock skew | within 46.85 ps (5% of the period) of the mean clock arrival | current RTL: within the limit (sign-off of run r20); clock-pin slew 65.252 ps at TT against 60 at `u_pipeline.g_line_slot[1].slot_enable[14]`, 4 of 17,906 pins over; RTL 0bc6f77: 55.9 ps skew and 60.17 ps pin slew (r18) | skew met on the current RTL; clock-pin slew **open** | r20 sign-off, check clocks; r18 |
-| DRC, LVS, routing, power, IR drop | as in the specification | current RTL: DRC fails (12 M2 shapes of the database missing from the GDS; markers of M2.S.6 274, M3.S.6 1,661, M4.S.2 2, V1.M2.EN.2 22,345, V1.S.3 5 on the deck's 96 windows), LVS fails on the same 12 missing shapes, power and IR drop not measured (their activity run is the failing `workload` run); RTL 0bc6f77: DRC 3 of 3, LVS 7 of 7, routing 5 of 5, power 84.3 mW, IR drop 1.25% (r18) | **open** on the current RTL | r20 sign-off; r18 sign-off |
-| Sign-off | SIGNOFF PASS, the project's checks passing and nothing in `signoff/pending` | current RTL: the sign-off run of `make signoff` had not ended at this commit; failed so far: slack (-71.3 ps at `victim_data[341]`, -26.0 ps inside `u_regs.hit_counter[1]`), clocks (clock-pin slew), drc, lvs, routing (spacing on M2 to M7), gatesim (the `workload` run), electrical (only on the five run r18 rows of `signoff/pending` that no longer fail, now removed); errors: power, ir, goals; RTL 0bc6f77: SIGNOFF FAIL, 27 passed (r18) | **not signed off** | r20; r18, commit 19a8682 |
+| Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | RTL f1d3bba: -26.0 ps inside `u_regs.hit_counter[1]` and -71.3 ps at `victim_data[341]` at sign-off (flow report -71.9 ps, TNS -17,155.7 ps); RTL b2021bf: -20.0 ps (TNS -2,013.7 ps) after the clock tree in run r21's flow report, on placement parasitics | **missed** at the last sign-off; open on the current RTL | r20 b, commit 3f0d6a4; r21, commit b2021bf |
+| Hold | >= 0 in both modes at every corner | RTL f1d3bba: every hold item passed at sign-off (flow report +4.6 ps func and +1.5 ps shift at FF) | met at the last sign-off; open on the current RTL | r20 b |
+| Fill and write rate | at most 2 cycles per line for fills, WRITEs, and both together in any order, in full sets as well, with fills that evict or pair and fills and WRITEs beside a compressed partner | fills 10.00 (fills in place beside a partner; fills that evict a pair 3.98, fills that pair and fills beside a partner that cannot pair 2.99, the other four fill streams 2.00), WRITEs 10.00 (WRITE hits beside a partner; the other two 2.00), mixes 2.00, at 4 and 8 lanes | **missed** | `workload` run of `make sim` and `make sim-lanes8`, RTL b2021bf, testbench 01e011f |
+| Hit latency and throughput | at most 7 cycles; 64 bytes per cycle (68.3 GB/s) | 7 cycles; 64 bytes per cycle | met in simulation | the same runs |
+| Coverage | 90% of lines and branches | not measured on RTL b2021bf, because the check stops at the failing `workload` run; on a copy whose `workload` run allows 10 cycles per line, 100% (997 of 997) and 100% (401 of 401) | **open** | `signoff run --only lock,design,bench,mutants,coverage` on that copy |
+| Mutants | 85% of 30, 70% of 20 in control | not measured on RTL b2021bf, for the same reason; on the same copy 90% (27 of 30, survivors 3, 18 and 28; design review, section Mutation survivors) and 100% (20 of 20) | **open** | the same run |
+| Outline | 1.25 times as tall as wide, 56% at start; die at most 45,800 um2 | core 189.162 x 236.520 um, die 45,768 um2, 56.40% at start | met | `make floorplan_checks` at commit b2021bf; r21 floorplan |
+| Placed cells | about 48,000 (estimate); plan 78,451 placed, 92,360 routed | RTL b2021bf: 65,049 synthesized, 81,444 placed (taps included); RTL f1d3bba: 89,749 at the finish stage (taps, no fill) | within the plan's margins | r21; r20 b |
+| Global routing | zero overflow | RTL f1d3bba: zero after 13 extra iterations; RTL b2021bf: not yet reported | met on RTL f1d3bba | r20; r21 |
+| Slew and capacitance | at most 320 ps on data pins | no pin over | met at the last sign-off | r20 b, check electrical |
+| Port-register clock skew, clock-pin slew | within 46.85 ps (5% of the period) of the mean clock arrival; clock-pin slew at most 60 ps | skew within the limit; clock-pin slew 65.252 ps at TT at `u_pipeline.g_line_slot[1].slot_enable[14]`, 4 of 17,906 pins over | skew met; clock-pin slew **missed** | r20 b, check clocks |
+| DRC, LVS, routing | as in the specification | passed | met at the last sign-off | r20 b |
+| Power, IR drop | as in the specification | not measured: their activity comes from the failing `workload` run on the final netlist | **open** | r20 b |
+| Sign-off | SIGNOFF PASS, the project's checks passing and nothing in `signoff/pending` | RTL f1d3bba: SIGNOFF FAIL, 16 passed; failed: routing, drc and lvs (only on run r20's pending rows, under which nothing failed, now removed), faults (the five seeded faults cannot fail the already failing `workload` run); open: bench, coverage, mutants, gatesim, power, ir, slack, clocks, goals; RTL b2021bf: no sign-off yet | **not signed off** | r20 b |
 
-![Routed bank, run r18](runs/img/r18_final.png)
+![Routed bank, run r20](runs/img/r20_final.png)
 
-The routed bank of run r18 after its third ECO round: the eight data
-macros in two rows of four, the two tag macros on the west side. Run r18 is
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty build folder;
-its first two ECO rounds (`flow/eco.tcl`) left setup at -33.2 and -38.8 ps,
-each behind a load-splitting buffer that the repair had added, and the third
-(`flow/eco_sizing.tcl`: Vt swaps and larger sizes only, then slew repair)
-met setup.
+The routed bank of run r20: the eight data macros in two rows of four, the
+two tag macros on the west side. Run r20 b's final database differs from it
+only in cells swapped to SLVT at the same places.
 
 ## Status
 
-Closed on the current RTL (commit f1d3bba):
-- the stream of fills that evict one line each, at 2.00 cycles per line at
-  4 and 8 lanes (3.99 on RTL 0bc6f77); the fill and write rate as a whole
-  stays open, below;
-- the starting utilization, 56.44% against 56% +/- 0.5% in the frozen
-  outline (the scan netlist's cell area is 10,902.1 um2, against 10,610.6 on
-  RTL 0bc6f77), so `signoff/pending` holds no utilization row;
-- the pipeline model's slot-table check covers every order of fills and
-  WRITEs issued two cycles apart and was seen to fail on the old table;
-  `make model` finds no error at one and two sets, and `make model-faults`
-  reports all 14 seeded faults;
-- on run r18's layout (RTL 0bc6f77): setup and hold at every corner in both modes, DRC,
-  LVS, routing, power, IR drop, gate simulation, equivalence, the bench,
-  coverage, mutants and the project's own checks (`runs/r18_any_order.rst`,
-  section Sign-off).
+Closed:
+- on RTL b2021bf, fills and WRITEs in sets with free ways, alone and in any
+  order, and fills that evict one line, also beside a pair, at 2.00 cycles
+  per line at 4 and 8 lanes (`workload` run of `make sim` and `make
+  sim-lanes8`);
+- on RTL b2021bf, the starting utilization, 56.40% against 56% +/- 0.5% in
+  the frozen outline (cell area after the scan swap 10,886.2 um2, `make
+  floorplan_checks`), so `signoff/pending` holds no utilization row;
+- `make model` finds no error at one and two sets on the current release
+  rule, and `make model-faults` reports each of its 15 seeded faults;
+- on run r20 b's layout (RTL f1d3bba, current flow): DRC, LVS, routing,
+  hold at every corner in both modes, slew and capacitance, the port
+  buffers, the port registers' clock skew, equivalence, crossings, the
+  power grid and the constraint checks (`runs/r20_eco_repair.rst`, section
+  5); the flow keeps the router's patches through the clock Vt stage.
 
 Open:
-- the fill and write rate in four streams of the `workload` run: fills that
-  pair at 3.47 cycles per line, fills beside a partner that cannot pair at
-  2.99, fills in place and WRITE hits beside a compressed partner at 10.00,
-  against 2. A fill learns its fit only at `@8`, so such fills keep their
-  tentative victim entries, and such claims the split engine, past the two
-  cycles. Seven victim entries would bring the pairing streams to 2.00, and
-  overlapping claims would need a copy of the grown line and the partner
-  image for each claim, neither of which the outline holds at 56%
-  (`runs/r19_victim_entries.rst`, section 3);
-- a sign-off of the current RTL. `make signoff` from a clean checkout of
-  commit f7cf13f stops in the third ECO round, in the slew repair that
-  follows the sizing repair, with RSZ-0074 ("Failed to build tree from
-  global routes for pin 'split26097/Y' and net 'net26094' ...: found route
-  to 1 pins, expected 7"). The round's wrapper (`flow/eco_sizing_repair.tcl`)
-  now sets the resizer's parasitics source to placement ahead of that
-  repair. `make eco_repair` runs the wrapper on a routed block of 50 cells
-  under a 40 ps slew limit (73 pins over the limits before the repair, 0
-  after; 49 nets keep their extracted wire capacitance), and
-  `make eco_repair_bad` sees the former wrapper stop there with the same
-  RSZ-0074. Run r20 started from a clean clone of commit f7cf13f, whose
-  stages before the third ECO round have the same inputs as this commit's,
-  and was started again from commit 645bcd3 (the mend and its check) once
-  its second round had written its database. On that database the former
-  wrapper, run outside the build, stops with the error above word for
-  word; in run r20's third round the mended one inserted 7 buffers in 10
-  nets and the round routed with 0 router violations. The finish stage's
-  report gives -71.9 ps at SS in func mode (TNS -17,155.7 ps; worst path
-  ending at a victim output), hold +4.6 ps (func) and +1.5 ps (shift) at
-  FF, and 89,749 placed cells. Its sign-off run had not ended when this
-  README was committed; the checks that had ended are in the table above
-  and in `signoff/pending`, and the DRC and LVS misses, which run r18 did
-  not have, were not read further (`runs/r20_eco_repair.rst`, section 4);
-- run r19 b, the layout of RTL f1d3bba, which was stopped in the detailed
-  routing of its first ECO round (flow of commit dcefd6a); its later
-  rounds, the clock Vt stage, the finish stage and its sign-off never ran,
-  and its build folder is gone. Run r20 repeats its figures up to there.
-  Its repair at global routing ended at
-  -78.2 ps with 1,152 failing endpoints in 29 classes: the victim outputs
-  behind the victim queue's single select register (508 endpoints from
-  -78.3 ps), the pipeline into compressor stage 1 (236 from -77.5 ps), the
-  decompressor's last stage (150 from -59.2 ps) and others, where run r18
-  stood at -42.4 ps with TNS -86.0 ps. Routed and extracted it is at
-  -104.8 ps, worst inside the decompressor with its capture clock 111.8 ps
-  ahead of its launch clock. Nine copies of the select (run r19 c) took the
-  starting utilization to 56.58%; one copy for the port alone gave 56.37%
-  and placed it beside the address multiplexers on the west side, and is
-  not in the RTL (`runs/r19_victim_entries.rst`, section 4); every layout
-  figure above is of run r18. Run
-  r19, the layout of RTL 1a84956, was stopped in global routing, where the
-  exact victim-entry release at S2 missed setup by 46.5 ps after repair. The
-  sign-off of run r19 b will run gate simulation and the seeded faults, which need the
-  `workload` run to pass on the bank without a fault, and were not run on
-  this RTL;
-- one clock pin's slew at TT: 65.252 ps against 60 ps at
-  `u_pipeline.g_line_slot[1].slot_enable[14]`, 4 of 17,906 clock pins over
-  (run r20's sign-off; run r18 had 60.17 ps at `slot_enable[8]` of the
-  other slot); its cause was not read. Run r20's sign-off passed the three
-  other items that run r18 missed: no data pin over the slew limit, a
-  buffer at every output port (the ECO stage buffers each output port that
-  logic drives, commit 52512a1; it buffered `rsp_hit` in the first round),
-  and the port registers within 46.85 ps of the mean clock arrival of all
-  registers (the ECO pads against that mean and `flow/eco_clock_vt.tcl`,
-  14 cells to SLVT);
+- the fill and write rate in five streams of the `workload` run: fills that
+  evict a pair at 3.98 cycles per line, fills that pair and fills beside a
+  partner that cannot pair at 2.99, fills in place and WRITE hits beside a
+  compressed partner at 10.00, against 2. A fill that evicts a pair keeps
+  two victim entries until both victims have left, a fill that may pair
+  keeps its tentative entries until its commit, and a claim of the split
+  engine lasts from S2 to the commit. Eight victim entries meet the rate
+  for all but the streams beside a partner and take the starting
+  utilization to 58.19%, and the streams beside a partner need five split
+  engines (`runs/r21_victim_release.rst`, section 3);
+- on run r20 b's layout: setup (-26.0 ps inside `u_regs.hit_counter[1]`,
+  -71.3 ps from the victim queue's select register to `victim_data[341]`,
+  458 of 1,112 outputs) and one clock array's pin slew (65.252 ps at TT
+  against 60 ps); gate simulation, power, IR drop and the five seeded
+  faults of the sign-off configuration wait on the rate misses, because
+  their runs are the `workload` run;
+- run r21's later stages and its sign-off (section 4 of its record);
 - `doc/integration.rst` and its figures are of run r17's layout (RTL
-  04af4d2), and no release is declared on run r18;
-- the ECO stage needed three rounds in r18; the first two repaired setup to
-  +10 ps on their own view and routed 43 and 49 ps worse, behind buffers
-  that they had added.
+  04af4d2), and no release is declared on the current RTL.
 
 Weaknesses under which no check fails, so they stand here and not in
 `signoff/pending`:
@@ -175,10 +103,11 @@ Weaknesses under which no check fails, so they stand here and not in
   M when the mixes start;
 - gate simulation and the seeded faults ran at 4 lanes only; at 8 lanes
   only `make sim-lanes8` ran;
-- survivors 3, 18 and 28 of the mutation draw on RTL 0bc6f77 (the flush
-  walker's wait counter, the decompressor's REP8 select and the last stage
-  of the set interlock) are argued to change no port or register (design review, section Mutation survivors),
-  not proven, because the prover cannot model the macros;
+- survivors 3, 18 and 28 of the mutation draw (the flush walker's wait
+  counter, the decompressor's REP8 select and the last stage of the set
+  interlock) are argued to change no port or register (design review,
+  section Mutation survivors), not proven, because the prover cannot model
+  the macros;
 - why the detailed router reports violations at kept wires in an
   incremental ECO routing was not found (runs r13 and r17, trials A and B),
   so the ECO stage routes every net again in detail, the clock among them,
@@ -196,18 +125,16 @@ Weaknesses under which no check fails, so they stand here and not in
   specification's Resets section);
 - the ECO stages find port registers with `flow/port_registers.tcl`, and
   `flow/clock_judge.tcl` keeps its own copy of that search; the ECO stage
-  also counts unrouted nets as `flow/detail_route.tcl` does. Moving either
-  into a shared file would make the clock-tree and routing stages of run
-  r19 b run again, and was left;
+  also counts unrouted nets as `flow/detail_route.tcl` does, and neither is
+  in a shared file;
 - two scenarios of the `backpressure` run repeat the six lines that evict
   two pairs with `victim_ready` low;
 - the judge's TT figures at global routing read the SS estimate file (the
-  kit gives one wire RC for every corner).
+  kit gives one wire RC for every corner);
 - `flow/eco_sizing.tcl` runs `flow/eco.tcl` unchanged, with `repair_timing`
   wrapped (`flow/eco_sizing_repair.tcl`) so that its setup repair takes
-  only Vt swaps and larger sizes and is followed by the slew repair;
-  folding the options into `flow/eco.tcl` would make the first two rounds
-  run again;
+  only Vt swaps and larger sizes and is followed by the slew repair,
+  rather than holding the options in `flow/eco.tcl`;
 - the first two ECO rounds' setup repair (`flow/eco.tcl`) runs in the same
   router state as the third round's slew repair, with buffering allowed,
   and no check covers it. On the check's routed block with setup misses
@@ -216,8 +143,11 @@ Weaknesses under which no check fails, so they stand here and not in
 - the tag-port commands of a fill's commit and of a WRITE's commit in
   `rtl/l2c_pipeline.sv` repeat six lines of set-up, and the pipeline model
   repeats its victim collection in two places and one way search of the
-  message model; merging them would change the RTL that run r18 lays out,
-  and was left.
+  message model;
+- the pipeline model returns a fill's unused victim entries at S2 after the
+  issue of its cycle, which stands for the bank's release at `@2` counted in
+  the same cycle; the one-set size evicts, the two-set size does not, and
+  no copy of the model holds the bank's cycle-by-cycle victim-queue counts.
 
 ## Release
 
@@ -250,20 +180,19 @@ on the current RTL.
 ## Hand-off views
 
 `make views` writes these into `build/views/` from the final database. No
-view is committed. `make signoff` of run r18 built them last, beside the
-sign-off run and the own checks, on RTL 0bc6f77 after the third ECO round
-every view written. The figures in `doc/integration.rst` still come from run r17's
-views, final DEF and sign-off report (`python3 flow/integration_tables.py
---run r17`, RTL 04af4d2), and have not been written again for r18.
+view is committed. Run r20 b's `make signoff` built them last, on RTL
+f1d3bba, every view written. The figures in `doc/integration.rst` still
+come from run r17's views, final DEF and sign-off report (`python3
+flow/integration_tables.py --run r17`, RTL 04af4d2).
 
 | View | File | Make target | Run |
 |---|---|---|---|
-| GDS | l2c_bank.gds | make views (after make finish) | r18 database |
-| LEF, pins and obstructions per layer | l2c_bank.lef | make views | r18 database |
-| Liberty at SS and FF | l2c_bank_slow.lib, l2c_bank_fast.lib | make views | r18 database |
-| Netlist | l2c_bank.v | make views | r18 database |
-| SPEF at SS and FF | l2c_bank_slow.spef, l2c_bank_fast.spef | make views | r18 database |
-| SDC of func and shift | l2c_bank_func.sdc, l2c_bank_shift.sdc | make views | r18 database |
+| GDS | l2c_bank.gds | make views (after make finish) | r20 b database |
+| LEF, pins and obstructions per layer | l2c_bank.lef | make views | r20 b database |
+| Liberty at SS and FF | l2c_bank_slow.lib, l2c_bank_fast.lib | make views | r20 b database |
+| Netlist | l2c_bank.v | make views | r20 b database |
+| SPEF at SS and FF | l2c_bank_slow.spef, l2c_bank_fast.spef | make views | r20 b database |
+| SDC of func and shift | l2c_bank_func.sdc, l2c_bank_shift.sdc | make views | r20 b database |
 | Integration figures | doc/integration_figures.inc | python3 flow/integration_tables.py --run NAME | r17 |
 
 ## Tools
