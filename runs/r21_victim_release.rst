@@ -79,7 +79,11 @@ The figures for RTL f1d3bba come from ``make sim`` and ``make sim-lanes8``
 with the testbench of commit 01e011f on that RTL, and those for RTL
 b2021bf from the same targets at commit fdf835a. The other 11 runs
 pass on both, and the streams in sets with free ways and the four mixes
-stay at 2.00. The scan netlist's cell area is 10,886.2 um2, a starting
+stay at 2.00. ``make sim`` has no ``--assert``, so a build of commit 0d57a7c
+with it was also run outside the repository: the 11 runs pass with the
+RTL's assertions on (among them that no push finds the queue full and
+that a release never exceeds the reserved entries), and the ``workload``
+run fails only on its rate streams. The scan netlist's cell area is 10,886.2 um2, a starting
 utilization of 56.40% (``make floorplan_checks THREADS=4`` at commit
 b2021bf, 15 of 15 items passed; run r21's floorplan gives the same figure),
 against 10,902.1 um2 and 56.44% on RTL f1d3bba.
@@ -144,11 +148,26 @@ because the split engine and not the entries holds them back. A claim
 lasts from S2 to the commit at ``@9``, so one engine serves one claim in
 nine cycles. The engine keeps the partner image (256 bits, loaded at
 ``@4``) and the grown line (512 bits in the commit register) for the split
-after the commit. Reaching one claim every two cycles needs five engines,
-each with its own partner image and grown line or a grown line written at
-the claimer's own commit, and twelve victim entries. That was counted and
-not built: the partner images alone are 1,280 bits, more than two victim
-entries, which already take the outline past 56.5%.
+after the commit.
+
+A copy of commit 0d57a7c with two split engines was built outside the
+repository and run with ``make sim`` (RTL assertions on). A claim takes a
+free engine, each engine has its own registers and partner image, and the
+claimer writes its grown line at its own commit, so that the commit
+register need not be kept for the split. Fills and WRITEs issue while one
+engine is free. Both streams beside a partner then took 4.98 cycles per
+line, and the starting utilization rose to 56.84% (cell area 11,080.4 um2,
+``make floorplan_checks THREADS=4`` on the copy). The copy also failed
+seven other runs (split, evict, snoop, backpressure, resets, model_cases
+and random) on victim data and order, because a split without a target
+reads its partner from a frame that the commit has already overwritten, and
+a split's victims now leave after those of operations issued after its
+claimer. Those were not mended, since the rate and the area already miss.
+
+Reaching one claim every two cycles needs five engines, each with its own
+partner image, and twelve victim entries. That was counted and not built:
+the partner images alone are 1,280 bits, more than two victim entries,
+which already take the outline past 56.5%.
 
 4. Layout
 =========
@@ -194,5 +213,6 @@ Global routing had not ended when this record was written.
 ==========
 
 The copies of section 3 ran at 4 lanes only, with no gate simulation, model
-run or layout. The depth of 9 was not synthesized. The five-engine copy was
-not built.
+run or layout. The depth of 9 was not synthesized. The two-engine copy's
+functional failures were not mended, and a five-engine copy was not
+built.

@@ -75,8 +75,9 @@ Open:
   keeps its tentative entries until its commit, and a claim of the split
   engine lasts from S2 to the commit. Eight victim entries meet the rate
   for all but the streams beside a partner and take the starting
-  utilization to 58.19%, and the streams beside a partner need five split
-  engines (`runs/r21_victim_release.rst`, section 3);
+  utilization to 58.19%. Two split engines bring the streams beside a
+  partner to 4.98 and the utilization to 56.84%, and one claim every two
+  cycles needs five (`runs/r21_victim_release.rst`, section 3);
 - on run r20 b's layout: setup (-26.0 ps inside `u_regs.hit_counter[1]`,
   -71.3 ps from the victim queue's select register to `victim_data[341]`,
   458 of 1,112 outputs) and one clock array's pin slew (65.252 ps at TT
