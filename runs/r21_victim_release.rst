@@ -205,9 +205,24 @@ which already take the outline past 56.5%.
      - -2,013.7
      - +9.0
      - run r20: -56.5 / -16,409.2 / +10.0
+   * - Global routing, before repair
+     - 11:58
+     - -152.4
+     - -56,799.9
+     - -65.3
+     - run r20: -171.4 / -105,200.9 / -26.9
+   * - Global routing, after repair
+     - 13:01
+     - -51.2
+     - -1,835.1
+     - +3.0
+     - 0 overflow after 12 extra iterations; run r20: -78.2 / -44,456.7 /
+       +9.5
 
-Global routing had not ended when this record was written.
-``img/r21_place.png`` is the placement picture.
+Detailed routing had not ended when this record was written.
+``img/r21_place.png`` is the placement picture and ``img/r21_congestion.png``
+the congestion map after global routing, densest in the channels between
+the data macros and around the centre line.
 
 5. Not run
 ==========

@@ -561,11 +561,11 @@ included. The record of each run follows the table.
    * - r21
      - b2021bf
      - commit b2021bf from an empty build folder
-     - clock tree (global routing not ended at this record)
-     - -20.0
-     - -2,013.7
-     - +9.0
-     - not reported
+     - global routing (detailed routing not ended at this record)
+     - -51.2
+     - -1,835.1
+     - +3.0
+     - 0 (12 extra iterations)
      - not run
      - 44,741
      - 81,444 placed
@@ -589,7 +589,8 @@ base's routed database is r12's, whose picture stands for it), and ``img/r14a_co
 r16 and r17, and ``img/r18_place.png`` and ``img/r18_final.png`` the placement and final pictures of run r18,
 and ``img/r19_place.png`` the placement picture of run r19,
 and ``img/r20_final.png`` the final picture of run r20,
-and ``img/r21_place.png`` the placement picture of run r21,
+and ``img/r21_place.png`` the placement picture of run r21 and ``img/r21_congestion.png`` its
+``build/flow/reports/5_1_congestion.png``,
 and ``img/r19b_route.png`` the picture of run r19 b's routed database
 (``5_route.odb``, ``flow/picture.tcl`` with ``VIEW=route`` run on it outside
 the build),
