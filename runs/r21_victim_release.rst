@@ -218,8 +218,14 @@ which already take the outline past 56.5%.
      - +3.0
      - 0 overflow after 12 extra iterations; run r20: -78.2 / -44,456.7 /
        +9.5
+   * - Detailed routing, extracted
+     - 13:33
+     - -52.9
+     - -3,883.7
+     - -4.7
+     - 0 router violations; run r20: -104.8 / -41,794.3 / -10.9
 
-Detailed routing had not ended when this record was written.
+The first ECO round had not ended when this record was written.
 ``img/r21_place.png`` is the placement picture and ``img/r21_congestion.png``
 the congestion map after global routing, densest in the channels between
 the data macros and around the centre line.

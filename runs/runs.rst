@@ -561,12 +561,12 @@ included. The record of each run follows the table.
    * - r21
      - b2021bf
      - commit b2021bf from an empty build folder
-     - global routing (detailed routing not ended at this record)
-     - -51.2
-     - -1,835.1
-     - +3.0
+     - detailed routing, extracted (first ECO round not ended at this record)
+     - -52.9
+     - -3,883.7
+     - -4.7
      - 0 (12 extra iterations)
-     - not run
+     - 0 router violations
      - 44,741
      - 81,444 placed
 
