@@ -58,8 +58,9 @@ Closed:
 - on RTL b2021bf, the starting utilization, 56.40% against 56% +/- 0.5% in
   the frozen outline (cell area after the scan swap 10,886.2 um2, `make
   floorplan_checks`), so `signoff/pending` holds no utilization row;
-- `make model` finds no error at one and two sets on the current release
-  rule, and `make model-faults` reports each of its 15 seeded faults;
+- `make model` finds no error at one and two sets with the victim entries
+  returned at `@2`, and `make model-faults` reports each of its 15 seeded
+  faults;
 - on run r20 b's layout (RTL f1d3bba, current flow): DRC, LVS, routing,
   hold at every corner in both modes, slew and capacitance, the port
   buffers, the port registers' clock skew, equivalence, crossings, the
