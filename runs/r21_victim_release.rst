@@ -224,8 +224,16 @@ which already take the outline past 56.5%.
      - -3,883.7
      - -4.7
      - 0 router violations; run r20: -104.8 / -41,794.3 / -10.9
+   * - First ECO round, routed and extracted
+     - 14:16
+     - -7.0
+     - -19.8
+     - +3.0
+     - 171 port clock pads, ``rsp_hit`` buffered, 338 cells added, 0 router
+       violations; 14 pins over their slew or capacitance limit; shift
+       mode hold +5.4 at FF; run r20: -71.1 / -22,853.2 / +4.8
 
-The first ECO round had not ended when this record was written.
+The second ECO round had not ended when this record was written.
 ``img/r21_place.png`` is the placement picture and ``img/r21_congestion.png``
 the congestion map after global routing, densest in the channels between
 the data macros and around the centre line.

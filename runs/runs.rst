@@ -561,10 +561,10 @@ included. The record of each run follows the table.
    * - r21
      - b2021bf
      - commit b2021bf from an empty build folder
-     - detailed routing, extracted (first ECO round not ended at this record)
-     - -52.9
-     - -3,883.7
-     - -4.7
+     - first ECO round, routed and extracted (second round not ended at this record)
+     - -7.0
+     - -19.8
+     - +3.0
      - 0 (12 extra iterations)
      - 0 router violations
      - 44,741
