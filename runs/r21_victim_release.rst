@@ -232,8 +232,18 @@ which already take the outline past 56.5%.
      - 171 port clock pads, ``rsp_hit`` buffered, 338 cells added, 0 router
        violations; 14 pins over their slew or capacitance limit; shift
        mode hold +5.4 at FF; run r20: -71.1 / -22,853.2 / +4.8
+   * - Second ECO round, routed and extracted
+     - 15:00
+     - -0.3
+     - -0.3
+     - +5.2
+     - 10 port clock pads, 68 cells added, 0 router violations; 19 pins
+       over their slew or capacitance limit; port registers up to 52.9 ps
+       from the mean of all registers; shift mode hold +5.2 at FF; run r20:
+       -66.8 / -17,757.7 / +7.3
 
-The second ECO round had not ended when this record was written.
+The third ECO round (sizing and slew repair), the clock Vt stage, the
+finish stage and sign-off had not run when this record was written.
 ``img/r21_place.png`` is the placement picture and ``img/r21_congestion.png``
 the congestion map after global routing, densest in the channels between
 the data macros and around the centre line.

@@ -561,10 +561,10 @@ included. The record of each run follows the table.
    * - r21
      - b2021bf
      - commit b2021bf from an empty build folder
-     - first ECO round, routed and extracted (second round not ended at this record)
-     - -7.0
-     - -19.8
-     - +3.0
+     - second ECO round, routed and extracted (third round, clock Vt stage, finish and sign-off not run at this record)
+     - -0.3
+     - -0.3
+     - +5.2
      - 0 (12 extra iterations)
      - 0 router violations
      - 44,741

@@ -17,7 +17,7 @@ fills that pair and fills beside a line they could pair with once every
 every 10, so the fill and write rate is missed (specification, section Fill
 and write rate; `runs/r21_victim_release.rst`). Run r21, `make signoff
 THREADS=8 SIGNOFF_FLAGS=--record` from an empty build folder at commit
-b2021bf, lays out this RTL and had reached its second ECO round when these figures
+b2021bf, lays out this RTL and had reached its third ECO round when these figures
 were committed, so the current RTL has no sign-off yet. The last sign-off of
 a layout is that of run r20 b, the previous RTL (f1d3bba) through the
 current flow, which ended SIGNOFF FAIL: DRC, LVS and routing passed, and
@@ -27,7 +27,7 @@ r20 b's misses, each with its figure.
 
 | Target | Specification | Result | Status | Run and commit |
 |---|---|---|---|---|
-| Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | RTL f1d3bba: -26.0 ps inside `u_regs.hit_counter[1]` and -71.3 ps at `victim_data[341]` at sign-off (flow report -71.9 ps, TNS -17,155.7 ps); RTL b2021bf: -7.0 ps (TNS -19.8 ps) after run r21's first ECO round, routed and extracted (flow report), hold +3.0 ps at FF | **missed** at the last sign-off; open on the current RTL | r20 b, commit 3f0d6a4; r21, commit b2021bf |
+| Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | RTL f1d3bba: -26.0 ps inside `u_regs.hit_counter[1]` and -71.3 ps at `victim_data[341]` at sign-off (flow report -71.9 ps, TNS -17,155.7 ps); RTL b2021bf: -0.3 ps (TNS -0.3 ps) after run r21's second ECO round, routed and extracted (flow report), hold +5.2 ps at FF in both modes | **missed** at the last sign-off; open on the current RTL | r20 b, commit 3f0d6a4; r21, commit b2021bf |
 | Hold | >= 0 in both modes at every corner | RTL f1d3bba: every hold item passed at sign-off (flow report +4.6 ps func and +1.5 ps shift at FF) | met at the last sign-off; open on the current RTL | r20 b |
 | Fill and write rate | at most 2 cycles per line for fills, WRITEs, and both together in any order, in full sets as well, with fills that evict or pair and fills and WRITEs beside a compressed partner | fills 10.00 (fills in place beside a partner; fills that evict a pair 3.98, fills that pair and fills beside a partner that cannot pair 2.99, the other four fill streams 2.00), WRITEs 10.00 (WRITE hits beside a partner; the other two 2.00), mixes 2.00, at 4 and 8 lanes | **missed** | `workload` run of `make sim` and `make sim-lanes8`, RTL b2021bf, testbench 01e011f |
 | Hit latency and throughput | at most 7 cycles; 64 bytes per cycle (68.3 GB/s) | 7 cycles; 64 bytes per cycle | met in simulation | the same runs |
