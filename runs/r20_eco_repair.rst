@@ -273,12 +273,27 @@ and sign-off again on run r20's third-round database. The stage swapped the
 same 14 cells and gave the same figures (-71.9 ps at SS, hold +4.6 ps func
 and +1.5 ps shift at FF), and the final DEF holds 150,439 patch shapes.
 
-Its sign-off passed DRC, LVS and routing, whose only failures were the
+Its sign-off ended
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 434 s
+           fail pending/gds/wires: nothing fails under the pending row l2c_bank:lvs:gds/wires: remove the row
+   FAIL  routing      5 of 6 items passed, 3074 s
+           fail pending/rules: nothing fails under the pending row l2c_bank:routing:rules: remove the row
+   SIGNOFF FAIL l2c_bank (not signed off): 16 passed; failed: routing, drc, lvs, faults; open: bench,
+   coverage, mutants, gatesim, power, ir, slack, clocks, goals; not applicable: frozen, antenna,
+   rebuilt, levels, record
+
+so it passed DRC, LVS and routing, whose only failures were the
 rows of ``signoff/pending`` that run r20 had left under them and under which
 nothing failed any more. These rows are gone. The other checks gave run
 r20's figures: slack (-26.0 ps in ``u_regs.hit_counter[1]``, -71.3 ps at
 ``victim_data[341]``), clocks (65.252 ps clock-pin slew at TT), and the
 bench, coverage, mutants, gatesim, power, ir and goals checks open on the
-rate misses. Electrical, grid, macros, placement, exceptions, constrained,
-sdc, equiv, crossings and the rest passed. ``signoff/pending`` holds run r20
-b's misses.
+rate misses. The faults check failed because its five seeded faults
+cannot turn the already failing ``workload`` run from pass to fail; each
+has a pending row now. Electrical, grid, macros, placement, exceptions,
+constrained, sdc, equiv, crossings and the rest passed, and ``runs/signoff.csv``
+holds the 16 figures that the run recorded. ``signoff/pending`` holds run
+r20 b's misses.

@@ -242,8 +242,28 @@ which already take the outline past 56.5%.
        from the mean of all registers; shift mode hold +5.2 at FF; run r20:
        -66.8 / -17,757.7 / +7.3
 
-The third ECO round (sizing and slew repair), the clock Vt stage, the
-finish stage and sign-off had not run when this record was written.
+The stage reports of the routed database and of the second round's
+database, as the next round reads them:
+
+.. code-block:: text
+
+   5_3_pre func   setup SS  WNS     -52.9 ps  TNS     -3883.7 ps
+   5_3_pre func   hold FF   WNS      -4.7 ps  TNS        -4.7 ps
+   5_4_pre func   setup SS  WNS      -7.0 ps  TNS       -19.8 ps
+   5_5_pre func   setup SS  WNS      -0.3 ps  TNS        -0.3 ps
+   5_5_pre func   hold FF   WNS       5.2 ps  TNS         0.0 ps
+   Input slew and cap misses    19
+
+The worst path left after the second round runs from
+``u_data_array.frame[114]`` to ``u_decompressor.out_line[440]`` (-0.3 ps),
+the read word through the half select and the decompressor. The worst
+paths of the routed database ended at ``fill_addr[9]`` (an input, -52.9
+ps) and at the victim outputs behind ``u_victim_queue.slot_read`` (-48.7
+ps), which the first round repaired.
+
+The third ECO round (sizing and slew repair) was running when this record
+was written, and the session's stop ends it. The clock Vt stage, the finish
+stage and sign-off have not run on RTL b2021bf.
 ``img/r21_place.png`` is the placement picture and ``img/r21_congestion.png``
 the congestion map after global routing, densest in the channels between
 the data macros and around the centre line.

@@ -28,19 +28,19 @@ r20 b's misses, each with its figure.
 | Target | Specification | Result | Status | Run and commit |
 |---|---|---|---|---|
 | Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | RTL f1d3bba: -26.0 ps inside `u_regs.hit_counter[1]` and -71.3 ps at `victim_data[341]` at sign-off (flow report -71.9 ps, TNS -17,155.7 ps); RTL b2021bf: -0.3 ps (TNS -0.3 ps) after run r21's second ECO round, routed and extracted (flow report), hold +5.2 ps at FF in both modes | **missed** at the last sign-off; open on the current RTL | r20 b, commit 3f0d6a4; r21, commit b2021bf |
-| Hold | >= 0 in both modes at every corner | RTL f1d3bba: every hold item passed at sign-off (flow report +4.6 ps func and +1.5 ps shift at FF) | met at the last sign-off; open on the current RTL | r20 b |
-| Fill and write rate | at most 2 cycles per line for fills, WRITEs, and both together in any order, in full sets as well, with fills that evict or pair and fills and WRITEs beside a compressed partner | fills 10.00 (fills in place beside a partner; fills that evict a pair 3.98, fills that pair and fills beside a partner that cannot pair 2.99, the other four fill streams 2.00), WRITEs 10.00 (WRITE hits beside a partner; the other two 2.00), mixes 2.00, at 4 and 8 lanes | **missed** | `workload` run of `make sim` and `make sim-lanes8`, RTL b2021bf, testbench 01e011f |
-| Hit latency and throughput | at most 7 cycles; 64 bytes per cycle (68.3 GB/s) | 7 cycles; 64 bytes per cycle | met in simulation | the same runs |
-| Coverage | 90% of lines and branches | not measured on RTL b2021bf, because the check stops at the failing `workload` run; on a copy whose `workload` run allows 10 cycles per line, 100% (997 of 997) and 100% (401 of 401) | **open** | `signoff run --only lock,design,bench,mutants,coverage` on that copy |
-| Mutants | 85% of 30, 70% of 20 in control | not measured on RTL b2021bf, for the same reason; on the same copy 90% (27 of 30, survivors 3, 18 and 28; design review, section Mutation survivors) and 100% (20 of 20) | **open** | the same run |
+| Hold | >= 0 in both modes at every corner | RTL f1d3bba: every hold item passed at sign-off (flow report +4.6 ps func and +1.5 ps shift at FF) | met at the last sign-off; open on the current RTL | r20 b, commit 3f0d6a4 |
+| Fill and write rate | at most 2 cycles per line for fills, WRITEs, and both together in any order, in full sets as well, with fills that evict or pair and fills and WRITEs beside a compressed partner | fills 10.00 (fills in place beside a partner; fills that evict a pair 3.98, fills that pair and fills beside a partner that cannot pair 2.99, the other four fill streams 2.00), WRITEs 10.00 (WRITE hits beside a partner; the other two 2.00), mixes 2.00, at 4 and 8 lanes | **missed** | `workload` run of `make sim` and `make sim-lanes8` at commit fdf835a (RTL b2021bf, testbench 01e011f) |
+| Hit latency and throughput | at most 7 cycles; 64 bytes per cycle (68.3 GB/s) | 7 cycles; 64 bytes per cycle | met in simulation | the same runs, commit fdf835a |
+| Coverage | 90% of lines and branches | not measured on RTL b2021bf, because the check stops at the failing `workload` run; on a copy whose `workload` run allows 10 cycles per line, 100% (997 of 997) and 100% (401 of 401) | **open** | `signoff run --only lock,design,bench,mutants,coverage` on a copy of commit 0d57a7c |
+| Mutants | 85% of 30, 70% of 20 in control | not measured on RTL b2021bf, for the same reason; on the same copy 90% (27 of 30, survivors 3, 18 and 28; design review, section Mutation survivors) and 100% (20 of 20) | **open** | the same run, copy of commit 0d57a7c |
 | Outline | 1.25 times as tall as wide, 56% at start; die at most 45,800 um2 | core 189.162 x 236.520 um, die 45,768 um2, 56.40% at start | met | `make floorplan_checks` at commit b2021bf; r21 floorplan |
-| Placed cells | about 48,000 (estimate); plan 78,451 placed, 92,360 routed | RTL b2021bf: 65,049 synthesized, 81,444 placed (taps included); RTL f1d3bba: 89,749 at the finish stage (taps, no fill) | within the plan's margins | r21; r20 b |
-| Global routing | zero overflow | RTL f1d3bba: zero after 13 extra iterations; RTL b2021bf: zero after 12 extra iterations | met | r20; r21 |
-| Slew and capacitance | at most 320 ps on data pins | no pin over | met at the last sign-off | r20 b, check electrical |
-| Port-register clock skew, clock-pin slew | within 46.85 ps (5% of the period) of the mean clock arrival; clock-pin slew at most 60 ps | skew within the limit; clock-pin slew 65.252 ps at TT at `u_pipeline.g_line_slot[1].slot_enable[14]`, 4 of 17,906 pins over | skew met; clock-pin slew **missed** | r20 b, check clocks |
-| DRC, LVS, routing | as in the specification | passed | met at the last sign-off | r20 b |
-| Power, IR drop | as in the specification | not measured: their activity comes from the failing `workload` run on the final netlist | **open** | r20 b |
-| Sign-off | SIGNOFF PASS, the project's checks passing and nothing in `signoff/pending` | RTL f1d3bba: SIGNOFF FAIL, 16 passed; failed: routing, drc and lvs (only on run r20's pending rows, under which nothing failed, now removed), faults (the five seeded faults cannot fail the already failing `workload` run); open: bench, coverage, mutants, gatesim, power, ir, slack, clocks, goals; RTL b2021bf: no sign-off yet | **not signed off** | r20 b |
+| Placed cells | about 48,000 (estimate); plan 78,451 placed, 92,360 routed | RTL b2021bf: 65,049 synthesized, 81,444 placed (taps included); RTL f1d3bba: 89,749 at the finish stage (taps, no fill) | within the plan's margins | r21, commit b2021bf; r20 b, commit 3f0d6a4 |
+| Global routing | zero overflow | RTL f1d3bba: zero after 13 extra iterations; RTL b2021bf: zero after 12 extra iterations | met | r20, commit f7cf13f; r21, commit b2021bf |
+| Slew and capacitance | at most 320 ps on data pins | no pin over | met at the last sign-off | r20 b, commit 3f0d6a4, check electrical |
+| Port-register clock skew, clock-pin slew | within 46.85 ps (5% of the period) of the mean clock arrival; clock-pin slew at most 60 ps | skew within the limit; clock-pin slew 65.252 ps at TT at `u_pipeline.g_line_slot[1].slot_enable[14]`, 4 of 17,906 pins over | skew met; clock-pin slew **missed** | r20 b, commit 3f0d6a4, check clocks |
+| DRC, LVS, routing | as in the specification | passed | met at the last sign-off | r20 b, commit 3f0d6a4 |
+| Power, IR drop | as in the specification | not measured: their activity comes from the failing `workload` run on the final netlist | **open** | r20 b, commit 3f0d6a4 |
+| Sign-off | SIGNOFF PASS, the project's checks passing and nothing in `signoff/pending` | RTL f1d3bba: SIGNOFF FAIL, 16 passed; failed: routing, drc and lvs (only on run r20's pending rows, under which nothing failed, now removed), faults (the five seeded faults cannot fail the already failing `workload` run); open: bench, coverage, mutants, gatesim, power, ir, slack, clocks, goals; RTL b2021bf: no sign-off yet | **not signed off** | r20 b, commit 3f0d6a4; r21 not at sign-off |
 
 ![Routed bank, run r20](runs/img/r20_final.png)
 
