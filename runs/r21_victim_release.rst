@@ -3,11 +3,14 @@ r21: victim entries returned at @2, and the layout of RTL b2021bf
 =====================================================================
 
 Run r21 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean
-clone of commit b2021bf with an empty build folder, started at 10:56. Its
-RTL returns a fill's unused victim entries at ``@2``. The streams that led to
-that change, the change itself and the copies tried for the streams that
-still miss come first. Section 4 gives the stage that the layout had
-reached when this record was written.
+clone of commit b2021bf with an empty build folder, started at 10:56 and
+stopped during its third ECO round. The same command in a clean clone of
+commit c590d0a, whose RTL, constraints and flow are those of b2021bf,
+with the build folder kept, resumed it from the second ECO round's database
+at 15:49 and ended at 17:51. Its RTL returns a fill's unused victim entries
+at ``@2``. The streams that led to that change, the change itself and the
+copies tried for the streams that still miss come first. Section 4 gives
+the layout and section 5 its sign-off.
 
 1. Streams
 ==========
@@ -261,14 +264,67 @@ paths of the routed database ended at ``fill_addr[9]`` (an input, -52.9
 ps) and at the victim outputs behind ``u_victim_queue.slot_read`` (-48.7
 ps), which the first round repaired.
 
-The third ECO round (sizing and slew repair) was running when this record
-was written, and the session's stop ends it. The clock Vt stage, the finish
-stage and sign-off have not run on RTL b2021bf.
-``img/r21_place.png`` is the placement picture and ``img/r21_congestion.png``
-the congestion map after global routing, densest in the channels between
-the data macros and around the centre line.
+The third ECO round (sizing and slew repair) ran from 15:49 to 16:31 on
+the second round's database. Its setup repair resized 54 cells (47 to a
+faster Vt, 7 up), its slew repair resized 4 and added 11 buffers, and hold
+repair added 1 buffer; detailed routing ended with 0 violations. The clock
+Vt stage swapped 31 clock cells to SLVT and left the port registers from
+-18.8 to +44.6 ps about the mean clock arrival (46.85 allowed). The finish
+stage ended at 16:46:
 
-5. Not run
+.. code-block:: text
+
+   Input slacks   370.1, 19.8, 7.8, 4.4, 15.8, 7.8 ps (setup SS, hold SS, hold FF: shift, then func)
+   Output slacks  370.1, 19.8, 7.2, 4.4, 15.5, 7.2 ps (setup SS, hold SS, hold FF: shift, then func)
+   6_final func   setup SS  WNS       4.4 ps  TNS         0.0 ps
+   6_final func   hold FF   WNS       7.2 ps  TNS         0.0 ps
+   6_final shift  hold FF   WNS       7.2 ps  TNS         0.0 ps
+   Placed cells (taps, no fill)              90648
+   Cell area                               13198.0 um2
+   Utilization                               61.57 %
+
+The first two lines are the clock Vt stage's (``build/flow/logs/5_6_clock_vt.log``),
+the rest the finish stage's (``6_2_timing_*.log``, ``6_1_finish.log``).
+``img/r21_place.png`` is the placement picture, ``img/r21_congestion.png``
+the congestion map after global routing, densest in the channels between
+the data macros and around the centre line, and ``img/r21_final.png`` the
+routed bank.
+
+5. Sign-off
+===========
+
+Sign-off (``signoff`` 1.6d, ``signoff run signoff/l2c_bank.toml -j 8
+--record`` inside ``make signoff``) ended ``SIGNOFF FAIL l2c_bank (not
+signed off): 19 passed; failed: slack, clocks; open: bench, coverage,
+mutants, gatesim, power, ir, goals, faults``. Slack and clocks failed only
+on four pending rows of run r20 b under which nothing failed any more; the
+rows are removed. Their items, and those of the other layout checks:
+
+.. code-block:: text
+
+   setup/func/SS         pass 0.004416 ns, u_decompressor.g_half[1].half_copy to u_decompressor.out_line[491]
+   output_setup/func/SS  pass 0.006311 ns, u_victim_queue.slot_read to victim_data[487]
+   hold/func/FF          pass 0.007222 ns, u_pipeline.stage[3][60] to u_pipeline.stage[2][65]/SI
+   output_hold/func/FF   pass 0.030853 ns, u_victim_queue.g_slot[1].held[455] to victim_data[455]
+   port_skew/func/SS/clk pass 0.041125 ns (at most 0.04685), 0 of 4506 port registers over
+   slew/func/TT          pass 47.626 ps (at most 60), 0 of 17906 pins over
+   electrical            pass 13 of 13 (worst data slew 0.308 ns at SS, at most 0.32)
+   drc                   pass 3 of 3 (258 rules on 96 of the die's 480 windows)
+   lvs                   pass 7 of 7
+   routing               pass 5 of 5 (0 violations, 0 opens, 0 shorts)
+
+The checks that stay open all rest on the ``workload`` run, which fails on
+the rate misses of section 3: bench (``fills that pair: 2.99 cycles per
+line`` first), coverage and mutants (which stop at that run), gate
+simulation on both netlists, power and IR drop (whose activity is that run
+on the final netlist), the five bench goals, and the five seeded faults
+(each of which needs that run to pass without the fault). ``signoff/pending``
+lists each with its reason. The sign-off's figures are in
+``runs/signoff.csv``, and ``make checks`` passed (scan chains, gate-level
+reset and ready checks, start utilization, layout checks and the ECO repair
+check).
+
+6. Not run
 ==========
 
 The copies of section 3 ran at 4 lanes only, with no gate simulation, model

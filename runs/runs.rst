@@ -560,15 +560,15 @@ included. The record of each run follows the table.
      - 89,749 placed
    * - r21
      - b2021bf
-     - commit b2021bf from an empty build folder
-     - second ECO round, routed and extracted (third round, clock Vt stage, finish and sign-off not run at this record)
-     - -0.3
-     - -0.3
-     - +5.2
+     - commit b2021bf from an empty build folder; from the second ECO round's database on, commit c590d0a (same flow)
+     - sign-off (SIGNOFF FAIL: every layout and timing check passed, slack and clocks failing only on run r20 b's stale pending rows; the checks that rest on the workload run open on the rate misses)
+     - +4.4
+     - 0.0
+     - +7.2
      - 0 (12 extra iterations)
-     - 0 router violations
+     - 0 at sign-off
      - 44,741
-     - 81,444 placed
+     - 90,648 placed
 
 Records
 =======
@@ -589,8 +589,8 @@ base's routed database is r12's, whose picture stands for it), and ``img/r14a_co
 r16 and r17, and ``img/r18_place.png`` and ``img/r18_final.png`` the placement and final pictures of run r18,
 and ``img/r19_place.png`` the placement picture of run r19,
 and ``img/r20_final.png`` the final picture of run r20,
-and ``img/r21_place.png`` the placement picture of run r21 and ``img/r21_congestion.png`` its
-``build/flow/reports/5_1_congestion.png``,
+and ``img/r21_place.png`` the placement picture of run r21, ``img/r21_congestion.png`` its
+``build/flow/reports/5_1_congestion.png`` and ``img/r21_final.png`` its final picture,
 and ``img/r19b_route.png`` the picture of run r19 b's routed database
 (``5_route.odb``, ``flow/picture.tcl`` with ``VIEW=route`` run on it outside
 the build),
