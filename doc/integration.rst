@@ -81,11 +81,11 @@ port, which is why it can lie above the latest Liberty figure.
    :end-before: .. end clocks
 
 Every sink sits on one balanced leaf level (Quedgeley-L2C specification,
-section Clock distribution). In run r17, with the extracted parasitics of the
-routed layout, the ``clk`` sinks arrive between 444.3 and 562.1 ps at SS and
-between 230.2 and 292.3 ps at FF (``build/flow/reports/6_final_clocks.txt``).
-The port registers lie within 33.4 ps of their mean arrival at SS, 26.0 ps at
-TT and 23.1 ps at FF, against 46.9 ps (sign-off check ``clocks``).
+section Clock distribution). In run r21, with the extracted parasitics of the
+routed layout, the ``clk`` sinks arrive between 486.2 and 606.0 ps at SS and
+between 250.9 and 329.9 ps at FF (``build/flow/reports/6_final_clocks.txt``).
+The port registers lie within 41.1 ps of their mean arrival at SS, 37.4 ps at
+TT and 34.8 ps at FF, against 46.9 ps (sign-off check ``clocks``).
 
 The port budgets of section 4 count from the mean arrival. The chip's tree
 should therefore be balanced so that this arrival lines up with the clock at
@@ -115,7 +115,7 @@ the block, from the hand-off constraints and parasitics of both corners.
    :start-after: .. begin budgets
    :end-before: .. end budgets
 
-In run r17 the block meets its side of every budget above, at both corners
+In run r21 the block meets its side of every budget above, at both corners
 (no negative slack in the table).
 
 ``scan_en`` is held at 0 in the functional mode, and the registers ignore
@@ -173,10 +173,12 @@ reasons are given in the Quedgeley-L2C interface specification, section 8.
 Power and IR drop
 =================
 
-The power of the block in the ``workload`` activity is given below by group.
-The macro share rests on the macros' timing view and their assumed power, and
-the activity comes from a simulation without cell delays, which leaves out
-glitch power, so the figures are estimates.
+The power of the block in the ``workload`` activity is given below by group,
+where sign-off measured it. The macro share rests on the macros' timing view
+and their assumed power, and the activity comes from a simulation without
+cell delays, which leaves out glitch power, so the figures are estimates.
+Sign-off measures power and drop only when the ``workload`` run passes on the
+final netlist.
 
 .. include:: integration_figures.inc
    :start-after: .. begin power
@@ -223,8 +225,8 @@ Scan
 
 The block has 16 scan chains, stitched by location and then ordered by clock
 leaf group in the clock-tree stage, chains 0 to 14 on ``clk`` and chain 15 on
-``pclk``. A ``clk`` chain holds 1,203 or 1,204 flip-flops in run r17, so one
-load at the 100 MHz shift clock takes about 12.0 us.
+``pclk``. A ``clk`` chain holds 1,189 or 1,190 flip-flops in run r21, so one
+load at the 100 MHz shift clock takes about 11.9 us.
 ``scan_en`` high opens every clock gate in the block. Data is inverted along a
 chain, since the scan flip-flop has only an inverted output, and the chip's
 scan controller must allow for it.

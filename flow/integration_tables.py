@@ -243,26 +243,50 @@ budget_text = (f"{budget_table}\n\nPorts without a timed path in the functional 
 # Power and static IR drop from sign-off
 # ----------------------------------------------------------------------------
 
-workload = re.search(r"on the run (\S+), mode (\w+), corner (\w+)", check_item("power", "total"))
-if not workload:
-    fail("the power total does not name its run, mode and corner")
-rows = [[label, f"{figure(key):.2f}"] for label, key in (
-    ("Macros", "macro_power_mw"), ("Clock network", "clock_power_mw"), ("Sequential cells", "sequential_power_mw"),
-    ("Combinational cells", "combinational_power_mw"), ("Total", "power_mw"))]
-power_table = list_table([60, 40], ["Group", "Power (mW)"], rows)
-power_text = (f"The power was computed at the {workload.group(3)} corner in the ``{workload.group(2)}`` mode, with the "
-              f"activity of the bench run ``{workload.group(1)}`` on the final netlist, which lasts "
-              f"{figure('workload_ns'):,.0f} ns and takes {figure('workload_energy_nj'):.0f} nJ.\n\n{power_table}")
+def check_status(group):
+    check = report.get("checks", {}).get(group)
+    if not check or "status" not in check:
+        fail(f"the sign-off report has no check {group}")
+    return check["status"]
 
-rows = []
-for item in report.get("checks", {}).get("ir", {}).get("items", []):
-    match = re.fullmatch(r"drop/(\w+)", item["name"])
-    text = re.match(r"([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+)", item["text"])
-    if match and text:
-        rows.append([f"``{match.group(1)}``", f"{float(text.group(1)):.2f}", text.group(3), text.group(2)])
-if not rows:
-    fail("the sign-off report has no IR drop per rail")
-ir_table = list_table([25, 25, 25, 25], ["Rail", "Drop (%)", "Drop (mV)", "Limit (%)"], rows)
+
+def not_measured(group):
+    # A power or IR drop check that did not pass gives no figure: the table
+    # says so, with the reason that sign-off gave, and never a zero
+    items = report["checks"][group].get("items", [])
+    if not items:
+        fail(f"the sign-off check {group} is {check_status(group)} and names no item")
+    reason = items[0]["text"].split("; see ")[0]
+    return (f"Not measured in run {args.run}: sign-off's ``{group}`` check is {check_status(group)} "
+            f"({items[0]['name']}: {reason}).")
+
+
+if check_status("power") == "pass":
+    workload = re.search(r"on the run (\S+), mode (\w+), corner (\w+)", check_item("power", "total"))
+    if not workload:
+        fail("the power total does not name its run, mode and corner")
+    rows = [[label, f"{figure(key):.2f}"] for label, key in (
+        ("Macros", "macro_power_mw"), ("Clock network", "clock_power_mw"), ("Sequential cells", "sequential_power_mw"),
+        ("Combinational cells", "combinational_power_mw"), ("Total", "power_mw"))]
+    power_table = list_table([60, 40], ["Group", "Power (mW)"], rows)
+    power_text = (f"The power was computed at the {workload.group(3)} corner in the ``{workload.group(2)}`` mode, with the "
+                  f"activity of the bench run ``{workload.group(1)}`` on the final netlist, which lasts "
+                  f"{figure('workload_ns'):,.0f} ns and takes {figure('workload_energy_nj'):.0f} nJ.\n\n{power_table}")
+else:
+    power_text = not_measured("power")
+
+if check_status("ir") == "pass":
+    rows = []
+    for item in report["checks"]["ir"].get("items", []):
+        match = re.fullmatch(r"drop/(\w+)", item["name"])
+        text = re.match(r"([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+)", item["text"])
+        if match and text:
+            rows.append([f"``{match.group(1)}``", f"{float(text.group(1)):.2f}", text.group(3), text.group(2)])
+    if not rows:
+        fail("the sign-off report has no IR drop per rail")
+    ir_table = list_table([25, 25, 25, 25], ["Rail", "Drop (%)", "Drop (mV)", "Limit (%)"], rows)
+else:
+    ir_table = not_measured("ir")
 
 # ----------------------------------------------------------------------------
 # Macros from the final DEF
