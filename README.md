@@ -15,38 +15,37 @@ ways hold pairs. Fills that evict a pair issue once every 3.98 cycles,
 fills that pair and fills beside a line they could pair with once every
 2.99, and fills in place and WRITE hits beside a compressed partner once
 every 10, so the fill and write rate is missed (specification, section Fill
-and write rate; `runs/r21_victim_release.rst`). Run r21, `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` from an empty build folder at commit
-b2021bf, lays out this RTL and had reached its third ECO round when these figures
-were committed, so the current RTL has no sign-off yet. The last sign-off of
-a layout is that of run r20 b, the previous RTL (f1d3bba) through the
-current flow, which ended SIGNOFF FAIL: DRC, LVS and routing passed, and
-setup, one clock array's pin slew and the checks that rest on the
-`workload` run missed. `signoff/pending` lists the rate misses and run
-r20 b's misses, each with its figure.
+and write rate; `runs/r21_victim_release.rst`). Run r21 lays out this RTL
+(`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty build folder
+at commit b2021bf, resumed from its second ECO round's database at commit
+c590d0a with the same RTL and flow). Its sign-off ended SIGNOFF FAIL: every
+layout, timing and clock check passed, slack and clocks failed only on four
+pending rows of the previous layout under which nothing failed any more
+(now removed), and the checks that rest on the `workload` run stay open on
+the rate misses. `signoff/pending` lists only what run r21 misses, each
+with its figure.
 
 | Target | Specification | Result | Status | Run and commit |
 |---|---|---|---|---|
-| Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | RTL f1d3bba: -26.0 ps inside `u_regs.hit_counter[1]` and -71.3 ps at `victim_data[341]` at sign-off (flow report -71.9 ps, TNS -17,155.7 ps); RTL b2021bf: -0.3 ps (TNS -0.3 ps) after run r21's second ECO round, routed and extracted (flow report), hold +5.2 ps at FF in both modes | **missed** at the last sign-off; open on the current RTL | r20 b, commit 3f0d6a4; r21, commit b2021bf |
-| Hold | >= 0 in both modes at every corner | RTL f1d3bba: every hold item passed at sign-off (flow report +4.6 ps func and +1.5 ps shift at FF) | met at the last sign-off; open on the current RTL | r20 b, commit 3f0d6a4 |
-| Fill and write rate | at most 2 cycles per line for fills, WRITEs, and both together in any order, in full sets as well, with fills that evict or pair and fills and WRITEs beside a compressed partner | fills 10.00 (fills in place beside a partner; fills that evict a pair 3.98, fills that pair and fills beside a partner that cannot pair 2.99, the other four fill streams 2.00), WRITEs 10.00 (WRITE hits beside a partner; the other two 2.00), mixes 2.00, at 4 and 8 lanes | **missed** | `workload` run of `make sim` and `make sim-lanes8` at commit fdf835a (RTL b2021bf, testbench 01e011f) |
+| Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | +4.4 ps (`u_decompressor.g_half[1].half_copy` to `u_decompressor.out_line[491]`), +6.3 ps at the outputs (`victim_data[487]`); flow report +4.4 ps, TNS 0 | met | r21, RTL b2021bf, commits b2021bf and c590d0a |
+| Hold | >= 0 in both modes at every corner | +7.2 ps at FF in both modes, +30.9 ps at the outputs | met | r21 |
+| Fill and write rate | at most 2 cycles per line for fills, WRITEs, and both together in any order, in full sets as well, with fills that evict or pair and fills and WRITEs beside a compressed partner | fills 10.00 (fills in place beside a partner; fills that evict a pair 3.98, fills that pair and fills beside a partner that cannot pair 2.99, the other four fill streams 2.00), WRITEs 10.00 (WRITE hits beside a partner; the other two 2.00), mixes 2.00, at 4 and 8 lanes | **missed** | `workload` run of `make sim` and `make sim-lanes8` at commit fdf835a (RTL b2021bf, testbench 01e011f); the same first miss in r21's sign-off |
 | Hit latency and throughput | at most 7 cycles; 64 bytes per cycle (68.3 GB/s) | 7 cycles; 64 bytes per cycle | met in simulation | the same runs, commit fdf835a |
-| Coverage | 90% of lines and branches | not measured on RTL b2021bf, because the check stops at the failing `workload` run; on a copy whose `workload` run allows 10 cycles per line, 100% (997 of 997) and 100% (401 of 401) | **open** | `signoff run --only lock,design,bench,mutants,coverage` on a copy of commit 0d57a7c |
-| Mutants | 85% of 30, 70% of 20 in control | not measured on RTL b2021bf, for the same reason; on the same copy 90% (27 of 30, survivors 3, 18 and 28; design review, section Mutation survivors) and 100% (20 of 20) | **open** | the same run, copy of commit 0d57a7c |
-| Outline | 1.25 times as tall as wide, 56% at start; die at most 45,800 um2 | core 189.162 x 236.520 um, die 45,768 um2, 56.40% at start | met | `make floorplan_checks` at commit b2021bf; r21 floorplan |
-| Placed cells | about 48,000 (estimate); plan 78,451 placed, 92,360 routed | RTL b2021bf: 65,049 synthesized, 81,444 placed (taps included); RTL f1d3bba: 89,749 at the finish stage (taps, no fill) | within the plan's margins | r21, commit b2021bf; r20 b, commit 3f0d6a4 |
-| Global routing | zero overflow | RTL f1d3bba: zero after 13 extra iterations; RTL b2021bf: zero after 12 extra iterations | met | r20, commit f7cf13f; r21, commit b2021bf |
-| Slew and capacitance | at most 320 ps on data pins | no pin over | met at the last sign-off | r20 b, commit 3f0d6a4, check electrical |
-| Port-register clock skew, clock-pin slew | within 46.85 ps (5% of the period) of the mean clock arrival; clock-pin slew at most 60 ps | skew within the limit; clock-pin slew 65.252 ps at TT at `u_pipeline.g_line_slot[1].slot_enable[14]`, 4 of 17,906 pins over | skew met; clock-pin slew **missed** | r20 b, commit 3f0d6a4, check clocks |
-| DRC, LVS, routing | as in the specification | passed | met at the last sign-off | r20 b, commit 3f0d6a4 |
-| Power, IR drop | as in the specification | not measured: their activity comes from the failing `workload` run on the final netlist | **open** | r20 b, commit 3f0d6a4 |
-| Sign-off | SIGNOFF PASS, the project's checks passing and nothing in `signoff/pending` | RTL f1d3bba: SIGNOFF FAIL, 16 passed; failed: routing, drc and lvs (only on run r20's pending rows, under which nothing failed, now removed), faults (the five seeded faults cannot fail the already failing `workload` run); open: bench, coverage, mutants, gatesim, power, ir, slack, clocks, goals; RTL b2021bf: no sign-off yet | **not signed off** | r20 b, commit 3f0d6a4; r21 not at sign-off |
+| Coverage | 90% of lines and branches | not measured on RTL b2021bf, because the check stops at the failing `workload` run; on a copy whose `workload` run allows 10 cycles per line, 100% (997 of 997) and 100% (401 of 401) | **open** | r21; the copy: `signoff run --only lock,design,bench,mutants,coverage` on a copy of commit 0d57a7c |
+| Mutants | 85% of 30, 70% of 20 in control | not measured on RTL b2021bf, for the same reason; on the same copy 90% (27 of 30, survivors 3, 18 and 28; design review, section Mutation survivors) and 100% (20 of 20) | **open** | r21; the same copy of commit 0d57a7c |
+| Outline | 1.25 times as tall as wide, 56% at start; die at most 45,800 um2 | core 189.162 x 236.520 um, die 45,768 um2, 56.40% at start | met | r21 (`make checks`) |
+| Placed cells | about 48,000 (estimate); plan 78,451 placed, 92,360 routed | 65,049 synthesized, 81,444 placed, 90,648 at the finish stage (taps, no fill) | within the plan's margins | r21 |
+| Global routing | zero overflow | zero after 12 extra iterations | met | r21 |
+| Slew and capacitance | at most 320 ps on data pins | no pin over (worst 308 ps at SS) | met | r21, check electrical |
+| Port-register clock skew, clock-pin slew | within 46.85 ps (5% of the period) of the mean clock arrival; clock-pin slew at most 60 ps | 41.1 ps at SS; clock-pin slew 47.6 ps at TT | met | r21, check clocks |
+| DRC, LVS, routing | as in the specification | passed | met | r21 |
+| Power, IR drop | as in the specification | not measured: their activity comes from the failing `workload` run on the final netlist | **open** | r21 |
+| Sign-off | SIGNOFF PASS, the project's checks passing and nothing in `signoff/pending` | SIGNOFF FAIL, 19 passed; failed: slack and clocks, only on the four stale pending rows, now removed; open: bench, coverage, mutants, gatesim, power, ir, goals, faults; `make checks` passed | **not signed off** | r21 |
 
-![Routed bank, run r20](runs/img/r20_final.png)
+![Routed bank, run r21](runs/img/r21_final.png)
 
-The routed bank of run r20: the eight data macros in two rows of four, the
-two tag macros on the west side. Run r20 b's final database differs from it
-only in cells swapped to SLVT at the same places.
+The routed bank of run r21: the eight data macros in two rows of four, the
+two tag macros on the west side.
 
 ## Status
 
@@ -56,16 +55,16 @@ Closed:
   per line at 4 and 8 lanes (`workload` run of `make sim` and `make
   sim-lanes8`);
 - on RTL b2021bf, the starting utilization, 56.40% against 56% +/- 0.5% in
-  the frozen outline (cell area after the scan swap 10,886.2 um2, `make
-  floorplan_checks`), so `signoff/pending` holds no utilization row;
+  the frozen outline (cell area after the scan swap 10,886.2 um2), so
+  `signoff/pending` holds no utilization row;
 - `make model` finds no error at one and two sets with the victim entries
   returned at `@2`, and `make model-faults` reports each of its 15 seeded
   faults;
-- on run r20 b's layout (RTL f1d3bba, current flow): DRC, LVS, routing,
-  hold at every corner in both modes, slew and capacitance, the port
-  buffers, the port registers' clock skew, equivalence, crossings, the
-  power grid and the constraint checks (`runs/r20_eco_repair.rst`, section
-  5); the flow keeps the router's patches through the clock Vt stage.
+- on run r21's layout of RTL b2021bf: setup and hold in both modes at every
+  corner, the clock-pin slew and the port registers' clock skew, slew and
+  capacitance, the port buffers, DRC, LVS, routing, equivalence, crossings,
+  the power grid, the constraint and exception checks, and the project's
+  own checks (`runs/r21_victim_release.rst`, section 5).
 
 Open:
 - the fill and write rate in five streams of the `workload` run: fills that
@@ -79,15 +78,13 @@ Open:
   utilization to 58.19%. Two split engines bring the streams beside a
   partner to 4.98 and the utilization to 56.84%, and one claim every two
   cycles needs five (`runs/r21_victim_release.rst`, section 3);
-- on run r20 b's layout: setup (-26.0 ps inside `u_regs.hit_counter[1]`,
-  -71.3 ps from the victim queue's select register to `victim_data[341]`,
-  458 of 1,112 outputs) and one clock array's pin slew (65.252 ps at TT
-  against 60 ps); gate simulation, power, IR drop and the five seeded
-  faults of the sign-off configuration wait on the rate misses, because
-  their runs are the `workload` run;
-- run r21's later stages and its sign-off (section 4 of its record);
-- `doc/integration.rst` and its figures are of run r17's layout (RTL
-  04af4d2), and no release is declared on the current RTL.
+- everything in sign-off that rests on the `workload` run: the bench run
+  itself, coverage and mutants (which stop at it), gate simulation of both
+  netlists, power and IR drop (whose activity is that run on the final
+  netlist), the five bench goals and the five seeded faults (each of which
+  needs that run to pass without the fault);
+- no release is declared on the current RTL: the release bars fail every
+  open item, so a release run would fail on the rate misses.
 
 Weaknesses under which no check fails, so they stand here and not in
 `signoff/pending`:
@@ -176,26 +173,27 @@ not signed off in release 1.1, because `signoff/pending` then held
 issued fills and WRITEs in mixes other than strict alternation more slowly
 than once every two cycles. Release 1.0 serves chip integration for its
 pins, outline, macros, ports, power and clock structure; release 1.1 adds
-met timing on RTL 04af4d2 (`doc/integration.rst`). No release is declared
-on the current RTL.
+met timing on RTL 04af4d2. No release is declared on the current RTL;
+`doc/integration.rst` gives run r21's figures.
 
 ## Hand-off views
 
 `make views` writes these into `build/views/` from the final database. No
-view is committed. Run r20 b's `make signoff` built them last, on RTL
-f1d3bba, every view written. The figures in `doc/integration.rst` still
-come from run r17's views, final DEF and sign-off report (`python3
-flow/integration_tables.py --run r17`, RTL 04af4d2).
+view is committed. Run r21's `make signoff` built them last, on RTL
+b2021bf, every view written. The figures in `doc/integration.rst` come
+from run r21's views, final DEF and sign-off report (`python3
+flow/integration_tables.py --run r21`); power and IR drop are given there
+as not measured.
 
 | View | File | Make target | Run |
 |---|---|---|---|
-| GDS | l2c_bank.gds | make views (after make finish) | r20 b database |
-| LEF, pins and obstructions per layer | l2c_bank.lef | make views | r20 b database |
-| Liberty at SS and FF | l2c_bank_slow.lib, l2c_bank_fast.lib | make views | r20 b database |
-| Netlist | l2c_bank.v | make views | r20 b database |
-| SPEF at SS and FF | l2c_bank_slow.spef, l2c_bank_fast.spef | make views | r20 b database |
-| SDC of func and shift | l2c_bank_func.sdc, l2c_bank_shift.sdc | make views | r20 b database |
-| Integration figures | doc/integration_figures.inc | python3 flow/integration_tables.py --run NAME | r17 |
+| GDS | l2c_bank.gds | make views (after make finish) | r21 database |
+| LEF, pins and obstructions per layer | l2c_bank.lef | make views | r21 database |
+| Liberty at SS and FF | l2c_bank_slow.lib, l2c_bank_fast.lib | make views | r21 database |
+| Netlist | l2c_bank.v | make views | r21 database |
+| SPEF at SS and FF | l2c_bank_slow.spef, l2c_bank_fast.spef | make views | r21 database |
+| SDC of func and shift | l2c_bank_func.sdc, l2c_bank_shift.sdc | make views | r21 database |
+| Integration figures | doc/integration_figures.inc | python3 flow/integration_tables.py --run NAME | r21 |
 
 ## Tools
 
