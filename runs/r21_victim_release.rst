@@ -324,6 +324,14 @@ lists each with its reason. The sign-off's figures are in
 reset and ready checks, start utilization, layout checks and the ECO repair
 check).
 
+The deck of the ``drc`` check runs on 96 of the die's 480 windows, drawn
+from a seed. Four more draws ran on the same build folder after sign-off,
+each ``signoff run signoff/l2c_bank.toml --only drc --seed N -j 4`` with a
+folder of its own: seeds 2, 3, 4 and 5 passed, with 60,661, 57,771, 58,490
+and 61,385 markers in the 17 or 18 rules that stock blocks break too, which
+the check does not judge. The windows that no draw hit were not checked by
+the deck; the draws may overlap, and their union was not counted.
+
 6. Not run
 ==========
 

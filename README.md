@@ -116,6 +116,10 @@ Weaknesses under which no check fails, so they stand here and not in
 - the equivalence of the old and new decompressor rests on a yosys proof
   run outside the repository (sign-off's `equiv` compares each RTL with its
   netlist);
+- sign-off's DRC deck runs on 96 of the die's 480 windows a draw; run
+  r21's sign-off and four more draws (seeds 2 to 5, `runs/r21_victim_release.rst`,
+  section 5) passed, windows that no draw hit were not checked by the deck,
+  and the markers in the rules that stock blocks break too are not judged;
 - the testbench's one-cycle reset rounds need every kind of transfer in
   flight in only half of the 12 rounds, because the random stream does not
   always bring all four into flight within 4,000 cycles;
