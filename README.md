@@ -28,19 +28,19 @@ with its figure.
 | Target | Specification | Result | Status | Run and commit |
 |---|---|---|---|---|
 | Core clock, SS, func mode | 937 ps (1.067 GHz), WNS >= 0 at sign-off | +4.4 ps (`u_decompressor.g_half[1].half_copy` to `u_decompressor.out_line[491]`), +6.3 ps at the outputs (`victim_data[487]`); flow report +4.4 ps, TNS 0 | met | r21, RTL b2021bf, commits b2021bf and c590d0a |
-| Hold | >= 0 in both modes at every corner | +7.2 ps at FF in both modes, +30.9 ps at the outputs | met | r21 |
+| Hold | >= 0 in both modes at every corner | +7.2 ps at FF in both modes, +30.9 ps at the outputs | met | r21, commits b2021bf and c590d0a |
 | Fill and write rate | at most 2 cycles per line for fills, WRITEs, and both together in any order, in full sets as well, with fills that evict or pair and fills and WRITEs beside a compressed partner | fills 10.00 (fills in place beside a partner; fills that evict a pair 3.98, fills that pair and fills beside a partner that cannot pair 2.99, the other four fill streams 2.00), WRITEs 10.00 (WRITE hits beside a partner; the other two 2.00), mixes 2.00, at 4 and 8 lanes | **missed** | `workload` run of `make sim` and `make sim-lanes8` at commit fdf835a (RTL b2021bf, testbench 01e011f); the same first miss in r21's sign-off |
 | Hit latency and throughput | at most 7 cycles; 64 bytes per cycle (68.3 GB/s) | 7 cycles; 64 bytes per cycle | met in simulation | the same runs, commit fdf835a |
-| Coverage | 90% of lines and branches | not measured on RTL b2021bf, because the check stops at the failing `workload` run; on a copy whose `workload` run allows 10 cycles per line, 100% (997 of 997) and 100% (401 of 401) | **open** | r21; the copy: `signoff run --only lock,design,bench,mutants,coverage` on a copy of commit 0d57a7c |
-| Mutants | 85% of 30, 70% of 20 in control | not measured on RTL b2021bf, for the same reason; on the same copy 90% (27 of 30, survivors 3, 18 and 28; design review, section Mutation survivors) and 100% (20 of 20) | **open** | r21; the same copy of commit 0d57a7c |
-| Outline | 1.25 times as tall as wide, 56% at start; die at most 45,800 um2 | core 189.162 x 236.520 um, die 45,768 um2, 56.40% at start | met | r21 (`make checks`) |
-| Placed cells | about 48,000 (estimate); plan 78,451 placed, 92,360 routed | 65,049 synthesized, 81,444 placed, 90,648 at the finish stage (taps, no fill) | within the plan's margins | r21 |
-| Global routing | zero overflow | zero after 12 extra iterations | met | r21 |
-| Slew and capacitance | at most 320 ps on data pins | no pin over (worst 308 ps at SS) | met | r21, check electrical |
-| Port-register clock skew, clock-pin slew | within 46.85 ps (5% of the period) of the mean clock arrival; clock-pin slew at most 60 ps | 41.1 ps at SS; clock-pin slew 47.6 ps at TT | met | r21, check clocks |
-| DRC, LVS, routing | as in the specification | passed | met | r21 |
-| Power, IR drop | as in the specification | not measured: their activity comes from the failing `workload` run on the final netlist | **open** | r21 |
-| Sign-off | SIGNOFF PASS, the project's checks passing and nothing in `signoff/pending` | SIGNOFF FAIL, 19 passed; failed: slack and clocks, only on the four stale pending rows, now removed; open: bench, coverage, mutants, gatesim, power, ir, goals, faults; `make checks` passed | **not signed off** | r21 |
+| Coverage | 90% of lines and branches | not measured on RTL b2021bf, because the check stops at the failing `workload` run; on a copy whose `workload` run allows 10 cycles per line, 100% (997 of 997) and 100% (401 of 401) | **open** | r21, commits b2021bf and c590d0a; the copy: `signoff run --only lock,design,bench,mutants,coverage` on a copy of commit 0d57a7c |
+| Mutants | 85% of 30, 70% of 20 in control | not measured on RTL b2021bf, for the same reason; on the same copy 90% (27 of 30, survivors 3, 18 and 28; design review, section Mutation survivors) and 100% (20 of 20) | **open** | r21, commits b2021bf and c590d0a; the same copy of commit 0d57a7c |
+| Outline | 1.25 times as tall as wide, 56% at start; die at most 45,800 um2 | core 189.162 x 236.520 um, die 45,768 um2, 56.40% at start | met | r21, commits b2021bf and c590d0a (`make checks`) |
+| Placed cells | about 48,000 (estimate); plan 78,451 placed, 92,360 routed | 65,049 synthesized, 81,444 placed, 90,648 at the finish stage (taps, no fill) | within the plan's margins | r21, commits b2021bf and c590d0a |
+| Global routing | zero overflow | zero after 12 extra iterations | met | r21, commits b2021bf and c590d0a |
+| Slew and capacitance | at most 320 ps on data pins | no pin over (worst 308 ps at SS) | met | r21, commits b2021bf and c590d0a, check electrical |
+| Port-register clock skew, clock-pin slew | within 46.85 ps (5% of the period) of the mean clock arrival; clock-pin slew at most 60 ps | 41.1 ps at SS; clock-pin slew 47.6 ps at TT | met | r21, commits b2021bf and c590d0a, check clocks |
+| DRC, LVS, routing | as in the specification | passed | met | r21, commits b2021bf and c590d0a |
+| Power, IR drop | as in the specification | not measured: their activity comes from the failing `workload` run on the final netlist | **open** | r21, commits b2021bf and c590d0a |
+| Sign-off | SIGNOFF PASS, the project's checks passing and nothing in `signoff/pending` | SIGNOFF FAIL, 19 passed; failed: slack and clocks, only on the four stale pending rows, now removed; open: bench, coverage, mutants, gatesim, power, ir, goals, faults; `make checks` passed | **not signed off** | r21, commits b2021bf and c590d0a |
 
 ![Routed bank, run r21](runs/img/r21_final.png)
 
